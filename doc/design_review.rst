@@ -1,0 +1,115 @@
+Design review
+=============
+
+The plan of Caserta-SCU was reviewed before any design work. Concrete cases were worked through it step by step (areas
+and pin counts against the floorplan, timing budgets across levels and corners, the clock and power plans, and the
+design's own hazards), and its budgets were recomputed. The table keeps each fault that could be shown, with its failing
+case, its severity, the fix taken into the specification, and the testbench run or check that covers it. A high
+severity means a wrong result, a hang or a design that cannot be built, and medium means a missed limit or a broken
+mode. Testbench runs are named by their +test argument. Later work that changes the architecture is reviewed the same
+way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 7 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With MULTIPLIERS = 2, the pairs alone take 512*3 + 511*7 = 5,113 cycles at n = 12, over the 4,200-cycle limit,
+       which holds only for three multipliers.
+     - medium
+     - The limit is 4,200 cycles with three multipliers and 5,750 with two, and it changes together with the
+       parameter.
+     - +test=workload (FIGURE sumcheck_cycles against the goal), and the synthesis run record that sets MULTIPLIERS
+   * - R2
+     - The kit's model of fakeram_256x128 ORs a write into the old word and drives X while disabled. Round 3 folds into
+       bank 0 over the loaded table, and the next repetition's load ORs onto folded data, so simulation goes wrong from
+       round 4 and in the second repetition.
+     - high
+     - Plain-overwrite models of both SRAM macros, used in every simulation of the RTL and of the netlists.
+     - +test=repetitions and +test=workload on the RTL and on both netlists
+   * - R3
+     - At n = 8, a mask layout that depends on n puts repetition 1 at words 16 to 31, while the reader takes
+       24*q + 2*(j-1). Repetitions 1 to 4 use the wrong mask, and a repetition of 5 to 7 wraps onto repetition 0.
+     - medium
+     - LOAD_MASK names its repetition and always takes 12 beats into words 24*q to 24*q + 23. A repetition above 4, or
+       a LOG_SIZE outside 4 to 12, is refused with ERR_CONFIG.
+     - +test=repetitions (five repetitions at n = 8 and a refused repetition 5)
+   * - R4
+     - ABORT or core_rst_n at load beat 1,000 leaves that beat held by the host, and the next LOAD_TABLES shifts every
+       table by one beat. A challenge held at the abort becomes the next job's r_1.
+     - high
+     - Every abort cause sets STATUS.ABORTED. While it is set, ld_ready and tr_chal_ready stay low and the host may
+       withdraw a held beat. CLEAR is accepted only with nothing offered and every FIFO empty.
+     - +test=abort (ABORT and each reset mid-load and mid-round, then a full job checked against the model)
+   * - R5
+     - With the PLL disabled mid-job, core_clk stops, so a core reset taken from LOCK in core_clk never happens. The
+       core resumes its round against FIFOs that the network side has flushed and sends stale words as round
+       polynomials. A short LOCK drop can be seen by one domain and missed by the other.
+     - high
+     - A reset controller in reg_clk captures LOCK low, EN_ACTIVE low or core_rst_n low asynchronously and holds
+       CORE_DOWN for at least 16 reg_clk cycles. CORE_DOWN asserts the core's reset synchronizer asynchronously and
+       reaches the network side. A FIFO side leaves its flush only after it has seen the other side's reset, and
+       PLL_CTRL writes are refused during a load or job.
+     - +test=pll_loss, +test=reset_alone, +test=reset_minimum, and the four-state simulation after reset
+   * - R6
+     - Registered slice test ports break shift. test_mode, scan_en and scan_in pass through scan flops that load chain
+       data, so the slice's scan enable and clock-gate test enables follow chain data and chains 0 to 7 are corrupted.
+     - medium
+     - The slice's test ports are never registered and run from the top's ports through buffers only.
+     - The scan shift simulation through every chain on the final netlist
+   * - R7
+     - A 120 x 160 um slice cannot hold its SRAMs. Standing SRAMs fit only one high there (two need 168 um), and eight
+       in a row need 134 um and their channels, more than the 120 um width.
+     - high
+     - Two rows of four standing SRAMs in face-to-face pairs, in a slice of about 114 x 170 um with the buses crossing
+       the SRAMs on M5 and M6, derived in the specification (Slice floorplan).
+     - The first slice floorplan and placement run, with the floorplan check in CI (utilization, aspect, channels)
+   * - R8
+     - With one source point a bump, the top's 2% share cannot close. The SRAMs alone draw about 1.24 W/mm2 over a
+       slice, and with the logic 2 W/mm2 or more, which reads 2.7% to 3.4% at the top alone on a 50 um bump grid.
+     - high
+     - Each bump is taken as source points on the M9 straps under its 16 um pad, and the M8 and M9 mesh is sized for
+       about 3 W/mm2. VDDPLL keeps its own 2% check.
+     - The IR drop check of sign-off at both levels in the first full run
+   * - R9
+     - ABORT arrives while a round polynomial is offered, and the host then takes it and offers the challenge. If the
+       owed answer were dropped only when ABORTED clears, a host that had withdrawn the challenge would lose the next
+       job's r_1 and the job would hang. If ABORTED could clear before the polynomial is taken, it would appear as the
+       next job's first, and a stalled result beat would precede the next job's results.
+     - high
+     - CLEAR is accepted only when nothing is offered on tr_poly or rs and every FIFO is empty. tr_chal_ready stays low
+       while ABORTED is set, the host withdraws a held challenge before CLEAR, and the next job starts with no
+       challenge owed.
+     - +test=abort (ABORT with a round polynomial offered, CLEAR refused until it is taken, then a full job)
+   * - R10
+     - With no job running, the host clears EN in PLL_CTRL and core_clk stops. A following CTRL write crosses to an
+       engine without a clock, so reg_ack never rises and the port cannot take the PLL_CTRL write that would restart
+       the PLL. A divider at which the PLL never locks, or a LOCK loss during an access, hangs the port the same way.
+     - high
+     - While CORE_DOWN is set, the register port completes every access in reg_clk and refuses core commands with
+       ERR_DOWN. A command already crossing when the core goes down completes with ERR_DOWN, and both handshake sides
+       restart from idle. Every access completes within 24 reg_clk cycles.
+     - +test=pll_loss (a CTRL write with the PLL disabled, and a LOCK loss during an access)
+   * - R11
+     - The result FIFO is empty with both pointers at 3 when CORE_DOWN rises. A core reset asserted at once clears the
+       write pointer at the next core_clk edge, and a net_clk edge that sees the new pointer but not yet CORE_DOWN
+       offers a stale entry on rs. tr_poly has the same fault, and load beats are taken for two or three cycles while
+       the core is in reset. Zero-delay simulation does not show it.
+     - high
+     - The network side closes its ports within 3 net_clk cycles of CORE_DOWN, and the core's reset is asserted 4
+       reg_clk cycles (16 ns) later, so the ports are closed at least 13 ns before any core pointer is cleared.
+     - +test=reset_minimum (a core reset in each cycle of a transfer), and the timing sign-off of the bound on the
+       CORE_DOWN crossing
+   * - R12
+     - During LOAD_TABLES the host holds a stalled load beat and reg_rst_n alone is pulsed. The PLL stops, the core is
+       reset and the load is lost. If ABORTED were left clear, the host would have no leave to withdraw its beat, the
+       next load would take it first and every later entry would shift by four, a wrong proof without an error.
+     - high
+     - reg_rst_n is an abort cause and ABORTED resets to 1, so after every reset, power-up included, the host
+       withdraws a held beat and writes CLEAR before its first load.
+     - +test=reset_alone (reg_rst_n alone during a load with a held beat, then CLEAR and a full job)

@@ -1,0 +1,718 @@
+Caserta-SCU specification
+=========================
+
+Caserta-SCU is the sumcheck cluster of a zero-knowledge proof accelerator. It proves one instance of the degree-3
+sumcheck of a Spartan-style proof over the field of p = 2^31 - 1, masked for zero knowledge, and a chip carries 16 such
+clusters. The cluster is built in ASAP7 for a core clock of 1.125 GHz (888.9 ps). Four hardened slices hold the tables
+and do almost all of the arithmetic. They sit in mirrored pairs on either side of a north-south spine, which holds the
+job engine, the mask store, the network and register interfaces and the PLL.
+
+The ports, registers and protocols are specified in *Caserta-SCU interface*, and resets and crossings are described in
+detail in *Clocks, resets and crossings*. Every size and latency below is derived from the kit's LEF and Liberty files
+and from the cell estimates (27,000 cells a slice, 18,000 in the top). No synthesis or placement run has measured them
+yet, so they are estimates until the first runs replace them. Figures that rest on the SRAMs' typical-only timing model
+are estimates in any case.
+
+Function and data flow
+----------------------
+
+Tables, rounds and pairs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A job works on four tables (eq, A, B and C) of N = 2^n entries, with 4 <= n <= 12. Slice s holds entries s*N/4 to
+(s+1)*N/4 - 1 of every table, which is L = 2^(n-2) entries of each, so at n = 12 a slice holds 1,024 entries a table.
+
+Round j binds index bit j - 1, the least significant bit first. For each pair of entries (f0, f1) the round evaluates
+each table's line f(t) = f0 + t*(f1 - f0) at t = 0, 2 and 3 and adds eq(t)*(A(t)*B(t) - C(t)) into three sums. The
+extension needs additions only (f(2) = 2*f1 - f0 and f(3) = 3*f1 - 2*f0). Because the two top index bits select the
+slice, rounds 1 to n - 2 run in the slices independently, and the top adds their four partial sums. After round n - 2
+each slice has one pair of each table left. It folds that pair with r_(n-2) and returns the single entry of each table
+(the FOLD_LAST command). The top then runs rounds n - 1 and n on its own multiplier and forms the final evaluations.
+
+Fused fold and evaluation
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From round 2 on, a slice never folds a table in a pass of its own. It reads a word with four entries of the table that
+the previous round left, folds entries 0 and 1 and entries 2 and 3 with r_(j-1) to make the round's pair, evaluates
+the pair, and writes the two folded entries to the other bank. A pair of round j >= 2 therefore costs 8 fold
+multiplications (two a table) and 6 evaluation multiplications (A(t)*B(t) and the product with eq(t) at three points).
+A pair of round 1 needs only the 6. The multiplier reduces its 62-bit product with 2^31 = 1 (mod p), and additions and
+subtractions use the conditionally corrected form (a + b - p when a + b >= p, and a - b + p when a < b).
+
+Mask
+~~~~
+
+The mask of repetition q is a sum of cubics m_i(x_i), one a round, whose coefficients the host loads once. Round j adds
+to its three sums the term
+
+  M_j(t) = 2^(n-j) * (P_j + m_j(t)) + 2^(n-j-1) * T_j,
+
+in which P_j sums m_i(r_i) over the earlier rounds and T_j sums 2*c_i0 + c_i1 + c_i2 + c_i3 over the later ones. The
+exact definitions, and the final value G(r), are given in *Caserta-SCU interface* (Round polynomial). A power of two
+modulo p is a rotation of the 31-bit value, and m_j(0), m_j(2) and m_j(3) need only shifts and additions. The only
+multiplications of the mask are the three of m_j(r_j), evaluated in Horner form on the top's multiplier once r_j has
+arrived.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Organization
+   * - Table banks
+     - fakeram_256x128 (16.72 x 84 um)
+     - 8 a slice, 32 in all
+     - Bank 0 and bank 1 of each table, 256 words of four entries
+   * - Mask store
+     - fakeram7_128x64 (16.72 x 21.6 um)
+     - 1, in the top (u_mask_sram)
+     - Two words a round, 24 words a repetition
+
+Lane i of word w of a bank holds the slice-local entry 4*w + i, so at n = 12 a table fills the 256 words of its bank
+exactly. LOAD_TABLES writes bank 0. Round 1 reads bank 0, two pairs a word, and writes nothing. Round j >= 2 reads bank
+(j mod 2), one word a pair, and writes the two folded entries of pair w to bank ((j+1) mod 2) at word w/2 (rounded
+down), lanes 2*(w mod 2) and 2*(w mod 2) + 1. A lone last pair is written as half a word. Round 3 overwrites the loaded
+table in bank 0, so you load the tables again before every START.
+
+The mask store keeps all five repetitions in 120 of its 128 words. Repetition q occupies words 24*q to 24*q + 23.
+Lanes 0 and 1 of round j's mask beat (c_j0 and c_j1) go to word 24*q + 2*(j-1), and lanes 2 and 3 to the word after
+it. The layout does not depend on n, because LOAD_MASK always takes 12 beats.
+
+Both macros sit behind wrappers (scu_sram_256x128 and scu_sram_128x64) that register the read data, two edges after
+the request. Every simulation, RTL and netlist alike, uses the project's plain-overwrite models of both macros, because
+the kit's model of fakeram_256x128 ORs a write into the old word and drives X while it is not enabled.
+
+Multiplier schedule and throughput
+----------------------------------
+
+The number of multipliers in a slice is the parameter MULTIPLIERS (3 by default, 2 as the fallback if trial synthesis
+runs large). The multipliers are shared between fold and evaluation on a fixed schedule for each kind of round. Three
+multiplier latencies lie on a pair's path (the fold, A(t)*B(t) and the product with eq(t)), so the schedule overlaps
+about five pairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - MULTIPLIERS
+     - Round
+     - Multiplications a pair
+     - Cycles a pair
+     - Slots
+     - Slots used
+   * - 3
+     - 1
+     - 6
+     - 2
+     - 6
+     - 100%
+   * - 3
+     - 2 and later
+     - 14 (8 fold, 6 evaluation)
+     - 5
+     - 15
+     - 93%
+   * - 2
+     - 1
+     - 6
+     - 3
+     - 6
+     - 100%
+   * - 2
+     - 2 and later
+     - 14
+     - 7
+     - 14
+     - 100%
+
+At n = 12 a slice has 512 pairs in round 1 and 256 + 128 + ... + 1 = 511 pairs in rounds 2 to 10. With three
+multipliers it spends 512*2 + 511*5 = 3,579 cycles on pairs. The specification's limit is 4,200 core cycles from the
+acknowledgment of the START write to the last result beat, so 621 cycles remain, or 51 for each of the twelve round
+trips. With two multipliers the pairs take 512*3 + 511*7 = 5,113 cycles, the same allowance gives 5,725, and the limit
+for MULTIPLIERS = 2 is 5,750.
+
+The table below fills the allowance. L_m is the multiplier latency (MODMUL_LATENCY, 4 in the present RTL package),
+P and B are the two latency limits derived below, X_o is the time from the round polynomial FIFO to the
+edge that takes the beat on tr_poly, and H is the one network cycle in which the workload returns each challenge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+     - Basis
+   * - Pairs in rounds 1 to 10
+     - 3,579
+     - exact
+   * - Slice pipeline after the last pair, 10 * (12 + 3*L_m)
+     - 240
+     - estimate
+   * - FOLD_LAST and round n - 1 in the top, 24 + 3*L_m
+     - 36
+     - estimate
+   * - Round n in the top, 19 + 3*L_m
+     - 31
+     - estimate
+   * - Partials to the round polynomial FIFO, 12 * P
+     - 108
+     - limit, P = 9
+   * - Round polynomial out and challenge back, 12 * (X_o + H)
+     - 72
+     - estimate, X_o = 5 and H = 1
+   * - Challenge to the slices, 11 * B, and 4 for the last challenge
+     - 92
+     - limit, B = 8
+   * - Final folds, claim and result beats, 15 + 3*L_m
+     - 27
+     - estimate
+   * - Total
+     - 4,185
+     - against 4,200
+
+The slice pipeline (12 + 3*L_m) counts the command register, the address, two edges of SRAM read, the bank mux, the
+difference, the fold product, the fold sum, the extension, the two evaluation products, the subtraction of C, the
+accumulate and the output register. At both latency limits the job fits with only 15 cycles to spare. You should
+therefore aim the two paths at their expected 5 and 6 cycles, which returns 70 cycles. Each further stage of
+multiplier latency costs about 39 cycles a job (three in each round and in the final step), so L_m = 5 fits only if P
+and B come in below their limits.
+
+Latency paths
+~~~~~~~~~~~~~
+
+The four slices finish a round in the same cycle, because they run the same schedule on the same L. From their
+registered pt_data the sum unit takes 5 cycles to the round polynomial FIFO: an input register, a two-level adder tree,
+the addition of the mask term and the FIFO write. The specification's limit P is 9 cycles, mask included. The mask term
+is ready before the partials. P_j needs m_(j-1)(r_(j-1)), three dependent products and three additions, or about
+3*(L_m + 1) + 3 = 18 cycles after r_(j-1) reaches the top, while even a one-pair round takes 24 cycles in the slice.
+
+A challenge is written into the challenge FIFO by the net_clk edge that accepts it. Its write pointer needs up to three
+core edges to pass the two synchronizer stages. The engine then pops and reduces the value in one cycle, the register
+that drives the slices takes it in the next, and the slice's port register in the one after, 6 cycles in all against
+the specification's limit B of 8. The two spare cycles allow one more register stage across the spine.
+
+Slice floorplan
+---------------
+
+Outline
+~~~~~~~
+
+The aspect limit decides the SRAM arrangement. Eight standing SRAMs in one row, with a 9 um pin channel in each
+face-to-face pair, are 8*16.72 + 4*9 = 170 um wide. For the area below that slice would be 112.6 um tall, an aspect of
+1.51, over the specification's 1.5. Two rows of four are 4*16.72 + 2*9 = 84.9 um wide and 2*84 = 168 um tall, and the
+slice is derived from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - SRAM area
+     - 8 * 16.72 * 84 um
+     - 11,236 um2
+   * - Standard-cell area
+     - 27,000 cells at about 0.15 um2 (scan flops, taps, buffers and clock tree, no fill or decap)
+     - about 4,100 um2
+   * - Core area less the SRAMs
+     - 4,100 / 0.52
+     - 7,885 um2
+   * - Height
+     - two rows of 84 um and 1 um at each end
+     - 170 um
+   * - Width
+     - (11,236 + 7,885) / 170 = 112.5 um, rounded up
+     - 114 um
+   * - Aspect
+     - 170 / 114
+     - 1.49
+   * - Utilization at 114 x 170 um
+     - 4,100 / (19,380 - 11,236)
+     - 50%
+
+At 114 x 170 um the 52% target corresponds to 4,235 um2, or about 28,200 cells. The outline is fixed at RTL freeze from
+the frozen cell area.
+
+The SRAMs are placed on the side away from the spine. Each face-to-face pair holds the two banks of one table, with the
+macros' pin edges facing across a shared 9 um channel. The channel holds the bank mux, the read and write registers and
+the hold buffers of both macros, about 200 um2 of cells (estimate), so the channels run at about 25% and the rest of
+the logic at about 65% of its area. You can let the fold lanes spill into the channels. The fold, evaluation and
+accumulate datapath fills the 29 um strip between the SRAMs and the pin edge.
+
+The macro's Liberty gives 50 ps of hold at its inputs, 55 ps with the 10% derate of a typical-only model. With the 8 ps
+hold uncertainty and about 38 ps of clock-to-output from the launching register at the fast corner (after the 5% early
+derate), about 25 ps must be added. HB1xp67 gives about 13 ps at the fast corner, so each of the 138 inputs of a macro
+needs two to three hold buffers, up to 3,300 cells a slice (estimate).
+
+Pins and tracks
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Pins
+   * - Clock and reset
+     - core_clk, rst_n
+     - 2
+   * - Load
+     - ld_valid, ld_table[1:0], ld_addr[7:0], ld_data[127:0]
+     - 139
+   * - Round control
+     - rc_valid, rc_op[1:0], rc_log_size[3:0], rc_challenge[30:0]
+     - 38
+   * - Output
+     - pt_valid, pt_final, pt_data[127:0]
+     - 130
+   * - Test
+     - test_mode, scan_en, scan_in[1:0], scan_out[1:0]
+     - 6
+   * - Total
+     -
+     - 315
+
+In the slice's own frame the pins are at the north end of the east edge. That edge is vertical, so the pins are on M6,
+which is horizontal in ASAP7 with a 64 nm pitch (M5 is vertical with a 48 nm pitch). With a free track between
+neighbours for the top's access, a pin takes 0.128 um, and the 315 pins need 40.3 um of edge. The pin group spans the
+north 60 um of the edge, which offers 937 M6 tracks or 468 pin positions. The pins use 67% of them, and the rest leaves
+room for the M6 straps. M4 (48 nm) offers another 1,250 tracks in the same 60 um if the group must be shorter.
+
+Inside the slice, each bank pair exchanges about 270 wires with the datapath: a 128-bit read bus after the bank mux, a
+128-bit write bus, the address and a few controls. The SRAMs obstruct only M1 to M4, so these buses cross them on M5
+and M6. Over one 84 um row M6 offers 1,312 tracks for the two pairs' 540 wires (41%), and over the 84.9 um SRAM block
+M5 offers 1,768 tracks.
+
+Cluster floorplan
+-----------------
+
+Outline and slices
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Parts
+     - Size
+   * - East-west
+     - 6 um edge, 114 um slice, 60 um spine, 114 um slice, 6 um edge
+     - 300 um
+   * - North-south
+     - 4 um edge, 170 um slice, 12 um channel, 170 um slice, 4 um edge
+     - 360 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Position
+     - Orientation
+     - Pin group
+   * - u_slice0
+     - north-west
+     - MX
+     - south end of its east edge
+   * - u_slice1
+     - north-east
+     - R180
+     - south end of its west edge
+   * - u_slice2
+     - south-west
+     - R0
+     - north end of its east edge
+   * - u_slice3
+     - south-east
+     - MY
+     - north end of its west edge
+
+Every pin group therefore faces the spine near the cluster's middle row. The channel between the two slices on each
+side is 12 um, the specification's maximum.
+
+The spine's width is set by the PLL. The PLL is 30 um wide along its pin edge and 36 um tall, so with its 10 um halo it
+takes 50 x 56 um, and a 60 um spine leaves 5 um on either side. The top's 18,000 cells, about 2,700 um2, fill only 15%
+of the 18,400 um2 of spine left by the PLL and the mask store, so the spine is sized by the PLL and its buses and never
+by its cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - North end of the spine
+     - Stream pins and the net_clk side of the load and result FIFOs
+   * - Middle of the spine
+     - Job engine, sum, mask unit and store, final rounds, the core side of every FIFO, the registers that drive the
+       slices
+   * - West channel
+     - Transcript wires and their port registers
+   * - South end of the spine
+     - PLL with its halo, clock mux and root of the core clock tree, register port, reset and scan pins
+
+Cluster pins
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Tracks offered
+   * - North, spine
+     - ld_*, rs_*, net_clk, net_rst_n
+     - 263
+     - M7 625 outside the network's bands, M5 1,250
+   * - West, channel
+     - tr_poly_*, tr_chal_*
+     - 132
+     - M6 187, M4 250
+   * - South, spine
+     - reg_*, ref_clk, reg_clk, core_rst_n, reg_rst_n, test_mode, scan_en, scan_in[11:0], scan_out[11:0]
+     - 103
+     - M7 625 (allowed over the PLL)
+
+At two tracks a pin every edge has room. The west channel is the tightest, at 132 pins in 218 positions (61%). The
+transcript wires follow the same two layers along the channel to the spine, because the slices own M1 to M6 on either
+side.
+
+Routing across the spine
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip's network crosses the cluster on M7 and reserves a third of its tracks. The top's floorplan places the M7
+blockages in narrow bands that repeat across the width, so that the spine keeps two thirds of its tracks. A single
+band over the spine would leave it none. The spine's 60 um offer 937 M7 tracks at 64 nm, 625 of them outside the
+bands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Vertical bus
+     - Wires
+     - Runs between
+   * - Load beats from the north FIFO
+     - 128 and about 8 pointer and control wires
+     - north end and middle
+   * - Result beats to the north FIFO
+     - 129 and about 8
+     - middle and north end
+   * - Load words to the slices' driving registers
+     - 139
+     - middle and each pin group
+   * - Round control to the slices' driving registers
+     - 38
+     - middle and each pin group
+   * - Slice outputs
+     - 130 a slice
+     - each pin group and the sum unit
+   * - Register port
+     - 73 and about 6
+     - south end and middle
+   * - Test
+     - 26
+     - south end and the chains
+
+The worst cut crosses the spine beside the north slices' pin groups. It carries both stream buses, the load and round
+control buses to the north pair and the north pair's outputs, about 136 + 137 + 139 + 38 + 260 + 10 = 720 wires. M7
+alone would be 115% full there, so about 100 of them must run on M5, which offers 1,250 tracks of which about half are
+left by the spine's own cells (estimate). The two layers together are about 58% full. Beside the PLL the halo blocks
+M1 to M5 over 50 of the 60 um, which leaves 208 M5 tracks and the 625 of M7. Only the 103 south-edge wires and the
+PLL's own pass there, because the pin groups sit near the middle row.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - core_clk period
+     - 888.9 ps
+   * - Setup uncertainty, including 12 ps of PLL jitter
+     - 25 ps
+   * - Usable for a one-cycle path
+     - 863.9 ps
+   * - Cell and wire delay at the 5% late derate
+     - 822.8 ps
+   * - Hold uncertainty
+     - 8 ps
+
+Slice ports
+~~~~~~~~~~~
+
+Every functional slice input is driven by a register in the top and taken by a register in the slice, and every
+output leaves a register in the slice and is taken by a register in the top. The budgets split the usable 863.9 ps
+between the levels, counted from the mean clock arrival at the slice's registers. The top keeps 500 ps, which covers
+its register's clock-to-output (about 90 ps at the slow corner), up to 120 um of repeated wire (about 150 ps) and setup
+(about 20 ps). The slice keeps 888.9 - 25 - 500 = 363.9 ps, about 347 ps after the derate, for an input buffer and its
+port register, or for the register and an output buffer (about 120 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Delay outside the slice, max
+     - Min
+     - Left inside the slice
+   * - rst_n, ld_*, rc_*
+     - in
+     - 0.50 ns
+     - 0
+     - 363.9 ps to the port register's setup
+   * - pt_*
+     - out
+     - 0.50 ns
+     - 0
+     - 363.9 ps from the clock
+   * - test_mode, scan_en, scan_in
+     - in
+     - 40% of the clock's period
+     - 0
+     - unregistered
+   * - scan_out
+     - out
+     - 40% of the clock's period
+     - 0
+     - unregistered
+
+The port registers are placed next to their pins and must meet the sign-off's skew bound against the slice's mean clock
+arrival, because the budgets count from that mean. test_mode and scan_en are constant in each mode.
+
+Accumulate and SRAM read
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice accumulates s0, s2 and s3 in a one-cycle loop. For canonical s and x, s + x >= p exactly when s + x + 1
+reaches 2^31. The loop therefore forms s + x and s + x + 1 together, and bit 31 of the second selects it, whose low 31
+bits are then the reduced sum. The loop is the register's clock-to-output (about 90 ps), a 32-bit add with both carries
+(about 160 ps), a 2-to-1 mux (about 25 ps) and setup (about 20 ps), some 300 ps against 822.8 ps (estimate).
+
+The SRAM's clock-to-output is 218 ps in its typical-only Liberty, or 240 ps with the 10% derate that sign-off applies.
+With about 20 ps of wire in the channel and 20 ps of setup at the wrapper's read register the read takes about 280 ps,
+which leaves more than 550 ps (estimate). Its input setup is 50 ps, or 55 ps derated.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period in func
+     - Period in shift
+     - Logic
+   * - core_clk
+     - PLL output (9 x ref_clk) through the clock mux
+     - 888.9 ps
+     - 10 ns (ref_clk)
+     - Slices, engine, sum, mask, final rounds, core side of every FIFO
+   * - net_clk
+     - port, north
+     - 1.0 ns
+     - 10 ns
+     - Streams, transcript link, network side of every FIFO
+   * - reg_clk
+     - port, south
+     - 4.0 ns
+     - 10 ns
+     - Register port, PLL control, reset controller
+   * - ref_clk
+     - port, south
+     - 8.0 ns
+     - 10 ns
+     - PLL reference
+
+core_clk is a generated clock at the PLL's CLKOUT, FBDIV times ref_clk (9 at reset). The clock mux (u_clock_mux) after
+the PLL selects ref_clk when test_mode is 1, and the root of the core clock tree is at the mux in the south end of the
+spine. test_mode is constant in each mode, so the mux needs no glitch-free switching. The PLL needs its divider stable
+20 ns before its enable rises, and the PLL control raises EN_ACTIVE 8 reg_clk cycles (32 ns) after the last divider
+change, which leaves 12 ns. Every PLL pin is timed against the project's Liberty of the PLL or has a written exception.
+
+net_clk and reg_clk are asynchronous to core_clk and to each other. Data crosses in four asynchronous FIFOs with Gray
+pointers (load, result, round polynomial and challenge), register commands cross in a four-phase handshake with held
+data, and a few levels (core-down, LOCK) cross alone. Every synchronizer has two stages inside scu_sync, and every
+crossing is bounded by a set_max_delay of one period of the faster clock, with set_false_path -hold. *Clocks, resets
+and crossings* lists each crossing.
+
+Synchronizer MTBF
+~~~~~~~~~~~~~~~~~
+
+The MTBF of a two-stage synchronizer is e^(t_r/tau) / (T0 * f_clk * f_data). The kit gives no metastability data, so
+the figures assume tau = 15 ps and T0 = 100 ps for a 7 nm flop at the slow corner (0.63 V, 100 C). The resolution time
+t_r is the capturing period less the clock-to-output (about 90 ps) and setup (about 20 ps) of DFFHQNx1 at the slow
+corner, and less the 25 ps of uncertainty. A Gray pointer changes one bit a write, so its data rate is the write rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Capturing clock
+     - t_r
+     - f_data
+     - MTBF
+   * - net_clk to core_clk, FIFO pointers
+     - core_clk
+     - 754 ps
+     - 1 GHz
+     - 1.9e6 years
+   * - core_clk to net_clk, FIFO pointers
+     - net_clk
+     - 865 ps
+     - 1.125 GHz
+     - 3.1e9 years
+   * - reg_clk to core_clk, command request
+     - core_clk
+     - 754 ps
+     - 125 MHz
+     - 1.5e7 years
+   * - core_clk to reg_clk, acknowledge
+     - reg_clk
+     - 3,865 ps
+     - 125 MHz
+     - beyond 1e90 years
+
+A chip has 64 net-to-core pointer synchronizers (four a cluster), so its MTBF is about 30,000 years. The figure is
+sensitive to tau. At tau = 20 ps the net-to-core synchronizer falls to about 7 years, so the flop's tau at the slow
+corner must be confirmed before tape-out. A third stage on the net-to-core pointers would then restore the margin, at
+the cost of one cycle of the 8-cycle challenge path.
+
+Resets
+~~~~~~
+
+Each reset input is asserted asynchronously and released synchronously inside the cluster. *Caserta-SCU interface*
+(Resets) gives their effect at the ports, and *Clocks, resets and crossings* gives the sequence in each domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Resets
+     - Effect when asserted alone
+   * - reg_rst_n
+     - 4 reg_clk cycles (16 ns)
+     - Register port, CFG, PLL_CTRL, ERR_DOWN, ERR_PLL, reset controller
+     - Disables the PLL, so the core goes down and a job is aborted
+   * - core_rst_n
+     - 2 ns
+     - Engine, slices, mask unit, core side of every FIFO
+     - Aborts a job
+   * - net_rst_n
+     - 4 net_clk cycles (4 ns)
+     - Network side of the link and of every FIFO
+     - Empties every FIFO and aborts a job
+
+The reset controller runs in reg_clk, which does not depend on the PLL. It captures core_rst_n low, LOCK low or
+EN_ACTIVE low asynchronously and raises CORE_DOWN. The network side closes its ports within 3 net_clk cycles, and the
+core's reset is asserted 4 reg_clk cycles (16 ns) after CORE_DOWN rises. The ports are therefore closed at least 13 ns
+before the core clears its FIFO pointers, so no stale beat can be offered and no load beat taken while the core is in
+reset. CORE_DOWN stays set for at least 16 reg_clk cycles and clears once its causes have been gone for 4 reg_clk
+cycles. The core leaves reset 4 core_clk cycles later with ABORTED set.
+
+Power and IR drop
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - SRAMs
+     - 3 mW each, 24 mW a slice, 99 mW a cluster
+   * - SRAM density over a slice
+     - 24 mW / 0.0194 mm2 = 1.24 W/mm2
+   * - Density the mesh is sized for
+     - about 3 W/mm2 (0.32 W over the cluster)
+   * - Current a VDD bump (50 um grid, 2,500 um2 each) at 3 W/mm2 and 0.7 V
+     - 10.7 mA
+   * - PLL
+     - 6 mW on VDDPLL, 8.6 mA from two bumps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - Part
+     - Limit
+     - At 0.7 V
+   * - VDD and VSS
+     - inside a slice
+     - 1%
+     - 7 mV
+   * - VDD and VSS
+     - from the bumps to the slice pins and top cells
+     - 2%
+     - 14 mV
+   * - VDDPLL
+     - from its two bumps to the PLL
+     - 2%
+     - 14 mV
+
+The drops of the two levels add, so the split gives the specification's 3% across both. At 10.7 mA a bump, the path
+from a bump to the farthest slice pin that it serves (about 35 um away) must stay below 1.3 ohm. VDDPLL must stay below
+1.6 ohm from its two bumps, and it joins no other net. Sign-off takes each bump as source points on the M9 straps under
+its 16 um pad, because one point a bump overstates the drop by about half.
+
+Each slice has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The M5 straps join the SRAMs' M4
+supply stripes where they cross them. The top adds M7 straps where it joins M6 to M8, an M8 and M9 mesh over the whole
+cluster, and rails and straps in the spine. VDD and VSS bumps lie on a 50 um grid for each rail, the rails offset by
+half a pitch.
+
+Modes and test
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - core_clk from the PLL, net_clk, reg_clk and ref_clk as above
+   * - shift
+     - 1
+     - 1
+     - every clock at 10 ns (100 MHz), core_clk taken from ref_clk
+
+Scan is full, with mux-D scan flops (SDFH) and synchronous resets, because no ASAP7 scan flop has an asynchronous reset.
+Only the first stages of the synchronizers and the core's reset synchronizer (DFFASRHQNx1 cells, bypassed in test_mode)
+are left off the chains. The slices' test ports are never registered and run from the top's ports through buffers
+only, so that shift cannot load them from chain data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Logic
+   * - scan_in and scan_out [7:0]
+     - core_clk
+     - two a slice, slice s on bits 2s and 2s + 1
+   * - [9:8]
+     - core_clk
+     - top core logic
+   * - [10]
+     - net_clk
+     - network side
+   * - [11]
+     - reg_clk
+     - register port, PLL control and reset controller
+
+A chain never mixes clocks. Clock gates are ICG cells, inserted by synthesis or behind scu_clock_gate, with their test
+enable tied to test_mode. SLVT cells may make up at most 32% of the cells of each level.
+
+Sign-off
+--------
+
+The project is signed off by the installed ``signoff`` command, with one configuration a level (scu_slice and scu_top),
+each of which includes that level's locked limits. Only SIGNOFF PASS counts. The project also needs Yosys with its
+built-in slang reader, OpenROAD, KLayout and Icarus Verilog. Its own short scripts cover the scan shift simulation
+through every chain, the four-state simulation after reset, flat timing across both levels, the PLL rules, and each
+target that the command does not measure.

@@ -1,0 +1,319 @@
+Verification
+============
+
+The cluster is verified at its ports by one self-checking testbench, scu_top_tb, which drives scu_top (instance dut)
+with the three clocks, the three resets, the two streams, the transcript link and the register port. Every value that
+the cluster returns is compared with a bit-exact reference model of the job, and every protocol rule of the interface
+specification (Caserta-SCU interface) is checked by the testbench in every cycle. The testbench does not look inside
+dut. The only internal control it uses is the PLL model's ``scu_pll_sim_pkg::force_unlock``, which takes LOCK away.
+
+Reference model
+---------------
+
+model/scu_model.py (Python 3.11, standard library only) computes a job exactly as the specification states it (Jobs,
+Round polynomial, Results): raw 32-bit inputs reduced modulo p on entry, the folds, the round sums at 0, 2 and 3, the
+mask term M_j(t), G(r) and the masked claim. It also holds the register-level rules (class Registers): which command
+is accepted in which state, which error bit a refusal sets, and what an abort, a core reset or reg_rst_n does to
+STATUS, CFG and PLL_CTRL.
+
+The model checks itself as a verifier would. For every job it also computes the value at 1 of each round polynomial
+and confirms that g_1(0) + g_1(1) equals the claimed sum over the hypercube of the masked function, that
+g_j(0) + g_j(1) = g_(j-1)(r_(j-1)) and that g_n(r_n) is the masked claim. The final evaluations are checked against a
+direct multilinear extension. tests/test_model.py holds hand-computed cases (one round with n = 1, two mask rounds with
+n = 2) and the rules above. Run it with ``python3 -m pytest tests/test_model.py``, or with ``python3
+tests/test_model.py`` where pytest is not installed.
+
+Cases
+-----
+
+tests/gen_cases.py runs the model and writes the testbench's inputs and expected values into tests/cases/ as
+``$readmemh`` files. Each file starts with a comment line naming its generator and seeds. The seeds are fixed (2024 for
+the masks, 1000 plus the job index for each job), so you regenerate identical files with ``python3
+tests/gen_cases.py``. About 5% of all inputs are edge values (0, 1, p - 1, p, p + 1, 2^31, 2^32 - 1), and some
+challenges are p or 2^32 - 1, so reduction on entry is exercised.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - jobs.hex
+     - One line a job: q in bits 10:8, n in bits 3:0
+   * - masks.hex
+     - 12 mask beats for each repetition 0 to 4, in load order
+   * - tables.hex
+     - 2^n load beats a job (eq, A, B, C), jobs one after another
+   * - challenges.hex
+     - 12 raw challenges a job (rounds above n are 0)
+   * - polys.hex
+     - 12 expected tr_poly beats a job (96 bits)
+   * - results.hex
+     - 2 expected rs beats a job (128 bits)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job
+     - n
+     - q
+     - Used by
+   * - 0
+     - 12
+     - 0
+     - workload
+   * - 1 to 5
+     - 8
+     - 0 to 4
+     - repetitions
+   * - 6, 7
+     - 12
+     - 1, 2
+     - repetitions
+   * - 8
+     - 4
+     - 3
+     - repetitions, abort, reset_minimum
+   * - 9
+     - 8
+     - 2
+     - backpressure, reset_alone, abort
+   * - 10
+     - 4
+     - 0
+     - reset_alone, reset_minimum, pll_loss, conflicts
+   * - 11
+     - 6
+     - 1
+     - reset_alone, reset_minimum, pll_loss, conflicts
+   * - 12
+     - 5
+     - 4
+     - backpressure, conflicts
+   * - 13
+     - 7
+     - 0
+     - backpressure, abort
+   * - 14
+     - 10
+     - 3
+     - reset_alone, abort
+   * - 15
+     - 9
+     - 1
+     - abort
+
+Testbench
+---------
+
+tb/scu_top_tb.sv runs ref_clk at 125 MHz, net_clk at 1 GHz and reg_clk at 250 MHz, with the phases of net_clk and
+reg_clk drawn from the seed. The core clock comes from the PLL model at ref_clk times FBDIV. Inputs change 100 ps
+(network side) or 500 ps (register port) after the clock edge, and outputs are sampled at the edge. Causes of abort are
+applied at arbitrary times, 13 ps off any edge, so that a reset never meets a clock edge in the same time step.
+
+One process owns the network side. In every net_clk cycle it takes load beats from a queue, offers challenges, drives
+tr_poly_ready and rs_ready, compares every round polynomial and result beat with the expected files, and answers each
+taken round polynomial with its challenge. Stalls are set per run: idle cycles and long gaps on ld_valid, random and
+long low periods of tr_poly_ready and rs_ready, and late challenges. Register accesses, register-level operations
+(command, STATUS polling, expected reads) and job steps (loads, START, recovery) each run in their own service process
+and are called through short tasks. Verilator inlines a task at every call site, and without the service processes the
+testbench takes about an hour to compile.
+
+The testbench keeps its own view of the link. It is open in normal operation. An abort cause makes it aborting and,
+after a margin, closed, until CLEAR is accepted. The margin covers the time in which the specification lets beats still
+move while the abort travels to the network side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Link closed from
+     - Reason
+   * - ABORT
+     - 6 ns after reg_ack
+     - reg_rdata already shows ABORTED, and the network side learns of it through a synchronizer
+   * - core_rst_n, LOCK loss, EN_ACTIVE low
+     - 16 ns after the cause
+     - CORE_DOWN rises in reg_clk and the network side closes within 3 net_clk cycles, and the core's own reset
+       follows 16 ns after CORE_DOWN
+   * - reg_rst_n
+     - 28 ns after the cause
+     - reg_rst_n must first drop EN_ACTIVE through the register port's reset
+   * - net_rst_n
+     - 50 ps after the cause
+     - the network side is itself in reset
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule (interface specification)
+   * - Every tr_poly and rs beat equals the model's, in order, with rs_last on the second result beat only
+     - Round polynomial, Results
+   * - tr_poly_valid and rs_valid with their data are held until taken, except while net_rst_n is low
+     - Streams
+   * - While net_rst_n is low, ld_ready, tr_chal_ready, rs_valid and tr_poly_valid are low
+     - Resets
+   * - While the link is closed, ld_ready and tr_chal_ready are low and no new tr_poly or rs beat is offered (the one
+       already offered stays)
+     - Abort, Resets
+   * - While open, ld_ready is high only with load beats owed, tr_chal_ready only with a taken and unanswered round
+       polynomial, a round polynomial is offered only after the previous one was answered, and result beats only after
+       the last challenge
+     - Streams, Jobs
+   * - reg_ack rises only while reg_req is high, within 24 reg_clk cycles of reg_req, falls within 24 cycles of
+       reg_req falling, and is low while reg_rst_n is low
+     - Register port, Resets
+   * - Every STATUS value has undefined bits clear, and bits 15 to 0 read as ABORTED alone while CORE_DOWN is set
+     - STATUS
+   * - An accepted command sets no new error bit, and a refused one sets exactly its own (ERR_CONFIG ahead of ERR_STATE)
+     - CTRL
+   * - ABORT leaves ABORTED without BUSY, START leaves BUSY without TABLES_LOADED or DONE, an accepted load clears DONE,
+       CLEAR clears ABORTED and every error bit
+     - CTRL, STATUS
+   * - After every abort, STATUS shows ABORTED alone among the job bits and MASK_LOADED as expected (cleared by a core
+       reset, kept otherwise), and CLEAR is accepted once offered beats are taken
+     - Abort
+   * - Reset values of ID, CFG, PLL_CTRL and STATUS after power-up and reg_rst_n
+     - Registers, Resets
+   * - A watchdog (400 us of simulated time, +watchdog_ns=N) and a time limit on every wait
+     - Register port (24-cycle bound), and no hang anywhere
+
+Runs
+~~~~
+
+Each run is selected with +test=NAME, and +seed=N changes the phases of the clocks, the stalls and the points at which
+resets and aborts strike. A run ends with BENCH PASS, or with BENCH FAIL lines and a count. Times are the simulator's
+wall time on the RTL (Verilator 5.046, one thread).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does
+     - Covers
+     - Time
+   * - +test=workload
+     - One repetition at n = 12 with no back-pressure, each challenge offered in the net_clk cycle after its round
+       polynomial is taken. Prints FIGURE sumcheck_cycles (core cycles of 0.8889 ns from the acknowledgment of the
+       START write to the last result beat) and FIGURE workload_start_ns and workload_end_ns for the power window.
+     - Throughput, R1, R2
+     - 0.4 s
+   * - +test=repetitions
+     - Repetitions 5 to 7 refused with ERR_CONFIG (LOAD_MASK and START), the five masks loaded once in the order 2, 0,
+       4, 1, 3, then five repetitions at n = 8, two at n = 12 and one at n = 4, tables reloaded for each
+     - R2, R3
+     - 1.0 s
+   * - +test=backpressure +seed=1, +seed=2
+     - A job at n = 8 with random stalls, then one at n = 5 with tr_poly_ready low for 700 cycles and rs_ready low for
+       the whole job and 2,500 cycles more, then one at n = 7 with long gaps and late challenges
+     - Back-pressure row of Cases where requests meet
+     - 0.5 s each
+   * - +test=reset_alone +seed=1, +seed=2
+     - core_rst_n, net_rst_n and reg_rst_n, each alone, once in mid-load (a beat held) and once mid-round (a challenge
+       offered after it), each followed by a STATUS read in the first reg_clk cycle after the reset, recovery and a
+       full job. Then reg_rst_n alone at its minimum length during a table load with a held beat, which must leave
+       ABORTED set, and a full job.
+     - Resets, R4, R5, R12
+     - 0.5 s each
+   * - +test=reset_minimum +seed=1, +seed=2
+     - Six random sets of causes (core_rst_n, net_rst_n, reg_rst_n, LOCK loss) at their minimum lengths, together or
+       staggered, at a random point of a load or job. Then each of the three resets in every reg_clk cycle of a CTRL
+       write, in every net_clk cycle after a load handshake, and in every net_clk cycle of the last two rounds and the
+       results (the two seeds take alternate cycles, each with a random phase). Then core_rst_n with a result beat
+       stalled, and in every third cycle after the last challenge. Two full jobs end the run.
+     - Resets, R5, R11
+     - 3.3 s each
+   * - +test=abort
+     - ABORT mid-load (a beat held), START refused after it, ABORT mid-round, two full jobs. Then ABORT with a round
+       polynomial offered: it must stay offered, CLEAR is refused until it is taken, its answer is not taken, and the
+       next job's first challenge works.
+     - Abort, R4, R9
+     - 0.5 s
+   * - +test=pll_loss
+     - PLL_CTRL write refused during a job. PLL disabled while idle, with CTRL writes (CLEAR, LOAD_MASK, START, ABORT)
+       completing with ERR_DOWN and CFG, ID and STATUS working, ERR_DOWN held until CLEAR. FBDIV 0 (never locks) and
+       FBDIV 8 with a full job at 1 GHz. LOCK loss mid-round, a LOCK drop of 1.5 ns while idle, and a LOCK loss in
+       each of the first eight reg_clk cycles of a CTRL write, each completed within 24 cycles.
+     - R5, R10
+     - 0.5 s
+   * - +test=conflicts
+     - Every row of Cases where requests meet: the register map, undefined command codes, ABORT while idle,
+       configuration ahead of state, load beats with no load command (kept and used as the first beat of the next
+       load), commands, PLL_CTRL and CFG writes during a stalled load and during a job, START without tables or without
+       a mask, an early challenge, a missing challenge (WAITING), a second challenge for the same round, CLEAR refused
+       with a result beat offered, an unchanged PLL_CTRL write, and ABORT together with core_rst_n
+     - Cases where requests meet, R9
+     - 0.3 s
+
+Building and running
+--------------------
+
+The testbench is built with Verilator as ``verilator --binary --timing --top-module scu_top_tb`` from the project's
+root, on rtl/common/scu_pkg.sv, the rest of rtl/common, rtl/slice (its package first), rtl/top without the port-only
+scu_pll.sv, the SRAM and PLL models in sim/ (scu_pll_sim_pkg.sv ahead of scu_pll_model.sv), the kit's cell model file
+that defines ICGx1_ASAP7_75t_R and DFFASRHQNx1_ASAP7_75t_R (asap7sc7p5t_SEQ_RVT_TT_220101.v in the platform's
+verilog/stdcell folder), and tb/scu_top_tb.sv. Build products go under build/bench/. The binary reads tests/cases/
+relative to the working directory, so you run it from the project's root, for example ``build/bench/rtl/obj/Vscu_top_tb
++test=abort``. A +period_ns argument is accepted and ignored, since the testbench keeps the specified clock periods.
+
+The eleven runs take about 11 s together when they pass, well under the 40 s allowed.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Value on the RTL
+     - Limit
+   * - sumcheck_cycles
+     - +test=workload
+     - 4,002 core cycles
+     - 4,200 (Throughput)
+
+Open misses
+-----------
+
+Three runs fail on the RTL: +test=reset_minimum with both seeds and +test=conflicts. A core_rst_n pulse of 2 ns (3 ns
+in +test=conflicts) is not captured when it holds no rising reg_clk edge. STATUS then shows no ABORTED and keeps
+MASK_LOADED, a load window opened by a command that met the pulse stays open (ld_ready high), and in +test=reset_minimum
+a job hit with its result beat stalled goes on to DONE and offers its second result beat. The specification gives
+core_rst_n a minimum low time of 2 ns and requires the reset controller to capture it however short (Resets), so the
+tests stay as they are. With pulses of 4.5 ns both runs pass, which shows that nothing else in them fails today.
+
+Checks seen to fail
+-------------------
+
+Each class of check has been seen to fail on a bad input: a flipped bit in one expected round polynomial and one
+expected result beat (both reported), a stand-in for dut that raised tr_chal_ready before its round polynomial was
+taken, a stand-in that raised a port while net_rst_n was low, the RTL fault above (closed-link, MASK_LOADED and
+STATUS checks), an unknown +test name, and a watchdog shorter than the run. tests/test_model.py includes a transcript
+with one wrong value, which the model's verifier check rejects.
+
+What is not covered
+-------------------
+
+* The testbench runs the RTL in zero-delay simulation. A hazard that needs delay on a crossing, such as a FIFO pointer
+  seen before CORE_DOWN (R11), cannot show, and it rests on the timing sign-off of that crossing. The testbench checks
+  only that no beat moves once the link is closed.
+* Beats that move inside the margins after an abort cause (6 ns, 16 ns, 28 ns) are not judged, and the beats that are
+  taken and dropped after an abort are only checked to be the beat that was already offered.
+* The 8-cycle delay of EN_ACTIVE after a divider change or after reg_rst_n, and the 20 ns between FBDIV and EN at the
+  PLL, are not measured, and the PLL model does not check that setup. The minimum of 16 reg_clk cycles of CORE_DOWN is
+  seen only through STATUS polling, not to the cycle.
+* WAITING is checked only while a challenge is owed after its round polynomial was taken, not while the polynomial
+  waits in the FIFO.
+* Three readings the specification leaves open are not tested: a CTRL write of code 0, 6 or 7 while the core is down
+  (ERR_CONFIG or ERR_DOWN), START while CFG holds a LOG_SIZE outside 4 to 12, and MASK_LOADED after an aborted reload
+  of a repetition that was already loaded.
+* A command that meets a core reset is accepted with any outcome, because the specification does not fix whether it
+  reached the core first. Only its completion within 24 cycles is checked.
+* test_mode, scan_en, scan_in and scan_out are held low and not checked. Scan is covered by the scan shift simulation.
+* Clocks run at their nominal periods with seeded phases only. Only FBDIV 0, 8 and 9 are run.
+* These runs have been run on the RTL only. Gate-level runs, coverage and mutants belong to sign-off and have not been
+  run with this testbench.
