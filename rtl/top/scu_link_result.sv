@@ -1,0 +1,81 @@
+// Result stream
+
+module scu_link_result (
+  input  logic         net_clk,
+  input  logic         net_reset,
+  input  logic         net_clear,
+  input  logic         net_active,
+  input  logic         net_open,
+  input  logic         port_enable,
+  output logic         rs_valid,
+  input  logic         rs_ready,
+  output logic [127:0] rs_data,
+  output logic         rs_last,
+  output logic         net_empty,
+
+  input  logic         core_clk,
+  input  logic         core_clear,
+  input  logic         core_active,
+  input  logic         core_aborted,
+  output logic         core_rs_ready,
+  input  logic         core_rs_push,
+  input  logic [127:0] core_rs_data,
+  input  logic         core_rs_last,
+  output logic         core_empty
+);
+
+  localparam int ADDR_WIDTH = 2;
+  localparam int DEPTH = 1 << ADDR_WIDTH;
+
+  logic [ADDR_WIDTH:0] used;
+  logic                available;
+  logic [128:0]        read_data;
+  logic                pop;
+  logic                load;
+  logic                valid_q;
+  logic                take;
+
+  // Push result beats from the engine
+  assign core_rs_ready = core_active && !core_aborted && used < DEPTH;
+
+  scu_async_fifo #(.WIDTH(129), .ADDR_WIDTH(ADDR_WIDTH)) u_fifo (
+    .write_clk     (core_clk),
+    .write_clear   (core_clear),
+    .write_enable  (core_rs_push && core_rs_ready),
+    .write_data    ({core_rs_last, core_rs_data}),
+    .write_used    (used),
+    .read_clk      (net_clk),
+    .read_clear    (net_clear),
+    .read_pop      (pop),
+    .read_available(available),
+    .read_data     (read_data)
+  );
+
+  // Offer the next beat, or drop it while closed
+  // An offered beat stays until it is taken, so only the network reset withdraws it.
+  assign take = rs_valid && rs_ready;
+  assign load = net_open && available && (!valid_q || take);
+  assign pop = load || (net_active && !net_open && available);
+
+  always_ff @(posedge net_clk) begin
+    if (net_reset) begin
+      valid_q <= 1'b0;
+    end else if (load) begin
+      valid_q <= 1'b1;
+    end else if (take) begin
+      valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge net_clk) begin
+    if (load) begin
+      rs_last <= read_data[128];
+      rs_data <= read_data[127:0];
+    end
+  end
+
+  assign rs_valid = valid_q && port_enable;
+  assign net_empty = !valid_q && !available;
+  assign core_empty = used == '0;
+
+endmodule
