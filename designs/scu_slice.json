@@ -47,11 +47,13 @@
       "rtl/top/scu_link_result.sv",
       "rtl/top/scu_link_transcript.sv",
       "rtl/top/scu_mask.sv",
-      "rtl/top/scu_pll.sv",
       "rtl/top/scu_reg_if.sv",
       "rtl/top/scu_reset_ctrl.sv",
       "rtl/top/scu_sum.sv",
       "rtl/top/scu_top.sv",
+      "sim/scu_pll_sim_pkg.sv",
+      "sim/scu_pll_model.sv",
+      "sim/fakeram7_128x64.sv",
       "tb/scu_top_tb.sv"
     ],
     "inc": [],

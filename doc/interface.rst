@@ -428,11 +428,12 @@ Each reset input is asserted asynchronously and released synchronously inside th
      - Aborted
 
 A drop of LOCK or of EN_ACTIVE acts as core_rst_n. The reset controller, which runs in reg_clk and does not depend on
-the PLL, captures core_rst_n low, LOCK low or EN_ACTIVE low asynchronously, however short, and raises CORE_DOWN. The
-network side then closes its ports within 3 net_clk cycles. The core itself is reset 4 reg_clk cycles after CORE_DOWN
-rises, so that the network side has closed first. CORE_DOWN stays set for at least 16 reg_clk cycles, and clears once
-core_rst_n, EN_ACTIVE and LOCK have all been high for 4 reg_clk cycles. The core leaves reset 4 core_clk cycles later,
-with ABORTED set, and the network side reopens once both FIFO sides have been flushed.
+the PLL, captures core_rst_n low, LOCK low or EN_ACTIVE low asynchronously, however short, and raises CORE_DOWN within 3
+reg_clk cycles. The network side then closes its ports within 3 net_clk cycles. The core itself is reset 4 reg_clk
+cycles after CORE_DOWN rises, so that the network side has closed first. CORE_DOWN stays set for at least 16 reg_clk
+cycles, and clears 8 to 9 reg_clk cycles after the last of core_rst_n, EN_ACTIVE and LOCK has returned high. The core
+leaves reset 4 core_clk cycles later, with ABORTED set, and the network side reopens once both FIFO sides have been
+flushed.
 
 While net_rst_n is low, ``ld_ready``, ``tr_chal_ready``, ``rs_valid`` and ``tr_poly_valid`` are low, and a beat that
 was offered is withdrawn. While reg_rst_n is low, ``reg_ack`` is low and an access in flight is abandoned; an access

@@ -361,7 +361,7 @@ module scu_reg_if_tb;
     wait_core_up();
     write_register(CTRL, 32'd5, status);
 
-    // Issue case: EN cleared while idle, then commands with the core clock stopped
+    // EN cleared while idle, then commands with the core clock stopped
     write_register(PLL_CTRL, 32'h0000_0009, status);
     repeat (6) @(posedge reg_clk);
     expect_read(STATUS, ST_CORE_DOWN | ST_ABORTED | ST_LOCK, ST_CORE_DOWN | ST_ABORTED, "STATUS with the PLL disabled");
@@ -377,7 +377,7 @@ module scu_reg_if_tb;
     expect_read(STATUS, 32'hffff_ffff, ST_LOCK | ST_ABORTED | ST_ERR_DOWN, "STATUS after the PLL restarted");
     write_register(CTRL, 32'd5, status);
 
-    // Issue case: loss of lock in the middle of accesses
+    // Loss of lock in the middle of accesses
     for (int offset = 0; offset < 12; offset++) begin
       fork
         begin
@@ -403,7 +403,7 @@ module scu_reg_if_tb;
       end
     end
 
-    // Issue case: reg_rst_n during an access aborts the job and sets ABORTED
+    // reg_rst_n during an access aborts the job and sets ABORTED
     write_register(CTRL, 32'd1, status);
     fork
       begin

@@ -1,0 +1,381 @@
+Clocks, resets and crossings
+============================
+
+Caserta-SCU runs in four clocks. The core (job engine, slices, mask store and the core side of every FIFO) runs on the
+PLL output, the stream and transcript ports on net_clk, and the register port with the PLL control and the reset
+controller on reg_clk. The three functional clocks are asynchronous to each other. Data crosses between them in four
+asynchronous FIFOs with Gray-coded pointers and in one four-phase handshake with held data. Every synchronizer is two
+flip-flops in ``scu_sync``.
+
+The core's reset cannot depend on the core clock, because core_clk stops whenever the PLL is disabled or out of lock.
+A reset controller in reg_clk therefore decides when the core is down. It tells the network side first, resets the
+core four reg_clk cycles later through a reset synchronizer that asserts without a clock, and lets the FIFO sides flush
+each other by a request and acknowledge.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Logic
+   * - core_clk
+     - PLL CLKOUT (ref_clk x FBDIV) through ``u_clock_mux``; ref_clk in test mode
+     - 0.8889 ns at FBDIV = 9
+     - engine, slices, mask store, core side of ``u_link`` and ``u_reg_if``, ``u_core_reset_sync``
+   * - net_clk
+     - port
+     - 1.0 ns
+     - network side of ``u_link``, network reset synchronizer
+   * - reg_clk
+     - port
+     - 4.0 ns
+     - ``u_reg_if`` registers and PLL control, ``u_reset_ctrl``
+   * - ref_clk
+     - port
+     - 8.0 ns
+     - PLL reference, and core_clk in test mode
+
+``scu_clock_mux`` is a plain two-input mux. Its select is test_mode, which is held in each mode, so the mux never
+switches while a clock runs and needs no glitch-free structure. The kit has no dedicated clock mux cell. The clock
+gate wrapper ``scu_clock_gate`` holds one ICGx1_ASAP7_75t_R with its SE pin on the test enable.
+
+Resets
+------
+
+Each reset input is asynchronous and active low. reg_rst_n and net_rst_n pass through a two-stage synchronizer in their
+own clock and then act as synchronous resets. The four handshake outputs of the network ports and reg_ack are also
+gated directly by their raw reset, so they drop in the same moment that the reset input falls, before the synchronized
+reset has acted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What a reset of this domain alone does
+   * - reg_rst_n
+     - 4 reg_clk cycles (16 ns)
+     - Resets CFG, PLL_CTRL, ERR_DOWN, ERR_PLL, the register port and the reset controller. EN_ACTIVE drops, so the PLL
+       stops and CORE_DOWN rises. The core, which has no clock by then, is reset four reg_clk cycles after the register
+       reset ends. The job is aborted and the core leaves reset with ABORTED set. reg_ack is low while reg_rst_n is
+       low, and an access in flight is abandoned.
+   * - core_rst_n
+     - 2 ns
+     - Captured asynchronously by the reset controller. CORE_DOWN rises, the network side closes and waits for the
+       core's flush, and the core (including the core side of every FIFO and of the register crossing) is reset four
+       reg_clk cycles later. The job is aborted. An offered tr_poly or rs beat stays offered.
+   * - net_rst_n
+     - 4 net_clk cycles (4 ns)
+     - Resets the network side of the link. ld_ready, tr_chal_ready, rs_valid and tr_poly_valid are low at once, an
+       offered beat is withdrawn, and the network side requests a flush of every FIFO. The core sees
+       ``core_net_reset`` and aborts the job.
+
+The minimum low time of reg_rst_n and net_rst_n covers the two synchronizer stages plus one edge at which the
+synchronous reset acts. Every pipeline and handshake of those domains is reset by that one edge, and the flush of the
+FIFOs runs after the reset by itself, so a longer reset is not needed. core_rst_n only has to reach the asynchronous
+capture flops, which take any pulse.
+
+A loss of LOCK or a drop of EN_ACTIVE acts as core_rst_n. Two causes at once give one down period.
+
+Reset controller
+----------------
+
+``scu_reset_ctrl`` runs in reg_clk. core_rst_n and LOCK each force a chain of two DFFASRHQNx1_ASAP7_75t_R flops
+asynchronously. After the cause ends, the chain releases two reg_clk edges later, so even a pulse of a few picoseconds
+leaves the chain output active for a full cycle. A ``scu_sync`` brings each chain output into reg_clk. EN_ACTIVE and
+the register reset are reg_clk signals and are used directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Timing (reg_clk cycles)
+   * - cause starts to CORE_DOWN rising
+     - 3 (capture, two synchronizer stages, register)
+   * - CORE_DOWN rising to the core reset asserted
+     - 4, or 4 after a register reset ends
+   * - CORE_DOWN high at least
+     - 16
+   * - last cause ends to CORE_DOWN falling
+     - 8 to 9 (4 to bring the release through the chain and the synchronizer, then 4 quiet cycles), or later when
+       the 16-cycle hold has not run out
+   * - CORE_DOWN falling to the core reset released
+     - the core reset releases 4 core_clk edges after its request falls, which is together with CORE_DOWN
+
+``scu_core_reset_sync`` is the only place where a flip-flop output is asserted without a clock. It is a chain of four
+DFFASRHQNx1_ASAP7_75t_R flops, alternately cleared and preset by the reset request so that each QN drives the next D
+without an inverter. The request asserts the core reset at once, even with core_clk stopped, and the core leaves reset
+on the fourth core_clk edge after the request falls. The core uses the output as a synchronous reset. Because its
+assertion is asynchronous to core_clk, a core flop may see the reset one cycle later than its neighbour. That is
+harmless because the reset stays asserted for at least 12 reg_clk cycles, and every core signal that leaves the
+domain does so through a synchronizer. The core-side FIFO pointers are not cleared by the reset itself, only by the
+flush, so the network side never sees them jump.
+
+While test_mode is high the chain is bypassed, and the core reset follows core_rst_n through a two-stage synchronizer
+clocked by core_clk, which is ref_clk in test mode. Scan therefore controls the core reset from the core_rst_n port.
+The six DFFASRHQNx1 cells (``u_reset_ctrl.g_capture[*].u_capture0/1`` and ``u_core_reset_sync.u_stage0`` to
+``u_stage3``) and the first stage of every ``scu_sync`` are kept off the scan chains.
+
+The network side
+----------------
+
+CORE_DOWN reaches the network side through its own synchronizer in ``u_link``. Within three net_clk cycles the side
+closes: ld_ready and tr_chal_ready fall, the window of a running load is dropped, and no new tr_poly or rs beat is
+offered. The core is reset only after that, so the network side never acts on a core pointer that the reset has
+touched. The side stays closed until the core has run its flush after the reset. That can be long after CORE_DOWN
+rose, because the core clock may be stopped while CORE_DOWN is set.
+
+While the engine reports ``core_aborted``, the network side is closed in the same way. It drops the entries of the
+tr_poly and rs FIFOs behind an offered beat, and the core side pops and drops load and challenge entries. An offered
+beat stays offered until the host takes it. ``core_link_clean`` rises when the engine is aborted, the network side has
+reported closed and empty for four core cycles in a row, and the core sees every FIFO empty.
+
+Flush protocol
+--------------
+
+Both sides of the link hold an ``scu_link_flush`` controller, which drives the pointer clear of all four FIFOs on its
+side. A side whose reset acts raises its request and keeps its pointers as they are, because the other side may still
+read them. The other side, on seeing the request, clears its own pointers, stops using the FIFOs and raises its
+acknowledge. On seeing the acknowledge, the requesting side clears its pointers, keeps the request high for two more
+cycles so that the cleared pointers cross before the request falls, and then drops the request. The acknowledging
+side drops its acknowledge, waits two cycles for the pointers to settle, and returns to normal operation. The
+requesting side waits for the acknowledge to fall and two more cycles, and then does the same. Each side leaves its
+flush only after it has seen the other side's request or acknowledge, so a reset of either side always flushes both
+sides. A reset of both sides at once runs both handshakes in parallel.
+
+``core_net_reset`` is high on the core side from the moment the network request is seen until the core's
+acknowledge has completed, so the engine sees a rising edge for every network reset.
+
+Crossings
+---------
+
+The table names the instances inside ``u_link``, ``u_reg_if`` and ``u_reset_ctrl``. Every synchronized source is a
+flip-flop output, and every multi-bit value crosses either as a Gray pointer or as data held stable under a
+synchronized control.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From, to
+     - Scheme
+     - Receiving instance
+   * - FIFO write pointers (load, challenge)
+     - net_clk to core_clk
+     - synchroniser, Gray code
+     - ``u_load.u_fifo.u_write_gray_sync``, ``u_transcript.u_chal_fifo.u_write_gray_sync``
+   * - FIFO read pointers (load, challenge)
+     - core_clk to net_clk
+     - synchroniser, Gray code
+     - ``u_load.u_fifo.u_read_gray_sync``, ``u_transcript.u_chal_fifo.u_read_gray_sync``
+   * - FIFO write pointers (round polynomial, result)
+     - core_clk to net_clk
+     - synchroniser, Gray code
+     - ``u_transcript.u_poly_fifo.u_write_gray_sync``, ``u_result.u_fifo.u_write_gray_sync``
+   * - FIFO read pointers (round polynomial, result)
+     - net_clk to core_clk
+     - synchroniser, Gray code
+     - ``u_transcript.u_poly_fifo.u_read_gray_sync``, ``u_result.u_fifo.u_read_gray_sync``
+   * - FIFO words
+     - write clock to read clock
+     - qualified: loaded only while the synchronized write pointer shows the word
+     - ``core_ld_data``, ``core_chal_data``, ``tr_poly_data``, ``rs_data`` and ``rs_last``
+   * - flush request and acknowledge
+     - both directions
+     - synchroniser
+     - ``u_net_flush.u_remote_sync``, ``u_core_flush.u_remote_sync``
+   * - load window toggle
+     - core_clk to net_clk
+     - synchroniser
+     - ``u_load.u_window_sync``
+   * - load window length
+     - core_clk to net_clk
+     - qualified: held from the toggle until the next window
+     - ``u_load.remaining``
+   * - CORE_DOWN and the abort flag
+     - reg_clk and core_clk to net_clk
+     - synchroniser
+     - ``u_state_sync``
+   * - network closed and empty
+     - net_clk to core_clk
+     - synchroniser
+     - ``u_quiet_sync``
+   * - register command request
+     - reg_clk to core_clk
+     - synchroniser
+     - ``u_reg_if.u_request_sync``
+   * - command operation and CFG fields
+     - reg_clk to core_clk
+     - qualified: held while the request is high
+     - ``core_cmd_op``, ``core_cmd_log_size``, ``core_cmd_repetition``
+   * - register command acknowledge
+     - core_clk to reg_clk
+     - synchroniser
+     - ``u_reg_if.u_acknowledge_sync``
+   * - core status
+     - core_clk to reg_clk
+     - qualified: held while the acknowledge is high
+     - ``u_reg_if.core_status_q``
+   * - LOCK
+     - asynchronous to reg_clk
+     - synchroniser
+     - ``u_reg_if.u_lock_sync``
+   * - core_rst_n, LOCK (capture)
+     - asynchronous to reg_clk
+     - reset (preset chain), then synchroniser
+     - ``u_reset_ctrl.g_capture[*].u_capture_sync``
+   * - reg_rst_n, net_rst_n
+     - asynchronous to their own clock
+     - synchroniser
+     - ``u_reset_ctrl.u_reg_reset_sync``, ``u_reset_ctrl.u_net_reset_sync``
+   * - core reset request
+     - reg_clk to core_clk
+     - reset (asynchronous assertion, release after four core_clk edges)
+     - ``u_reset_ctrl.u_core_reset_sync``
+   * - core_rst_n in test mode
+     - asynchronous to core_clk
+     - synchroniser
+     - ``u_reset_ctrl.u_test_reset_sync``
+
+The constraints must time each crossing with a maximum delay of one period of the faster clock and no hold check. The
+paths from reg_rst_n and net_rst_n to the port outputs that they gate, and the asynchronous arcs of the DFFASRHQNx1
+cells (from SETN or RESETN to QN), are asynchronous and need a false path or a maximum delay.
+
+Register crossing
+-----------------
+
+A register access that needs the core (a STATUS read, or any write, whose read data is STATUS) raises a request with
+the operation and the CFG fields held beside it. The core side pulses ``core_cmd_valid`` for one cycle, takes
+``core_status`` one cycle later, and raises its acknowledge with the status held. The register side takes the status,
+drops its request, and starts no new crossing until the acknowledge has fallen. CTRL codes 0, 6 and 7 are sent as
+operation 7, which the engine refuses with ERR_CONFIG. A PLL_CTRL write is sent as operation 6 and is taken only if the
+returned status shows BUSY clear. ERR_DOWN and ERR_PLL are cleared by a CLEAR whose returned status has ERR_STATE
+clear, because the engine sets ERR_STATE on every refused CLEAR.
+
+While CORE_DOWN is set, the register side serves every access in reg_clk: core commands are refused with ERR_DOWN,
+PLL_CTRL writes are taken, and STATUS bits 15 to 0 read as ABORTED alone. A crossing that is waiting when CORE_DOWN
+rises ends the same way at once. The core side of the crossing is restarted by the core reset, which always follows
+CORE_DOWN, and the register side starts the next crossing only after it has seen the core's acknowledge low.
+
+The longest access measured by the register unit testbench (``scu_reg_if_tb``) took 8 reg_clk cycles from reg_req to
+reg_ack at FBDIV = 9, and 18 cycles at FBDIV = 1 (a 125 MHz core clock). Accesses served while the core is down take 4
+cycles.
+
+PLL control
+-----------
+
+FBDIV resets to 9 and EN to 1. EN_ACTIVE, the enable driven to the PLL, is low in reset and rises when EN is set and the
+divider has been stable for 8 reg_clk cycles (32 ns, against the data sheet's 20 ns). The count starts at 2 in reset
+because the register reset releases two cycles after reg_rst_n rises, so EN_ACTIVE rises 8 cycles after reg_rst_n
+(measured: 8). A write that changes FBDIV, or a write with EN clear, drops EN_ACTIVE at the edge that takes it.
+
+Synchronizer MTBF
+-----------------
+
+The kit gives no metastability data, so the figures below rest on assumed constants for a DFFHQNx1 flop at the slow
+corner (SS, 0.63 V, 100 C): a resolution time constant of 20 ps, a metastability window of 20 ps, 60 ps from clock to
+output and 30 ps of setup. These are assumptions, not measurements.
+
+The mean time between failures of one synchronizer is
+
+  MTBF = exp(t_r / tau) / (T_w * f_clk * f_data),
+
+where t_r is the time that the first stage has to resolve: one receiving period less the uncertainty (25 ps), the
+clock to output time and the setup time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst crossing
+     - f_clk
+     - f_data
+     - t_r
+     - MTBF
+   * - load write pointer into core_clk
+     - 1.125 GHz
+     - 1.0 GHz (one Gray bit changes per beat)
+     - 774 ps
+     - 2.8e9 s (about 90 years)
+   * - load read pointer into net_clk
+     - 1.0 GHz
+     - 1.0 GHz
+     - 885 ps
+     - 8.3e11 s
+   * - register request into core_clk
+     - 1.125 GHz
+     - 250 MHz (at most one change a reg_clk cycle)
+     - 774 ps
+     - 1.1e10 s
+
+The load pointers dominate, and only during a load, because the other FIFOs carry one word a round. With all 16
+clusters of the chip loading at full rate without pause, the chip would see one synchronizer failure in about 5.6 years
+at these assumptions. Because the result depends on tau exponentially, a tau of 15 ps raises every figure by a factor of about
+4e5. A transistor-level simulation of the kit flop would settle the constant, and it has not been run.
+
+Unit testbenches
+----------------
+
+The unit testbenches in tb/unit run with Verilator from random initial register values (``tb/unit/run_unit.sh NAME
++test=...``). They use their own model of DFFASRHQNx1_ASAP7_75t_R from ``tb/unit/scu_unit_cells.sv``, because the
+kit's Verilog model is a sequential UDP that Verilator updates before the other flops of the same edge sample it. With
+the kit model, a chain of these cells acts as one stage, so a 50 ps core_rst_n pulse is lost and the core reset
+releases after one core_clk edge instead of four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench and test
+     - What it covers
+     - Result
+   * - ``scu_link_tb +test=load``
+     - 4,096 load beats at full rate, 1,500 with random stalls on both sides
+     - pass, 4,102 to 4,104 net_clk cycles for 4,096 beats (Verilator and Icarus runs)
+   * - ``scu_link_tb +test=transcript``
+     - 12 rounds of polynomial and challenge, two result beats, with and without back-pressure
+     - pass
+   * - ``scu_link_tb +test=abort``
+     - ABORT in a load and in a round, with a round polynomial or the first result beat offered and not taken
+     - pass
+   * - ``scu_link_tb +test=net_reset``
+     - a 4 ns net_rst_n in 16 phases of a load and of a job
+     - pass
+   * - ``scu_link_tb +test=core_reset``
+     - a 2 ns core_rst_n in 12 phases of a load and of a job
+     - pass
+   * - ``scu_link_tb +test=clock_stop``
+     - loss of lock with core_clk stopped, in a load and in a job
+     - pass
+   * - ``scu_link_tb +test=both_resets``
+     - core_rst_n and net_rst_n together
+     - pass
+   * - ``scu_link_tb +test=reg_reset``
+     - a 16 ns reg_rst_n with the PLL stopping, in a load and a job
+     - pass
+   * - ``scu_reset_ctrl_tb``
+     - 50 ps core_rst_n pulses in 40 phases of reg_clk, LOCK drops with core_clk stopped, EN_ACTIVE low, register and
+       network resets of minimum length, test mode
+     - pass
+   * - ``scu_clock_gate_tb``
+     - gating, test enable, an enable glitch in the high phase, and both mux inputs, with the kit's ICG model
+     - pass
+   * - ``scu_reg_if_tb``
+     - reset values, an access in the first cycle after reset, commands and refusals, PLL_CTRL sequencing, commands
+       with the core clock stopped, loss of lock in 12 phases of an access, reg_rst_n during an access, core_rst_n,
+       the access time at FBDIV 1 to 4
+     - pass, longest access 8 reg_clk cycles at FBDIV = 9
+
+The link, reset controller and clock gate benches also pass four-state in Icarus (``SIM=icarus``), where the link
+bench checks that no control output is unknown once the resets have acted. The register bench does not build in
+Icarus, which cannot assign the PLL model's package variable from a testbench. Every Verilator bench passed with
+seeds 1 to 3 (``+seed=N +verilator+seed+N``).
+
+The link bench checks in every cycle that the ports are closed while net_rst_n is low, that no port accepts a beat
+while the logic behind it is in reset, that the network side is closed three net_clk cycles after CORE_DOWN, that an
+offered beat does not change until it is taken, that no beat of an aborted job reaches a later one, and that a side
+clears its pointers only while the other side is flushing. Zero-delay simulation cannot show the skew between the
+bits of a crossing, so the two hold cycles of the flush protocol rest on the reasoning above and on the maximum delay
+constraints, not on a test.
