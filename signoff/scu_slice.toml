@@ -2,9 +2,9 @@ include = "signoff/scu_slice.limits.toml"
 design = "designs/scu_slice.json"
 
 [files]
-synth = "build/scu_slice/1_synth.v"
-odb = "build/scu_slice/6_final.odb"
-gds = "build/scu_slice/6_final.gds"
+synth = "build/scu_slice/synth.v"
+odb = "build/scu_slice/final.odb"
+gds = "build/scu_slice/final.gds"
 
 [[mode]]
 name = "func"
@@ -23,3 +23,31 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement"
+
+# Slice port budgets, as derived in the integration notes
+[[timing.port]]
+name = ["ld_*", "rc_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.48]
+
+[[timing.port]]
+name = ["pt_*"]
+modes = ["func"]
+output_ns = [0.0, 0.48]
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0

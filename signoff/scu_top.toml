@@ -2,9 +2,9 @@ include = "signoff/scu_top.limits.toml"
 design = "designs/scu_top.json"
 
 [files]
-synth = "build/scu_top/1_synth.v"
-odb = "build/scu_top/6_final.odb"
-gds = "build/scu_top/6_final.gds"
+synth = "build/scu_top/synth.v"
+odb = "build/scu_top/final.odb"
+gds = "build/scu_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -31,7 +31,7 @@ model = ["sim/scu_pll_sim_pkg.sv", "sim/scu_pll_model.sv"]
 [[macro]]
 name = "scu_slice"
 lef = "build/scu_slice/scu_slice.lef"
-gds = "build/scu_slice/6_final.gds"
+gds = "build/scu_slice/final.gds"
 lib = { slow = "build/scu_slice/scu_slice_SS.lib", typical = "build/scu_slice/scu_slice_TT.lib", fast = "build/scu_slice/scu_slice_FF.lib" }
 
 [[inserted]]

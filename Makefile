@@ -1,0 +1,168 @@
+# Caserta-SCU physical flow
+
+SHELL := /bin/bash
+.SILENT:
+.ONESHELL:
+.SHELLFLAGS := -eo pipefail -c
+
+THREADS ?= 8
+export THREADS
+export TMPDIR := /tmp
+
+# Kit
+export PLATFORM := $(FLOW_HOME)/platforms/asap7
+LIBERTY := $(PLATFORM)/lib/NLDM
+VTS := LVT RVT SLVT
+kit_libs = $(foreach vt,$(VTS),$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib,$(LIBERTY)/asap7sc7p5t_$(group)))
+export SLOW_LIBS := $(call kit_libs,SS)
+export TYPICAL_LIBS := $(call kit_libs,TT)
+export FAST_LIBS := $(call kit_libs,FF)
+export TECH_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Synthesis
+export PERIOD_PS := 888
+export MAP_LIBS := $(SLOW_LIBS)
+export DFF_LIB := $(LIBERTY)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *DFFHQx4* FAx1* HAxp5* DFFASRHQN*
+export ABC_DRIVER := BUFx2_ASAP7_75t_L
+export TIE_HIGH := TIEHIx1_ASAP7_75t_L H
+export TIE_LOW := TIELOx1_ASAP7_75t_L L
+export KEEP_MODULES := scu_modmul
+
+RUN := scripts/run_stage.sh
+LIBRARIES := flow/libraries.tcl
+OPENROAD := openroad -no_init -exit -threads $(THREADS)
+QUIET := grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components"
+
+# Slice level
+SLICE := build/scu_slice
+SLICE_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
+SLICE_SRAM := fakeram_256x128
+SLICE_ENV := OUT=$(SLICE) SDC=constraints/scu_slice.sdc MAX_ROUTING_LAYER=M6 \
+    MACRO_LEFS="$(PLATFORM)/lef/$(SLICE_SRAM).lef" MACRO_SLOW_LIBS="$(LIBERTY)/$(SLICE_SRAM).lib" \
+    MACRO_TYPICAL_LIBS="$(LIBERTY)/$(SLICE_SRAM).lib" MACRO_FAST_LIBS="$(LIBERTY)/$(SLICE_SRAM).lib"
+
+# Top level
+TOP := build/scu_top
+TOP_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(filter-out rtl/top/scu_pll.sv,$(wildcard rtl/top/*.sv)))
+TOP_SRAM := fakeram7_128x64
+TOP_ENV := OUT=$(TOP) SDC=constraints/scu_top.sdc MAX_ROUTING_LAYER=M7 SLICE_OUT=$(SLICE) \
+    MACRO_LEFS="$(PLATFORM)/lef/$(TOP_SRAM).lef views/scu_pll.lef $(SLICE)/scu_slice.lef" \
+    MACRO_SLOW_LIBS="$(LIBERTY)/$(TOP_SRAM).lib views/scu_pll_SS.lib $(SLICE)/scu_slice_SS.lib" \
+    MACRO_TYPICAL_LIBS="$(LIBERTY)/$(TOP_SRAM).lib views/scu_pll_TT.lib $(SLICE)/scu_slice_TT.lib" \
+    MACRO_FAST_LIBS="$(LIBERTY)/$(TOP_SRAM).lib views/scu_pll_FF.lib $(SLICE)/scu_slice_FF.lib"
+
+.PHONY: all slice top views ci-flow check-floorplan check-floorplan-top test-check-floorplan clean-slice clean-top
+.PHONY: slice-synth slice-floorplan slice-pdn slice-global-place slice-place slice-check slice-views
+.PHONY: top-synth top-floorplan top-pdn top-global-place top-place top-check
+
+all: slice top
+
+# Slice stages
+slice: slice-place
+
+slice-synth:
+	mkdir -p $(SLICE)
+	DESIGN=scu_slice OUT=$(SLICE) RTL="$(SLICE_RTL)" BLACKBOXES="$(SLICE_SRAM)" BLACKBOX_LIBS="$(LIBERTY)/$(SLICE_SRAM).lib" \
+	$(RUN) $(SLICE)/synth.stamp $(SLICE_RTL) flow/synth.tcl -- yosys -c flow/synth.tcl
+	grep -E "cells$$" $(SLICE)/synth_stat.txt | tail -1 | awk '{print "synth: scu_slice has " $$1 " cells"}'
+
+slice-floorplan: slice-synth
+	$(SLICE_ENV) $(RUN) $(SLICE)/floorplan.stamp $(SLICE)/synth.v $(LIBRARIES) flow/scan.tcl flow/slice_floorplan.tcl constraints/scu_slice.sdc -- \
+	    $(OPENROAD) flow/slice_floorplan.tcl
+	grep "^floorplan:" $(SLICE)/floorplan.log
+
+slice-pdn: slice-floorplan
+	$(SLICE_ENV) $(RUN) $(SLICE)/pdn.stamp $(SLICE)/floorplan.odb $(LIBRARIES) flow/slice_pdn.tcl -- $(OPENROAD) flow/slice_pdn.tcl
+
+slice-global-place: slice-pdn
+	$(SLICE_ENV) PLACE_DENSITY=0.62 SCAN_CHAINS="core {0 1}" \
+	$(RUN) $(SLICE)/global_place.stamp $(SLICE)/pdn.odb $(LIBRARIES) flow/scan.tcl flow/global_place.tcl constraints/scu_slice.sdc -- \
+	    $(OPENROAD) flow/global_place.tcl
+	grep "^scan:" $(SLICE)/global_place.log
+
+slice-place: slice-global-place
+	$(SLICE_ENV) $(RUN) $(SLICE)/place.stamp $(SLICE)/global_place.odb $(LIBRARIES) flow/place.tcl constraints/scu_slice.sdc -- \
+	    $(OPENROAD) flow/place.tcl
+	grep "^place:" $(SLICE)/place.log
+
+# Write the abstract and one timing model a corner, each in its own session
+slice-views: slice-place
+	for corner in SS TT FF; do
+	    $(SLICE_ENV) CORNER=$$corner $(RUN) $(SLICE)/views_$$corner.stamp $(SLICE)/place.odb $(LIBRARIES) flow/slice_views.tcl \
+	        constraints/scu_slice.sdc constraints/scu_slice.views.sdc -- $(OPENROAD) flow/slice_views.tcl
+	done
+
+# Hold the placed slice to its floorplan, scan and constraint rules
+slice-check: slice-place
+	$(SLICE_ENV) LEVEL=scu_slice ODB=$(SLICE)/place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | $(QUIET)
+	for mode in func shift; do
+	    $(SLICE_ENV) ODB=$(SLICE)/place.odb SIGNOFF_MODE=$$mode SUPPLIES="VDD VSS" $(OPENROAD) scripts/check_flow.tcl 2>&1 | $(QUIET)
+	done
+
+# Continuous integration: the slice through global placement
+ci-flow: slice-global-place
+	$(SLICE_ENV) LEVEL=scu_slice ODB=$(SLICE)/global_place.odb FLOW_STAGE=global_place \
+	    $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | $(QUIET)
+	for mode in func shift; do
+	    $(SLICE_ENV) ODB=$(SLICE)/global_place.odb SIGNOFF_MODE=$$mode SUPPLIES="VDD VSS" $(OPENROAD) scripts/check_flow.tcl 2>&1 | $(QUIET)
+	done
+
+# Show the floorplan check failing on a bad slice
+test-check-floorplan: slice-global-place
+	if $(SLICE_ENV) LEVEL=scu_slice ODB=$(SLICE)/global_place.odb FLOW_STAGE=global_place CASE=tests/cases/slice_bad_floorplan.tcl \
+	    $(OPENROAD) scripts/check_floorplan.tcl > $(SLICE)/bad_floorplan.log 2>&1; then
+	    echo "test-check-floorplan: the bad floorplan passed" >&2
+	    exit 1
+	fi
+	grep "^check .*FAILED" $(SLICE)/bad_floorplan.log
+	for rule in sram_pairs pin_side scan; do
+	    grep -q "^check $$rule: FAILED" $(SLICE)/bad_floorplan.log || { echo "test-check-floorplan: $$rule was not caught" >&2; exit 1; }
+	done
+	echo "test-check-floorplan: the bad floorplan failed as expected"
+
+# Top stages
+top: top-place
+
+top-synth: slice-views
+	mkdir -p $(TOP)
+	DESIGN=scu_top OUT=$(TOP) RTL="$(TOP_RTL)" BLACKBOXES="$(TOP_SRAM) scu_pll scu_slice" \
+	BLACKBOX_LIBS="$(LIBERTY)/$(TOP_SRAM).lib views/scu_pll_SS.lib $(SLICE)/scu_slice_SS.lib" \
+	$(RUN) $(TOP)/synth.stamp $(TOP_RTL) views/scu_pll_SS.lib $(SLICE)/scu_slice_SS.lib flow/synth.tcl -- yosys -c flow/synth.tcl
+	grep -E "cells$$" $(TOP)/synth_stat.txt | tail -1 | awk '{print "synth: scu_top has " $$1 " cells"}'
+
+top-floorplan: top-synth
+	$(TOP_ENV) $(RUN) $(TOP)/floorplan.stamp $(TOP)/synth.v $(SLICE)/scu_slice.lef $(LIBRARIES) flow/scan.tcl flow/top_floorplan.tcl \
+	    constraints/scu_top.sdc views/scu_pll.lef -- $(OPENROAD) flow/top_floorplan.tcl
+	grep "^floorplan:" $(TOP)/floorplan.log
+
+top-pdn: top-floorplan
+	$(TOP_ENV) $(RUN) $(TOP)/pdn.stamp $(TOP)/floorplan.odb $(LIBRARIES) flow/top_pdn.tcl -- $(OPENROAD) flow/top_pdn.tcl
+
+top-global-place: top-pdn
+	$(TOP_ENV) PLACE_DENSITY=0.60 SCAN_CHAINS="core {8 9} net 10 reg 11" \
+	$(RUN) $(TOP)/global_place.stamp $(TOP)/pdn.odb $(LIBRARIES) flow/scan.tcl flow/global_place.tcl constraints/scu_top.sdc -- \
+	    $(OPENROAD) flow/global_place.tcl
+	grep "^scan:" $(TOP)/global_place.log
+
+top-place: top-global-place
+	$(TOP_ENV) $(RUN) $(TOP)/place.stamp $(TOP)/global_place.odb $(LIBRARIES) flow/place.tcl constraints/scu_top.sdc -- \
+	    $(OPENROAD) flow/place.tcl
+	grep "^place:" $(TOP)/place.log
+
+top-check: top-place
+	$(TOP_ENV) LEVEL=scu_top ODB=$(TOP)/place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | $(QUIET)
+	for mode in func shift; do
+	    $(TOP_ENV) ODB=$(TOP)/place.odb SIGNOFF_MODE=$$mode SUPPLIES="VDD VSS VDDPLL" $(OPENROAD) scripts/check_flow.tcl 2>&1 | $(QUIET)
+	done
+
+# PLL views
+views:
+	tclsh views/make_pll_views.tcl
+
+clean-slice:
+	rm -rf $(SLICE)
+
+clean-top:
+	rm -rf $(TOP)

@@ -1,0 +1,17 @@
+# Slice abstract and timing views
+# Each corner is written in a session of its own, so that no view takes another corner's clock-to-output.
+source flow/libraries.tcl
+set out $::env(OUT)
+read_db $out/place.odb
+set_parasitics
+read_sdc constraints/scu_slice.views.sdc
+estimate_parasitics -placement
+
+# Write the timing model at this session's corner
+write_timing_model -library_name scu_slice_$corner -cell_name scu_slice $out/scu_slice_$corner.lib
+
+# Write the abstract once, from the slow session
+# Every routing layer up to M6 is blocked over the whole block, apart from its pins.
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $out/scu_slice.lef
+}

@@ -1,0 +1,78 @@
+# Synthesis
+yosys -import
+
+set design $::env(DESIGN)
+set out $::env(OUT)
+set period $::env(PERIOD_PS)
+
+# Read the cells and the black boxes
+# Macros, the PLL and hardened partitions come from their Liberty views only, so their RTL stubs are never read.
+foreach lib $::env(MAP_LIBS) {
+    read_liberty -overwrite -setattr liberty_cell -lib $lib
+}
+foreach lib $::env(BLACKBOX_LIBS) {
+    read_liberty -overwrite -setattr blackbox_view -lib $lib
+}
+
+# Elaborate
+set slang_args [list --top $design --keep-hierarchy --ignore-assertions -D SYNTHESIS]
+foreach module $::env(BLACKBOXES) {
+    lappend slang_args --blackboxed-module $module
+}
+read_slang {*}$slang_args {*}$::env(RTL)
+setattr -unset init
+hierarchy -check -top $design
+
+# Keep the multipliers as their own modules
+# ABC then maps each copy alone, which is quicker and keeps the carry-save tree's shape.
+synth -top $design -run :fine
+foreach name [tee -q -s result.string select -list-mod *] {
+    foreach module $::env(KEEP_MODULES) {
+        if {[string match $module* $name]} {
+            rtlil::set_attr -mod -uint $name keep_hierarchy 1
+        }
+    }
+}
+synth -top $design -flatten -run coarse:fine -extra-map +/choices/kogge-stone.v
+synth -top $design -run fine: -extra-map +/choices/kogge-stone.v
+opt -purge
+
+# Name registers after their signals
+yosys rename -wire {t:$_*DFF*}
+
+# Map flip-flops
+# DFFHQx4 has no scan twin, so every flop becomes a DFFHQN that the floorplan stage swaps for an SDFH.
+dfflibmap -liberty $::env(DFF_LIB) -dont_use *DFFHQx4* -dont_use *DFFLQ* -dont_use SDF* -dont_use ICG*
+opt
+
+# Map logic
+setundef -zero
+set dont_use {}
+foreach pattern $::env(DONT_USE) {
+    lappend dont_use -dont_use $pattern
+}
+set libs {}
+foreach lib $::env(MAP_LIBS) {
+    lappend libs -liberty $lib
+}
+set constraints [open $out/abc.constr w]
+puts $constraints "set_driving_cell $::env(ABC_DRIVER)"
+puts $constraints "set_load 3.9"
+close $constraints
+# Map for delay with SOP balancing, which keeps the prefix adders shallow. ABC's default script turned the
+# multipliers' 62-bit adders into 33-gate chains.
+set script "+strash;&get,-n;&st;&dch;&nf;&st;&syn2;&if,-g,-K,6;&synch2;&nf;&put;buffer,-c;topo;stime,-c;upsize,-c;dnsize,-c"
+abc -D $period -constr $out/abc.constr -script $script {*}$libs {*}$dont_use
+opt_clean -purge
+
+# Flatten and split buses
+# The multipliers were mapped alone, and a flat netlist is what the layout and its checks read.
+flatten
+splitnets
+hilomap -singleton -hicell {*}$::env(TIE_HIGH) -locell {*}$::env(TIE_LOW)
+opt_clean -purge
+
+# Report and write
+tee -o $out/synth_check.txt check -assert -mapped
+tee -o $out/synth_stat.txt stat {*}$libs
+write_verilog -noattr -noexpr -nohex -nodec $out/synth.v
