@@ -81,17 +81,18 @@
     ],
     "seconds": 40,
     "plusargs": [
+      "+test=reset_minimum +seed=1",
+      "+test=reset_minimum +seed=2",
       "+test=workload",
       "+test=repetitions",
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
       "+test=reset_alone +seed=1",
       "+test=reset_alone +seed=2",
-      "+test=reset_minimum +seed=1",
-      "+test=reset_minimum +seed=2",
       "+test=abort",
       "+test=pll_loss",
-      "+test=conflicts"
+      "+test=conflicts",
+      "+test=abort_timing"
     ],
     "timescale": "1ns/1ps"
   },

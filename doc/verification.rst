@@ -80,11 +80,11 @@ challenges are p or 2^32 - 1, so reduction on entry is exercised.
    * - 10
      - 4
      - 0
-     - reset_alone, reset_minimum, pll_loss, conflicts
+     - reset_alone, reset_minimum, pll_loss, conflicts, abort_timing
    * - 11
      - 6
      - 1
-     - reset_alone, reset_minimum, pll_loss, conflicts
+     - reset_alone, reset_minimum, pll_loss, conflicts, abort_timing
    * - 12
      - 5
      - 4
@@ -247,6 +247,13 @@ wall time on the RTL (Verilator 5.046, one thread).
        with a result beat offered, an unchanged PLL_CTRL write, and ABORT together with core_rst_n
      - Cases where requests meet, R9
      - 0.3 s
+   * - +test=abort_timing
+     - An unaborted job at n = 6 gives the time of each round polynomial's offer after the START access. Then 18
+       jobs are hit by a net_rst_n of 4 ns, 10 to 15 ns (in 1 ns steps) before round 2, 3 or 4 is offered, and 12 by
+       ABORT, 12 to 24 ns (in reg_clk steps) before the same rounds. Each is recovered, the next job is checked from
+       its first round, and two full jobs end the run.
+     - Abort (no beat of an aborted job reaches a later one)
+     - 0.8 s
 
 Building and running
 --------------------
@@ -259,7 +266,10 @@ verilog/stdcell folder), and tb/scu_top_tb.sv. Build products go under build/ben
 relative to the working directory, so you run it from the project's root, for example ``build/bench/rtl/obj/Vscu_top_tb
 +test=abort``. A +period_ns argument is accepted and ignored, since the testbench keeps the specified clock periods.
 
-The eleven runs take about 11 s together when they pass, well under the 40 s allowed.
+The twelve runs take about 11 s of simulation together, well under the 40 s allowed (rtl_simulation_s of sign-off's
+bench check). With -j 4 the whole check took 28.5 s and 33.3 s in two runs, of which the runs themselves took 3.2 s
+and 3.8 s and the rest went to setup and the build. The earlier testbench with eleven runs took 31.0 s at the same
+time. The two +test=reset_minimum runs are listed first in bench.plusargs, so that the longest runs start first.
 
 Figures
 -------
@@ -279,21 +289,96 @@ Figures
 Open misses
 -----------
 
-Three runs fail on the RTL: +test=reset_minimum with both seeds and +test=conflicts. A core_rst_n pulse of 2 ns (3 ns
-in +test=conflicts) is not captured when it holds no rising reg_clk edge. STATUS then shows no ABORTED and keeps
-MASK_LOADED, a load window opened by a command that met the pulse stays open (ld_ready high), and in +test=reset_minimum
-a job hit with its result beat stalled goes on to DONE and offers its second result beat. The specification gives
-core_rst_n a minimum low time of 2 ns and requires the reset controller to capture it however short (Resets), so the
-tests stay as they are. With pulses of 4.5 ns both runs pass, which shows that nothing else in them fails today.
++test=abort_timing fails on the RTL. When a net_rst_n or an ABORT reaches the core in the cycle in which the slices
+hand over a round's sums, the aborted job leaves those sums behind. After CLEAR, the next job's first round polynomial
+differs from the model and every later one is offered a round late (round 2 carries round 1's value, and so on). This
+breaks the rule that no beat of an aborted job reaches a later one (Abort). With seed 1 the run fails in the first
+net_rst_n window (before round 2 is offered) and again before rounds 3 and 4, and ABORT fails before round 3. Seeds 2
+to 4 fail the same way. Reading the RTL, the abort clears the round sum unit (scu_sum) in one cycle while the slices
+are reset a cycle later, so a round result that leaves the slices in that cycle is taken in and kept. A probe in a
+scratch build, which is not part of the testbench, showed the unit holding a complete sum while ABORTED was set.
+
++test=reset_minimum (both seeds) and +test=conflicts pass in sign-off's bench check, which models
+DFFASRHQNx1_ASAP7_75t_R as a plain flop. Built with the kit's cell model as described above, they fail. The kit's
+model is a sequential UDP that Verilator updates before the next flop of a chain samples it (Clocks, resets and
+crossings, Unit testbenches), so a core_rst_n pulse of 2 ns (3 ns in +test=conflicts) that holds no rising reg_clk
+edge is lost. STATUS then shows no ABORTED and keeps MASK_LOADED, and a job hit with its result beat stalled offers its
+second result beat. Judge these runs in sign-off's build, or with a flop model such as tb/unit/scu_unit_cells.sv.
 
 Checks seen to fail
 -------------------
 
 Each class of check has been seen to fail on a bad input: a flipped bit in one expected round polynomial and one
 expected result beat (both reported), a stand-in for dut that raised tr_chal_ready before its round polynomial was
-taken, a stand-in that raised a port while net_rst_n was low, the RTL fault above (closed-link, MASK_LOADED and
-STATUS checks), an unknown +test name, and a watchdog shorter than the run. tests/test_model.py includes a transcript
-with one wrong value, which the model's verifier check rejects.
+taken, a stand-in that raised a port while net_rst_n was low, the lost core_rst_n pulse of the kit's cell model above
+(closed-link, MASK_LOADED and STATUS checks), an unknown +test name, and a watchdog shorter than the run. The check
+that a timed abort in +test=abort_timing falls after the job's first round polynomial failed when its window was moved
+60 ns earlier. tests/test_model.py includes a transcript with one wrong value, which the model's verifier check
+rejects.
+
+Mutants
+-------
+
+Sign-off's mutants check requires every run to pass with no mutant on, so it now stops with an error at both levels,
+because +test=abort_timing fails on the RTL (Open misses). Run with the other eleven runs and this testbench (a copy of
+the design file without that run), it passes its bars at the top (scu_top) and at the slice (scu_slice, through this
+testbench) with the survivors below. Each survivor was compared with the original in sign-off's mutant build: every
+handshake on the streams and every register acknowledgment, with its time, is identical in all eleven runs, except for
+the clock mux. None can be caught by a test of the ports, for the reasons given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutant
+     - Why no port test can catch it
+   * - top
+     - scu_engine, ``!net_reset_seen`` inverted in the network reset edge
+     - The abort from a network reset reaches the engine one core cycle later, and repeats while ABORTED is already
+       set. A sweep of net_rst_n over a START write in 0.25 ns steps moves the boundary between "START refused with
+       ERR_STATE" and "START accepted, then aborted" by 1 ns, exactly as a later net_rst_n would. The specification
+       fixes no latency from net_rst_n to the abort, so both outcomes are correct.
+   * - top
+     - scu_link_transcript, ``!core_aborted`` stuck at 1 in the round polynomial ready
+     - A push needs the round sum unit's total and term flags. The abort or reset that sets ABORTED clears them in the
+       same cycle, and the mask term is not formed again before a START, which ABORTED refuses. So no push is ever
+       made while ABORTED is set.
+   * - top
+     - scu_clock_mux, clk0 inverted
+     - The core clock is shifted by half a period against ref_clk. Every path between the core and the ports crosses
+       asynchronously, so the mutant behaves as a PLL of the opposite phase. Port events move in time, and no rule of
+       the specification depends on that phase.
+   * - top
+     - scu_extend, eq's f(2) in slice 0 loaded in every cycle
+     - f(2) of eq is read 3 cycles after its load in a round 2 to n pair (2 in a round 1 pair). The folded eq values
+       stay those of the same pair until the end of the cycle before the read, where the mutant's last load takes
+       them, so both registers hold the same value when it is read.
+   * - slice
+     - ``rc_valid`` stuck at 1 as the load enable of the slice's challenge register
+     - The engine changes a slice's challenge only together with its command valid, except at a core reset, after
+       which START reloads it before any fold uses it.
+   * - slice
+     - datapath clock gate enable stuck at 1
+     - Registers on the gated clock load under the command tokens, which are zero while idle, or in every cycle from
+       values that are loaded again after a command starts and before they are used.
+   * - slice
+     - bit 7 of the second bank's address stuck at 1
+     - The second bank of a table holds at most 128 words (256 at n = 12, folded once), so every read and write of it
+       moves to the upper half alike.
+   * - slice
+     - bit 2 of the next-round phase increment inverted
+     - The phase then counts 0, 5, 2, 7, 4, 0, which keeps the period of 5 cycles and the launch at phase 0.
+   * - slice
+     - ``load_table`` compare stuck at 1 in the first bank's enable
+     - The first bank of a table is read while another table loads. Its word is replaced by the round's own reads
+       before the first use.
+   * - slice
+     - ``!token_odd`` stuck at 1 in the write of a lone last pair
+     - After an odd last pair, one more word is written just beyond the round's output, which no later round reads.
+   * - slice
+     - enable inverted in the read register load of C's second bank
+     - The word reaches the bank register two cycles after the read instead of one. It is first used five cycles
+       after the read, before the next pair's word arrives.
 
 What is not covered
 -------------------
@@ -315,5 +400,9 @@ What is not covered
   reached the core first. Only its completion within 24 cycles is checked.
 * test_mode, scan_en, scan_in and scan_out are held low and not checked. Scan is covered by the scan shift simulation.
 * Clocks run at their nominal periods with seeded phases only. Only FBDIV 0, 8 and 9 are run.
-* These runs have been run on the RTL only. Gate-level runs, coverage and mutants belong to sign-off and have not been
-  run with this testbench.
+* +test=abort_timing places its aborts in windows of 10 to 15 ns (net_rst_n) and 12 to 24 ns (ABORT) before rounds 2
+  to 4 of one job at n = 6, with every challenge returned at once. The windows were chosen where the abort meets the
+  end of a round in the slices on this RTL. Round 1, the rounds of the final unit, other n and late challenges are not
+  swept, and an ABORT reaches only two of every nine core cycles for a given reg_clk phase.
+* These runs have been run on the RTL, and sign-off's mutants check has been run with them at both levels. Gate-level
+  runs and coverage belong to sign-off and have not been run with this testbench.

@@ -169,6 +169,7 @@ module scu_top_tb;
 
   link_state_t link_state;
   realtime closed_at;
+  realtime poly_offer_time [ROUNDS];
   bit checks_on = 0;
   int unsigned net_cycle;
   bit job_active;
@@ -734,6 +735,11 @@ module scu_top_tb;
                          job_index, job_active, chal_count, result_count));
         end
       end
+    end
+
+    // time each round polynomial's first offer
+    if (poly_new && link_state == LINK_OPEN && job_active && poly_count < ROUNDS) begin
+      poly_offer_time[poly_count] = $realtime;
     end
 
     // load beat taken
@@ -1992,6 +1998,66 @@ module scu_top_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // run: aborts timed against the rounds
+
+  // Abort a job at a set time after its START and recover. The next job's first round shows anything left of it.
+  task automatic abort_job_at(input int job, input bit network_reset, input realtime after_start);
+    realtime started;
+    load_tables(job);
+    start_job(job);
+    started = $realtime;
+    if (started + after_start > $realtime) begin
+      #(started + after_start - $realtime);
+    end
+    if (poly_count < 1) begin
+      fail($sformatf("job %0d: timed abort before its first round polynomial", job));
+    end
+    if (network_reset) begin
+      pulse_reset(NET_RESET, NET_RESET_MIN);
+    end else begin
+      abort_command();
+    end
+    recover();
+  endtask
+
+  task automatic test_abort_timing();
+    realtime offer [ROUNDS];
+    realtime started;
+    int job;
+    job = 11;
+    set_stalls(0);
+    ensure_mask(job_repetition(job));
+
+    // time the round polynomials of an unaborted job
+    load_tables(job);
+    start_job(job);
+    started = $realtime;
+    finish_job();
+    for (int round = 0; round < job_log_size(job); round++) begin
+      offer[round] = poly_offer_time[round] - started;
+    end
+
+    // net_rst_n in each net_clk cycle of the window before rounds 2 to 4
+    for (int round = 1; round < 4; round++) begin
+      note($sformatf("net_rst_n 10 to 15 ns before round %0d is offered", round + 1));
+      for (int lead = 10; lead <= 15; lead++) begin
+        abort_job_at(job, 1'b1, offer[round] - real'(lead));
+      end
+    end
+
+    // ABORT in each reg_clk cycle of the window before rounds 2 to 4
+    for (int round = 1; round < 4; round++) begin
+      note($sformatf("ABORT 12 to 24 ns before round %0d is offered", round + 1));
+      for (int lead = 12; lead <= 24; lead += 4) begin
+        abort_job_at(job, 1'b0, offer[round] - real'(lead));
+      end
+    end
+
+    run_job(job);
+    run_job(10);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // main
 
   initial begin
@@ -2130,6 +2196,7 @@ module scu_top_tb;
       "abort": test_abort();
       "pll_loss": test_pll_loss();
       "conflicts": test_conflicts();
+      "abort_timing": test_abort_timing();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_net(20);

@@ -483,6 +483,8 @@ module scu_engine
     end
   end
 
-  assign unit_clear = reset || abort_now;
+  // Hold the units clear while aborted
+  // The slices leave reset a few cycles after an abort, so a round's sums can still arrive after it.
+  assign unit_clear = reset || abort_now || aborted;
 
 endmodule
