@@ -289,14 +289,11 @@ Figures
 Open misses
 -----------
 
-+test=abort_timing fails on the RTL. When a net_rst_n or an ABORT reaches the core in the cycle in which the slices
-hand over a round's sums, the aborted job leaves those sums behind. After CLEAR, the next job's first round polynomial
-differs from the model and every later one is offered a round late (round 2 carries round 1's value, and so on). This
-breaks the rule that no beat of an aborted job reaches a later one (Abort). With seed 1 the run fails in the first
-net_rst_n window (before round 2 is offered) and again before rounds 3 and 4, and ABORT fails before round 3. Seeds 2
-to 4 fail the same way. Reading the RTL, the abort clears the round sum unit (scu_sum) in one cycle while the slices
-are reset a cycle later, so a round result that leaves the slices in that cycle is taken in and kept. A probe in a
-scratch build, which is not part of the testbench, showed the unit holding a complete sum while ABORTED was set.
++test=abort_timing found a fault that is now fixed. When a net_rst_n or an ABORT reached the core in the cycle in which
+the slices handed over a round's sums, the aborted job left those sums in the round sum unit (scu_sum), because the
+abort cleared the unit in one cycle while the slices were reset a cycle later. After CLEAR the next job's first round
+polynomial differed from the model and every later one was offered a round late. The engine now holds the sum, mask
+and final-round units clear for as long as ABORTED is set, and the run passes with seeds 1 to 4.
 
 +test=reset_minimum (both seeds) and +test=conflicts pass in sign-off's bench check, which models
 DFFASRHQNx1_ASAP7_75t_R as a plain flop. Built with the kit's cell model as described above, they fail. The kit's
@@ -319,12 +316,10 @@ rejects.
 Mutants
 -------
 
-Sign-off's mutants check requires every run to pass with no mutant on, so it now stops with an error at both levels,
-because +test=abort_timing fails on the RTL (Open misses). Run with the other eleven runs and this testbench (a copy of
-the design file without that run), it passes its bars at the top (scu_top) and at the slice (scu_slice, through this
-testbench) with the survivors below. Each survivor was compared with the original in sign-off's mutant build: every
-handshake on the streams and every register acknowledgment, with its time, is identical in all eleven runs, except for
-the clock mux. None can be caught by a test of the ports, for the reasons given.
+With all twelve runs, sign-off's coverage and mutants checks pass at the top (scu_top) and at the slice (scu_slice,
+through this testbench), with the survivors below (runs of ``signoff run --only coverage,mutants`` after the abort fix
+above). Each survivor was compared with the original in sign-off's mutant build: every handshake on the streams and
+every register acknowledgment, with its time, is identical in all runs, except for the clock mux. None can be caught by a test of the ports, for the reasons given.
 
 .. list-table::
    :header-rows: 1
