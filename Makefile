@@ -33,7 +33,7 @@ export KEEP_MODULES := scu_modmul
 RUN := scripts/run_stage.sh
 LIBRARIES := flow/libraries.tcl
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
-QUIET := grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components"
+QUIET := grep -v "^\[INFO\|^\[WARNING\|^OpenROAD\|^Features\|^This program\|^Components"
 
 # Slice level
 SLICE := build/scu_slice
@@ -106,7 +106,8 @@ ci-flow: slice-global-place
 	$(SLICE_ENV) LEVEL=scu_slice ODB=$(SLICE)/global_place.odb FLOW_STAGE=global_place \
 	    $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | $(QUIET)
 	for mode in func shift; do
-	    $(SLICE_ENV) ODB=$(SLICE)/global_place.odb SIGNOFF_MODE=$$mode SUPPLIES="VDD VSS" $(OPENROAD) scripts/check_flow.tcl 2>&1 | $(QUIET)
+	    $(SLICE_ENV) ODB=$(SLICE)/global_place.odb FLOW_STAGE=global_place SIGNOFF_MODE=$$mode SUPPLIES="VDD VSS" \
+	        $(OPENROAD) scripts/check_flow.tcl 2>&1 | $(QUIET)
 	done
 
 # Show the floorplan check failing on a bad slice

@@ -29,7 +29,8 @@ OpenROAD on the path. Every target runs on at most ``THREADS`` threads (8 by def
    * - ``make top-check``
      - the floorplan, scan and constraint checks of the placed cluster
    * - ``make ci-flow``
-     - the slice through global placement, then the floorplan, scan, constraint and supply checks
+     - the slice through global placement, then the floorplan, scan, constraint and supply checks (about 8 minutes
+       on 8 threads from a clean build, of which the checks take 3)
    * - ``make test-check-floorplan``
      - runs the floorplan check on a slice with three planted faults and passes only if the check fails on each
    * - ``make views``
@@ -67,7 +68,8 @@ Stages
    * - global placement
      - ``flow/global_place.tcl``
      - ``global_place.odb``
-     - timing-driven global placement, then stitches the scan chains by location (``flow/scan.tcl``)
+     - timing-driven global placement with a fanout limit of 32, then stitches the scan chains by location
+       (``flow/scan.tcl``)
    * - placement
      - ``flow/place.tcl``
      - ``place.odb``
@@ -315,8 +317,9 @@ power analysis, so the views carry no power.
 Results
 -------
 
-The figures come from ``make slice`` and ``make top`` on the RTL of this revision. They rest on placement with ideal
-clocks and estimated wires, and on typical-only SRAM models, so they are estimates.
+The figures come from ``make slice-check top-check`` on the RTL of this revision. They rest on placement with ideal
+clocks and estimated wires, and on typical-only SRAM models, so they are estimates. The flow's own mode also times
+``scan_en`` against the core clock, which no sign-off mode does.
 
 .. list-table::
    :header-rows: 1
@@ -325,20 +328,28 @@ clocks and estimated wires, and on typical-only SRAM models, so they are estimat
      - Slice
      - Top
    * - cells after synthesis (planned)
-     - RESULT_SLICE_CELLS (27,000)
-     - RESULT_TOP_CELLS (18,000)
+     - 35,718 (27,000)
+     - 49,791 (18,000)
    * - die
-     - RESULT_SLICE_DIE
-     - RESULT_TOP_DIE
-   * - utilization
-     - RESULT_SLICE_UTIL
-     - RESULT_TOP_UTIL
-   * - worst setup slack at SS, flow mode
-     - RESULT_SLICE_WNS
-     - RESULT_TOP_WNS
-   * - total negative slack at SS, flow mode
-     - RESULT_SLICE_TNS
-     - RESULT_TOP_TNS
+     - 130.03 x 171.19 um (planned 114 x 170)
+     - 324.43 x 357.70 um (planned 300 x 360)
+   * - utilization after placement
+     - 50.3% of the area beside the SRAMs
+     - 29.9% of the spine, channels and margins
+   * - SLVT share
+     - 12.7%
+     - 7.6%
    * - worst setup slack at SS, func
-     - RESULT_SLICE_FUNC
-     - RESULT_TOP_FUNC
+     - +13.1 ps, ``rst_n`` to ``u_ctrl.write_address[3][6]``
+     - -22.9 ps, ``tr_poly_ready`` to ``tr_poly_data[5]`` (net_clk)
+   * - total negative slack at SS, func
+     - 0
+     - -2,025 ps
+   * - worst setup slack at SS, flow mode
+     - +13.1 ps
+     - -234.8 ps, ``scan_en`` to ``rs_data[10]`` (net_clk)
+
+At the top the core clock closes with 35.7 ps to spare (``u_final.u_multiplier`` to ``u_final.odd``). The misses
+are net_clk paths from transcript ports on the west edge to registers in the spine, about 160 um away, which the
+500 ps port budget leaves no room for. In the flow's own mode the scan_en tree, which reaches every domain, is
+timed to one core period into net_clk registers.

@@ -1,5 +1,6 @@
 # Constraint and supply check of a placed database
-# Usage: openroad -exit scripts/check_flow.tcl with ODB, SDC, SIGNOFF_MODE and SUPPLIES set.
+# Usage: openroad -exit scripts/check_flow.tcl with ODB, SDC, SIGNOFF_MODE and SUPPLIES set, and FLOW_STAGE set to
+# global_place before legalization.
 
 source flow/libraries.tcl
 read_db $::env(ODB)
@@ -76,7 +77,7 @@ verdict constrained [expr {![llength $findings]}] "mode $::env(SIGNOFF_MODE), [l
 
 # Report the worst setup path of this mode, with wires estimated from the placement
 estimate_parasitics -placement
-set worst [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
+set worst [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
 if {$worst ne ""} {
     puts [format "check: mode %s, worst setup slack %.1f ps from %s to %s, total negative slack %.1f ps" $::env(SIGNOFF_MODE) \
         [get_property $worst slack] [get_full_name [get_property $worst startpoint]] \
@@ -85,8 +86,13 @@ if {$worst ne ""} {
 }
 
 # Supplies reach the grid
+# Before legalization the cells are off their rails, so only the grid itself and the fixed instances are checked.
+set grid_options {}
+if {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) eq "global_place"} {
+    set grid_options -floorplanning
+}
 foreach net $::env(SUPPLIES) {
-    set ok [expr {![catch {check_power_grid -net $net} message]}]
+    set ok [expr {![catch {check_power_grid -net $net {*}$grid_options} message]}]
     verdict supply_$net $ok [expr {$ok ? "every shape and instance connected" : $message}]
 }
 
