@@ -126,7 +126,7 @@ held low and scan_en is timed against the core clock, so that its paths into the
 crossing bounds.
 
 Port budgets count from the mean clock arrival at the registers (``at_mean_arrival`` from the sign-off SDC
-helpers). At the top they are the specification's (Interfaces): streams 400 ps, transcript 500 ps, register port
+procedures). At the top they are the specification's (Interfaces): streams 400 ps, transcript 500 ps, register port
 2 ns and scan ports 40% of their clock's period. In shift every port gets 40% of the 10 ns period.
 
 Slice port budgets

@@ -37,7 +37,9 @@ the previous round left, folds entries 0 and 1 and entries 2 and 3 with r_(j-1) 
 the pair, and writes the two folded entries to the other bank. A pair of round j >= 2 therefore costs 8 fold
 multiplications (two a table) and 6 evaluation multiplications (A(t)*B(t) and the product with eq(t) at three points).
 A pair of round 1 needs only the 6. The multiplier reduces its 62-bit product with 2^31 = 1 (mod p), and additions and
-subtractions use the conditionally corrected form (a + b - p when a + b >= p, and a - b + p when a < b).
+subtractions use the conditionally corrected form (a + b - p when a + b >= p, and a - b + p when a < b) of the
+modular add and subtract functions in the thesis on an NTT hardware design for CRYSTALS-Kyber (section 3.2.2,
+arithmetic operations in hardware). Nothing else is taken from the reference documents.
 
 Mask
 ~~~~

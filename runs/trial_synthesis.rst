@@ -27,6 +27,8 @@ and the extension (3,600) make up most of the rest. In the top, the final-round 
 multiplier), the mask unit (about 7,300) and the link with its four FIFOs (about 8,500 generic cells, most of them the
 16-deep load FIFO) lead.
 
+The synthesis of the top that the placement run used, after the abort fix in the engine, has 49,791 cells.
+
 MULTIPLIERS stays at 3. Two multipliers would bring the slice to about 31,400 cells, nearer the planned 27,000, but
 they take 7 cycles a pair and 3 in round 1, so the workload figure at n = 12 rises from 4,002 to about 5,550 core
 cycles, against the specification's limit of 4,200 for this parameter. The cell counts are therefore recorded as a
