@@ -72,5 +72,7 @@ run has reached global routing or DRC.
      - not run
      - 29.9% of the spine, channels and margins
 
-The records are trial_synthesis.rst and placement.rst. The pictures are scu_slice_place.png and scu_top_place.png, and
-the report excerpts are the .txt files beside them.
+The records are trial_synthesis.rst and placement.rst. The pictures scu_slice_place.png and scu_top_place.png are
+generated from the placed databases by ``openroad -python -exit scripts/layout_picture.py DATABASE PNG WIDTH`` (standard
+cells shaded by density, macros green, routing blockages hatched, signal pins red), and the report excerpts are the
+.txt files beside them.
