@@ -67,9 +67,11 @@ module scu_link_transcript (
   );
 
   // Offer the next polynomial, or drop it while closed
-  // An offered polynomial stays until it is taken, so only the network reset withdraws it.
+  // An offered polynomial stays until it is taken, so only the network reset withdraws it. The output register
+  // loads only while empty, so tr_poly_ready reaches no data enable: the port path is one input delay of 500 ps
+  // into a wide register, and one polynomial a round needs no back-to-back beats.
   assign poly_take = tr_poly_valid && tr_poly_ready;
-  assign poly_load = net_open && poly_available && (!poly_valid_q || poly_take);
+  assign poly_load = net_open && poly_available && !poly_valid_q;
   assign poly_pop = poly_load || (net_active && !net_open && poly_available);
 
   always_ff @(posedge net_clk) begin
