@@ -43,6 +43,8 @@ module scu_link_load (
   logic                read_pop;
   logic                valid_q;
   logic                take_core;
+  logic                beats_left;
+  logic                room_left;
 
   // Hold the window length for the network side
   always_ff @(posedge core_clk) begin
@@ -85,14 +87,30 @@ module scu_link_load (
     window_reference <= window_toggle_seen;
   end
 
-  // Raise ready only with room for every beat already taken
-  assign committed = write_used + stage_valid + take;
+  // Raise ready only with beats left and room for every beat already taken
+  // Both tests are made for either value of take and then selected by it, so the port's valid input passes no
+  // decrement or adder on its way to ready.
+  assign committed = write_used + stage_valid;
+
+  always_comb begin
+    if (!net_open) begin
+      beats_left = 1'b0;
+    end else if (window_toggle_seen != window_reference) begin
+      beats_left = window_beats != '0;
+    end else if (take) begin
+      beats_left = remaining != 13'd1;
+    end else begin
+      beats_left = remaining != '0;
+    end
+  end
+
+  assign room_left = take ? committed < DEPTH - 1 : committed < DEPTH;
 
   always_ff @(posedge net_clk) begin
     if (!net_active) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= net_open && remaining_next != '0 && committed < DEPTH;
+      ready_q <= beats_left && room_left;
     end
   end
 
