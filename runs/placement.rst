@@ -50,10 +50,29 @@ logic in the spine to ``tr_poly_data[5]``:
       0.0  961.5 ^ tr_poly_data[5]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
                 -22.9   slack (VIOLATED)
 
-That is within the 44 ps (5% of the period) that the trial netlist is allowed. The core clock's worst path, in the
-final-round unit, has +35.7 ps. The fix planned for the transcript path is to register the tr ports in the west
-channel, as the specification's floorplan places them, so that the 160 um from the port to the spine register is not
-inside the 500 ps budget. SLVT cells are 7.6% of the top.
+That is within the 44 ps (5% of the period) that the trial netlist is allowed, and the core clock's worst path, in
+the final-round unit, had +35.7 ps. The path is logic, not wire: tr_poly_ready drove the load enable of the 96-bit
+output register. The RTL now loads that register only while it is empty, since one polynomial a round needs no
+back-to-back beats. The next placement ended at -57.5 ps in func on a path of the same kind, from ``ld_valid``
+through the 13-bit decrement of the load window's beat count and the FIFO fill sum to ``ld_ready``'s register. The
+RTL now makes both tests for either value of the take and selects between them with it.
+
+The placement that stands, with both changes, ends at -39.1 ps in func (-2,243 ps total), inside the 44 ps allowance.
+Its worst path runs from ``tr_chal_valid`` into the challenge FIFO's write enables (a fanout of 21 after the input
+buffer):
+
+.. code-block:: text
+
+    500.0  500.0 ^ input external delay
+      1.7  501.7 ^ tr_chal_valid (in)
+   ...
+      0.0  990.3 v u_link.u_transcript.u_chal_fifo.memory[3][1]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+                -39.1   slack (VIOLATED)
+
+The core clock's worst path has +31.4 ps. The remaining misses are all network-side port paths with 400 or 500 ps of
+input delay; the next step for them is a stage of registers at the transcript and load ports, placed in the west
+channel and the north end of the spine as the floorplan plans. SLVT cells were 7.6% of the top in the first of these
+placements; the check was not repeated on the last one.
 
 What was not run
 ----------------

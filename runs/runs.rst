@@ -71,6 +71,24 @@ run has reached global routing or DRC.
      - not run
      - not run
      - 29.9% of the spine, channels and margins
+   * - top placement, polynomial output register loads only while empty
+     - scu_top
+     - placement
+     - -57.5 func, -132.6 flow mode
+     - -1,186 func
+     - not run
+     - not run
+     - not run
+     - 85% of the die with the slices
+   * - top placement, load ready kept off the beat count's decrement
+     - scu_top
+     - placement
+     - -39.1 func, -242.1 flow mode
+     - -2,243 func
+     - not run
+     - not run
+     - not run
+     - 29.9% of the spine, channels and margins
 
 The records are trial_synthesis.rst and placement.rst. The pictures scu_slice_place.png and scu_top_place.png are
 generated from the placed databases by ``openroad -python -exit scripts/layout_picture.py DATABASE PNG WIDTH`` (standard

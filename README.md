@@ -13,11 +13,11 @@ run are the next step. What is open is listed in `signoff/pending` and below.
 
 ## Targets and results
 
-The figures are from the runs recorded in `runs/`, made on commit 9aa7581 (placement) and the bench of this commit.
+The figures are from the runs recorded in `runs/`, made on the commit that adds this README's last figures (placement and bench).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 888.9 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | placed, ideal clocks: slice +13.1 ps, top -22.9 ps in func (44 ps allowed before the tree); core_clk paths of the top +35.7 ps | runs/placement.rst |
+| Core clock | 888.9 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | placed, ideal clocks: slice +13.1 ps, top -39.1 ps in func (44 ps allowed before the tree); core_clk paths of the top +31.4 ps | runs/placement.rst |
 | Network and register clocks | 1.0 GHz and 250 MHz, asynchronous to the core | constrained; every crossing bounded by set_max_delay with set_false_path -hold | signoff --early, both levels |
 | Hold | 8 ps uncertainty, SS and FF | not measured (no clock tree yet) | |
 | Port budgets | streams 400 ps, transcript 500 ps, register port 2 ns; slice ports 480 ps | in the SDC, held by signoff's sdc check | signoff --early, both levels |
@@ -25,7 +25,7 @@ The figures are from the runs recorded in `runs/`, made on commit 9aa7581 (place
 | Slice utilization | 52% | 50.3% of the area beside the SRAMs (placed) | runs/placement.rst |
 | Slice aspect | 1:1 to 1:1.5 | 130.0 x 171.2 um, 1:1.32 | runs/placement.rst |
 | Channels between slices | at most 12 um | 11.0 um between the north and south slices; spine 60.0 um | runs/placement.rst |
-| SLVT | at most 32% of cells | slice 12.7%, top 7.6% (placed) | runs/placement.rst |
+| SLVT | at most 32% of cells | slice 12.7%, top 7.6% (placed; not repeated on the last top placement) | runs/placement.rst |
 | Static IR drop | VDD and VSS 3% (slice 1%, top 2%), VDDPLL 2% | not measured (grid built, no power run yet) | |
 | PLL | no cell in its halo, no M1 to M5 over it, VDDPLL alone, every pin timed | halo and M1 to M5 blockages in the floorplan; VDDPLL its own net | runs/placement.rst |
 | Cells | slice 27,000, top 18,000 (estimates) | slice 35,718, top 49,791 at synthesis | runs/trial_synthesis.rst |
@@ -70,8 +70,9 @@ content of its inputs changes.
 
 - Clock trees, hold repair at FF, routing, GDS and the full sign-off run at both levels have not been run. Every check
   that needs them stands in `signoff/pending`.
-- The top misses placed func timing by 22.9 ps on the transcript output (`tr_poly_ready` to `tr_poly_data`); the fix
-  is to register the transcript ports in the west channel, as the floorplan plans.
+- The top misses placed func timing by 39.1 ps on the transcript input (`tr_chal_valid` to the challenge FIFO's write
+  enables), inside the 44 ps allowed before the clock tree; the network-side ports need a stage of registers at the
+  edge.
 - Cell counts are over the requirements' estimates: the slice has 35,718 cells (27,000 planned, three multipliers kept
   for the 4,200-cycle limit) and the top 49,791 (18,000 planned). The locked planned sizes in
   `signoff/*.limits.toml` are twice the requirements' estimates, so sign-off's size check does not show this; the
