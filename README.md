@@ -13,7 +13,7 @@ run are the next step. What is open is listed in `signoff/pending` and below.
 
 ## Targets and results
 
-The figures are from the runs recorded in `runs/`, made on the commit that adds this README's last figures (placement and bench).
+The figures are from the runs recorded in `runs/`, made on commit b492a9d (placement of the top, and the bench), and the slice placement that CI repeats.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
