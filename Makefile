@@ -5,7 +5,7 @@ SHELL := /bin/bash
 .ONESHELL:
 .SHELLFLAGS := -eo pipefail -c
 
-THREADS ?= 8
+THREADS ?= 6
 export THREADS
 export TMPDIR := /tmp
 
@@ -46,6 +46,7 @@ SLICE_ENV := OUT=$(SLICE) SDC=constraints/scu_slice.sdc MAX_ROUTING_LAYER=M6 \
 # Top level
 TOP := build/scu_top
 TOP_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(filter-out rtl/top/scu_pll.sv,$(wildcard rtl/top/*.sv)))
+TOP_SYNTH_RTL := $(TOP_RTL) $(sort $(wildcard rtl/slice/*.sv))
 TOP_SRAM := fakeram7_128x64
 TOP_ENV := OUT=$(TOP) SDC=constraints/scu_top.sdc MAX_ROUTING_LAYER=M7 SLICE_OUT=$(SLICE) \
     MACRO_LEFS="$(PLATFORM)/lef/$(TOP_SRAM).lef views/scu_pll.lef $(SLICE)/scu_slice.lef" \
@@ -54,13 +55,13 @@ TOP_ENV := OUT=$(TOP) SDC=constraints/scu_top.sdc MAX_ROUTING_LAYER=M7 SLICE_OUT
     MACRO_FAST_LIBS="$(LIBERTY)/$(TOP_SRAM).lib views/scu_pll_FF.lib $(SLICE)/scu_slice_FF.lib"
 
 .PHONY: all slice top views ci-flow check-floorplan check-floorplan-top test-check-floorplan clean-slice clean-top
-.PHONY: slice-synth slice-floorplan slice-pdn slice-global-place slice-place slice-check slice-views
-.PHONY: top-synth top-floorplan top-pdn top-global-place top-place top-check
+.PHONY: slice-synth slice-floorplan slice-pdn slice-global-place slice-place slice-cts slice-global-route slice-route slice-final slice-gds slice-check slice-views slice-script top-script
+.PHONY: top-synth top-floorplan top-pdn top-global-place top-place top-cts top-global-route top-route top-final top-gds top-check signoff project-checks
 
 all: slice top
 
 # Slice stages
-slice: slice-place
+slice: slice-gds
 
 slice-synth:
 	mkdir -p $(SLICE)
@@ -87,10 +88,35 @@ slice-place: slice-global-place
 	    $(OPENROAD) flow/place.tcl
 	grep "^place:" $(SLICE)/place.log
 
+slice-cts: slice-place
+	$(SLICE_ENV) CORNERS="SS FF" HOLD_MARGIN=5 $(RUN) $(SLICE)/cts.stamp $(SLICE)/place.odb $(LIBRARIES) flow/cts.tcl constraints/scu_slice.sdc -- \
+	    $(OPENROAD) flow/cts.tcl
+	grep "^cts: setup" $(SLICE)/cts.log
+
+slice-global-route: slice-cts
+	$(SLICE_ENV) CORNERS="SS FF" HOLD_MARGIN=5 $(RUN) $(SLICE)/global_route.stamp $(SLICE)/cts.odb $(LIBRARIES) flow/global_route.tcl \
+	    constraints/scu_slice.sdc -- $(OPENROAD) flow/global_route.tcl
+	grep "^global_route:" $(SLICE)/global_route.log
+
+slice-route: slice-global-route
+	$(SLICE_ENV) $(RUN) $(SLICE)/route.stamp $(SLICE)/global_route.odb $(SLICE)/global_route.guide $(LIBRARIES) flow/detail_route.tcl -- \
+	    $(OPENROAD) flow/detail_route.tcl
+	grep "Number of violations" $(SLICE)/route.log | tail -1
+
+# Repair the last misses on the extracted layout and write the final database, netlist and parasitics
+slice-final: slice-route
+	$(SLICE_ENV) CORNERS="SS FF" $(RUN) $(SLICE)/final.stamp $(SLICE)/route.odb $(LIBRARIES) flow/eco.tcl constraints/scu_slice.sdc -- \
+	    $(OPENROAD) flow/eco.tcl
+	grep "^eco:" $(SLICE)/final.log
+
+slice-gds: slice-final
+	$(SLICE_ENV) $(RUN) $(SLICE)/gds.stamp $(SLICE)/final.def scripts/write_gds.sh -- scripts/write_gds.sh $(SLICE) scu_slice
+	grep "^gds:" $(SLICE)/gds.log | tail -1
+
 # Write the abstract and one timing model a corner, each in its own session
-slice-views: slice-place
+slice-views: slice-final
 	for corner in SS TT FF; do
-	    $(SLICE_ENV) CORNER=$$corner $(RUN) $(SLICE)/views_$$corner.stamp $(SLICE)/place.odb $(LIBRARIES) flow/slice_views.tcl \
+	    $(SLICE_ENV) CORNER=$$corner $(RUN) $(SLICE)/views_$$corner.stamp $(SLICE)/final.odb $(SLICE)/final.spef $(LIBRARIES) flow/slice_views.tcl \
 	        constraints/scu_slice.sdc constraints/scu_slice.views.sdc -- $(OPENROAD) flow/slice_views.tcl
 	done
 
@@ -124,16 +150,17 @@ test-check-floorplan: slice-global-place
 	echo "test-check-floorplan: the bad floorplan failed as expected"
 
 # Top stages
-top: top-place
+top: top-gds
 
-top-synth: slice-views
+# The slice is a black box whose ports come from its RTL, so the top's netlist doesn't wait for the slice's layout.
+top-synth:
 	mkdir -p $(TOP)
-	DESIGN=scu_top OUT=$(TOP) RTL="$(TOP_RTL)" BLACKBOXES="$(TOP_SRAM) scu_pll scu_slice" \
-	BLACKBOX_LIBS="$(LIBERTY)/$(TOP_SRAM).lib views/scu_pll_SS.lib $(SLICE)/scu_slice_SS.lib" \
-	$(RUN) $(TOP)/synth.stamp $(TOP_RTL) views/scu_pll_SS.lib $(SLICE)/scu_slice_SS.lib flow/synth.tcl -- yosys -c flow/synth.tcl
+	DESIGN=scu_top OUT=$(TOP) RTL="$(TOP_SYNTH_RTL)" BLACKBOXES="$(TOP_SRAM) scu_pll scu_slice $(SLICE_SRAM)" \
+	BLACKBOX_LIBS="$(LIBERTY)/$(TOP_SRAM).lib views/scu_pll_SS.lib $(LIBERTY)/$(SLICE_SRAM).lib" \
+	$(RUN) $(TOP)/synth.stamp $(TOP_SYNTH_RTL) views/scu_pll_SS.lib flow/synth.tcl -- yosys -c flow/synth.tcl
 	grep -E "cells$$" $(TOP)/synth_stat.txt | tail -1 | awk '{print "synth: scu_top has " $$1 " cells"}'
 
-top-floorplan: top-synth
+top-floorplan: top-synth slice-views
 	$(TOP_ENV) $(RUN) $(TOP)/floorplan.stamp $(TOP)/synth.v $(SLICE)/scu_slice.lef $(LIBRARIES) flow/scan.tcl flow/top_floorplan.tcl \
 	    constraints/scu_top.sdc views/scu_pll.lef -- $(OPENROAD) flow/top_floorplan.tcl
 	grep "^floorplan:" $(TOP)/floorplan.log
@@ -152,6 +179,40 @@ top-place: top-global-place
 	    $(OPENROAD) flow/place.tcl
 	grep "^place:" $(TOP)/place.log
 
+SLICE_VIEWS := $(SLICE)/scu_slice.lef $(SLICE)/scu_slice_SS.lib $(SLICE)/scu_slice_TT.lib $(SLICE)/scu_slice_FF.lib
+
+top-cts: top-place
+	$(TOP_ENV) CORNERS="SS FF" HOLD_MARGIN=5 $(RUN) $(TOP)/cts.stamp $(TOP)/place.odb $(SLICE_VIEWS) $(LIBRARIES) flow/cts.tcl \
+	    constraints/scu_top.sdc -- $(OPENROAD) flow/cts.tcl
+	grep "^cts: setup" $(TOP)/cts.log
+
+top-global-route: top-cts
+	$(TOP_ENV) CORNERS="SS FF" HOLD_MARGIN=5 $(RUN) $(TOP)/global_route.stamp $(TOP)/cts.odb $(SLICE_VIEWS) $(LIBRARIES) \
+	    flow/global_route.tcl constraints/scu_top.sdc -- $(OPENROAD) flow/global_route.tcl
+	grep "^global_route:" $(TOP)/global_route.log
+
+top-route: top-global-route
+	$(TOP_ENV) $(RUN) $(TOP)/route.stamp $(TOP)/global_route.odb $(TOP)/global_route.guide $(LIBRARIES) flow/detail_route.tcl -- \
+	    $(OPENROAD) flow/detail_route.tcl
+	grep "Number of violations" $(TOP)/route.log | tail -1
+
+top-final: top-route
+	$(TOP_ENV) CORNERS="SS FF" $(RUN) $(TOP)/final.stamp $(TOP)/route.odb $(SLICE_VIEWS) $(LIBRARIES) flow/eco.tcl constraints/scu_top.sdc -- \
+	    $(OPENROAD) flow/eco.tcl
+	grep "^eco:" $(TOP)/final.log
+
+top-gds: top-final slice-gds
+	$(TOP_ENV) $(RUN) $(TOP)/gds.stamp $(TOP)/final.def $(SLICE)/final.gds scripts/write_gds.sh -- \
+	    scripts/write_gds.sh $(TOP) scu_top $(SLICE)/final.gds
+	grep "^gds:" $(TOP)/gds.log | tail -1
+
+# Rebuild both levels to GDS, run sign-off on each and the project's own checks
+signoff: slice-gds top-gds
+	mkdir -p build/signoff
+	signoff run signoff/scu_slice.toml -j 4 2>&1 | tee build/signoff/scu_slice.log | tail -3
+	signoff run signoff/scu_top.toml -j 4 2>&1 | tee build/signoff/scu_top.log | tail -3
+	$(MAKE) --no-print-directory project-checks
+
 top-check: top-place
 	$(TOP_ENV) LEVEL=scu_top ODB=$(TOP)/place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | $(QUIET)
 	for mode in func shift; do
@@ -167,3 +228,13 @@ clean-slice:
 
 clean-top:
 	rm -rf $(TOP)
+
+# Run a script of one's own in a level's environment: make slice-script SCRIPT=query.tcl
+slice-script:
+	$(SLICE_ENV) $(OPENROAD) $(SCRIPT)
+
+top-script:
+	$(TOP_ENV) $(OPENROAD) $(SCRIPT)
+
+# Project checks, one file a topic
+include $(sort $(wildcard make/*.mk))

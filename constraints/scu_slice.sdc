@@ -72,7 +72,10 @@ set_output_delay {*}$core -max $output_budget $functional_outputs
 set_output_delay {*}$core -min 0 $functional_outputs
 
 # Scan and test ports
-set_input_delay {*}$core -max [expr {0.40 * $period}] $test_inputs
+# In the flow the test inputs keep no setup budget. They matter only for hold at the functional period, and
+# their 40% budget belongs to the 10 ns shift period, which sign-off's shift mode times.
+set test_budget [expr {$mode eq "flow" ? 0.0 : 0.40 * $period}]
+set_input_delay {*}$core -max $test_budget $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
 set_output_delay {*}$core -max [expr {0.40 * $period}] $test_outputs
 set_output_delay {*}$core -min 0 $test_outputs

@@ -116,8 +116,10 @@ set_output_delay {*}$at_reg -min 0 [get_ports {scan_out[11]}]
 # Test controls
 # They reach every domain but are timed against the core clock, the fastest, so their paths into net_clk and
 # reg_clk registers fall under the crossing bounds below.
+# In the flow they keep no setup budget, since it belongs to the 10 ns shift period that sign-off's shift mode times.
 set test_controls [get_ports {test_mode scan_en}]
-set_input_delay {*}$at_core -max [expr {0.40 * $core_period}] $test_controls
+set test_budget [expr {$mode eq "flow" ? 0.0 : 0.40 * $core_period}]
+set_input_delay {*}$at_core -max $test_budget $test_controls
 set_input_delay {*}$at_core -min 0 $test_controls
 
 # Crossings between the network and the core

@@ -2,10 +2,10 @@
 # Each corner is written in a session of its own, so that no view takes another corner's clock-to-output.
 source flow/libraries.tcl
 set out $::env(OUT)
-read_db $out/place.odb
-set_parasitics
+read_db $out/final.odb
+read_spef $out/final.spef
+set ::clock_tree_built 1
 read_sdc constraints/scu_slice.views.sdc
-estimate_parasitics -placement
 
 # Write the timing model at this session's corner
 write_timing_model -library_name scu_slice_$corner -cell_name scu_slice $out/scu_slice_$corner.lib

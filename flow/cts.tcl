@@ -1,0 +1,122 @@
+# Clock tree and timing repair after it
+# Both corners are loaded: setup is repaired at the slow one and hold at the fast one.
+source flow/libraries.tcl
+set out $::env(OUT)
+read_db $out/place.odb
+set_parasitics
+read_sdc $::env(SDC)
+set block [ord::get_db_block]
+set_max_fanout 32 [current_design]
+
+# Take the SRAMs' clock pins off the clock net
+# The tree builder would give them a macro tree of their own, clocked well before the registers. They are hung
+# on the register tree's nearest leaf net once it is built.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match fakeram* [$master getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ni {clk CLK}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lappend macro_clocks $iterm [$net getName]
+        $iterm disconnect
+    }
+}
+puts "cts: [expr {[llength $macro_clocks] / 2}] macro clock pins taken off the tree"
+
+# Build the tree
+# BUFx12 in SLVT with clock wires on M5 keeps the insertion delay short; clusters of 20 sinks in 40 um.
+clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} -root_buf BUFx12_ASAP7_75t_SL \
+    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -repair_clock_nets -apply_ndr none -balance_levels
+
+# Hang each macro clock pin on the nearest leaf net below the same root net
+# A leaf net is one that the tree built below the pin's old net and that drives registers.
+proc net_root {net} {
+    # Walk up through clock buffers to the net the tree was built on
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || ![string match "clkbuf*" [[$driver getInst] getName]]} {
+            return $net
+        }
+        set input [[$driver getInst] findITerm A]
+        set net [$input getNet]
+    }
+}
+foreach {iterm net_name} $macro_clocks {
+    set old [$block findNet $net_name]
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    # The pin's own location
+    set pin_box [$iterm getBBox]
+    set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set best ""
+    set best_distance 1e18
+    foreach buffer [$block getInsts] {
+        if {![string match "clkbuf*" [$buffer getName]]} continue
+        set output [$buffer findITerm Y]
+        set leaf [$output getNet]
+        if {$leaf eq "NULL"} continue
+        # Leaves drive registers, not other buffers
+        set drives_buffer 0
+        foreach load [$leaf getITerms] {
+            if {[$load isInputSignal] && [string match "clkbuf*" [[$load getInst] getName]]} {
+                set drives_buffer 1
+            }
+        }
+        if {$drives_buffer || [[net_root $leaf] getName] ne $net_name} continue
+        set location [$buffer getLocation]
+        set distance [expr {abs([lindex $location 0] - $px) + abs([lindex $location 1] - $py)}]
+        if {$distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no leaf net below $net_name for [$inst getName]"
+    }
+    $iterm connect $best
+    puts [format "cts: [$inst getName]/[[$iterm getMTerm] getName] on %s, %.1f um from its buffer" [$best getName] \
+        [ord::dbu_to_microns $best_distance]]
+}
+
+# Route every clock net at double width and spacing
+# At minimum width the global router's layers gave an 80 um branch over the SRAMs 100 ps of wire delay.
+create_ndr -name clock_double -spacing {M4:M7 *2} -width {M4:M7 *2}
+assign_ndr -ndr clock_double -all_clocks
+
+# Time the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_max_fanout 32 [current_design]
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+
+# Repair setup at the slow corner, then hold at the fast one
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+write_db $out/cts.odb
+
+# Report at both corners
+set report $out/cts_timing.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $report
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
+report_clock_skew -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+puts [format "cts: setup %.1f ps, hold %.1f ps, setup TNS %.1f ps" [expr {1e12 * [sta::worst_slack_cmd max]}] \
+    [expr {1e12 * [sta::worst_slack_cmd min]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
+report_design_area

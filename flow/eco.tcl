@@ -1,0 +1,95 @@
+# Timing ECO on the routed database
+# The routed layout is extracted and timed at both corners. Any setup, hold or slew miss that remains is repaired
+# in place, and only the nets whose pins changed or moved are routed again.
+source flow/libraries.tcl
+set out $::env(OUT)
+read_db $out/route.odb
+set_parasitics
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_max_fanout 32 [current_design]
+set block [ord::get_db_block]
+
+# Extract and time the routed layout
+proc time_extracted {label} {
+    set out $::env(OUT)
+    extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
+    write_spef $out/eco_$label.spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $out/eco_$label.spef
+    }
+    set setup [sta::worst_slack_cmd max]
+    set hold [sta::worst_slack_cmd min]
+    set slew [sta::max_slew_violation_count]
+    set capacitance [sta::max_capacitance_violation_count]
+    puts [format "eco: %s, setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" $label \
+        [expr {1e12 * $setup}] [expr {1e12 * $hold}] $slew $capacitance]
+    return [list $setup $hold [expr {$slew + $capacitance}]]
+}
+lassign [time_extracted routed] setup hold electrical
+
+# Record each net's pins and their places
+proc net_signatures {} {
+    set signatures [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]"
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+# Repair what the extracted timing misses
+if {$setup < 0 || $hold < 0 || $electrical > 0} {
+    set before [net_signatures]
+    remove_fillers
+    global_route -start_incremental
+    repair_design -slew_margin 5 -cap_margin 5
+    repair_timing -setup -setup_margin 2 -repair_tns 100
+    repair_timing -hold -hold_margin 2 -max_buffer_percent 5
+    detailed_placement
+    check_placement -verbose
+
+    # Route again every net whose pins changed or moved
+    set after [net_signatures]
+    set touched 0
+    dict for {name pins} $after {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr touched
+    }
+    puts "eco: $touched nets to route again"
+    global_route -end_incremental
+    set fill_cells {}
+    foreach vt {R L SL} {
+        foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+            lappend fill_cells ${cell}_ASAP7_75t_$vt
+        }
+    }
+    filler_placement $fill_cells
+    global_connect
+    set top_layer $::env(MAX_ROUTING_LAYER)
+    detailed_route -output_drc $out/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer \
+        -droute_end_iter 64 -verbose 1
+} else {
+    puts "eco: nothing to repair"
+}
+check_placement -verbose
+
+# Write the final database before extraction, which drops the router's patches
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out/final.v
+time_extracted final
+file rename -force $out/eco_final.spef $out/final.spef
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $out/final_timing.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $out/final_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out/final_timing.rpt
+report_design_area >> $out/final_timing.rpt
