@@ -18,13 +18,14 @@ foreach inst [$block getInsts] {
 $buffer setLocation [expr {[$pll xMin] - 5 * $dbu}] [expr {[$pll yMin] + 5 * $dbu}]
 $buffer setPlacementStatus PLACED
 
-# Route a signal across the PLL on M3
+# Route a signal across the PLL on M3, ending in a via up to M4
 set wire [odb::dbWire_create [$block findNet pll_en]]
 set encoder [odb::dbWireEncoder]
 $encoder begin $wire
 $encoder newPath [$tech findLayer M3] ROUTED
 $encoder addPoint [expr {[$pll xMin] + 2 * $dbu}] [expr {[$pll yMin] + 10 * $dbu}]
 $encoder addPoint [expr {[$pll xMax] - 2 * $dbu}] [expr {[$pll yMin] + 10 * $dbu}]
+$encoder addTechVia [$tech findVia VIA34]
 $encoder end
 
 # Run a VSS strap on M4 through the halo south of the PLL
