@@ -401,3 +401,202 @@ What is not covered
   swept, and an ABORT reaches only two of every nine core cycles for a given reg_clk phase.
 * These runs have been run on the RTL, and sign-off's mutants check has been run with them at both levels. Gate-level
   runs and coverage belong to sign-off and have not been run with this testbench.
+
+Layout rule checks
+------------------
+
+Sign-off does not measure the PLL's layout rules, the VDDPLL drop or the SLVT share, so the project checks them with
+its own OpenROAD scripts. Each script reads one database, prints ``check NAME: ok`` or ``check NAME: FAILED`` with its
+figure for every rule, and exits with an error if any rule fails. Every target reads the level's final database
+(``build/scu_slice/final.odb`` or ``build/scu_top/final.odb``) unless you name another with ``ODB=...``, and ``make
+check-layout`` runs all of them on the final databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Rules
+   * - ``check-pll``
+     - ``scripts/check_pll.tcl``
+     - pll_halo, pll_routing, vddpll_pins, vddpll_shorts, vddpll_extent, then pll_views and pll_timing_func and
+       pll_timing_shift, one session a mode
+   * - ``check-ir-pll``
+     - ``scripts/check_ir_pll.tcl``
+     - vddpll_drop
+   * - ``check-vt-slice``, ``check-vt-top``
+     - ``scripts/check_vt.tcl``
+     - slvt
+   * - ``check-outline-slice``, ``check-outline-top``
+     - ``scripts/check_floorplan.tcl``
+     - utilization, aspect, sram_pairs (the slice's SRAM pin channels) and channels (between the slices at the top),
+       with the other floorplan and scan rules
+   * - ``test-layout-checks``
+     - the scripts above with the bad cases below
+     - each bad case must fail its rules
+
+PLL rules
+~~~~~~~~~
+
+The keep-out is the PLL's outline grown by the data sheet's 10 um halo. pll_halo fails on any instance other than
+u_pll that overlaps it, fill, taps and macros included. pll_routing reads every net (signal, clock and supply, special
+and routed wires) and fails on any metal shape of M1 to M5 that overlaps the keep-out. A via counts by its metal
+enclosures, so a via from M5 to M6 counts on M5.
+
+vddpll_pins fails unless u_pll/VDDPLL is the only instance pin on VDDPLL and the VDDPLL port its only port.
+vddpll_shorts fails on any shape of another net, or any pin of another instance, that overlaps a VDDPLL shape on the
+same metal layer. vddpll_extent fails on any VDDPLL shape that lies outside the keep-out, because the PLL's grid is
+planned over the PLL and its halo only (Caserta-SCU integration, Power grid).
+
+The timing rule reads the top SDC through ``constraints/scu_top.func.sdc`` or ``constraints/scu_top.shift.sdc``, as
+sign-off does. Each pin of u_pll must carry a clock, lie on a path that ends at a timing check or an output delay
+(``find_timing_paths`` through, from and to the pin), or be named in an exception (set_false_path, set_max_delay,
+set_min_delay, set_multicycle_path or set_disable_timing) with a comment on the line above it. A path that only a
+set_max_delay bounds counts as under that exception, not as timed. pll_views also compares the LEF's signal pins with
+the Liberty's.
+
+VDDPLL drop
+~~~~~~~~~~~
+
+The PLL draws the specification's 6 mW at the nominal 0.7 V, 8.57 mA, and nothing else is on VDDPLL. M8 and M9 get
+8.4e-3 and 8.9e-3 kohm/um (0.336 and 0.356 ohm a square) before the analysis, since the platform gives them no
+resistance and PSM stops without one (PSM-0021). The two bumps are 16 um pads centred on VDDPLL's M9 pins, one at
+the south end and one at the north end of the strap group, each taken as source points across its pad
+(Caserta-SCU specification, Power and IR drop). The drop is read at u_pll/VDDPLL and judged against 2% of 0.7 V
+(14 mV).
+
+SLVT share
+~~~~~~~~~~
+
+The specification limits SLVT cells to 32% of the cells of each level (Caserta-SCU specification, Modes and test), so
+check_vt.tcl judges the share by count. It reports the area share as well. Every standard cell counts except taps,
+end caps, fill and decap, and a cell whose name ends in none of _L, _R and _SL fails the check.
+
+Clock-path slew
+~~~~~~~~~~~~~~~
+
+No SDC in ``constraints/`` sets ``set_max_transition -clock_path``, so the clock-path slew measurement that the
+requirements ask for with such a limit does not apply, and no script is written for it. Sign-off's slew check still
+holds every pin to the Liberty limits. If a clock-path limit is added, the measurement must be written and run at each
+corner and mode on the final layout.
+
+Bad cases
+~~~~~~~~~
+
+``make test-layout-checks`` runs each case on the placed databases and passes only if the check exits with an error
+and prints every listed rule as FAILED. A crash therefore fails the test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Fault
+     - Rules that fail (figure)
+   * - ``tests/cases/top_bad_pll.tcl``
+     - a buffer moved 5 um into the halo, an M3 wire with a via to M4 across the PLL, a VSS strap on M4 through the
+       halo, a tap cell's VDD on VDDPLL, a VSS shape across a VDDPLL strap on M7
+     - pll_halo, pll_routing (4 shapes), vddpll_pins, vddpll_shorts
+   * - ``tests/cases/top_pll_no_exceptions.tcl``
+     - every exception that names a PLL pin dropped as the SDC is read
+     - pll_timing_func (8 of 10 pins)
+   * - a copy of the top SDC without comments, written by the target into ``build/layoutcheck/``
+     - the PLL's exceptions without their reasons
+     - pll_timing_func (8 pins, exception without a comment)
+   * - ``tests/cases/top_thin_vddpll.tcl``
+     - VDDPLL straps on M7 to M9 cut to 0.064 um, one via array left on each M6 pin bar
+     - vddpll_drop (77.4 mV, 11.1%)
+   * - ``tests/cases/slice_slvt.tcl``
+     - every second RVT cell swapped for its SLVT twin
+     - slvt (45.5%)
+   * - ``tests/cases/slice_bad_outline.tcl``
+     - 15% more cell area, the die stretched to 1.6 times its width, one SRAM pin channel widened to 13 um
+     - utilization (65.3%), aspect (1.600), sram_pairs
+   * - ``tests/cases/top_wide_channel.tcl``
+     - u_slice0 moved 4 um north
+     - channels (west 14.97 um)
+
+The whole run takes about 10 minutes on one thread, most of it in the two floorplan checks, whose scan tracing takes
+about 3 minutes at the slice and 5.5 at the top.
+
+Results on the placed databases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No final database exists yet. The figures below come from ``make check-pll check-ir-pll check-vt-top
+check-outline-top ODB=build/scu_top/place.odb`` and ``make check-vt-slice check-outline-slice
+ODB=build/scu_slice/place.odb`` on the current placements (49,985 cells in the top, 36,824 in the slice), so every
+one of them must be measured again on the final databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Figure
+     - Limit
+     - Result
+   * - pll_halo
+     - 0 instances in the PLL and its halo
+     - 0
+     - ok
+   * - pll_routing
+     - 0 of 117,653 shapes on M1 to M5 over the keep-out (no routing yet)
+     - 0
+     - ok
+   * - vddpll_pins
+     - u_pll/VDDPLL alone
+     - u_pll/VDDPLL
+     - ok
+   * - vddpll_shorts
+     - 0 shapes touching the 1,921 VDDPLL shapes on M5 to M9
+     - 0
+     - ok
+   * - vddpll_extent
+     - 1,706 VDDPLL shapes outside the keep-out, on M5, M6 and M7
+     - 0
+     - FAILED
+   * - pll_timing_func, pll_timing_shift
+     - REFCLK and CLKOUT clock pins, FBDIV[5:0], EN and LOCK under commented set_max_delay and set_false_path
+     - every pin
+     - ok
+   * - vddpll_drop
+     - 1.35 mV, 0.19%
+     - 2%
+     - ok
+   * - slvt, slice
+     - 12.4% of the cells (4,563 of 36,824), 11.6% of the cell area
+     - 32% of the cells
+     - ok
+   * - slvt, top
+     - 6.3% of the cells (3,138 of 49,985), 5.4% of the cell area
+     - 32% of the cells
+     - ok
+   * - utilization and aspect, slice
+     - 50.3%, 1.317
+     - 52%, 1 to 1.5
+     - ok
+   * - channels, top
+     - west 10.97 um, east 10.97 um
+     - 12 um
+     - ok
+
+vddpll_extent fails because the top's power grid gives its core M5 and M6 stripes no net list, so pdngen puts
+VDDPLL, the domain's secondary supply, into them. VDDPLL then runs in straps across the whole spine and along the
+channel between the slices, joined to the PLL's grid by M6 and M7 straps beside the halo. Nothing else is tied to it,
+but the straps take M5 and M6 tracks in the spine and carry VDDPLL far from the PLL. Naming ``-nets {VDD VSS}`` on
+those stripes should remove them, and the rule stays failed until it does.
+
+Limits of these checks
+~~~~~~~~~~~~~~~~~~~~~~
+
+* No database is routed yet, so pll_routing and vddpll_shorts have read routed wires only in the bad case's M3 wire
+  and via. Their run time on the routed top is not known.
+* vddpll_shorts compares metal shapes on the same layer. Spacing, cut-only overlaps and shorts inside the slices'
+  abstracts are left to sign-off's DRC and LVS.
+* The bumps' places are not fixed by any document. The check assumes the two pads described above, and one point
+  source a bump read 0.35% in a trial on the same database. The voltage is 0.7 V, and at the slow corner's 0.63 V the
+  same 6 mW would read about 23% more in percent. PSM joins the PLL to the grid at one node, so the spread of its
+  current over the four M6 pin bars is not modelled.
+* The timing rule is structural. It shows that each pin is under a check or a commented exception, not that the
+  slack is met, which sign-off's timing judges. It takes any comment above an exception as its reason and does not
+  read it.
+* The negative tests run on the placed databases. They show that each rule can fail, not that the final databases
+  pass.
