@@ -475,8 +475,8 @@ end caps, fill and decap, and a cell whose name ends in none of _L, _R and _SL f
 Clock-path slew
 ~~~~~~~~~~~~~~~
 
-No SDC in ``constraints/`` sets ``set_max_transition -clock_path``, so the clock-path slew measurement that the
-requirements ask for with such a limit does not apply, and no script is written for it. Sign-off's slew check still
+No SDC in ``constraints/`` sets ``set_max_transition -clock_path``, so there is no clock-path slew limit to measure
+at the clock tree's pins, and no script is written for it. Sign-off's slew check still
 holds every pin to the Liberty limits. If a clock-path limit is added, the measurement must be written and run at each
 corner and mode on the final layout.
 
