@@ -182,8 +182,8 @@ top-place: top-global-place
 SLICE_VIEWS := $(SLICE)/scu_slice.lef $(SLICE)/scu_slice_SS.lib $(SLICE)/scu_slice_TT.lib $(SLICE)/scu_slice_FF.lib
 
 top-cts: top-place
-	$(TOP_ENV) CORNERS="SS FF" HOLD_MARGIN=5 $(RUN) $(TOP)/cts.stamp $(TOP)/place.odb $(SLICE_VIEWS) $(LIBRARIES) flow/cts.tcl \
-	    constraints/scu_top.sdc -- $(OPENROAD) flow/cts.tcl
+	$(TOP_ENV) CORNERS="SS FF" HOLD_MARGIN=5 $(RUN) $(TOP)/cts.stamp $(TOP)/place.odb $(SLICE_VIEWS) $(LIBRARIES) flow/top_cts.tcl \
+	    flow/cts.tcl constraints/scu_top.sdc -- $(OPENROAD) flow/top_cts.tcl
 	grep "^cts: setup" $(TOP)/cts.log
 
 top-global-route: top-cts

@@ -9,6 +9,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_max_fanout 32 [current_design]
 set block [ord::get_db_block]
+set top_layer $::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 # Extract and time the routed layout
 proc time_extracted {label} {
@@ -48,7 +50,11 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
     set before [net_signatures]
     remove_fillers
     global_route -start_incremental
+    # Repair test_mode's net too, which repair skips while case analysis holds it
+    set held [get_ports -quiet test_mode]
+    unset_case_analysis $held
     repair_design -slew_margin 5 -cap_margin 5
+    set_case_analysis 0 $held
     repair_timing -setup -setup_margin 2 -repair_tns 100
     repair_timing -hold -hold_margin 2 -max_buffer_percent 5
     detailed_placement
@@ -75,8 +81,7 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
     }
     filler_placement $fill_cells
     global_connect
-    set top_layer $::env(MAX_ROUTING_LAYER)
-    detailed_route -output_drc $out/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer \
+    detailed_route -output_drc $out/eco_drc.rpt \
         -droute_end_iter 64 -verbose 1
 } else {
     puts "eco: nothing to repair"

@@ -72,6 +72,19 @@ splitnets
 hilomap -singleton -hicell {*}$::env(TIE_HIGH) -locell {*}$::env(TIE_LOW)
 opt_clean -purge
 
+# Drop the parameters that a black box keeps from its RTL, since the netlist readers accept none
+foreach module $::env(BLACKBOXES) {
+    set unset {}
+    foreach line [split [tee -q -s result.string dump t:$module] "\n"] {
+        if {[regexp {^\s*parameter \\(\S+) } $line -> name] && [lsearch -exact $unset $name] < 0} {
+            lappend unset -unset $name
+        }
+    }
+    if {[llength $unset]} {
+        setparam {*}$unset t:$module
+    }
+}
+
 # Report and write
 tee -o $out/synth_check.txt check -assert -mapped
 tee -o $out/synth_stat.txt stat {*}$libs
