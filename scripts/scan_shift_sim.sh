@@ -68,8 +68,8 @@ flops=$(count_flops "$netlist")
 
 # Build the cell models and the simulation
 echo "scan-shift $run: building $netlist"
-tclsh scripts/scan_shift_sim_cells.tcl "$out/cells.v" || fail "cell models not written"
-sources=("$out/cells.v" "$netlist" sim/fakeram_256x128.sv)
+tclsh scripts/scan_shift_sim_cells.tcl "$out/scan_${run}_cells.v" || fail "cell models not written"
+sources=("$out/scan_${run}_cells.v" "$netlist" sim/fakeram_256x128.sv)
 defines=()
 if [ "$level" = top ]; then
     sources+=("$slice_netlist" sim/fakeram7_128x64.sv sim/scu_pll_sim_pkg.sv sim/scu_pll_model.sv)

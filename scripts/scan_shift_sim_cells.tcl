@@ -26,12 +26,13 @@ close $handle
 
 # Write one copy for each threshold voltage
 # The kit has RVT models only, and the three libraries share every function.
-set handle [open $out w]
+set library ""
 foreach vt {R L SL} {
     foreach text [list $combinational $sequential] {
-        puts $handle [regsub -all {_ASAP7_75t_R\M} $text "_ASAP7_75t_$vt"]
+        append library [regsub -all {_ASAP7_75t_R\M} $text "_ASAP7_75t_$vt"] "\n"
     }
 }
+set handle [open $out w]
+puts -nonewline $handle $library
 close $handle
-set count [regexp -all -line {^module } [exec cat $out]]
-puts "cells: wrote $count models to $out"
+puts "cells: wrote $out with [regexp -all -line {^module } $combinational] combinational models a threshold voltage"

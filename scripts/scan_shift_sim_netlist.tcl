@@ -3,8 +3,16 @@
 source flow/libraries.tcl
 read_db $::env(NETLIST_ODB)
 
-# Drop cells without logic
-set physical [get_lib_cells -quiet {*/TAPCELL* */FILLER* */DECAP*}]
-puts "netlist: [llength $physical] physical-only masters removed"
+# Drop the cells without logic
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        set name [$master getName]
+        if {[string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name]} {
+            lappend physical $name
+        }
+    }
+}
+puts "netlist: [llength $physical] physical-only masters left out"
 write_verilog -remove_cells $physical $::env(NETLIST_OUT)
 puts "netlist: wrote $::env(NETLIST_OUT)"
