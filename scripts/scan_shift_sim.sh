@@ -15,6 +15,7 @@ slice_log=${SCAN_SLICE_LOG:-build/scu_slice/global_place.log}
 top_log=${SCAN_TOP_LOG:-build/scu_top/global_place.log}
 margin=${SCAN_MARGIN:-200}
 run_length=${SCAN_RUN_LENGTH:-8}
+cell_models=${SCAN_CELLS:-own}
 time_limit=${SCAN_TIME_LIMIT:-1800}
 log=$out/scan_$run.log
 start=$(date +%s)
@@ -68,7 +69,8 @@ flops=$(count_flops "$netlist")
 
 # Build the cell models and the simulation
 echo "scan-shift $run: building $netlist"
-tclsh scripts/scan_shift_sim_cells.tcl "$out/scan_${run}_cells.v" || fail "cell models not written"
+echo "scan-shift $run: sequential cells from the $cell_models models"
+tclsh scripts/scan_shift_sim_cells.tcl "$out/scan_${run}_cells.v" "$cell_models" || fail "cell models not written"
 sources=("$out/scan_${run}_cells.v" "$netlist" sim/fakeram_256x128.sv)
 defines=()
 if [ "$level" = top ]; then

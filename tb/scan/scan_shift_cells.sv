@@ -2,9 +2,8 @@
 
 `timescale 1ns/1ps
 
-// Every flop and latch output changes 10 ps after its clock edge. The clock buffers and gates are zero-delay
-// models, so a flop on a deeper branch of the tree sees its edge later in the same time step; without this
-// delay it would sample the new value of its neighbour on the chain.
+// Every flop and latch output changes 10 ps after its clock edge, so that a flop behind a deeper branch of the
+// zero-delay clock tree never samples its neighbour's new value, in whatever order the simulator takes the tree.
 `define SCAN_CELL_DELAY 0.010
 
 `define SCAN_FLOP(name, edge) \
@@ -28,10 +27,6 @@ module name (output GCLK, input ENA, input SE, input CLK); \
   reg enable_latched; \
   always @(CLK or ENA or SE) if (!CLK) enable_latched = ENA || SE; \
   assign GCLK = CLK && enable_latched; \
-endmodule
-
-`define EMPTY_CELL(name) \
-module name; \
 endmodule
 
 // Scan flops
@@ -87,15 +82,3 @@ endmodule
 `CLOCK_GATE(ICGx5p33DC_ASAP7_75t_R)
 `CLOCK_GATE(ICGx6p67DC_ASAP7_75t_R)
 `CLOCK_GATE(ICGx8DC_ASAP7_75t_R)
-
-// Cells without logic
-`EMPTY_CELL(TAPCELL_ASAP7_75t_R)
-`EMPTY_CELL(TAPCELL_WITH_FILLER_ASAP7_75t_R)
-`EMPTY_CELL(FILLER_ASAP7_75t_R)
-`EMPTY_CELL(FILLERxp5_ASAP7_75t_R)
-`EMPTY_CELL(DECAPx1_ASAP7_75t_R)
-`EMPTY_CELL(DECAPx2_ASAP7_75t_R)
-`EMPTY_CELL(DECAPx2b_ASAP7_75t_R)
-`EMPTY_CELL(DECAPx4_ASAP7_75t_R)
-`EMPTY_CELL(DECAPx6_ASAP7_75t_R)
-`EMPTY_CELL(DECAPx10_ASAP7_75t_R)
