@@ -298,28 +298,30 @@ module four_state_tb;
     end
 
     // Run one job at n = 4 so that the data outputs are seen valid
-    access(1'b1, 6'd2, 32'h0000_0004, status);
-    access(1'b1, 6'd1, 32'd1, status);
-    beats_owed = 12;
-    wait_for_beats();
-    wait_idle();
-    access(1'b1, 6'd1, 32'd2, status);
-    beats_owed = 16;
-    wait_for_beats();
-    wait_idle();
-    access(1'b1, 6'd1, 32'd3, status);
-    $display("four-state: START returned STATUS %h", status);
-    for (int cycles = 0; results_taken < 2 && cycles < JOB_LIMIT; cycles++) begin
-      @(posedge net_clk);
+    if (!port_failed) begin
+      access(1'b1, 6'd2, 32'h0000_0004, status);
+      access(1'b1, 6'd1, 32'd1, status);
+      beats_owed = 12;
+      wait_for_beats();
+      wait_idle();
+      access(1'b1, 6'd1, 32'd2, status);
+      beats_owed = 16;
+      wait_for_beats();
+      wait_idle();
+      access(1'b1, 6'd1, 32'd3, status);
+      $display("four-state: START returned STATUS %h", status);
+      for (int cycles = 0; results_taken < 2 && cycles < JOB_LIMIT; cycles++) begin
+        @(posedge net_clk);
+      end
+      $display("four-state: %0d round polynomials and %0d result beats taken by %0.3f ns", polys_taken, results_taken,
+               $realtime);
+      if (results_taken != 2) begin
+        $display("four-state: the job did not end within %0d net_clk cycles", JOB_LIMIT);
+        errors++;
+      end
+      access(1'b0, 6'd3, '0, status);
+      $display("four-state: STATUS %h after the job", status);
     end
-    $display("four-state: %0d round polynomials and %0d result beats taken by %0.3f ns", polys_taken, results_taken,
-             $realtime);
-    if (results_taken != 2) begin
-      $display("four-state: the job did not end within %0d net_clk cycles", JOB_LIMIT);
-      errors++;
-    end
-    access(1'b0, 6'd3, '0, status);
-    $display("four-state: STATUS %h after the job", status);
 
     // Idle to the end of the run
     while ($realtime - release_time < RUN_REG_CYCLES * 2 * REG_HALF) begin
