@@ -120,6 +120,12 @@ set_output_delay {*}$at_reg -min 0 [get_ports {scan_out[11]}]
 set test_controls [get_ports {test_mode scan_en}]
 set test_budget [expr {$mode eq "flow" ? 0.0 : 0.40 * $core_period}]
 set_input_delay {*}$at_core -max $test_budget $test_controls
+if {$mode eq "flow"} {
+    # Leave scan_en's setup to the shift mode in the flow, whose 10 ns period sign-off times
+    # It is held at 0 in the functional mode, and at the core period its fanout into the slices' 500 ps of
+    # internal enable tree can never close, so repair would only load the tree with buffers.
+    set_false_path -setup -from [get_ports scan_en]
+}
 set_input_delay {*}$at_core -min 0 $test_controls
 
 # Crossings between the network and the core

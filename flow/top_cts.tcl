@@ -17,6 +17,31 @@ proc clock_tree_synthesis {args} {
     }
     build_clock_tree {*}$args
 
+    # Upsize the clock mux, which synthesis mapped to the smallest AND-OR gate
+    set mux [[lindex [lmap iterm [$root getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+    $mux swapMaster [[ord::get_db] findMaster AO21x2_ASAP7_75t_SL]
+
+    # Delay the top's tree by the slices' own insertion delay
+    # The slices' registers are clocked about 300 ps below their pins and the taps reach the pins about 90 ps
+    # after the mux, so the top's tree starts 210 ps later, behind ten BUFx12 of about 21 ps each.
+    set tree_roots [lmap iterm [$root getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set location [$mux getLocation]
+    set input $root
+    for {set stage 0} {$stage < 10} {incr stage} {
+        set output [odb::dbNet_create $block clknet_delay_$stage]
+        $output setSigType CLOCK
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL] clkbuf_delay_$stage]
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation {*}$location
+        $buffer setPlacementStatus PLACED
+        set input $output
+    }
+    foreach iterm $tree_roots {
+        $iterm connect $input
+        puts "cts: [[$iterm getInst] getName] behind ten delay buffers"
+    }
+
     # Drive the tap from the clock mux's output, then one buffer beside each slice's clock pin
     set tap_net [odb::dbNet_create $block clock_tap_slices]
     $tap_net setSigType CLOCK
