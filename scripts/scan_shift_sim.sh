@@ -69,7 +69,10 @@ flops=$(count_flops "$netlist")
 
 # Build the cell models and the simulation
 echo "scan-shift $run: building $netlist"
-echo "scan-shift $run: sequential cells from the $cell_models models"
+case $cell_models in
+    own) echo "scan-shift $run: sequential cells from the testbench's models" ;;
+    *) echo "scan-shift $run: sequential cells from the $cell_models models" ;;
+esac
 tclsh scripts/scan_shift_sim_cells.tcl "$out/scan_${run}_cells.v" "$cell_models" || fail "cell models not written"
 sources=("$out/scan_${run}_cells.v" "$netlist" sim/fakeram_256x128.sv)
 defines=()

@@ -47,7 +47,8 @@ module four_state_tb;
   scu_top dut (.*);
 
   // Watched signals
-  // Controls must be known from check_start. A data bus is judged only while its valid (or reg_ack) is high.
+  // Controls must be known from check_start, and the five handshakes from the start, low while their own reset is
+  // low. A data bus is judged only while its valid (or reg_ack) is high.
   string        names [SIGNALS];
   logic [127:0] values [SIGNALS];
   logic         qualified [SIGNALS];
@@ -55,7 +56,8 @@ module four_state_tb;
   int           failures [SIGNALS];
   int           judged [SIGNALS];
   bit           is_data [SIGNALS];
-  bit           in_reset_low [SIGNALS];
+  bit           handshake [SIGNALS];
+  logic         held_in_reset [SIGNALS];
 
   always @* begin
     values[0] = ld_ready;
@@ -72,6 +74,10 @@ module four_state_tb;
     values[11] = tr_poly_data;
     values[12] = reg_rdata;
     values[13] = dut.u_pll.CLKOUT;
+    for (int index = 0; index < 4; index++) begin
+      held_in_reset[index] = !net_rst_n;
+    end
+    held_in_reset[4] = !reg_rst_n;
     qualified[9] = rs_valid;
     qualified[10] = rs_valid;
     qualified[11] = tr_poly_valid;
@@ -86,13 +92,12 @@ module four_state_tb;
       failures[index] = 0;
       judged[index] = 0;
       is_data[index] = index >= 9 && index <= 12;
-      in_reset_low[index] = index <= 4;
+      handshake[index] = index <= 4;
     end
   end
 
   realtime check_start = 1.0e9;
   realtime release_time = 0.0;
-  bit      in_reset = 1'b1;
   int      errors = 0;
 
   function automatic bit unknown(logic [127:0] value);
@@ -106,7 +111,7 @@ module four_state_tb;
     #(1.0);
     forever begin
       for (int index = 0; index < SIGNALS; index++) begin
-        if (($realtime >= check_start || (in_reset && in_reset_low[index])) &&
+        if (($realtime >= check_start || handshake[index]) &&
             !(is_data[index] && qualified[index] !== 1'b1)) begin
           judged[index]++;
         end
@@ -114,14 +119,14 @@ module four_state_tb;
           #(0.001);
           if (unknown(values[index]) && !(is_data[index] && qualified[index] !== 1'b1)) begin
             last_unknown[index] = $realtime;
-            if ($realtime >= check_start || (in_reset && in_reset_low[index])) begin
+            if ($realtime >= check_start || handshake[index]) begin
               if (failures[index] == 0) begin
                 $display("four-state: %0s unknown at %0.3f ns", names[index], $realtime);
               end
               failures[index]++;
             end
           end
-        end else if (in_reset && in_reset_low[index] && values[index] !== '0) begin
+        end else if (handshake[index] && held_in_reset[index] === 1'b1 && values[index] !== '0) begin
           $display("four-state: %0s high at %0.3f ns while its reset is low", names[index], $realtime);
           failures[index]++;
         end
@@ -277,7 +282,6 @@ module four_state_tb;
     net_rst_n = 1'b1;
     #(3.3);
     core_rst_n = 1'b1;
-    in_reset = 1'b0;
     release_time = $realtime;
     @(posedge reg_clk);
     check_start = $realtime;
