@@ -600,3 +600,179 @@ Limits of these checks
   read it.
 * The negative tests run on the placed databases. They show that each rule can fail, not that the final databases
   pass.
+
+Scan shift and four-state simulations
+-------------------------------------
+
+Two short simulations in Icarus Verilog cover what sign-off does not: that every scan chain of each level's netlist
+shifts, and that no control output of the top is unknown once the resets have been applied. ``make scan-shift-slice``,
+``make scan-shift-top`` and ``make four-state`` run them, and each also runs its bad cases, which must fail. ``make
+test-scan-shift`` and ``make test-four-state`` run the bad cases alone. Every file goes to ``build/simcheck/``.
+
+Scan shift simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+The testbench (``tb/scan/scan_shift_tb.sv``) holds test_mode and scan_en at 1 and the three resets and every
+functional input inactive, and runs ref_clk, net_clk and reg_clk at 10 ns. In test mode ref_clk reaches the core
+through the clock mux, so chains 0 to 9 shift on ref_clk, chain 10 on net_clk and chain 11 on reg_clk. The three
+clocks rise at 0, 3 and 6 ns in each period. A chain that passed from one clock into a later one would then lose a
+stage at the crossing and show a short length.
+
+Every chain is driven at once with its own pseudo-random pattern, as long as the flow's longest chain plus 200 bits.
+Every flop starts unknown, so the first known bit at a scan output gives that chain's length. From there on, each
+output bit must equal the input delayed by that length, inverted when the length is odd, because each SDFH drives
+the chain from QN. The script then checks each length against the flow's ``scan: chain N in the D domain has K
+flops`` line of the level's global placement log, and the sum of the lengths against the number of scan flops in the
+netlists. Any wrong bit, unknown bit, length or polarity fails the run.
+
+The netlists are the levels' ``final.v`` files, and the top's four slices use the slice's ``final.v``. A target fails at
+once when a netlist or a flow log is missing. The SRAM and PLL models come from ``sim/``. The combinational cells use
+the kit's models, which exist for RVT only, so ``scripts/scan_shift_sim_cells.tcl`` writes a copy for each threshold
+voltage into ``build/simcheck/`` at every run. The flops, latches and clock gates use the testbench's own models in
+``tb/scan/scan_shift_cells.sv``, whose outputs change 10 ps after the clock edge, so that no flop can take a neighbour's
+new value in the zero-delay clock tree. With ``SCAN_CELLS=kit`` the kit's own sequential models are used instead, which
+takes about twice as long. Taps, fill and decap are empty modules. The input pattern changes at random with a mean run
+of 8 bits (``SCAN_RUN_LENGTH``), because most of the run time goes to the switching of the functional logic behind the
+chains. A fully random pattern took 9 min 48 s at the top and 47 s at the slice.
+
+No final netlist exists yet. To run on the placed databases, write their netlists with ``make scan-netlists
+SCAN_STAGE=place``, which also keeps a copy of each flow log's scan lines, and run the targets with
+``SCAN_STAGE=place``. The figures below come from that run, with the scripts of commit b7a7f9d. Both placed
+netlists have their scan flops swapped in and their chains stitched, but no clock tree and no hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flow
+     - Measured
+     - Polarity
+   * - 0, 2, 4, 6 (slice chain 0)
+     - ref_clk
+     - 2,275
+     - 2,275
+     - inverted
+   * - 1, 3, 5, 7 (slice chain 1)
+     - ref_clk
+     - 2,274
+     - 2,274
+     - not inverted
+   * - 8
+     - ref_clk
+     - 2,543
+     - 2,543
+     - inverted
+   * - 9
+     - ref_clk
+     - 2,542
+     - 2,542
+     - not inverted
+   * - 10
+     - net_clk
+     - 2,602
+     - 2,602
+     - not inverted
+   * - 11
+     - reg_clk
+     - 99
+     - 99
+     - inverted
+
+The slice run passed with 4,549 flops on its two chains and 4,549 scan flops in the netlist, in 30 s. The top run
+passed with 25,982 flops on its twelve chains (7,786 of its own and 4,549 in each slice), in 262 s (242 s to 269 s in
+three runs). At the top, 201 to 2,704 output bits a chain were compared, and 201 and 202 at the slice. The slice's netlist
+from the global routing database, with its clock tree (including clock inverters) and 1,344 hold buffers, passed in
+33 s with the testbench's models and in 74 s with the kit's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad case (``scripts/scan_shift_sim_break.tcl``)
+     - Result on the placed netlists
+   * - Scan input of the 1,500th scan flop of the slice left unconnected
+     - chain 1 never shows a known bit, 2,275 flops counted against 4,549
+   * - Scan inputs of the 1,000th and 3,000th scan flops of the slice exchanged
+     - chain 0 measures 1,947 flops against the flow's 2,275, because 328 flops now form a closed loop
+   * - scan_in connections of u_slice0 and u_slice1 exchanged in the top
+     - chains 0 to 3 keep their lengths and show 247 to 255 wrong bits each
+
+``make scan-shift-slice`` runs the slice and its two bad cases side by side, three simulations in 34 s.
+``make scan-shift-top`` runs the top and its bad case side by side in 4 min 22 s.
+
+Four-state simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+The top's RTL is simulated with every register starting unknown. Icarus cannot read some of the RTL's forms (variable
+indices into arrays of arrays in scu_sum and scu_final, and a conditional enumeration assignment in scu_engine), so
+``scripts/four_state_elaborate.tcl`` first elaborates the RTL with Yosys (read_slang and proc, no optimization) into
+plain Verilog and drops every initial value, as synthesis does. The clock gate and the DFFASRHQNx1 cells use the
+kit's models, and the SRAMs and the PLL the models in ``sim/``.
+
+The testbench (``tb/four_state/four_state_tb.sv``) drives every input to a known value and holds the three resets
+low for 40 ns. It releases reg_rst_n 0.5 ns after a reg_clk edge, net_rst_n 0.1 ns after a net_clk edge and core_rst_n
+3.3 ns later, by 47.2 ns. It then reads STATUS until CORE_DOWN clears, writes CLEAR, reads registers 0 to 4, and runs
+one job at n = 4 (LOAD_MASK with 12 beats, LOAD_TABLES with 16, START, four round polynomials answered, two result
+beats taken). The run stops 500 reg_clk cycles after the release (2.05 us, about 2,000 net_clk cycles). The data
+values are not compared, which the main testbench does. Every signal below is sampled every 100 ps, and an unknown
+value counts only if it is still there 1 ps later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Rule
+     - Samples
+     - Last unknown
+   * - ld_ready, tr_chal_ready, rs_valid, tr_poly_valid, reg_ack
+     - known from 1 ns to the end, and 0 while their own reset (net_rst_n, or reg_rst_n for reg_ack) is low
+     - 20,496 each
+     - never
+   * - scan_out[11:0], u_pll.LOCK, u_pll.CLKOUT
+     - known from 50.7 ns, the first reg_clk edge after the last release
+     - 20,000 each
+     - never
+   * - u_pll.EN, u_pll.FBDIV (the PLL's input pins)
+     - known from 50.7 ns
+     - 20,000 each
+     - 10.7 ns
+   * - rs_data, rs_last
+     - known while rs_valid is high
+     - 20
+     - never
+   * - tr_poly_data
+     - known while tr_poly_valid is high
+     - 40
+     - never
+   * - reg_rdata
+     - known while reg_ack is high
+     - 3,120
+     - never
+
+``make four-state`` passed on commit b7a7f9d in 21 s, of which the RTL run took 11 s. u_pll.EN and u_pll.FBDIV are
+unknown for the first 10.7 ns of the power-up reset, until the register reset, which acts through a two-stage
+synchronizer, reaches the PLL control. The interface specification (Caserta-SCU interface, PLL_CTRL) says that
+EN_ACTIVE is low while reg_rst_n is low. At power-up it is unknown for the first three reg_clk edges of the reset
+instead, and that reading of the specification is open.
+
+The bad case (``tests/cases/four_state_no_ack_reset.patch``) removes the reset of the register acknowledge in a
+copy of scu_reg_if.sv. It failed as it must: reg_ack is unknown from 43.3 ns, just after reg_rst_n rises, to the end
+of the run, and the first STATUS read gets no acknowledge. The rule that the handshakes are low during their reset
+has no bad case of its own.
+
+Limits of these simulations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The scan simulation shifts only. Capture, the scan enable's switching and the timing of the shift are not
+  simulated (the shift mode's timing belongs to sign-off), and all cells have zero delay.
+* Each chain's length and every bit of a pattern that has passed its whole length are checked, but the order of the
+  flops in a chain is not, because the flow writes no scan order. Two flops of one chain that exchange places in the
+  path without changing its length pass. Only 201 bits reach the output through the longest chain of each level.
+* A chain that passes into another clock is found only where the second clock rises later in the period.
+* The scan figures come from placed netlists, and at the slice from one global routing netlist. They must be
+  measured again on both ``final.v`` files with ``make scan-shift-slice`` and ``make scan-shift-top``.
+* The four-state simulation runs the Yosys elaboration, not the RTL source. An ``if`` on an unknown condition becomes a
+  multiplexer that merges both branches, which is in general more pessimistic than an RTL simulator.
+* It runs one reset sequence with fixed clock phases, no reset during traffic and one job at n = 4. Internal signals
+  other than the PLL's pins are not checked, and the result and round polynomial buses were valid in only 20 and 40
+  samples.
