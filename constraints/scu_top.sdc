@@ -174,5 +174,7 @@ set_false_path -hold -from [get_pins u_pll/LOCK]
 # Bound FBDIV and EN from the PLL control to one reg_clk period. The PLL has no setup arc for them, because
 # it reads FBDIV only when EN rises, 8 reg_clk cycles after the last divider change.
 set_max_delay $reg_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_pins {u_pll/FBDIV[*] u_pll/EN}]
+# Bound reg_rst_n, which drops EN as soon as it falls, to one reg_clk period.
+set_max_delay $reg_period -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_pins u_pll/EN]
 # Leave their hold unchecked, for the same reason.
 set_false_path -hold -to [get_pins {u_pll/FBDIV[*] u_pll/EN}]

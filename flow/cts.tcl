@@ -86,12 +86,6 @@ foreach {iterm net_name} $macro_clocks {
         [ord::dbu_to_microns $best_distance]]
 }
 
-# Route every clock net at double spacing, and at double width on M6 and M7
-# At minimum width the global router's layers gave an 80 um branch over the SRAMs 100 ps of wire delay. Wide
-# wires on M4 and M5 break the layers' rectangle-only rule at every bend, which the router could not repair.
-create_ndr -name clock_double -spacing {M4:M7 *2} -width {M6:M7 *2}
-assign_ndr -ndr clock_double -all_clocks
-
 # Time the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

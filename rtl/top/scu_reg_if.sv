@@ -71,6 +71,7 @@ module scu_reg_if (
   logic [3:0]  cfg_log_size;
   logic [2:0]  cfg_repetition;
   logic        pll_enable;
+  logic        pll_en_q;
   logic [3:0]  settle_count;
   logic [3:0]  settle_next;
   logic        pll_take;
@@ -232,14 +233,14 @@ module scu_reg_if (
       pll_fbdiv <= 6'd9;
       pll_enable <= 1'b1;
       settle_count <= SETTLE_RESET;
-      pll_en <= 1'b0;
+      pll_en_q <= 1'b0;
     end else begin
       if (pll_take) begin
         pll_fbdiv <= wdata_q[5:0];
       end
       pll_enable <= enable_next;
       settle_count <= settle_next;
-      pll_en <= enable_next && settle_next == SETTLE_CYCLES && !divider_change;
+      pll_en_q <= enable_next && settle_next == SETTLE_CYCLES && !divider_change;
     end
   end
 
@@ -296,6 +297,10 @@ module scu_reg_if (
   end
 
   assign reg_ack = ack_q && reg_rst_n;
+
+  // Hold the PLL off from the moment reg_rst_n falls. The register reset arrives only after its synchronizer, so
+  // at power-up the enable register is unknown for the first reg_clk cycles.
+  assign pll_en = pll_en_q && reg_rst_n;
 
   // Core side of the command crossing
   scu_sync u_request_sync (

@@ -78,6 +78,7 @@ module four_state_tb;
       held_in_reset[index] = !net_rst_n;
     end
     held_in_reset[4] = !reg_rst_n;
+    held_in_reset[6] = !reg_rst_n;
     qualified[9] = rs_valid;
     qualified[10] = rs_valid;
     qualified[11] = tr_poly_valid;
@@ -92,7 +93,8 @@ module four_state_tb;
       failures[index] = 0;
       judged[index] = 0;
       is_data[index] = index >= 9 && index <= 12;
-      handshake[index] = index <= 4;
+      // The PLL enable is judged as a handshake too, since the interface holds it low while reg_rst_n is low
+      handshake[index] = index <= 4 || index == 6;
     end
   end
 
