@@ -19,13 +19,14 @@ estimate_parasitics -global_routing
 puts [format "global_route: before repair, setup %.1f ps, hold %.1f ps" [expr {1e12 * [sta::worst_slack_cmd max]}] \
     [expr {1e12 * [sta::worst_slack_cmd min]}]]
 # Repair twice, since legalizing the repairs moves clock buffers and reroutes their nets
+# Each round routes the whole design again: incremental routing stopped with GRT-0228 (an edge usage of 65,521
+# beside an SRAM) during hold repair.
 foreach round {1 2} {
-    global_route -start_incremental
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 5 -repair_tns 100
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
     detailed_placement
-    global_route -end_incremental -congestion_report_file $out/congestion_repair_$round.rpt
+    global_route -congestion_iterations 50 -congestion_report_file $out/congestion_repair_$round.rpt
     estimate_parasitics -global_routing
     puts [format "global_route: after repair round %d, setup %.1f ps, hold %.1f ps" $round \
         [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]

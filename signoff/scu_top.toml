@@ -39,3 +39,57 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement"
+
+# Crossings, as listed in Clocks, resets and crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_down", "u_link.aborted_q", "u_link.core_acknowledge", "u_link.core_request", "u_link.net_acknowledge", "u_link.net_quiet", "u_link.net_request", "u_link.u_load.u_fifo.read_binary[*]", "u_link.u_load.u_fifo.read_gray", "u_link.u_load.u_fifo.u_write_gray_sync.d", "u_link.u_load.u_window_sync.d", "u_link.u_result.u_fifo.read_binary[*]", "u_link.u_result.u_fifo.read_gray", "u_link.u_result.u_fifo.u_write_gray_sync.d", "u_link.u_transcript.u_chal_fifo.read_binary[*]", "u_link.u_transcript.u_chal_fifo.read_gray", "u_link.u_transcript.u_chal_fifo.u_write_gray_sync.d", "u_link.u_transcript.u_poly_fifo.read_binary[*]", "u_link.u_transcript.u_poly_fifo.read_gray", "u_link.u_transcript.u_poly_fifo.u_write_gray_sync.d", "u_pll.LOCK", "u_reg_if.cmd_acknowledge", "u_reg_if.cmd_request"]
+reason = "two-stage synchronizers: Gray-coded FIFO pointers (the top bit of each binary read count is its Gray bit), the flush handshakes, the load window toggle, CORE_DOWN and the abort flag, the register command handshake and LOCK"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reset_ctrl.u_reg_reset_sync.first_stage"]
+reason = "reg_rst_n is released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_ctrl.u_test_reset_sync.first_stage"]
+reason = "in test mode the core reset follows core_rst_n through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_ctrl.g_capture[*].u_capture0", "u_reset_ctrl.g_capture[*].u_capture1"]
+reason = "core_rst_n is captured however short by the preset chain of the reset controller, then synchronized"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_pll.LOCK", "u_reset_ctrl.core_reset_request"]
+reason = "a loss of LOCK is captured like core_rst_n; the core reset request is asserted asynchronously and released after four core_clk edges"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link.u_load.u_fifo.memory", "u_link.u_result.u_fifo.memory", "u_link.u_transcript.u_poly_fifo.memory", "u_link.u_transcript.u_chal_fifo.memory"]
+reason = "FIFO words are read only while the synchronized write pointer shows them, and stay unchanged until the synchronized read pointer frees them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link.u_load.window_beats"]
+reason = "the load window length is held from the window toggle until the next window"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_if.cmd_op", "u_reg_if.cmd_log_size", "u_reg_if.cmd_repetition"]
+reason = "the command fields are held while the synchronized command request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_if.status_held"]
+reason = "the core status is held while the synchronized acknowledge is high"
+
+[[crossing]]
+scheme = "other"
+from = ["net_rst_n"]
+reason = "net_rst_n gates the network ports' handshakes, so ld_ready and tr_chal_ready fall with it. A beat at the falling edge can be taken in part; the network reset that follows through u_net_reset_sync two cycles later, and the flush, drop every word and pointer that it reaches"
