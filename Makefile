@@ -33,6 +33,9 @@ export KEEP_MODULES := scu_modmul
 RUN := scripts/run_stage.sh
 LIBRARIES := flow/libraries.tcl
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
+# The top runs on more threads once the slice is done; each level keeps its own count, so its stages repeat
+TOP_THREADS ?= 9
+OPENROAD_TOP := openroad -no_init -exit -threads $(TOP_THREADS)
 QUIET := grep -v "^\[INFO\|^\[WARNING\|^OpenROAD\|^Features\|^This program\|^Components"
 
 # Slice level
@@ -162,43 +165,43 @@ top-synth:
 
 top-floorplan: top-synth slice-views
 	$(TOP_ENV) $(RUN) $(TOP)/floorplan.stamp $(TOP)/synth.v $(SLICE)/scu_slice.lef $(LIBRARIES) flow/scan.tcl flow/top_floorplan.tcl \
-	    constraints/scu_top.sdc views/scu_pll.lef -- $(OPENROAD) flow/top_floorplan.tcl
+	    constraints/scu_top.sdc views/scu_pll.lef -- $(OPENROAD_TOP) flow/top_floorplan.tcl
 	grep "^floorplan:" $(TOP)/floorplan.log
 
 top-pdn: top-floorplan
-	$(TOP_ENV) $(RUN) $(TOP)/pdn.stamp $(TOP)/floorplan.odb $(LIBRARIES) flow/top_pdn.tcl -- $(OPENROAD) flow/top_pdn.tcl
+	$(TOP_ENV) $(RUN) $(TOP)/pdn.stamp $(TOP)/floorplan.odb $(LIBRARIES) flow/top_pdn.tcl -- $(OPENROAD_TOP) flow/top_pdn.tcl
 
 top-global-place: top-pdn
 	$(TOP_ENV) PLACE_DENSITY=0.60 SCAN_CHAINS="core {8 9} net 10 reg 11" \
 	$(RUN) $(TOP)/global_place.stamp $(TOP)/pdn.odb $(LIBRARIES) flow/scan.tcl flow/global_place.tcl constraints/scu_top.sdc -- \
-	    $(OPENROAD) flow/global_place.tcl
+	    $(OPENROAD_TOP) flow/global_place.tcl
 	grep "^scan:" $(TOP)/global_place.log
 
 top-place: top-global-place
 	$(TOP_ENV) $(RUN) $(TOP)/place.stamp $(TOP)/global_place.odb $(LIBRARIES) flow/place.tcl constraints/scu_top.sdc -- \
-	    $(OPENROAD) flow/place.tcl
+	    $(OPENROAD_TOP) flow/place.tcl
 	grep "^place:" $(TOP)/place.log
 
 SLICE_VIEWS := $(SLICE)/scu_slice.lef $(SLICE)/scu_slice_SS.lib $(SLICE)/scu_slice_TT.lib $(SLICE)/scu_slice_FF.lib
 
 top-cts: top-place
 	$(TOP_ENV) CORNERS="SS FF" HOLD_MARGIN=5 $(RUN) $(TOP)/cts.stamp $(TOP)/place.odb $(SLICE_VIEWS) $(LIBRARIES) flow/top_cts.tcl \
-	    flow/cts.tcl constraints/scu_top.sdc -- $(OPENROAD) flow/top_cts.tcl
+	    flow/cts.tcl constraints/scu_top.sdc -- $(OPENROAD_TOP) flow/top_cts.tcl
 	grep "^cts: setup" $(TOP)/cts.log
 
 top-global-route: top-cts
 	$(TOP_ENV) CORNERS="SS FF" HOLD_MARGIN=5 $(RUN) $(TOP)/global_route.stamp $(TOP)/cts.odb $(SLICE_VIEWS) $(LIBRARIES) \
-	    flow/global_route.tcl constraints/scu_top.sdc -- $(OPENROAD) flow/global_route.tcl
+	    flow/global_route.tcl constraints/scu_top.sdc -- $(OPENROAD_TOP) flow/global_route.tcl
 	grep "^global_route:" $(TOP)/global_route.log
 
 top-route: top-global-route
 	$(TOP_ENV) $(RUN) $(TOP)/route.stamp $(TOP)/global_route.odb $(TOP)/global_route.guide $(LIBRARIES) flow/detail_route.tcl -- \
-	    $(OPENROAD) flow/detail_route.tcl
+	    $(OPENROAD_TOP) flow/detail_route.tcl
 	grep "Number of violations" $(TOP)/route.log | tail -1
 
 top-final: top-route
 	$(TOP_ENV) CORNERS="SS FF" $(RUN) $(TOP)/final.stamp $(TOP)/route.odb $(SLICE_VIEWS) $(LIBRARIES) flow/eco.tcl constraints/scu_top.sdc -- \
-	    $(OPENROAD) flow/eco.tcl
+	    $(OPENROAD_TOP) flow/eco.tcl
 	grep "^eco:" $(TOP)/final.log
 
 top-gds: top-final slice-gds

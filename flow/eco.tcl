@@ -30,26 +30,9 @@ proc time_extracted {label} {
 }
 lassign [time_extracted routed] setup hold electrical
 
-# Record each net's pins and their places
-proc net_signatures {} {
-    set signatures [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]"
-        }
-        dict set signatures [$net getName] [lsort $pins]
-    }
-    return $signatures
-}
-
 # Repair what the extracted timing misses
 if {$setup < 0 || $hold < 0 || $electrical > 0} {
-    set before [net_signatures]
     remove_fillers
-    global_route -start_incremental
     # Repair test_mode's net too, which repair skips while case analysis holds it
     set held [get_ports -quiet test_mode]
     unset_case_analysis $held
@@ -60,19 +43,18 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
     detailed_placement
     check_placement -verbose
 
-    # Route again every net whose pins changed or moved
-    set after [net_signatures]
-    set touched 0
-    dict for {name pins} $after {
-        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        incr touched
+    # Route the level again from fresh guides
+    # Rerouting only the touched nets left the router without guides for the others (3,882 nets broke its
+    # connectivity check), so every signal wire is removed and routed again.
+    set removed 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr removed
     }
-    puts "eco: $touched nets to route again"
-    global_route -end_incremental
+    puts "eco: $removed nets to route again"
+    set_global_routing_layer_adjustment M2-$top_layer 0.25
+    global_route -congestion_iterations 50 -congestion_report_file $out/eco_congestion.rpt
     set fill_cells {}
     foreach vt {R L SL} {
         foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
