@@ -21,13 +21,13 @@ cells=$(ls $platform/gds/asap7sc7p5t_28_{L,R,SL}_220121a.gds)
 echo "gds: streaming $out/final.def with ${#macro_gds[@]} macro layouts"
 GDS_ALLOW_EMPTY='fakeram.*|scu_pll' klayout -zz -rd design_name=$design -rd in_def=$out/final.def \
     -rd in_files="$cells ${macro_gds[*]}" -rd seal_file="" -rd out_file=$out/final.gds \
-    -rd tech_file=$out/klayout.lyt -rd layer_map="" -r $FLOW_HOME/util/def2stream.py > $out/gds.log 2>&1 || {
-    tail -20 $out/gds.log >&2
+    -rd tech_file=$out/klayout.lyt -rd layer_map="" -r $FLOW_HOME/util/def2stream.py > $out/gds_stream.log 2>&1 || {
+    tail -20 $out/gds_stream.log >&2
     echo "gds: FAILED" >&2
     exit 1
 }
-if grep -q "^\[ERROR\]" $out/gds.log; then
-    grep "^\[ERROR\]" $out/gds.log >&2
+if grep -q "^\[ERROR\]" $out/gds_stream.log; then
+    grep "^\[ERROR\]" $out/gds_stream.log >&2
     echo "gds: FAILED" >&2
     exit 1
 fi

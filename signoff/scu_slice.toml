@@ -51,3 +51,8 @@ output_pct = [0, 40]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+[[allow]]
+what = "constant_output"
+names = ["pt_data[31]", "pt_data[63]", "pt_data[95]", "pt_data[127]"]
+reason = "each 32-bit lane carries a field element below 2^31 - 1, so its top bit is always 0"
