@@ -33,10 +33,11 @@ foreach pin $signal_pins {
     puts $lef "    DIRECTION $direction ;"
     puts $lef "    USE $use ;"
     puts $lef "    PORT"
-    foreach layer {M7 M6} {
-        puts $lef "      LAYER $layer ;"
-        puts $lef "        RECT $left 35.000 $right 36.000 ;"
-    }
+    # Reach 3 um down on M7, since the router found no access point on a 1 um pin with M5 blocked below it
+    puts $lef "      LAYER M7 ;"
+    puts $lef "        RECT $left 33.000 $right 36.000 ;"
+    puts $lef "      LAYER M6 ;"
+    puts $lef "        RECT $left 35.000 $right 36.000 ;"
     puts $lef "    END"
     puts $lef "  END $pin"
     incr index

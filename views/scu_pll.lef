@@ -14,7 +14,7 @@ MACRO scu_pll
     USE CLOCK ;
     PORT
       LAYER M7 ;
-        RECT 2.992 35.000 3.056 36.000 ;
+        RECT 2.992 33.000 3.056 36.000 ;
       LAYER M6 ;
         RECT 2.992 35.000 3.056 36.000 ;
     END
@@ -24,7 +24,7 @@ MACRO scu_pll
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT 5.552 35.000 5.616 36.000 ;
+        RECT 5.552 33.000 5.616 36.000 ;
       LAYER M6 ;
         RECT 5.552 35.000 5.616 36.000 ;
     END
@@ -34,7 +34,7 @@ MACRO scu_pll
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT 8.112 35.000 8.176 36.000 ;
+        RECT 8.112 33.000 8.176 36.000 ;
       LAYER M6 ;
         RECT 8.112 35.000 8.176 36.000 ;
     END
@@ -44,7 +44,7 @@ MACRO scu_pll
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT 10.672 35.000 10.736 36.000 ;
+        RECT 10.672 33.000 10.736 36.000 ;
       LAYER M6 ;
         RECT 10.672 35.000 10.736 36.000 ;
     END
@@ -54,7 +54,7 @@ MACRO scu_pll
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT 13.232 35.000 13.296 36.000 ;
+        RECT 13.232 33.000 13.296 36.000 ;
       LAYER M6 ;
         RECT 13.232 35.000 13.296 36.000 ;
     END
@@ -64,7 +64,7 @@ MACRO scu_pll
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT 15.792 35.000 15.856 36.000 ;
+        RECT 15.792 33.000 15.856 36.000 ;
       LAYER M6 ;
         RECT 15.792 35.000 15.856 36.000 ;
     END
@@ -74,7 +74,7 @@ MACRO scu_pll
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT 18.352 35.000 18.416 36.000 ;
+        RECT 18.352 33.000 18.416 36.000 ;
       LAYER M6 ;
         RECT 18.352 35.000 18.416 36.000 ;
     END
@@ -84,7 +84,7 @@ MACRO scu_pll
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT 20.912 35.000 20.976 36.000 ;
+        RECT 20.912 33.000 20.976 36.000 ;
       LAYER M6 ;
         RECT 20.912 35.000 20.976 36.000 ;
     END
@@ -94,7 +94,7 @@ MACRO scu_pll
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT 23.472 35.000 23.536 36.000 ;
+        RECT 23.472 33.000 23.536 36.000 ;
       LAYER M6 ;
         RECT 23.472 35.000 23.536 36.000 ;
     END
@@ -104,7 +104,7 @@ MACRO scu_pll
     USE CLOCK ;
     PORT
       LAYER M7 ;
-        RECT 26.032 35.000 26.096 36.000 ;
+        RECT 26.032 33.000 26.096 36.000 ;
       LAYER M6 ;
         RECT 26.032 35.000 26.096 36.000 ;
     END
