@@ -1,4 +1,4 @@
-# Flat timing across the slice and the top
+# Flat timing across both levels
 
 proc setting {name {default ""}} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -10,7 +10,6 @@ proc setting {name {default ""}} {
 set mode [setting FLAT_MODE]
 set corner [setting FLAT_CORNER]
 set out [setting FLAT_OUT build/flat/${mode}_$corner]
-file mkdir $out
 set started [clock seconds]
 set failures {}
 set notes {}
@@ -28,18 +27,39 @@ proc progress {text} {
     puts "flat: [expr {[clock seconds] - $::started}] s, $text"
 }
 
-# Stop at once on a session that can't run
+# Run a step and return the warnings it printed, which are shown as well
+proc warnings_of {script} {
+    sta::redirect_string_begin
+    set code [catch {uplevel 1 $script} result options]
+    set text [sta::redirect_string_end]
+    puts -nonewline $text
+    if {$code} {
+        return -options $options $result
+    }
+    return [lsearch -all -inline -regexp [split $text \n] {^Warning}]
+}
+
 proc give_up {why} {
     puts "flat check inputs: FAILED ($why)"
-    puts "flat $::mode $::corner: FAILED, $why"
+    set summary "flat $::mode $::corner: setup none, hold none, unannotated unparsed, FAILED (inputs: $why)"
+    if {[file isdirectory $::out]} {
+        set stream [open $::out/summary.txt w]
+        puts $stream $summary
+        close $stream
+    }
+    puts $summary
     exit 1
 }
 
+file mkdir $out
 if {$mode ni {func shift}} {
     give_up "FLAT_MODE must be func or shift, not '$mode'"
 }
 if {$corner ni {SS FF}} {
     give_up "FLAT_CORNER must be SS or FF, not '$corner'"
+}
+foreach report [glob -nocomplain $out/*.rpt $out/summary.txt] {
+    file delete $report
 }
 
 # Gather the inputs
@@ -58,25 +78,20 @@ set slices {u_slice0 u_slice1 u_slice2 u_slice3}
 
 # Check that every input exists
 if {![llength $kit_libs]} {
-    give_up "no kit Liberty for $corner (run from make, which exports SLOW_LIBS and FAST_LIBS)"
+    give_up "no kit Liberty for $corner, since SLOW_LIBS or FAST_LIBS is not set (make exports both)"
 }
-set inputs [concat $kit_libs $macro_libs [list $slice_netlist $top_netlist $sdc /opt/signoff/sdc.tcl]]
+set inputs [concat $kit_libs $macro_libs [list $slice_netlist $top_netlist $sdc constraints/scu_top.sdc /opt/signoff/sdc.tcl]]
 if {$with_spef} {
-    lappend inputs $slice_spef $top_spef
+    lappend inputs $top_spef $slice_spef
 }
 if {$case ne ""} {
     lappend inputs $case
 }
-set missing {}
-foreach path $inputs {
-    if {![file readable $path]} {
-        lappend missing $path
-    }
-}
+set missing [lmap path $inputs {expr {[file readable $path] ? [continue] : $path}}]
 if {[llength $missing]} {
-    give_up "missing: [join $missing {, }]"
+    give_up "missing [join $missing {, }]"
 }
-puts "flat check inputs: ok ([llength $inputs] files)"
+puts "flat check inputs: ok ([llength $inputs] files, $slice_netlist, $top_netlist[expr {$with_spef ? ", $top_spef, $slice_spef" : ""}])"
 
 # Read the corner's libraries
 # The kit's cells come first, so that the SDC's units (ps, fF) are theirs.
@@ -88,55 +103,67 @@ progress "libraries of $corner read"
 
 # Link both levels
 # The top netlist leaves scu_slice undefined, so the slice netlist is read first and linked under it.
-read_verilog $slice_netlist
-read_verilog $top_netlist
-link_design scu_top
+set link_warnings [warnings_of {
+    read_verilog $slice_netlist
+    read_verilog $top_netlist
+    link_design scu_top
+}]
 progress "scu_top linked, [llength [get_cells -hierarchical *]] instances"
 
 # Check that every leaf cell has a timing model
-# Tap and filler cells have none and carry no signal, so they may stay black boxes.
+# Tap, fill and decap cells have none and carry no signal, so their black boxes are the only warning allowed.
+set link_warnings [lsearch -all -inline -not -regexp $link_warnings {module (TAPCELL|FILLER|DECAP)\S* not found}]
 set black_boxes {}
 foreach instance [get_cells -hierarchical *] {
     if {[$instance is_leaf] && [$instance liberty_cell] eq "NULL"} {
         set master [get_property $instance ref_name]
-        if {![string match {TAPCELL*} $master] && ![string match {FILLER*} $master] && ![string match {DECAP*} $master]} {
+        if {![regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
             lappend black_boxes "[get_full_name $instance] ($master)"
         }
     }
 }
 foreach slice $slices {
     set found [get_cells -quiet $slice]
-    if {$found eq "" || [get_property $found ref_name] ne "scu_slice"} {
-        lappend black_boxes "$slice (not a linked scu_slice)"
+    if {$found eq "" || [get_property $found ref_name] ne "scu_slice" || [$found is_leaf]} {
+        lappend black_boxes "$slice (no linked scu_slice)"
     }
 }
-verdict link [expr {![llength $black_boxes]}] "[llength $black_boxes] cells without a timing model[expr {[llength $black_boxes] ? {: } : {}}][join [lrange $black_boxes 0 9] {, }]"
+verdict link [expr {![llength $black_boxes] && ![llength $link_warnings]}] \
+    "[llength $black_boxes] cells without a timing model[expr {[llength $black_boxes] ? " ([join [lrange $black_boxes 0 9] {, }])" : ""}], [llength $link_warnings] other warnings"
 
-# Read the parasitics, each slice copy under its own instance
+# Read the parasitics, the top first
+# OpenSTA joins a slice's port nets to the top's nets at the slice pins only when the top's SPEF is already read.
+# Read the other way round, a net driven inside a slice loses its top-level wire.
+set left_out [setting FLAT_SPEF_LEAVE_OUT]
 if {$with_spef} {
-    read_spef $top_spef
+    set spef_warnings [warnings_of {read_spef $top_spef}]
     foreach slice $slices {
-        read_spef -path $slice $slice_spef
+        if {$slice eq $left_out} {
+            lappend notes "SPEF of $slice left out (FLAT_SPEF_LEAVE_OUT), a test run"
+            continue
+        }
+        lappend spef_warnings {*}[warnings_of {read_spef -path $slice $slice_spef}]
     }
+    verdict parasitics [expr {![llength $spef_warnings]}] "[llength $spef_warnings] warnings while reading SPEF"
     progress "parasitics read"
 } else {
-    lappend notes "no SPEF read (FLAT_SPEF=0)"
+    verdict parasitics 0 "no SPEF read (FLAT_SPEF=0), a development run"
 }
 
 # Read the mode's constraints with clocks propagated
-# at_mean_arrival in the SDC picks the register nearest the mean clock arrival. Plain sta can't tell it which cells
-# are macros, and the flat netlist adds the slices' own registers, so while the SDC is read the register query
-# returns the top's own standard-cell registers only, the candidates that sign-off of the top level has.
+# at_mean_arrival picks the register nearest the mean clock arrival. Plain sta can't tell it which cells are
+# macros, and the flat netlist adds the slices' own registers, so while the SDC is read the register query returns
+# the top's own standard-cell registers only, the candidates that the top level has on its own.
 set ::clock_tree_built [expr {!$ideal_clocks}]
 if {$ideal_clocks} {
-    lappend notes "ideal clocks (FLAT_IDEAL_CLOCKS=1)"
+    lappend notes "ideal clocks (FLAT_IDEAL_CLOCKS=1), a development run"
 }
 rename ::sta::all_registers ::sta::all_registers_unfiltered
 proc ::sta::all_registers {args} {
     set kept {}
-    foreach object [::sta::all_registers_unfiltered {*}$args] {
-        set instance [expr {[string match *Pin* $object] ? [$object instance] : $object}]
-        if {[$instance parent] ne [sta::top_instance]} continue
+    foreach object [all_registers_unfiltered {*}$args] {
+        set instance [expr {[string match *_p_Pin $object] ? [$object instance] : $object}]
+        if {[$instance parent] ne [top_instance]} continue
         if {[get_property $instance ref_name] in {fakeram_256x128 fakeram7_128x64 scu_pll}} continue
         lappend kept $object
     }
@@ -151,6 +178,18 @@ foreach name [lsort [array names ::clock_arrival::chosen]] {
 }
 progress "$sdc read"
 
+# Keep the clock gates' default arc while shifting
+# The kit's ICG has a conditional CLK to GCLK arc for SE high that carries the falling edge only, and a constant SE
+# of 1 disables the default arc, so no rising edge reaches a gated register. Marking SE as don't-care keeps the
+# default arc. The gate is open either way, and test_mode keeps its value everywhere else.
+set gate_enables {}
+if {$mode eq "shift"} {
+    set gate_enables [lmap gate [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*" *] {$gate find_pin SE}]
+    suppress_msg 1521
+    set_logic_dc $gate_enables
+    puts "flat: [llength $gate_enables] clock gate test enables set to don't-care"
+}
+
 # Derate the slices' table SRAMs as the slice constraints do
 # They have a typical view only. The top constraints derate the mask SRAM alone, since at the top the slice is a
 # timing model.
@@ -158,16 +197,28 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # Apply a test case
-if {$case ne ""} {
-    puts "flat: applying case $case"
-    source $case
+# A case file sets case_through, the pins of the paths that it spoils, and defines apply_case. A search through a
+# pin takes hours on this netlist unless the timing is brought up to date first.
+proc worst_through {pins} {
+    worst_slack -max
+    set found [find_timing_paths -through $pins -path_delay max -group_path_count 1 -sort_by_slack]
+    expr {[llength $found] ? [format %.1f [sta::time_sta_ui [[lindex $found 0] slack]]] : "none"}
 }
 
-# Report a list of paths into a file
+if {$case ne ""} {
+    source $case
+    set before [worst_through $case_through]
+    puts "flat: applying case $case"
+    apply_case
+    puts "flat: case paths through [join [lmap pin $case_through {get_full_name $pin}] {, }]: setup slack $before ps before, [worst_through $case_through] ps after"
+    lappend notes "case $case applied"
+}
+
+# Report paths into a file
 proc report_ends {file title ends} {
-    set options {-format full_clock_expanded -fields {input_pins nets fanout cap slew}}
+    set options {-format full_clock_expanded -fields {input_pins hier_pins net fanout cap slew}}
     sta::parse_report_path_options report_ends options full_clock_expanded 1
-    set stream [open $file w]
+    set stream [open $file a]
     puts $stream $title
     close $stream
     sta::redirect_file_append_begin $file
@@ -176,7 +227,7 @@ proc report_ends {file title ends} {
 }
 
 # Find the worst slack and the total negative slack of a group
-# Every path search frees the path ends of the one before, so each slack is read at once.
+# Every path search frees the path ends of the search before, so each slack is read at once.
 proc group_figures {group side} {
     set worst [find_timing_paths -path_group [list $group] -path_delay $side -group_path_count 1]
     if {![llength $worst]} {
@@ -191,25 +242,22 @@ proc group_figures {group side} {
 }
 
 # Report each path group
+# Search once, so that the path groups exist.
 report_checks -path_delay max -format end > /dev/null
 set groups [lsort [sta::path_group_names]]
 set table [open $out/groups.rpt w]
-puts $table [format "%-16s %12s %12s %12s %12s" group "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+puts $table "Path groups, $mode $corner (ps)\n"
+puts $table [format "%-16s %12s %14s %12s %14s" group "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
 set setup_worst {}
 set hold_worst {}
 foreach group $groups {
-    progress "group $group"
     set setup [group_figures $group max]
     set hold [group_figures $group min]
     set row [list $group]
     foreach figures [list $setup $hold] {
-        if {[llength $figures]} {
-            lappend row {*}[lmap value $figures {format %.1f $value}]
-        } else {
-            lappend row - -
-        }
+        lappend row {*}[expr {[llength $figures] ? [lmap value $figures {format %.1f $value}] : {- -}}]
     }
-    puts $table [format "%-16s %12s %12s %12s %12s" {*}$row]
+    puts $table [format "%-16s %12s %14s %12s %14s" {*}$row]
     if {[llength $setup]} {
         lappend setup_worst [lindex $setup 0]
     }
@@ -218,66 +266,168 @@ foreach group $groups {
     }
 }
 close $table
-puts [string trimright [read [set file [open $out/groups.rpt]]][close $file]]
+puts [string trimright [read [set stream [open $out/groups.rpt]]][close $stream]]
 progress "[llength $groups] path groups"
 
 # Report the worst paths each way
 foreach side {max min} name {setup hold} {
     set ends [lrange [find_timing_paths -path_delay $side -group_path_count 20 -sort_by_slack] 0 19]
-    report_ends $out/$name.rpt "Worst [llength $ends] $name paths, $mode $corner" $ends
+    report_ends $out/$name.rpt "Worst [llength $ends] $name paths, $mode $corner\n" $ends
 }
 progress "worst paths reported"
 
-# Report the paths across a slice boundary
-set boundary [get_pins [lmap slice $slices {string cat $slice /*}]]
+# Collect the start and end points of each slice boundary
+# Every slice port is registered inside the slice, so a path across a boundary either ends at a register that a
+# slice input feeds and starts outside that slice, or starts at a register that drives a slice output and ends
+# outside it. The paths are searched between those points, because -through the slices' pins takes hours on this
+# netlist. The clock port carries no data and is left out.
+proc under {slice objects inside} {
+    lmap object $objects {
+        expr {[string match $slice/* [get_full_name $object]] == $inside ? $object : [continue]}
+    }
+}
+
+proc start_objects {pins} {
+    set found {}
+    foreach pin $pins {
+        lappend found [expr {[$pin is_top_level_port] ? [get_ports [get_full_name $pin]] : [$pin instance]}]
+    }
+    return [lsort -unique $found]
+}
+
+set crossings {}
+foreach slice $slices {
+    set inputs [lmap pin [get_pins -filter "direction == input" $slice/*] {
+        expr {[string match */core_clk [get_full_name $pin]] ? [continue] : $pin}
+    }]
+    set ends [get_fanout -from $inputs -endpoints_only -flat]
+    set starts [under $slice [start_objects [get_fanin -to $ends -startpoints_only -flat]] 0]
+    lappend crossings "$slice in" $starts $ends
+    set outputs [get_pins -filter "direction == output" $slice/*]
+    set starts [under $slice [start_objects [get_fanin -to $outputs -startpoints_only -flat]] 1]
+    set ends [under $slice [get_fanout -from $outputs -endpoints_only -flat] 0]
+    lappend crossings "$slice out" $starts $ends
+}
+
+proc crossing_paths {starts ends side count {slack_max 1e30}} {
+    set found [find_timing_paths -from $starts -to $ends -path_delay $side -group_path_count $count -sort_by_slack -slack_max $slack_max]
+    return [lrange $found 0 [expr {$count - 1}]]
+}
+
+# Rank the crossings and report the worst 20 boundary paths each way
 set boundary_figures {}
+set empty_crossings {}
 foreach side {max min} name {setup hold} {
-    set ends [lrange [find_timing_paths -through $boundary -path_delay $side -group_path_count 20 -sort_by_slack] 0 19]
-    report_ends $out/boundary_$name.rpt "Worst [llength $ends] $name paths through a slice boundary, $mode $corner" $ends
-    set worst [expr {[llength $ends] ? [format %.1f [sta::time_sta_ui [[lindex $ends 0] slack]]] : "none"}]
-    set violators [llength [find_timing_paths -through $boundary -path_delay $side -group_path_count 10000000 -slack_max 0]]
-    dict set boundary_figures $name [list $worst $violators]
-    puts "flat: boundary $name worst $worst ps, $violators violating endpoints"
+    set ranked {}
+    set table {}
+    set violating 0
+    foreach {crossing starts ends} $crossings {
+        if {![llength $starts] || ![llength $ends]} {
+            lappend empty_crossings "$crossing ([llength $starts] start and [llength $ends] end points)"
+            continue
+        }
+        set slacks [lmap end [crossing_paths $starts $ends $side 20] {sta::time_sta_ui [$end slack]}]
+        foreach slack $slacks {
+            lappend ranked [list $slack $crossing]
+        }
+        set tns 0.0
+        set violators [crossing_paths $starts $ends $side 10000000 0]
+        foreach end $violators {
+            set tns [expr {$tns + [sta::time_sta_ui [$end slack]]}]
+        }
+        incr violating [llength $violators]
+        lappend table [format "%-14s %8d %8d %12s %14.1f %10d" $crossing [llength $starts] [llength $ends] \
+            [expr {[llength $slacks] ? [format %.1f [lindex $slacks 0]] : "-"}] $tns [llength $violators]]
+    }
+    set ranked [lrange [lsort -real -index 0 $ranked] 0 19]
+    set file $out/boundary_$name.rpt
+    set stream [open $file w]
+    puts $stream "Paths across a slice boundary, $name, $mode $corner (ps)\n"
+    puts $stream [format "%-14s %8s %8s %12s %14s %10s" crossing starts ends worst TNS violating]
+    puts $stream [join $table \n]
+    close $stream
+    foreach {crossing starts ends} $crossings {
+        set count [llength [lsearch -all -index 1 -exact $ranked $crossing]]
+        if {$count} {
+            report_ends $file "\n$crossing: $count of the worst [llength $ranked]\n" [crossing_paths $starts $ends $side $count]
+        }
+    }
+    set worst [expr {[llength $ranked] ? [format %.1f [lindex $ranked 0 0]] : "none"}]
+    dict set boundary_figures $name [list $worst $violating]
+    puts "flat: boundary $name worst $worst ps, $violating violating endpoints"
+    puts [join $table \n]
 }
 progress "boundary paths reported"
 
-# Count unannotated nets
+# Count the unannotated drivers
+# A driver whose net has no load carries no timing and is listed apart.
 sta::redirect_file_begin $out/annotation.rpt
 report_parasitic_annotation -report_unannotated
 sta::redirect_file_end
+set lines [split [read [set stream [open $out/annotation.rpt]]][close $stream] \n]
 set unannotated ""
 set partial ""
-set stream [open $out/annotation.rpt]
-foreach line [split [read $stream] \n] {
-    regexp {Found (\d+) unannotated drivers} $line -> unannotated
-    regexp {Found (\d+) partially unannotated drivers} $line -> partial
+set loaded {}
+set dangling {}
+set listing 0
+foreach line $lines {
+    if {[regexp {^Found (\d+) unannotated drivers} $line -> unannotated]} {
+        set listing 1
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> partial]} {
+        set listing 0
+    } elseif {$listing && [regexp {^ (\S+)$} $line -> name]} {
+        set driver [get_pins -quiet $name]
+        if {$driver eq ""} {
+            set driver [get_ports -quiet $name]
+        }
+        set loads [lmap pin [get_fanout -from $driver -pin_levels 1 -flat] {
+            expr {[get_full_name $pin] eq $name ? [continue] : $pin}
+        }]
+        if {$driver ne "" && ![llength $loads]} {
+            lappend dangling $name
+        } else {
+            lappend loaded $name
+        }
+    }
 }
+set stream [open $out/annotation.rpt a]
+puts $stream "\nUnannotated drivers with loads: [llength $loaded]"
+puts $stream [join [lmap name $loaded {string cat "  " $name}] \n]
+puts $stream "Unannotated drivers without loads: [llength $dangling]"
+puts $stream [join [lmap name $dangling {string cat "  " $name}] \n]
 close $stream
+set unannotated_count [expr {$unannotated eq "" || $partial eq "" ? "unparsed" : [llength $loaded] + $partial}]
 
 # Check the endpoints and clocks
 # The multiple-clock check is left out, because it ignores case analysis and lists every register behind the
-# clock mux as clocked twice.
+# clock mux as clocked by both of its clocks.
 sta::redirect_file_begin $out/check_setup.rpt
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 sta::redirect_file_end
 set findings {}
 set bounded {}
+set held {}
 set listing 0
-set stream [open $out/check_setup.rpt]
-foreach line [split [read $stream] \n] {
+foreach line [split [read [set stream [open $out/check_setup.rpt]]][close $stream] \n] {
     if {[string trim $line] eq ""} continue
     if {[regexp {unconstrained endpoint} $line]} {
         set listing 1
         continue
     }
-    # Accept an endpoint whose only path starts unclocked but is bounded by a set_max_delay
+    # Accept an endpoint whose only path starts unclocked but is bounded by a set_max_delay, and a clock gate test
+    # enable made don't-care above, which test_mode holds at 1
     if {$listing && [string match "  *" $line]} {
-        set pin [get_pins -quiet [string trim $line]]
+        set name [string trim $line]
+        set pin [get_pins -quiet $name]
         if {$pin eq ""} {
-            set pin [get_ports -quiet [string trim $line]]
+            set pin [get_ports -quiet $name]
+        }
+        if {$pin ne "" && $pin in $gate_enables} {
+            lappend held $name
+            continue
         }
         if {$pin ne "" && [llength [find_timing_paths -to $pin -path_delay max]]} {
-            lappend bounded [string trim $line]
+            lappend bounded $name
             continue
         }
     } else {
@@ -285,25 +435,47 @@ foreach line [split [read $stream] \n] {
     }
     lappend findings $line
 }
+set stream [open $out/check_setup.rpt a]
+puts $stream "\nEndpoints bounded by set_max_delay alone: [llength $bounded]"
+puts $stream [join [lmap name $bounded {string cat "  " $name}] \n]
+puts $stream "Clock gate test enables held by test_mode: [llength $held]"
+puts $stream [join [lmap name $held {string cat "  " $name}] \n]
 close $stream
 progress "annotation and endpoints checked"
 
 # Judge the session
+proc figure {value} {
+    expr {$value eq "" ? "none" : [format %.1f $value]}
+}
+
 set setup_wns [expr {[llength $setup_worst] ? [tcl::mathfunc::min {*}$setup_worst] : ""}]
 set hold_wns [expr {[llength $hold_worst] ? [tcl::mathfunc::min {*}$hold_worst] : ""}]
-verdict setup [expr {$setup_wns ne "" && $setup_wns >= 0}] "worst [expr {$setup_wns eq "" ? "none" : [format %.1f $setup_wns]}] ps over [llength $setup_worst] groups"
-verdict hold [expr {$hold_wns ne "" && $hold_wns >= 0}] "worst [expr {$hold_wns eq "" ? "none" : [format %.1f $hold_wns]}] ps over [llength $hold_worst] groups"
+verdict setup [expr {$setup_wns ne "" && $setup_wns >= 0}] "worst [figure $setup_wns] ps over [llength $setup_worst] path groups"
+verdict hold [expr {$hold_wns ne "" && $hold_wns >= 0}] "worst [figure $hold_wns] ps over [llength $hold_worst] path groups"
 lassign [dict get $boundary_figures setup] boundary_setup boundary_setup_count
 lassign [dict get $boundary_figures hold] boundary_hold boundary_hold_count
-verdict boundary [expr {$boundary_setup ne "none" && $boundary_hold ne "none" && !$boundary_setup_count && !$boundary_hold_count}] \
-    "setup $boundary_setup ps with $boundary_setup_count violating, hold $boundary_hold ps with $boundary_hold_count violating"
-verdict annotation [expr {$with_spef && $unannotated eq "0" && $partial eq "0"}] \
-    "[expr {$unannotated eq "" ? "unparsed" : $unannotated}] unannotated and [expr {$partial eq "" ? "unparsed" : $partial}] partially annotated drivers[expr {$with_spef ? "" : ", no SPEF read"}]"
-verdict constrained [expr {![llength $findings]}] "[llength $findings] check_setup findings, [llength $bounded] endpoints bounded by set_max_delay alone"
-foreach line [lrange $findings 0 20] {
+set boundary_detail "setup $boundary_setup ps with $boundary_setup_count violating, hold $boundary_hold ps with $boundary_hold_count violating"
+if {[llength $empty_crossings]} {
+    append boundary_detail ", nothing found for [join [lsort -unique $empty_crossings] {, }]"
+}
+verdict boundary [expr {![llength $empty_crossings] && "none" ni [list $boundary_setup $boundary_hold] \
+    && !$boundary_setup_count && !$boundary_hold_count}] $boundary_detail
+set annotation_detail "[llength $loaded] unannotated and [expr {$partial eq "" ? "unparsed" : $partial}] partially annotated drivers, [llength $dangling] unannotated without loads"
+if {$unannotated eq "" || $partial eq ""} {
+    append annotation_detail ", report unparsed"
+}
+if {!$with_spef} {
+    append annotation_detail ", no SPEF read"
+}
+verdict annotation [expr {$with_spef && $unannotated_count eq "0"}] $annotation_detail
+verdict constrained [expr {![llength $findings]}] \
+    "[llength $findings] check_setup findings, [llength $bounded] endpoints bounded by set_max_delay alone, [llength $held] clock gate test enables held by test_mode"
+foreach line [lrange $findings 0 19] {
     puts "  $line"
 }
-verdict clocks [expr {!$ideal_clocks}] [expr {$ideal_clocks ? "ideal, a development run" : "propagated"}]
+set ideal [lmap clock [all_clocks] {expr {[$clock is_propagated] ? [continue] : [get_name $clock]}}]
+verdict clocks [expr {!$ideal_clocks && ![llength $ideal]}] [expr {$ideal_clocks ? "ideal, a development run" : \
+    "[llength [all_clocks]] clocks, [expr {[llength $ideal] ? "ideal: [join $ideal {, }]" : "all propagated"}]"}]
 
 # Check that every report section was written
 set empty {}
@@ -313,20 +485,15 @@ foreach section {groups setup hold boundary_setup boundary_hold annotation check
     }
 }
 foreach section {setup hold boundary_setup boundary_hold} {
-    set stream [open $out/$section.rpt]
-    set text [read $stream]
-    close $stream
+    set text [read [set stream [open $out/$section.rpt]]][close $stream]
     if {![regexp {slack \((MET|VIOLATED)\)} $text]} {
         lappend empty "$section (no path)"
     }
 }
-verdict sections [expr {![llength $empty]}] "[expr {[llength $empty] ? "missing: [join $empty {, }]" : "7 reports"}]"
+verdict sections [expr {![llength $empty]}] [expr {[llength $empty] ? "missing [join $empty {, }]" : "7 reports in $out"}]
 
 # Write the summary
-set summary [format "flat %s %s: setup %s ps, hold %s ps, unannotated %s" $mode $corner \
-    [expr {$setup_wns eq "" ? "none" : [format %.1f $setup_wns]}] \
-    [expr {$hold_wns eq "" ? "none" : [format %.1f $hold_wns]}] \
-    [expr {$unannotated eq "" ? "unparsed" : $unannotated}]]
+set summary "flat $mode $corner: setup [figure $setup_wns] ps, hold [figure $hold_wns] ps, unannotated $unannotated_count"
 set result [expr {[llength $failures] ? "FAILED ([join $failures {, }])" : "passed"}]
 set stream [open $out/summary.txt w]
 puts $stream "$summary, $result"

@@ -1,0 +1,115 @@
+# Flat timing across both levels
+
+FLAT := build/flat
+FLAT_MODES := func shift
+FLAT_CORNERS := SS FF
+FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+
+# Judge the final netlists and SPEF unless these name others
+FLAT_SLICE_NETLIST ?= $(SLICE)/final.v
+FLAT_TOP_NETLIST ?= $(TOP)/final.v
+FLAT_SLICE_SPEF ?= $(SLICE)/final.spef
+FLAT_TOP_SPEF ?= $(TOP)/final.spef
+FLAT_SPEF ?= 1
+FLAT_IDEAL_CLOCKS ?= 0
+# Two sessions run side by side on one thread each
+FLAT_JOBS ?= 2
+FLAT_THREADS ?= 1
+
+FLAT_ENV := FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+    FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SPEF=$(FLAT_SPEF) FLAT_IDEAL_CLOCKS=$(FLAT_IDEAL_CLOCKS)
+FLAT_STA := sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl
+
+.PHONY: flat-timing flat-timing-sessions test-flat-timing flat-netlists $(addprefix flat-timing-,$(FLAT_SESSIONS))
+
+# Time every mode and corner, and show the check failing on its bad case
+flat-timing:
+	mkdir -p $(FLAT)
+	start=$$(date +%s)
+	status=0
+	$(MAKE) --no-print-directory -k -j $(FLAT_JOBS) flat-timing-sessions || status=1
+	for session in $(FLAT_SESSIONS); do
+	    summary=$(FLAT)/$$session/summary.txt
+	    if [ -f $$summary ]; then
+	        head -1 $$summary
+	    else
+	        echo "flat $${session/_/ }: no summary, the session did not finish"
+	        status=1
+	    fi
+	done
+	$(MAKE) --no-print-directory test-flat-timing || status=1
+	echo "flat-timing: $$(( $$(date +%s) - start )) s, $$([ $$status = 0 ] && echo passed || echo FAILED)"
+	exit $$status
+
+flat-timing-sessions: $(addprefix flat-timing-,$(FLAT_SESSIONS))
+
+# One sta session a mode and corner
+$(addprefix flat-timing-,$(FLAT_SESSIONS)): flat-timing-%:
+	mkdir -p $(FLAT)/$*
+	session=$*
+	echo "flat-timing: starting $$session"
+	start=$$(date +%s)
+	status=0
+	$(FLAT_ENV) FLAT_MODE=$${session%_*} FLAT_CORNER=$${session#*_} FLAT_OUT=$(FLAT)/$$session \
+	    $(FLAT_STA) > $(FLAT)/$$session/flat.log 2>&1 || status=$$?
+	grep "^flat check\|^flat [a-z]* [A-Z]*:" $(FLAT)/$$session/flat.log | sed "s/^/$$session: /"
+	echo "flat-timing: $$session took $$(( $$(date +%s) - start )) s, exit $$status"
+	grep -q "^flat [a-z]* [A-Z]*: .*, passed$$" $(FLAT)/$$session/flat.log && [ $$status = 0 ]
+
+# Show the check failing on its two bad cases, side by side
+# A heavy load on one boundary net must fail the setup and boundary rules, turn its own path negative and be listed
+# among the boundary paths. Leaving out the SPEF of one slice copy must fail the annotation rule with partially
+# annotated drivers at that slice's pins. A crash or a rule that is not reached fails the test.
+test-flat-timing:
+	mkdir -p $(FLAT)/bad_boundary_load $(FLAT)/bad_spef_left_out
+	echo "test-flat-timing: running func SS with tests/cases/flat_boundary_load.tcl, and func FF without the SPEF of u_slice3"
+	load=$(FLAT)/bad_boundary_load/flat.log
+	spef=$(FLAT)/bad_spef_left_out/flat.log
+	$(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=SS FLAT_OUT=$(FLAT)/bad_boundary_load FLAT_CASE=tests/cases/flat_boundary_load.tcl \
+	    $(FLAT_STA) > $$load 2>&1 &
+	load_pid=$$!
+	$(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=FF FLAT_OUT=$(FLAT)/bad_spef_left_out FLAT_SPEF_LEAVE_OUT=u_slice3 \
+	    $(FLAT_STA) > $$spef 2>&1 &
+	spef_pid=$$!
+	load_status=0
+	spef_status=0
+	wait $$load_pid || load_status=$$?
+	wait $$spef_pid || spef_status=$$?
+	status=0
+	miss() {
+	    echo "test-flat-timing: $$1" >&2
+	    status=1
+	}
+	grep "^flat check\|^flat: case\|^flat func SS:" $$load | sed "s/^/boundary load: /"
+	[ $$load_status != 0 ] || miss "the boundary load passed"
+	for rule in setup boundary; do
+	    grep -q "^flat check $$rule: FAILED" $$load || miss "the boundary load did not fail the $$rule rule"
+	done
+	grep -q "^flat check sections: ok" $$load || miss "a report section of the boundary load is missing"
+	after=$$(sed -n 's/^flat: case paths .* ps before, \(.*\) ps after$$/\1/p' $$load)
+	awk -v slack="$$after" 'BEGIN { exit !(slack != "" && slack != "none" && slack < 0) }' || \
+	    miss "the boundary load's path did not turn negative ($$after ps)"
+	grep -q "u_slice2/ld_data\[5\] (scu_slice)" $(FLAT)/bad_boundary_load/boundary_setup.rpt || \
+	    miss "the boundary load's path is not among the boundary paths"
+	grep "^flat check\|^flat func FF:" $$spef | sed "s/^/SPEF left out: /"
+	[ $$spef_status != 0 ] || miss "the run without the SPEF of u_slice3 passed"
+	grep -q "^flat check annotation: FAILED ([0-9]* unannotated and [1-9][0-9]* partially annotated" $$spef || \
+	    miss "the run without the SPEF of u_slice3 did not fail the annotation rule with partially annotated drivers"
+	grep -q "^flat check sections: ok" $$spef || miss "a report section of the run without the SPEF of u_slice3 is missing"
+	[ $$status = 0 ] && echo "test-flat-timing: both bad cases failed as expected"
+	exit $$status
+
+# Write netlists and estimated SPEF of the placed databases for development runs
+# The SPEF comes from OpenROAD's placement estimate, not from extraction, and only exercises the reading of parasitics.
+flat-netlists:
+	mkdir -p $(FLAT)
+	for level in slice top; do
+	    script=$(FLAT)/write_$$level.tcl
+	    echo "source flow/libraries.tcl" > $$script
+	    echo "read_db build/scu_$$level/place.odb" >> $$script
+	    echo "write_verilog $(FLAT)/$${level}_place.v" >> $$script
+	    echo "set_parasitics" >> $$script
+	    echo "estimate_parasitics -placement -spef_file $(FLAT)/$${level}_place.spef" >> $$script
+	    $(MAKE) --no-print-directory $$level-script SCRIPT=$$script THREADS=2 > $(FLAT)/write_$$level.log 2>&1
+	    echo "flat-netlists: $(FLAT)/$${level}_place.v and $(FLAT)/$${level}_place.spef from build/scu_$$level/place.odb"
+	done
