@@ -710,6 +710,38 @@ only, so that shift cannot load them from chain data.
 A chain never mixes clocks. Clock gates are ICG cells, inserted by synthesis or behind scu_clock_gate, with their test
 enable tied to test_mode. SLVT cells may make up at most 32% of the cells of each level.
 
+RTL freeze
+----------
+
+The RTL is frozen from the revision that first routed both levels. Later RTL changes need a reason from a report, a
+review or a failing test. The figures below are the frozen ones (synthesis, and the routed slice of ``runs/routing.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells at synthesis
+     - Cell area at synthesis
+     - Outline
+   * - scu_slice
+     - 35,710
+     - 4,790 um2
+     - 130.032 x 171.192 um die, 128.736 x 170.100 um core, aspect 1.32
+   * - scu_top
+     - 49,889
+     - 6,401 um2 (slices aside)
+     - 324.432 x 357.696 um die, slices 11.0 um apart, spine 60 um
+
+The slice's width follows from the frozen cell area: 8% for repair and the clock tree, over 52% of the core area
+beside the SRAMs. The routed slice holds 5,474 um2 of cells (taps and fill aside), 51.3% of the 10,662 um2 beside
+its SRAMs. Both levels are over the cell estimates above, so every outline in this document that rests on the
+estimates (114 x 170 um for the slice, 300 x 360 um for the cluster) is replaced by these.
+
+The first full pass called for one RTL change. The four-state simulation found the PLL enable unknown for the first
+10.7 ns of power-up, because the enable register is reset only after the register reset's synchronizer. The enable is
+now gated by reg_rst_n, as the register acknowledge is. The network-side port paths that missed by 39.1 ps at
+placement met timing once the clock tree was built, so they keep no edge register stage.
+
 Sign-off
 --------
 
