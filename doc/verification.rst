@@ -313,6 +313,14 @@ that a timed abort in +test=abort_timing falls after the job's first round polyn
 60 ns earlier. tests/test_model.py includes a transcript with one wrong value, which the model's verifier check
 rejects.
 
+Coverage
+--------
+
+Sign-off's coverage check needs 90% of the RTL's lines and branches. With the twelve runs the top reaches 98.5% of
+its lines (1,240 of 1,259) and 98.4% of its branches (629 of 639), and the slice 100% of its lines (220) and 98.8% of
+its branches (84 of 85), from the runs of ``signoff run`` after RTL freeze. The one slice branch left is the clock
+mux's ref_clk side, which only the shift mode takes. CI runs the coverage check at both levels on every landing.
+
 Mutants
 -------
 
