@@ -60,3 +60,63 @@ needs a leaf buffer of its own.
    * - DRC, LVS, routing, equivalence, gate-level simulation
      - pass
      - signoff
+
+Top
+---
+
+The first detailed routing of the top stopped at pin access::
+
+    [ERROR DRT-0073] No access point for u_pll/REFCLK (scu_pll).
+
+The PLL's signal pins were 0.064 x 1 um on M6 and M7, with M1 to M5 blocked below them. ``pin_access`` on the routed
+top found access once the M7 shape reached 3 um down the PLL's north edge, and the view was changed so. That length
+now crosses the ends of two of the PLL grid's M7 VSS straps (sign-off's routing and LVS checks, below); the straps
+must stop short of the pin row.
+
+After the tree and two rounds of repair on global-route parasitics the top met setup by 9.0 ps and hold by 5.0 ps,
+with no overflow (19.7% of the routing resources used). Detailed routing took 20 minutes on nine threads, and the ECO
+stage found the extracted layout short at both corners, then rerouted the whole level (15 minutes)::
+
+    eco: routed, setup -11.2 ps, hold -4.7 ps, 10 slew and 0 capacitance misses
+    eco: final, setup 8.2 ps, hold -1.5 ps, 1 slew and 0 capacitance misses
+
+Sign-off (``signoff run signoff/scu_top.toml -j 6``, from the slice's views, 41 minutes) gave SIGNOFF FAIL only
+because the pending rows of checks that now pass had not yet been removed; with the rows as they stand in
+``signoff/pending`` every failure is an open item. ``runs/signoff_scu_top.txt`` holds the verdict lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup met in both modes at both corners; hold -0.8 ps at FF at one endpoint
+   * - clocks
+     - port-register skew 46.3 ps on core_clk (limit 44.4 ps) and 50.7 ps on net_clk (limit 50 ps); clock-pin slew
+       87.6 ps at TT at 2 pins (limit 60 ps)
+   * - electrical
+     - one slew of 344.7 ps at an output buffer (limit 320 ps)
+   * - routing, lvs
+     - 2 shorts between PLL grid VSS straps and the PLL pins FBDIV[5] and LOCK; at LVS also the slices' four
+       constant pt_data bits, which share one tie cell in each slice
+   * - ir
+     - VDD and VDDPLL pass; VSS 5.26% at the PLL (limit 2%), whose VSS joins the core grid only through the PLL's own
+       grid
+   * - crossings
+     - the [[crossing]] entries pass; reg_rst_n into the reset controller through the PLL enable gate is unlisted
+   * - structure
+     - 17 constant register read bits and 23 unread register write bits not yet listed under [[allow]]
+   * - rtl
+     - 8 outputs, 999 registers and 117 slice inputs differ from the RTL, with 68 RTL and 39 netlist registers
+       unmatched; not diagnosed, while gatesim and equiv pass
+   * - DRC, equiv, gatesim, bench, coverage, mutants, placement, macros, grid, power (222.4 mW at TT, slices
+       included), corners, parasitics, sdc, constrained, exceptions
+     - pass
+   * - levels, record
+     - open: the slice's own run is OPEN, and the top's figures were not yet recorded with --record
+
+Flat timing (``make flat-timing``, the top's and the four slice copies' netlists and SPEF in sta) shows what the
+slice's timing model hides: in func at SS, setup -88.4 ps from scan_in[1] through a slice's scan input hold buffer,
+and hold -21.4 ps at SS and -13.5 ps at FF on the slices' partials into the top's final-round registers (129
+endpoints at FF). The views are written without a driving cell, so the gap is in the model itself, and the slice
+needs hold margin at its outputs for the top.

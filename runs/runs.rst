@@ -2,8 +2,8 @@ Runs
 ====
 
 Each row is a run of the flow at full size that decided something. Timing is at SS with 5% OCV and the 25 ps setup
-uncertainty, with scan flops and clock gates, before the clock tree (ideal clocks), so hold is not yet measured. No
-run has reached global routing or DRC.
+uncertainty, with scan flops and clock gates. Rows before the clock tree have ideal clocks and no hold figure; from
+the tree on, hold is at FF and clocks are propagated.
 
 .. list-table::
    :header-rows: 1
@@ -89,8 +89,53 @@ run has reached global routing or DRC.
      - not run
      - not run
      - 29.9% of the spine, channels and margins
+   * - slice through the tree and global routing, clock rule on M4 to M7
+     - scu_slice
+     - detailed routing, stopped
+     - -42.1 (global route)
+     - -464.5
+     - -59.3
+     - 0
+     - 244 rectangle-only markers after 13 iterations
+     - 77% of the rows beside the SRAMs
+   * - routed slice
+     - scu_slice
+     - sign-off
+     - -15.8
+     - -69.8
+     - -4.7 (16 endpoints)
+     - 0
+     - 0
+     - 5,474 (51.3% beside the SRAMs)
+   * - trial top tree, stock, slice views from their tree
+     - scu_top
+     - clock tree, stopped
+     - -930.1 (start of repair)
+     - -2,277,645
+     - not run
+     - not run
+     - not run
+     -
+   * - trial top tree, early slice tap and delay chain
+     - scu_top
+     - global routing
+     - +8.8
+     - 0
+     - +4.7
+     - 0
+     - not run
+     -
+   * - routed top
+     - scu_top
+     - sign-off
+     - +8.2
+     - 0
+     - -0.8 (1 endpoint)
+     - 0
+     - 0 (2 PLL pin shorts at routing)
+     - 7,229 (51,144 cells, fill and taps aside)
 
-The records are trial_synthesis.rst and placement.rst. The pictures scu_slice_place.png and scu_top_place.png are
+The records are trial_synthesis.rst, placement.rst, clock_tree.rst and routing.rst. The pictures scu_slice_place.png and scu_top_place.png are
 generated from the placed databases by ``openroad -python -exit scripts/layout_picture.py DATABASE PNG WIDTH`` (standard
 cells shaded by density, macros green, routing blockages hatched, signal pins red), and the report excerpts are the
 .txt files beside them.
