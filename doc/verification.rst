@@ -757,11 +757,12 @@ value counts only if it is still there 1 ps later.
      - 3,120
      - never
 
-``make four-state`` passed on commit b7a7f9d in 21 s, of which the RTL run took 11 s. u_pll.EN and u_pll.FBDIV are
+``make four-state`` passed on commit b7a7f9d in 21 s, of which the RTL run took 11 s. u_pll.EN and u_pll.FBDIV were
 unknown for the first 10.7 ns of the power-up reset, until the register reset, which acts through a two-stage
 synchronizer, reaches the PLL control. The interface specification (Caserta-SCU interface, PLL_CTRL) says that
-EN_ACTIVE is low while reg_rst_n is low. At power-up it is unknown for the first three reg_clk edges of the reset
-instead, and that reading of the specification is open.
+EN_ACTIVE is low while reg_rst_n is low, so the check now judges u_pll.EN from time zero as a handshake, held low
+while reg_rst_n is low. It failed on that RTL, and passed (13 s) once the enable was gated by reg_rst_n at RTL
+freeze. FBDIV stays unknown for those 10.7 ns, while the enable is low, which the PLL allows.
 
 The bad case (``tests/cases/four_state_no_ack_reset.patch``) removes the reset of the register acknowledge in a
 copy of scu_reg_if.sv. It failed as it must: reg_ack is unknown from 43.3 ns, just after reg_rst_n rises, to the end
