@@ -120,3 +120,14 @@ slice's timing model hides: in func at SS, setup -88.4 ps from scan_in[1] throug
 and hold -21.4 ps at SS and -13.5 ps at FF on the slices' partials into the top's final-round registers (129
 endpoints at FF). The views are written without a driving cell, so the gap is in the model itself, and the slice
 needs hold margin at its outputs for the top.
+
+Project checks
+--------------
+
+``make project-checks`` on the final layouts: the PLL rules, the VDDPLL drop (0.19%), SLVT (slice 12.6%, top 7.8% of
+the cells), the top's outline and channels, the scan shift through all 12 chains of the final netlists (25,982 flops,
+313 s) and the four-state reset check pass. The slice's outline check fails on utilization (52.5% with taps against
+52%), and flat timing fails as given above; its shift SS session did not finish its boundary report in 39 minutes and
+was stopped. Each check's bad inputs failed as they must (``test-flat-timing``, ``test-scan-shift``,
+``test-four-state``). ``test-layout-checks`` passed on the earlier placed databases when it was written and was not
+repeated on this build.

@@ -24,7 +24,7 @@ runs, `runs/clock_tree.rst` for the clock trees), on the commit of this README u
 | Network and register clocks | 1.0 GHz and 250 MHz, asynchronous to the core | every crossing listed and passing at the top; bounded by set_max_delay with set_false_path -hold | signoff crossings, constrained |
 | Uncertainty | setup 25 ps, hold 8 ps | in the SDC of both levels and modes | signoff sdc |
 | Port budgets | streams 400 ps, transcript 500 ps, register port 2 ns; slice ports 480 ps | in the SDC, held by sign-off; slice ports met | signoff sdc, slack |
-| Modes | func, and shift at 100 MHz with the PLL bypassed; full scan, clock gating | both modes timed at SS and FF; both slice chains shift through the final slice netlist, and all 12 through the placed top | signoff, `make scan-shift-slice` |
+| Modes | func, and shift at 100 MHz with the PLL bypassed; full scan, clock gating | both modes timed at SS and FF; all 12 chains (25,982 flops) shift through the final netlists | signoff, `make scan-shift-slice` |
 | DRC, LVS, routing | kit deck, no marker beyond a stock block's; every net routed with no open or short | slice: all pass; top: DRC passes, 2 PLL pin shorts at routing and LVS, and the slices' shared tie cell at LVS | signoff drc, lvs, routing |
 | Slice utilization | 52% | 51.3% of the area beside the SRAMs without taps (sign-off's cell area), 52.5% with taps (`make check-outline-slice`) | runs/routing.rst |
 | Slice aspect | 1:1 to 1:1.5 | 130.0 x 171.2 um, 1:1.32 | `make check-outline-slice` |
