@@ -99,17 +99,23 @@ test-flat-timing:
 	[ $$status = 0 ] && echo "test-flat-timing: both bad cases failed as expected"
 	exit $$status
 
-# Write netlists and estimated SPEF of the placed databases for development runs
+# Write netlists and estimated SPEF of earlier stages for development runs
 # The SPEF comes from OpenROAD's placement estimate, not from extraction, and only exercises the reading of parasitics.
+FLAT_SLICE_STAGE ?= place
+FLAT_TOP_STAGE ?= place
+
 flat-netlists:
 	mkdir -p $(FLAT)
 	for level in slice top; do
+	    stage=$$([ $$level = slice ] && echo $(FLAT_SLICE_STAGE) || echo $(FLAT_TOP_STAGE))
+	    odb=build/scu_$$level/$$stage.odb
+	    test -f $$odb || { echo "flat-netlists: $$odb does not exist" >&2; exit 1; }
 	    script=$(FLAT)/write_$$level.tcl
 	    echo "source flow/libraries.tcl" > $$script
-	    echo "read_db build/scu_$$level/place.odb" >> $$script
-	    echo "write_verilog $(FLAT)/$${level}_place.v" >> $$script
+	    echo "read_db $$odb" >> $$script
+	    echo "write_verilog $(FLAT)/$${level}_$$stage.v" >> $$script
 	    echo "set_parasitics" >> $$script
-	    echo "estimate_parasitics -placement -spef_file $(FLAT)/$${level}_place.spef" >> $$script
+	    echo "estimate_parasitics -placement -spef_file $(FLAT)/$${level}_$$stage.spef" >> $$script
 	    $(MAKE) --no-print-directory $$level-script SCRIPT=$$script THREADS=2 > $(FLAT)/write_$$level.log 2>&1
-	    echo "flat-netlists: $(FLAT)/$${level}_place.v and $(FLAT)/$${level}_place.spef from build/scu_$$level/place.odb"
+	    echo "flat-netlists: $(FLAT)/$${level}_$$stage.v and $(FLAT)/$${level}_$$stage.spef from $$odb"
 	done

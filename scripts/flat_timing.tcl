@@ -197,12 +197,21 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # Apply a test case
-# A case file sets case_through, the pins of the paths that it spoils, and defines apply_case. A search through a
-# pin takes hours on this netlist unless the timing is brought up to date first.
+# A case file sets case_through, the pins of the paths that it spoils, and defines apply_case. The paths through
+# those pins are found among the 10 worst of each endpoint that the pins feed, without -through, which takes hours
+# on this netlist.
 proc worst_through {pins} {
-    worst_slack -max
-    set found [find_timing_paths -through $pins -path_delay max -group_path_count 1 -sort_by_slack]
-    expr {[llength $found] ? [format %.1f [sta::time_sta_ui [[lindex $found 0] slack]]] : "none"}
+    set loads [lmap pin [get_fanout -from $pins -pin_levels 1 -flat] {get_full_name $pin}]
+    set ends [get_fanout -from $pins -endpoints_only -flat]
+    foreach end [find_timing_paths -to $ends -path_delay max -group_path_count 100000 -endpoint_path_count 10 \
+        -unique_paths_to_endpoint -sort_by_slack] {
+        foreach pin [[$end path] pins] {
+            if {[get_full_name $pin] in $loads} {
+                return [format %.1f [sta::time_sta_ui [$end slack]]]
+            }
+        }
+    }
+    return none
 }
 
 if {$case ne ""} {
@@ -279,7 +288,7 @@ progress "worst paths reported"
 # Collect the start and end points of each slice boundary
 # Every slice port is registered inside the slice, so a path across a boundary either ends at a register that a
 # slice input feeds and starts outside that slice, or starts at a register that drives a slice output and ends
-# outside it. The paths are searched between those points, because -through the slices' pins takes hours on this
+# outside it. The paths are searched from those points, because -through the slices' pins takes hours on this
 # netlist. The clock port carries no data and is left out.
 proc under {slice objects inside} {
     lmap object $objects {
@@ -302,16 +311,43 @@ foreach slice $slices {
     }]
     set ends [get_fanout -from $inputs -endpoints_only -flat]
     set starts [under $slice [start_objects [get_fanin -to $ends -startpoints_only -flat]] 0]
-    lappend crossings "$slice in" $starts $ends
+    lappend crossings [dict create name "$slice in" slice $slice inward 1 starts $starts ends $ends]
     set outputs [get_pins -filter "direction == output" $slice/*]
     set starts [under $slice [start_objects [get_fanin -to $outputs -startpoints_only -flat]] 1]
     set ends [under $slice [get_fanout -from $outputs -endpoints_only -flat] 0]
-    lappend crossings "$slice out" $starts $ends
+    lappend crossings [dict create name "$slice out" slice $slice inward 0 starts $starts ends $ends]
 }
 
-proc crossing_paths {starts ends side count {slack_max 1e30}} {
-    set found [find_timing_paths -from $starts -to $ends -path_delay $side -group_path_count $count -sort_by_slack -slack_max $slack_max]
-    return [lrange $found 0 [expr {$count - 1}]]
+# Find the worst boundary paths of a crossing, one an endpoint
+# A search with -from never ends when the set holds the register whose clock pin the SDC's port delays take as
+# reference, which is a top register and can feed a slice. Paths into a slice are therefore searched with -to
+# alone, the 10 worst of each endpoint, and those that start inside the slice are dropped. An endpoint whose 10
+# paths all start inside the slice is counted as hidden, since its boundary path can only be better than them.
+set paths_per_end 10
+proc crossing_paths {crossing side count {slack_max 1e30}} {
+    if {![dict get $crossing inward]} {
+        set found [find_timing_paths -from [dict get $crossing starts] -to [dict get $crossing ends] -path_delay $side \
+            -group_path_count $count -sort_by_slack -slack_max $slack_max]
+        return [lrange $found 0 [expr {$count - 1}]]
+    }
+    set found [find_timing_paths -to [dict get $crossing ends] -path_delay $side -group_path_count 10000000 \
+        -endpoint_path_count $::paths_per_end -unique_paths_to_endpoint -sort_by_slack -slack_max $slack_max]
+    set kept {}
+    set paths {}
+    foreach end $found {
+        set endpoint [get_full_name [$end pin]]
+        dict incr paths $endpoint
+        if {[dict exists $kept $endpoint]} continue
+        if {[string match [dict get $crossing slice]/* [get_full_name [[[$end path] start_path] pin]]]} continue
+        dict set kept $endpoint $end
+    }
+    set ::hidden 0
+    dict for {endpoint total} $paths {
+        if {$total >= $::paths_per_end && ![dict exists $kept $endpoint]} {
+            incr ::hidden
+        }
+    }
+    return [lrange [dict values $kept] 0 [expr {$count - 1}]]
 }
 
 # Rank the crossings and report the worst 20 boundary paths each way
@@ -321,40 +357,47 @@ foreach side {max min} name {setup hold} {
     set ranked {}
     set table {}
     set violating 0
-    foreach {crossing starts ends} $crossings {
+    set hidden_ends 0
+    foreach crossing $crossings {
+        set starts [dict get $crossing starts]
+        set ends [dict get $crossing ends]
         if {![llength $starts] || ![llength $ends]} {
-            lappend empty_crossings "$crossing ([llength $starts] start and [llength $ends] end points)"
+            lappend empty_crossings "[dict get $crossing name] ([llength $starts] start and [llength $ends] end points)"
             continue
         }
-        set slacks [lmap end [crossing_paths $starts $ends $side 20] {sta::time_sta_ui [$end slack]}]
+        set slacks [lmap end [crossing_paths $crossing $side 20] {sta::time_sta_ui [$end slack]}]
+        set hidden [expr {[dict get $crossing inward] ? $::hidden : "-"}]
         foreach slack $slacks {
-            lappend ranked [list $slack $crossing]
+            lappend ranked [list $slack [dict get $crossing name]]
         }
         set tns 0.0
-        set violators [crossing_paths $starts $ends $side 10000000 0]
+        set violators [crossing_paths $crossing $side 10000000 0]
         foreach end $violators {
             set tns [expr {$tns + [sta::time_sta_ui [$end slack]]}]
         }
         incr violating [llength $violators]
-        lappend table [format "%-14s %8d %8d %12s %14.1f %10d" $crossing [llength $starts] [llength $ends] \
-            [expr {[llength $slacks] ? [format %.1f [lindex $slacks 0]] : "-"}] $tns [llength $violators]]
+        if {[string is integer $hidden]} {
+            incr hidden_ends $hidden
+        }
+        lappend table [format "%-14s %8d %8d %12s %14.1f %10d %8s" [dict get $crossing name] [llength $starts] [llength $ends] \
+            [expr {[llength $slacks] ? [format %.1f [lindex $slacks 0]] : "-"}] $tns [llength $violators] $hidden]
     }
     set ranked [lrange [lsort -real -index 0 $ranked] 0 19]
     set file $out/boundary_$name.rpt
     set stream [open $file w]
     puts $stream "Paths across a slice boundary, $name, $mode $corner (ps)\n"
-    puts $stream [format "%-14s %8s %8s %12s %14s %10s" crossing starts ends worst TNS violating]
+    puts $stream [format "%-14s %8s %8s %12s %14s %10s %8s" crossing starts ends worst TNS violating hidden]
     puts $stream [join $table \n]
     close $stream
-    foreach {crossing starts ends} $crossings {
-        set count [llength [lsearch -all -index 1 -exact $ranked $crossing]]
+    foreach crossing $crossings {
+        set count [llength [lsearch -all -index 1 -exact $ranked [dict get $crossing name]]]
         if {$count} {
-            report_ends $file "\n$crossing: $count of the worst [llength $ranked]\n" [crossing_paths $starts $ends $side $count]
+            report_ends $file "\n[dict get $crossing name]: $count of the worst [llength $ranked]\n" [crossing_paths $crossing $side $count]
         }
     }
     set worst [expr {[llength $ranked] ? [format %.1f [lindex $ranked 0 0]] : "none"}]
-    dict set boundary_figures $name [list $worst $violating]
-    puts "flat: boundary $name worst $worst ps, $violating violating endpoints"
+    dict set boundary_figures $name [list $worst $violating $hidden_ends]
+    puts "flat: boundary $name worst $worst ps, $violating violating endpoints, $hidden_ends hidden"
     puts [join $table \n]
 }
 progress "boundary paths reported"
@@ -452,9 +495,10 @@ set setup_wns [expr {[llength $setup_worst] ? [tcl::mathfunc::min {*}$setup_wors
 set hold_wns [expr {[llength $hold_worst] ? [tcl::mathfunc::min {*}$hold_worst] : ""}]
 verdict setup [expr {$setup_wns ne "" && $setup_wns >= 0}] "worst [figure $setup_wns] ps over [llength $setup_worst] path groups"
 verdict hold [expr {$hold_wns ne "" && $hold_wns >= 0}] "worst [figure $hold_wns] ps over [llength $hold_worst] path groups"
-lassign [dict get $boundary_figures setup] boundary_setup boundary_setup_count
-lassign [dict get $boundary_figures hold] boundary_hold boundary_hold_count
-set boundary_detail "setup $boundary_setup ps with $boundary_setup_count violating, hold $boundary_hold ps with $boundary_hold_count violating"
+lassign [dict get $boundary_figures setup] boundary_setup boundary_setup_count boundary_setup_hidden
+lassign [dict get $boundary_figures hold] boundary_hold boundary_hold_count boundary_hold_hidden
+set boundary_detail "setup $boundary_setup ps with $boundary_setup_count violating and $boundary_setup_hidden hidden"
+append boundary_detail ", hold $boundary_hold ps with $boundary_hold_count violating and $boundary_hold_hidden hidden"
 if {[llength $empty_crossings]} {
     append boundary_detail ", nothing found for [join [lsort -unique $empty_crossings] {, }]"
 }
