@@ -20,7 +20,7 @@ FLAT_ENV := FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP
     FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SPEF=$(FLAT_SPEF) FLAT_IDEAL_CLOCKS=$(FLAT_IDEAL_CLOCKS)
 FLAT_STA := sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl
 
-.PHONY: flat-timing flat-timing-sessions test-flat-timing flat-netlists $(addprefix flat-timing-,$(FLAT_SESSIONS))
+.PHONY: flat-timing flat-timing-sessions test-flat-timing flat-netlists flat-timing-reference $(addprefix flat-timing-,$(FLAT_SESSIONS))
 
 # Time every mode and corner, and show the check failing on its bad case
 flat-timing:
@@ -97,6 +97,28 @@ test-flat-timing:
 	    miss "the run without the SPEF of u_slice3 did not fail the annotation rule with partially annotated drivers"
 	grep -q "^flat check sections: ok" $$spef || miss "a report section of the run without the SPEF of u_slice3 is missing"
 	[ $$status = 0 ] && echo "test-flat-timing: both bad cases failed as expected"
+	exit $$status
+
+# Compare the registers that the port budgets count from with those of the top alone
+# The flat sessions must have run. The top is read from its database with the slice as its timing model.
+FLAT_TOP_ODB ?= $(TOP)/final.odb
+
+flat-timing-reference:
+	status=0
+	for session in $(FLAT_SESSIONS); do
+	    test -f $(FLAT)/$$session/flat.log || { echo "flat-timing-reference: $(FLAT)/$$session/flat.log is missing" >&2; status=1; continue; }
+	    FLAT_TOP_ODB=$(FLAT_TOP_ODB) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_MODE=$${session%_*} CORNER=$${session#*_} \
+	        $(MAKE) --no-print-directory top-script SCRIPT=scripts/flat_timing_reference.tcl THREADS=2 2>&1 | \
+	        grep "^flat: .* port budgets count from" > $(FLAT)/$$session/reference.txt || true
+	    grep "^flat: .* port budgets count from" $(FLAT)/$$session/flat.log > $(FLAT)/$$session/flat_reference.txt || true
+	    if [ -s $(FLAT)/$$session/reference.txt ] && cmp -s $(FLAT)/$$session/reference.txt $(FLAT)/$$session/flat_reference.txt; then
+	        echo "flat-timing-reference: $$session same registers as the top alone ($$(wc -l < $(FLAT)/$$session/reference.txt) clocks)"
+	    else
+	        echo "flat-timing-reference: $$session differs from the top alone"
+	        diff $(FLAT)/$$session/reference.txt $(FLAT)/$$session/flat_reference.txt | sed "s/^/  /"
+	        status=1
+	    fi
+	done
 	exit $$status
 
 # Write netlists and estimated SPEF of earlier stages for development runs
