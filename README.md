@@ -21,9 +21,9 @@ runs, `runs/clock_tree.rst` for the clock trees), on the commit of this README u
 |---|---|---|---|
 | Core clock | 888.9 ps at SS, 0.63 V, 100 C, 5% OCV | slice: setup -15.8 ps (10 endpoints); top: +8.2 ps, every mode and corner | signoff slack, runs/routing.rst |
 | Hold | at FF, 8 ps uncertainty | slice: -4.7 ps (16 endpoints); top: -0.8 ps at one endpoint; flat timing across both levels -21.4 ps at SS and -13.5 ps at FF (slice partials into the top) | signoff slack |
-| Network and register clocks | 1.0 GHz and 250 MHz, asynchronous to the core | every crossing listed and passing at the top; bounded by set_max_delay with set_false_path -hold | signoff crossings, constrained |
+| Network and register clocks | 1.0 GHz and 250 MHz, asynchronous to the core | the listed crossings pass at the top, and reg_rst_n through the PLL enable gate is not yet listed; crossings bounded by set_max_delay with set_false_path -hold | signoff crossings, constrained |
 | Uncertainty | setup 25 ps, hold 8 ps | in the SDC of both levels and modes | signoff sdc |
-| Port budgets | streams 400 ps, transcript 500 ps, register port 2 ns; slice ports 480 ps | in the SDC, held by sign-off; slice ports met | signoff sdc, slack |
+| Port budgets | streams 400 ps, transcript 500 ps, register port 2 ns; slice ports 480 ps | in the SDC, held by sign-off; met at each level alone, and flat timing shows the slice-to-top hold misses above | signoff sdc, slack |
 | Modes | func, and shift at 100 MHz with the PLL bypassed; full scan, clock gating | both modes timed at SS and FF; all 12 chains (25,982 flops) shift through the final netlists | signoff, `make scan-shift-slice` |
 | DRC, LVS, routing | kit deck, no marker beyond a stock block's; every net routed with no open or short | slice: all pass; top: DRC passes, 2 PLL pin shorts at routing and LVS, and the slices' shared tie cell at LVS | signoff drc, lvs, routing |
 | Slice utilization | 52% | 51.3% of the area beside the SRAMs without taps (sign-off's cell area), 52.5% with taps (`make check-outline-slice`) | runs/routing.rst |
