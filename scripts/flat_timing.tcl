@@ -237,6 +237,12 @@ proc report_ends {file title ends} {
 
 # Find the worst slack and the total negative slack of a group
 # Every path search frees the path ends of the search before, so each slack is read at once.
+# The violating endpoints are also counted by the levels of their start and end points.
+proc level_of {pin} {
+    expr {[regexp {^(u_slice\d+)/} [get_full_name $pin] -> slice] ? $slice : "top"}
+}
+
+set levels {}
 proc group_figures {group side} {
     set worst [find_timing_paths -path_group [list $group] -path_delay $side -group_path_count 1]
     if {![llength $worst]} {
@@ -246,6 +252,11 @@ proc group_figures {group side} {
     set tns 0.0
     foreach end [find_timing_paths -path_group [list $group] -path_delay $side -group_path_count 10000000 -slack_max 0] {
         set tns [expr {$tns + [$end slack]}]
+        set key [list $side "[level_of [[[$end path] start_path] pin]] to [level_of [$end pin]]"]
+        dict update ::levels $key figures {
+            lassign [expr {[info exists figures] ? $figures : {0 0.0}}] count sum
+            set figures [list [incr count] [expr {$sum + [sta::time_sta_ui [$end slack]]}]]
+        }
     }
     return [list $wns [sta::time_sta_ui $tns]]
 }
@@ -273,6 +284,12 @@ foreach group $groups {
     if {[llength $hold]} {
         lappend hold_worst [lindex $hold 0]
     }
+}
+puts $table "\nViolating endpoints by level, $mode $corner (ps)\n"
+puts $table [format "%-6s %-24s %10s %14s" side levels endpoints TNS]
+foreach key [lsort -index 0 [lsort -index 1 [dict keys $levels]]] {
+    lassign [dict get $levels $key] count sum
+    puts $table [format "%-6s %-24s %10d %14.1f" [dict get {max setup min hold} [lindex $key 0]] [lindex $key 1] $count $sum]
 }
 close $table
 puts [string trimright [read [set stream [open $out/groups.rpt]]][close $stream]]
