@@ -785,3 +785,229 @@ Limits of these simulations
 * It runs one reset sequence with fixed clock phases, no reset during traffic and one job at n = 4. Internal signals
   other than the PLL's pins are not checked, and the result and round polynomial buses were valid in only 20 and 40
   samples.
+
+Flat timing
+-----------
+
+Sign-off times each level alone, and at the top the four slices are their timing model. The flat check times the top's
+final netlist and SPEF with the slice's own final netlist and SPEF under each of u_slice0 to u_slice3, so the paths
+across the slice boundaries run through real cells and wires, and every slice register sees the top's clock tree in
+front of its own. It runs in plain OpenSTA (``sta``), one session for each mode and corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Files
+   * - Cells
+     - the kit's Liberty of the corner (the Makefile's SLOW_LIBS for SS, FAST_LIBS for FF)
+   * - Macros
+     - fakeram_256x128.lib and fakeram7_128x64.lib of the platform, ``views/scu_pll_SS.lib`` or ``scu_pll_FF.lib``.
+       The slice's timing model is not read.
+   * - Netlists
+     - ``build/scu_slice/final.v``, then ``build/scu_top/final.v``, in which scu_slice is undefined, linked as scu_top
+   * - Parasitics
+     - ``build/scu_top/final.spef``, then ``build/scu_slice/final.spef`` with ``read_spef -path`` for each slice copy
+   * - Constraints
+     - ``constraints/scu_top.func.sdc`` or ``scu_top.shift.sdc`` with ``clock_tree_built`` set, so every clock is
+       propagated, and the slice constraints' 10% derate on fakeram_256x128, which the top constraints leave out
+
+Running the check
+~~~~~~~~~~~~~~~~~
+
+``make flat-timing`` runs func and shift at SS and FF (``scripts/flat_timing.tcl``), two sessions at a time on one
+thread each, and then the two bad cases of ``make test-flat-timing``. It depends only on the files above, not on the
+flow's targets. Each session writes into ``build/flat/MODE_CORNER/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - groups.rpt
+     - setup and hold WNS and TNS of every path group
+   * - setup.rpt, hold.rpt
+     - the 20 worst paths each way
+   * - boundary_setup.rpt, boundary_hold.rpt
+     - worst slack, TNS and violating endpoints of each crossing (into and out of each slice), then the 20 worst
+       boundary paths with their slice pins
+   * - annotation.rpt
+     - ``report_parasitic_annotation -report_unannotated``, split into drivers with and without loads
+   * - check_setup.rpt
+     - unconstrained endpoints, unclocked registers, loops and generated clocks
+   * - flat.log, summary.txt
+     - the session's log and its line ``flat MODE CORNER: setup X ps, hold Y ps, unannotated N``
+
+Each session prints ``flat check RULE: ok`` or ``FAILED`` for the rules inputs, link, parasitics, setup, hold,
+boundary, annotation, constrained, clocks and sections, and exits with an error if any fails. A missing input file,
+an sta error, a warning while linking (other than the black boxes of tap, fill and decap cells) or reading SPEF, a
+negative slack, an unannotated driver with a load, a partially annotated driver, a check_setup finding, an ideal clock
+or a missing report fails. An endpoint whose only path starts unclocked (at a reset port or the PLL's LOCK) and is
+bounded by a set_max_delay is listed apart, as in the flow's constraint check.
+
+You name other inputs with ``FLAT_SLICE_NETLIST``, ``FLAT_TOP_NETLIST``, ``FLAT_SLICE_SPEF`` and ``FLAT_TOP_SPEF``.
+``FLAT_SPEF=0`` reads no SPEF and ``FLAT_IDEAL_CLOCKS=1`` keeps the clocks ideal. Both are for development, and
+each fails its rule. ``make flat-netlists FLAT_SLICE_STAGE=... FLAT_TOP_STAGE=...`` writes netlists and SPEF of an
+earlier database into ``build/flat/`` (the SPEF is OpenROAD's placement estimate). ``make flat-timing-reference``
+reads the top's final database with the slice as its timing model and compares the registers that the port budgets
+count from with those of the flat sessions.
+
+Port budgets
+~~~~~~~~~~~~
+
+The SDC sources ``/opt/signoff/sdc.tcl`` and gives its port delays from ``at_mean_arrival``, the register nearest the
+mean clock arrival. In plain sta this runs without an error but does not keep the SDC's meaning. The file can leave the
+macros out only through the OpenROAD database, and the flat netlist adds the slices' own registers. In the first
+session on the placed netlists it took ``u_slice0/difference[0]$_DFF_P_/CLK`` as the core_clk reference. While the
+SDC is read, the check therefore limits sta's register query to the top's own standard-cell registers, which are the
+candidates that the top has on its own. ``make flat-timing-reference`` found the same register for every clock, mode
+and corner (12 of 12) on the final layouts.
+
+Shift mode
+~~~~~~~~~~
+
+The kit's ICG has a conditional clock arc for SE high that carries only the falling edge, and test_mode at 1 disables
+its default arc, so no rising edge reaches a gated register and about 28,000 endpoints read as unconstrained. In shift
+the check marks the SE pins of the six clock gates as don't-care (``set_logic_dc``), which keeps the default arc. The
+gates are open either way, and test_mode keeps its value everywhere else. The six SE pins are then listed as held by
+test_mode, not as unconstrained.
+
+Boundary paths
+~~~~~~~~~~~~~~
+
+Every slice port is registered inside the slice. A path across a boundary either starts outside a slice and ends at
+a register that one of its inputs feeds, or starts at a register that drives one of its outputs and ends outside it.
+The check finds these start and end points with ``get_fanin`` and ``get_fanout`` and leaves out core_clk. Paths out of
+a slice are searched with ``-from`` and ``-to``. Paths into a slice are searched with ``-to`` alone, the 10 worst of
+each endpoint, keeping those that start outside the slice. An endpoint whose 10 paths all start inside the slice is
+counted as hidden, because its boundary path can then only be better than those.
+
+Two searches are avoided because OpenSTA does not finish them on this netlist. ``-through`` all slice pins ran for more
+than 25 minutes, and ``-from`` a set that holds the register which the port delays take as reference never returned.
+In shift at SS that register is ``slice_ld_data[35]``, which feeds u_slice0.
+
+Bad cases
+~~~~~~~~~
+
+``make test-flat-timing`` runs both cases side by side. It passes only when each fails in the way listed, so a crash or
+a rule that is not reached fails the test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Must show
+     - Result on the final layouts
+   * - ``tests/cases/flat_boundary_load.tcl``, func SS: 400 fF on the top's net into ``u_slice2/ld_data[5]``
+     - setup and boundary FAILED, the path through the pin negative and listed among the boundary paths
+     - 478.3 ps before, -3,735.8 ps after, listed
+   * - func FF with the SPEF of u_slice3 left out (``FLAT_SPEF_LEAVE_OUT=u_slice3``)
+     - annotation FAILED with partially annotated drivers
+     - 39,052 unannotated and 308 partially annotated drivers
+
+Results
+~~~~~~~
+
+These figures come from ``make flat-timing`` with the scripts of commit d677167 on the final layouts (slice
+``final.v`` and ``final.spef`` of 02:54, top of 04:21). Each session took 138 s to 152 s, and the whole target
+7 min 21 s with both bad cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Boundary setup (ps)
+     - Boundary hold (ps), violating endpoints
+     - Unannotated
+     - Time
+   * - func SS
+     - -88.4
+     - -21.4
+     - -88.4
+     - -21.4, 27
+     - 0
+     - 138 s
+   * - func FF
+     - 122.8
+     - -13.5
+     - 122.8
+     - -13.5, 129
+     - 0
+     - 152 s
+   * - shift SS
+     - 5,394.6
+     - -21.4
+     - 5,394.6
+     - -21.4, 27
+     - 0
+     - 142 s
+   * - shift FF
+     - 5,595.5
+     - -13.5
+     - 5,595.5
+     - -13.5, 129
+     - 0
+     - 150 s
+
+groups.rpt also counts the violating endpoints by the levels of their start and end points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Check
+     - Top into a slice
+     - Slice to the top
+     - Inside each slice
+     - Inside the top
+   * - func SS
+     - setup
+     - 2 (scan_in[1] and scan_in[3] into the first scan flop of u_slice0 and u_slice1, -88.4 and -53.6 ps)
+     - 0
+     - 10 (worst -10.5 ps, u_eval.select to the multipliers)
+     - 0
+   * - func and shift SS
+     - hold
+     - 0
+     - 27 (worst -21.4 ps)
+     - 0
+     - 0
+   * - func and shift FF
+     - hold
+     - 0
+     - 129 (worst -13.5 ps)
+     - 16 (TNS -31.2 ps in each)
+     - 1 (-0.8 ps)
+
+Every hold miss between the levels runs from a slice's registered partial sums (pt_data) into the top's final-round
+unit (u_final). The misses inside each slice and inside the top have the same endpoint counts as each level's own
+timing (Caserta-SCU README, Targets and results). No path into a slice misses hold, and no endpoint is hidden. 305
+drivers without a load are unannotated, such as unused SRAM read bits.
+
+Before the final layouts existed, the check was developed on netlists and placement-estimated SPEF written from the
+placed databases with ``make flat-netlists``, with the scripts of commit cc77694. With ideal clocks the top's func SS
+setup was -39.1 ps, as in the placed top's own run, and each session took 56 s to 59 s. With propagated clocks, which have no tree there, slacks of down
+to -64 ns are meaningless, and the sessions took 141 s to 181 s.
+
+Limits of the flat check
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* OpenSTA joins the two SPEFs at a slice pin only when the top's is read first. For a net that the top drives into a
+  slice, the driver's load still leaves out the slice's part of the wire, while the wire delay to the slice's input
+  buffer is counted. In a ``report_dcalc`` probe of ``ld_data[0]`` of u_slice0 on the placed netlists, the driver's
+  load was 2.62 fF with and without the slice's SPEF, so the slice's 0.39 fF of wire is missing from it.
+* Paths into a slice are the 10 worst of each endpoint. A hidden endpoint is counted, but its boundary slack is not
+  reported.
+* A path that leaves a slice and comes back into the same slice is not counted as a boundary path. The slice
+  registers every functional port, so only the test ports could form one.
+* The SDC's set_max_delay to u_pll/FBDIV and u_pll/EN and from u_pll/LOCK time nothing in sta (warnings 1551 and 1554),
+  as at the top alone, so those bounds are not checked here.
+* In shift the clock gates' SE checks are not timed, since test_mode holds them.
+* The multiple-clock check of check_setup is left out, because it ignores case analysis and lists every register
+  behind the clock mux under both of its clocks.
+* Only SS and FF are run. Pulse width, slew, capacitance and fanout limits, crosstalk and the TT corner are left to
+  sign-off.
+* ``test-flat-timing`` failed on the placed netlists with propagated clocks, because the unbuilt trees put other
+  boundary paths ahead of the bad case's. It passed there with ideal clocks, and on the final layouts.
