@@ -22,7 +22,7 @@ FLAT_STA := sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_
 
 .PHONY: flat-timing flat-timing-sessions test-flat-timing flat-netlists flat-timing-reference $(addprefix flat-timing-,$(FLAT_SESSIONS))
 
-# Time every mode and corner, and show the check failing on its bad case
+# Time every mode and corner, and show the check failing on its bad cases
 flat-timing:
 	mkdir -p $(FLAT)
 	start=$$(date +%s)
