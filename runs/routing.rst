@@ -127,7 +127,8 @@ Project checks
 ``make project-checks`` on the final layouts: the PLL rules, the VDDPLL drop (0.19%), SLVT (slice 12.6%, top 7.8% of
 the cells), the top's outline and channels, the scan shift through all 12 chains of the final netlists (25,982 flops,
 313 s) and the four-state reset check pass. The slice's outline check fails on utilization (52.5% with taps against
-52%), and flat timing fails as given above; its shift SS session did not finish its boundary report in 39 minutes and
-was stopped. Each check's bad inputs failed as they must (``test-flat-timing``, ``test-scan-shift``,
+52%), and flat timing fails as given above. In that run the shift SS session did not finish its boundary report in 39
+minutes and was stopped; with the boundary search changed to the worst paths of each endpoint, all four sessions
+finish in 7 minutes 21 seconds, and shift SS reads setup +5,394.6 ps and hold -21.4 ps (27 boundary endpoints). Each check's bad inputs failed as they must (``test-flat-timing``, ``test-scan-shift``,
 ``test-four-state``). ``test-layout-checks`` passed on the earlier placed databases when it was written and was not
 repeated on this build.
