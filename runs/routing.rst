@@ -81,8 +81,9 @@ stage found the extracted layout short at both corners, then rerouted the whole 
     eco: final, setup 8.2 ps, hold -1.5 ps, 1 slew and 0 capacitance misses
 
 Sign-off (``signoff run signoff/scu_top.toml -j 6``, from the slice's views, 41 minutes) gave SIGNOFF FAIL only
-because the pending rows of checks that now pass had not yet been removed; with the rows as they stand in
-``signoff/pending`` every failure is an open item. ``runs/signoff_scu_top.txt`` holds the verdict lines.
+because the pending rows of checks that now passed had not yet been removed. A second whole run with ``--record``
+wrote the top's figures to ``runs/signoff.csv``; it passed 19 checks and failed only on the pending row of the record
+check itself, which is now removed. ``runs/signoff_scu_top.txt`` holds its verdict lines.
 
 .. list-table::
    :header-rows: 1
@@ -112,8 +113,8 @@ because the pending rows of checks that now pass had not yet been removed; with 
    * - DRC, equiv, gatesim, bench, coverage, mutants, placement, macros, grid, power (222.4 mW at TT, slices
        included), corners, parasitics, sdc, constrained, exceptions
      - pass
-   * - levels, record
-     - open: the slice's own run is OPEN, and the top's figures were not yet recorded with --record
+   * - levels
+     - open: the slice's own run is OPEN
 
 Flat timing (``make flat-timing``, the top's and the four slice copies' netlists and SPEF in sta) shows what the
 slice's timing model hides: in func at SS, setup -88.4 ps from scan_in[1] through a slice's scan input hold buffer,

@@ -95,8 +95,7 @@ a run exactly.
   diagnosed, while the gate-level bench and the equivalence with the synthesized netlist pass.
 - The PLL enable, gated by reg_rst_n at RTL freeze, also feeds the reset controller, so reg_rst_n now reaches its
   counters asynchronously; the controller should take the registered enable.
-- The top's unused register bits (17 read, 23 write) are not yet listed for the structure check, and the top's
-  figures are not yet in `runs/signoff.csv`.
+- The top's unused register bits (17 read, 23 write) are not yet listed for the structure check.
 - Cell counts are over the requirements' estimates: the slice has 35,710 cells (27,000 planned, three multipliers kept
   for the 4,200-cycle limit) and the top 49,889 (18,000 planned). The locked planned sizes are twice the requirements'
   estimates, so sign-off's size check does not show this; the project lists it in `signoff/pending`.
