@@ -69,7 +69,10 @@ opt_clean -purge
 # The multipliers were mapped alone, and a flat netlist is what the layout and its checks read.
 flatten
 splitnets
-hilomap -singleton -hicell {*}$::env(TIE_HIGH) -locell {*}$::env(TIE_LOW)
+
+# Tie each constant bit to a cell of its own
+# Outputs that share one tie cell read as shorted ports in the LVS of the level above.
+hilomap -hicell {*}$::env(TIE_HIGH) -locell {*}$::env(TIE_LOW)
 opt_clean -purge
 
 # Drop the parameters that a black box keeps from its RTL, since the netlist readers accept none

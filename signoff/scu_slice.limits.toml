@@ -28,3 +28,8 @@ period_ns = 10.0
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.008, 0.025]
+
+# Slice outline at 52% utilization beside the SRAMs
+[[goal]]
+figure = "die_area_um2"
+max = 21000

@@ -83,7 +83,12 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
-# Throughput
+# Throughput with two multipliers a slice
 [[goal]]
 figure = "bench_sumcheck_cycles"
-max = 4200
+max = 5750
+
+# Cluster outline: four slices at 52% utilization, the spine and the channels
+[[goal]]
+figure = "die_area_um2"
+max = 112000

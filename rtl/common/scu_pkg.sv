@@ -8,7 +8,7 @@ package scu_pkg;
   localparam int MODMUL_LATENCY = 4;
 
   // Multipliers in each slice
-  localparam int MULTIPLIERS = 3;
+  localparam int MULTIPLIERS = 2;
 
   // Table indices in load words and final results
   localparam logic [1:0] TABLE_EQ = 2'd0;

@@ -46,7 +46,7 @@ module scu_slice
   logic [TOKENS-1:0] token_odd;
   logic [TOKENS-1:0] token_last;
   logic command_start;
-  logic read_bank;
+  logic [3:0] word_select [4];
   logic [1:0] bank_enable [4];
   logic [1:0] bank_write [4];
   logic [7:0] bank_address [4][2];
@@ -120,7 +120,7 @@ module scu_slice
     .token_last(token_last),
     .command_start(command_start),
     .datapath_enable(datapath_enable),
-    .read_bank(read_bank),
+    .word_select(word_select),
     .bank_enable(bank_enable),
     .bank_write(bank_write),
     .bank_address(bank_address),
@@ -131,7 +131,10 @@ module scu_slice
   // Banks, two for each table
   for (genvar index = 0; index < 4; index++) begin : g_write
     assign write_data[index] = ld_valid_q ? ld_data_q : write_word[index];
-    assign word[index] = read_bank ? read_data[index][1] : read_data[index][0];
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+      assign word[index][32*lane+:32] = word_select[index][lane] ? read_data[index][1][32*lane+:32]
+                                                                : read_data[index][0][32*lane+:32];
+    end
   end
 
   scu_sram_256x128 u_bank_eq_0 (

@@ -25,7 +25,7 @@ module scu_slice_ctrl
   output logic command_start,
   output logic datapath_enable,
 
-  output logic read_bank,
+  output logic [3:0] word_select [4],
   output logic [1:0] bank_enable [4],
   output logic [1:0] bank_write [4],
   output logic [7:0] bank_address [4][2],
@@ -60,6 +60,8 @@ module scu_slice_ctrl
   logic [1:0] request_enable [4];
   logic [1:0] request_write [4];
   logic [7:0] request_address [4][2];
+  logic read_bank;
+  logic read_bank_next;
 
   // Accept a command while idle
   assign accept = command_valid && !busy && command_op != 2'd3;
@@ -69,6 +71,44 @@ module scu_slice_ctrl
   // Count the pairs of round 1
   assign first_pairs = 10'((16'd1 << command_log_size) >> 3);
 
+  // Choose the bank that a command reads
+  always_comb begin
+    read_bank_next = read_bank;
+    if (accept) begin
+      case (command_op)
+        scu_pkg::OP_ROUND_FIRST: read_bank_next = 1'b0;
+        scu_pkg::OP_ROUND_NEXT: read_bank_next = after_first ? 1'b0 : !read_bank;
+        default: read_bank_next = !read_bank;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_bank <= 1'b0;
+    end else begin
+      read_bank <= read_bank_next;
+    end
+  end
+
+  // Copy the bank select for each table and lane
+  // The copies keep the word multiplexers' select fanout local to each SRAM pair, and synthesis must not merge them.
+  for (genvar index = 0; index < 4; index++) begin : g_word_select
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+      (* keep *) logic select_q;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          select_q <= 1'b0;
+        end else begin
+          select_q <= read_bank_next;
+        end
+      end
+
+      assign word_select[index][lane] = select_q;
+    end
+  end
+
   // Hold the command
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -77,7 +117,6 @@ module scu_slice_ctrl
       mode_first <= 1'b0;
       mode_next <= 1'b0;
       mode_fold_last <= 1'b0;
-      read_bank <= 1'b0;
       round_pairs <= '0;
     end else if (accept) begin
       busy <= 1'b1;
@@ -86,22 +125,15 @@ module scu_slice_ctrl
       mode_fold_last <= command_op == scu_pkg::OP_FOLD_LAST;
       after_first <= command_op == scu_pkg::OP_ROUND_FIRST;
       case (command_op)
-        scu_pkg::OP_ROUND_FIRST: begin
-          read_bank <= 1'b0;
-          round_pairs <= first_pairs;
-        end
-        scu_pkg::OP_ROUND_NEXT: begin
-          read_bank <= after_first ? 1'b0 : !read_bank;
-          round_pairs <= round_pairs >> 1;
-        end
-        default: begin
-          read_bank <= !read_bank;
-        end
+        scu_pkg::OP_ROUND_FIRST: round_pairs <= first_pairs;
+        scu_pkg::OP_ROUND_NEXT: round_pairs <= round_pairs >> 1;
+        default: ;
       endcase
     end else if (finish) begin
       busy <= 1'b0;
     end
   end
+
 
   // Launch one pair every period
   // A round without pairs still sends one token, marked last and not valid, so that it ends.
