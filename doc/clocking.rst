@@ -59,8 +59,9 @@ reset has acted.
      - What a reset of this domain alone does
    * - reg_rst_n
      - 4 reg_clk cycles (16 ns)
-     - Resets CFG, PLL_CTRL, ERR_DOWN, ERR_PLL, the register port and the reset controller. EN_ACTIVE drops, so the PLL
-       stops and CORE_DOWN rises. The core, which has no clock by then, is reset four reg_clk cycles after the register
+     - Resets CFG, PLL_CTRL, ERR_DOWN, ERR_PLL, the register port and the reset controller. The PLL's enable falls
+       with reg_rst_n, so the PLL stops at once. CORE_DOWN rises at the third reg_clk edge, when the synchronized
+       register reset acts. The core, which has no clock by then, is reset four reg_clk cycles after the register
        reset ends. The job is aborted and the core leaves reset with ABORTED set. reg_ack is low while reg_rst_n is
        low, and an access in flight is abandoned.
    * - core_rst_n
@@ -87,7 +88,9 @@ Reset controller
 ``scu_reset_ctrl`` runs in reg_clk. core_rst_n and LOCK each force a chain of two DFFASRHQNx1_ASAP7_75t_R flops
 asynchronously. After the cause ends, the chain releases two reg_clk edges later, so even a pulse of a few picoseconds
 leaves the chain output active for a full cycle. A ``scu_sync`` brings each chain output into reg_clk. EN_ACTIVE and
-the register reset are reg_clk signals and are used directly.
+the register reset are reg_clk signals and are used directly. The controller takes the EN_ACTIVE register itself
+(``pll_en_q``), not the copy that reg_rst_n gates for the PLL, so reg_rst_n reaches its counters only through
+``u_reg_reset_sync``.
 
 .. list-table::
    :header-rows: 1
@@ -149,6 +152,52 @@ sides. A reset of both sides at once runs both handshakes in parallel.
 
 ``core_net_reset`` is high on the core side from the moment the network request is seen until the core's
 acknowledge has completed, so the engine sees a rising edge for every network reset.
+
+Load FIFO depth
+---------------
+
+The load FIFO holds 8 words of 128 bits (ADDR_WIDTH = 3 in ``scu_link_load``). The core empties it faster than the
+stream fills it. During LOAD_TABLES the engine pops a beat in every core cycle (1.125 beats per ns at FBDIV = 9), and
+the slices take every word without back-pressure, while the stream delivers at most one beat per net_clk cycle. LOAD_MASK
+pops in every other core cycle, so its 12 beats are paced by the core at any depth. The depth therefore only has to
+cover the pointer round trip at one beat per net_clk cycle.
+
+ld_ready is a register. It stays high only if the committed count (the stage register plus ``write_used``) leaves room
+for the beat taken in the same cycle, so the FIFO needs two entries more than the number of net_clk cycles for which a
+beat stays committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of a beat taken at net_clk edge 0
+     - net_clk
+     - core_clk
+   * - stage register, written into the FIFO at edge 1
+     - 1 cycle
+     -
+   * - write pointer through ``u_write_gray_sync``, pop, read pointer register
+     -
+     - 3 edges (1.8 to 2.7 ns after edge 1)
+   * - read pointer through ``u_read_gray_sync`` into ``write_used``
+     - 2 edges (edge 4 or 5)
+     -
+   * - committed in all
+     - 4 or 5 cycles
+     -
+
+With 5 cycles committed the FIFO needs 7 entries, and the Gray pointers round this up to 8. The link testbench
+(``scu_link_tb +test=load``, core_clk 1.125 GHz) took the 4,096 beats of its full-rate load in 4,096 consecutive
+net_clk cycles with 8 entries, exactly as with 16, and 4,103 net_clk cycles from the window to the last beat in both.
+At a core clock of 1.0 GHz a beat stays committed for up to 6 cycles, which 8 entries still cover, and the bench again
+took one beat per cycle. With 4 entries the same
+load took 7,018 cycles (0.58 beats per cycle). With a core clock below the stream's rate, 8 and 16 entries both follow
+the core (4,684 and 4,675 cycles at 875 MHz against 4,681 core cycles). The committed count and the runs at other
+core clocks were read from copies of the bench with a probe and a changed core period.
+
+The bench's run with random stalls on both sides took 1 to 6 % longer with 8 entries (2,039, 2,057 and 2,079 net_clk
+cycles for 1,500 beats with seeds 1 to 3, against 2,006, 2,034 and 1,967), because fewer entries absorb a run of core
+stalls. The engine pops table beats in every cycle and mask beats in every other cycle, never at random, so this
+cost does not arise in the design.
 
 Crossings
 ---------
@@ -273,6 +322,11 @@ divider has been stable for 8 reg_clk cycles (32 ns, against the data sheet's 20
 because the register reset releases two cycles after reg_rst_n rises, so EN_ACTIVE rises 8 cycles after reg_rst_n
 (measured: 8). A write that changes FBDIV, or a write with EN clear, drops EN_ACTIVE at the edge that takes it.
 
+The PLL's EN pin takes EN_ACTIVE gated by reg_rst_n, so the PLL is held off from power-up and stops as soon as
+reg_rst_n falls, before the synchronized register reset has acted. Only the PLL takes this gated copy. The reset
+controller and the PLL_CTRL read data use the register, so that reg_rst_n enters reg_clk logic only through its
+synchronizer.
+
 Synchronizer MTBF
 -----------------
 
@@ -332,8 +386,9 @@ releases after one core_clk edge instead of four.
      - What it covers
      - Result
    * - ``scu_link_tb +test=load``
-     - 4,096 load beats at full rate, 1,500 with random stalls on both sides
-     - pass, 4,102 to 4,104 net_clk cycles for 4,096 beats (Verilator and Icarus runs)
+     - 4,096 load beats at full rate, which must be taken in 4,096 consecutive net_clk cycles, then 1,500 with random
+       stalls on both sides
+     - pass, 4,103 net_clk cycles for 4,096 beats (4,104 in Icarus), taken in 4,096 cycles
    * - ``scu_link_tb +test=transcript``
      - 12 rounds of polynomial and challenge, two result beats, with and without back-pressure
      - pass

@@ -23,7 +23,7 @@ module scu_link_load (
   output logic         core_empty
 );
 
-  localparam int ADDR_WIDTH = 4;
+  localparam int ADDR_WIDTH = 3;
   localparam int DEPTH = 1 << ADDR_WIDTH;
 
   logic                ready_q;

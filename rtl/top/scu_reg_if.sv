@@ -23,6 +23,7 @@ module scu_reg_if (
 
   output logic [5:0]  pll_fbdiv,
   output logic        pll_en,
+  output logic        pll_en_q,
   input  logic        pll_lock
 );
 
@@ -71,7 +72,6 @@ module scu_reg_if (
   logic [3:0]  cfg_log_size;
   logic [2:0]  cfg_repetition;
   logic        pll_enable;
-  logic        pll_en_q;
   logic [3:0]  settle_count;
   logic [3:0]  settle_next;
   logic        pll_take;
@@ -274,7 +274,7 @@ module scu_reg_if (
         ADDR_CTRL: read_value = '0;
         ADDR_CFG: read_value = {21'd0, cfg_repetition, 4'd0, cfg_log_size};
         ADDR_STATUS: read_value = status_value;
-        ADDR_PLL_CTRL: read_value = {15'd0, pll_en, 7'd0, pll_enable, 2'd0, pll_fbdiv};
+        ADDR_PLL_CTRL: read_value = {15'd0, pll_en_q, 7'd0, pll_enable, 2'd0, pll_fbdiv};
         default: read_value = '0;
       endcase
     end
@@ -299,7 +299,8 @@ module scu_reg_if (
   assign reg_ack = ack_q && reg_rst_n;
 
   // Hold the PLL off from the moment reg_rst_n falls. The register reset arrives only after its synchronizer, so
-  // at power-up the enable register is unknown for the first reg_clk cycles.
+  // at power-up the enable register is unknown for the first reg_clk cycles. Only the PLL takes this gated copy,
+  // because the raw reset would otherwise reach reg_clk flops without a synchronizer.
   assign pll_en = pll_en_q && reg_rst_n;
 
   // Core side of the command crossing

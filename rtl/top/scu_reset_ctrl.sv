@@ -8,7 +8,7 @@ module scu_reset_ctrl (
   input  logic net_rst_n,
   input  logic core_rst_n,
   input  logic pll_lock,
-  input  logic pll_en,
+  input  logic pll_en_q,
   input  logic test_mode,
   output logic reg_reset,
   output logic net_reset,
@@ -83,7 +83,7 @@ module scu_reset_ctrl (
   end
 
   // EN_ACTIVE is a reg_clk register, so it needs no capture
-  assign cause = !(&capture_seen_n) || !pll_en;
+  assign cause = !(&capture_seen_n) || !pll_en_q;
 
   // Count the quiet cycles and the cycles held down
   always_comb begin

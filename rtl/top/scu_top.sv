@@ -39,6 +39,7 @@ module scu_top (
   logic               pll_lock;
   logic [5:0]         pll_fbdiv;
   logic               pll_en;
+  logic               pll_en_q;
   logic               core_clk;
   logic               core_reset;
   logic               net_reset;
@@ -141,7 +142,7 @@ module scu_top (
     .net_rst_n (net_rst_n),
     .core_rst_n(core_rst_n),
     .pll_lock  (pll_lock),
-    .pll_en    (pll_en),
+    .pll_en_q  (pll_en_q),
     .test_mode (test_mode),
     .reg_reset (reg_reset),
     .net_reset (net_reset),
@@ -170,6 +171,7 @@ module scu_top (
     .core_status        (core_status),
     .pll_fbdiv          (pll_fbdiv),
     .pll_en             (pll_en),
+    .pll_en_q           (pll_en_q),
     .pll_lock           (pll_lock)
   );
 

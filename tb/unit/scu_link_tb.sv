@@ -42,7 +42,7 @@ module scu_link_tb;
     .net_rst_n (net_rst_n),
     .core_rst_n(core_rst_n),
     .pll_lock  (pll_lock),
-    .pll_en    (pll_en),
+    .pll_en_q  (pll_en),
     .test_mode (1'b0),
     .reg_reset (reg_reset),
     .net_reset (net_reset),
@@ -451,9 +451,14 @@ module scu_link_tb;
   endtask
 
   // One load of the given length
+  int load_first_take;
+  int load_last_take;
+
   task automatic run_load(input int beats, input bit stalls, output int net_cycles_taken);
     int start_count;
     int cycles = 0;
+    load_first_take = -1;
+    load_last_take = -1;
     host_stall = stalls;
     core_stall = stalls;
     start_count = core_ld_count;
@@ -462,6 +467,10 @@ module scu_link_tb;
     while (core_ld_count - start_count < beats) begin
       @(posedge net_clk);
       cycles++;
+      if (ld_valid && ld_ready) begin
+        if (load_first_take < 0) load_first_take = cycles;
+        load_last_take = cycles;
+      end
       if (cycles > beats * 8 + 200) begin
         fail($sformatf("load stalled after %0d of %0d beats", core_ld_count - start_count, beats));
         break;
@@ -532,6 +541,10 @@ module scu_link_tb;
       fail($sformatf("load did not run at one beat per net_clk cycle (%0d cycles)", cycles));
     end
     $display("FIGURE load_cycles %0d", cycles);
+    $display("FIGURE load_take_cycles %0d", load_last_take - load_first_take + 1);
+    if (load_last_take - load_first_take + 1 != 4096) begin
+      fail($sformatf("ld_ready fell during the full-rate load (4096 beats in %0d cycles)", load_last_take - load_first_take + 1));
+    end
     run_load(1500, 1'b1, cycles);
     $display("load of 1500 beats with random stalls: %0d net_clk cycles", cycles);
     run_load(12, 1'b0, cycles);

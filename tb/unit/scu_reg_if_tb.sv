@@ -14,6 +14,7 @@ module scu_reg_if_tb;
   logic pll_lock;
   logic [5:0] pll_fbdiv;
   logic pll_en;
+  logic pll_en_q;
 
   always #4.0 ref_clk = !ref_clk;
   always #2.0 reg_clk = !reg_clk;
@@ -51,7 +52,7 @@ module scu_reg_if_tb;
     .net_rst_n (net_rst_n),
     .core_rst_n(core_rst_n),
     .pll_lock  (pll_lock),
-    .pll_en    (pll_en),
+    .pll_en_q  (pll_en_q),
     .test_mode (1'b0),
     .reg_reset (reg_reset),
     .net_reset (net_reset),
@@ -92,6 +93,7 @@ module scu_reg_if_tb;
     .core_status        (core_status),
     .pll_fbdiv          (pll_fbdiv),
     .pll_en             (pll_en),
+    .pll_en_q           (pll_en_q),
     .pll_lock           (pll_lock)
   );
 

@@ -35,7 +35,7 @@ module scu_reset_ctrl_tb;
   logic net_rst_n = 1'b1;
   logic reg_rst_n = 1'b0;
   logic pll_lock = 1'b1;
-  logic pll_en = 1'b1;
+  logic pll_en_q = 1'b1;
   logic reg_reset;
   logic net_reset;
   logic core_reset;
@@ -49,7 +49,7 @@ module scu_reset_ctrl_tb;
     .net_rst_n (net_rst_n),
     .core_rst_n(core_rst_n),
     .pll_lock  (pll_lock),
-    .pll_en    (pll_en),
+    .pll_en_q  (pll_en_q),
     .test_mode (test_mode),
     .reg_reset (reg_reset),
     .net_reset (net_reset),
@@ -200,9 +200,9 @@ module scu_reset_ctrl_tb;
 
     // EN_ACTIVE low
     @(posedge reg_clk);
-    pll_en <= 1'b0;
+    pll_en_q <= 1'b0;
     repeat (30) @(posedge reg_clk);
-    pll_en <= 1'b1;
+    pll_en_q <= 1'b1;
     @(posedge reg_clk);
     check_period("EN_ACTIVE low", reg_cycle);
     settle();
