@@ -40,6 +40,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement"
 
+# Register bits that the register map leaves unused
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[6]", "reg_rdata[13]", "reg_rdata[15]", "reg_rdata[20]", "reg_rdata[21]", "reg_rdata[23]", "reg_rdata[26]", "reg_rdata[27]", "reg_rdata[29]", "reg_rdata[31]"]
+reason = "no register defines these bits and ID (0x5343_5501) has them clear, so every read returns 0 there, as the register map of the Caserta-SCU interface gives (Registers, and the other bits of CFG, STATUS and PLL_CTRL read as 0)"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[6]", "reg_wdata[7]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable field holds these bits (CTRL 2:0, CFG 3:0 and 10:8, PLL_CTRL 5:0 and 8), and the register map of the Caserta-SCU interface has the other bits of a write ignored"
+
 # Crossings, as listed in Clocks, resets and crossings
 [[crossing]]
 scheme = "synchroniser"
