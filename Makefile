@@ -108,8 +108,8 @@ slice-route: slice-global-route
 
 # Repair the last misses on the extracted layout and write the final database, netlist and parasitics
 slice-final: slice-route
-	$(SLICE_ENV) CORNERS="SS FF" $(RUN) $(SLICE)/final.stamp $(SLICE)/route.odb $(LIBRARIES) flow/eco.tcl constraints/scu_slice.sdc -- \
-	    $(OPENROAD) flow/eco.tcl
+	$(SLICE_ENV) CORNERS="SS FF" $(RUN) $(SLICE)/final.stamp $(SLICE)/route.odb $(LIBRARIES) flow/eco.tcl flow/extract.tcl scripts/eco.sh \
+	    constraints/scu_slice.sdc -- scripts/eco.sh $(OPENROAD)
 	grep "^eco:" $(SLICE)/final.log
 
 slice-gds: slice-final
@@ -200,8 +200,8 @@ top-route: top-global-route
 	grep "Number of violations" $(TOP)/route.log | tail -1
 
 top-final: top-route
-	$(TOP_ENV) CORNERS="SS FF" $(RUN) $(TOP)/final.stamp $(TOP)/route.odb $(SLICE_VIEWS) $(LIBRARIES) flow/eco.tcl constraints/scu_top.sdc -- \
-	    $(OPENROAD_TOP) flow/eco.tcl
+	$(TOP_ENV) CORNERS="SS FF" $(RUN) $(TOP)/final.stamp $(TOP)/route.odb $(SLICE_VIEWS) $(LIBRARIES) flow/eco.tcl flow/extract.tcl \
+	    scripts/eco.sh constraints/scu_top.sdc -- scripts/eco.sh $(OPENROAD_TOP)
 	grep "^eco:" $(TOP)/final.log
 
 top-gds: top-final slice-gds

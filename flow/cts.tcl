@@ -30,8 +30,9 @@ puts "cts: [expr {[llength $macro_clocks] / 2}] macro clock pins taken off the t
 clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} -root_buf BUFx12_ASAP7_75t_SL \
     -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -repair_clock_nets -apply_ndr none -balance_levels
 
-# Hang each macro clock pin on the nearest leaf net below the same root net
-# A leaf net is one that the tree built below the pin's old net and that drives registers.
+# Give each SRAM pair a clock leaf of its own
+# Hung on a register leaf, the SRAMs' 25 fF clock pins slowed the edges at that leaf's registers. Each pair's
+# buffer is driven from the net above the nearest register leaf, so the SRAMs sit at the registers' depth.
 proc net_root {net} {
     # Walk up through clock buffers to the net the tree was built on
     while 1 {
@@ -48,22 +49,31 @@ proc net_root {net} {
         set net [$input getNet]
     }
 }
+set pairs [dict create]
 foreach {iterm net_name} $macro_clocks {
-    set old [$block findNet $net_name]
-    set inst [$iterm getInst]
-    set box [$inst getBBox]
-    # The pin's own location
-    set pin_box [$iterm getBBox]
-    set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set key [regsub {_[0-9]+$} [regsub {\.u_macro$} [[$iterm getInst] getName] ""] ""]
+    dict lappend pairs $key $iterm $net_name
+}
+set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+dict for {key pins} $pairs {
+    # Find the register leaf nearest the pair's clock pins
+    set px 0
+    set py 0
+    set count 0
+    foreach {iterm net_name} $pins {
+        set pin_box [$iterm getBBox]
+        incr px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        incr py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        incr count
+    }
+    set px [expr {$px / $count}]
+    set py [expr {$py / $count}]
     set best ""
     set best_distance 1e18
     foreach buffer [$block getInsts] {
-        if {![string match "clkbuf*" [$buffer getName]]} continue
-        set output [$buffer findITerm Y]
-        set leaf [$output getNet]
+        if {![string match "clkbuf*" [$buffer getName]] || [string match "clkbuf_sram*" [$buffer getName]]} continue
+        set leaf [[$buffer findITerm Y] getNet]
         if {$leaf eq "NULL"} continue
-        # Leaves drive registers, not other buffers
         set drives_buffer 0
         foreach load [$leaf getITerms] {
             if {[$load isInputSignal] && [string match "clkbuf*" [[$load getInst] getName]]} {
@@ -74,17 +84,31 @@ foreach {iterm net_name} $macro_clocks {
         set location [$buffer getLocation]
         set distance [expr {abs([lindex $location 0] - $px) + abs([lindex $location 1] - $py)}]
         if {$distance < $best_distance} {
-            set best $leaf
+            set best $buffer
             set best_distance $distance
         }
     }
     if {$best eq ""} {
-        error "cts: no leaf net below $net_name for [$inst getName]"
+        error "cts: no leaf net below $net_name for $key"
     }
-    $iterm connect $best
-    puts [format "cts: [$inst getName]/[[$iterm getMTerm] getName] on %s, %.1f um from its buffer" [$best getName] \
-        [ord::dbu_to_microns $best_distance]]
+
+    # Drive the pair from the net above that leaf
+    set parent [[$best findITerm A] getNet]
+    set name [string map {. _ / _ [ _ ] _} $key]
+    set buffer [odb::dbInst_create $block $leaf_master clkbuf_sram_$name]
+    set net [odb::dbNet_create $block clknet_sram_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    foreach {iterm net_name} $pins {
+        $iterm connect $net
+    }
+    $buffer setLocation $px $py
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %d SRAM clock pins of %s on clkbuf_sram_%s, below %s" [expr {[llength $pins] / 2}] $key $name \
+        [$parent getName]]
 }
+detailed_placement
 
 # Time the built tree
 set ::clock_tree_built 1

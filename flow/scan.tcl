@@ -70,6 +70,24 @@ proc serpentine {flops band} {
     return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
 
+# Find the flop nearest a port's pin
+proc nearest_flop {flops port} {
+    set box [[[ord::get_db_block] findBTerm $port] getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance 0
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
 # Stitch the scan flops of each domain into the chains given for it
 # chains is a list of domain and scan port index lists, such as {core {0 1}}. A domain is named by the
 # clock port that feeds it, and the core domain is everything else (the PLL and the reference clock).
@@ -98,11 +116,24 @@ proc stitch_scan_chains {chains} {
         if {![dict exists $domains $domain]} {
             error "scan: no flops in the $domain domain"
         }
-        set ordered [serpentine [dict get $domains $domain] [expr {10 * $dbu}]]
+        # Reserve the flops nearest each chain's ports for its ends
+        # The first and last flops then sit by the pins, so the port paths stay short and the port registers share
+        # the clock tree's nearby leaves.
+        set flops [dict get $domains $domain]
+        set ends {}
+        foreach index $indices {
+            set first [nearest_flop $flops scan_in\[$index\]]
+            set flops [lsearch -all -inline -not -exact $flops $first]
+            set last [nearest_flop $flops scan_out\[$index\]]
+            set flops [lsearch -all -inline -not -exact $flops $last]
+            dict set ends $index [list $first $last]
+        }
+        set ordered [serpentine $flops [expr {10 * $dbu}]]
         set count [llength $indices]
         set size [expr {int(ceil([llength $ordered] / double($count)))}]
         foreach index $indices {
-            set links [lrange $ordered 0 [expr {$size - 1}]]
+            lassign [dict get $ends $index] first last
+            set links [concat [list $first] [lrange $ordered 0 [expr {$size - 1}]] [list $last]]
             set ordered [lrange $ordered $size end]
             set previous [[$block findBTerm scan_in\[$index\]] getNet]
             if {$previous eq "NULL"} {
