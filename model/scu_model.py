@@ -10,6 +10,11 @@ ID_VALUE = 0x5343_5501
 CFG_RESET = 0x0000_000C
 PLL_CTRL_RESET = 0x0000_0109
 
+# multiplier schedule of a slice
+MULTIPLIERS = 2
+PAIR_CYCLES = {3: (2, 5), 2: (3, 7)}
+SUMCHECK_CYCLES_LIMIT = {3: 4200, 2: 5750}
+
 # register indices
 REG_ID = 0
 REG_CTRL = 1
@@ -80,6 +85,20 @@ def mask_term(mask, n, j, prefix, t):
     if j < n:
         value = add(value, mul(power_of_two(n - j - 1), rest))
     return value
+
+
+# throughput
+def round_pairs(n, j):
+    """Pairs of one slice in round j, or 0 in the top's rounds n - 1 and n."""
+    if j > n - 2:
+        return 0
+    return (1 << n) // 4 >> j
+
+
+def slice_pair_cycles(n, multipliers=MULTIPLIERS):
+    """Core cycles that one slice spends on pairs in rounds 1 to n - 2."""
+    first, later = PAIR_CYCLES[multipliers]
+    return sum(round_pairs(n, j) * (first if j == 1 else later) for j in range(1, n + 1))
 
 
 # beat packing

@@ -65,6 +65,10 @@ module scu_top_tb;
   localparam real NET_RESET_MIN = 4.0;
   localparam real REG_RESET_MIN = 16.0;
 
+  // cycles a pair of a slice, round 1 and later rounds
+  localparam int PAIR_CYCLES_FIRST = (scu_pkg::MULTIPLIERS == 3) ? 2 : 3;
+  localparam int PAIR_CYCLES_LATER = (scu_pkg::MULTIPLIERS == 3) ? 5 : 7;
+
   // Core-side aborts reach the network side through the reset controller (reg_clk) and a network synchronizer, so beats may still move for this long.
   localparam real CORE_ABORT_MARGIN = 16.0;
   localparam real REG_ABORT_MARGIN = 28.0;
@@ -170,6 +174,7 @@ module scu_top_tb;
   link_state_t link_state;
   realtime closed_at;
   realtime poly_offer_time [ROUNDS];
+  realtime chal_take_time [ROUNDS];
   bit checks_on = 0;
   int unsigned net_cycle;
   bit job_active;
@@ -773,6 +778,9 @@ module scu_top_tb;
         void'(chal_queue.pop_front());
       end
       if (link_state == LINK_OPEN && job_active) begin
+        if (chal_count < ROUNDS) begin
+          chal_take_time[chal_count] = $realtime;
+        end
         chal_count++;
       end
     end
@@ -1304,12 +1312,39 @@ module scu_top_tb;
 
   task automatic test_workload();
     real cycles;
+    real round_cycles;
+    int pairs;
+    int pair_cycles;
+    int pair_total;
     set_stalls(0);
     load_mask(0);
     load_tables(0);
     start_job(0);
     wait_job_end(100000.0);
     cycles = (job_end_time - start_ack_time) / CORE_PERIOD;
+
+    // Compare each round with the cycles of its pairs
+    // Round 1 is timed from the START acknowledgment, which may come after the slices have begun, so only
+    // rounds 2 and later are held to their pairs.
+    pair_total = 0;
+    for (int round = 1; round <= job_n; round++) begin
+      pairs = (round <= job_n - 2) ? ((1 << job_n) / 4) >> round : 0;
+      pair_cycles = pairs * ((round == 1) ? PAIR_CYCLES_FIRST : PAIR_CYCLES_LATER);
+      pair_total += pair_cycles;
+      if (round == 1) begin
+        round_cycles = (poly_offer_time[0] - start_ack_time) / CORE_PERIOD;
+      end else begin
+        round_cycles = (poly_offer_time[round-1] - chal_take_time[round-2]) / CORE_PERIOD;
+      end
+      note($sformatf("round %0d: %0d pairs a slice, %0d cycles of pairs, %0.1f core cycles to its round polynomial",
+                     round, pairs, pair_cycles, round_cycles));
+      if (round > 1 && round_cycles < real'(pair_cycles)) begin
+        fail($sformatf("round %0d offered after %0.1f core cycles, less than its %0d cycles of pairs", round,
+                       round_cycles, pair_cycles));
+      end
+    end
+    note($sformatf("%0d multipliers a slice: %0d of %0d core cycles on pairs", scu_pkg::MULTIPLIERS, pair_total,
+                   int'(cycles + 0.5)));
     $display("FIGURE sumcheck_cycles %0d", int'(cycles + 0.5));
     $display("FIGURE workload_start_ns %0.1f", start_ack_time);
     $display("FIGURE workload_end_ns %0.1f", job_end_time);

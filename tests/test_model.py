@@ -87,6 +87,16 @@ def test_beat_layout():
     assert beats[1] == m.pack_lanes([5, 6, 7, 8])
 
 
+def test_pair_cycles_of_the_schedule():
+    assert m.MULTIPLIERS == 2
+    assert m.slice_pair_cycles(12) == 512 * 3 + 511 * 7 == 5113
+    assert m.slice_pair_cycles(12, 3) == 512 * 2 + 511 * 5 == 3579
+    assert m.slice_pair_cycles(4) == 2 * 3 + 1 * 7
+    assert [m.round_pairs(12, j) for j in range(1, 13)] == [512, 256, 128, 64, 32, 16, 8, 4, 2, 1, 0, 0]
+    assert m.slice_pair_cycles(12) < m.SUMCHECK_CYCLES_LIMIT[m.MULTIPLIERS] == 5750
+    assert m.slice_pair_cycles(12, 3) < m.SUMCHECK_CYCLES_LIMIT[3] == 4200
+
+
 def test_status_after_power_up_and_clear():
     regs = m.Registers()
     assert regs.status() == m.ABORTED | m.CORE_DOWN
