@@ -56,3 +56,12 @@ load_ff = 10.0
 what = "constant_output"
 names = ["pt_data[31]", "pt_data[63]", "pt_data[95]", "pt_data[127]"]
 reason = "each 32-bit lane carries a field element below 2^31 - 1, so its top bit is always 0"
+
+# The slice at its own ports: every round and the last fold of n = 5, 12 and 4 against a reference, with the
+# load and round control fields changed while their valid is low
+[[extra_bench]]
+top = "scu_slice_tb"
+files = ["tb/unit/scu_slice_tb.sv"]
+defines = ["SLICE_DEFAULT"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2"]

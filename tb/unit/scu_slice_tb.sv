@@ -52,49 +52,32 @@ module scu_slice_tb #(
   end
 
   // Device under test
-  if (MULTIPLIERS == scu_pkg::MULTIPLIERS) begin : g_default
-    scu_slice dut (
-      .core_clk(core_clk),
-      .rst_n(rst_n),
-      .ld_valid(ld_valid),
-      .ld_table(ld_table),
-      .ld_addr(ld_addr),
-      .ld_data(ld_data),
-      .rc_valid(rc_valid),
-      .rc_op(rc_op),
-      .rc_log_size(rc_log_size),
-      .rc_challenge(rc_challenge),
-      .pt_valid(pt_valid),
-      .pt_final(pt_final),
-      .pt_data(pt_data),
-      .test_mode(1'b0),
-      .scan_en(1'b0),
-      .scan_in(2'b00),
-      .scan_out(scan_out)
-    );
-  end else begin : g_other
-    scu_slice #(
-      .MULTIPLIERS(MULTIPLIERS)
-    ) dut (
-      .core_clk(core_clk),
-      .rst_n(rst_n),
-      .ld_valid(ld_valid),
-      .ld_table(ld_table),
-      .ld_addr(ld_addr),
-      .ld_data(ld_data),
-      .rc_valid(rc_valid),
-      .rc_op(rc_op),
-      .rc_log_size(rc_log_size),
-      .rc_challenge(rc_challenge),
-      .pt_valid(pt_valid),
-      .pt_final(pt_final),
-      .pt_data(pt_data),
-      .test_mode(1'b0),
-      .scan_en(1'b0),
-      .scan_in(2'b00),
-      .scan_out(scan_out)
-    );
-  end
+  // Sign-off builds the bench with SLICE_DEFAULT, because its mutated slice has no parameter.
+`ifdef SLICE_DEFAULT
+  scu_slice dut (
+`else
+  scu_slice #(
+    .MULTIPLIERS(MULTIPLIERS)
+  ) dut (
+`endif
+    .core_clk(core_clk),
+    .rst_n(rst_n),
+    .ld_valid(ld_valid),
+    .ld_table(ld_table),
+    .ld_addr(ld_addr),
+    .ld_data(ld_data),
+    .rc_valid(rc_valid),
+    .rc_op(rc_op),
+    .rc_log_size(rc_log_size),
+    .rc_challenge(rc_challenge),
+    .pt_valid(pt_valid),
+    .pt_final(pt_final),
+    .pt_data(pt_data),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(2'b00),
+    .scan_out(scan_out)
+  );
 
   // Field arithmetic of the reference
   function automatic longint unsigned field_add(input longint unsigned a, input longint unsigned b);
@@ -288,6 +271,8 @@ module scu_slice_tb #(
         end
         @(negedge core_clk);
         ld_valid = 1'b0;
+        ld_table = 2'($urandom);
+        ld_addr = 8'($urandom);
         ld_data = {4{$urandom}};
         idle(2);
       end
@@ -307,6 +292,8 @@ module scu_slice_tb #(
     expected_results = expected_results + 1;
     @(negedge core_clk);
     rc_valid = 1'b0;
+    rc_op = 2'($urandom);
+    rc_log_size = 4'($urandom);
     rc_challenge = 31'($urandom);
     waited = 0;
     while (results < expected_results && waited < WATCHDOG) begin
@@ -394,6 +381,8 @@ module scu_slice_tb #(
   // Stimulus
   initial begin
     int seed;
+    longint unsigned first_rate;
+    longint unsigned next_rate;
     seed = 1;
     if ($value$plusargs("seed=%d", seed)) begin
       $display("seed %0d", seed);
@@ -428,9 +417,22 @@ module scu_slice_tb #(
     job(12);
     job(4);
 
-    // Derive the pair rate and the pipeline length
-    $display("round 1: %0d cycles a pair", (latency_of[12][1] - latency_of[5][1]) / (512 - 4));
-    $display("round 2 and later: %0d cycles a pair", (latency_of[12][2] - latency_of[12][3]) / 128);
+    // Derive the pair rate and compare it with the schedule
+    first_rate = (latency_of[12][1] - latency_of[5][1]) / (512 - 4);
+    next_rate = (latency_of[12][2] - latency_of[12][3]) / 128;
+    $display("round 1: %0d cycles a pair, %0d expected", first_rate, (MULTIPLIERS == 3) ? 2 : 3);
+    $display("round 2 and later: %0d cycles a pair, %0d expected", next_rate, (MULTIPLIERS == 3) ? 5 : 7);
+    if (first_rate != ((MULTIPLIERS == 3) ? 2 : 3) || next_rate != ((MULTIPLIERS == 3) ? 5 : 7)) begin
+      $display("BENCH FAIL: pair rate of %0d multipliers", MULTIPLIERS);
+      errors = errors + 1;
+    end
+    if ((latency_of[12][1] - latency_of[5][1]) % (512 - 4) != 0 || (latency_of[12][2] - latency_of[12][3]) % 128 != 0)
+    begin
+      $display("BENCH FAIL: round lengths are not a whole number of pair periods");
+      errors = errors + 1;
+    end
+
+    // Derive the pipeline length
     $display("rc_valid to pt_valid of a one-pair round: %0d cycles", latency_of[12][10]);
     $display("rc_valid to pt_valid of the last fold: %0d cycles", latency_of[12][11]);
     $display("FIGURE cycles %0d", cycle);
