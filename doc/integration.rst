@@ -314,6 +314,103 @@ ref_clk (without it, check_setup reports the generated clock as unconnected, and
 ``u_pll/REFCLK`` stops check_setup altogether). The PLL's 6 mW is drawn from VDDPLL and is added per instance in
 power analysis, so the views carry no power.
 
+Hand-off views
+--------------
+
+``make handoff`` writes the views that the chip needs of each level from its final database. You run it once both
+levels are routed and ``make slice-views`` has written the slice's timing models, which the top's model reads. The
+views go to ``build/handoff/scu_slice/`` and ``build/handoff/scu_top/``, named after the level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Written by
+   * - layout
+     - ``LEVEL.gds``
+     - copy of ``final.gds``
+   * - abstract
+     - ``LEVEL.lef``
+     - ``flow/handoff_abstract.tcl``, every used layer blocked, the top's M7 bands open
+   * - timing models at SS, TT and FF
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - ``flow/handoff_model.tcl``, one corner a session
+   * - netlist and parasitics
+     - ``LEVEL.v``, ``LEVEL.spef``
+     - copies of ``final.v`` and ``final.spef``
+   * - constraints of each mode
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - ``flow/handoff_sdc.tcl``
+
+The target ends by listing every view with its size, and fails when one is missing, empty or does not name its
+design (``scripts/handoff_list.sh``). ``make test-handoff`` removes one view and empties another in a copy and passes
+only if the listing fails on both. The source folders are make variables, so you can write the views of another
+build: ``HANDOFF_TOP`` and ``HANDOFF_SLICE`` (by default ``build/scu_top`` and ``build/scu_slice``),
+``HANDOFF_TOP_GDS`` and ``HANDOFF_SLICE_GDS`` for the layouts, and ``HANDOFF`` for the output folder. The sessions
+run two at a time on one thread each (``HANDOFF_JOBS``, ``HANDOFF_THREADS``), and each runs again only when its
+inputs change, as a flow stage does. Their logs are in ``build/handoff/logs/``.
+
+Abstracts
+~~~~~~~~~
+
+Both abstracts block every layer that the level uses over the whole block, apart from the pins. At the top the four
+M7 bands that the floorplan reserves for the chip's network (see Floorplan) are cut out of the M7 blockage, so the
+chip can route its network across the cluster there. M6 and M8 stay blocked under and over the bands. Before it
+writes the abstract, the script checks that no wire, strap or pin of the top lies in a band, and stops if one does.
+
+Timing models
+~~~~~~~~~~~~~
+
+``write_timing_model`` writes each model from the routed level and its SPEF, one corner a session, because with
+several corners loaded the fast model gets the slow corner's clock-to-output. The top's model sees the slices through
+their views from ``make slice-views``, the PLL through its own and the mask SRAM through the kit's. The constraints
+are the level's own in the flow's mode, read through ``constraints/LEVEL.views.sdc``, which leaves out the driving
+cell because the model would count it into every arc. The script stops if an input still has one.
+
+The models carry no derate, so you apply the 5% OCV derate to them as to any cell. On the previous build's top
+(``make handoff-compare HANDOFF_TOP=build/old_top``), the model's setup and hold arcs at the inputs agreed with flat
+timing without derate to the 0.1 ps printed, at SS and FF. Its clock-to-output delays were longer than flat timing,
+which makes setup at an output pessimistic and hold optimistic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs of the top's model against flat timing
+     - SS
+     - FF
+   * - clock-to-output, slowest path (setup)
+     - 27 to 28 ps longer
+     - 12 to 13 ps longer
+   * - clock-to-output, fastest path (hold)
+     - 32 to 48 ps longer
+     - 17 to 25 ps longer
+
+Constraints
+~~~~~~~~~~~
+
+Each mode's SDC sources the level's base SDC, which sources the sign-off procedures that count the port budgets from
+a register near the mean clock arrival. The delivered SDC is that mode read on the final database with its SPEF at
+SS and FF together and written back by ``write_sdc``, so it holds plain commands only, with the reference register
+named in each port delay. Times are in ps and loads in fF. The register is the one nearest the mean at both corners,
+while sign-off picks one at each corner, so the two can differ.
+
+Model against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-compare`` gave the figures above. It times a few ports of each interface (the ld and rs streams, the
+tr transcript and the register port) flat and against the top's model at SS and FF, and writes the slacks side by
+side to ``build/handoff/compare_SS.txt`` and ``compare_FF.txt``. The flat session reads both levels as the flat timing check
+does. Both sessions time every port against its clock at the port, with no delay outside, no uncertainty and no
+driving cell, so a slack is the model's arc. The flat figures are given with the sign-off derates and without, and
+the model is compared with the second. The target fails when a port has no path on either side.
+
+PLL views
+~~~~~~~~~
+
+``make handoff-pll`` writes the PLL's views again into ``build/handoff/pll/``, where sign-off compares them with the
+committed ones, and ``make signoff`` runs it first.
+
 Results
 -------
 

@@ -1,7 +1,12 @@
 #!/usr/bin/env tclsh
 # PLL abstract and timing views
 
-set here [file dirname [file normalize [info script]]]
+# Write beside this script, or into the folder given, where sign-off compares a rebuilt copy with the committed one
+set folder [file dirname [file normalize [info script]]]
+if {$argc} {
+    set folder [lindex $argv 0]
+    file mkdir $folder
+}
 
 # Pin plan on the north edge
 # Centres sit on M7 tracks (offset 0.016, pitch 0.064) when the cell is placed on the 0.064 grid.
@@ -10,7 +15,7 @@ set directions {REFCLK INPUT LOCK OUTPUT CLKOUT OUTPUT}
 set uses {REFCLK CLOCK CLKOUT CLOCK}
 
 # Write the LEF
-set lef [open [file join $here scu_pll.lef] w]
+set lef [open [file join $folder scu_pll.lef] w]
 puts $lef "# PLL abstract, written by views/make_pll_views.tcl"
 puts $lef "VERSION 5.8 ;"
 puts $lef "BUSBITCHARS \"\[\]\" ;"
@@ -74,7 +79,7 @@ close $lef
 # clock buffer, with edges for 1, 10 and 40 fF.
 foreach {corner volts degrees edges} {SS 0.63 100 {14, 24, 52} TT 0.70 25 {11, 19, 41} FF 0.77 0 {9, 16, 34}} {
     set condition [format "PVT_%sV_%sC" [string map {. P} [format %.2f $volts]] $degrees]
-    set lib [open [file join $here scu_pll_$corner.lib] w]
+    set lib [open [file join $folder scu_pll_$corner.lib] w]
     puts $lib "/* PLL timing view at $corner, written by views/make_pll_views.tcl */"
     puts $lib "library (scu_pll_$corner) {"
     puts $lib "  delay_model : table_lookup;"

@@ -1,0 +1,25 @@
+# Hand-off timing model of a level
+# Each corner is written in a session of its own, so that no model takes another corner's clock-to-output.
+source flow/libraries.tcl
+set level $::env(LEVEL)
+set out $::env(HANDOFF_OUT)
+read_db $::env(OUT)/final.odb
+read_spef $::env(OUT)/final.spef
+set ::clock_tree_built 1
+read_sdc constraints/$level.views.sdc
+
+# Check that no input keeps a driving cell
+close [file tempfile written .sdc]
+write_sdc -no_timestamp $written
+set stream [open $written]
+set text [read $stream]
+close $stream
+file delete $written
+set drivers [regexp -all -line {^set_driving_cell} $text]
+if {$drivers} {
+    error "handoff: $drivers inputs keep a driving cell, which the model would count into every arc"
+}
+
+# Write the model at this session's corner
+write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
+puts "handoff: wrote $out/${level}_$corner.lib"
