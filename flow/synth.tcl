@@ -25,7 +25,11 @@ hierarchy -check -top $design
 
 # Keep the multipliers as their own modules
 # ABC then maps each copy alone, which is quicker and keeps the carry-save tree's shape.
-synth -top $design -run :fine
+# State machines keep their RTL encoding, and the FIFO memories become flops before flattening, so that every flop
+# keeps the name of the RTL bit it holds. Recoded states and FIFO words narrowed after flattening kept the
+# names of other bits, and sign-off's RTL comparison paired them with those bits.
+synth -top $design -nofsm -run :fine
+memory_map scu_async_fifo*
 foreach name [tee -q -s result.string select -list-mod *] {
     foreach module $::env(KEEP_MODULES) {
         if {[string match $module* $name]} {
@@ -33,7 +37,7 @@ foreach name [tee -q -s result.string select -list-mod *] {
         }
     }
 }
-synth -top $design -flatten -run coarse:fine -extra-map +/choices/kogge-stone.v
+synth -top $design -nofsm -flatten -run coarse:fine -extra-map +/choices/kogge-stone.v
 synth -top $design -run fine: -extra-map +/choices/kogge-stone.v
 opt -purge
 

@@ -51,6 +51,20 @@ what = "unread_input"
 names = ["reg_wdata[6]", "reg_wdata[7]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no writable field holds these bits (CTRL 2:0, CFG 3:0 and 10:8, PLL_CTRL 5:0 and 8), and the register map of the Caserta-SCU interface has the other bits of a write ignored"
 
+[[allow]]
+what = "constant_output"
+names = ["rs_data[31]", "rs_data[63]", "rs_data[95]", "rs_data[127]", "tr_poly_data[31]", "tr_poly_data[63]", "tr_poly_data[95]"]
+reason = "each 32-bit lane of a result or round-polynomial beat carries a canonical field element with bit 31 clear, as the Conventions section of the Caserta-SCU interface gives, so these bits are always 0"
+
+# PLL views, rebuilt by make handoff-pll and compared with the committed ones
+[[rebuilt]]
+committed = "views/scu_pll*.lib"
+built = "build/handoff/pll/scu_pll*.lib"
+
+[[rebuilt]]
+committed = "views/scu_pll.lef"
+built = "build/handoff/pll/scu_pll.lef"
+
 # Crossings, as listed in Clocks, resets and crossings
 [[crossing]]
 scheme = "synchroniser"
