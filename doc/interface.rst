@@ -380,8 +380,9 @@ Throughput
 ~~~~~~~~~~
 
 At n = 12, with every challenge returned in the network cycle after its round polynomial is taken and no
-back-pressure, a job takes at most 4,200 core cycles from the acknowledgment of the START write to the last result
-beat on rs. The testbench's workload run prints this figure as ``FIGURE sumcheck_cycles``.
+back-pressure, a job takes at most 5,750 core cycles from the acknowledgment of the START write to the last result
+beat on rs. The limit holds for slices with two multipliers (MULTIPLIERS = 2), and it is 4,200 cycles with three. The
+testbench's workload run prints this figure as ``FIGURE sumcheck_cycles``.
 
 Abort
 -----

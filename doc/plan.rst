@@ -8,10 +8,11 @@ and do almost all of the arithmetic. They sit in mirrored pairs on either side o
 job engine, the mask store, the network and register interfaces and the PLL.
 
 The ports, registers and protocols are specified in *Caserta-SCU interface*, and resets and crossings are described in
-detail in *Clocks, resets and crossings*. Every size and latency below is derived from the kit's LEF and Liberty files
-and from the cell estimates (27,000 cells a slice, 18,000 in the top). No synthesis or placement run has measured them
-yet, so they are estimates until the first runs replace them. Figures that rest on the SRAMs' typical-only timing model
-are estimates in any case.
+detail in *Clocks, resets and crossings*. Every size below is derived from the kit's LEF and Liberty files and from
+the cell counts of synthesis at RTL freeze, 29,726 cells a slice and 44,718 in the top, where the requirements
+estimated 27,000 and 18,000. With four slices the cluster holds 163,584 standard cells at synthesis and 33 SRAMs,
+against the requirements' estimate of about 126,000 cells. Latencies marked as estimates stay so until a run measures
+them, and figures that rest on the SRAMs' typical-only timing model are estimates in any case.
 
 Function and data flow
 ----------------------
@@ -80,6 +81,10 @@ exactly. LOAD_TABLES writes bank 0. Round 1 reads bank 0, two pairs a word, and 
 down), lanes 2*(w mod 2) and 2*(w mod 2) + 1. A lone last pair is written as half a word. Round 3 overwrites the loaded
 table in bank 0, so you load the tables again before every START.
 
+The word multiplexers after each table's two banks take their select from sixteen copies of the read bank register,
+one for each table and 32-bit lane, so each copy drives the 32 selects of one lane near its own SRAM pair. The copies
+are kept through synthesis.
+
 The mask store keeps all five repetitions in 120 of its 128 words. Repetition q occupies words 24*q to 24*q + 23.
 Lanes 0 and 1 of round j's mask beat (c_j0 and c_j1) go to word 24*q + 2*(j-1), and lanes 2 and 3 to the word after
 it. The layout does not depend on n, because LOAD_MASK always takes 12 beats.
@@ -91,10 +96,11 @@ the kit's model of fakeram_256x128 ORs a write into the old word and drives X wh
 Multiplier schedule and throughput
 ----------------------------------
 
-The number of multipliers in a slice is the parameter MULTIPLIERS (3 by default, 2 as the fallback if trial synthesis
-runs large). The multipliers are shared between fold and evaluation on a fixed schedule for each kind of round. Three
-multiplier latencies lie on a pair's path (the fold, A(t)*B(t) and the product with eq(t)), so the schedule overlaps
-about five pairs.
+Each slice has two multipliers (MULTIPLIERS = 2 in the RTL package), the requirements' fallback for a slice that
+synthesizes large (RTL freeze). The multipliers are shared between fold and evaluation on a fixed schedule for each
+kind of round. Three multiplier latencies lie on a pair's path (the fold, A(t)*B(t) and the product with eq(t)), so at
+7 cycles a pair the schedule overlaps three to four pairs. The parameter still accepts 3, with the rates in the last
+two rows.
 
 .. list-table::
    :header-rows: 1
@@ -105,18 +111,6 @@ about five pairs.
      - Cycles a pair
      - Slots
      - Slots used
-   * - 3
-     - 1
-     - 6
-     - 2
-     - 6
-     - 100%
-   * - 3
-     - 2 and later
-     - 14 (8 fold, 6 evaluation)
-     - 5
-     - 15
-     - 93%
    * - 2
      - 1
      - 6
@@ -125,16 +119,27 @@ about five pairs.
      - 100%
    * - 2
      - 2 and later
-     - 14
+     - 14 (8 fold, 6 evaluation)
      - 7
      - 14
      - 100%
+   * - 3
+     - 1
+     - 6
+     - 2
+     - 6
+     - 100%
+   * - 3
+     - 2 and later
+     - 14
+     - 5
+     - 15
+     - 93%
 
-At n = 12 a slice has 512 pairs in round 1 and 256 + 128 + ... + 1 = 511 pairs in rounds 2 to 10. With three
-multipliers it spends 512*2 + 511*5 = 3,579 cycles on pairs. The specification's limit is 4,200 core cycles from the
-acknowledgment of the START write to the last result beat, so 621 cycles remain, or 51 for each of the twelve round
-trips. With two multipliers the pairs take 512*3 + 511*7 = 5,113 cycles, the same allowance gives 5,725, and the limit
-for MULTIPLIERS = 2 is 5,750.
+At n = 12 a slice has 512 pairs in round 1 and 256 + 128 + ... + 1 = 511 pairs in rounds 2 to 10. With two
+multipliers it spends 512*3 + 511*7 = 5,113 cycles on pairs. The specification's limit is 5,750 core cycles from the
+acknowledgment of the START write to the last result beat, which leaves 637 cycles, or 53 for each of the twelve round
+trips. With three multipliers the pairs take 512*2 + 511*5 = 3,579 cycles and the limit is 4,200.
 
 The table below fills the allowance. L_m is the multiplier latency (MODMUL_LATENCY, 4 in the present RTL package),
 P and B are the two latency limits derived below, X_o is the time from the round polynomial FIFO to the
@@ -147,7 +152,7 @@ edge that takes the beat on tr_poly, and H is the one network cycle in which the
      - Cycles
      - Basis
    * - Pairs in rounds 1 to 10
-     - 3,579
+     - 5,113
      - exact
    * - Slice pipeline after the last pair, 10 * (12 + 3*L_m)
      - 240
@@ -171,15 +176,19 @@ edge that takes the beat on tr_poly, and H is the one network cycle in which the
      - 27
      - estimate
    * - Total
-     - 4,185
-     - against 4,200
+     - 5,719
+     - against 5,750
 
 The slice pipeline (12 + 3*L_m) counts the command register, the address, two edges of SRAM read, the bank mux, the
 difference, the fold product, the fold sum, the extension, the two evaluation products, the subtraction of C, the
-accumulate and the output register. At both latency limits the job fits with only 15 cycles to spare. You should
-therefore aim the two paths at their expected 5 and 6 cycles, which returns 70 cycles. Each further stage of
-multiplier latency costs about 39 cycles a job (three in each round and in the final step), so L_m = 5 fits only if P
-and B come in below their limits.
+accumulate and the output register. At both latency limits the job fits with 31 cycles to spare. You should therefore
+aim the two paths at their expected 5 and 6 cycles, which returns 70 cycles. Each further stage of multiplier latency
+costs about 39 cycles a job (three in each round and in the final step), so L_m = 5 fits only if P and B come in below
+their limits.
+
+The testbench's workload run measured 5,537 core cycles, of which 5,113 are pairs, so the job ends 213 cycles inside
+the limit and 182 inside the budget above. The run is +test=workload in the bench check of ``signoff run
+signoff/scu_top.toml --only lock,design,bench`` on the RTL and testbench of commit af9d0fb.
 
 Latency paths
 ~~~~~~~~~~~~~
@@ -201,10 +210,14 @@ Slice floorplan
 Outline
 ~~~~~~~
 
-The aspect limit decides the SRAM arrangement. Eight standing SRAMs in one row, with a 9 um pin channel in each
-face-to-face pair, are 8*16.72 + 4*9 = 170 um wide. For the area below that slice would be 112.6 um tall, an aspect of
-1.51, over the specification's 1.5. Two rows of four are 4*16.72 + 2*9 = 84.9 um wide and 2*84 = 168 um tall, and the
-slice is derived from them.
+The SRAMs stand in two rows of four on the slice's west side. Each row is 4*16.72 + 2*9 = 84.88 um wide with a 9 um
+pin channel in each face-to-face pair, and the two rows are 168 um tall. Eight SRAMs in one row (169.76 um) would also
+meet the aspect limit at this area, at about 118 um tall, but the cluster built from such slices would be about 406 um
+wide and 254 um tall, an aspect of 1.6.
+
+The outline follows from the synthesized netlist of RTL freeze after the scan swap, as ``make slice-floorplan`` sizes
+it. The cells get 8% of growth for repair and the clock tree, and with that growth they fill 52% of the core area
+beside the SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -212,36 +225,42 @@ slice is derived from them.
    * - Quantity
      - Derivation
      - Value
+   * - Standard-cell area
+     - 29,726 instances after the scan swap, the 8 SRAMs aside, before taps and end caps
+     - 4,242 um2
+   * - Core area beside the SRAMs
+     - 1.08 * 4,242 / 0.52
+     - 8,810 um2
    * - SRAM area
      - 8 * 16.72 * 84 um
      - 11,236 um2
-   * - Standard-cell area
-     - 27,000 cells at about 0.15 um2 (scan flops, taps, buffers and clock tree, no fill or decap)
-     - about 4,100 um2
-   * - Core area less the SRAMs
-     - 4,100 / 0.52
-     - 7,885 um2
-   * - Height
-     - two rows of 84 um and 1 um at each end
-     - 170 um
-   * - Width
-     - (11,236 + 7,885) / 170 = 112.5 um, rounded up
-     - 114 um
+   * - Core height
+     - two rows of 84 um and 1 um at each end, rounded up to 630 rows of 0.27 um
+     - 170.100 um
+   * - Core width
+     - (11,236 + 8,810) / 170.1 = 117.85 um, rounded up to the 0.432 um grid
+     - 117.936 um
+   * - Die
+     - core and 0.54 um at each edge, on the 0.432 um and 0.048 um grids
+     - 119.232 x 171.192 um
+   * - Die area
+     - against the specification's 21,000 um2
+     - 20,412 um2
    * - Aspect
-     - 170 / 114
-     - 1.49
-   * - Utilization at 114 x 170 um
-     - 4,100 / (19,380 - 11,236)
-     - 50%
+     - 171.192 / 119.232
+     - 1.44
+   * - Utilization at the floorplan
+     - 4,242 / (20,061 - 11,236)
+     - 48%
 
-At 114 x 170 um the 52% target corresponds to 4,235 um2, or about 28,200 cells. The outline is fixed at RTL freeze from
-the frozen cell area.
+The floorplan stage reports 3,959 flip-flops swapped for SDFH and a core area of 20,061 um2. The cells reach 52% of the
+area beside the SRAMs once they have grown by 8%, so a slice that grows more in placement and repair goes over it.
 
 The SRAMs are placed on the side away from the spine. Each face-to-face pair holds the two banks of one table, with the
 macros' pin edges facing across a shared 9 um channel. The channel holds the bank mux, the read and write registers and
 the hold buffers of both macros, about 200 um2 of cells (estimate), so the channels run at about 25% and the rest of
 the logic at about 65% of its area. You can let the fold lanes spill into the channels. The fold, evaluation and
-accumulate datapath fills the 29 um strip between the SRAMs and the pin edge.
+accumulate datapath fills the 33 um strip between the SRAMs and the pin edge.
 
 The macro's Liberty gives 50 ps of hold at its inputs, 55 ps with the 10% derate of a typical-only model. With the 8 ps
 hold uncertainty and about 38 ps of clock-to-output from the launching register at the fast corner (after the 5% early
@@ -276,11 +295,10 @@ Pins and tracks
      -
      - 315
 
-In the slice's own frame the pins are at the north end of the east edge. That edge is vertical, so the pins are on M6,
-which is horizontal in ASAP7 with a 64 nm pitch (M5 is vertical with a 48 nm pitch). With a free track between
-neighbours for the top's access, a pin takes 0.128 um, and the 315 pins need 40.3 um of edge. The pin group spans the
-north 60 um of the edge, which offers 937 M6 tracks or 468 pin positions. The pins use 67% of them, and the rest leaves
-room for the M6 straps. M4 (48 nm) offers another 1,250 tracks in the same 60 um if the group must be shorter.
+In the slice's own frame the pins are at the north end of the east edge. That edge is vertical, so the pins are on M4,
+which is horizontal in ASAP7 with a 48 nm pitch. Neighbouring pins stand at least four tracks (0.192 um) apart, which
+leaves the top room to reach them, and the group gets 0.216 um a pin, 69 um of edge ending 2 um below the north end.
+The 69 um offer 1,437 M4 tracks or 359 pin positions, of which the 315 pins use 88%.
 
 Inside the slice, each bank pair exchanges about 270 wires with the datapath: a 128-bit read bus after the bank mux, a
 128-bit write bus, the address and a few controls. The SRAMs obstruct only M1 to M4, so these buses cross them on M5
@@ -300,11 +318,11 @@ Outline and slices
      - Parts
      - Size
    * - East-west
-     - 6 um edge, 114 um slice, 60 um spine, 114 um slice, 6 um edge
-     - 300 um
+     - 2.16 um edge, 119.232 um slice, 60.048 um spine, 119.232 um slice, 2.16 um edge
+     - 302.832 um
    * - North-south
-     - 4 um edge, 170 um slice, 12 um channel, 170 um slice, 4 um edge
-     - 360 um
+     - 2.16 um edge, 171.192 um slice, 10.968 um channel, 171.192 um slice, 2.184 um edge
+     - 357.696 um
 
 .. list-table::
    :header-rows: 1
@@ -330,13 +348,19 @@ Outline and slices
      - MY
      - north end of its west edge
 
-Every pin group therefore faces the spine near the cluster's middle row. The channel between the two slices on each
-side is 12 um, the specification's maximum.
+Every pin group therefore faces the spine near the cluster's middle row. ``make top-floorplan`` sizes the die from the
+slice's abstract. It asks for a 60 um spine, a 10.8 um channel and 2.16 um edges, and rounds the die up to the 0.432 um
+grid and each slice's origin to the 0.048 um grid. The width is 2*119.232 + 60 + 2*2.16 = 302.784 um before rounding
+and 302.832 um after it, which widens the spine to 60.048 um. The height is 2*171.192 + 10.8 + 2*2.16 = 357.504 um
+before rounding and 357.696 um after it, and the channel between the two slices on each side comes to 10.968 um
+against the specification's maximum of 12 um. The die is 108,322 um2 against the specification's 112,000 um2, with an
+aspect of 1.18. These figures are derived from the floorplan script and the slice's outline. The top floorplan has
+not yet been run with the two-multiplier slice.
 
 The spine's width is set by the PLL. The PLL is 30 um wide along its pin edge and 36 um tall, so with its 10 um halo it
-takes 50 x 56 um, and a 60 um spine leaves 5 um on either side. The top's 18,000 cells, about 2,700 um2, fill only 15%
-of the 18,400 um2 of spine left by the PLL and the mask store, so the spine is sized by the PLL and its buses and never
-by its cells.
+takes 50 x 56 um, and a 60 um spine leaves 5 um on either side. The top's 44,718 cells, 5,679 um2 at synthesis, fill
+31% of the 18,300 um2 of spine left by the PLL and the mask store, so the spine is sized by the PLL and its buses and
+not by its cells.
 
 .. list-table::
    :header-rows: 1
@@ -540,6 +564,10 @@ data, and a few levels (core-down, LOCK) cross alone. Every synchronizer has two
 crossing is bounded by a set_max_delay of one period of the faster clock, with set_false_path -hold. *Clocks, resets
 and crossings* lists each crossing.
 
+The load FIFO holds 8 words of 128 bits. The engine empties it faster than the stream fills it, so it only has to
+cover the pointer round trip at one beat per net_clk cycle, which takes 7 entries (*Clocks, resets and crossings*,
+Load FIFO depth).
+
 Synchronizer MTBF
 ~~~~~~~~~~~~~~~~~
 
@@ -608,11 +636,13 @@ Each reset input is asserted asynchronously and released synchronously inside th
      - Network side of the link and of every FIFO
      - Empties every FIFO and aborts a job
 
-The reset controller runs in reg_clk, which does not depend on the PLL. It captures core_rst_n low, LOCK low or
-EN_ACTIVE low asynchronously and raises CORE_DOWN. The network side closes its ports within 3 net_clk cycles, and the
-core's reset is asserted 4 reg_clk cycles (16 ns) after CORE_DOWN rises. The ports are therefore closed at least 13 ns
-before the core clears its FIFO pointers, so no stale beat can be offered and no load beat taken while the core is in
-reset. CORE_DOWN stays set for at least 16 reg_clk cycles and clears once its causes have been gone for 4 reg_clk
+The reset controller runs in reg_clk, which does not depend on the PLL. It captures core_rst_n low and LOCK low
+asynchronously, takes EN_ACTIVE low from the PLL control's register (pll_en_q), and raises CORE_DOWN. Only the PLL's EN
+pin takes EN_ACTIVE gated by reg_rst_n, which holds the PLL off from power-up, so reg_rst_n reaches the reset controller
+and the register read data only through its synchronizer. The network side closes its ports within 3 net_clk cycles, and
+the core's reset is asserted 4 reg_clk cycles (16 ns) after CORE_DOWN rises. The ports are therefore closed at least
+13 ns before the core clears its FIFO pointers, so no stale beat can be offered and no load beat taken while the core is
+in reset. CORE_DOWN stays set for at least 16 reg_clk cycles and clears once its causes have been gone for 4 reg_clk
 cycles. The core leaves reset 4 core_clk cycles later with ABORTED set.
 
 Power and IR drop
@@ -626,7 +656,7 @@ Power and IR drop
    * - SRAMs
      - 3 mW each, 24 mW a slice, 99 mW a cluster
    * - SRAM density over a slice
-     - 24 mW / 0.0194 mm2 = 1.24 W/mm2
+     - 24 mW / 0.0204 mm2 = 1.18 W/mm2
    * - Density the mesh is sized for
      - about 3 W/mm2 (0.32 W over the cluster)
    * - Current a VDD bump (50 um grid, 2,500 um2 each) at 3 W/mm2 and 0.7 V
@@ -713,8 +743,10 @@ enable tied to test_mode. SLVT cells may make up at most 32% of the cells of eac
 RTL freeze
 ----------
 
-The RTL is frozen from the revision that first routed both levels. Later RTL changes need a reason from a report, a
-review or a failing test. The figures below are the frozen ones (synthesis, and the routed slice of ``runs/routing.rst``).
+The RTL was first frozen at the revision that first routed both levels, and it is frozen again at commit a6c5288 with
+the changes below. Later RTL changes need a reason from a report, a review or a failing test. The counts are those of
+``make slice-synth`` and ``make top-synth`` on the frozen RTL, in Yosys's count, which includes the macros. The
+outlines are those derived above.
 
 .. list-table::
    :header-rows: 1
@@ -724,23 +756,95 @@ review or a failing test. The figures below are the frozen ones (synthesis, and 
      - Cell area at synthesis
      - Outline
    * - scu_slice
-     - 35,710
-     - 4,790 um2
-     - 130.032 x 171.192 um die, 128.736 x 170.100 um core, aspect 1.32
+     - 29,726 (35,710 at the first freeze)
+     - 3,953 um2, or 4,242 um2 after the scan swap
+     - 119.232 x 171.192 um die (20,412 um2), 117.936 x 170.100 um core, aspect 1.44
    * - scu_top
-     - 49,889
-     - 6,401 um2 (slices aside)
-     - 324.432 x 357.696 um die, slices 11.0 um apart, spine 60 um
+     - 44,718 (49,889 at the first freeze)
+     - 5,679 um2, the slices aside
+     - 302.832 x 357.696 um die (108,322 um2), slices 10.968 um apart, spine 60.048 um
 
-The slice's width follows from the frozen cell area: 8% for repair and the clock tree, over 52% of the core area
-beside the SRAMs. The routed slice holds 5,474 um2 of cells (taps and fill aside), 51.3% of the 10,662 um2 beside
-its SRAMs. Both levels are over the cell estimates above, so every outline in this document that rests on the
-estimates (114 x 170 um for the slice, 300 x 360 um for the cluster) is replaced by these.
+.. list-table::
+   :header-rows: 1
+
+   * - Change since the first freeze
+     - Reason
+   * - Two multipliers a slice instead of three
+     - The three-multiplier slice synthesized to 35,710 cells against the estimate of 27,000, and the requirements
+       take two when trial synthesis runs large.
+   * - Sixteen copies of the read bank register drive the word multiplexers' selects
+     - The routed three-multiplier slice missed setup on paths from the one register that drove all 512 selects
+       (*Routing, ECO and sign-off*).
+   * - The reset controller and the PLL_CTRL read data take the EN_ACTIVE register (pll_en_q)
+     - The crossings check reported reg_rst_n reaching the reset controller and the read data through the enable
+       that is gated for the PLL, without a synchronizer.
+   * - The load FIFO holds 8 entries instead of 16
+     - The pointer round trip needs 7 (*Clocks, resets and crossings*, Load FIFO depth), and the 8 dropped entries
+       were 1,024 flip-flops.
+   * - Synthesis ties each constant bit to a tie cell of its own (a flow change)
+     - The slice's constant pt_data bits shared one tie cell and read as shorted ports in the top's LVS.
+
+The top's 44,718 cells are about 2.5 times the requirements' estimate of 18,000. Nothing is padded to reach a size
+and nothing is cut to meet the estimate, because every unit below serves the function. The flat synthesis keeps
+only the final-round multiplier as a module of its own (5,383 cells, 747 um2) and reports the other 39,335 cells
+(4,932 um2) together. The split by unit comes from a second synthesis of the same RTL in which every unit keeps its
+hierarchy (``make top-synth`` with the units added to KEEP_MODULES, in an output folder of its own). That netlist has
+46,588 cells, 4% more than the flat one, because no logic is merged or removed across the units' boundaries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Cells
+     - Cell area
+   * - Final rounds, with its own multiplier (5,383 cells)
+     - u_final
+     - 16,670
+     - 2,083 um2
+   * - Network link, with the load FIFO (5,432 cells), the result FIFO (2,748) and the round polynomial and
+       challenge FIFOs (2,815)
+     - u_link
+     - 13,617
+     - 1,755 um2
+   * - Mask unit
+     - u_mask
+     - 7,604
+     - 936 um2
+   * - Job engine, with the registers that drive the slices
+     - u_engine
+     - 4,104
+     - 522 um2
+   * - Round sum
+     - u_sum
+     - 3,703
+     - 455 um2
+   * - Register port and PLL control
+     - u_reg_if
+     - 523
+     - 73 um2
+   * - Reset controller
+     - u_reset_ctrl
+     - 79
+     - 13 um2
+   * - scu_top itself (mask store wrapper, clock mux and gates, the six macros)
+     -
+     - 288
+     - 36 um2
+   * - Total
+     -
+     - 46,588
+     - 5,873 um2
+
+The final-round unit, the link and the mask unit make up 81% of the top. The final-round unit has a full multiplier
+of its own, and the link's FIFOs are built from flip-flops (8 words of 128 bits for loads, 4 of 129 for results, 4 of
+96 for round polynomials and 4 of 32 for challenges).
 
 The first full pass called for one RTL change. The four-state simulation found the PLL enable unknown for the first
-10.7 ns of power-up, because the enable register is reset only after the register reset's synchronizer. The enable is
-now gated by reg_rst_n, as the register acknowledge is. The network-side port paths that missed by 39.1 ps at
-placement met timing once the clock tree was built, so they keep no edge register stage.
+10.7 ns of power-up, because the enable register is reset only after the register reset's synchronizer, so the enable
+was gated by reg_rst_n. Since the second freeze only the PLL's EN pin takes that gated copy (Resets). The network-side
+port paths that missed by 39.1 ps at placement met timing once the clock tree was built, so they keep no edge register
+stage.
 
 Sign-off
 --------

@@ -35,3 +35,60 @@ cycles, against the specification's limit of 4,200 for this parameter. The cell 
 miss of the plan's estimate, not of a limit: both stay under 1.5 times the planned sizes that the sign-off
 configuration holds the synthesized netlists to. The top's count is listed as open in signoff/pending with the units
 that would shrink it (the load FIFO's depth and the final-round unit's registers).
+
+Two multipliers
+---------------
+
+The slice with three multipliers stayed at 35,710 cells through the first RTL freeze, 32% over the estimate, so the
+RTL now takes the requirements' fallback of two (MULTIPLIERS = 2 in scu_pkg). The same revision copies the read bank
+register sixteen times for the word multiplexers, cuts the load FIFO from 16 to 8 entries and gives each constant bit
+its own tie cell. ``make slice-synth`` and ``make top-synth`` on the RTL of commit a6c5288 (Yosys 0.69) report these
+lines in ``build/scu_slice/synth_stat.txt`` and ``build/scu_top/synth_stat.txt``::
+
+    29726  3953.09 scu_slice
+     5352  741.903 scu_modmul$scu_slice.g_multiplier[0].u_modmul
+     5350   742.72 scu_modmul$scu_slice.g_multiplier[1].u_modmul
+
+    44718 5.68E+03 scu_top
+     5383  747.415 scu_modmul$scu_top.u_final.u_multiplier
+
+Both counts were reproduced by the same targets run again on that RTL into separate output folders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Before (first RTL freeze)
+     - After
+     - Estimate
+   * - scu_slice cells
+     - 35,710
+     - 29,726
+     - 27,000
+   * - scu_slice cell area
+     - 4,790 um2
+     - 3,953 um2
+     -
+   * - scu_top cells (slices as black boxes)
+     - 49,889
+     - 44,718
+     - 18,000
+   * - scu_top cell area
+     - 6,401 um2
+     - 5,679 um2
+     -
+
+The slice lost 5,984 cells, about one multiplier and its operand selection. It is still 10% over the estimate, and
+1,700 cells under the 31,400 that the RVT-only run above predicted. The top lost 5,171 cells, mostly the load FIFO's
+eight dropped entries of 128 bits.
+
+The flat netlists break out only the multipliers. A synthesis of each level with every unit kept as its own module (the
+same targets with the units added to KEEP_MODULES) counts 32,678 cells in the slice and 46,588 in the top, 10% and 4%
+more than the flat netlists, because nothing is shared across the units' boundaries. In the slice the two multipliers
+(10,702), the fold lanes (5,198), the eight bank wrappers (545 each, 4,360) and the extension (3,808) lead. In the top
+the final-round unit (16,670 with its multiplier), the link (13,617, of which the load FIFO is 5,432) and the mask unit
+(7,604) lead, and *Caserta-SCU specification* (RTL freeze) gives the whole split.
+
+With two multipliers the workload run gives 5,537 core cycles against the limit of 5,750 (*Caserta-SCU
+specification*, Multiplier schedule and throughput). This record covers synthesis only. The new slice's outline is
+derived from the netlist above, and the top floorplan has not yet been run around the new slice.
