@@ -9,8 +9,8 @@ job engine, the mask store, the network and register interfaces and the PLL.
 
 The ports, registers and protocols are specified in *Caserta-SCU interface*, and resets and crossings are described in
 detail in *Clocks, resets and crossings*. Every size below is derived from the kit's LEF and Liberty files and from
-the cell counts of synthesis at RTL freeze, 29,726 cells a slice and 44,718 in the top, where the requirements
-estimated 27,000 and 18,000. With four slices the cluster holds 163,584 standard cells at synthesis and 33 SRAMs,
+the cell counts of synthesis at RTL freeze, 29,726 cells a slice and 44,556 in the top, where the requirements
+estimated 27,000 and 18,000. With four slices the cluster holds 163,460 standard cells at synthesis and 33 SRAMs,
 against the requirements' estimate of about 126,000 cells. Latencies marked as estimates stay so until a run measures
 them, and figures that rest on the SRAMs' typical-only timing model are estimates in any case.
 
@@ -358,7 +358,7 @@ aspect of 1.18. These figures are derived from the floorplan script and the slic
 not yet been run with the two-multiplier slice.
 
 The spine's width is set by the PLL. The PLL is 30 um wide along its pin edge and 36 um tall, so with its 10 um halo it
-takes 50 x 56 um, and a 60 um spine leaves 5 um on either side. The top's 44,718 cells, 5,679 um2 at synthesis, fill
+takes 50 x 56 um, and a 60 um spine leaves 5 um on either side. The top's 44,556 cells, 5,675 um2 at synthesis, fill
 31% of the 18,300 um2 of spine left by the PLL and the mask store, so the spine is sized by the PLL and its buses and
 not by its cells.
 
@@ -760,8 +760,8 @@ outlines are those derived above.
      - 3,953 um2, or 4,242 um2 after the scan swap
      - 119.232 x 171.192 um die (20,412 um2), 117.936 x 170.100 um core, aspect 1.44
    * - scu_top
-     - 44,718 (49,889 at the first freeze)
-     - 5,679 um2, the slices aside
+     - 44,556 (49,889 at the first freeze)
+     - 5,675 um2, the slices aside
      - 302.832 x 357.696 um die (108,322 um2), slices 10.968 um apart, spine 60.048 um
 
 .. list-table::
@@ -784,7 +784,7 @@ outlines are those derived above.
    * - Synthesis ties each constant bit to a tie cell of its own (a flow change)
      - The slice's constant pt_data bits shared one tie cell and read as shorted ports in the top's LVS.
 
-The top's 44,718 cells are about 2.5 times the requirements' estimate of 18,000. Nothing is padded to reach a size
+The top's 44,556 cells are about 2.5 times the requirements' estimate of 18,000. Nothing is padded to reach a size
 and nothing is cut to meet the estimate, because every unit below serves the function. The flat synthesis keeps
 only the final-round multiplier as a module of its own (5,383 cells, 747 um2) and reports the other 39,335 cells
 (4,932 um2) together. The split by unit comes from a second synthesis of the same RTL in which every unit keeps its

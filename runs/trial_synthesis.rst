@@ -52,7 +52,10 @@ lines in ``build/scu_slice/synth_stat.txt`` and ``build/scu_top/synth_stat.txt``
     44718 5.68E+03 scu_top
      5383  747.415 scu_modmul$scu_top.u_final.u_multiplier
 
-Both counts were reproduced by the same targets run again on that RTL into separate output folders.
+Both counts were reproduced by the same targets run again on that RTL into separate output folders. The
+synthesis script then stopped recoding state machines and maps the FIFO memories to flops before flattening, so
+that every flop keeps its RTL name for sign-off's RTL comparison. ``make top-synth`` on commit b4179f1 reports
+44,556 cells and 5,675 um2 for the top; the slice's netlist is byte-identical.
 
 .. list-table::
    :header-rows: 1
@@ -71,11 +74,11 @@ Both counts were reproduced by the same targets run again on that RTL into separ
      -
    * - scu_top cells (slices as black boxes)
      - 49,889
-     - 44,718
+     - 44,556
      - 18,000
    * - scu_top cell area
      - 6,401 um2
-     - 5,679 um2
+     - 5,675 um2
      -
 
 The slice lost 5,984 cells, about one multiplier and its operand selection. It is still 10% over the estimate, and
