@@ -19,9 +19,12 @@ STATUS, CFG and PLL_CTRL.
 The model checks itself as a verifier would. For every job it also computes the value at 1 of each round polynomial
 and confirms that g_1(0) + g_1(1) equals the claimed sum over the hypercube of the masked function, that
 g_j(0) + g_j(1) = g_(j-1)(r_(j-1)) and that g_n(r_n) is the masked claim. The final evaluations are checked against a
-direct multilinear extension. tests/test_model.py holds hand-computed cases (one round with n = 1, two mask rounds with
-n = 2) and the rules above. Run it with ``python3 -m pytest tests/test_model.py``, or with ``python3
-tests/test_model.py`` where pytest is not installed.
+direct multilinear extension. The model also counts the core cycles that a slice spends on pairs at the
+specification's rates (slice_pair_cycles): with MULTIPLIERS = 2, 3 cycles a pair in round 1 and 7 in rounds 2 to
+n - 2, or 512*3 + 511*7 = 5,113 cycles at n = 12 (3,579 with three multipliers). tests/test_model.py holds
+hand-computed cases (one round with n = 1, two mask rounds with n = 2), the pair cycles and the rules above. Run
+it with ``python3 -m pytest tests/test_model.py``, or with ``python3 tests/test_model.py`` where pytest is not
+installed.
 
 Cases
 -----
@@ -30,7 +33,8 @@ tests/gen_cases.py runs the model and writes the testbench's inputs and expected
 ``$readmemh`` files. Each file starts with a comment line naming its generator and seeds. The seeds are fixed (2024 for
 the masks, 1000 plus the job index for each job), so you regenerate identical files with ``python3
 tests/gen_cases.py``. About 5% of all inputs are edge values (0, 1, p - 1, p, p + 1, 2^31, 2^32 - 1), and some
-challenges are p or 2^32 - 1, so reduction on entry is exercised.
+challenges are p or 2^32 - 1, so reduction on entry is exercised. The cases do not depend on MULTIPLIERS. After the
+change to two multipliers the generator was run again, and every file came out identical.
 
 .. list-table::
    :header-rows: 1
@@ -186,7 +190,8 @@ Runs
 
 Each run is selected with +test=NAME, and +seed=N changes the phases of the clocks, the stalls and the points at which
 resets and aborts strike. A run ends with BENCH PASS, or with BENCH FAIL lines and a count. Times are the simulator's
-wall time on the RTL (Verilator 5.046, one thread).
+wall time on the RTL (Verilator 5.046, one thread, with the options of sign-off's bench check), measured with the
+testbench of commit af9d0fb on the RTL of commit a6c5288.
 
 .. list-table::
    :header-rows: 1
@@ -199,25 +204,29 @@ wall time on the RTL (Verilator 5.046, one thread).
      - One repetition at n = 12 with no back-pressure, each challenge offered in the net_clk cycle after its round
        polynomial is taken. Prints FIGURE sumcheck_cycles (core cycles of 0.8889 ns from the acknowledgment of the
        START write to the last result beat) and FIGURE workload_start_ns and workload_end_ns for the power window.
+       It also prints each round's pairs a slice, their cycles at the schedule's rate and the core cycles to the
+       round polynomial (from the START acknowledgment for round 1, else from the edge that took the last
+       challenge), and fails a round 2 or later that takes fewer cycles than its pairs. Round 1 is not held to
+       its pairs, because the slices start before the START write is acknowledged.
      - Throughput, R1, R2
-     - 0.4 s
+     - 0.5 s
    * - +test=repetitions
      - Repetitions 5 to 7 refused with ERR_CONFIG (LOAD_MASK and START), the five masks loaded once in the order 2, 0,
        4, 1, 3, then five repetitions at n = 8, two at n = 12 and one at n = 4, tables reloaded for each
      - R2, R3
-     - 1.0 s
+     - 1.1 s
    * - +test=backpressure +seed=1, +seed=2
      - A job at n = 8 with random stalls, then one at n = 5 with tr_poly_ready low for 700 cycles and rs_ready low for
        the whole job and 2,500 cycles more, then one at n = 7 with long gaps and late challenges
      - Back-pressure row of Cases where requests meet
-     - 0.5 s each
+     - 0.7 s each
    * - +test=reset_alone +seed=1, +seed=2
      - core_rst_n, net_rst_n and reg_rst_n, each alone, once in mid-load (a beat held) and once mid-round (a challenge
        offered after it), each followed by a STATUS read in the first reg_clk cycle after the reset, recovery and a
        full job. Then reg_rst_n alone at its minimum length during a table load with a held beat, which must leave
        ABORTED set, and a full job.
      - Resets, R4, R5, R12
-     - 0.5 s each
+     - 0.6 and 0.7 s
    * - +test=reset_minimum +seed=1, +seed=2
      - Six random sets of causes (core_rst_n, net_rst_n, reg_rst_n, LOCK loss) at their minimum lengths, together or
        staggered, at a random point of a load or job. Then each of the three resets in every reg_clk cycle of a CTRL
@@ -225,20 +234,20 @@ wall time on the RTL (Verilator 5.046, one thread).
        results (the two seeds take alternate cycles, each with a random phase). Then core_rst_n with a result beat
        stalled, and in every third cycle after the last challenge. Two full jobs end the run.
      - Resets, R5, R11
-     - 3.3 s each
+     - 5.5 and 5.3 s
    * - +test=abort
      - ABORT mid-load (a beat held), START refused after it, ABORT mid-round, two full jobs. Then ABORT with a round
        polynomial offered: it must stay offered, CLEAR is refused until it is taken, its answer is not taken, and the
        next job's first challenge works.
      - Abort, R4, R9
-     - 0.5 s
+     - 0.7 s
    * - +test=pll_loss
      - PLL_CTRL write refused during a job. PLL disabled while idle, with CTRL writes (CLEAR, LOAD_MASK, START, ABORT)
        completing with ERR_DOWN and CFG, ID and STATUS working, ERR_DOWN held until CLEAR. FBDIV 0 (never locks) and
        FBDIV 8 with a full job at 1 GHz. LOCK loss mid-round, a LOCK drop of 1.5 ns while idle, and a LOCK loss in
        each of the first eight reg_clk cycles of a CTRL write, each completed within 24 cycles.
      - R5, R10
-     - 0.5 s
+     - 0.6 s
    * - +test=conflicts
      - Every row of Cases where requests meet: the register map, undefined command codes, ABORT while idle,
        configuration ahead of state, load beats with no load command (kept and used as the first beat of the next
@@ -246,14 +255,14 @@ wall time on the RTL (Verilator 5.046, one thread).
        a mask, an early challenge, a missing challenge (WAITING), a second challenge for the same round, CLEAR refused
        with a result beat offered, an unchanged PLL_CTRL write, and ABORT together with core_rst_n
      - Cases where requests meet, R9
-     - 0.3 s
+     - 0.4 s
    * - +test=abort_timing
      - An unaborted job at n = 6 gives the time of each round polynomial's offer after the START access. Then 18
        jobs are hit by a net_rst_n of 4 ns, 10 to 15 ns (in 1 ns steps) before round 2, 3 or 4 is offered, and 12 by
        ABORT, 12 to 24 ns (in reg_clk steps) before the same rounds. Each is recovered, the next job is checked from
        its first round, and two full jobs end the run.
      - Abort (no beat of an aborted job reaches a later one)
-     - 0.8 s
+     - 0.9 s
 
 Building and running
 --------------------
@@ -266,10 +275,48 @@ verilog/stdcell folder), and tb/scu_top_tb.sv. Build products go under build/ben
 relative to the working directory, so you run it from the project's root, for example ``build/bench/rtl/obj/Vscu_top_tb
 +test=abort``. A +period_ns argument is accepted and ignored, since the testbench keeps the specified clock periods.
 
-The twelve runs take about 11 s of simulation together, well under the 40 s allowed (rtl_simulation_s of sign-off's
-bench check). With -j 4 the whole check took 28.5 s and 33.3 s in two runs, of which the runs themselves took 3.2 s
-and 3.8 s and the rest went to setup and the build. The earlier testbench with eleven runs took 31.0 s at the same
-time. The two +test=reset_minimum runs are listed first in bench.plusargs, so that the longest runs start first.
+With two multipliers the twelve runs took 10.9 s of simulation together in the top's sign-off run named under
+Coverage (rtl_simulation_s), under the 40 s allowed, and 12.3 s at the slice with the slice testbench's two runs. In the sign-off runs named under Coverage, with -j 2, the bench check
+took 112 s at the top and 161 s at the slice, most of it in the build. The two +test=reset_minimum runs are listed
+first in bench.plusargs, so that the longest runs start first.
+
+Slice testbench
+---------------
+
+tb/unit/scu_slice_tb.sv drives one scu_slice (instance dut) at its own ports on core_clk. It loads four random tables
+into bank 0, a quarter of the entries being 0, 1, p - 2 or p - 1, and runs the slice's part of a job at n = 5, 12 and
+4: ROUND_FIRST, ROUND_NEXT with a random challenge for rounds 2 to n - 2, and FOLD_LAST. Every pt_data is compared
+with the testbench's own reference (the round sums at 0, 2 and 3, or the four folded entries with pt_final set), and a
+result without a command fails. Idle gaps of random length separate the beats and the commands, a command with rc_op
+3 (no operation) goes ahead of a quarter of the rounds, and while ld_valid or rc_valid is low, the fields that it
+qualifies (ld_table, ld_addr, ld_data, rc_op, rc_log_size and rc_challenge) take random values.
+
+From the round lengths at n = 12 and n = 5 the testbench derives the cycles a pair, and it fails unless they are the
+specification's (3 in round 1 and 7 later with two multipliers, 2 and 5 with three) and every round is a whole number
+of pair periods. It also checks the schedule functions of the slice package for both settings: no multiplier takes
+two operations in one cycle of the period, every operation finds its operands in their registers, and every token tap
+lies on the token line.
+
+You run it with ``tb/unit/run_slice.sh 2`` or ``tb/unit/run_slice.sh 3`` (the multipliers, 3 when left out) and
++seed=N. Sign-off runs it at the slice level as an extra bench ([[extra_bench]] in signoff/scu_slice.toml, +seed=1 and
++seed=2), built with SLICE_DEFAULT, which instantiates the slice without its parameter because sign-off's mutated slice
+has none. An extra bench counts for the coverage and mutants checks, but not at a release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (commit 41d5790)
+     - Cycles a pair, round 1 and later
+     - rc_valid to pt_valid, one-pair round and last fold
+     - Result
+   * - ``tb/unit/run_slice.sh 2``, +seed=1 to 3
+     - 3 and 7
+     - 28 and 18 cycles
+     - pass
+   * - ``tb/unit/run_slice.sh 3``, +seed=1 to 3
+     - 2 and 5
+     - 26 and 17 cycles
+     - pass
 
 Figures
 -------
@@ -282,9 +329,15 @@ Figures
      - Value on the RTL
      - Limit
    * - sumcheck_cycles
-     - +test=workload
-     - 4,002 core cycles
-     - 4,200 (Throughput)
+     - +test=workload in the bench check of ``signoff run signoff/scu_top.toml --only
+       lock,design,bench,coverage,mutants`` on commit 41d5790
+     - 5,537 core cycles
+     - 5,750 with two multipliers (Throughput)
+
+Of the 5,537 cycles, 5,113 are the slices' pairs. Rounds 2 to 10 each take 31.7 to 32.7 core cycles more than their
+pairs (round 2, the longest, 1,824.7 for 1,792), and rounds 11 and 12, in the top, take 49.5 and 37.1 cycles, as the
+same run prints them. With three multipliers (a local build with MULTIPLIERS = 3 in a copy of the package) the
+same run gave 4,002 cycles, as before the change.
 
 Open misses
 -----------
@@ -313,75 +366,181 @@ that a timed abort in +test=abort_timing falls after the job's first round polyn
 60 ns earlier. tests/test_model.py includes a transcript with one wrong value, which the model's verifier check
 rejects.
 
+The round check of +test=workload failed in rounds 2 to 5 (for example round 2 in 1,312.9 core cycles against 1,792
+cycles of pairs) when the testbench, with its rates fixed at two multipliers, ran a slice built with three. The slice
+testbench's pair-rate check failed (3 and 7 cycles a pair measured, 2 and 5 expected) when a copy with the
+three-multiplier rates ran the two-multiplier slice. Both bad cases were local builds under build/, from copies of the
+package and the testbenches.
+
 Coverage
 --------
 
-Sign-off's coverage check needs 90% of the RTL's lines and branches. With the twelve runs the top reaches 98.5% of
-its lines (1,240 of 1,259) and 98.4% of its branches (629 of 639), and the slice 100% of its lines (220) and 98.8% of
-its branches (84 of 85), from the runs of ``signoff run`` after RTL freeze. The one slice branch left is the clock
-mux's ref_clk side, which only the shift mode takes. CI runs the coverage check at both levels on every landing.
-
-Mutants
--------
-
-With all twelve runs, sign-off's coverage and mutants checks pass at the top (scu_top) and at the slice (scu_slice,
-through this testbench), with the survivors below (runs of ``signoff run --only coverage,mutants`` after the abort fix
-above). Each survivor was compared with the original in sign-off's mutant build: every handshake on the streams and
-every register acknowledgment, with its time, is identical in all runs, except for the clock mux. None can be caught by a test of the ports, for the reasons given.
+Sign-off's coverage check needs 90% of the RTL's lines and branches. The figures below come from ``signoff run
+signoff/NAME.toml --only lock,design,bench,coverage,mutants`` at both levels on commit 41d5790 (RTL of commit
+a6c5288). The slice is covered by the twelve runs of the top testbench, through its four copies, and by the two runs
+of the slice testbench.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
+     - Lines
+     - Branches
+     - Not reached
+   * - scu_top
+     - 98.8% (1,252 of 1,267)
+     - 98.6% (638 of 647)
+     - the clock mux's ref_clk side and the test-mode reset of scu_core_reset_sync, which only shift mode takes, the
+       default arms of five case statements that no input reaches, a command started while the core's previous
+       acknowledge is still seen (scu_reg_if, line 137), and a PLL_CTRL write whose core request meets CORE_DOWN
+       (line 211)
+   * - scu_slice
+     - 100% (232 of 232)
+     - 98.9% (93 of 94)
+     - the clock mux's ref_clk side
+
+The slice's figures are the same with the top testbench alone, which is what counts at a release, and the runs of
+commit 976caeb, before the slice testbench was added, gave the same figures at both levels. CI runs the coverage check
+at both levels on every landing.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic at each level, and a survivor is a mutant
+that every run passes. The draw depends on the RTL only, so the runs before and after the tests of this section
+judge the same mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Before (commit 976caeb)
+     - After (commit 41d5790)
+     - Bar
+   * - scu_top
+     - all
+     - 27 of 30
+     - 27 of 30
+     - 26 of 30 (85%)
+   * - scu_top
+     - control
+     - 19 of 20
+     - 19 of 20
+     - 14 of 20 (70%)
+   * - scu_slice
+     - all
+     - 27 of 30
+     - 28 of 30
+     - 26 of 30
+   * - scu_slice
+     - control
+     - 15 of 20
+     - 15 of 20
+     - 14 of 20
+
+The before runs were made on an export of commit 976caeb with ``--only design,bench,coverage,mutants``, and the
+after runs are those named under Coverage. Both have the RTL of commit a6c5288. Every survivor of the before runs
+was read against the RTL. One was killed by the slice testbench, which changes rc_challenge while rc_valid is low.
+Nine are equivalent, which means that the mutated design gives the same value at every port in every cycle, from the
+first reset on, for every input that the specification allows. Two of these (slice 91 and 105) rest on the order of
+loads and rounds that the engine keeps, and the slice has no specified result for inputs that break it. Two stay as
+weaknesses. The numbers are those of mutants.csv, the same in both runs. Every run passes with each equivalent mutant
+in place, as the mutants checks show, which supports the reasons below but does not replace them.
+
+Positions below count core cycles along a pair's token line (position k is the cycle in which the pair's token is at
+tap k, LEAD plus the offset of scu_slice_pkg), with two multipliers. A register that loads at position k holds the new
+value from position k + 1. A multiplier takes its operands at position issue + 4, and the fold unit takes a word's
+entries at position issue + 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, number
      - Mutant
-     - Why no port test can catch it
-   * - top
-     - scu_engine, ``!net_reset_seen`` inverted in the network reset edge
-     - The abort from a network reset reaches the engine one core cycle later, and repeats while ABORTED is already
-       set. A sweep of net_rst_n over a START write in 0.25 ns steps moves the boundary between "START refused with
-       ERR_STATE" and "START accepted, then aborted" by 1 ns, exactly as a later net_rst_n would. The specification
-       fixes no latency from net_rst_n to the abort, so both outcomes are correct.
-   * - top
-     - scu_link_transcript, ``!core_aborted`` stuck at 1 in the round polynomial ready
-     - A push needs the round sum unit's total and term flags. The abort or reset that sets ABORTED clears them in the
-       same cycle, and the mask term is not formed again before a START, which ABORTED refuses. So no push is ever
-       made while ABORTED is set.
-   * - top
-     - scu_clock_mux, clk0 inverted
-     - The core clock is shifted by half a period against ref_clk. Every path between the core and the ports crosses
-       asynchronously, so the mutant behaves as a PLL of the opposite phase. Port events move in time, and no rule of
-       the specification depends on that phase.
-   * - top
-     - scu_extend, eq's f(2) in slice 0 loaded in every cycle
-     - f(2) of eq is read 3 cycles after its load in a round 2 to n pair (2 in a round 1 pair). The folded eq values
-       stay those of the same pair until the end of the cycle before the read, where the mutant's last load takes
-       them, so both registers hold the same value when it is read.
-   * - slice
-     - ``rc_valid`` stuck at 1 as the load enable of the slice's challenge register
-     - The engine changes a slice's challenge only together with its command valid, except at a core reset, after
-       which START reloads it before any fold uses it.
-   * - slice
-     - datapath clock gate enable stuck at 1
-     - Registers on the gated clock load under the command tokens, which are zero while idle, or in every cycle from
-       values that are loaded again after a command starts and before they are used.
-   * - slice
-     - bit 7 of the second bank's address stuck at 1
-     - The second bank of a table holds at most 128 words (256 at n = 12, folded once), so every read and write of it
-       moves to the upper half alike.
-   * - slice
-     - bit 2 of the next-round phase increment inverted
-     - The phase then counts 0, 5, 2, 7, 4, 0, which keeps the period of 5 cycles and the launch at phase 0.
-   * - slice
-     - ``load_table`` compare stuck at 1 in the first bank's enable
-     - The first bank of a table is read while another table loads. Its word is replaced by the round's own reads
-       before the first use.
-   * - slice
-     - ``!token_odd`` stuck at 1 in the write of a lone last pair
-     - After an odd last pair, one more word is written just beyond the round's output, which no later round reads.
-   * - slice
-     - enable inverted in the read register load of C's second bank
-     - The word reaches the bank register two cycles after the read instead of one. It is first used five cycles
-       after the read, before the next pair's word arrives.
+     - Verdict and reason
+   * - slice, 22
+     - ``rc_valid`` stuck at 1 as the load enable of rc_op_q, rc_log_size_q and rc_challenge_q
+     - Killed by the slice testbench (+seed=1), whose round 2 at n = 5 then folds with the value that rc_challenge
+       took after the command. At the top the engine changes a slice's rc_challenge only together with rc_valid, or
+       at a reset of the slice, so the top testbench cannot show it.
+   * - top, 25
+     - scu_link_transcript, ``!core_aborted`` stuck at 1 in core_poly_ready
+     - Equivalent. A push needs total_valid of scu_sum, which is cleared at every edge at which unit_clear (reset,
+       abort_now or aborted) is high. ABORTED is set only at an edge at which reset or abort_now is high, which clears
+       total_valid too, and while it stays set unit_clear keeps total_valid clear. So core_poly_push is 0 in every
+       cycle in which core_aborted is 1, and the FIFO's write enable is unchanged.
+   * - top, 108
+     - scu_extend of u_slice0, value_two of eq loaded in every cycle (``token_next[15]`` stuck at 1)
+     - Equivalent. The mutant's value_two is f(2) of the entries that folded held one cycle earlier. In rounds 2 and
+       later eq's entries load at positions 12 and 14, so both belong to the pair from 15 to 19 and the mutant's f(2)
+       is right from 16 to 20. It is read at 16 (for f(3)) and at 18 (the product with eq(2)). In round 1 the entries
+       load at 7, the mutant's f(2) is right from 9 to 11, exactly as the original's, and it is read at 9 and 11.
+       The last fold does not read it.
+   * - slice, 9
+     - the datapath clock gate's enable stuck at 1
+     - Equivalent. The gate is open in every cycle of a command or a load (busy, rc_valid_q or ld_valid_q), so the
+       mutant adds edges only in the other cycles. In those no token is at a tap (a command ends when its last token
+       reaches the last tap, and round 1's earlier tokens beyond position 16 reach no tap), no bank is enabled and no
+       accumulator is cleared. The registers that load under a tap (base, folded, value_two, value_three, held) and
+       the banks therefore keep their contents, and the accumulators add zero. The other gated registers load at
+       every edge: the operand, entry and base selects, high, low, base_chosen, difference, remainder, the
+       accumulate strobe, read_pending and the multiplier pipelines. At the edge that accepts a command every select
+       loads 0 in both designs, so every multiplier operand is 0, and five edges later these registers are equal in
+       both. The first select is high at position 5 of the first pair, seven cycles after the acceptance.
+       read_pending can differ only at the accepting edge, where it reloads read_data with the bank's unchanged
+       output, which the mutant has already loaded.
+   * - slice, 16
+     - bit 7 of the address of C's second bank stuck at 1
+     - Equivalent. The second bank of a table holds at most 128 words (round 2 at n = 12 writes 128), and it is
+       enabled only for those writes and the next round's reads of them, since loads go to the first bank. Bit 7 is
+       therefore 0 at every access of the original, and the mutant moves every access to word a + 128 alike. Every
+       word read from the bank was written earlier in the same job. Sign-off sets aside a bit inverted at every
+       access by rule, and a bit that is always 0 stuck at 1 is that case.
+   * - slice, 90
+     - bit 2 of the phase increment of rounds 2 and later inverted
+     - Equivalent. The phase then counts 0, 5, 2, 7, 4, 1, 6, 0, which keeps the period of 7 cycles. It is read only
+       as phase == 0 to launch a pair, and it restarts at 0 with every command.
+   * - slice, 91
+     - ``load_table`` compare stuck at 1 in the enable of B's first bank
+     - Equivalent for every input that the specification allows. While another table loads, the first bank of B is
+       read at the load address, which changes only the bank's output and read register. Every round reads each word before it
+       uses it, so the extra reads are never used. The engine sends load beats only while no command runs in the
+       slices. A load during a round has no specified result, because the bank address then follows ld_addr in the
+       original too.
+   * - slice, 100
+     - value_three of A or of B (they share the tap) loaded in every cycle (``token_first[6]`` stuck at 1)
+     - Equivalent. The mutant's value_three is formed from value_two and folded entry 1 of one cycle earlier. In
+       round 1 entry 1 loads at 4 and f(2) at 5, so the mutant's f(3) is right at 7 and 8, and it is read at 7. In
+       later rounds entry 1 loads at 11 and f(2) at 12, so it is right from 14 to 19, and it is read at 15. The last
+       fold does not read it.
+   * - slice, 105
+     - ``!token_odd`` stuck at 1 in the write of a lone last pair (eq or C)
+     - Equivalent for every input that the specification allows. In a round of P pairs (P >= 2) the last pair is
+       odd, and the mutant writes one more word at address P/2 of the bank that the round writes, just beyond its
+       output. The next round reads only words 0 to P/2 - 1 of that bank, and each later round that reads the bank
+       reads fewer words than the earlier ones wrote. Round 1 reads the first bank only after a load, because the
+       specification requires a load before every START (Memories), and a START without one is refused.
+   * - slice, 110
+     - read_pending of C's second bank set by the enable inverted
+     - Equivalent. A read of the bank then reaches read_data one edge later, at position 4 of its pair instead of
+       3, and it stays until the next pair's word replaces it at 11, since that bank sees no other access in a round
+       that reads it. C's word is used at 6 (base capture) and at 7 and 8 (fold entries). Round 1 does not read the
+       second bank, and the last fold uses the same positions.
+   * - top, 7
+     - scu_engine, ``!net_reset_seen`` inverted in net_reset_rise
+     - Weakness, not equivalent. The abort for a network reset then comes one core cycle after the network side's
+       flush request reaches the engine instead of in that cycle, and repeats while the request is seen, which lasts
+       many cycles because the network side holds it through its flush. A command that reaches the engine in that
+       cycle is accepted and aborted a cycle later instead of refused with ERR_STATE. The specification gives no
+       latency in core cycles from net_rst_n to the abort, so both outcomes are correct, and no test of the ports can
+       tell them apart.
+   * - top, 26
+     - scu_clock_mux, ``clk0`` inverted
+     - Weakness, not equivalent. In func mode core_clk becomes the inverse of the PLL output, which moves the core by
+       half a period. Every path between the core and the ports crosses asynchronously, so the mutant behaves as a
+       PLL of the opposite phase, and no rule of the specification depends on that phase. Port events move in time
+       only. In shift mode clk1 is selected and the mutant has no effect.
 
 What is not covered
 -------------------
@@ -407,8 +566,11 @@ What is not covered
   to 4 of one job at n = 6, with every challenge returned at once. The windows were chosen where the abort meets the
   end of a round in the slices on this RTL. Round 1, the rounds of the final unit, other n and late challenges are not
   swept, and an ABORT reaches only two of every nine core cycles for a given reg_clk phase.
-* These runs have been run on the RTL, and sign-off's mutants check has been run with them at both levels. Gate-level
-  runs and coverage belong to sign-off and have not been run with this testbench.
+* These runs have been run on the RTL, and sign-off's coverage and mutants checks have been run with them at both
+  levels. Gate-level runs belong to sign-off's gatesim check and are not reported here.
+* The slice testbench loads the tables only while the slice is idle and loads them again before every ROUND_FIRST,
+  as the engine does. A load during a round, or a round on tables that an earlier job has folded, has no specified
+  result and is not run.
 
 Layout rule checks
 ------------------
