@@ -2,7 +2,7 @@
 # Build and run the slice unit bench with Verilator.
 # Usage: tb/unit/run_slice.sh [MULTIPLIERS] [plusargs...]   (from the repository root)
 set -e
-multipliers=${1:-3}
+multipliers=${1:-2}
 [ $# -gt 0 ] && shift
 out=build/slice_rtl/bench_$multipliers
 mkdir -p "$out"
