@@ -163,8 +163,11 @@ top-synth:
 	$(RUN) $(TOP)/synth.stamp $(TOP_SYNTH_RTL) views/scu_pll_SS.lib flow/synth.tcl -- yosys -c flow/synth.tcl
 	grep -E "cells$$" $(TOP)/synth_stat.txt | tail -1 | awk '{print "synth: scu_top has " $$1 " cells"}'
 
+# The slice's views are inputs of every top stage, since placement is timed against them
+SLICE_VIEWS := $(SLICE)/scu_slice.lef $(SLICE)/scu_slice_SS.lib $(SLICE)/scu_slice_TT.lib $(SLICE)/scu_slice_FF.lib
+
 top-floorplan: top-synth slice-views
-	$(TOP_ENV) $(RUN) $(TOP)/floorplan.stamp $(TOP)/synth.v $(SLICE)/scu_slice.lef $(LIBRARIES) flow/scan.tcl flow/top_floorplan.tcl \
+	$(TOP_ENV) $(RUN) $(TOP)/floorplan.stamp $(TOP)/synth.v $(SLICE_VIEWS) $(LIBRARIES) flow/scan.tcl flow/top_floorplan.tcl \
 	    constraints/scu_top.sdc views/scu_pll.lef -- $(OPENROAD_TOP) flow/top_floorplan.tcl
 	grep "^floorplan:" $(TOP)/floorplan.log
 
@@ -173,16 +176,15 @@ top-pdn: top-floorplan
 
 top-global-place: top-pdn
 	$(TOP_ENV) PLACE_DENSITY=0.60 SCAN_CHAINS="core {8 9} net 10 reg 11" \
-	$(RUN) $(TOP)/global_place.stamp $(TOP)/pdn.odb $(LIBRARIES) flow/scan.tcl flow/global_place.tcl constraints/scu_top.sdc -- \
+	$(RUN) $(TOP)/global_place.stamp $(TOP)/pdn.odb $(SLICE_VIEWS) $(LIBRARIES) flow/scan.tcl flow/global_place.tcl constraints/scu_top.sdc -- \
 	    $(OPENROAD_TOP) flow/global_place.tcl
 	grep "^scan:" $(TOP)/global_place.log
 
 top-place: top-global-place
-	$(TOP_ENV) $(RUN) $(TOP)/place.stamp $(TOP)/global_place.odb $(LIBRARIES) flow/place.tcl constraints/scu_top.sdc -- \
+	$(TOP_ENV) $(RUN) $(TOP)/place.stamp $(TOP)/global_place.odb $(SLICE_VIEWS) $(LIBRARIES) flow/place.tcl constraints/scu_top.sdc -- \
 	    $(OPENROAD_TOP) flow/place.tcl
 	grep "^place:" $(TOP)/place.log
 
-SLICE_VIEWS := $(SLICE)/scu_slice.lef $(SLICE)/scu_slice_SS.lib $(SLICE)/scu_slice_TT.lib $(SLICE)/scu_slice_FF.lib
 
 top-cts: top-place
 	$(TOP_ENV) CORNERS="SS FF" HOLD_MARGIN=5 $(RUN) $(TOP)/cts.stamp $(TOP)/place.odb $(SLICE_VIEWS) $(LIBRARIES) flow/top_cts.tcl \

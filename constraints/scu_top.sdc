@@ -59,8 +59,16 @@ if {$mode eq "func"} {
 }
 
 # Drivers and loads
+# The timing models are written without a driving cell, because write_timing_model would count it into every arc.
 set_load 10 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+if {!([info exists sdc_views] && $sdc_views)} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+
+# Slew into the slices
+# The slices' timing models carry no transition limit on their pins, so the kit's limit is set on the whole
+# design, and repair buffers the long nets into the slices too.
+set_max_transition 320 [current_design]
 
 # Derates
 set_timing_derate -early 0.95
@@ -68,6 +76,9 @@ set_timing_derate -late 1.05
 # Derate the mask SRAM by 10%, since it has a typical view only.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
+# Derate the slices' arcs by 7% for hold. A slice's timing model keeps only the latest clock-to-output of each
+# pin, which flat timing read 7% above the earliest (254 against 237 ps at FF on pt_data into u_final).
+set_timing_derate -early 0.93 -cell_delay [get_lib_cells */scu_slice]
 
 # Port budgets
 source /opt/signoff/sdc.tcl

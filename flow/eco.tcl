@@ -47,12 +47,83 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# Keep repair to the cells that synthesis maps to
+# Without the list, slew repair strung hold buffers (HB1xp67, 190 ps each) along long wires.
+set weak_cells [get_lib_cells {*/*xp*_ASAP7_* */*x1p*_ASAP7_*}]
+set_dont_use $weak_cells
+
 # Repair test_mode's net too, which repair skips while case analysis holds it
+# Slew is repaired with a 20% margin, because repair's own estimate of a long net read 7% under the extracted
+# slew and left it over the limit.
 set held [get_ports -quiet test_mode]
 unset_case_analysis $held
-repair_design -slew_margin 5 -cap_margin 5
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 $held
+
+# Buffer each net whose extracted slew repair still leaves over the limit
+# Repair judges such a net by its own estimate, which can read well under the routed wire, so the buffer is
+# placed at the driver and takes every load.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set buffered {}
+foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [get_full_name $net] in $buffered} continue
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set db_driver [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {$db_driver eq "NULL"} continue
+    set index [llength $buffered]
+    lassign [$db_driver getLocation] x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco${round}_slew_$index -net_name eco${round}_slew_net_$index
+    lappend buffered [get_full_name $net]
+}
+puts "eco: round $round buffered [llength $buffered] nets over the slew limit after repair"
+# Clock the launch flops of the worst setup paths one tree level earlier
+# Operand paths into the multipliers stay short even after repair. A launch flop whose own inputs have slack to
+# spare moves from its leaf net to the net above the leaf buffer, which clocks it about one buffer earlier.
+set launches {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    set flop [get_cells -quiet -of_objects [get_property $path_end startpoint]]
+    if {$flop ne "" && [get_full_name $flop] ni $launches} {
+        lappend launches [get_full_name $flop]
+    }
+}
+set early {}
+foreach name $launches {
+    set flop [get_cells $name]
+    set spare 1
+    foreach input {D SI} {
+        set pin [get_pins -quiet $name/$input]
+        if {$pin ne "" && [get_property $pin slack_max] < 60.0} {
+            set spare 0
+        }
+    }
+    if {!$spare} continue
+    set clock_pin [[sta::sta_to_db_inst $flop] findITerm CLK]
+    if {$clock_pin eq "NULL"} continue
+    set leaf [$clock_pin getNet]
+    set leaf_driver ""
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set leaf_driver [$iterm getInst]
+        }
+    }
+    if {$leaf_driver eq "" || ![string match "clkbuf*" [$leaf_driver getName]]} continue
+    set parent [[$leaf_driver findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    lappend early $name
+}
+puts "eco: round $round clocks [llength $early] launch flops one level earlier: [join $early {, }]"
 repair_timing -setup -setup_margin 2 -repair_tns 100
+# Let hold repair use the delay buffers again
+unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 2 -max_buffer_percent 5
 
 # Legalize the new and resized cells around the rest

@@ -16,6 +16,11 @@ if {[info exists ::env(FINAL)]} {
     write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out/final.v
 }
 
+# Stop here when the last round's extraction already stands for the final database
+if {[info exists ::env(NO_EXTRACT)]} {
+    exit
+}
+
 # Extract and time at both corners
 extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
 write_spef $out/$name.spef

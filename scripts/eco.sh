@@ -2,15 +2,15 @@
 # Timing ECO in rounds on a routed level
 # Usage: scripts/eco.sh OPENROAD_COMMAND...  (OUT, SDC, CORNERS and the level's views in the environment)
 # Each round extracts the last database in a session of its own, then repairs and routes incrementally in the
-# next. Up to two rounds run; the last database is the final one.
+# next. Up to three rounds run; the last database is the final one.
 set -eo pipefail
 openroad_command=("$@")
 input=route
-for round in 1 2 3; do
+for round in 1 2 3 4; do
     echo "eco: extracting $input"
     ECO_INPUT=$input "${openroad_command[@]}" flow/extract.tcl
     misses=$(cat "$OUT/$input.misses")
-    if [ "$misses" = 0 ] || [ $round = 3 ]; then
+    if [ "$misses" = 0 ] || [ $round = 4 ]; then
         break
     fi
     echo "eco: round $round on $input"
@@ -20,4 +20,7 @@ done
 
 echo "eco: writing the final files from $input"
 cp "$OUT/$input.odb" "$OUT/final.odb"
-ECO_INPUT=final FINAL=1 "${openroad_command[@]}" flow/extract.tcl
+cp "$OUT/$input.spef" "$OUT/final.spef"
+cp "$OUT/${input}_timing.rpt" "$OUT/final_timing.rpt"
+cp "$OUT/$input.misses" "$OUT/final.misses"
+ECO_INPUT=final FINAL=1 NO_EXTRACT=1 "${openroad_command[@]}" flow/extract.tcl
