@@ -30,11 +30,8 @@ puts "cts: [expr {[llength $macro_clocks] / 2}] macro clock pins taken off the t
 clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} -root_buf BUFx12_ASAP7_75t_SL \
     -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -repair_clock_nets -apply_ndr none -balance_levels
 
-# Give each SRAM pair a clock leaf of its own
-# Hung on a register leaf, the SRAMs' 25 fF clock pins slowed the edges at that leaf's registers. Each pair's
-# buffer is driven from the net above the nearest register leaf, so the SRAMs sit at the registers' depth.
+# Walk up through clock buffers to the net the tree was built on
 proc net_root {net} {
-    # Walk up through clock buffers to the net the tree was built on
     while 1 {
         set driver ""
         foreach iterm [$net getITerms] {
@@ -49,6 +46,57 @@ proc net_root {net} {
         set net [$input getNet]
     }
 }
+
+# Move each register that the clustering left far from its leaf buffer to the nearest leaf
+# Leaves of up to 40 um left registers up to 64 um from their buffer (45 um in the slice), whose long clock wire
+# broke the 60 ps slew limit at TT.
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match "clkbuf*" [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set drives_buffer 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match "clkbuf*" [[$iterm getInst] getName]]} {
+            set drives_buffer 1
+        }
+    }
+    if {!$drives_buffer} {
+        lappend leaves $inst [[net_root $net] getName]
+    }
+}
+set moved 0
+foreach {buffer root} $leaves {
+    set net [[$buffer findITerm Y] getNet]
+    lassign [$buffer getLocation] bx by
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+        lassign [[$iterm getInst] getLocation] x y
+        set distance [expr {abs($x - $bx) + abs($y - $by)}]
+        if {$distance <= [ord::microns_to_dbu 25.0]} continue
+        set best ""
+        set best_distance $distance
+        foreach {other other_root} $leaves {
+            if {$other_root ne $root} continue
+            lassign [$other getLocation] ox oy
+            set other_distance [expr {abs($x - $ox) + abs($y - $oy)}]
+            if {$other_distance < $best_distance} {
+                set best $other
+                set best_distance $other_distance
+            }
+        }
+        if {$best eq "" || $best_distance > $distance - [ord::microns_to_dbu 10.0]} continue
+        $iterm disconnect
+        $iterm connect [[$best findITerm Y] getNet]
+        incr moved
+    }
+}
+puts "cts: $moved registers moved to a nearer leaf"
+detailed_placement
+
+# Give each SRAM pair a clock leaf of its own
+# Hung on a register leaf, the SRAMs' 25 fF clock pins slowed the edges at that leaf's registers. Each pair's
+# buffer is driven from the net above the nearest register leaf, so the SRAMs sit at the registers' depth.
 set pairs [dict create]
 foreach {iterm net_name} $macro_clocks {
     set key [regsub {_[0-9]+$} [regsub {\.u_macro$} [[$iterm getInst] getName] ""] ""]

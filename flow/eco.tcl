@@ -153,6 +153,21 @@ dict for {name pins} $after {
     }
     incr changed
 }
+# Remove the wires of nets whose pins the router found without access in an earlier try of this round
+if {[info exists ::env(ECO_REROUTE)] && [file exists $::env(ECO_REROUTE)]} {
+    set file [open $::env(ECO_REROUTE)]
+    foreach pin [split [string trim [read $file]] "\n"] {
+        set divider [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$divider - 1}]]]
+        set iterm [$inst findITerm [string range $pin [expr {$divider + 1}] end]]
+        set net [$iterm getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr changed
+        }
+    }
+    close $file
+}
 puts "eco: round $round added [expr {[llength [$block getInsts]] - [dict size $masters]}] cells, $changed nets to route again"
 global_route -end_incremental -congestion_report_file $out/eco_congestion_$round.rpt
 

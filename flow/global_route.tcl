@@ -8,11 +8,14 @@ read_sdc $::env(SDC)
 set_max_fanout 32 [current_design]
 
 # Route signals from M2 and clocks from M4, up to the level's top layer
-# A quarter of each layer's tracks is held back for the detailed router.
+# A quarter of each layer's tracks is held back for the detailed router. The most critical tenth of the nets are
+# routed first and kept on the low-resistance layers: without that, a multiplier's operand net ran 115 um on M2 and
+# M3 and took 99 ps of wire delay at SS.
 set top_layer $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
-global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -verbose
+set route_options {-congestion_iterations 50 -critical_nets_percentage 10 -resistance_aware}
+global_route {*}$route_options -congestion_report_file $out/congestion.rpt -verbose
 
 # Repair on global-route parasitics
 estimate_parasitics -global_routing
@@ -22,11 +25,11 @@ puts [format "global_route: before repair, setup %.1f ps, hold %.1f ps" [expr {1
 # Each round routes the whole design again: incremental routing stopped with GRT-0228 (an edge usage of 65,521
 # beside an SRAM) during hold repair.
 foreach round {1 2} {
-    repair_design -slew_margin 10 -cap_margin 10
+    repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 60
     repair_timing -setup -setup_margin 5 -repair_tns 100
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
     detailed_placement
-    global_route -congestion_iterations 50 -congestion_report_file $out/congestion_repair_$round.rpt
+    global_route {*}$route_options -congestion_report_file $out/congestion_repair_$round.rpt
     estimate_parasitics -global_routing
     puts [format "global_route: after repair round %d, setup %.1f ps, hold %.1f ps" $round \
         [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]

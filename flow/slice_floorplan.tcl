@@ -13,8 +13,9 @@ source flow/scan.tcl
 swap_scan_flops
 
 # Size the outline
-# Two rows of standing SRAMs set the height. The width gives the standard cells, after 8% of repair and
-# clock-tree growth, 52% of the area beside the SRAMs.
+# Two rows of standing SRAMs set the height. The width gives the standard cells, after 13% of growth, 52% of the
+# area beside the SRAMs. The routed two-multiplier slice grew 8.6% from the scan netlist through the tree, repair
+# and the ECO, and its taps add 2.7% more; 8% of growth left it at 53.6%.
 set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
     [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "fakeram_256x128" ? $inst : [continue]}}]]
 set sram_master [$db findMaster fakeram_256x128]
@@ -28,7 +29,7 @@ foreach inst [$block getInsts] {
 }
 set row 0.27
 set height [expr {ceil((2 * $sram_height + 2.0) / $row) * $row}]
-set free_area [expr {1.08 * $cell_area / 0.52}]
+set free_area [expr {1.13 * $cell_area / 0.52}]
 set width [expr {ceil(($free_area + [llength $srams] * $sram_width * $sram_height) / $height / 0.432) * 0.432}]
 
 # Keep the rows two rows clear of the die edge, so the edge rails get their vias. The die height is an odd

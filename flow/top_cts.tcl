@@ -64,67 +64,8 @@ proc clock_tree_synthesis {args} {
         $buffer setPlacementStatus PLACED
         puts "cts: $name/core_clk on its own tap buffer"
     }
-    # Move each register that the clustering left far from its leaf buffer to the nearest leaf
-    # Leaves of up to 40 um left registers 64 um from their buffer, whose long clock wire broke the 60 ps slew limit.
-    set leaves {}
-    foreach inst [$block getInsts] {
-        if {![string match "clkbuf*" [$inst getName]]} continue
-        set net [[$inst findITerm Y] getNet]
-        if {$net eq "NULL"} continue
-        set drives_buffer 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [string match "clkbuf*" [[$iterm getInst] getName]]} {
-                set drives_buffer 1
-            }
-        }
-        if {!$drives_buffer} {
-            lappend leaves $inst [tree_root $net]
-        }
-    }
-    set moved 0
-    foreach {buffer root} $leaves {
-        set net [[$buffer findITerm Y] getNet]
-        lassign [$buffer getLocation] bx by
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
-            lassign [[$iterm getInst] getLocation] x y
-            set distance [expr {abs($x - $bx) + abs($y - $by)}]
-            if {$distance <= [ord::microns_to_dbu 25.0]} continue
-            set best ""
-            set best_distance $distance
-            foreach {other other_root} $leaves {
-                if {$other_root ne $root} continue
-                lassign [$other getLocation] ox oy
-                set other_distance [expr {abs($x - $ox) + abs($y - $oy)}]
-                if {$other_distance < $best_distance} {
-                    set best $other
-                    set best_distance $other_distance
-                }
-            }
-            if {$best eq "" || $best_distance > $distance - [ord::microns_to_dbu 10.0]} continue
-            $iterm disconnect
-            $iterm connect [[$best findITerm Y] getNet]
-            incr moved
-        }
-    }
-    puts "cts: $moved registers moved to a nearer leaf"
     global_connect
     detailed_placement
 }
 
-# Find the net that a clock tree was built on, above its buffers
-proc tree_root {net} {
-    while 1 {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
-        if {$driver eq "" || ![string match "clkbuf*" [[$driver getInst] getName]]} {
-            return [$net getName]
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-}
 source flow/cts.tcl

@@ -14,7 +14,23 @@ for round in 1 2 3 4; do
         break
     fi
     echo "eco: round $round on $input"
-    ECO_INPUT=$input ECO_ROUND=$round "${openroad_command[@]}" flow/eco.tcl
+    # Route the nets of pins left without access (DRT-1231) again from scratch, and try the round once more
+    reroute="$OUT/eco_reroute_$round.txt"
+    rm -f "$reroute"
+    for attempt in 1 2 3; do
+        if ECO_INPUT=$input ECO_ROUND=$round ECO_REROUTE="$reroute" "${openroad_command[@]}" flow/eco.tcl \
+                2>&1 | tee "$OUT/eco_$round.log"; then
+            break
+        fi
+        pins=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$OUT/eco_$round.log" \
+            | sed 's/\\//g')
+        if [ -z "$pins" ] || [ $attempt = 3 ]; then
+            echo "eco: round $round failed" >&2
+            exit 1
+        fi
+        echo "$pins" >> "$reroute"
+        echo "eco: round $round again, with the nets of $(echo "$pins" | wc -l) pins without access routed afresh"
+    done
     input=eco_$round
 done
 

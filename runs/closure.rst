@@ -1,0 +1,157 @@
+Closure round
+=============
+
+This round took the RTL to two multipliers a slice, rebuilt both levels and replaced the ECO stage's full reroute
+with an ECO in place. The slice runs are ``make slice-gds`` and ``make slice-views`` on commit 8333230 (THREADS=6),
+and its sign-off run is ``signoff run signoff/scu_slice.toml -j 4 --record`` on the same layout.
+
+Slice
+-----
+
+Synthesis gave 29,726 cells (35,710 with three multipliers), and the floorplan derived a 119.232 x 171.192 um die
+(20,412 um2, aspect 1:1.44) from them. Placement met setup by 23.6 ps and the clock tree left 10.0 ps of setup and
+3.8 ps of hold. Each SRAM pair now has a BUFx4 leaf of its own below the register tree, so no register shares a leaf
+with an SRAM clock pin. Global routing read the layout much worse than placement did, and its two repair rounds
+stopped short::
+
+    global_route: before repair, setup -59.9 ps, hold -29.4 ps
+    global_route: after repair round 2, setup -16.2 ps, hold -3.7 ps
+
+Detailed routing took 21 minutes and ended with no violation. Extraction then read the routed layout another 30 ps
+worse than global routing had, with 42 slew misses::
+
+    eco: route, setup -46.9 ps, hold -5.5 ps, 42 slew and 0 capacitance misses
+
+The worst paths run from the operand select registers (u_eval.select) through the operand multiplexers into the
+first pipeline registers of a multiplier. Each operand bit fans out to 31 partial products, so the path ends in a
+long, heavily loaded net that repair can split but not shorten.
+
+ECO in place
+~~~~~~~~~~~~
+
+The ECO stage (``scripts/eco.sh``) now works in rounds. Each round extracts the last database in a session of its
+own, because extraction rewrites the wires in memory, then repairs on those parasitics, legalizes only the new and
+resized cells and reroutes only the nets whose pins changed or moved. On the previous three-multiplier slice one
+round took setup from -17.5 to +5.3 ps and hold from -5.1 to +2.0 ps with 17 cells and 42 nets rerouted.
+
+Three versions ran on the new slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - Round 1
+     - Round 2
+     - Round 3
+   * - slew repair with no cell list
+     - setup -113.6 ps, hold +2.5 ps, 12 slew misses
+     - stopped
+     -
+   * - repair with synthesis's cell list
+     - setup -24.8 ps, hold +2.5 ps, 0 slew misses
+     - 1 cell added, stopped
+     -
+   * - launch flops one level earlier as well
+     - setup -11.3 ps, hold +0.8 ps
+     - setup +3.7 ps, hold -0.8 ps
+     - setup +3.7 ps, hold +3.0 ps
+
+In the first version repair_design strung hold buffers (HB1xp67, 190 ps each) along long wires, since OpenROAD had
+no dont-use list. Repair now keeps to the cells that synthesis maps to, and hold repair alone may use the delay
+buffers. With that list repair stopped at -24.8 ps, because every remaining path ran through the same operand nets.
+Each round now also moves the launch flops of the failing paths, when their own inputs have 60 ps to spare, from
+their leaf net to the net above it. Round 1 moved u_eval.select[10], u_eval.source_b[1] and folded[105], and round
+2 moved u_eval.select[10] once more. Each round rerouted 2 to 204 nets, and every round's detailed routing ended
+with no violation.
+
+Sign-off
+~~~~~~~~
+
+Sign-off's own extraction gave the same slack as the ECO's last round: setup +3.7 ps at SS and hold +3.0 ps at FF,
+in both modes. Every check passed except clocks, where one register clock pin has 108.3 ps of slew at TT against
+60 ps::
+
+    fail slew/func/TT: 108.25 ps (at most 60), u_fold.g_multiplier[0].u_difference.a[19]$_DFF_P_/CLK; 1 of 3959 pins over
+
+The tree's clustering, with a 40 um diameter, left that register 45 um from its leaf buffer. The top's clock stage
+now moves every register more than 25 um from its leaf buffer to a nearer leaf below the same root. The slice's
+clock stage was not changed in this round, because the top is built on this slice's views and a new slice would
+have meant building the top again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice figure
+     - Before (three multipliers)
+     - After
+   * - Cells at synthesis
+     - 35,710
+     - 29,726
+   * - Die
+     - 130.0 x 171.2 um (22,260 um2)
+     - 119.2 x 171.2 um (20,412 um2)
+   * - Cell area at sign-off
+     - 5,474 um2
+     - 4,606 um2
+   * - Setup, SS
+     - -15.8 ps (10 endpoints)
+     - +3.7 ps
+   * - Hold, FF
+     - -4.7 ps (16 endpoints)
+     - +3.0 ps
+   * - Clock-pin slew, TT
+     - 159.1 ps at 7 pins
+     - 108.3 ps at 1 pin
+   * - Power, TT, workload
+     - 48.98 mW
+     - 50.29 mW
+   * - Wire length
+     - 310,140 um
+     - 326,610 um
+   * - Utilization beside the SRAMs, taps counted
+     - 52.5%
+     - 53.6% (limit 52%)
+
+The outline allowed 8% of growth from synthesis, and the cells grew 8.6% (4,242 to 4,606 um2 after the scan swap)
+through the tree, the repairs and the ECO, so the routed slice fills 53.6% of the area beside the SRAMs with taps
+counted (``make check-outline-slice``). A 12% allowance would give a 121 um wide die, still inside the 21,000 um2
+ceiling.
+
+Slice model against flat timing
+-------------------------------
+
+On the previous layouts flat timing missed hold by 13.5 ps at FF on the slices' partials into the top, where the
+top, timed against the slice's views, met it with 3.7 ps. One path (u_slice3 pt_data[122] into u_final.odd[243],
+FF, func), taken apart in sta on both sides, placed the whole 17.3 ps difference in the slice's clock-to-output arc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Top against the views (ps)
+     - Flat (ps)
+   * - Launch clock to the slice's tap buffer
+     - 105.5
+     - 103.6
+   * - Tap to pt_data[122]
+     - 253.8 (model arc 251.8)
+     - 237.1
+   * - Data arrival
+     - 388.7
+     - 371.5
+   * - Hold slack
+     - +3.7
+     - -13.6
+
+write_timing_model keeps only the latest arrival at each output. On the slice alone the earliest path to
+pt_data[122] arrives at 239.8 ps and the latest at 272.5 ps, and the model's table gives the late one, so the top
+used it for hold too. Derates set in the view session do not change the tables. The top's SDC now derates the
+slices' arcs to 93% for early analysis (237 against 254 ps on that path); a small case in sta showed the derate
+applied to the model's arcs.
+
+Flat timing also missed setup by 88.4 ps at SS from scan_in[1] into a slice, where the top met it by 53.4 ps. The
+top delivered 369 ps of slew at the slice's pin, over the kit's 320 ps limit, and the model's scalar setup value
+was computed with an ideal edge: inside the slice a hold buffer took 229.6 ps at that slew against 110.2 ps at a
+sharp one. The slice's models carry no transition limit on their pins, so neither the top's repair nor its slew
+check saw it. The top's SDC now sets the kit's 320 ps limit on the whole design, and each scan chain now starts and
+ends at the flops nearest its ports.
