@@ -120,8 +120,11 @@ flush, so the network side never sees them jump.
 
 While test_mode is high the chain is bypassed, and the core reset follows core_rst_n through a two-stage synchronizer
 clocked by core_clk, which is ref_clk in test mode. Scan therefore controls the core reset from the core_rst_n port.
-The six DFFASRHQNx1 cells (``u_reset_ctrl.g_capture[*].u_capture0/1`` and ``u_core_reset_sync.u_stage0`` to
-``u_stage3``) and the first stage of every ``scu_sync`` are kept off the scan chains.
+Because the synchronizer acts only at ref_clk edges, core_rst_n must stay low for at least 4 ref_clk cycles in test
+mode (40 ns at the shift clock), by the same rule as reg_rst_n and net_rst_n. This length follows from the RTL and has
+not been simulated. The eight DFFASRHQNx1 cells (``u_reset_ctrl.g_capture[*].u_capture0`` and ``u_capture1``, and
+``u_reset_ctrl.u_core_reset_sync.u_stage0`` to ``u_stage3``) and the first stage of every ``scu_sync`` are kept off the
+scan chains.
 
 The network side
 ----------------
@@ -330,45 +333,10 @@ synchronizer.
 Synchronizer MTBF
 -----------------
 
-The kit gives no metastability data, so the figures below rest on assumed constants for a DFFHQNx1 flop at the slow
-corner (SS, 0.63 V, 100 C): a resolution time constant of 20 ps, a metastability window of 20 ps, 60 ps from clock to
-output and 30 ps of setup. These are assumptions, not measurements.
-
-The mean time between failures of one synchronizer is
-
-  MTBF = exp(t_r / tau) / (T_w * f_clk * f_data),
-
-where t_r is the time that the first stage has to resolve: one receiving period less the uncertainty (25 ps), the
-clock to output time and the setup time.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Worst crossing
-     - f_clk
-     - f_data
-     - t_r
-     - MTBF
-   * - load write pointer into core_clk
-     - 1.125 GHz
-     - 1.0 GHz (one Gray bit changes per beat)
-     - 774 ps
-     - 2.8e9 s (about 90 years)
-   * - load read pointer into net_clk
-     - 1.0 GHz
-     - 1.0 GHz
-     - 885 ps
-     - 8.3e11 s
-   * - register request into core_clk
-     - 1.125 GHz
-     - 250 MHz (at most one change a reg_clk cycle)
-     - 774 ps
-     - 1.1e10 s
-
-The load pointers dominate, and only during a load, because the other FIFOs carry one word a round. With all 16
-clusters of the chip loading at full rate without pause, the chip would see one synchronizer failure in about 5.6 years
-at these assumptions. Because the result depends on tau exponentially, a tau of 15 ps raises every figure by a factor of about
-4e5. A transistor-level simulation of the kit flop would settle the constant, and it has not been run.
+*Caserta-SCU specification* (Synchronizer MTBF) gives the mean time between failures of these synchronizers and the
+constants that it assumes, since the kit gives no metastability data. The load FIFO's pointers dominate, and only
+during a load, because the other FIFOs carry one word a round. No transistor-level simulation of the kit's flop has
+been run to settle the resolution time constant, on which every figure depends exponentially.
 
 Unit testbenches
 ----------------

@@ -1,151 +1,394 @@
 Caserta-SCU integration
 =======================
 
-Caserta-SCU is built as two levels. Four copies of the slice partition (``scu_slice``) are hardened once and placed
-as macros in the cluster (``scu_top``), which also holds the job engine, the link, the register port, the mask SRAM
-and the PLL. Each level runs through its own Yosys and OpenROAD scripts, one script a stage, and each stage writes a
-checkpoint under ``build/scu_slice/`` or ``build/scu_top/``. The top reads the slice through its abstract LEF and
-its timing models, so the slice must be placed before the top is synthesized.
+Caserta-SCU is one sumcheck cluster of the proof accelerator, and your chip carries 16 of them. Each cluster is
+delivered as one hard macro, ``scu_top``. It contains four copies of the hardened slice partition ``scu_slice``, the
+job engine, the network and register interfaces, the mask SRAM and the analog team's PLL, which makes the core clock
+from a 125 MHz reference. You place the cluster whole, supply it with VDD, VSS and VDDPLL, and connect its streams,
+transcript link, register port, clocks, resets and scan ports. What the ports carry and how software drives them is
+specified in *Caserta-SCU interface*, and the clock domains and resets inside the cluster in *Clocks, resets and
+crossings*.
 
-Building
---------
+Placement
+---------
 
-You need the installed ASAP7 platform under ``$FLOW_HOME/platforms/asap7``, Yosys with ``read_slang`` and
-OpenROAD on the path. Every target runs on at most ``THREADS`` threads (8 by default).
+The cluster's outline is derived from the slice's in ``flow/top_floorplan.tcl``. Two columns of two slices stand on
+either side of a 60 um spine, with a 10.8 um channel between the rows and 2.16 um to every die edge, and the die is
+rounded up to the 0.432 um grid. The slice's die is 121.824 x 171.192 um, as ``flow/slice_floorplan.tcl`` sizes it
+from the frozen netlist with 13% of growth allowed beside its SRAMs (``make slice-floorplan``). The top floorplan has
+not yet been run on this slice, so the figures below come from the script's formula. Once it has run, ``make
+top-floorplan`` prints the die in its ``floorplan:`` line.
 
 .. list-table::
    :header-rows: 1
 
-   * - Target
-     - What it does
-   * - ``make slice``
-     - synthesizes, floorplans, grids and places the slice, and reports its timing
-   * - ``make slice-views``
-     - writes the slice's abstract LEF and a timing model at SS, TT and FF, each corner in a session of its own
-   * - ``make slice-check``
-     - holds the placed slice to the floorplan and scan rules, and checks its constraints in func and shift
-   * - ``make top``
-     - the same stages for the cluster, after ``slice-views``
-   * - ``make top-check``
-     - the floorplan, scan and constraint checks of the placed cluster
-   * - ``make ci-flow``
-     - the slice through global placement, then the floorplan, scan, constraint and supply checks (about 8 minutes
-       on 8 threads from a clean build, of which the checks take 3)
-   * - ``make test-check-floorplan``
-     - runs the floorplan check on a slice with three planted faults and passes only if the check fails on each
-   * - ``make views``
-     - writes the PLL's LEF and Liberty from ``views/make_pll_views.tcl``
+   * - Quantity
+     - Derivation
+     - Value
+   * - Width
+     - 2 x 121.824 + 60 + 2 x 2.16 = 307.968 um, rounded up
+     - 308.016 um
+   * - Height
+     - 2 x 171.192 + 10.8 + 2 x 2.16 = 357.504 um, rounded up
+     - 357.696 um
+   * - Area
+     - against the specification's 112,000 um2
+     - 110,176 um2
+   * - Spine
+     - widened by the rounding of the width
+     - 60.048 um
+   * - Channel between the slices of a column
+     - slice origins rounded to the 0.048 um grid
+     - 10.968 um, against at most 12 um
 
-A stage runs again only when the content of its inputs changes. ``scripts/run_stage.sh`` hashes the stage's input
-files, its command and the synthesis settings into a stamp file next to the checkpoint, and skips the stage while
-the stamp matches. Each stage keeps its log beside its checkpoint (``build/scu_slice/place.log``, for example).
-``make clean-slice`` and ``make clean-top`` remove a level's build folder.
+The macros inside stand as follows, with their lower left corners in the cluster's frame. Every slice's pin group faces
+the spine at the middle row, so the slices' buses stay short.
 
-Stages
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Region
+     - Lower left corner (um)
+     - Orientation
+   * - u_slice0
+     - north-west
+     - 2.160, 184.320
+     - MX
+   * - u_slice1
+     - north-east
+     - 184.032, 184.320
+     - R180
+   * - u_slice2
+     - south-west
+     - 2.160, 2.160
+     - R0
+   * - u_slice3
+     - south-east
+     - 184.032, 2.160
+     - MY
+   * - u_pll
+     - south end of the spine, pins north
+     - 139.008, 16.064
+     - R0
+   * - u_mask_sram.u_macro
+     - east side of the spine, below the middle row
+     - 165.312, 138.864
+     - R0
+
+The PLL's 10 um halo is a hard placement blockage, M1 to M5 are blocked over the PLL and its halo, and the rows under
+the halo are cut, all inside the cluster. Nothing of the halo reaches your side of the boundary.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Span (um)
+   * - north, spine only
+     - ``net_clk``, ``net_rst_n``, ``ld_*``, ``rs_*``
+     - 263
+     - M5, M7
+     - x 123.984 to 184.032
+   * - west, channel between the west slices
+     - ``tr_poly_*``, ``tr_chal_*``
+     - 132
+     - M4, M6
+     - y 173.352 to 184.152
+   * - south, spine only
+     - ``ref_clk``, ``reg_clk``, ``core_rst_n``, ``reg_rst_n``, ``reg_*``, ``test_mode``, ``scan_en``,
+       ``scan_in[11:0]``, ``scan_out[11:0]``
+     - 103
+     - M5, M7
+     - x 123.984 to 184.032
+   * - over the whole die
+     - ``VDD``, ``VSS``
+     -
+     - M9
+     - every M9 strap of the mesh
+   * - over the PLL and its halo
+     - ``VDDPLL``
+     -
+     - M9
+     - within x 129.0 to 179.0, y 6.1 to 62.1
+
+The cluster routes its signals on M1 to M7 (the slices on M1 to M6) and its supplies up to M9. Its abstract blocks
+every layer that it uses over the whole die apart from the pins and the network bands below, so your router reaches
+the cluster only at its pins.
+
+Network bands
+~~~~~~~~~~~~~
+
+The chip's network crosses the cluster on M7, which runs north to south in ASAP7, and takes a third of its tracks. The
+floorplan reserves four bands over the full height, each a twelfth of the die width, at a quarter and three quarters
+of each slice column's width. From the formula in ``flow/top_floorplan.tcl`` they lie at:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - x (um)
+   * - over the west slices
+     - 19.782 to 45.450, and 80.694 to 106.362
+   * - over the east slices
+     - 201.654 to 227.322, and 262.566 to 288.234
+
+The four bands are 102.7 um together, a third of the 308.016 um width. No band lies over the spine, whose M7 carries
+the top's vertical buses, or over the PLL. The top puts no wire, strap or pin in a band, and ``make handoff`` stops if
+it finds one. The abstract opens M7 in the bands and keeps M6 and M8 blocked under and over them, so your network wires
+enter a band on M7 at the north or south edge and run straight through.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - Voltage
+     - Feeds
+     - Bumps (specification)
+   * - VDD
+     - 0.7 V nominal (0.63 V at the slow corner)
+     - every standard cell, the 33 SRAMs
+     - 16 um pads on a 50 um grid
+   * - VSS
+     - ground
+     - everything, the PLL included
+     - 16 um pads on a 50 um grid, offset by half a pitch from VDD
+   * - VDDPLL
+     - the core voltage, on its own net
+     - u_pll alone
+     - two
+
+The top has M1 and M2 rails, M5 straps (0.12 um at 5.4 um pitch) and M6 straps (0.288 um at 5.4 um pitch) in the
+spine and channels, and M7 straps (0.544 um at 5.4 um pitch) that join them and the slices' M6 supply pins to an M8
+and M9 mesh. The mesh has 1.6 um straps at a 12 um pitch for each net over the whole cluster, and its M9 straps are the
+cluster's VDD and VSS pins. It is sized for about 3 W/mm2, or 0.33 W over the cluster, which is 10.7 mA at each VDD
+bump at 0.7 V (*Caserta-SCU specification*, Power and IR drop). Inside each slice, M1 and M2 rails and M5 and M6
+straps reach its supply pins on M6.
+
+The PLL has a grid of its own over itself and its halo (50 x 56 um), with VDDPLL and VSS straps on M7 (0.544 um at
+5.12 um pitch), M8 and M9 (1.6 um at 12 um pitch). The core mesh stops at its edge. The PLL grid's VSS straps on M8
+and M9 lie on the core mesh's VSS tracks and are extended across the halo to the cut ends of the core straps, so the
+PLL's ground reaches the mesh at several points (``flow/top_pdn.tcl`` stops with fewer than four). VDDPLL joins only
+``u_pll/VDDPLL``, and its M9 straps are its pins. No VDD strap reaches M9 over the PLL grid, so no VDD bump can land
+there, and the two VDDPLL bumps land on the VDDPLL straps instead. The project fixes no bump positions, so you choose
+them on these grids.
+
+The specification allows a static drop of 3% on VDD and VSS across both levels, split into 1% inside a slice and 2%
+from the bumps to the slice pins and the top's cells, and 2% on VDDPLL from its bumps to the PLL. The drop outside the
+bumps is yours. Sign-off loads each SRAM with 3 mW and the PLL with 6 mW (8.6 mA on VDDPLL at 0.7 V).
+``signoff/scu_top.toml`` names no bump sources, so sign-off's IR check feeds every supply over the whole length of
+its M9 pins. That is more favourable than bumps on a 50 um grid, so its figure is not the drop with your bump map, and
+you must analyse the cluster again with your bumps as source points under each pad. For VDDPLL,
+``scripts/check_ir_pll.tcl`` (``make check-ir-pll``) takes two 16 um pads centred on the VDDPLL straps, one at their
+south end and one at their north end.
+
+Clocks
 ------
 
 .. list-table::
    :header-rows: 1
 
-   * - Stage
-     - Script
-     - Checkpoint
-     - What it does
-   * - synthesis
-     - ``flow/synth.tcl``
-     - ``synth.v``
-     - elaborates with ``read_slang``, keeps the multipliers as their own modules while ABC maps them, maps flops to
-       DFFHQN and logic to LVT, RVT and SLVT cells at SS, then flattens
-   * - floorplan
-     - ``flow/slice_floorplan.tcl``, ``flow/top_floorplan.tcl``
-     - ``floorplan.odb``
-     - swaps every flop but the synchronizer first stages for an SDFH scan flop, sizes the outline, places the
-       macros and pins, and inserts taps
-   * - power grid
-     - ``flow/slice_pdn.tcl``, ``flow/top_pdn.tcl``
-     - ``pdn.odb``
-     - builds the rails, straps and mesh and checks that every supply shape and instance is connected
-   * - global placement
-     - ``flow/global_place.tcl``
-     - ``global_place.odb``
-     - timing-driven global placement with a fanout limit of 32, then stitches the scan chains by location
-       (``flow/scan.tcl``)
-   * - placement
-     - ``flow/place.tcl``
-     - ``place.odb``
-     - buffers the ports, repairs slew, capacitance and fanout, legalizes, repairs setup and reports timing at SS in
-       ``place_timing.rpt``
+   * - Clock
+     - Port
+     - func
+     - shift
+     - Use in the cluster
+   * - ref_clk
+     - south
+     - 125 MHz (8 ns)
+     - 100 MHz (10 ns)
+     - PLL reference, and the core clock in shift
+   * - net_clk
+     - north
+     - 1.0 GHz
+     - 100 MHz
+     - streams, transcript link, network side of every FIFO
+   * - reg_clk
+     - south
+     - 250 MHz
+     - 100 MHz
+     - register port, PLL control, reset controller
+   * - core_clk
+     - none, generated on ``u_pll/CLKOUT``
+     - 1.125 GHz, ref_clk times FBDIV = 9
+     - ref_clk through ``u_clock_mux``
+     - slices, job engine, core side of every FIFO
 
-Synthesis uses DFFHQx4 nowhere, because it has no scan twin, and maps no full or half adders. Adders are built as
-Kogge-Stone prefix trees, and ABC maps with SOP balancing (``&if -g``): its default script turned the multipliers'
-62-bit final adders into 33-gate chains that missed the clock by 140 ps after placement. SLVT cells are allowed
-wherever ABC or setup repair needs them, and the floorplan check holds them to 32% of the cells.
+The PLL multiplies ref_clk by the FBDIV field of PLL_CTRL, which resets to 9. Sign-off times the core at 888.9 ps
+only, so a larger divider runs the core faster than it has been timed. The data sheet gives the PLL 12 ps of jitter,
+which the 25 ps setup uncertainty includes. It gives no limit on the reference's own jitter, duty cycle
+or edge rate, and no lock time. The project's Liberty of the PLL asks for at most 100 ps of transition at REFCLK and
+high and low phases of at least 2 ns (a duty cycle of 25% to 75%). These are assumptions, which you should confirm with
+the PLL's designers. The cluster waits for LOCK by itself, so your software waits for STATUS.CORE_DOWN to clear rather
+than for a fixed time.
 
-Clocks and constraints
-----------------------
+net_clk and reg_clk are asynchronous to the core clock and to each other. Every crossing is synchronized inside the
+cluster, so you need no frequency or phase relation between them. The cluster's constraints give every clock 25 ps
+of setup and 8 ps of hold uncertainty, and net_clk and reg_clk have no other allowance for jitter.
 
-``constraints/scu_slice.sdc`` and ``constraints/scu_top.sdc`` each serve every mode. The mode comes from
-``SIGNOFF_MODE`` (``func`` or ``shift``). Without it the file gives the flow's own mode, which times the functional
-clocks but leaves ``scan_en`` free, so that placement also repairs the shift paths. Times are in ps and loads in fF,
-the units of the kit's cell libraries, which every session reads first.
+Port timing
+~~~~~~~~~~~
+
+Each synchronous port is budgeted as a share of its clock period, which is the time that your side of the path may
+take. The share is counted from the clock edge as it arrives at the cluster's registers, near the mean arrival of
+that clock in the cluster (``at_mean_arrival`` of the sign-off SDC procedures). The delivered SDC names the reference
+register in each port delay, and the timing models carry the cluster's own clock insertion delay. The minimum delays
+are zero in every mode.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
-     - Source
-     - func
+   * - Ports
+     - Clock
+     - Budget outside the cluster, func
      - shift
-   * - core_clk
-     - generated on ``u_pll/CLKOUT``, nine times ref_clk (top); port ``core_clk`` (slice)
-     - 888.9 ps
-     - not created at the top, where test_mode selects ref_clk; 10 ns at the slice
-   * - ref_clk
-     - port
-     - 8 ns
-     - 10 ns, and the core clock through ``u_clock_mux``
-   * - net_clk
-     - port
-     - 1 ns
-     - 10 ns
-   * - reg_clk
-     - port
+   * - ``ld_*``, ``rs_*``
+     - net_clk
+     - 400 ps, inputs and outputs
      - 4 ns
-     - 10 ns
+   * - ``tr_*``
+     - net_clk
+     - 500 ps
+     - 4 ns
+   * - ``reg_*``
+     - reg_clk
+     - 2 ns
+     - 4 ns
+   * - ``scan_in[9:0]``, ``scan_out[9:0]``, ``test_mode``, ``scan_en``
+     - core clock
+     - 355.6 ps (40% of the period)
+     - 4 ns
+   * - ``scan_in[10]``, ``scan_out[10]``
+     - net_clk
+     - 400 ps (40%)
+     - 4 ns
+   * - ``scan_in[11]``, ``scan_out[11]``
+     - reg_clk
+     - 1.6 ns (40%)
+     - 4 ns
 
-Every clock has 25 ps of setup and 8 ps of hold uncertainty. Cells and nets are derated by 5% early and late, and
-the SRAMs, which have a typical view only, by 10%. Every input is driven by BUFx4_ASAP7_75t_R and every output
-carries 10 fF. The slice's views are written from ``constraints/scu_slice.views.sdc``, which leaves the driving
-cell out because the timing model would otherwise count it into every arc.
+The budgets assume that a BUFx4_ASAP7_75t_R drives every input and that every output carries 10 fF, and the cluster
+holds every transition inside it to 320 ps. If your drivers are weaker or your loads larger, time the ports again
+with the timing models. test_mode and scan_en are held constant in each mode. The resets are asynchronous and carry
+no budget. Each is bounded from its port to the logic that captures it by one period of the receiving clock.
 
-Each crossing between net_clk, reg_clk and the core clock is bounded by ``set_max_delay -ignore_clock_latency`` of
-one period of the faster clock, with ``set_false_path -hold``. The same bound holds each asynchronous reset and LOCK
-to the clock that receives it, and FBDIV and EN to one reg_clk period. No crossing uses a clock group or a blanket
-false path. test_mode and scan_en are held by case analysis in func and shift. In the flow's own mode test_mode is
-held low and scan_en is timed against the core clock, so that its paths into the other domains fall under the
-crossing bounds.
+Resets
+------
 
-Port budgets count from the mean clock arrival at the registers (``at_mean_arrival`` from the sign-off SDC
-procedures). At the top they are the specification's (Interfaces): streams 400 ps, transcript 500 ps, register port
-2 ns and scan ports 40% of their clock's period. In shift every port gets 40% of the 10 ns period.
+Each reset is active low, asserted asynchronously and released synchronously inside the cluster, so you can assert
+and release it at any time relative to the clocks. The minimum lengths are those of *Caserta-SCU interface* (Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Port
+     - Minimum low time
+     - Resets
+   * - reg_rst_n
+     - south
+     - 4 reg_clk cycles (16 ns)
+     - register port, CFG, PLL_CTRL, the reset controller, and the PLL's enable, so the core goes down too
+   * - core_rst_n
+     - south
+     - 2 ns, and 4 ref_clk cycles while test_mode is high
+     - the core (engine, slices, mask unit, core side of every FIFO), through the reset controller
+   * - net_rst_n
+     - north
+     - 4 net_clk cycles (4 ns)
+     - the network side of the link and of every FIFO
+
+reg_rst_n and net_rst_n pass a two-stage synchronizer in their own clock, so reg_clk and net_clk must run while they
+are low. core_rst_n is captured however short by the reset controller, which runs on reg_clk, so reg_clk must run for
+it to act. In test mode the reset controller is bypassed and core_rst_n reaches the core through a synchronizer on
+ref_clk, which gives the longer minimum. That length follows from the RTL and has not been simulated.
+
+After power-up the cluster starts as follows:
+
+1. Run reg_clk, net_clk and ref_clk, and hold the three resets low for at least their minimum lengths.
+2. Release the resets in any order.
+3. The PLL's enable rises 8 reg_clk cycles after reg_rst_n rises, with FBDIV at 9, so the PLL starts by itself.
+4. CORE_DOWN clears 8 to 9 reg_clk cycles after LOCK rises, and no sooner than 16 reg_clk cycles after it was set.
+   The core leaves reset 4 core_clk cycles later, with STATUS.ABORTED set.
+5. Read STATUS until CORE_DOWN is clear, then write CLEAR. CLEAR is taken only once both sides of every FIFO have
+   been flushed, so net_clk must run too.
+
+Scan
+----
+
+Scan is full, with mux-D scan flops (SDFH) and synchronous resets, and twelve chains that never mix clocks. Hold
+test_mode and scan_en low in functional operation. For shift, raise both and run ref_clk, net_clk and reg_clk at 10 ns
+(100 MHz). test_mode selects ref_clk as the core clock through ``u_clock_mux`` after the PLL, opens every clock gate
+through its test enable, and bypasses the reset controller so that core_rst_n controls the core's reset. scan_en
+selects the scan path of every flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock in shift
+     - Logic
+     - Flops
+   * - ``scan_in/out[0]``, ``[2]``, ``[4]``, ``[6]``
+     - ref_clk
+     - slice chain 0 of u_slice0 to u_slice3
+     - 1,980 each
+   * - ``scan_in/out[1]``, ``[3]``, ``[5]``, ``[7]``
+     - ref_clk
+     - slice chain 1 of u_slice0 to u_slice3
+     - 1,979 each
+   * - ``scan_in/out[9:8]``
+     - ref_clk
+     - the top's core logic
+     - printed at global placement
+   * - ``scan_in/out[10]``
+     - net_clk
+     - the network side
+     - printed at global placement
+   * - ``scan_in/out[11]``
+     - reg_clk
+     - register port, PLL control and reset controller
+     - printed at global placement
+
+The floorplan stage swaps every DFFHQN flip-flop but the synchronizers' first stages for an SDFH of the same drive and
+threshold voltage, and ties its scan enable to scan_en. After global placement ``flow/scan.tcl`` orders each clock
+domain's scan flops in a serpentine through 10 um bands and splits them evenly into that domain's chains, with the
+flops nearest each chain's ports at its ends. The chains are set in the Makefile (``SCAN_CHAINS="core {0 1}"`` for the
+slice and ``"core {8 9} net 10 reg 11"`` for the top). The slice's 3,959 scan flops (``make slice-floorplan``) give
+its two chains of 1,980 and 1,979 flops. The top's chain lengths follow from its own swap and are printed by ``make
+top-global-place`` as ``scan: chain N in the D domain has K flops``. That stage has not yet run on this revision, so
+they are not given here.
+
+SDFH has only an inverted output, so every flop inverts the chain, and a chain with an odd number of flops returns its
+input inverted. The synchronizers' first stages and the reset controller's eight DFFASRHQNx1 cells are not on any
+chain. The constraints define the func and shift modes only, so capture, with test_mode high and scan_en low, has not
+been timed. ``make scan-shift-top`` shifts a pattern through every chain of the final netlists and checks each length
+against the flow's. It has not yet been run on this revision's layouts.
 
 Slice port budgets
 ------------------
 
-Every functional slice input is driven from a register in the top, and every functional output is registered in
-the slice, so each port path runs between a register at one level and a register at the other. The budget splits
-the core period (888.9 ps, less 25 ps of uncertainty) between the two.
+Every functional slice input is driven from a register in the top, and every functional output is registered in the
+slice, so each port path runs between a register at one level and a register at the other. The budget splits the core
+period (888.9 ps, less 25 ps of uncertainty) between the two. These budgets are those of ``constraints/scu_slice.sdc``
+and of the slice's sign-off configuration. The top times the same paths through the slice's timing models under
+``constraints/scu_top.sdc``.
 
-The four slices' pin fields face the spine around the cluster's middle row. A register in the middle of the spine
-reaches the farthest pin of a broadcast bit (``ld_data``, ``rc_challenge``) over about 30 um across the spine and 70
-um along it, so 100 um from source to sink and about 200 um of tree. With repeaters at SS that takes about 120 ps, to
-which the register's clock-to-output (about 50 ps), one buffer and the 5% derate add 90 ps, for 210 ps in all. The
-top's side of an input therefore needs about 210 ps, and the budget gives it 480 ps, which leaves 270 ps for detours
-around the PLL keep-out and the M7 bands. The slice keeps 864 - 480 = 384 ps for its input buffer, the wire to the
-port register and its setup time, about 100 ps.
-
-The outputs mirror this. A slice output register and its port buffer take about 110 ps, and the top's side (wire to
-``u_sum`` in the spine and the setup of its register) about 130 ps.
+For a slice input, the top's side of the path is its register's clock-to-output (about 90 ps at the slow corner) and
+up to 120 um of repeated wire from the middle of the spine to the farthest pin of a broadcast bit such as ``ld_data``
+or ``rc_challenge`` (about 150 ps). For a slice output, it is the same wire and the setup of the top's register (about
+20 ps). Both stay well inside the 480 ps that the budget gives the top, which leaves room for detours around the PLL
+keep-out. The slice keeps 888.9 - 25 - 480 = 383.9 ps, about 366 ps after the 5% derate, for an input buffer and its
+port register, or for its output register and buffer (about 120 ps). *Caserta-SCU specification* (Timing budgets)
+gives the same split.
 
 .. list-table::
    :header-rows: 1
@@ -177,149 +420,20 @@ The outputs mirror this. A slice output register and its port buffer take about 
      - 4 ns
 
 The minimum delays are zero, so the slice repairs hold at its ports as if the top's registers launched at the clock
-edge itself. Note that ``rst_n`` is not registered at the slice's port but fans out to the slice's synchronous
-resets, so its 480 ps budget is the tightest input of the slice.
-
-Floorplan
----------
-
-The slice's outline is sized from its netlist. The height holds two rows of standing SRAMs (2 x 84 um plus a 2 um
-gap), and the width gives the standard cells, after 8% of repair and clock-tree growth, 52% of the area beside the
-SRAMs. The die height is an odd multiple of 0.024 um, so that the M4 pins stay on their tracks in the copies that the
-top mirrors top to bottom. The eight SRAMs stand on the west side in two rows of four. Each table's two banks face
-each other across a 9 um channel, west bank mirrored (MY), and the pairs stand back to back. Every signal pin sits on
-M4 at the north end of the east edge, ordered ``ld_*``, ``rst_n``, ``core_clk``, the test ports, ``rc_*`` and
-``pt_*``.
-
-The cluster's outline follows the slices: two columns of two slices either side of a 60 um spine, 10.8 um channels
-between the rows and 2.16 um to the die edge. u_slice2 (south-west) is placed R0, u_slice0 (north-west) MX, u_slice1
-(north-east) R180 and u_slice3 (south-east) MY, so every slice's pins face the spine at the middle row. The PLL
-stands at the south end of the spine with its pins north. Its 10 um halo is a hard placement blockage, M1 to M5 are
-blocked over the PLL and its halo, and the rows under the halo are cut. The mask SRAM stands on the east side of the
-spine below the middle row, pins facing west. Four M7 routing blockages, each a twelfth of the die width and two over
-each column of slices, reserve a third of M7 for the chip's network and leave the spine's M7 free.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Ports
-     - Layers
-   * - north, spine only
-     - ``net_clk``, ``net_rst_n``, ``ld_*``, ``rs_*``
-     - M5, M7
-   * - west, channel between the west slices
-     - ``tr_*``
-     - M4, M6
-   * - south, spine only
-     - ``ref_clk``, ``reg_clk``, ``core_rst_n``, ``reg_rst_n``, ``reg_*``, ``test_mode``, ``scan_*``
-     - M5, M7
-
-Power grid
-----------
-
-The slice has M1 and M2 rails, M5 straps (0.12 um, 5.4 um pitch) that also cross the SRAMs and pick up their M4
-supply bars, and M6 straps (0.288 um, 5.4 um pitch), which are its VDD and VSS pins. The top adds M7 straps (0.544 um,
-5.4 um pitch) that join the spine's M5 and M6 straps and the slices' M6 pins to an M8 and M9 mesh (1.6 um straps,
-12 um pitch), whose M9 straps are the top's supply pins. Vias from M6 to M7 are cut at a 78 nm pitch and from M8 to
-M9 at 114 nm, since the default arrays break the deck's spacing rules. The PLL has a grid of its own over itself and
-its halo, with VDDPLL and VSS straps on M7, M8 and M9. VDDPLL joins only the PLL, and its M9 straps are its pins,
-where the two VDDPLL bumps land.
-
-Scan
-----
-
-The floorplan stage swaps every DFFHQN for the SDFH of the same drive and threshold voltage and ties its SE to
-``scan_en``. Synchronizer first stages (``*first_stage*``) and the DFFASRHQNx1 reset cells stay out of the chains.
-After global placement the scan flops of each clock domain are ordered in a serpentine through 10 um bands and split
-into that domain's chains. The last flop of each chain drives its ``scan_out`` port through a buffer, in place of the
-tie that the RTL has there. SDFH has only QN, so each chain inverts at every flop.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Chains
-     - Level
-     - Domain
-   * - ``scan_in/out[1:0]``
-     - slice
-     - core_clk
-   * - ``scan_in/out[7:0]``
-     - top, through the slices (slice s on bits 2s+1 and 2s)
-     - core clock
-   * - ``scan_in/out[9:8]``
-     - top
-     - core clock
-   * - ``scan_in/out[10]``
-     - top
-     - net_clk
-   * - ``scan_in/out[11]``
-     - top
-     - reg_clk
-
-Checks
-------
-
-``scripts/check_floorplan.tcl`` reads a placed database and holds it to the floorplan and scan rules, printing each
-rule as it goes: utilization (52% of the area beside the SRAMs in the slice), aspect (1 to 1.5), SLVT share (32%),
-macro legality, the SRAM rows and face-to-face pairs, the slices' places and orientations, channels (12 um at most),
-the PLL's keep-outs and VDDPLL, the M7 bands, pin edges, routing and supply layers, and every scan chain traced from
-its input to its output without mixing clocks or passing a synchronizer's first stage. It exits with an error on any
-violation. At global placement the SRAM keep-out rule is skipped, because cells are not legalized yet, and the check
-says so. ``tests/cases/slice_bad_floorplan.tcl`` turns an SRAM, moves a pin to the west edge and cuts a chain, and
-``make test-check-floorplan`` passes only if each of the three is caught.
-
-``scripts/check_flow.tcl`` reads the SDC of one mode with object queries that fail when they match nothing, runs
-``check_setup`` for unconstrained endpoints, unclocked registers, loops and generated clocks, reports the worst setup
-path with wires estimated from the placement, and checks that every supply net reaches its grid. In shift it lifts
-test_mode's case analysis, because OpenSTA passes no clock edge through an ICG whose SE is held at 1. Sign-off times
-those registers itself. The multiple-clock check of ``check_setup`` is left out, because it ignores case analysis and
-reports every register behind the clock mux as clocked by ref_clk as well, which the timer itself does not do.
-
-PLL views
----------
-
-``views/make_pll_views.tcl`` writes ``views/scu_pll.lef`` and ``views/scu_pll_SS.lib``, ``_TT.lib`` and
-``_FF.lib`` from the data sheet. The cell is 30 x 36 um. Its signal pins (REFCLK, FBDIV[5:0], EN, LOCK and CLKOUT)
-stand on M6 and M7 at the north edge, 2.56 um apart on M7 tracks. VDDPLL and VSS are four M6 bars each across the
-cell, and M1 to M5 are obstructed over the whole cell.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Pin
-     - View
-     - Constraint
-   * - REFCLK
-     - clock input, 1 fF, 100 ps slew limit, pulse width 2 ns high and low
-     - ref_clk
-   * - CLKOUT
-     - clock output, zero-delay arc from REFCLK with the edges of a strong buffer
-     - core_clk is generated on it, nine times ref_clk
-   * - FBDIV[5:0], EN
-     - inputs, 0.5 fF, no setup or hold arc
-     - ``set_max_delay`` of one reg_clk period from reg_clk, no hold check
-   * - LOCK
-     - asynchronous output, no arc
-     - ``set_max_delay`` of one reg_clk period to reg_clk, no hold check
-   * - VDDPLL, VSS
-     - own primary power pin, ground
-     -
-
-FBDIV and EN have no setup or hold arc because the PLL samples FBDIV when EN rises, not at a REFCLK edge, and needs
-it stable 20 ns before, which the PLL control provides by raising EN 8 reg_clk cycles (32 ns) after the last divider
-change. A check against REFCLK would time a relation that the PLL does not have. The arc from REFCLK to CLKOUT has
-zero delay, since the PLL's feedback aligns CLKOUT to REFCLK at its pins, and it lets OpenSTA trace core_clk back to
-ref_clk (without it, check_setup reports the generated clock as unconnected, and a generated clock whose source is
-``u_pll/REFCLK`` stops check_setup altogether). The PLL's 6 mW is drawn from VDDPLL and is added per instance in
-power analysis, so the views carry no power.
+edge itself. Note that ``rst_n`` is not registered at the slice's port but fans out to the slice's synchronous resets,
+so its 480 ps budget is the tightest input of the slice. The slice's timing model keeps only the latest
+clock-to-output of each pin, so the top's SDC derates the slices' arcs to 93% for hold. Flat timing of the earlier
+layouts read 237 ps against the model's 254 ps at FF on ``pt_data`` into ``u_final`` (run record *Closure round*).
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views that the chip needs of each level from its final database. You run it once both
-levels are routed and ``make slice-views`` has written the slice's timing models, which the top's model reads. The
-views go to ``build/handoff/scu_slice/`` and ``build/handoff/scu_top/``, named after the level.
+``make handoff`` writes the views of both levels from their final databases into ``build/handoff/scu_top/`` and
+``build/handoff/scu_slice/``, and fails when a view is missing, empty or does not name its design. You run it once both
+levels are routed and ``make slice-views`` has written the slice's timing models, which the top's model reads. You need
+the slice's views only to time or check the cluster hierarchically, because the top's netlist instantiates ``scu_slice``
+four times. The corners are the kit's: SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and 0 C. Neither
+level has yet been routed on its present outline, so no view of this revision exists yet.
 
 .. list-table::
    :header-rows: 1
@@ -327,51 +441,49 @@ views go to ``build/handoff/scu_slice/`` and ``build/handoff/scu_top/``, named a
    * - View
      - File
      - Written by
+     - Rests on
    * - layout
      - ``LEVEL.gds``
-     - copy of ``final.gds``
+     - ``scripts/write_gds.sh`` (copied from ``final.gds``)
+     - the final DEF and the kit's cell layouts. The top's includes the slice's. The SRAM and PLL cells are empty,
+       because the project has their abstracts only, so you merge their layouts.
    * - abstract
      - ``LEVEL.lef``
-     - ``flow/handoff_abstract.tcl``, every used layer blocked, the top's M7 bands open
+     - ``flow/handoff_abstract.tcl``
+     - the final database, every used layer blocked over the block apart from the pins, and the top's M7 bands open
    * - timing models at SS, TT and FF
      - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
      - ``flow/handoff_model.tcl``, one corner a session
-   * - netlist and parasitics
-     - ``LEVEL.v``, ``LEVEL.spef``
-     - copies of ``final.v`` and ``final.spef``
+     - the routed level and its SPEF, the level's constraints in the flow's own mode, and the SRAMs' typical-only
+       Liberty at every corner. The top's reads the slice's models and the PLL's views.
+   * - netlist
+     - ``LEVEL.v``
+     - ``flow/extract.tcl`` (copied from ``final.v``)
+     - the final database, without taps, fill and decap
+   * - parasitics
+     - ``LEVEL.spef``
+     - ``flow/extract.tcl`` (copied from ``final.spef``)
+     - one extraction with the kit's rules, used at every corner
    * - constraints of each mode
      - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - ``flow/handoff_sdc.tcl``
+     - the mode's SDC read on the final database with its SPEF at SS and FF, written back as plain commands in ps and
+       fF
+   * - PLL views
+     - ``views/scu_pll.lef``, ``views/scu_pll_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``views/make_pll_views.tcl``
+     - the data sheet and the assumptions listed under PLL views
 
-The target ends by listing every view with its size, and fails when one is missing, empty or does not name its
-design (``scripts/handoff_list.sh``). ``make test-handoff`` removes one view and empties another in a copy and passes
-only if the listing fails on both. The source folders are make variables, so you can write the views of another
-build: ``HANDOFF_TOP`` and ``HANDOFF_SLICE`` (by default ``build/scu_top`` and ``build/scu_slice``),
-``HANDOFF_TOP_GDS`` and ``HANDOFF_SLICE_GDS`` for the layouts, and ``HANDOFF`` for the output folder. The sessions
-run two at a time on one thread each (``HANDOFF_JOBS``, ``HANDOFF_THREADS``), and each runs again only when its
-inputs change, as a flow stage does. Their logs are in ``build/handoff/logs/``.
+The kit's SRAM macros have a typical timing view only, which the constraints derate by 10% at both corners. Every SS
+and FF figure that passes through an SRAM, in the models as in sign-off, is therefore an estimate.
 
-Abstracts
-~~~~~~~~~
-
-Both abstracts block every layer that the level uses over the whole block, apart from the pins. At the top the four
-M7 bands that the floorplan reserves for the chip's network (see Floorplan) are cut out of the M7 blockage, so the
-chip can route its network across the cluster there. M6 and M8 stay blocked under and over the bands. Before it
-writes the abstract, the script checks that no wire, strap or pin of the top lies in a band, and stops if one does.
-
-Timing models
-~~~~~~~~~~~~~
-
-``write_timing_model`` writes each model from the routed level and its SPEF, one corner a session, because with
-several corners loaded the fast model gets the slow corner's clock-to-output. The top's model sees the slices through
-their views from ``make slice-views``, the PLL through its own and the mask SRAM through the kit's. The constraints
-are the level's own in the flow's mode, read through ``constraints/LEVEL.views.sdc``, which leaves out the driving
-cell because the model would count it into every arc. The script stops if an input still has one.
-
-The models carry no derate, so you apply the 5% OCV derate to them as to any cell. On the previous build's top
-(``make handoff-compare HANDOFF_TOP=build/old_top``), the model's setup and hold arcs at the inputs agreed with flat
-timing without derate to the 0.1 ps printed, at SS and FF. Its clock-to-output delays were longer than flat timing,
-which makes setup at an output pessimistic and hold optimistic.
+The models are written in the flow's own mode, which times the functional clocks with test_mode held low and leaves
+scan_en's setup out. They carry no derate, the SRAMs' 10% included, so you apply the 5% OCV derate to them as to any
+cell. They do not serve shift timing, for which you use the netlist, the SPEF and ``LEVEL.shift.sdc``. A model keeps
+only the latest clock-to-output of each output, which makes setup pessimistic and hold optimistic there. On an earlier
+build of the top (``make handoff-compare HANDOFF_TOP=build/old_top``), the model's setup and hold arcs at the inputs
+agreed with flat timing without derate to the 0.1 ps printed, at SS and FF, and its clock-to-output delays were longer
+than flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -386,67 +498,111 @@ which makes setup at an output pessimistic and hold optimistic.
      - 32 to 48 ps longer
      - 17 to 25 ps longer
 
-Constraints
-~~~~~~~~~~~
-
-Each mode's SDC sources the level's base SDC, which sources the sign-off procedures that count the port budgets from
-a register near the mean clock arrival. The delivered SDC is that mode read on the final database with its SPEF at
-SS and FF together and written back by ``write_sdc``, so it holds plain commands only, with the reference register
-named in each port delay. Times are in ps and loads in fF. The register is the one nearest the mean at both corners,
-while sign-off picks one at each corner, so the two can differ.
-
-Model against flat timing
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``make handoff-compare`` gave the figures above. It times a few ports of each interface (the ld and rs streams, the
-tr transcript and the register port) flat and against the top's model at SS and FF, and writes the slacks side by
-side to ``build/handoff/compare_SS.txt`` and ``compare_FF.txt``. The flat session reads both levels as the flat timing check
-does. Both sessions time every port against its clock at the port, with no delay outside, no uncertainty and no
-driving cell, so a slack is the model's arc. The flat figures are given with the sign-off derates and without, and
-the model is compared with the second. The target fails when a port has no path on either side.
+In the delivered SDC the port budgets count from the register nearest the mean clock arrival at both SS and FF
+together, while sign-off picks one at each corner, so the two can differ by that register's skew.
 
 PLL views
-~~~~~~~~~
+---------
 
-``make handoff-pll`` writes the PLL's views again into ``build/handoff/pll/``, where sign-off compares them with the
-committed ones, and ``make signoff`` runs it first.
-
-Results
--------
-
-The figures come from ``make slice-check top-check`` on the RTL of this revision. They rest on placement with ideal
-clocks and estimated wires, and on typical-only SRAM models, so they are estimates. The flow's own mode also times
-``scan_en`` against the core clock, which no sign-off mode does.
+The analog team supplies a data sheet only, so the project writes the PLL's LEF and Liberty in
+``views/make_pll_views.tcl`` (``make views``), and its simulation model in ``sim/scu_pll_model.sv``. ``make
+handoff-pll`` writes the views again into ``build/handoff/pll/``, where sign-off compares them with the committed ones.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Slice
-     - Top
-   * - cells after synthesis (planned)
-     - 35,718 (27,000)
-     - 49,791 (18,000)
-   * - die
-     - 130.03 x 171.19 um (planned 114 x 170)
-     - 324.43 x 357.70 um (planned 300 x 360)
-   * - utilization after placement
-     - 50.3% of the area beside the SRAMs
-     - 29.9% of the spine, channels and margins
-   * - SLVT share
-     - 12.7%
-     - 7.6%
-   * - worst setup slack at SS, func
-     - +13.1 ps, ``rst_n`` to ``u_ctrl.write_address[3][6]``
-     - -22.9 ps, ``tr_poly_ready`` to ``tr_poly_data[5]`` (net_clk)
-   * - total negative slack at SS, func
-     - 0
-     - -2,025 ps
-   * - worst setup slack at SS, flow mode
-     - +13.1 ps
-     - -234.8 ps, ``scan_en`` to ``rs_data[10]`` (net_clk)
+   * - Property
+     - In the views
+     - Source
+   * - size and pins
+     - 30 x 36 um, every signal pin on the north (30 um) edge
+     - data sheet (36 x 30 um, pins on one side)
+   * - keep-out
+     - M1 to M5 and their vias obstructed over the cell. The 10 um halo is set by ``flow/top_floorplan.tcl``.
+     - data sheet
+   * - supply
+     - VDDPLL at each corner's core voltage, VSS as ground
+     - data sheet
+   * - power
+     - 6 mW, added per instance in power analysis and not in the Liberty
+     - data sheet
+   * - reference and output
+     - 125 MHz, multiplied by FBDIV (9)
+     - data sheet
+   * - jitter
+     - 12 ps, inside the SDC's 25 ps setup uncertainty
+     - data sheet
+   * - divider setup
+     - FBDIV stable 20 ns before EN rises, which the PLL control meets with 32 ns
+     - data sheet
+   * - LOCK
+     - asynchronous, no timing arc
+     - data sheet
+   * - pin names and FBDIV width
+     - REFCLK, FBDIV[5:0], EN, CLKOUT, LOCK
+     - the specification
+   * - signal pin shapes
+     - 0.064 um wide, 3 um of M7 and 1 um of M6 at the north edge, centres 2.56 um apart on M7 tracks, from west to
+       east REFCLK, FBDIV[0] to FBDIV[5], EN, LOCK, CLKOUT
+     - assumed
+   * - supply pins
+     - four M6 bars of 1 x 29 um each for VDDPLL and VSS across the cell
+     - assumed
+   * - input capacitance
+     - REFCLK 1 fF, FBDIV and EN 0.5 fF
+     - assumed
+   * - REFCLK limits
+     - 100 ps of transition, high and low phases of at least 2 ns
+     - assumed
+   * - CLKOUT
+     - zero-delay arc from REFCLK, edges of a strong clock buffer (14, 24 and 52 ps at SS for 1, 10 and 40 fF), at
+       most 40 fF
+     - assumed
+   * - LOCK drive
+     - at most 20 fF
+     - assumed
+   * - lock time
+     - 32 reference cycles in the simulation model
+     - assumed
 
-At the top the core clock closes with 35.7 ps to spare (``u_final.u_multiplier`` to ``u_final.odd``). The misses
-are net_clk paths from transcript ports on the west edge to registers in the spine, about 160 um away, which the
-500 ps port budget leaves no room for. In the flow's own mode the scan_en tree, which reaches every domain, is
-timed to one core period into net_clk registers.
+The arc from REFCLK to CLKOUT has zero delay because the PLL's feedback aligns CLKOUT with REFCLK at its pins. It also
+lets the timer trace core_clk back to ref_clk. FBDIV and EN have no setup or hold arc, because the PLL samples FBDIV
+when EN rises and not at a REFCLK edge. Every pin is timed in ``constraints/scu_top.sdc`` or has an exception with a
+written reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Timing
+     - Reason for an exception
+   * - REFCLK
+     - carries ref_clk from its port, held to the Liberty's transition and pulse widths
+     -
+   * - CLKOUT
+     - core_clk is generated on it in func, nine times ref_clk. In shift, ref_clk passes the arc and stops at the
+       clock mux, which test_mode holds on ref_clk.
+     -
+   * - FBDIV[5:0], EN
+     - set_max_delay of one reg_clk period from reg_clk, and for EN from reg_rst_n too. Hold is not checked.
+     - The PLL reads FBDIV only when EN rises, 8 reg_clk cycles after the last change. reg_rst_n drops EN as soon
+       as it falls.
+   * - LOCK
+     - set_max_delay of one reg_clk period to the reg_clk capture flops and synchronizer. Hold is not checked.
+     - LOCK is asynchronous and is captured and synchronized where it is read.
+   * - VDDPLL, VSS
+     - supply
+     -
+
+``make check-pll`` holds the final top to the PLL rules (no cell in the halo, no M1 to M5 shape over it, VDDPLL on the
+PLL alone) and checks that each PLL pin carries a clock, ends at a check or is named in a commented exception.
+
+Status
+------
+
+The design is not signed off. The top's last recorded sign-off run (run record *Routing, ECO and sign-off*) was made on
+the earlier three-multiplier design, and it left several items open in ``signoff/pending`` that concern you. VSS dropped
+5.26% at the PLL, where the PLL's ground then reached the core grid only through the PLL's own grid. Two PLL pins were
+shorted to PLL grid straps, and flat timing across both levels missed hold on the slices' partials into the top. The VSS
+bridges across the halo and the PLL straps between the pin columns were added after that run and have not yet been
+measured on a routed top. None of the outline, chain or view figures of this revision rests on a routed layout yet.

@@ -262,7 +262,8 @@ STATUS
    * - 12:8
      - MASK_LOADED
      - 0
-     - Bit q: the mask of repetition q has been stored since the core last left reset
+     - Bit q: all 12 beats of repetition q's mask have been stored since the core last left reset. An accepted
+       LOAD_MASK of repetition q clears the bit, so an aborted load of it leaves the bit clear.
    * - 16
      - LOCK
      - 0

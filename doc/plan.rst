@@ -182,7 +182,7 @@ edge that takes the beat on tr_poly, and H is the one network cycle in which the
 The slice pipeline (12 + 3*L_m) counts the command register, the address, two edges of SRAM read, the bank mux, the
 difference, the fold product, the fold sum, the extension, the two evaluation products, the subtraction of C, the
 accumulate and the output register. At both latency limits the job fits with 31 cycles to spare. You should therefore
-aim the two paths at their expected 5 and 6 cycles, which returns 70 cycles. Each further stage of multiplier latency
+aim the two paths at their expected 4 and 6 cycles, which returns 82 cycles. Each further stage of multiplier latency
 costs about 39 cycles a job (three in each round and in the final step), so L_m = 5 fits only if P and B come in below
 their limits.
 
@@ -194,10 +194,11 @@ Latency paths
 ~~~~~~~~~~~~~
 
 The four slices finish a round in the same cycle, because they run the same schedule on the same L. From their
-registered pt_data the sum unit takes 5 cycles to the round polynomial FIFO: an input register, a two-level adder tree,
-the addition of the mask term and the FIFO write. The specification's limit P is 9 cycles, mask included. The mask term
-is ready before the partials. P_j needs m_(j-1)(r_(j-1)), three dependent products and three additions, or about
-3*(L_m + 1) + 3 = 18 cycles after r_(j-1) reaches the top, while even a one-pair round takes 24 cycles in the slice.
+registered pt_data the sum unit takes 4 cycles to the round polynomial FIFO: an input register, the first level of the
+adder tree, the second level while the mask term is loaded beside it, and the addition of the mask term on the way into
+the FIFO write. The specification's limit P is 9 cycles, mask included. The mask term is ready before the partials. P_j
+needs m_(j-1)(r_(j-1)), three dependent products and three additions, or about 3*(L_m + 1) + 3 = 18 cycles after r_(j-1)
+reaches the top, while even a one-pair round takes 24 cycles in the slice.
 
 A challenge is written into the challenge FIFO by the net_clk edge that accepts it. Its write pointer needs up to three
 core edges to pass the two synchronizer stages. The engine then pops and reduces the value in one cycle, the register
@@ -216,8 +217,9 @@ meet the aspect limit at this area, at about 118 um tall, but the cluster built 
 wide and 254 um tall, an aspect of 1.6.
 
 The outline follows from the synthesized netlist of RTL freeze after the scan swap, as ``make slice-floorplan`` sizes
-it. The cells get 8% of growth for repair and the clock tree, and with that growth they fill 52% of the core area
-beside the SRAMs.
+it. The cells get 13% of growth for the clock tree, repair and the ECO, and with that growth they fill 52% of the core
+area beside the SRAMs. The routed two-multiplier slice of an 8% allowance grew 8.6% from the scan netlist, and its taps
+added 2.7% more, which left it at 53.6% (``make check-outline-slice``, run record *Closure round*).
 
 .. list-table::
    :header-rows: 1
@@ -229,8 +231,8 @@ beside the SRAMs.
      - 29,726 instances after the scan swap, the 8 SRAMs aside, before taps and end caps
      - 4,242 um2
    * - Core area beside the SRAMs
-     - 1.08 * 4,242 / 0.52
-     - 8,810 um2
+     - 1.13 * 4,242 / 0.52
+     - 9,218 um2
    * - SRAM area
      - 8 * 16.72 * 84 um
      - 11,236 um2
@@ -238,29 +240,29 @@ beside the SRAMs.
      - two rows of 84 um and 1 um at each end, rounded up to 630 rows of 0.27 um
      - 170.100 um
    * - Core width
-     - (11,236 + 8,810) / 170.1 = 117.85 um, rounded up to the 0.432 um grid
-     - 117.936 um
+     - (11,236 + 9,218) / 170.1 = 120.25 um, rounded up to the 0.432 um grid
+     - 120.528 um
    * - Die
      - core and 0.54 um at each edge, on the 0.432 um and 0.048 um grids
-     - 119.232 x 171.192 um
+     - 121.824 x 171.192 um
    * - Die area
      - against the specification's 21,000 um2
-     - 20,412 um2
+     - 20,855 um2
    * - Aspect
-     - 171.192 / 119.232
-     - 1.44
+     - 171.192 / 121.824
+     - 1.41
    * - Utilization at the floorplan
-     - 4,242 / (20,061 - 11,236)
-     - 48%
+     - 4,242 / (20,502 - 11,236)
+     - 46%
 
-The floorplan stage reports 3,959 flip-flops swapped for SDFH and a core area of 20,061 um2. The cells reach 52% of the
-area beside the SRAMs once they have grown by 8%, so a slice that grows more in placement and repair goes over it.
+The floorplan stage reports 3,959 flip-flops swapped for SDFH and a core area of 20,502 um2. The cells reach 52% of the
+area beside the SRAMs once they have grown by 13%, so a slice that grows more in placement and repair goes over it.
 
 The SRAMs are placed on the side away from the spine. Each face-to-face pair holds the two banks of one table, with the
 macros' pin edges facing across a shared 9 um channel. The channel holds the bank mux, the read and write registers and
 the hold buffers of both macros, about 200 um2 of cells (estimate), so the channels run at about 25% and the rest of
 the logic at about 65% of its area. You can let the fold lanes spill into the channels. The fold, evaluation and
-accumulate datapath fills the 33 um strip between the SRAMs and the pin edge.
+accumulate datapath fills the 36 um strip between the SRAMs and the pin edge.
 
 The macro's Liberty gives 50 ps of hold at its inputs, 55 ps with the 10% derate of a typical-only model. With the 8 ps
 hold uncertainty and about 38 ps of clock-to-output from the launching register at the fast corner (after the 5% early
@@ -318,8 +320,8 @@ Outline and slices
      - Parts
      - Size
    * - East-west
-     - 2.16 um edge, 119.232 um slice, 60.048 um spine, 119.232 um slice, 2.16 um edge
-     - 302.832 um
+     - 2.16 um edge, 121.824 um slice, 60.048 um spine, 121.824 um slice, 2.16 um edge
+     - 308.016 um
    * - North-south
      - 2.16 um edge, 171.192 um slice, 10.968 um channel, 171.192 um slice, 2.184 um edge
      - 357.696 um
@@ -350,11 +352,11 @@ Outline and slices
 
 Every pin group therefore faces the spine near the cluster's middle row. ``make top-floorplan`` sizes the die from the
 slice's abstract. It asks for a 60 um spine, a 10.8 um channel and 2.16 um edges, and rounds the die up to the 0.432 um
-grid and each slice's origin to the 0.048 um grid. The width is 2*119.232 + 60 + 2*2.16 = 302.784 um before rounding
-and 302.832 um after it, which widens the spine to 60.048 um. The height is 2*171.192 + 10.8 + 2*2.16 = 357.504 um
+grid and each slice's origin to the 0.048 um grid. The width is 2*121.824 + 60 + 2*2.16 = 307.968 um before rounding
+and 308.016 um after it, which widens the spine to 60.048 um. The height is 2*171.192 + 10.8 + 2*2.16 = 357.504 um
 before rounding and 357.696 um after it, and the channel between the two slices on each side comes to 10.968 um
-against the specification's maximum of 12 um. The die is 108,322 um2 against the specification's 112,000 um2, with an
-aspect of 1.18. These figures are derived from the floorplan script and the slice's outline. The top floorplan has
+against the specification's maximum of 12 um. The die is 110,176 um2 against the specification's 112,000 um2, with an
+aspect of 1.16. These figures are derived from the floorplan script and the slice's outline. The top floorplan has
 not yet been run with the two-multiplier slice.
 
 The spine's width is set by the PLL. The PLL is 30 um wide along its pin edge and 36 um tall, so with its 10 um halo it
@@ -390,7 +392,7 @@ Cluster pins
    * - North, spine
      - ld_*, rs_*, net_clk, net_rst_n
      - 263
-     - M7 625 outside the network's bands, M5 1,250
+     - M7 938, M5 1,251
    * - West, channel
      - tr_poly_*, tr_chal_*
      - 132
@@ -398,7 +400,7 @@ Cluster pins
    * - South, spine
      - reg_*, ref_clk, reg_clk, core_rst_n, reg_rst_n, test_mode, scan_en, scan_in[11:0], scan_out[11:0]
      - 103
-     - M7 625 (allowed over the PLL)
+     - M7 938 (allowed over the PLL), M5 beside the halo
 
 At two tracks a pin every edge has room. The west channel is the tightest, at 132 pins in 218 positions (61%). The
 transcript wires follow the same two layers along the channel to the spine, because the slices own M1 to M6 on either
@@ -408,9 +410,9 @@ Routing across the spine
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The chip's network crosses the cluster on M7 and reserves a third of its tracks. The top's floorplan places the M7
-blockages in narrow bands that repeat across the width, so that the spine keeps two thirds of its tracks. A single
-band over the spine would leave it none. The spine's 60 um offer 937 M7 tracks at 64 nm, 625 of them outside the
-bands.
+blockages in four bands, each a twelfth of the die width, two over each column of slices, where the slices route no
+higher than M6. The spine therefore keeps every one of its 938 M7 tracks (60.048 um at 64 nm) for the top's vertical
+buses. A band over the spine would leave those buses none.
 
 .. list-table::
    :header-rows: 1
@@ -441,11 +443,10 @@ bands.
      - south end and the chains
 
 The worst cut crosses the spine beside the north slices' pin groups. It carries both stream buses, the load and round
-control buses to the north pair and the north pair's outputs, about 136 + 137 + 139 + 38 + 260 + 10 = 720 wires. M7
-alone would be 115% full there, so about 100 of them must run on M5, which offers 1,250 tracks of which about half are
-left by the spine's own cells (estimate). The two layers together are about 58% full. Beside the PLL the halo blocks
-M1 to M5 over 50 of the 60 um, which leaves 208 M5 tracks and the 625 of M7. Only the 103 south-edge wires and the
-PLL's own pass there, because the pin groups sit near the middle row.
+control buses to the north pair and the north pair's outputs, about 136 + 137 + 139 + 38 + 260 + 10 = 720 wires, which
+fill 77% of the spine's M7 tracks. M5 offers 1,251 more, of which about half are left by the spine's own cells
+(estimate). Beside the PLL the halo blocks M1 to M5 over 50 of the 60 um, which leaves 208 M5 tracks and the 938 of M7.
+Only the 103 south-edge wires and the PLL's own pass there, because the pin groups sit near the middle row.
 
 Timing budgets
 --------------
@@ -471,9 +472,9 @@ Slice ports
 
 Every functional slice input is driven by a register in the top and taken by a register in the slice, and every
 output leaves a register in the slice and is taken by a register in the top. The budgets split the usable 863.9 ps
-between the levels, counted from the mean clock arrival at the slice's registers. The top keeps 500 ps, which covers
+between the levels, counted from the mean clock arrival at the slice's registers. The top keeps 480 ps, which covers
 its register's clock-to-output (about 90 ps at the slow corner), up to 120 um of repeated wire (about 150 ps) and setup
-(about 20 ps). The slice keeps 888.9 - 25 - 500 = 363.9 ps, about 347 ps after the derate, for an input buffer and its
+(about 20 ps). The slice keeps 888.9 - 25 - 480 = 383.9 ps, about 366 ps after the derate, for an input buffer and its
 port register, or for the register and an output buffer (about 120 ps).
 
 .. list-table::
@@ -486,14 +487,14 @@ port register, or for the register and an output buffer (about 120 ps).
      - Left inside the slice
    * - rst_n, ld_*, rc_*
      - in
-     - 0.50 ns
+     - 0.48 ns
      - 0
-     - 363.9 ps to the port register's setup
+     - 383.9 ps to the port register's setup
    * - pt_*
      - out
-     - 0.50 ns
+     - 0.48 ns
      - 0
-     - 363.9 ps from the clock
+     - 383.9 ps from the clock
    * - test_mode, scan_en, scan_in
      - in
      - 40% of the clock's period
@@ -642,8 +643,9 @@ pin takes EN_ACTIVE gated by reg_rst_n, which holds the PLL off from power-up, s
 and the register read data only through its synchronizer. The network side closes its ports within 3 net_clk cycles, and
 the core's reset is asserted 4 reg_clk cycles (16 ns) after CORE_DOWN rises. The ports are therefore closed at least
 13 ns before the core clears its FIFO pointers, so no stale beat can be offered and no load beat taken while the core is
-in reset. CORE_DOWN stays set for at least 16 reg_clk cycles and clears once its causes have been gone for 4 reg_clk
-cycles. The core leaves reset 4 core_clk cycles later with ABORTED set.
+in reset. CORE_DOWN stays set for at least 16 reg_clk cycles and clears 8 to 9 reg_clk cycles after the last cause has
+ended (4 to bring the release through the capture chain and its synchronizer, then 4 quiet cycles). The core leaves
+reset 4 core_clk cycles later with ABORTED set.
 
 Power and IR drop
 -----------------
@@ -656,9 +658,9 @@ Power and IR drop
    * - SRAMs
      - 3 mW each, 24 mW a slice, 99 mW a cluster
    * - SRAM density over a slice
-     - 24 mW / 0.0204 mm2 = 1.18 W/mm2
+     - 24 mW / 0.0209 mm2 = 1.15 W/mm2
    * - Density the mesh is sized for
-     - about 3 W/mm2 (0.32 W over the cluster)
+     - about 3 W/mm2 (0.33 W over the cluster)
    * - Current a VDD bump (50 um grid, 2,500 um2 each) at 3 W/mm2 and 0.7 V
      - 10.7 mA
    * - PLL
@@ -686,7 +688,7 @@ Power and IR drop
 
 The drops of the two levels add, so the split gives the specification's 3% across both. At 10.7 mA a bump, the path
 from a bump to the farthest slice pin that it serves (about 35 um away) must stay below 1.3 ohm. VDDPLL must stay below
-1.6 ohm from its two bumps, and it joins no other net. Sign-off takes each bump as source points on the M9 straps under
+1.6 ohm from its two bumps, and it joins no other net. Each bump must be taken as source points on the M9 straps under
 its 16 um pad, because one point a bump overstates the drop by about half.
 
 Each slice has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The M5 straps join the SRAMs' M4
@@ -714,9 +716,9 @@ Modes and test
      - every clock at 10 ns (100 MHz), core_clk taken from ref_clk
 
 Scan is full, with mux-D scan flops (SDFH) and synchronous resets, because no ASAP7 scan flop has an asynchronous reset.
-Only the first stages of the synchronizers and the core's reset synchronizer (DFFASRHQNx1 cells, bypassed in test_mode)
-are left off the chains. The slices' test ports are never registered and run from the top's ports through buffers
-only, so that shift cannot load them from chain data.
+Only the first stages of the synchronizers and the reset controller's eight DFFASRHQNx1 cells (its capture chains and
+the core's reset synchronizer, which test_mode bypasses) are left off the chains. The slices' test ports are never
+registered and run from the top's ports through buffers only, so that shift cannot load them from chain data.
 
 .. list-table::
    :header-rows: 1
@@ -758,11 +760,11 @@ outlines are those derived above.
    * - scu_slice
      - 29,726 (35,710 at the first freeze)
      - 3,953 um2, or 4,242 um2 after the scan swap
-     - 119.232 x 171.192 um die (20,412 um2), 117.936 x 170.100 um core, aspect 1.44
+     - 121.824 x 171.192 um die (20,855 um2), 120.528 x 170.100 um core, aspect 1.41
    * - scu_top
      - 44,556 (49,889 at the first freeze)
      - 5,675 um2, the slices aside
-     - 302.832 x 357.696 um die (108,322 um2), slices 10.968 um apart, spine 60.048 um
+     - 308.016 x 357.696 um die (110,176 um2), slices 10.968 um apart, spine 60.048 um
 
 .. list-table::
    :header-rows: 1
@@ -783,6 +785,9 @@ outlines are those derived above.
        were 1,024 flip-flops.
    * - Synthesis ties each constant bit to a tie cell of its own (a flow change)
      - The slice's constant pt_data bits shared one tie cell and read as shorted ports in the top's LVS.
+   * - The slice outline allows 13% of cell growth instead of 8% (a flow change)
+     - The routed two-multiplier slice grew 8.6% and, with its taps, filled 53.6% of the area beside the SRAMs
+       against the specification's 52% (Slice floorplan, Outline).
 
 The top's 44,556 cells are about 2.5 times the requirements' estimate of 18,000. Nothing is padded to reach a size
 and nothing is cut to meet the estimate, because every unit below serves the function. The flat synthesis keeps
