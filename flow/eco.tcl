@@ -86,7 +86,9 @@ foreach line [split $slew_report "\n"] {
 puts "eco: round $round buffered [llength $buffered] nets over the slew limit after repair"
 # Clock the launch flops of the worst setup paths one tree level earlier
 # Operand paths into the multipliers stay short even after repair. A launch flop whose own inputs have slack to
-# spare moves from its leaf net to the net above the leaf buffer, which clocks it about one buffer earlier.
+# spare moves from its leaf net to the net above the leaf buffer, which clocks it about one buffer earlier. Its
+# outputs need the same spare for hold: in one round a port register moved earlier left 57 hold misses, and the hold
+# buffer that repair put on its output net (HB4xp67, 272 ps) broke setup on the others by 148 ps.
 set launches {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
     set flop [get_cells -quiet -of_objects [get_property $path_end startpoint]]
@@ -101,6 +103,14 @@ foreach name $launches {
     foreach input {D SI} {
         set pin [get_pins -quiet $name/$input]
         if {$pin ne "" && [get_property $pin slack_max] < 60.0} {
+            set spare 0
+        }
+    }
+    # Keep the paths that the flop launches clear of hold misses too, since hold repair buffers every load of its
+    # output net, the setup-critical ones included
+    foreach output {Q QN} {
+        set pin [get_pins -quiet $name/$output]
+        if {$pin ne "" && [get_property $pin slack_min] < 60.0} {
             set spare 0
         }
     }

@@ -155,3 +155,48 @@ was computed with an ideal edge: inside the slice a hold buffer took 229.6 ps at
 sharp one. The slice's models carry no transition limit on their pins, so neither the top's repair nor its slew
 check saw it. The top's SDC now sets the kit's 320 ps limit on the whole design, and each scan chain now starts and
 ends at the flops nearest its ports.
+
+Slice, second build
+-------------------
+
+The slice was built again from synthesis on commit 07371f9 with three changes: 13% of growth in the outline, the
+clock stage's move of far registers to a nearer leaf, which the top already had, and a new global-routing setting.
+The outline came to 121.824 x 171.192 um (20,855 um2, aspect 1:1.41). Placement met setup by 11.1 ps, and the
+clock stage moved 16 registers and left 7.5 ps of setup and -0.3 ps of hold.
+
+Global routing first ran as before and read the layout far worse than placement had::
+
+    global_route: before repair, setup -132.7 ps, hold -51.0 ps
+    global_route: after repair round 2, setup -67.4 ps, hold -0.8 ps
+
+Every worst path ran from u_eval.select[12] through an operand multiplexer into multiplier 0. The multiplexer sits
+at y = 132 um beside its select registers, and its output net (g_multiplier[0].u_modmul/net4201) runs 115 um south
+to the multiplier's partial products at y = 6 to 20 um. The router had laid it on M2 and M3, whose resistance gave a
+slew of 299 ps and 99 ps of wire delay at SS at the buffer it feeds. Repair could size and split the net's loads but
+did not move it to another layer. Global routing now routes the most critical tenth of the nets first and keeps them
+on low-resistance layers (``-critical_nets_percentage 10 -resistance_aware``), and repair buffers any wire over 60 um.
+On the same clock-stage database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global routing
+     - Before repair
+     - After round 1
+     - After round 2
+   * - as before
+     - setup -132.7 ps, hold -51.0 ps
+     - setup -119.5 ps, hold -26.2 ps
+     - setup -67.4 ps (TNS -2,601 ps), hold -0.8 ps
+   * - critical nets first, on low-resistance layers
+     - setup -30.4 ps, hold -14.7 ps
+     - setup -3.7 ps, hold -2.1 ps
+     - setup -5.5 ps (TNS -22.6 ps), hold +1.7 ps
+
+Both routed with no overflow. The first version was routed in detail as well, and its ECO stopped in round 1 when
+the detailed router found two scan-enable pins that the round had not touched without an access point::
+
+    [ERROR DRT-1231] Pin u_fold.base\[0\]\[0\]$_DFFE_PP_/SE does not have access point
+    [ERROR DRT-1231] Pin folded\[213\]$_DFFE_PP_/SE does not have access point
+
+An ECO round that stops this way now runs once more with those pins' nets unrouted as well, up to three times.
