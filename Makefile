@@ -108,7 +108,7 @@ slice-route: slice-global-route
 
 # Repair the last misses on the extracted layout and write the final database, netlist and parasitics
 slice-final: slice-route
-	$(SLICE_ENV) CORNERS="SS FF" $(RUN) $(SLICE)/final.stamp $(SLICE)/route.odb $(LIBRARIES) flow/eco.tcl flow/extract.tcl scripts/eco.sh \
+	$(SLICE_ENV) CORNERS="SS FF" $(RUN) $(SLICE)/final.stamp $(SLICE)/route.odb $(LIBRARIES) flow/eco.tcl flow/eco_vt.tcl flow/extract.tcl scripts/eco.sh \
 	    constraints/scu_slice.sdc -- scripts/eco.sh $(OPENROAD)
 	grep "^eco:" $(SLICE)/final.log
 
@@ -193,7 +193,7 @@ top-cts: top-place
 
 top-global-route: top-cts
 	$(TOP_ENV) CORNERS="SS FF" HOLD_MARGIN=5 $(RUN) $(TOP)/global_route.stamp $(TOP)/cts.odb $(SLICE_VIEWS) $(LIBRARIES) \
-	    flow/global_route.tcl constraints/scu_top.sdc -- $(OPENROAD_TOP) flow/global_route.tcl
+	    flow/top_global_route.tcl flow/global_route.tcl constraints/scu_top.sdc -- $(OPENROAD_TOP) flow/top_global_route.tcl
 	grep "^global_route:" $(TOP)/global_route.log
 
 top-route: top-global-route
@@ -202,7 +202,7 @@ top-route: top-global-route
 	grep "Number of violations" $(TOP)/route.log | tail -1
 
 top-final: top-route
-	$(TOP_ENV) CORNERS="SS FF" $(RUN) $(TOP)/final.stamp $(TOP)/route.odb $(SLICE_VIEWS) $(LIBRARIES) flow/eco.tcl flow/extract.tcl \
+	$(TOP_ENV) CORNERS="SS FF" $(RUN) $(TOP)/final.stamp $(TOP)/route.odb $(SLICE_VIEWS) $(LIBRARIES) flow/eco.tcl flow/eco_vt.tcl flow/extract.tcl \
 	    scripts/eco.sh constraints/scu_top.sdc -- scripts/eco.sh $(OPENROAD_TOP)
 	grep "^eco:" $(TOP)/final.log
 

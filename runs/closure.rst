@@ -200,3 +200,28 @@ the detailed router found two scan-enable pins that the round had not touched wi
     [ERROR DRT-1231] Pin folded\[213\]$_DFFE_PP_/SE does not have access point
 
 An ECO round that stops this way now runs once more with those pins' nets unrouted as well, up to three times.
+
+With the new global routing the slice routed in detail in 15.5 minutes with no violation, and extraction read it at
+setup -22.8 ps and hold +1.4 ps, with no slew or capacitance miss. Its ECO rounds went as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO version
+     - Round 1
+     - Round 2
+     - Round 3
+   * - launch-early move on setup slack at the flop's inputs only
+     - 7 flops moved, setup -148.0 ps, hold -4.0 ps, 11 slew misses
+     - 3 flops moved, stopped
+     -
+   * - and 60 ps of hold slack at its outputs
+     - no flop moved, 8 cells, setup -10.8 ps, hold +4.0 ps
+     - 13 nets rerouted, setup -2.0 ps
+     - 2 nets rerouted, setup -0.9 ps, hold +4.0 ps
+
+In the first version round 1 moved the port register ld_valid_q one level earlier. That left 57 hold misses, and
+hold repair put a delay buffer (HB4xp67) in front of 21 loads of the register's output net, whose routed wire made it
+take 272 ps on the path into u_bank_eq_0's write data. The move now needs 60 ps of hold slack at the flop's outputs
+too. With that guard no flop qualified, and repair alone left one endpoint at -0.9 ps: multiplier 0's operand path
+from u_eval.select[10], whose outputs have 50.6 ps of hold slack at FF.

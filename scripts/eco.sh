@@ -2,7 +2,8 @@
 # Timing ECO in rounds on a routed level
 # Usage: scripts/eco.sh OPENROAD_COMMAND...  (OUT, SDC, CORNERS and the level's views in the environment)
 # Each round extracts the last database in a session of its own, then repairs and routes incrementally in the
-# next. Up to three rounds run; the last database is the final one.
+# next. Up to three rounds run, and setup paths that still fail then get SLVT cells; the last database is the
+# final one.
 set -eo pipefail
 openroad_command=("$@")
 input=route
@@ -33,6 +34,14 @@ for round in 1 2 3 4; do
     done
     input=eco_$round
 done
+
+# Swap the cells of any setup paths still failing to SLVT, which needs no routing
+if [ "$misses" != 0 ]; then
+    echo "eco: threshold swap on $input"
+    ECO_INPUT=$input "${openroad_command[@]}" flow/eco_vt.tcl
+    input=eco_vt
+    ECO_INPUT=$input "${openroad_command[@]}" flow/extract.tcl
+fi
 
 echo "eco: writing the final files from $input"
 cp "$OUT/$input.odb" "$OUT/final.odb"
