@@ -19,7 +19,7 @@ set swapped {}
 for {set pass 1} {$pass <= 20 && [sta::worst_slack_cmd max] < 0} {incr pass} {
     set candidates {}
     foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
-        foreach point [get_property [get_property $path_end path] points] {
+        foreach point [get_property $path_end points] {
             set pin [get_property $point pin]
             if {[get_property $pin direction] ne "output" || [get_property $pin is_clock]} continue
             set cell [get_cells -of_objects $pin]
