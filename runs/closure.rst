@@ -225,3 +225,41 @@ hold repair put a delay buffer (HB4xp67) in front of 21 loads of the register's 
 take 272 ps on the path into u_bank_eq_0's write data. The move now needs 60 ps of hold slack at the flop's outputs
 too. With that guard no flop qualified, and repair alone left one endpoint at -0.9 ps: multiplier 0's operand path
 from u_eval.select[10], whose outputs have 50.6 ps of hold slack at FF.
+
+The ECO now ends with a threshold swap when a setup miss is left after three rounds (``flow/eco_vt.tcl``). A cell
+and its SLVT twin share footprint and pins, so the swap moves no wire and needs no routing. On the slice the swap
+took the 13 data-path cells of that one path from LVT or RVT to SLVT and left setup +2.1 ps and hold +4.0 ps after
+extraction::
+
+    eco: eco_3, setup -0.9 ps, hold 4.0 ps, 0 slew and 0 capacitance misses
+    eco_vt: pass 1, 13 cells to SLVT, setup 2.1 ps, hold 4.0 ps
+    eco: eco_vt, setup 2.1 ps, hold 4.0 ps, 0 slew and 0 capacitance misses
+
+A third version of the launch-early move, with a 40 ps hold guard in every round, moved u_eval.select[10] in round
+1 (setup +0.6 ps, hold -3.0 ps) and then stopped in round 2 inside repair_timing with RSZ-0074 (no tree from the
+global routes of a net); with the 40 ps guard in round 3 only, the move met setup (+1.1 ps) but left hold misses of
+-3.4 to -0.9 ps at four endpoints elsewhere, because rerouting the leaf's parent net shifted its other branches.
+Neither was kept.
+
+The swap changed a few of the slice's boundary arcs by up to 0.5 ps, so its timing models differ from those of the
+third round, and the top is built again on them.
+
+Top
+---
+
+The top was first built on the slice's third-round views (setup -0.9 ps), from synthesis (44,556 cells) on a
+308.016 x 357.696 um die (110,176 um2). Placement met setup by 15.9 ps, and the clock stage moved 83 registers to a
+nearer leaf and left setup +7.2 ps and hold -0.4 ps. Global routing with the critical nets first read setup +11.2 ps
+and hold -3.4 ps, and -1.9 ps and +3.2 ps after repair. Detailed routing ended with 6 markers::
+
+    violation type: Rect Only
+        srcs: net:pll_fbdiv\[0\]
+        bbox = (144.5920, 51.6800) - (144.6240, 51.7440) on Layer M6
+
+Each PLL signal pin has an upright 64 nm stub on M6, whose preferred direction is horizontal, beside its 3 um on M7.
+A wire that joins a stub on M6 forms an L, which M6's rectangle-only rule forbids. The top's global routing now
+blocks M6 for 0.5 um on either side of each of the 10 stubs (``flow/top_global_route.tcl``), so the router reaches
+the pins on M7. Detailed routing then ended with no violation in 20 minutes, and the ECO's first round closed the rest::
+
+    eco: route, setup -5.8 ps, hold 3.6 ps, 14 slew and 0 capacitance misses
+    eco: eco_1, setup 4.5 ps, hold 3.6 ps, 0 slew and 0 capacitance misses

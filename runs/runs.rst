@@ -134,6 +134,33 @@ the tree on, hold is at FF and clocks are propagated.
      - 0
      - 0 (2 PLL pin shorts at routing)
      - 7,229 (51,144 cells, fill and taps aside)
+   * - closure slice (two multipliers, 8% growth), ECO in place, three rounds
+     - scu_slice
+     - sign-off
+     - +3.7
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 4,606 (53.6% beside the SRAMs with taps)
+   * - slice at 13% growth, stock global routing
+     - scu_slice
+     - ECO round 1, stopped (DRT-1231)
+     - -67.4 (global route), -22.8 (routed)
+     - -2,601 (global route)
+     - +1.4 (routed)
+     - 0
+     - 0 after detailed routing
+     -
+   * - slice at 13% growth, critical nets on low-resistance layers
+     - scu_slice
+     - ECO, three rounds
+     - -5.5 (global route), -0.9 (round 3)
+     - -22.6 (global route)
+     - +4.0
+     - 0
+     - 0
+     -
 
 The records are trial_synthesis.rst, placement.rst, clock_tree.rst and routing.rst. The pictures scu_slice_place.png and scu_top_place.png are
 generated from the placed databases by ``openroad -python -exit scripts/layout_picture.py DATABASE PNG WIDTH`` (standard
