@@ -263,3 +263,62 @@ the pins on M7. Detailed routing then ended with no violation in 20 minutes, and
 
     eco: route, setup -5.8 ps, hold 3.6 ps, 14 slew and 0 capacitance misses
     eco: eco_1, setup 4.5 ps, hold 3.6 ps, 0 slew and 0 capacitance misses
+
+Slice sign-off
+~~~~~~~~~~~~~~
+
+``signoff run signoff/scu_slice.toml -j 3 --record`` on this slice passed every check but slack, among them clocks,
+whose worst clock-pin slew is now 27.4 ps at TT (108.3 ps before the far registers moved)::
+
+    fail setup/func/SS: -0.006315 ns (at least 0), rc_op[1] to rc_op_q[1]$_DFFE_PP_/D; 2 of 9023 endpoints miss, by 0.01233 ns in all
+
+Both failing endpoints start at input ports (rc_op[1] into rc_op_q[1] at -6.3 ps, rst_n into token_odd[4] at
+-6.0 ps). The ECO's own timing read the first at +2.9 ps. The port budgets count from a reference register that
+``at_mean_arrival`` picks as the one nearest the mean clock arrival. The flow's session picked folded[222] (294.8
+ps) and sign-off's picked g_multiplier[0].u_modmul/full_q[51] (304.0 ps), so sign-off's input arrivals are 9.2 ps
+later. A single-corner session of the flow picked folded[222] as well, so the corners loaded are not the cause. The
+path also carries two hold buffers (HB4xp67, 110 and 106 ps at SS), which hold repair at FF put there. The fix
+that follows is to repair the port paths with a margin of about 10 ps in the ECO, which needs the slice, and then
+the top, built again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice figure
+     - Closure round (8% growth)
+     - Second build (13% growth)
+   * - Die
+     - 119.232 x 171.192 um (20,412 um2)
+     - 121.824 x 171.192 um (20,855 um2)
+   * - Setup, SS
+     - +3.7 ps
+     - -6.3 ps (2 input-port endpoints)
+   * - Hold, FF
+     - +3.0 ps
+     - +4.0 ps
+   * - Clock-pin slew, TT
+     - 108.3 ps at 1 pin
+     - 27.4 ps
+   * - Cell area at sign-off
+     - 4,606 um2
+     - 4,805 um2
+   * - Utilization beside the SRAMs, taps counted
+     - 53.6%
+     - 53.1%
+   * - SLVT share
+     - 12.6%
+     - 10.4%
+   * - Static IR drop
+     -
+     - 0.67% (limit 1%)
+   * - Power, TT, workload
+     - 50.29 mW
+     - 50.46 mW
+   * - Wire length
+     - 326,610 um
+     - 318,307 um
+
+The cells grew 16% from synthesis with the taps counted, against the 13% that the outline allowed, so the slice
+still fills more than 52% of the area beside its SRAMs. An outline that allowed 16% would be about 123 x 171 um
+(21,040 um2), over the 21,000 um2 die ceiling, so the two limits hold together only if the growth stays under about
+14%.
