@@ -15,9 +15,8 @@ Placement
 The cluster's outline is derived from the slice's in ``flow/top_floorplan.tcl``. Two columns of two slices stand on
 either side of a 60 um spine, with a 10.8 um channel between the rows and 2.16 um to every die edge, and the die is
 rounded up to the 0.432 um grid. The slice's die is 121.824 x 171.192 um, as ``flow/slice_floorplan.tcl`` sizes it
-from the frozen netlist with 13% of growth allowed beside its SRAMs (``make slice-floorplan``). The top floorplan has
-not yet been run on this slice, so the figures below come from the script's formula. Once it has run, ``make
-top-floorplan`` prints the die in its ``floorplan:`` line.
+from the frozen netlist with 13% of growth allowed beside its SRAMs (``make slice-floorplan``). ``make top-floorplan``
+prints the same die in its ``floorplan:`` line (run record *Closure round*).
 
 .. list-table::
    :header-rows: 1
@@ -364,14 +363,14 @@ domain's scan flops in a serpentine through 10 um bands and splits them evenly i
 flops nearest each chain's ports at its ends. The chains are set in the Makefile (``SCAN_CHAINS="core {0 1}"`` for the
 slice and ``"core {8 9} net 10 reg 11"`` for the top). The slice's 3,959 scan flops (``make slice-floorplan``) give
 its two chains of 1,980 and 1,979 flops. The top's chain lengths follow from its own swap and are printed by ``make
-top-global-place`` as ``scan: chain N in the D domain has K flops``. That stage has not yet run on this revision, so
-they are not given here.
+top-global-place`` as ``scan: chain N in the D domain has K flops``: 2,532 flops on each of chains 8 and 9, 1,573 on
+chain 10 and 97 on chain 11, so the cluster's twelve chains hold 22,570 flops.
 
 SDFH has only an inverted output, so every flop inverts the chain, and a chain with an odd number of flops returns its
 input inverted. The synchronizers' first stages and the reset controller's eight DFFASRHQNx1 cells are not on any
 chain. The constraints define the func and shift modes only, so capture, with test_mode high and scan_en low, has not
 been timed. ``make scan-shift-top`` shifts a pattern through every chain of the final netlists and checks each length
-against the flow's. It has not yet been run on this revision's layouts.
+against the flow's (run record *Closure round*).
 
 Slice port budgets
 ------------------
@@ -432,8 +431,8 @@ Hand-off views
 ``build/handoff/scu_slice/``, and fails when a view is missing, empty or does not name its design. You run it once both
 levels are routed and ``make slice-views`` has written the slice's timing models, which the top's model reads. You need
 the slice's views only to time or check the cluster hierarchically, because the top's netlist instantiates ``scu_slice``
-four times. The corners are the kit's: SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and 0 C. Neither
-level has yet been routed on its present outline, so no view of this revision exists yet.
+four times. The corners are the kit's: SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and 0 C. On this
+build ``make handoff`` wrote every view of both levels in 172 s.
 
 .. list-table::
    :header-rows: 1
@@ -600,9 +599,7 @@ PLL alone) and checks that each PLL pin carries a clock, ends at a check or is n
 Status
 ------
 
-The design is not signed off. The top's last recorded sign-off run (run record *Routing, ECO and sign-off*) was made on
-the earlier three-multiplier design, and it left several items open in ``signoff/pending`` that concern you. VSS dropped
-5.26% at the PLL, where the PLL's ground then reached the core grid only through the PLL's own grid. Two PLL pins were
-shorted to PLL grid straps, and flat timing across both levels missed hold on the slices' partials into the top. The VSS
-bridges across the halo and the PLL straps between the pin columns were added after that run and have not yet been
-measured on a routed top. None of the outline, chain or view figures of this revision rests on a routed layout yet.
+The design is not signed off. On this build the slice misses setup by 6.3 ps at two input-port endpoints, and the
+top's static drop from the bumps is 2.27% on VDD and 2.23% on VSS against its 2% share. Flat timing across both levels
+misses hold at FF by 5.7 ps on the slices' partials into the top. ``signoff/pending`` lists every open item with its
+figure, and the run record *Closure round* gives the runs.

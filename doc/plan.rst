@@ -356,8 +356,8 @@ grid and each slice's origin to the 0.048 um grid. The width is 2*121.824 + 60 +
 and 308.016 um after it, which widens the spine to 60.048 um. The height is 2*171.192 + 10.8 + 2*2.16 = 357.504 um
 before rounding and 357.696 um after it, and the channel between the two slices on each side comes to 10.968 um
 against the specification's maximum of 12 um. The die is 110,176 um2 against the specification's 112,000 um2, with an
-aspect of 1.16. These figures are derived from the floorplan script and the slice's outline. The top floorplan has
-not yet been run with the two-multiplier slice.
+aspect of 1.16. These figures are derived from the floorplan script and the slice's outline, and ``make top-floorplan``
+printed the same die on the two-multiplier slice (run record *Closure round*).
 
 The spine's width is set by the PLL. The PLL is 30 um wide along its pin edge and 36 um tall, so with its 10 um halo it
 takes 50 x 56 um, and a 60 um spine leaves 5 um on either side. The top's 44,556 cells, 5,675 um2 at synthesis, fill

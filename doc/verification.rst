@@ -805,10 +805,7 @@ takes about twice as long. Taps, fill and decap are empty modules. The input pat
 of 8 bits (``SCAN_RUN_LENGTH``), because most of the run time goes to the switching of the functional logic behind the
 chains. A fully random pattern took 9 min 48 s at the top and 47 s at the slice.
 
-No final netlist exists yet. To run on the placed databases, write their netlists with ``make scan-netlists
-SCAN_STAGE=place``, which also keeps a copy of each flow log's scan lines, and run the targets with
-``SCAN_STAGE=place``. The figures below come from that run, with the scripts of commit b7a7f9d. Both placed
-netlists have their scan flops swapped in and their chains stitched, but no clock tree and no hold buffers.
+The figures below come from the final netlists of the build recorded in the run record *Closure round*.
 
 .. list-table::
    :header-rows: 1
@@ -817,57 +814,44 @@ netlists have their scan flops swapped in and their chains stitched, but no cloc
      - Clock
      - Flow
      - Measured
-     - Polarity
    * - 0, 2, 4, 6 (slice chain 0)
      - ref_clk
-     - 2,275
-     - 2,275
-     - inverted
+     - 1,980
+     - 1,980
    * - 1, 3, 5, 7 (slice chain 1)
      - ref_clk
-     - 2,274
-     - 2,274
-     - not inverted
-   * - 8
+     - 1,979
+     - 1,979
+   * - 8 and 9
      - ref_clk
-     - 2,543
-     - 2,543
-     - inverted
-   * - 9
-     - ref_clk
-     - 2,542
-     - 2,542
-     - not inverted
+     - 2,532 each
+     - 2,532 each
    * - 10
      - net_clk
-     - 2,602
-     - 2,602
-     - not inverted
+     - 1,573
+     - 1,573
    * - 11
      - reg_clk
-     - 99
-     - 99
-     - inverted
+     - 97
+     - 97
 
-The slice run passed with 4,549 flops on its two chains and 4,549 scan flops in the netlist, in 30 s. The top run
-passed with 25,982 flops on its twelve chains (7,786 of its own and 4,549 in each slice), in 262 s (242 s to 269 s in
-three runs). At the top, 201 to 2,704 output bits a chain were compared, and 201 and 202 at the slice. The slice's netlist
-from the global routing database, with its clock tree (including clock inverters) and 1,344 hold buffers, passed in
-33 s with the testbench's models and in 74 s with the kit's.
+``make scan-shift-slice`` passed with 3,959 flops on the slice's two chains and 3,959 scan flops in its netlist, in
+19 s. ``make scan-shift-top`` passed with 22,570 flops on the twelve chains (6,734 of the top's own and 3,959 in each
+slice), in 199 s.
 
 .. list-table::
    :header-rows: 1
 
    * - Bad case (``scripts/scan_shift_sim_break.tcl``)
-     - Result on the placed netlists
-   * - Scan input of the 1,500th scan flop of the slice left unconnected
-     - chain 1 never shows a known bit, 2,275 flops counted against 4,549
-   * - Scan inputs of the 1,000th and 3,000th scan flops of the slice exchanged
-     - chain 0 measures 1,947 flops against the flow's 2,275, because 328 flops now form a closed loop
+     - Result on the final netlists
+   * - Scan input of a scan flop of the slice left unconnected
+     - chain 1 never shows a known bit, and the chain lengths and the scan flop count differ
+   * - Scan inputs of two scan flops of the slice exchanged
+     - chain 1 measures 1,950 flops against the flow's 1,979
    * - scan_in connections of u_slice0 and u_slice1 exchanged in the top
-     - chains 0 to 3 keep their lengths and show 247 to 255 wrong bits each
+     - chains 0 to 3 keep their lengths and show 328 to 365 wrong bits each
 
-``make scan-shift-slice`` runs the slice and its two bad cases side by side, three simulations in 34 s.
+Each bad case failed, as it must, in the same runs.
 ``make scan-shift-top`` runs the top and its bad case side by side in 4 min 22 s.
 
 Four-state simulation
@@ -940,8 +924,6 @@ Limits of these simulations
   flops in a chain is not, because the flow writes no scan order. Two flops of one chain that exchange places in the
   path without changing its length pass. Only 201 bits reach the output through the longest chain of each level.
 * A chain that passes into another clock is found only where the second clock rises later in the period.
-* The scan figures come from placed netlists, and at the slice from one global routing netlist. They must be
-  measured again on both ``final.v`` files with ``make scan-shift-slice`` and ``make scan-shift-top``.
 * The four-state simulation runs the Yosys elaboration, not the RTL source. An ``if`` on an unknown condition becomes a
   multiplexer that merges both branches, which is in general more pessimistic than an RTL simulator.
 * It runs one reset sequence with fixed clock phases, no reset during traffic and one job at n = 4. Internal signals

@@ -322,3 +322,32 @@ The cells grew 16% from synthesis with the taps counted, against the 13% that th
 still fills more than 52% of the area beside its SRAMs. An outline that allowed 16% would be about 123 x 171 um
 (21,040 um2), over the 21,000 um2 die ceiling, so the two limits hold together only if the growth stays under about
 14%.
+
+Flat timing
+~~~~~~~~~~~
+
+``make flat-timing`` on the final layouts of this build (four sessions, about 2 minutes each) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Before (three-multiplier layouts)
+     - This build
+   * - func SS
+     - setup -88.4 ps (scan_in[1] into a slice), hold -21.4 ps
+     - setup -1.0 ps (scan_in[0] into u_slice0/ld_addr_q[1]), hold +17.1 ps
+   * - func FF
+     - hold -13.5 ps (129 endpoints)
+     - hold -5.7 ps (42 endpoints, TNS -103.7 ps), all on the slices' partials into u_final
+   * - shift SS
+     - hold -21.4 ps
+     - setup and hold met (hold +16.8 ps)
+   * - shift FF
+     - hold -13.5 ps
+     - hold -6.3 ps, from scan_in[9] into u_final.u_multiplier/g_level[4].rows_in[357]
+
+The top's SDC now derates the slices' model arcs to 93% for early analysis and limits slew into them to 320 ps, and
+the chains end at the flops nearest their ports. That took the flat misses from 88 and 21 ps to 6 ps and under. The
+partials' hold still reads 5 to 6 ps worse flat than at the top against the slices' models, which is the margin that
+the hold repair at the top would need on those endpoints. The shift FF miss from scan_in[9] has not been diagnosed.
