@@ -152,17 +152,39 @@ the tree on, hold is at FF and clocks are propagated.
      - 0
      - 0 after detailed routing
      -
-   * - slice at 13% growth, critical nets on low-resistance layers
+   * - slice at 13% growth, critical nets on low-resistance layers, ECO with threshold swap
      - scu_slice
-     - ECO, three rounds
-     - -5.5 (global route), -0.9 (round 3)
-     - -22.6 (global route)
+     - sign-off
+     - -5.5 (global route), -0.9 (ECO round 3), +2.1 (threshold swap), -6.3 (sign-off, 2 input-port endpoints)
+     - -22.6 (global route), -12.3 (sign-off)
      - +4.0
      - 0
      - 0
+     - 4,805 (53.1% beside the SRAMs with taps)
+   * - top on the slice's third-round views, stock PLL pin access
+     - scu_top
+     - ECO round 1
+     - -1.9 (global route), +4.5 (ECO)
+     - -5.0 (global route)
+     - +3.6
+     - 0
+     - 6 rectangle-only markers at the PLL pins; 0 after M6 was blocked beside the stubs
      -
+   * - top on the final slice views
+     - scu_top
+     - sign-off
+     - -1.8 (global route), +7.6 (sign-off)
+     - 0
+     - +2.7 func, +0.5 shift
+     - 0
+     - 0 at routing
+     - 6,594 (47,531 cells, fill and taps aside)
 
-The records are trial_synthesis.rst, placement.rst, clock_tree.rst and routing.rst. The pictures scu_slice_place.png and scu_top_place.png are
+The records are trial_synthesis.rst, placement.rst, clock_tree.rst, routing.rst and closure.rst. The pictures scu_slice_place.png and scu_top_place.png are
 generated from the placed databases by ``openroad -python -exit scripts/layout_picture.py DATABASE PNG WIDTH`` (standard
 cells shaded by density, macros green, routing blockages hatched, signal pins red), and the report excerpts are the
 .txt files beside them.
+
+scu_slice_routed.png and scu_top_routed.png are generated from the final GDS of this build by ``klayout -zz -rd
+gds=GDS -rd png=PNG -rd width=1000 -r scripts/gds_picture.py`` (routing layers M2 to M9), and scu_cluster.png by
+``scripts/cluster_picture.py`` from the top's GDS, DEF and the macros' LEFs (its usage line gives the command).

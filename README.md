@@ -7,7 +7,7 @@ from the analog team's PLL, as four hardened slice partitions (each with eight 2
 multipliers) on either side of a spine that holds the job engine, the mask SRAM, the network and register interfaces
 and the PLL.
 
-![The routed cluster: the four slices, the spine with the mask SRAM and the PLL with its 10 um halo, and the top's own M7 wiring, whose gaps over the slices are the chip network's bands](runs/scu_cluster.png)
+![The routed cluster: the four slices, the spine with the mask SRAM and the PLL with its 10 um halo, the top's own M7 wiring in red, and the four M7 bands that the chip network keeps, hatched in blue](runs/scu_cluster.png)
 
 The design is **not signed off**. Both levels are routed to GDS and have had a whole `signoff run` on this build. The
 slice misses setup by 6.3 ps at two input-port endpoints, so its verdict is SIGNOFF OPEN, and the top, which needs a
