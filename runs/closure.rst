@@ -351,3 +351,26 @@ The top's SDC now derates the slices' model arcs to 93% for early analysis and l
 the chains end at the flops nearest their ports. That took the flat misses from 88 and 21 ps to 6 ps and under. The
 partials' hold still reads 5 to 6 ps worse flat than at the top against the slices' models, which is the margin that
 the hold repair at the top would need on those endpoints. The shift FF miss from scan_in[9] has not been diagnosed.
+
+Top on the final slice views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top was built once more from synthesis on the slice's final views (``make top-gds``, 58 minutes). Placement met
+setup by 14.7 ps, the clock stage left +5.0 ps and +3.3 ps, and global routing -1.8 ps and +3.7 ps after repair.
+Detailed routing ended with no violation, and one ECO round closed the extracted layout::
+
+    eco: route, setup -12.5 ps, hold 0.9 ps, 14 slew and 0 capacitance misses
+    eco: eco_1, setup 7.6 ps, hold 2.7 ps, 0 slew and 0 capacitance misses
+
+``signoff run signoff/scu_top.toml -j 4 --record`` passed slack (setup +7.6 ps at SS, hold +2.7 ps in func and
++0.5 ps in shift at FF), clocks (the port-register skew and clock-pin slew that failed before), electrical,
+routing, LVS, RTL, structure and crossings, which were all open after the previous top's run. The bump sources are
+new in this run: sign-off now feeds each supply at the 16 um bumps on the M9 straps instead of over every strap, and
+VDD and VSS miss the top's 2% share::
+
+    fail drop/VDD: 2.2727 % (at most 2), 15.9 mV at u_slice0 (62.964, 270.375)
+    fail drop/VSS: 2.226 % (at most 2), 15.6 mV at u_slice2 (62.964, 86.913)
+
+The worst points lie inside the slices' outlines, between the bumps, where the M8 and M9 straps (1.6 um at a 12 um
+pitch for the pair) carry the slices' 50 mW each. The slice's own drop (0.67%) keeps the sum under the 3% in all.
+Wider M8 and M9 straps are the next step, which means building the top again from its power grid.
