@@ -374,3 +374,7 @@ VDD and VSS miss the top's 2% share::
 The worst points lie inside the slices' outlines, between the bumps, where the M8 and M9 straps (1.6 um at a 12 um
 pitch for the pair) carry the slices' 50 mW each. The slice's own drop (0.67%) keeps the sum under the 3% in all.
 Wider M8 and M9 straps are the next step, which means building the top again from its power grid.
+
+The run's verdict was ``SIGNOFF FAIL scu_top (not signed off): 28 passed; failed: ir; open: levels``. DRC passed
+(3,356 s of the 58-minute run). The ir row was added to ``signoff/pending`` while the run went on, so ir reads as
+failed here; with the present list it stands open. The run was not repeated for that.

@@ -14,19 +14,19 @@ scu_slice,setup_slack_ns,-0.006315
 scu_slice,synth_cells,29718
 scu_slice,timed_endpoints,18302
 scu_slice,wire_length_um,318307
-scu_top,bench_sumcheck_cycles,4002
-scu_top,bench_workload_end_ns,8535.6
+scu_top,bench_sumcheck_cycles,5537
+scu_top,bench_workload_end_ns,9900.6
 scu_top,bench_workload_start_ns,4978.8
-scu_top,cell_area_um2,7228.62
-scu_top,core_area_um2,114510
-scu_top,die_area_um2,116048
-scu_top,excepted_endpoints,3588
+scu_top,cell_area_um2,6594.17
+scu_top,core_area_um2,108677
+scu_top,die_area_um2,110176
+scu_top,excepted_endpoints,3540
 scu_top,exceptions,24
-scu_top,hold_slack_ns,-0.000825
+scu_top,hold_slack_ns,0.000451
 scu_top,max_delays_ns,15.8889
 scu_top,period_ns,1
-scu_top,power_mw,222.407
-scu_top,setup_slack_ns,0.00816
-scu_top,synth_cells,49883
-scu_top,timed_endpoints,33340
-scu_top,wire_length_um,414055
+scu_top,power_mw,225.321
+scu_top,setup_slack_ns,0.007583
+scu_top,synth_cells,44550
+scu_top,timed_endpoints,29128
+scu_top,wire_length_um,385913

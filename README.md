@@ -10,8 +10,10 @@ and the PLL.
 ![The routed cluster: the four slices, the spine with the mask SRAM and the PLL with its 10 um halo, the top's own M7 wiring in red, and the four M7 bands that the chip network keeps, hatched in blue](runs/scu_cluster.png)
 
 The design is **not signed off**. Both levels are routed to GDS and have had a whole `signoff run` on this build. The
-slice misses setup by 6.3 ps at two input-port endpoints, so its verdict is SIGNOFF OPEN, and the top, which needs a
-signed-off slice, cannot pass its levels check until it is. Every open item stands in `signoff/pending` and under Open
+slice's verdict is SIGNOFF OPEN: it misses setup by 6.3 ps at two input-port endpoints and passes every other check.
+The top passes 28 checks, DRC, LVS, routing, slack and clocks among them, and misses the static IR drop from its
+bumps (2.27% against its 2% share); its levels check waits for a signed-off slice. Its run read SIGNOFF FAIL because
+the IR row was added to `signoff/pending` while it ran. Every open item stands in `signoff/pending` and under Open
 items below. The RTL is frozen (see the specification, section RTL freeze).
 
 ## Targets and results
@@ -29,7 +31,7 @@ signoff/scu_top.toml -j 4 --record`, and the project checks.
 | Port budgets | streams 400 ps, transcript 500 ps, register port 2 ns; slice ports 480 ps | in the SDC of each level and mode and held by sign-off; port-register skew within limits at both levels | signoff sdc, clocks |
 | Modes | functional; scan shift at 100 MHz with the PLL bypassed; full scan and clock gating | both modes timed at SS, TT and FF; all 12 chains (22,570 flops) shift through the final netlists | signoff, `make scan-shift-slice`, `scan-shift-top` |
 | Flat timing | both levels together | func SS setup -1.0 ps at 1 endpoint; hold at FF -5.7 ps at 42 endpoints (func) and -6.3 ps (shift) (open) | `make flat-timing` |
-| DRC, LVS, routing | kit deck; every net routed, no open or short | slice: pass; top: routing and LVS pass, DRC TOP_DRC | signoff drc, lvs, routing |
+| DRC, LVS, routing | kit deck; every net routed, no open or short | pass at both levels | signoff drc, lvs, routing |
 | Slice utilization | 52% | 53.1% of the area beside the SRAMs with taps (open) | `make check-outline-slice` |
 | Slice aspect | 1:1 to 1:1.5 | 121.8 x 171.2 um, 1:1.41 | `make check-outline-slice` |
 | Die area (locked) | slice at most 21,000 um2, cluster at most 112,000 um2 | slice 20,855 um2, cluster 110,176 um2 (308.0 x 357.7 um) | signoff goals, floorplan logs |
