@@ -376,5 +376,5 @@ pitch for the pair) carry the slices' 50 mW each. The slice's own drop (0.67%) k
 Wider M8 and M9 straps are the next step, which means building the top again from its power grid.
 
 The run's verdict was ``SIGNOFF FAIL scu_top (not signed off): 28 passed; failed: ir; open: levels``. DRC passed
-(3,356 s of the 58-minute run). The ir row was added to ``signoff/pending`` while the run went on, so ir reads as
+(3,356 s into the run, which took 56 minutes). The ir row was added to ``signoff/pending`` while the run went on, so ir reads as
 failed here; with the present list it stands open. The run was not repeated for that.
