@@ -212,11 +212,14 @@ top-gds: top-final slice-gds
 	grep "^gds:" $(TOP)/gds.log | tail -1
 
 # Rebuild both levels to GDS, run sign-off on each and the project's own checks
+# Both levels and the project's checks run even when one fails, so that a run reports all three; it fails if any did.
 signoff: slice-gds top-gds
 	mkdir -p build/signoff
-	signoff run signoff/scu_slice.toml -j 4 2>&1 | tee build/signoff/scu_slice.log | tail -3
-	signoff run signoff/scu_top.toml -j 4 2>&1 | tee build/signoff/scu_top.log | tail -3
-	$(MAKE) --no-print-directory project-checks
+	status=0
+	signoff run signoff/scu_slice.toml -j 4 2>&1 | tee build/signoff/scu_slice.log | tail -3 || status=1
+	signoff run signoff/scu_top.toml -j 4 2>&1 | tee build/signoff/scu_top.log | tail -3 || status=1
+	$(MAKE) --no-print-directory -k project-checks || status=1
+	exit $$status
 
 top-check: top-place
 	$(TOP_ENV) LEVEL=scu_top ODB=$(TOP)/place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | $(QUIET)

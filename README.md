@@ -9,6 +9,11 @@ and the PLL.
 
 ![The routed cluster: the four slices, the spine with the mask SRAM and the PLL with its 10 um halo, the top's own M7 wiring in red, and the four M7 bands that the chip network keeps, hatched in blue](runs/scu_cluster.png)
 
+**Release 1.0.** This is the commit of release 1.0, handed to chip integration with the views that `make handoff`
+builds. Its `make signoff` from a clean checkout of this commit is recorded in `runs/release-1.0.rst`. The release
+goes out from the routed databases described below, and the design is **not signed off**: each level's sign-off
+verdict is OPEN at best, with the items under Open items.
+
 The design is **not signed off**. Both levels are routed to GDS and have had a whole `signoff run` on this build. The
 slice's verdict is SIGNOFF OPEN: it misses setup by 6.3 ps at two input-port endpoints and passes every other check.
 The top passes 28 checks, DRC, LVS, routing, slack and clocks among them, and misses the static IR drop from its
@@ -66,7 +71,7 @@ with a kept `build/` repeats nothing.
 |---|---|---|
 | `make slice`, `make slice-views` | the slice from synthesis to GDS, then its abstract and its timing models at SS, TT and FF, each corner in a session of its own | 61 min |
 | `make top` | the top from synthesis to GDS, on the slice's views | 58 min |
-| `make signoff` | both levels to GDS, `signoff run` on each, then `make project-checks` | about 3 h 15 min |
+| `make signoff` | both levels to GDS, `signoff run` on each, then `make project-checks`; all three run even when one fails, and the target fails if any did | about 3 h 15 min |
 | `make project-checks` | the project's own checks on the final layouts: layout rules, bump sources, flat timing, scan shift and four-state | about 20 min |
 | `make handoff` | the hand-off views of both levels into `build/handoff/` (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode) | 3 min |
 | `make handoff-compare` | the top's timing model against flat timing on ports of each interface | |
