@@ -98,7 +98,7 @@ slice-cts: slice-place
 
 slice-global-route: slice-cts
 	$(SLICE_ENV) CORNERS="SS FF" HOLD_MARGIN=5 $(RUN) $(SLICE)/global_route.stamp $(SLICE)/cts.odb $(LIBRARIES) flow/global_route.tcl \
-	    constraints/scu_slice.sdc -- $(OPENROAD) flow/global_route.tcl
+	    scripts/global_route.sh constraints/scu_slice.sdc -- scripts/global_route.sh $(OPENROAD) flow/global_route.tcl
 	grep "^global_route:" $(SLICE)/global_route.log
 
 slice-route: slice-global-route
@@ -193,7 +193,8 @@ top-cts: top-place
 
 top-global-route: top-cts
 	$(TOP_ENV) CORNERS="SS FF" HOLD_MARGIN=5 $(RUN) $(TOP)/global_route.stamp $(TOP)/cts.odb $(SLICE_VIEWS) $(LIBRARIES) \
-	    flow/top_global_route.tcl flow/global_route.tcl constraints/scu_top.sdc -- $(OPENROAD_TOP) flow/top_global_route.tcl
+	    flow/top_global_route.tcl flow/global_route.tcl scripts/global_route.sh constraints/scu_top.sdc -- \
+	    scripts/global_route.sh $(OPENROAD_TOP) flow/top_global_route.tcl
 	grep "^global_route:" $(TOP)/global_route.log
 
 top-route: top-global-route

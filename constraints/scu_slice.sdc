@@ -61,13 +61,18 @@ set functional_outputs [get_ports pt_*]
 set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
 set test_outputs [get_ports {scan_out[*]}]
 
+# In the flow the functional ports keep 10 ps of setup in hand. The flow times both corners in one session, where
+# at_mean_arrival takes the register nearest the mean at both; sign-off, with the slow corner alone, took one whose
+# clock arrives 9.2 ps later, and read two input paths 9 ps worse than the flow's last timing (runs/closure.rst).
+set port_margin [expr {$mode eq "flow" ? 10.0 : 0.0}]
+
 # Load and round control from the top's registers
-set input_budget [expr {$shift ? 0.40 * $period : 480.0}]
+set input_budget [expr {($shift ? 0.40 * $period : 480.0) + $port_margin}]
 set_input_delay {*}$core -max $input_budget $functional_inputs
 set_input_delay {*}$core -min 0 $functional_inputs
 
 # Partial results to the top's registers
-set output_budget [expr {$shift ? 0.40 * $period : 480.0}]
+set output_budget [expr {($shift ? 0.40 * $period : 480.0) + $port_margin}]
 set_output_delay {*}$core -max $output_budget $functional_outputs
 set_output_delay {*}$core -min 0 $functional_outputs
 

@@ -24,8 +24,20 @@ puts [format "global_route: before repair, setup %.1f ps, hold %.1f ps" [expr {1
 # Repair twice, since legalizing the repairs moves clock buffers and reroutes their nets
 # Each round routes the whole design again: incremental routing stopped with GRT-0228 (an edge usage of 65,521
 # beside an SRAM) during hold repair.
+# With GR_REPAIR_ON_PLACEMENT set (scripts/global_route.sh, after a run that stopped with GRT-0183), design repair
+# works on placement parasitics and is legalized and routed before timing repair. Its incremental routing on global
+# parasitics once stopped on a buffer that wire repair had put in the 9 um channel between two SRAMs.
+set repair_on_placement [expr {[info exists ::env(GR_REPAIR_ON_PLACEMENT)] && $::env(GR_REPAIR_ON_PLACEMENT)}]
 foreach round {1 2} {
-    repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 60
+    if {$repair_on_placement} {
+        estimate_parasitics -placement
+        repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 60
+        detailed_placement
+        global_route {*}$route_options
+        estimate_parasitics -global_routing
+    } else {
+        repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 60
+    }
     repair_timing -setup -setup_margin 5 -repair_tns 100
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
     detailed_placement
