@@ -186,13 +186,15 @@ top-place: top-global-place
 	grep "^place:" $(TOP)/place.log
 
 
+# The top repairs hold with 12 ps in hand before routing. Flat timing read the slices' partials into the final-round
+# registers 8 ps worse than the top did against the slices' models, and the scan inputs 7 ps worse (runs/closure.rst).
 top-cts: top-place
-	$(TOP_ENV) CORNERS="SS FF" HOLD_MARGIN=5 $(RUN) $(TOP)/cts.stamp $(TOP)/place.odb $(SLICE_VIEWS) $(LIBRARIES) flow/top_cts.tcl \
+	$(TOP_ENV) CORNERS="SS FF" HOLD_MARGIN=12 $(RUN) $(TOP)/cts.stamp $(TOP)/place.odb $(SLICE_VIEWS) $(LIBRARIES) flow/top_cts.tcl \
 	    flow/cts.tcl constraints/scu_top.sdc -- $(OPENROAD_TOP) flow/top_cts.tcl
 	grep "^cts: setup" $(TOP)/cts.log
 
 top-global-route: top-cts
-	$(TOP_ENV) CORNERS="SS FF" HOLD_MARGIN=5 $(RUN) $(TOP)/global_route.stamp $(TOP)/cts.odb $(SLICE_VIEWS) $(LIBRARIES) \
+	$(TOP_ENV) CORNERS="SS FF" HOLD_MARGIN=12 $(RUN) $(TOP)/global_route.stamp $(TOP)/cts.odb $(SLICE_VIEWS) $(LIBRARIES) \
 	    flow/top_global_route.tcl flow/global_route.tcl scripts/global_route.sh constraints/scu_top.sdc -- \
 	    scripts/global_route.sh $(OPENROAD_TOP) flow/top_global_route.tcl
 	grep "^global_route:" $(TOP)/global_route.log

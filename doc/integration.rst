@@ -166,7 +166,8 @@ Power grid
      - two
 
 The top has M1 and M2 rails, M5 straps (0.12 um at 5.4 um pitch) and M6 straps (0.288 um at 5.4 um pitch) in the
-spine and channels, and M7 straps (0.544 um at 5.4 um pitch) that join them and the slices' M6 supply pins to an M8
+spine and channels, and M7 straps (0.544 um, VDD and VSS pairs 2.7 um apart) that join them and the slices' M6 supply
+pins to an M8
 and M9 mesh. The mesh has 1.6 um straps at a 12 um pitch for each net over the whole cluster, and its M9 straps are the
 cluster's VDD and VSS pins. It is sized for about 3 W/mm2, or 0.33 W over the cluster, which is 10.7 mA at each VDD
 bump at 0.7 V (*Caserta-SCU specification*, Power and IR drop). Inside each slice, M1 and M2 rails and M5 and M6
@@ -183,9 +184,11 @@ them on these grids.
 The specification allows a static drop of 3% on VDD and VSS across both levels, split into 1% inside a slice and 2%
 from the bumps to the slice pins and the top's cells, and 2% on VDDPLL from its bumps to the PLL. The drop outside the
 bumps is yours. Sign-off loads each SRAM with 3 mW and the PLL with 6 mW (8.6 mA on VDDPLL at 0.7 V).
-``signoff/scu_top.toml`` names no bump sources, so sign-off's IR check feeds every supply over the whole length of
-its M9 pins. That is more favourable than bumps on a 50 um grid, so its figure is not the drop with your bump map, and
-you must analyse the cluster again with your bumps as source points under each pad. For VDDPLL,
+``signoff/scu_top.toml`` feeds VDD and VSS at 16 um bumps on a 50 um grid for each net (41 VDD and 36 VSS, the VSS
+grid offset by half a pitch) and VDDPLL at its two bumps, each pad as 1.6 um squares covering its overlap with the M9
+straps under it. ``scripts/bump_sources.tcl`` (``make bump-sources``) writes those points from the top's power grid,
+and ``make check-bump-sources`` holds the configuration to them. With your own bump map the figure changes, so
+analyse the cluster again with your bumps as source points under each pad. For VDDPLL,
 ``scripts/check_ir_pll.tcl`` (``make check-ir-pll``) takes two 16 um pads centred on the VDDPLL straps, one at their
 south end and one at their north end.
 
@@ -599,7 +602,10 @@ PLL alone) and checks that each PLL pin carries a clock, ends at a check or is n
 Status
 ------
 
-The design is not signed off. On this build the slice misses setup by 6.3 ps at two input-port endpoints, and the
-top's static drop from the bumps is 2.27% on VDD and 2.23% on VSS against its 2% share. Flat timing across both levels
-misses hold at FF by 5.7 ps on the slices' partials into the top. ``signoff/pending`` lists every open item with its
-figure, and the run record *Closure round* gives the runs.
+Release 1.0 is not signed off: in its run from a clean checkout (the run record *Release 1.0*) the slice missed setup
+by 5.9 ps at input-port endpoints and the top's static drop from the bumps was 2.27% on VDD and 2.23% on VSS against
+its 2% share. The views that ``make handoff`` builds from that release are the ones described here. The build after
+the release (the run record *Closure round*, Third build) passes sign-off at both levels (setup +4.0 ps and +2.4 ps, IR drop from the bumps 1.79% on VDD), with flat hold at
+FF 2.8 ps short on the slices' partials and the slice's utilization at 52.4%; its views differ from release 1.0's
+(the top's M7 straps are twice as dense). ``signoff/pending`` lists every open item
+with its figure.

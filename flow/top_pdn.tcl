@@ -14,13 +14,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDDPLL
 
 # Rails, straps and the mesh
 # M5 and M6 straps feed the spine's rows, M7 straps join them and the slices' M6 pins to the M8 and M9 mesh.
+# The M7 strap pairs stand 2.7 um apart: sign-off feeds each slice's 50 mW at one point of its M6 pins, and with
+# pairs 5.4 um apart the vias and straps next to it dropped VDD by 2.26% against the top's 2% (1.79% at 2.7 um;
+# runs/closure.rst). The deck allows M7 no wider than 0.64 um (M7.W.2), so the straps stay 0.544 um wide. The top
+# uses 8% of M7 for signals.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 # Name the nets of every strap, or the domain's second supply, VDDPLL, would be striped across the spine too.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 1.0 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 2.7 -offset 1.0 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 12.0 -offset 2.0 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 12.0 -offset 2.0 -nets {VDD VSS}
 add_pdn_connect -grid core -layers {M1 M2}

@@ -378,3 +378,155 @@ Wider M8 and M9 straps are the next step, which means building the top again fro
 The run's verdict was ``SIGNOFF FAIL scu_top (not signed off): 28 passed; failed: ir; open: levels``. DRC passed
 (3,356 s into the run, which took 56 minutes). The ir row was added to ``signoff/pending`` while the run went on, so ir reads as
 failed here; with the present list it stands open. The run was not repeated for that.
+
+Third build: port margin, M7 straps, bump pads and hold margin at the top
+--------------------------------------------------------------------------
+
+After release 1.0, both levels were built once more in the project's build folder (``make slice-gds slice-views``,
+then ``make top-gds``, six and nine threads) with four changes, each from a reading of the last build:
+
+* The slice's SDC keeps 10 ps on the functional ports' setup budgets in the flow's own mode. With both corners
+  loaded, ``at_mean_arrival`` takes the register nearest the mean at both corners; sign-off, with the slow corner
+  alone, took one whose clock arrives 9.2 ps later, and so read the two input-port paths 9 ps worse than the ECO did.
+* The top's M7 straps were made 1.088 um wide instead of 0.544 um, which the deck turned out to refuse (Top, below);
+  the grid now has 0.544 um pairs 2.7 um apart instead of 5.4 um. Sign-off's IR drop feeds each slice's 50 mW at one
+  point of its M6 pins, and the worst drop was there, in the vias and straps next to that point. Analyses of the
+  power-grid database alone (``analyze_power_grid`` with sign-off's layer resistances and the slices' and the mask
+  SRAM's power) compared the choices: 2.26% on VDD as built; 2.04% with M7 1.088 um wide; 1.88% with M7 at 1.6 um; M8 and
+  M9 wider than 2 um are refused by pdngen (PDN-0107), and 2.0 um left channels it could not repair (PDN-0179). The top
+  routes 8% of M7, and no M7 pin lies within 80 nm of the wider straps.
+* The bump source points tile each 16 um pad's overlap with the M9 straps under it (ten 1.6 um squares a strap)
+  instead of three points 6 um apart, since the pad touches the strap along its whole width. With both changes the
+  analysis read 1.80% on VDD and 1.45% on VSS.
+* The top repairs hold before routing with 12 ps in hand instead of 5. The flat check's shift miss from scan_in[9]
+  was read to its cause: the input's hold budget counts from the register nearest the mean clock arrival, and in the
+  flat netlist, whose mean includes the slices' registers, that register is
+  u_link.u_transcript.u_poly_fifo.memory[0][21] (clock at 370.6 ps), not the top's own reference, and the path read
+  6.8 ps worse flat (-6.3 ps) than at the top (+0.5 ps). The chain's first flop sits behind the final-round clock
+  gate, clocked 71 ps after the reference, so its hold rests on buffers. The slices' partials read 8 ps worse flat
+  than at the top against the slices' models.
+
+Slice
+~~~~~
+
+Global routing stopped in the first design repair with ``[ERROR GRT-0183] Net net8621: heap underflow during 3D maze
+routing``. The net joined a buffer that wire-length repair had put in the 9 um channel between u_bank_c_0 and
+u_bank_c_1 to a NAND gate 35 um east. A session that catches the error and routes again aborts in the router
+(an assertion in ``mazeRouteMSMDOrder3D``), so the stage runs once more from the clock tree's database
+(``scripts/global_route.sh``), with design repair on placement parasitics, legalized and routed before timing repair::
+
+    global_route: before repair, setup -19.3 ps, hold -8.2 ps
+    global_route: after repair round 1, setup -19.9 ps, hold 2.2 ps
+    global_route: after repair round 2, setup -9.9 ps, hold 4.1 ps
+
+Detailed routing ended with no violation in 774 s, and one ECO round closed the rest::
+
+    eco: route, setup -29.7 ps, hold -9.4 ps, 12 slew and 0 capacitance misses
+    eco: round 1 added 40 cells, 213 nets to route again
+    eco: eco_1, setup 4.0 ps, hold 2.4 ps, 0 slew and 0 capacitance misses
+
+``signoff run signoff/scu_slice.toml -j 4 --record`` gave ``SIGNOFF PASS scu_slice: 28 passed`` (setup +4.0 ps at
+SS, hold +2.4 ps at FF, cell area 4,738 um2, 50.44 mW; ``runs/signoff_scu_slice.txt``). The port paths that failed
+before now meet. ``make check-outline-slice`` reads 52.4% beside the SRAMs (53.1% before), still over 52%;
+SLVT is 10.5% of the cells.
+
+Top
+~~~
+
+The top was built from its floorplan on the new slice views (50 minutes). Placement met setup by 13.6 ps, the
+clock stage left +9.3 ps and +7.9 ps, and global routing ended at +0.9 ps and +10.5 ps after repair, with no
+overflow. Detailed routing ended with no violation in 1,079 s, and one ECO round::
+
+    eco: route, setup -10.9 ps, hold 8.3 ps, 14 slew and 0 capacitance misses
+    eco: eco_1, setup 3.1 ps, hold 8.3 ps, 0 slew and 0 capacitance misses
+
+``make check-bump-sources`` passed on the new power grid (41 VDD bumps with 550 points, 36 VSS bumps with 480, 2
+VDDPLL bumps with 40).
+
+``signoff run signoff/scu_top.toml -j 4 --record`` on this top (2,966 s) passed 29 checks, slack (setup +7.9 ps,
+hold +8.3 ps), IR drop (worst 1.80%, 12.6 mV), levels (the slice now passes) and LVS among them, and failed DRC::
+
+    fail rule/M7.W.2: 73 of 'Max. horizontal width of M7 : 640nm' at (158.68, 209.49) in scu_top, (164.08, 209.49) in scu_top, (160.31, 210.28) in scu_top and 70 more; stock blocks have none
+    SIGNOFF FAIL scu_top (not signed off): 29 passed; failed: drc; not applicable: frozen, antenna, faults, record
+
+The deck allows M7 no wider than 0.64 um, which the power-grid analyses had not judged. The same analyses compared
+straps the deck allows: 0.544 um pairs 2.7 um apart read 1.79% on VDD and 1.57% on VSS; 0.64 um pairs 5.4 um apart,
+1.95%; 0.544 um pairs 3.6 um apart, 1.77% on VSS; 0.64 um pairs 2.7 um apart, 1.73%. The top's grid now has 0.544 um
+M7 pairs 2.7 um apart (the geometry that passed DRC before, twice as dense), and no M7 pin lies within 80 nm of them.
+The top was built again from its power grid; its figures follow under Top, second power grid. The record of the
+run above was not kept, since its layout was replaced.
+
+Top, second power grid
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top was built again from its power grid (``make top-gds``, 3,002 s) with 0.544 um M7 pairs 2.7 um apart.
+Placement and the clock stage read as before (+13.6 ps; +9.3 ps and +7.9 ps), global routing ended at -1.3 ps
+(TNS -2.7 ps) and +10.4 ps after repair with no overflow, detailed routing with no violation in 1,000 s, and one ECO
+round::
+
+    eco: route, setup -16.2 ps, hold 8.9 ps, 14 slew and 0 capacitance misses
+    eco: round 1 added 10 cells, 130 nets to route again
+    eco: eco_1, setup 2.4 ps, hold 8.9 ps, 0 slew and 0 capacitance misses
+
+``signoff run signoff/scu_top.toml -j 4 --record`` (2,961 s) gave ``SIGNOFF PASS scu_top: 30 passed`` (setup +2.4 ps
+at SS, hold +8.9 ps at FF in func and in shift, IR drop 1.79% on VDD and 1.58% on VSS at u_slice2 and 0.41% on
+VDDPLL, DRC, LVS, levels and mutants among them; 225.3 mW, cell area 6,656 um2; ``runs/signoff_scu_top.txt``).
+With the slice's pass, both levels sign off on this build. It was made in the project's build folder, not from a
+clean checkout.
+
+``make project-checks`` on the slice and this top: ``check-layout`` failed only on the slice's utilization (52.4%);
+the PLL's rules and the timing of its pins in both modes, the VDDPLL drop (0.400%), SLVT (slice 10.5%, top 10.8%),
+the top's outline and channels passed. ``check-bump-sources``, ``scan-shift-slice`` (2 chains, 3,959 flops, 18 s),
+``scan-shift-top`` (12 chains, 22,570 flops, 162 s) and ``four-state`` passed, each with its bad cases failing as they
+should, and ``flat-timing`` (325 s) failed on hold at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Second power grid
+   * - func SS
+     - setup +2.4 ps, hold +18.3 ps
+   * - func FF
+     - hold -2.8 ps at 9 endpoints (u_slice0 5, u_slice1 1, u_slice2 1, u_slice3 2), worst u_slice2/pt_data[121] into
+       u_final.even[242]
+   * - shift SS
+     - setup +5,416 ps, hold +18.3 ps
+   * - shift FF
+     - hold -2.8 ps, the same endpoints
+
+Flat timing on the first power grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flat-timing`` (341 s, both bad cases failing as they should):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Top on the final slice views (above)
+     - This build
+   * - func SS
+     - setup -1.0 ps, hold +17.1 ps
+     - setup +7.9 ps, hold +18.3 ps
+   * - func FF
+     - hold -5.7 ps (42 endpoints)
+     - hold -1.6 ps (2 endpoints, TNS -2.1 ps): u_slice1/pt_data[0] into u_final.odd[0], and pt_data[72] into odd[70]
+   * - shift SS
+     - met
+     - setup +5,414 ps, hold +18.3 ps
+   * - shift FF
+     - hold -6.3 ps (scan_in[9])
+     - hold -1.6 ps, the same two paths
+
+The two remaining misses are on the partials of u_slice1. The top, timed against the slice's model, read hold on
+them at +8.3 ps or more, so flat timing read them about 10 ps worse. An experiment repeated the top's ECO from the
+same routed database with 12 ps of hold in hand (``repair_timing -hold -hold_margin 12`` in ``flow/eco.tcl``, on a
+copy outside the build folder, four threads): the top read +3.1 ps setup and +12.0 ps hold with 74 cells added, and
+flat timing at FF then read -0.7 ps at one endpoint (u_slice1/pt_data[72] into u_final.odd[70]). So the gap is over
+12 ps on that path. The slice's model keeps only the latest clock-to-output of each output, which makes hold at the
+top optimistic by the spread between the earliest and the latest arc (``make handoff-compare`` shows the same on the
+top's own model: 17 to 20 ps at FF). Repair at the top cannot see that spread; a hold budget on the slice's
+partial outputs (``set_output_delay -min``), repaired inside the slice against its own earliest arcs, can. That
+means building the slice and then the top again, and it was not done in this round. The experiment's change was not
+kept.

@@ -179,6 +179,51 @@ the tree on, hold is at FF and clocks are propagated.
      - 0
      - 0 at routing
      - 6,594 (47,531 cells, fill and taps aside)
+   * - release 1.0, clean checkout of f2d9ad5 (runs/release-1.0.rst)
+     - scu_slice
+     - sign-off
+     - -26.0 (global route), +2.7 (ECO), -5.9 (sign-off, 5 input-port endpoints)
+     - -176.7 (global route)
+     - +2.1
+     - 0
+     - 0
+     - 4,810 (53.2% beside the SRAMs with taps)
+   * - release 1.0, clean checkout of f2d9ad5 (runs/release-1.0.rst)
+     - scu_top
+     - sign-off
+     - -6.1 (global route), +10.2 (sign-off)
+     - -6.1 (global route)
+     - +1.8
+     - 0
+     - 0
+     - 6,595
+   * - third build: 10 ps port margin in the flow, second global-routing try after GRT-0183
+     - scu_slice
+     - sign-off (PASS)
+     - -9.9 (global route), +4.0 (ECO and sign-off)
+     - -64.1 (global route)
+     - +2.4
+     - 0
+     - 0
+     - 4,738 (52.4% beside the SRAMs with taps)
+   * - third build: M7 straps 1.088 um, bump pads tiled, 12 ps hold margin before routing
+     - scu_top
+     - sign-off (FAIL: DRC M7.W.2)
+     - +0.9 (global route), +3.1 (ECO), +7.9 (sign-off)
+     - 0
+     - +8.3
+     - 0
+     - 73 M7.W.2 markers at sign-off (M7 wider than 0.64 um)
+     - 6,655
+   * - third build, top with 0.544 um M7 pairs 2.7 um apart
+     - scu_top
+     - sign-off (PASS)
+     - -1.3 (global route), +2.4 (ECO and sign-off)
+     - -2.7 (global route)
+     - +8.9
+     - 0
+     - 0
+     - 6,656
 
 The records are trial_synthesis.rst, placement.rst, clock_tree.rst, routing.rst and closure.rst. The pictures scu_slice_place.png and scu_top_place.png are
 generated from the placed databases by ``openroad -python -exit scripts/layout_picture.py DATABASE PNG WIDTH`` (standard

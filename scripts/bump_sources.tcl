@@ -2,7 +2,8 @@
 # Usage: openroad -exit scripts/bump_sources.tcl with ODB (a top database after the power grid) and TOML (the file to write)
 # Writes the [power] sources of signoff/scu_top.toml: VDD and VSS bumps on a 50 um grid for each rail, the VSS grid
 # offset by half a pitch in both directions, and VDDPLL's two bumps at the ends of its strap group. Each 16 um pad
-# feeds the net's M9 straps under it at three points along each strap.
+# feeds the net's M9 straps under it along its whole width: ten points 1.6 um apart on each strap, whose 1.6 um
+# source squares tile the 16 um that the pad covers.
 
 read_db $::env(ODB)
 set block [ord::get_db_block]
@@ -12,6 +13,7 @@ set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
 set pitch 50.0
 set pad 16.0
+set pad_offsets {-7.2 -5.6 -4.0 -2.4 -0.8 0.8 2.4 4.0 5.6 7.2}
 
 # Collect each net's M9 strap boxes
 proc m9_straps {block net_name} {
@@ -35,7 +37,8 @@ proc m9_straps {block net_name} {
 }
 
 # Points on the straps under one pad
-# M9 runs north to south, so each strap under the pad gets points at the pad's centre and 6 um either side.
+# M9 runs north to south, so each strap under the pad gets points from 7.2 um below the pad's centre to 7.2 um
+# above it.
 proc pad_points {boxes x y pad} {
     set half [expr {$pad / 2}]
     set points {}
@@ -43,7 +46,7 @@ proc pad_points {boxes x y pad} {
         lassign $box left bottom right top
         set centre [expr {($left + $right) / 2}]
         if {$centre < $x - $half || $centre > $x + $half} continue
-        foreach offset {-6.0 0.0 6.0} {
+        foreach offset $::pad_offsets {
             set point_y [expr {$y + $offset}]
             if {$point_y < $bottom || $point_y > $top} continue
             lappend points [format {["M9", %.3f, %.3f]} $centre $point_y]
@@ -91,7 +94,7 @@ foreach y [list [expr {$bottom + $pad / 2}] [expr {$top - $pad / 2}]] {
         lassign $box box_left box_bottom box_right box_top
         set x [expr {($box_left + $box_right) / 2}]
         if {abs($x - $centre) > $pad / 2} continue
-        foreach offset {-6.0 0.0 6.0} {
+        foreach offset $::pad_offsets {
             set point_y [expr {$y + $offset}]
             if {$point_y < $box_bottom || $point_y > $box_top} continue
             lappend points [format {["M9", %.3f, %.3f]} $x $point_y]
