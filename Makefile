@@ -119,7 +119,7 @@ slice-gds: slice-final
 # Write the abstract and one timing model a corner, each in its own session
 slice-views: slice-final
 	for corner in SS TT FF; do
-	    $(SLICE_ENV) CORNER=$$corner $(RUN) $(SLICE)/views_$$corner.stamp $(SLICE)/final.odb $(SLICE)/final.spef $(LIBRARIES) flow/slice_views.tcl \
+	    $(SLICE_ENV) CORNER=$$corner $(RUN) $(SLICE)/views_$$corner.stamp $(SLICE)/final.odb $(SLICE)/final.spef $(LIBRARIES) flow/slice_views.tcl flow/timing_model.tcl \
 	        constraints/scu_slice.sdc constraints/scu_slice.views.sdc -- $(OPENROAD) flow/slice_views.tcl
 	done
 

@@ -76,9 +76,8 @@ set_timing_derate -late 1.05
 # Derate the mask SRAM by 10%, since it has a typical view only.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
-# Derate the slices' arcs by 7% for hold. A slice's timing model keeps only the latest clock-to-output of each
-# pin, which flat timing read 7% above the earliest (254 against 237 ps at FF on pt_data into u_final).
-set_timing_derate -early 0.93 -cell_delay [get_lib_cells */scu_slice]
+# The slices' fast views give each output's earliest clock-to-output divided by 0.95, so the early derate above
+# gives the slice's own earliest arrival, as flat timing reads it (flow/timing_model.tcl).
 
 # Port budgets
 source /opt/signoff/sdc.tcl

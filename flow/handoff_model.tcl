@@ -21,5 +21,6 @@ if {$drivers} {
 }
 
 # Write the model at this session's corner
-write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
+source flow/timing_model.tcl
+write_level_model $level $corner $out/${level}_$corner.lib
 puts "handoff: wrote $out/${level}_$corner.lib"

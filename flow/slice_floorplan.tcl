@@ -13,9 +13,10 @@ source flow/scan.tcl
 swap_scan_flops
 
 # Size the outline
-# Two rows of standing SRAMs set the height. The width gives the standard cells, after 13% of growth, 52% of the
+# Two rows of standing SRAMs set the height. The width gives the standard cells, after 15% of growth, 52% of the
 # area beside the SRAMs. The routed two-multiplier slice grew 8.6% from the scan netlist through the tree, repair
-# and the ECO, and its taps add 2.7% more; 8% of growth left it at 53.6%.
+# and the ECO, and its taps add 2.7% more; 8% of growth left it at 53.6%. In the third build it grew 11.7% and its
+# taps 2.4% more (4,242 to 4,855 um2), and 13% of growth left it at 52.4%.
 set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
     [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "fakeram_256x128" ? $inst : [continue]}}]]
 set sram_master [$db findMaster fakeram_256x128]
@@ -29,18 +30,21 @@ foreach inst [$block getInsts] {
 }
 set row 0.27
 set height [expr {ceil((2 * $sram_height + 2.0) / $row) * $row}]
-set free_area [expr {1.13 * $cell_area / 0.52}]
+set free_area [expr {1.15 * $cell_area / 0.52}]
 set width [expr {ceil(($free_area + [llength $srams] * $sram_width * $sram_height) / $height / 0.432) * 0.432}]
 
-# Keep the rows two rows clear of the die edge, so the edge rails get their vias. The die height is an odd
-# multiple of 0.024 um, so that the M4 pins stay on track in the copies that the top mirrors top to bottom.
+# Keep the rows two rows clear of the die's north and south edges, so the edge rails get their vias, and 0.432 um
+# clear of its west and east edges, which keeps the die width a multiple of 0.432 um and within the specification's
+# 21,000 um2. The die height is an odd multiple of 0.024 um, so that the M4 pins stay on track in the copies that
+# the top mirrors top to bottom.
 set margin 0.54
-set die_width [expr {ceil(($width + 2 * $margin) / 0.432) * 0.432}]
+set side_margin 0.432
+set die_width [expr {ceil(($width + 2 * $side_margin) / 0.432) * 0.432}]
 set die_height [expr {ceil(($height + 2 * $margin - 0.024) / 0.048) * 0.048 + 0.024}]
 puts [format "floorplan: %d cells of %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
     [llength [$block getInsts]] $cell_area $width $height $die_width $die_height]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]] -site asap7sc7p5t
+    -core_area [list $side_margin $margin [expr {$side_margin + $width}] [expr {$margin + $height}]] -site asap7sc7p5t
 source $::env(PLATFORM)/openRoad/make_tracks.tcl
 
 # Place the SRAMs
@@ -51,7 +55,7 @@ set pair_width [expr {2 * $sram_width + $channel}]
 set rows {eq 1 a 1 b 0 c 0}
 set slot 0
 foreach {table north} $rows {
-    set x [expr {$margin + ($slot % 2) * $pair_width}]
+    set x [expr {$side_margin + ($slot % 2) * $pair_width}]
     set y [expr {$north ? floor(($margin + $height - $sram_height) / 0.048) * 0.048 : ceil($margin / 0.048) * 0.048}]
     foreach bank {0 1} orient {MY R0} {
         set name u_bank_${table}_$bank.u_macro

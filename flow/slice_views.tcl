@@ -8,7 +8,8 @@ set ::clock_tree_built 1
 read_sdc constraints/scu_slice.views.sdc
 
 # Write the timing model at this session's corner
-write_timing_model -library_name scu_slice_$corner -cell_name scu_slice $out/scu_slice_$corner.lib
+source flow/timing_model.tcl
+write_level_model scu_slice $corner $out/scu_slice_$corner.lib 1
 
 # Write the abstract once, from the slow session
 # Every routing layer up to M6 is blocked over the whole block, apart from its pins.

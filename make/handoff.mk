@@ -67,13 +67,13 @@ $(foreach corner,$(HANDOFF_CORNERS),handoff-model-scu_top-$(corner)): handoff-mo
 	test -s $(HANDOFF)/scu_top/scu_top_$*.lib || rm -f $$stamp
 	$(HANDOFF_TOP_ENV) LEVEL=scu_top CORNER=$* HANDOFF_OUT=$(HANDOFF)/scu_top $(RUN) $$stamp $(HANDOFF_TOP)/final.odb \
 	    $(HANDOFF_TOP)/final.spef $(HANDOFF_SLICE)/scu_slice.lef $(HANDOFF_SLICE)/scu_slice_$*.lib views/scu_pll_$*.lib $(LIBRARIES) \
-	    flow/handoff_model.tcl constraints/scu_top.sdc constraints/scu_top.views.sdc -- $(HANDOFF_OPENROAD) flow/handoff_model.tcl
+	    flow/handoff_model.tcl flow/timing_model.tcl constraints/scu_top.sdc constraints/scu_top.views.sdc -- $(HANDOFF_OPENROAD) flow/handoff_model.tcl
 
 $(foreach corner,$(HANDOFF_CORNERS),handoff-model-scu_slice-$(corner)): handoff-model-scu_slice-%:
 	stamp=$(HANDOFF_LOGS)/model_scu_slice_$*.stamp
 	test -s $(HANDOFF)/scu_slice/scu_slice_$*.lib || rm -f $$stamp
 	$(HANDOFF_SLICE_ENV) LEVEL=scu_slice CORNER=$* HANDOFF_OUT=$(HANDOFF)/scu_slice $(RUN) $$stamp $(HANDOFF_SLICE)/final.odb \
-	    $(HANDOFF_SLICE)/final.spef $(LIBRARIES) flow/handoff_model.tcl constraints/scu_slice.sdc constraints/scu_slice.views.sdc -- \
+	    $(HANDOFF_SLICE)/final.spef $(LIBRARIES) flow/handoff_model.tcl flow/timing_model.tcl constraints/scu_slice.sdc constraints/scu_slice.views.sdc -- \
 	    $(HANDOFF_OPENROAD) flow/handoff_model.tcl
 
 # Resolve each mode's constraints on the final database
