@@ -423,9 +423,13 @@ gives the same split.
 
 The minimum delays are zero, so the slice repairs hold at its ports as if the top's registers launched at the clock
 edge itself. Note that ``rst_n`` is not registered at the slice's port but fans out to the slice's synchronous resets,
-so its 480 ps budget is the tightest input of the slice. The slice's timing model keeps only the latest
-clock-to-output of each pin, so the top's SDC derates the slices' arcs to 93% for hold. Flat timing of the earlier
-layouts read 237 ps against the model's 254 ps at FF on ``pt_data`` into ``u_final`` (run record *Closure round*).
+so its 480 ps budget is the tightest input of the slice. OpenSTA's ``write_timing_model`` keeps the latest path of
+each arc and leaves the derates out, so the slice's fast view would give the top a clock-to-output 20 to 30 ps longer
+than the slice's earliest path, and the top's hold repair would miss what flat timing finds. ``flow/timing_model.tcl``
+therefore moves each output's clock-to-output tables in the slice's FF view so that, at the SDC's 10 fF, they give
+the earliest arrival with the 5% early derate, divided by the 0.95 that the top applies to the model again; the
+tables keep the model's slope against load. On the third build's layouts the top alone then read the worst hold on
+``pt_data`` into ``u_final`` at FF as -2.66 ps where flat timing read -2.82 ps (run record *Fourth build*).
 
 Hand-off views
 --------------
@@ -481,8 +485,12 @@ and FF figure that passes through an SRAM, in the models as in sign-off, is ther
 
 The models are written in the flow's own mode, which times the functional clocks with test_mode held low and leaves
 scan_en's setup out. They carry no derate, the SRAMs' 10% included, so you apply the 5% OCV derate to them as to any
-cell. They do not serve shift timing, for which you use the netlist, the SPEF and ``LEVEL.shift.sdc``. A model keeps
-only the latest clock-to-output of each output, which makes setup pessimistic and hold optimistic there. On an earlier
+cell. They do not serve shift timing, for which you use the netlist, the SPEF and ``LEVEL.shift.sdc``. The slice's FF
+model gives each output's earliest clock-to-output over 0.95, as the one that the top was built and signed off with
+(see Placement). The top's models, and the slice's SS and TT models, keep only the latest clock-to-output of each
+output, which makes setup pessimistic and hold optimistic there: the top's outputs also have arcs from its resets and
+from more than one clock, which ``flow/timing_model.tcl`` does not move, so time the top's outputs for hold from the
+netlist and SPEF. On an earlier
 build of the top (``make handoff-compare HANDOFF_TOP=build/old_top``), the model's setup and hold arcs at the inputs
 agreed with flat timing without derate to the 0.1 ps printed, at SS and FF, and its clock-to-output delays were longer
 than flat timing.

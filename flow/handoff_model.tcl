@@ -21,6 +21,9 @@ if {$drivers} {
 }
 
 # Write the model at this session's corner
+# The slice's fast model gives each output's earliest clock-to-output, as the one that the top was built with. The
+# top's outputs also have arcs from its resets and from more than one clock, which flow/timing_model.tcl does not
+# move, so the top's fast model keeps the latest clock-to-output (doc/integration.rst, Hand-off views).
 source flow/timing_model.tcl
-write_level_model $level $corner $out/${level}_$corner.lib
+write_level_model $level $corner $out/${level}_$corner.lib [expr {$level eq "scu_slice"}]
 puts "handoff: wrote $out/${level}_$corner.lib"
