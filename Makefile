@@ -97,7 +97,7 @@ slice-cts: slice-place
 	grep "^cts: setup" $(SLICE)/cts.log
 
 slice-global-route: slice-cts
-	$(SLICE_ENV) CORNERS="SS FF" HOLD_MARGIN=5 $(RUN) $(SLICE)/global_route.stamp $(SLICE)/cts.odb $(LIBRARIES) flow/global_route.tcl \
+	$(SLICE_ENV) CORNERS="SS FF" HOLD_MARGIN=5 MAX_WIRE_LENGTH=100 $(RUN) $(SLICE)/global_route.stamp $(SLICE)/cts.odb $(LIBRARIES) flow/global_route.tcl \
 	    scripts/global_route.sh constraints/scu_slice.sdc -- scripts/global_route.sh $(OPENROAD) flow/global_route.tcl
 	grep "^global_route:" $(SLICE)/global_route.log
 
@@ -194,7 +194,7 @@ top-cts: top-place
 	grep "^cts: setup" $(TOP)/cts.log
 
 top-global-route: top-cts
-	$(TOP_ENV) CORNERS="SS FF" HOLD_MARGIN=12 $(RUN) $(TOP)/global_route.stamp $(TOP)/cts.odb $(SLICE_VIEWS) $(LIBRARIES) \
+	$(TOP_ENV) CORNERS="SS FF" HOLD_MARGIN=12 MAX_WIRE_LENGTH=60 $(RUN) $(TOP)/global_route.stamp $(TOP)/cts.odb $(SLICE_VIEWS) $(LIBRARIES) \
 	    flow/top_global_route.tcl flow/global_route.tcl scripts/global_route.sh constraints/scu_top.sdc -- \
 	    scripts/global_route.sh $(OPENROAD_TOP) flow/top_global_route.tcl
 	grep "^global_route:" $(TOP)/global_route.log

@@ -27,16 +27,21 @@ puts [format "global_route: before repair, setup %.1f ps, hold %.1f ps" [expr {1
 # With GR_REPAIR_ON_PLACEMENT set (scripts/global_route.sh, after a run that stopped with GRT-0183), design repair
 # works on placement parasitics and is legalized and routed before timing repair. Its incremental routing on global
 # parasitics once stopped on a buffer that wire repair had put in the 9 um channel between two SRAMs.
+# Design repair buffers wires over MAX_WIRE_LENGTH um: 100 at the slice, 60 at the top (Makefile). On the fourth
+# build's slice a 60 um limit gave the same setup after repair (-1.0 against -1.1 ps) with 1,334 more buffers
+# (140 um2, 1.5% of the area beside the SRAMs), and no limit left -13.5 ps, on long nets from the lane select
+# registers into the fold (runs/closure.rst, Fourth build).
+set max_wire_length $::env(MAX_WIRE_LENGTH)
 set repair_on_placement [expr {[info exists ::env(GR_REPAIR_ON_PLACEMENT)] && $::env(GR_REPAIR_ON_PLACEMENT)}]
 foreach round {1 2} {
     if {$repair_on_placement} {
         estimate_parasitics -placement
-        repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 60
+        repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_length
         detailed_placement
         global_route {*}$route_options
         estimate_parasitics -global_routing
     } else {
-        repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 60
+        repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_length
     }
     repair_timing -setup -setup_margin 5 -repair_tns 100
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
