@@ -85,22 +85,28 @@ set at_net [at_mean_arrival net_clk]
 set at_reg [at_mean_arrival reg_clk]
 set at_core [at_mean_arrival $core]
 
+# In the flow the functional ports keep 15 ps of setup in hand. The flow times both corners in one session, where
+# at_mean_arrival takes the register nearest the mean at both; sign-off, with the slow corner alone, took
+# u_link.u_load.stage_data[44] for net_clk on the fifth build's top and read tr_chal_valid into u_chal_fifo at
+# -8.8 ps where the flow's ECO had left +2.3 ps or more (runs/closure.rst, Fifth build).
+set port_margin [expr {$mode eq "flow" ? 15.0 : 0.0}]
+
 # Load and result streams
-set stream_budget [expr {$shift ? 0.40 * $net_period : 400}]
+set stream_budget [expr {($shift ? 0.40 * $net_period : 400) + $port_margin}]
 set_input_delay {*}$at_net -max $stream_budget [get_ports {ld_valid ld_data[*] rs_ready}]
 set_input_delay {*}$at_net -min 0 [get_ports {ld_valid ld_data[*] rs_ready}]
 set_output_delay {*}$at_net -max $stream_budget [get_ports {ld_ready rs_valid rs_data[*] rs_last}]
 set_output_delay {*}$at_net -min 0 [get_ports {ld_ready rs_valid rs_data[*] rs_last}]
 
 # Transcript link
-set transcript_budget [expr {$shift ? 0.40 * $net_period : 500}]
+set transcript_budget [expr {($shift ? 0.40 * $net_period : 500) + $port_margin}]
 set_input_delay {*}$at_net -max $transcript_budget [get_ports {tr_poly_ready tr_chal_valid tr_chal_data[*]}]
 set_input_delay {*}$at_net -min 0 [get_ports {tr_poly_ready tr_chal_valid tr_chal_data[*]}]
 set_output_delay {*}$at_net -max $transcript_budget [get_ports {tr_poly_valid tr_poly_data[*] tr_chal_ready}]
 set_output_delay {*}$at_net -min 0 [get_ports {tr_poly_valid tr_poly_data[*] tr_chal_ready}]
 
 # Register port
-set register_budget [expr {$shift ? 0.40 * $reg_period : 2000}]
+set register_budget [expr {($shift ? 0.40 * $reg_period : 2000) + $port_margin}]
 set_input_delay {*}$at_reg -max $register_budget [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set_input_delay {*}$at_reg -min 0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set_output_delay {*}$at_reg -max $register_budget [get_ports {reg_ack reg_rdata[*]}]
