@@ -168,7 +168,15 @@ if {[info exists ::env(ECO_REROUTE)] && [file exists $::env(ECO_REROUTE)]} {
     set file [open $::env(ECO_REROUTE)]
     foreach pin [split [string trim [read $file]] "\n"] {
         set divider [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$divider - 1}]]]
+        # The router prints names with escaped brackets, which scripts/eco.sh removes; the database may keep them
+        set name [string range $pin 0 [expr {$divider - 1}]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$inst eq "NULL"} {
+            error "eco: no instance $name for a pin without access"
+        }
         set iterm [$inst findITerm [string range $pin [expr {$divider + 1}] end]]
         set net [$iterm getNet]
         if {[$net getWire] ne "NULL"} {
