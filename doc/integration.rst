@@ -14,8 +14,8 @@ Placement
 
 The cluster's outline is derived from the slice's in ``flow/top_floorplan.tcl``. Two columns of two slices stand on
 either side of a 60 um spine, with a 10.8 um channel between the rows and 2.16 um to every die edge, and the die is
-rounded up to the 0.432 um grid. The slice's die is 121.824 x 171.192 um, as ``flow/slice_floorplan.tcl`` sizes it
-from the frozen netlist with 13% of growth allowed beside its SRAMs (``make slice-floorplan``). ``make top-floorplan``
+rounded up to the 0.432 um grid. The slice's die is 122.256 x 171.192 um, as ``flow/slice_floorplan.tcl`` sizes it
+from the frozen netlist with 15% of growth allowed beside its SRAMs (``make slice-floorplan``). ``make top-floorplan``
 prints the same die in its ``floorplan:`` line (run record *Closure round*).
 
 .. list-table::
@@ -25,14 +25,14 @@ prints the same die in its ``floorplan:`` line (run record *Closure round*).
      - Derivation
      - Value
    * - Width
-     - 2 x 121.824 + 60 + 2 x 2.16 = 307.968 um, rounded up
-     - 308.016 um
+     - 2 x 122.256 + 60 + 2 x 2.16 = 308.832 um, rounded up
+     - 308.880 um
    * - Height
      - 2 x 171.192 + 10.8 + 2 x 2.16 = 357.504 um, rounded up
      - 357.696 um
    * - Area
      - against the specification's 112,000 um2
-     - 110,176 um2
+     - 110,485 um2
    * - Spine
      - widened by the rounding of the width
      - 60.048 um
@@ -56,7 +56,7 @@ the spine at the middle row, so the slices' buses stay short.
      - MX
    * - u_slice1
      - north-east
-     - 184.032, 184.320
+     - 184.464, 184.320
      - R180
    * - u_slice2
      - south-west
@@ -64,15 +64,15 @@ the spine at the middle row, so the slices' buses stay short.
      - R0
    * - u_slice3
      - south-east
-     - 184.032, 2.160
+     - 184.464, 2.160
      - MY
    * - u_pll
      - south end of the spine, pins north
-     - 139.008, 16.064
+     - 139.456, 16.064
      - R0
    * - u_mask_sram.u_macro
      - east side of the spine, below the middle row
-     - 165.312, 138.864
+     - 165.744, 138.864
      - R0
 
 The PLL's 10 um halo is a hard placement blockage, M1 to M5 are blocked over the PLL and its halo, and the rows under
@@ -93,7 +93,7 @@ Pins and layers
      - ``net_clk``, ``net_rst_n``, ``ld_*``, ``rs_*``
      - 263
      - M5, M7
-     - x 123.984 to 184.032
+     - x 124.416 to 184.464
    * - west, channel between the west slices
      - ``tr_poly_*``, ``tr_chal_*``
      - 132
@@ -104,7 +104,7 @@ Pins and layers
        ``scan_in[11:0]``, ``scan_out[11:0]``
      - 103
      - M5, M7
-     - x 123.984 to 184.032
+     - x 124.416 to 184.464
    * - over the whole die
      - ``VDD``, ``VSS``
      -
@@ -114,7 +114,7 @@ Pins and layers
      - ``VDDPLL``
      -
      - M9
-     - within x 129.0 to 179.0, y 6.1 to 62.1
+     - within x 129.5 to 179.5, y 6.1 to 62.1
 
 The cluster routes its signals on M1 to M7 (the slices on M1 to M6) and its supplies up to M9. Its abstract blocks
 every layer that it uses over the whole die apart from the pins and the network bands below, so your router reaches
@@ -133,11 +133,11 @@ of each slice column's width. From the formula in ``flow/top_floorplan.tcl`` the
    * - Band
      - x (um)
    * - over the west slices
-     - 19.782 to 45.450, and 80.694 to 106.362
+     - 19.854 to 45.594, and 80.982 to 106.722
    * - over the east slices
-     - 201.654 to 227.322, and 262.566 to 288.234
+     - 202.158 to 227.898, and 263.286 to 289.026
 
-The four bands are 102.7 um together, a third of the 308.016 um width. No band lies over the spine, whose M7 carries
+The four bands are 102.96 um together, a third of the 308.880 um width. No band lies over the spine, whose M7 carries
 the top's vertical buses, or over the PLL. The top puts no wire, strap or pin in a band, and ``make handoff`` stops if
 it finds one. The abstract opens M7 in the bands and keeps M6 and M8 blocked under and over them, so your network wires
 enter a band on M7 at the north or south edge and run straight through.
@@ -485,7 +485,8 @@ and FF figure that passes through an SRAM, in the models as in sign-off, is ther
 
 The models are written in the flow's own mode, which times the functional clocks with test_mode held low and leaves
 scan_en's setup out. They carry no derate, the SRAMs' 10% included, so you apply the 5% OCV derate to them as to any
-cell. They do not serve shift timing, for which you use the netlist, the SPEF and ``LEVEL.shift.sdc``. The slice's FF
+cell. A derate on the model reaches its delays but not its setup and hold constraints on the inputs, so those read
+better than the level's own derated timing: 17 ps at SS on the slice's scan_in[1] (run record *Fifth build*). They do not serve shift timing, for which you use the netlist, the SPEF and ``LEVEL.shift.sdc``. The slice's FF
 model gives each output's earliest clock-to-output over 0.95, as the one that the top was built and signed off with
 (see Placement). The top's models, and the slice's SS and TT models, keep only the latest clock-to-output of each
 output, which makes setup pessimistic and hold optimistic there: the top's outputs also have arcs from its resets and

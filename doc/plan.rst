@@ -217,9 +217,10 @@ meet the aspect limit at this area, at about 118 um tall, but the cluster built 
 wide and 254 um tall, an aspect of 1.6.
 
 The outline follows from the synthesized netlist of RTL freeze after the scan swap, as ``make slice-floorplan`` sizes
-it. The cells get 13% of growth for the clock tree, repair and the ECO, and with that growth they fill 52% of the core
+it. The cells get 15% of growth for the clock tree, repair and the ECO, and with that growth they fill 52% of the core
 area beside the SRAMs. The routed two-multiplier slice of an 8% allowance grew 8.6% from the scan netlist, and its taps
-added 2.7% more, which left it at 53.6% (``make check-outline-slice``, run record *Closure round*).
+added 2.7% more, which left it at 53.6% (``make check-outline-slice``, run record *Closure round*); with 13% it grew
+11.7% and its taps 2.4% more, which left it at 52.4% (run record *Third build*).
 
 .. list-table::
    :header-rows: 1
@@ -231,8 +232,8 @@ added 2.7% more, which left it at 53.6% (``make check-outline-slice``, run recor
      - 29,726 instances after the scan swap, the 8 SRAMs aside, before taps and end caps
      - 4,242 um2
    * - Core area beside the SRAMs
-     - 1.13 * 4,242 / 0.52
-     - 9,218 um2
+     - 1.15 * 4,242 / 0.52
+     - 9,381 um2
    * - SRAM area
      - 8 * 16.72 * 84 um
      - 11,236 um2
@@ -240,23 +241,24 @@ added 2.7% more, which left it at 53.6% (``make check-outline-slice``, run recor
      - two rows of 84 um and 1 um at each end, rounded up to 630 rows of 0.27 um
      - 170.100 um
    * - Core width
-     - (11,236 + 9,218) / 170.1 = 120.25 um, rounded up to the 0.432 um grid
-     - 120.528 um
+     - (11,236 + 9,381) / 170.1 = 121.21 um, rounded up to the 0.432 um grid
+     - 121.392 um
    * - Die
-     - core and 0.54 um at each edge, on the 0.432 um and 0.048 um grids
-     - 121.824 x 171.192 um
+     - core, 0.432 um at the west and east edges and 0.54 um at the north and south edges, on the 0.432 um and
+       0.048 um grids
+     - 122.256 x 171.192 um
    * - Die area
      - against the specification's 21,000 um2
-     - 20,855 um2
+     - 20,930 um2
    * - Aspect
-     - 171.192 / 121.824
-     - 1.41
+     - 171.192 / 122.256
+     - 1.40
    * - Utilization at the floorplan
-     - 4,242 / (20,502 - 11,236)
-     - 46%
+     - 4,242 / (20,649 - 11,236)
+     - 45%
 
-The floorplan stage reports 3,959 flip-flops swapped for SDFH and a core area of 20,502 um2. The cells reach 52% of the
-area beside the SRAMs once they have grown by 13%, so a slice that grows more in placement and repair goes over it.
+The floorplan stage reports 3,959 flip-flops swapped for SDFH and a core area of 20,649 um2. The cells reach 52% of the
+area beside the SRAMs once they have grown by 15%, so a slice that grows more in placement and repair goes over it.
 
 The SRAMs are placed on the side away from the spine. Each face-to-face pair holds the two banks of one table, with the
 macros' pin edges facing across a shared 9 um channel. The channel holds the bank mux, the read and write registers and
@@ -320,8 +322,8 @@ Outline and slices
      - Parts
      - Size
    * - East-west
-     - 2.16 um edge, 121.824 um slice, 60.048 um spine, 121.824 um slice, 2.16 um edge
-     - 308.016 um
+     - 2.16 um edge, 122.256 um slice, 60.048 um spine, 122.256 um slice, 2.16 um edge
+     - 308.880 um
    * - North-south
      - 2.16 um edge, 171.192 um slice, 10.968 um channel, 171.192 um slice, 2.184 um edge
      - 357.696 um
@@ -352,12 +354,12 @@ Outline and slices
 
 Every pin group therefore faces the spine near the cluster's middle row. ``make top-floorplan`` sizes the die from the
 slice's abstract. It asks for a 60 um spine, a 10.8 um channel and 2.16 um edges, and rounds the die up to the 0.432 um
-grid and each slice's origin to the 0.048 um grid. The width is 2*121.824 + 60 + 2*2.16 = 307.968 um before rounding
-and 308.016 um after it, which widens the spine to 60.048 um. The height is 2*171.192 + 10.8 + 2*2.16 = 357.504 um
+grid and each slice's origin to the 0.048 um grid. The width is 2*122.256 + 60 + 2*2.16 = 308.832 um before rounding
+and 308.880 um after it, which widens the spine to 60.048 um. The height is 2*171.192 + 10.8 + 2*2.16 = 357.504 um
 before rounding and 357.696 um after it, and the channel between the two slices on each side comes to 10.968 um
-against the specification's maximum of 12 um. The die is 110,176 um2 against the specification's 112,000 um2, with an
+against the specification's maximum of 12 um. The die is 110,485 um2 against the specification's 112,000 um2, with an
 aspect of 1.16. These figures are derived from the floorplan script and the slice's outline, and ``make top-floorplan``
-printed the same die on the two-multiplier slice (run record *Closure round*).
+printed the same die on the two-multiplier slice of the fourth build (run record *Fourth build*).
 
 The spine's width is set by the PLL. The PLL is 30 um wide along its pin edge and 36 um tall, so with its 10 um halo it
 takes 50 x 56 um, and a 60 um spine leaves 5 um on either side. The top's 44,556 cells, 5,675 um2 at synthesis, fill
@@ -760,11 +762,11 @@ outlines are those derived above.
    * - scu_slice
      - 29,726 (35,710 at the first freeze)
      - 3,953 um2, or 4,242 um2 after the scan swap
-     - 121.824 x 171.192 um die (20,855 um2), 120.528 x 170.100 um core, aspect 1.41
+     - 122.256 x 171.192 um die (20,930 um2), 121.392 x 170.100 um core, aspect 1.40
    * - scu_top
      - 44,556 (49,889 at the first freeze)
      - 5,675 um2, the slices aside
-     - 308.016 x 357.696 um die (110,176 um2), slices 10.968 um apart, spine 60.048 um
+     - 308.880 x 357.696 um die (110,485 um2), slices 10.968 um apart, spine 60.048 um
 
 .. list-table::
    :header-rows: 1

@@ -530,3 +530,238 @@ top's own model: 17 to 20 ps at FF). Repair at the top cannot see that spread; a
 partial outputs (``set_output_delay -min``), repaired inside the slice against its own earliest arcs, can. That
 means building the slice and then the top again, and it was not done in this round. The experiment's change was not
 kept.
+
+Fourth build: the slice's fast view and outline
+-----------------------------------------------
+
+Fast view
+~~~~~~~~~
+
+The flat check's last miss (hold at FF, -2.8 ps on the slices' partials into ``u_final``) was read to its cause on
+the third build's layouts. In a session on the routed slice at FF with its view constraints, the earliest path to
+pt_data[121] arrives at 221.6 ps at 10 fF (5% early derate) and the latest at 252.4 ps (5% late derate), and the
+slice's FF model gave 252.6 ps there. The model's tables stayed the same, to the digit, with the derates removed or
+with the late derate set to 0.95: ``write_timing_model`` keeps the latest path of each arc and leaves derates out.
+The top's SDC derated the slices' arcs to 93% for early analysis (Closure round), which still read these paths about
+13 ps later than flat timing. ``flow/timing_model.tcl`` now moves each output's clock-to-output tables in the slice's
+fast view so that at 10 fF they give the earliest arrival (sign-off's 5% early derate included) divided by 0.95, the
+early derate that the top applies to the model again; the tables keep their slope against load. The top's 93%
+derate on the slices was removed. On the third build's top, read with the new view in a session of its own at FF
+(func), the worst hold on the partials was -2.66 ps at u_final.even[242], where flat timing read -2.82 ps; the next
+four endpoints read -1.42, -0.77, -0.57 and -0.48 ps, the same order as flat timing's.
+
+Slice
+~~~~~
+
+The slice was built from its floorplan (``make slice-gds slice-views``, six threads) with 15% of growth in the
+outline instead of 13%, and 0.432 um instead of 0.54 um at its west and east edges: core 121.392 x 170.1 um, die
+122.256 x 171.192 um (20,930 um2 against the 21,000 um2 ceiling). Global routing ended at -1.0 ps (TNS -1.5 ps) and
++3.7 ps after repair, detailed routing with no violation in 755 s, and one ECO round left +2.0 ps and +3.6 ps.
+``signoff run signoff/scu_slice.toml -j 4 --record`` gave ``SIGNOFF PASS scu_slice: 28 passed`` (setup +2.0 ps,
+hold +3.6 ps, cell area 4,830 um2, 50.53 mW), and ``make check-outline-slice`` read 52.6% beside the SRAMs, over 52%
+as before (52.4%).
+
+The cells grew 14% from the scan netlist (4,242 to 4,830 um2), all of it in buffers: logic cells, inverters and
+flops kept their area. By instance name on the routed slice (``make slice-script`` with a counting script, not kept):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffers
+     - Release 1.0's slice
+     - This slice
+   * - wire-length repair (``wire*``)
+     - 1,648, 197.4 um2
+     - 1,696, 205.0 um2
+   * - design repair at placement (``place*``)
+     - 1,929, 166.1 um2
+     - 1,960, 168.2 um2
+   * - hold repair (``hold*``)
+     - 1,417, 143.0 um2
+     - 1,190, 120.4 um2
+   * - inside the multipliers' hierarchy (``g_*``)
+     - 516, 50.8 um2
+     - 857, 85.5 um2
+
+A larger outline therefore does not bring utilization down by itself: at the die ceiling, the area beside the SRAMs
+is at most about 9,480 um2, which these cells and their taps (4,949 um2) would fill to 52.2%. Global routing's repair
+buffers every wire over 60 um, which the Closure round set when a 115 um operand net ran on M2 and M3; global routing
+now also keeps the most critical tenth of the nets on the low-resistance layers. Global routing was repeated from
+this slice's clock-tree database, outside the build folder on four threads, with other limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wire-length limit
+     - Setup after repair
+     - Hold after repair
+     - Buffers (area)
+   * - 60 um (this build)
+     - -1.0 ps (TNS -1.5 ps)
+     - +3.7 ps
+     - 5,296 (536.5 um2)
+   * - 100 um
+     - -1.1 ps (TNS -1.1 ps)
+     - +1.1 ps
+     - 3,962 (396.3 um2)
+   * - none
+     - -13.5 ps (TNS -22.8 ps)
+     - +3.6 ps
+     - 3,465 (314.5 um2)
+
+Without a limit the worst path ran from ``u_ctrl.g_word_select[0].g_lane[0].select_q`` through its buffer tree into
+``folded[30]``, with 130 and 149 ps in two gates on long, unbuffered nets. The slice now buffers wires over 100 um
+(the top keeps 60 um), which gives the same setup with 140 um2 less, 1.5% of the area beside the SRAMs.
+
+Top on the new view
+~~~~~~~~~~~~~~~~~~~
+
+The top was built from its floorplan on this slice's views (``make top-gds``, nine threads): die 308.880 x 357.696 um
+(110,485 um2). Global routing ended at -5.5 ps (TNS -76.1 ps) and +10.0 ps after repair, detailed routing with no
+violation in 1,066 s, and one ECO round left +3.2 ps and +3.4 ps (12 cells added, 39 nets routed again). Its sign-off
+run was stopped nine minutes in, together with ``make project-checks``, when that target's bump-source check began
+to build the slice again after ``flow/global_route.tcl`` had changed; it was not repeated, since the top is built
+again on the next slice. ``make flat-timing`` on this slice and top (343 s; outside the build folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Fourth build
+   * - func SS
+     - setup +2.0 ps, hold +17.2 ps
+   * - func FF
+     - hold +3.7 ps; the slices' partials into ``u_final`` +3.7 to +12.7 ps (they were -2.8 ps)
+   * - shift SS
+     - setup +5,421.7 ps, hold +9.9 ps
+   * - shift FF
+     - hold -7.6 ps at scan_in[8] and -1.2 ps at scan_in[9], into the first scan flops in ``u_final``
+
+The shift miss is the top's own path. In the flow's mode the same path read +11.9 ps at FF, in shift -7.6 ps: in
+shift the clock comes through the PLL bypass gate (an AND2 with a 52 ps slew), and the port budget counts from
+another register (``u_sum.g_point[2].u_first.b[5]``, clocked at 368.7 ps, against the capture flop's 440.0 ps
+behind the final-round clock gate). The flow's SDC now asks 25 ps of hold on the core chains' inputs, over the
+19.5 ps measured.
+
+Fifth build: the slice's 100 um wire limit, the top's scan-input hold
+---------------------------------------------------------------------
+
+Slice
+~~~~~
+
+The slice was built again from global routing (``make slice-gds slice-views``, six threads) with the 100 um wire
+limit. Global routing ended at -1.1 ps (TNS -1.1 ps) and +1.1 ps after repair, as in the four-thread trial, with no
+overflow; detailed routing with no violation in 768 s; and one ECO round::
+
+    eco: route, setup -32.8 ps, hold -4.4 ps, 15 slew and 0 capacitance misses
+    eco: round 1 added 46 cells, 143 nets to route again
+    eco: eco_1, setup 2.2 ps, hold 2.1 ps, 0 slew and 0 capacitance misses
+
+``signoff run signoff/scu_slice.toml -j 4 --record`` gave ``SIGNOFF PASS scu_slice: 28 passed`` (setup +2.2 ps at
+SS, hold +2.1 ps at FF, cell area 4,697 um2, 50.40 mW; ``runs/signoff_scu_slice.txt``), and ``make
+check-outline-slice`` read 51.2% beside the SRAMs, within 52%, at an aspect of 1.40.
+
+Top
+~~~
+
+The top was built from its floorplan on this slice's views with 25 ps of hold in hand on the core chains' scan
+inputs in the flow (``make top-gds``, nine threads). Placement met setup by 16.6 ps, the clock stage left +8.6 ps
+and +10.0 ps, global routing ended at -8.8 ps (TNS -16.8 ps) and +11.6 ps after repair with no overflow, detailed
+routing with no violation in 1,315 s, and one ECO round::
+
+    eco: route, setup -9.1 ps, hold 8.8 ps, 14 slew and 0 capacitance misses
+    eco: round 1 added 15 cells, 32 nets to route again
+    eco: eco_1, setup 2.3 ps, hold 8.6 ps, 0 slew and 0 capacitance misses
+
+``signoff run signoff/scu_top.toml -j 4 --record`` on this top (3,447 s) failed on slack alone; 29 checks passed, DRC, LVS,
+IR drop and levels among them::
+
+    fail setup/func/SS: -0.008779 ns (at least 0), tr_chal_valid to u_link.u_transcript.u_chal_fifo.memory[0][21]$_DFFE_PP_/D; 49 of 14299 endpoints miss, by 0.1947 ns in all
+
+The input's budget counts from ``u_link.u_load.stage_data[44]``, the register that sign-off, at SS alone, takes as
+nearest net_clk's mean arrival (clocked at 197.8 ps, 10 ps after the capture flop); the flow, with both corners
+loaded, takes another, and its ECO read every path at +2.3 ps or more. This is the slice's trap of the third build
+at the top. The top's flow now keeps 15 ps on its functional ports' setup budgets (11.1 ps measured), as the slice
+keeps 10 ps.
+
+``make project-checks`` on this slice and top: ``check-layout`` passed in full, the slice's utilization (51.2%)
+included, and so did ``check-bump-sources``, ``scan-shift-slice`` (16 s), ``scan-shift-top`` (12 chains, 22,570
+flops, 199 s) and ``four-state``, each with its bad cases failing as they should. ``flat-timing`` failed on one
+session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Fifth build
+   * - func SS
+     - setup -9.3 ps, hold +24.0 ps; across the slice boundary 2 endpoints (TNS -18.4 ps), and the top's own
+       tr_chal_valid paths as in sign-off (-8.8 ps)
+   * - func FF
+     - hold +2.2 ps
+   * - shift SS
+     - setup +5,409.3 ps, hold +24.0 ps
+   * - shift FF
+     - hold +2.2 ps (the scan-input miss of the fourth build is closed)
+
+The boundary misses run from the top's scan_in[1] and scan_in[0] into u_slice0's first scan flops (ld_data_q[126]
+at -9.3 ps and ld_data_q[38] at -9.1 ps). On the worst, the path takes 165 ps of the top's wire buffers to the
+slice's pin and a 139 ps delay cell (HB4xp67 at a 71 ps input slew) that the slice's hold repair put on its
+scan_in[1]. The top's own timing against the slice's SS view read
+the same path at +29.5 ps. Two causes were measured on this build, in sessions outside the flow:
+
+* The view's setup and hold constraints carry no derate either, and the top applies none to them. Timed from an
+  ideal edge at the pin with no uncertainty, the slice's setup slack at scan_in[1] gives the model's own -87.517 ps
+  with the derates off, and -70.28 ps with them. A trial of ``flow/timing_model.tcl`` that writes every input's
+  constraints so (181 inputs at each corner) made the top read the path at +10.8 ps.
+* The constraints are timed with a sharp edge at the slice's pin, where flat timing has 71 ps of slew, which slows
+  the delay cell. That leaves about 20 ps between the top and flat timing on this path.
+
+The slice's delay cell itself comes from its flow's zero hold budget on the scan inputs, although the top's path
+into them is long. The next steps are derated constraints in the views, timed at a realistic input slew, and a hold
+budget on the slice's scan inputs that the top's path into them meets. The trial was not kept in the flow, since
+the layouts recorded here were built without it.
+
+Sixth build: 15 ps at the top's ports
+-------------------------------------
+
+The top was built again from its floorplan on the same slice views (``make top-gds``, nine threads) with 15 ps of
+setup in hand on its functional ports in the flow. Placement met setup by 11.5 ps, the clock stage left +1.1 ps
+and +5.5 ps, global routing ended at -6.4 ps (TNS -7.0 ps) and +11.0 ps after repair with no overflow, and detailed
+routing with no violation in 1,296 s. The ECO's first round stopped when the detailed router found
+u_final.odd[154]'s scan-enable pin without an access point (DRT-1231), and its retry stopped too: the database keeps
+the instance's name with escaped brackets, which ``scripts/eco.sh`` strips from the router's message. The retry now
+tries both names (``flow/eco.tcl``). Since that change is an input of the slice's ECO stage as well, the top's stage
+was run with ``make -o slice-final top-gds``, which leaves the slice as built; the slice's ECO had not needed the
+retry. The round then read::
+
+    eco: route, setup -0.9 ps, hold 8.0 ps, 14 slew and 0 capacitance misses
+    eco: round 1 added 14 cells, 33 nets to route again
+    eco: eco_1, setup 3.3 ps, hold 8.0 ps, 0 slew and 0 capacitance misses
+
+The project's checks were run one by one on this slice and top as ``make -o slice-final CHECK`` (``make
+project-checks`` passes no ``-o`` to the make runs inside it, and its bump-source check would have built the slice's
+ECO stage again): ``check-layout`` passed in full (slice 51.2% beside the SRAMs, SLVT 11.1% and 10.7%, VDDPLL drop
+0.389%), and so did ``check-bump-sources``. ``flat-timing``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Sixth build
+   * - func SS
+     - setup -11.0 ps at 1 endpoint (scan_in[1] into u_slice0's ld_data_q[126]), hold +23.3 ps; the top's
+       tr_chal_valid paths now meet
+   * - func FF
+     - hold +2.2 ps
+   * - shift SS
+     - setup +5,408.7 ps, hold +23.3 ps
+   * - shift FF
+     - hold +2.2 ps
+
+``scan-shift-slice`` (2 chains, 3,959 flops, 17 s), ``scan-shift-top`` (12 chains, 22,570 flops, 179 s) and ``four-state`` passed, each with its bad
+cases failing as they should.
+
+``signoff run signoff/scu_top.toml -j 4 --record`` on this top was started at 01:55 UTC; by 02:33 it had passed 28
+checks, slack among them (42 of 42 items), IR drop (VDD 1.74%, VSS 1.64%, VDDPLL 0.40%), LVS, routing, bench and
+gatesim, with mutants and DRC still running.

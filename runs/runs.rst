@@ -224,6 +224,51 @@ the tree on, hold is at FF and clocks are propagated.
      - 0
      - 0
      - 6,656
+   * - fourth build: 15% growth in the outline (runs/closure.rst, Fourth build)
+     - scu_slice
+     - sign-off (PASS)
+     - -1.0 (global route), +2.0 (ECO and sign-off)
+     - -1.5 (global route)
+     - +3.6
+     - 0
+     - 0
+     - 4,830 (52.6% beside the SRAMs with taps)
+   * - fourth build, top on the slice's new fast view (runs/closure.rst, Fourth build)
+     - scu_top
+     - ECO (sign-off stopped)
+     - -5.5 (global route), +3.2 (ECO)
+     - -76.1 (global route)
+     - +3.4
+     - 0
+     - 0
+     -
+   * - fifth build: wires over 100 um buffered (runs/closure.rst, Fifth build)
+     - scu_slice
+     - sign-off (PASS)
+     - -1.1 (global route), +2.2 (ECO and sign-off)
+     - -1.1 (global route)
+     - +2.1
+     - 0
+     - 0
+     - 4,697 (51.2% beside the SRAMs with taps)
+   * - fifth build: 25 ps of hold on the core scan inputs in the flow (runs/closure.rst, Fifth build)
+     - scu_top
+     - sign-off (FAIL: setup at tr_chal_valid)
+     - -8.8 (global route), +2.3 (ECO), -8.8 (sign-off, 49 input-port endpoints)
+     - -16.8 (global route), -194.7 (sign-off)
+     - +9.6 (sign-off)
+     - 0
+     - 0
+     - 6,681
+   * - sixth build: 15 ps of setup at the top's ports in the flow (runs/closure.rst, Sixth build)
+     - scu_top
+     - ECO; sign-off running (slack passed)
+     - -6.4 (global route), +3.3 (ECO)
+     - -7.0 (global route)
+     - +8.0 (ECO)
+     - 0
+     - 0 at routing
+     - 6,682
 
 The records are trial_synthesis.rst, placement.rst, clock_tree.rst, routing.rst and closure.rst. The pictures scu_slice_place.png and scu_top_place.png are
 generated from the placed databases by ``openroad -python -exit scripts/layout_picture.py DATABASE PNG WIDTH`` (standard

@@ -2,18 +2,18 @@ name,figure,value
 scu_slice,bench_sumcheck_cycles,5537
 scu_slice,bench_workload_end_ns,9900.6
 scu_slice,bench_workload_start_ns,4978.8
-scu_slice,cell_area_um2,4738.28
-scu_slice,core_area_um2,20501.8
-scu_slice,die_area_um2,20855.3
+scu_slice,cell_area_um2,4697.37
+scu_slice,core_area_um2,20648.8
+scu_slice,die_area_um2,20929.2
 scu_slice,excepted_endpoints,0
 scu_slice,exceptions,4
-scu_slice,hold_slack_ns,0.002443
+scu_slice,hold_slack_ns,0.002098
 scu_slice,period_ns,0.8889
-scu_slice,power_mw,50.4404
-scu_slice,setup_slack_ns,0.004029
+scu_slice,power_mw,50.4016
+scu_slice,setup_slack_ns,0.002232
 scu_slice,synth_cells,29718
 scu_slice,timed_endpoints,18302
-scu_slice,wire_length_um,320360
+scu_slice,wire_length_um,320636
 scu_top,bench_sumcheck_cycles,5537
 scu_top,bench_workload_end_ns,9900.6
 scu_top,bench_workload_start_ns,4978.8

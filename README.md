@@ -14,38 +14,43 @@ commit (3 h 0 min): both levels read SIGNOFF OPEN, so release 1.0 is **not signe
 5.9 ps at input-port endpoints; the top missed the static IR drop from its bumps (2.27% against its 2% share), and its
 levels check waited for the slice. `make handoff` built every view from that checkout.
 
-Since the release, main's flow keeps 10 ps of setup at the slice's ports, routes globally a second time when repair
-stops with GRT-0183, has twice as many M7 straps at the top, feeds IR drop over each bump pad's whole width and repairs
-the top's hold with 12 ps in hand before routing. On that flow, built in the project's build folder (not yet from a
-clean checkout), both levels read **SIGNOFF PASS**: the slice with 28 checks passed (setup +4.0 ps, hold +2.4 ps) and the top with 30 (setup +2.4 ps, hold +8.9 ps, IR drop 1.79% on VDD and 1.58% on VSS, DRC and LVS). The project's own checks still fail on the slice's utilization (52.4%) and on flat hold at FF (-2.8 ps); see Open items. The RTL is frozen (see the specification, section RTL freeze).
+Since the release, main's flow keeps setup in hand at both levels' ports in the flow (10 ps at the slice, 15 ps at
+the top), routes globally a second time when repair stops with GRT-0183, has twice as many M7 straps at the top,
+feeds IR drop over each bump pad's whole width, repairs the top's hold with 12 ps in hand before routing and with
+25 ps on its core scan inputs, gives the slice 15% of growth in its outline and buffers its wires over 100 um, and
+writes the slice's fast view with each output's earliest clock-to-output. On that flow, built in the project's build
+folder (not from a clean checkout), the slice reads **SIGNOFF PASS** (28 checks; setup +2.2 ps, hold +2.1 ps, 51.2%
+utilization beside the SRAMs) and the top of the sixth build (15 ps of setup in hand at its functional ports in the flow) ended its ECO at setup +3.3 ps and hold +8.0 ps; its sign-off run had passed slack, IR drop, LVS and 24 other checks and was still in mutants and DRC when this was committed (the fifth build's top had failed sign-off on setup alone, -8.8 ps at tr_chal_valid). Flat timing across both levels now meets hold at FF in both
+modes; it misses setup at SS in func by 11.0 ps on a scan-input path into a slice (see Open items). The RTL is
+frozen (see the specification, section RTL freeze).
 
 ## Targets and results
 
-The figures come from the third build in `runs/closure.rst`: the slice and the top that main's flow built in the
-project's build folder after release 1.0 (the slice on the flow of commit 9fcd99c, the top on the flow of the commit that added these figures),
-their sign-off runs `signoff run signoff/scu_slice.toml -j 4 --record` and `signoff run signoff/scu_top.toml -j 4
---record`, and `make project-checks` on the same layouts. Release 1.0's own figures are in `runs/release-1.0.rst`.
+The figures come from the fifth and sixth builds in `runs/closure.rst`, made in the project's build folder: the slice
+of the fifth build (the flow of commit dc89414) with `signoff run signoff/scu_slice.toml -j 4 --record`, the top of
+the sixth build (the flow of the commit that added these figures) with `signoff run signoff/scu_top.toml -j 4
+--record`, and `make project-checks` on the two. Release 1.0's own figures are in `runs/release-1.0.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.125 GHz (888.9 ps) at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | slice +4.0 ps; top +2.4 ps in func | signoff slack |
-| Hold | at FF, 8 ps uncertainty | slice +2.4 ps; top +8.9 ps in func and in shift | signoff slack |
+| Core clock | 1.125 GHz (888.9 ps) at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | slice +2.2 ps; top +3.3 ps at the ECO, slack check passed in sign-off in func | signoff slack |
+| Hold | at FF, 8 ps uncertainty | slice +2.1 ps; top +8.0 ps at the ECO, slack check passed in sign-off | signoff slack |
 | Network and register clocks | 1.0 GHz and 250 MHz, asynchronous to the core | every crossing listed and passing; each bounded by set_max_delay with set_false_path -hold | signoff crossings, constrained |
 | Port budgets | streams 400 ps, transcript 500 ps, register port 2 ns; slice ports 480 ps | in the SDC of each level and mode and held by sign-off; port-register skew within limits at both levels | signoff sdc, clocks |
 | Modes | functional; scan shift at 100 MHz with the PLL bypassed; full scan and clock gating | both modes timed at SS, TT and FF; all 12 chains (22,570 flops) shift through the final netlists | signoff, `make scan-shift-slice`, `scan-shift-top` |
-| Flat timing | both levels together | func SS setup +2.4 ps, hold +18.3 ps; hold at FF -2.8 ps at 9 endpoints on the slices' partials, in func and in shift (open) | `make flat-timing` |
+| Flat timing | both levels together | func SS setup -11.0 ps at 1 endpoint, from scan_in[1] into a slice's first scan flop (open), hold +23.3 ps; hold at FF +2.2 ps in func and in shift; shift SS passes | `make flat-timing` |
 | DRC, LVS, routing | kit deck; every net routed, no open or short | pass at both levels | signoff drc, lvs, routing |
-| Slice utilization | 52% | 52.4% of the area beside the SRAMs with taps (open) | `make check-outline-slice` |
-| Slice aspect | 1:1 to 1:1.5 | 121.8 x 171.2 um, 1:1.41 | `make check-outline-slice` |
-| Die area (locked) | slice at most 21,000 um2, cluster at most 112,000 um2 | slice 20,855 um2, cluster 110,176 um2 (308.0 x 357.7 um) | signoff goals, floorplan logs |
+| Slice utilization | 52% | 51.2% of the area beside the SRAMs with taps | `make check-outline-slice` |
+| Slice aspect | 1:1 to 1:1.5 | 122.3 x 171.2 um, 1:1.40 | `make check-outline-slice` |
+| Die area (locked) | slice at most 21,000 um2, cluster at most 112,000 um2 | slice 20,929 um2, cluster 110,485 um2 (308.9 x 357.7 um) | signoff goals, floorplan logs |
 | Channels between slices | at most 12 um | 10.968 um | `make check-outline-top` |
-| SLVT | at most 32% of cells | slice 10.5%; top 10.8% | `make check-vt-slice`, `check-vt-top` |
-| Static IR drop | VDD and VSS 3% in all (slice 1%, top 2% from the bumps), VDDPLL 2% | slice 0.64%; top VDD 1.79% and VSS 1.58% from the bump pads; VDDPLL 0.41% (sign-off), 0.400% (`make check-ir-pll`) | signoff ir |
+| SLVT | at most 32% of cells | slice 11.1%; top 10.7% | `make check-vt-slice`, `check-vt-top` |
+| Static IR drop | VDD and VSS 3% in all (slice 1%, top 2% from the bumps), VDDPLL 2% | slice 0.57%; top VDD 1.74% and VSS 1.64% from the bump pads; VDDPLL 0.40% (sign-off), 0.389% (`make check-ir-pll`) | signoff ir |
 | PLL | no cell in the halo, no M1 to M5 over it, VDDPLL alone, every pin timed | no cell in the halo, no M1 to M5 shape over it, VDDPLL on the PLL alone, every pin timed or under a commented exception in both modes | `make check-pll` |
 | Throughput | FIGURE sumcheck_cycles at most 5,750 core cycles | 5,537 | signoff bench |
 | Function | bench, coverage, mutants | pass at both levels | signoff bench, coverage, mutants |
 | Cells | slice 27,000, top 18,000 (estimates) | slice 29,726, top 44,556 at synthesis (open against the estimates) | `make slice-synth`, `top-synth` |
-| Power | SRAMs 3 mW each, PLL 6 mW | slice 50.44 mW, top 225.3 mW with the four slices, at TT on the workload | signoff power |
+| Power | SRAMs 3 mW each, PLL 6 mW | slice 50.40 mW, top 225.2 mW (fifth build) with the four slices, at TT on the workload | signoff power |
 
 ## Tools
 
@@ -70,7 +75,7 @@ with a kept `build/` repeats nothing.
 | `make slice`, `make slice-views` | the slice from synthesis to GDS, then its abstract and its timing models at SS, TT and FF, each corner in a session of its own | about 40 min |
 | `make top` | the top from synthesis to GDS, on the slice's views | 50 to 55 min |
 | `make signoff` | both levels to GDS, `signoff run` on each, then `make project-checks`; all three run even when one fails, and the target fails if any did | 3 h 0 min (release 1.0, with another build on the same cores) |
-| `make project-checks` | the project's own checks on the final layouts: layout rules, bump sources, flat timing, scan shift and four-state | about 12 min |
+| `make project-checks` | the project's own checks on the final layouts: layout rules, bump sources, flat timing, scan shift and four-state. Its bump-source check depends on the top's power grid, so a stale stage of either level is built first: run it on a finished build | about 15 min |
 | `make handoff` | the hand-off views of both levels into `build/handoff/` (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode) | 149 s |
 | `make handoff-compare` | the top's timing model against flat timing on ports of each interface | 82 s |
 | `make bump-sources` | the bump source points of the top's IR drop (each 16 um pad as 1.6 um squares over the M9 straps under it), which `signoff/scu_top.toml` holds | |
@@ -106,21 +111,29 @@ with GRT-0183 (`scripts/global_route.sh`); the stage's log then holds both tries
 
 Each item below stands in `signoff/pending` with its figure, and `runs/closure.rst` records the runs behind it.
 
-- Sign-off has no open item on main's build: both levels pass. Release 1.0 itself stays OPEN, as `runs/release-1.0.rst`
-  records.
-- Flat timing across both levels misses hold at FF by 2.8 ps at 9 endpoints, in func and in shift, all on the slices' partials into the top's final-round registers (func SS and shift SS pass). The slice's timing model keeps only the latest clock-to-output of each
-  output, so the top's repair reads hold on the slices' partials optimistically; an ECO at the top with 12 ps of hold
-  in hand still left -0.7 ps flat on the first power grid. The next step is a hold budget on the slice's partial
-  outputs, repaired inside the slice. In shift the clock gates' test enables are not timed in the flat check.
-- The routed slice fills 52.4% of the area beside its SRAMs with taps counted, over the specification's 52%. An
-  area beside the SRAMs 0.8% larger (a die of about 20,930 um2, under the 21,000 um2 ceiling) would meet it; that
-  needs both levels built again.
+- Sign-off: the slice passes on main's build, and the top of the sixth build had passed every check it had finished (slack, IR drop, LVS and 24 others) when this was committed, with mutants and DRC still running; `runs/closure.rst` (Sixth build) records what was read. Release 1.0 itself stays OPEN, as
+  `runs/release-1.0.rst` records.
+- Flat timing across both levels misses setup at SS in func by 11.0 ps at 1 endpoint, from the top's scan_in[1] into
+  u_slice0's first scan flop, through a 139 ps delay cell that the slice's hold repair put on its scan input. Hold
+  now passes at FF in func and in shift (+2.2 ps), and shift SS passes. On the fifth build the top, timed against
+  the slice's SS view, read the path 39 ps better than flat timing: the view's input constraints leave the derates out (17 ps on this
+  pin) and are timed with a sharp edge at the pin, where flat timing has 71 ps of slew. The next steps are derated
+  input constraints in the views at a realistic slew, and a hold budget on the slice's scan inputs that the top's
+  long path into them meets. In shift the clock gates' test enables are not timed in the flat check.
 - Cell counts are over the requirements' estimates: 29,726 a slice (27,000 planned) and 44,556 at the top (18,000
   planned). The locked size limits are twice the estimates, so sign-off's size check does not show this.
-- `make project-checks` therefore fails on `check-outline-slice` (utilization) and `flat-timing`. Every other project check passes: the PLL rules and the VDDPLL drop, the SLVT share, the top's outline and channels, the bump sources, scan shift through every chain at both levels, and the four-state reset run.
+- `make project-checks` therefore fails on `flat-timing`; its six checks were run one by one as `make -o slice-final
+  CHECK` on the sixth build, since the change to `flow/eco.tcl` made after the slice was built is an input of the
+  slice's ECO stage (see the build note below). Every other project check passes: the PLL rules and the
+  VDDPLL drop, the SLVT share, both outlines (the slice at 51.2% beside its SRAMs) and the channels, the bump
+  sources, scan shift through every chain at both levels, and the four-state reset run.
 - Main's flow after release 1.0 has not yet been run by `make signoff` from a clean checkout; its figures above come
-  from the project's build folder, where the slice was built first and the top twice (the first top failed DRC on M7
-  straps wider than the deck allows).
+  from the project's build folder, where the slice was built twice and the top three times in this round, each from
+  the stage that had changed. The slice was built before the ECO retry's fix in `flow/eco.tcl` (its ECO did not need
+  the retry), so `make` runs the slice's ECO stage again in that folder.
+- The top's hand-off timing model keeps write_timing_model's latest clock-to-output and its input constraints without
+  derates, since its outputs have arcs from resets and from several clocks; time the top's ports for hold from
+  its netlist and SPEF (`doc/integration.rst`, Hand-off views).
 - The clean checkout of release 1.0 did not give exactly the layouts of the build recorded before it on the same
   flow (the slice's ECO read +2.7 ps against +2.1 ps, the top's +10.2 ps against +7.6 ps); that build had been made in
   steps while the flow changed. Whether each stage repeats bit for bit on the same inputs was not tested.
