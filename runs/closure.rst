@@ -762,6 +762,6 @@ ECO stage again): ``check-layout`` passed in full (slice 51.2% beside the SRAMs,
 ``scan-shift-slice`` (2 chains, 3,959 flops, 17 s), ``scan-shift-top`` (12 chains, 22,570 flops, 179 s) and ``four-state`` passed, each with its bad
 cases failing as they should.
 
-``signoff run signoff/scu_top.toml -j 4 --record`` on this top was started at 01:55 UTC; by 02:33 it had passed 28
+``signoff run signoff/scu_top.toml -j 4 --record`` on this top was started at 01:55 UTC; by 02:33 it had passed 26
 checks, slack among them (42 of 42 items), IR drop (VDD 1.74%, VSS 1.64%, VDDPLL 0.40%), LVS, routing, bench and
 gatesim, with mutants and DRC still running.

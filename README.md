@@ -20,7 +20,7 @@ feeds IR drop over each bump pad's whole width, repairs the top's hold with 12 p
 25 ps on its core scan inputs, gives the slice 15% of growth in its outline and buffers its wires over 100 um, and
 writes the slice's fast view with each output's earliest clock-to-output. On that flow, built in the project's build
 folder (not from a clean checkout), the slice reads **SIGNOFF PASS** (28 checks; setup +2.2 ps, hold +2.1 ps, 51.2%
-utilization beside the SRAMs) and the top of the sixth build (15 ps of setup in hand at its functional ports in the flow) ended its ECO at setup +3.3 ps and hold +8.0 ps; its sign-off run had passed slack, IR drop, LVS and 24 other checks and was still in mutants and DRC when this was committed (the fifth build's top had failed sign-off on setup alone, -8.8 ps at tr_chal_valid). Flat timing across both levels now meets hold at FF in both
+utilization beside the SRAMs) and the top of the sixth build (15 ps of setup in hand at its functional ports in the flow) ended its ECO at setup +3.3 ps and hold +8.0 ps; its sign-off run had passed slack, IR drop, LVS and 23 other checks and was still in mutants and DRC when this was committed (the fifth build's top had failed sign-off on setup alone, -8.8 ps at tr_chal_valid). Flat timing across both levels now meets hold at FF in both
 modes; it misses setup at SS in func by 11.0 ps on a scan-input path into a slice (see Open items). The RTL is
 frozen (see the specification, section RTL freeze).
 
@@ -111,7 +111,7 @@ with GRT-0183 (`scripts/global_route.sh`); the stage's log then holds both tries
 
 Each item below stands in `signoff/pending` with its figure, and `runs/closure.rst` records the runs behind it.
 
-- Sign-off: the slice passes on main's build, and the top of the sixth build had passed every check it had finished (slack, IR drop, LVS and 24 others) when this was committed, with mutants and DRC still running; `runs/closure.rst` (Sixth build) records what was read. Release 1.0 itself stays OPEN, as
+- Sign-off: the slice passes on main's build, and the top of the sixth build had passed every check it had finished (slack, IR drop, LVS and 23 others) when this was committed, with mutants and DRC still running; `runs/closure.rst` (Sixth build) records what was read. Release 1.0 itself stays OPEN, as
   `runs/release-1.0.rst` records.
 - Flat timing across both levels misses setup at SS in func by 11.0 ps at 1 endpoint, from the top's scan_in[1] into
   u_slice0's first scan flop, through a 139 ps delay cell that the slice's hold repair put on its scan input. Hold
