@@ -762,6 +762,4 @@ ECO stage again): ``check-layout`` passed in full (slice 51.2% beside the SRAMs,
 ``scan-shift-slice`` (2 chains, 3,959 flops, 17 s), ``scan-shift-top`` (12 chains, 22,570 flops, 179 s) and ``four-state`` passed, each with its bad
 cases failing as they should.
 
-``signoff run signoff/scu_top.toml -j 4 --record`` on this top was started at 01:55 UTC; by 02:33 it had passed 26
-checks, slack among them (42 of 42 items), IR drop (VDD 1.74%, VSS 1.64%, VDDPLL 0.40%), LVS, routing, bench and
-gatesim, with mutants and DRC still running.
+``signoff run signoff/scu_top.toml -j 4 --record`` on this top gave ``SIGNOFF PASS scu_top: 30 passed; not applicable: frozen, antenna, faults, record`` (setup +3.3 ps at SS, hold +9.1 ps at FF, IR drop 1.74% on VDD, 1.64% on VSS and 0.40% on VDDPLL, 225.2 mW, cell area 6,682 um2; ``runs/signoff_scu_top.txt``).

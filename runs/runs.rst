@@ -262,12 +262,12 @@ the tree on, hold is at FF and clocks are propagated.
      - 6,681
    * - sixth build: 15 ps of setup at the top's ports in the flow (runs/closure.rst, Sixth build)
      - scu_top
-     - ECO; sign-off running (slack passed)
-     - -6.4 (global route), +3.3 (ECO)
+     - sign-off (PASS)
+     - -6.4 (global route), +3.3 (ECO), +3.3 (sign-off)
      - -7.0 (global route)
-     - +8.0 (ECO)
+     - +8.0 (ECO), +9.1 (sign-off)
      - 0
-     - 0 at routing
+     - 0
      - 6,682
 
 The records are trial_synthesis.rst, placement.rst, clock_tree.rst, routing.rst and closure.rst. The pictures scu_slice_place.png and scu_top_place.png are
