@@ -115,7 +115,10 @@ set_output_delay {*}$at_reg -min 0 [get_ports {reg_ack reg_rdata[*]}]
 # Scan chains by clock
 # Chains 0 to 9 shift in the core clock, chain 10 in net_clk and chain 11 in reg_clk.
 set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
-set_input_delay {*}$at_core -max [expr {0.40 * $core_period}] $core_chains
+# In the flow the core chains' inputs keep the ports' 15 ps of setup in hand as well. Chains 0 to 7 enter the slices
+# at their first scan flops, which the slices' views time against the pin's slew; on the sixth build's top the SS view
+# still read u_slice0/scan_in[1] at -6.2 ps where flat timing read -11.0 ps (runs/closure.rst, Seventh build).
+set_input_delay {*}$at_core -max [expr {0.40 * $core_period + $port_margin}] $core_chains
 # In the flow the core chains' inputs keep 25 ps of hold in hand. In shift the clock comes through the bypass gate
 # and the port budget counts from another register, so the same scan-in path read 19.5 ps less hold there than in
 # the flow on the fourth build's top (scan_in[8] into u_final's first scan flop: +11.9 ps in the flow, -7.6 ps in
