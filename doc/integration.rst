@@ -424,12 +424,23 @@ gives the same split.
 The minimum delays are zero, so the slice repairs hold at its ports as if the top's registers launched at the clock
 edge itself. Note that ``rst_n`` is not registered at the slice's port but fans out to the slice's synchronous resets,
 so its 480 ps budget is the tightest input of the slice. OpenSTA's ``write_timing_model`` keeps the latest path of
-each arc and leaves the derates out, so the slice's fast view would give the top a clock-to-output 20 to 30 ps longer
-than the slice's earliest path, and the top's hold repair would miss what flat timing finds. ``flow/timing_model.tcl``
-therefore moves each output's clock-to-output tables in the slice's FF view so that, at the SDC's 10 fF, they give
-the earliest arrival with the 5% early derate, divided by the 0.95 that the top applies to the model again; the
-tables keep the model's slope against load. On the third build's layouts the top alone then read the worst hold on
-``pt_data`` into ``u_final`` at FF as -2.66 ps where flat timing read -2.82 ps (run record *Fourth build*).
+each arc, leaves the derates out, and gives each input one setup and one hold constraint from a sharp edge at the pin,
+so the views that the top is built with are corrected from the slice's own derated timing in the same session
+(``flow/timing_model.tcl``):
+
+- Each input's setup and hold constraints become tables against the slew at the pin (5 to 320 ps), timed with the
+  clock's slew from the top at the clock port (30, 25 and 21 ps at SS, TT and FF, what the top's clock taps gave
+  there in flat timing). At SS the model's own setup constraints on scan_in[1] were -87.5 ps rising and -64.9 ps
+  falling at any slew; the table gives -51.9 ps falling at 5 ps of slew and +4.2 ps at 160 ps, about the slew that
+  the top's long wire gave that pin. Timed against these views, the sixth build's top read ``u_slice0/scan_in[1]`` at -6.2 ps where flat timing
+  read -11.0 ps (run record *Seventh build*), so the top's flow keeps its ports' 15 ps of setup on the core chains'
+  scan inputs as well.
+- At FF, the model would give the top a clock-to-output 20 to 30 ps longer than the slice's earliest path, and the
+  top's hold repair would miss what flat timing finds. Each output's clock-to-output tables are moved so that, at
+  the SDC's 10 fF, they give the earliest arrival with the 5% early derate, divided by the 0.95 that the top applies
+  to the model again; the tables keep the model's slope against load. On the third build's layouts the top alone
+  then read the worst hold on ``pt_data`` into ``u_final`` at FF as -2.66 ps where flat timing read -2.82 ps (run
+  record *Fourth build*).
 
 Hand-off views
 --------------
@@ -484,11 +495,13 @@ The kit's SRAM macros have a typical timing view only, which the constraints der
 and FF figure that passes through an SRAM, in the models as in sign-off, is therefore an estimate.
 
 The models are written in the flow's own mode, which times the functional clocks with test_mode held low and leaves
-scan_en's setup out. They carry no derate, the SRAMs' 10% included, so you apply the 5% OCV derate to them as to any
-cell. A derate on the model reaches its delays but not its setup and hold constraints on the inputs, so those read
-better than the level's own derated timing: 17 ps at SS on the slice's scan_in[1] (run record *Fifth build*). They do not serve shift timing, for which you use the netlist, the SPEF and ``LEVEL.shift.sdc``. The slice's FF
-model gives each output's earliest clock-to-output over 0.95, as the one that the top was built and signed off with
-(see Placement). The top's models, and the slice's SS and TT models, keep only the latest clock-to-output of each
+scan_en's setup out. Their delays carry no derate, the SRAMs' 10% included, so you apply the 5% OCV derate to them as to any
+cell. A derate on a model reaches its delays but not its setup and hold constraints, so the slice's models give each
+input's constraints from the slice's derated timing, as tables against the pin's slew (see Placement), as the ones
+that the top was built and signed off with. The top's models keep write_timing_model's scalar constraints without
+derates, which read better than the top's own derated timing. The models do not serve shift timing, for which you use
+the netlist, the SPEF and ``LEVEL.shift.sdc``. The slice's FF model gives each output's earliest clock-to-output over
+0.95 (see Placement). The top's models, and the slice's SS and TT models, keep only the latest clock-to-output of each
 output, which makes setup pessimistic and hold optimistic there: the top's outputs also have arcs from its resets and
 from more than one clock, which ``flow/timing_model.tcl`` does not move, so time the top's outputs for hold from the
 netlist and SPEF. On an earlier

@@ -763,3 +763,70 @@ ECO stage again): ``check-layout`` passed in full (slice 51.2% beside the SRAMs,
 cases failing as they should.
 
 ``signoff run signoff/scu_top.toml -j 4 --record`` on this top gave ``SIGNOFF PASS scu_top: 30 passed; not applicable: frozen, antenna, faults, record`` (setup +3.3 ps at SS, hold +9.1 ps at FF, IR drop 1.74% on VDD, 1.64% on VSS and 0.40% on VDDPLL, 225.2 mW, cell area 6,682 um2; ``runs/signoff_scu_top.txt``).
+
+Seventh build: the slice's input constraints against slew, with derates
+-----------------------------------------------------------------------
+
+Flat timing of the sixth build missed setup in func at SS by 11.0 ps at one endpoint: the top's scan_in[1] into
+u_slice0's ld_data_q[126], through the 139 ps delay cell (HB4xp67) that the slice's hold repair had put behind its
+scan_in[1]. The path's top part ended in a BUFx3 driving 25.5 fF, and the slew at the delay cell's input was
+161.7 ps; the cell took 174.3 ps there. The slice's views gave that pin write_timing_model's scalar constraints,
+-87.5 ps rising and -64.9 ps falling, timed from a sharp edge at the pin and without the derates, so the top had read
+the path 20 ps or more better than flat timing.
+
+``flow/timing_model.tcl`` now writes each input's setup and hold constraints as tables against the slew at the pin
+(5, 20, 40, 80, 160 and 320 ps), from the slice's own derated timing in the view's session: at each slew, setup is
+the period less the pin's setup slack and hold its hold slack negated, with no input delay, no uncertainty, and the
+clock's slew from the top at the clock port (30, 25 and 21 ps at SS, TT and FF; flat timing of the sixth build gave
+30.4 to 31.3 ps at SS and 21.3 to 21.8 ps at FF there). The FF view's outputs are moved as before. At SS scan_in[1]
+now reads::
+
+    setup rise: -75.3  -69.9  -62.5  -46.2  -14.9  +29.3 ps
+    setup fall: -51.9  -47.7  -41.6  -27.2   +4.2  +54.4 ps
+
+Timed against these views in func at SS (one session, ``CORNER=SS``), the sixth build's top read
+``u_slice0/scan_in[1]`` at -6.2 ps where flat timing read -11.0 ps, and the same pin of the other three slices
+8.4, 4.8 and 4.8 ps better than flat timing read each slice's worst input. Since a few ps remain on the optimistic
+side, the top's flow SDC gives the core chains' scan inputs the functional ports' 15 ps of setup in hand as well
+(``constraints/scu_top.sdc``; sign-off's modes keep none). The slice's layout did not change: only its views were
+written again (30 s a corner).
+
+The top was built again from its floorplan on these views (``make -o slice-final top-gds``, nine threads):
+placement met setup by 12.0 ps, the clock stage left +7.7 ps and +9.6 ps, global routing ended at -4.4 ps (TNS
+-4.4 ps) and +11.4 ps after repair in 934 s, and detailed routing left no violation in 1,482 s. The ECO, in 959 s::
+
+    eco: route, setup 5.3 ps, hold 3.5 ps, 14 slew and 0 capacitance misses
+    eco: round 1 added 13 cells, 22 nets to route again
+    eco: eco_1, setup 5.0 ps, hold 3.5 ps, 0 slew and 0 capacitance misses
+
+``make -o slice-final flat-timing`` on this top and the fifth build's slice (483 s) passed in every session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Sixth build
+     - Seventh build
+   * - func SS
+     - setup -11.0 ps at 1 endpoint, hold +23.3 ps
+     - setup +2.2 ps (inside a slice, as the slice's own sign-off), hold +21.3 ps
+   * - func FF
+     - hold +2.2 ps
+     - hold +2.2 ps
+   * - shift SS
+     - setup +5,408.7 ps, hold +23.3 ps
+     - setup +5,441.4 ps, hold +21.3 ps
+   * - shift FF
+     - hold +2.2 ps
+     - hold +2.2 ps
+
+Across the slices' boundaries, flat timing's worst setup into a slice is now +36.8 ps (u_slice2) and out of one
++85.1 ps; the top alone, against the views, read the slices' scan_in[1] pins at +41.6 ps (u_slice2) to +77.0 ps, and
+its own worst setup at +9.7 ps at SS and worst hold at +7.9 ps at FF in func.
+
+``signoff run signoff/scu_top.toml -j 4 --record`` on this top gave ``SIGNOFF PASS scu_top: 30 passed; not
+applicable: frozen, antenna, faults, record`` (setup +9.7 ps at SS, hold +7.9 ps at FF in func and shift, IR drop
+1.74% on VDD, 1.64% on VSS and 0.40% on VDDPLL, 225.1 mW, cell area 6,679 um2, DRC in 4,404 s alongside other runs;
+``runs/signoff_scu_top.txt``). ``make -o slice-final check-layout`` passed in full (SLVT 11.1% in the slice and
+10.7% at the top, VDDPLL drop 0.389%, channels 10.97 um). The routed pictures ``scu_top_routed.png`` and
+``scu_cluster.png`` are of this build.

@@ -269,6 +269,15 @@ the tree on, hold is at FF and clocks are propagated.
      - 0
      - 0
      - 6,682
+   * - seventh build: the slice's views time inputs against slew with derates; 15 ps on the core scan inputs (runs/closure.rst, Seventh build)
+     - scu_top
+     - sign-off (PASS); flat timing passes
+     - -4.4 (global route), +5.0 (ECO), +9.7 (sign-off)
+     - -4.4 (global route)
+     - +3.5 (ECO), +7.9 (sign-off)
+     - 0
+     - 0
+     - 6,679
 
 The records are trial_synthesis.rst, placement.rst, clock_tree.rst, routing.rst and closure.rst. The pictures scu_slice_place.png and scu_top_place.png are
 generated from the placed databases by ``openroad -python -exit scripts/layout_picture.py DATABASE PNG WIDTH`` (standard
