@@ -624,10 +624,8 @@ PLL alone) and checks that each PLL pin carries a clock, ends at a check or is n
 Status
 ------
 
-Release 1.0 is not signed off: in its run from a clean checkout (the run record *Release 1.0*) the slice missed setup
-by 5.9 ps at input-port endpoints and the top's static drop from the bumps was 2.27% on VDD and 2.23% on VSS against
-its 2% share. The views that ``make handoff`` builds from that release are the ones described here. The build after
-the release (the run record *Closure round*, Third build) passes sign-off at both levels (setup +4.0 ps and +2.4 ps, IR drop from the bumps 1.79% on VDD), with flat hold at
-FF 2.8 ps short on the slices' partials and the slice's utilization at 52.4%; its views differ from release 1.0's
-(the top's M7 straps are twice as dense). ``signoff/pending`` lists every open item
-with its figure.
+Release 1.1 is signed off: in its run from a clean checkout (the run record *Release 1.1*) both levels read SIGNOFF
+PASS, with and without the release bars, and every project check passed, flat timing across both levels included
+(func SS setup +2.2 ps, hold +2.2 ps at FF in func and shift). The views that ``make handoff`` builds from that
+release are the ones described here. Release 1.0 was not signed off (the run record *Release 1.0*). ``signoff/pending``
+lists the project's own open items with their figures.

@@ -278,6 +278,24 @@ the tree on, hold is at FF and clocks are propagated.
      - 0
      - 0
      - 6,679
+   * - release 1.1, clean checkout of 9886e1f (runs/release-1.1.rst)
+     - scu_slice
+     - sign-off (PASS), --release (PASS)
+     - -1.1 (global route), +2.2 (ECO and sign-off)
+     - -1.1 (global route)
+     - +2.1
+     - 0
+     - 0
+     - 4,697 (51.2% beside the SRAMs with taps)
+   * - release 1.1, clean checkout of 9886e1f (runs/release-1.1.rst)
+     - scu_top
+     - sign-off (PASS), --release (PASS); project checks pass
+     - -4.4 (global route), +5.0 (ECO), +9.7 (sign-off)
+     - -4.4 (global route)
+     - +7.9
+     - 0
+     - 0
+     - 6,679
 
 The records are trial_synthesis.rst, placement.rst, clock_tree.rst, routing.rst and closure.rst. The pictures scu_slice_place.png and scu_top_place.png are
 generated from the placed databases by ``openroad -python -exit scripts/layout_picture.py DATABASE PNG WIDTH`` (standard

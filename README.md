@@ -9,36 +9,39 @@ and the PLL.
 
 ![The routed cluster: the four slices, the spine with the mask SRAM and the PLL with its 10 um halo, the top's own M7 wiring (supply straps and signals) in red, and the four M7 bands that the chip network keeps, hatched in blue](runs/scu_cluster.png)
 
-**Release 1.0** is commit f2d9ad5. `runs/release-1.0.rst` records its `make signoff` from a clean checkout of that
-commit (3 h 0 min): both levels read SIGNOFF OPEN, so release 1.0 is **not signed off**. The slice missed setup by
-5.9 ps at input-port endpoints; the top missed the static IR drop from its bumps (2.27% against its 2% share), and its
-levels check waited for the slice. `make handoff` built every view from that checkout.
+**Release 1.1** is commit 9886e1f, and it is **signed off**. `runs/release-1.1.rst` records its `make signoff` from
+a clean checkout of that commit (3 h 59 min, with other runs on the same cores): both levels read **SIGNOFF PASS**
+(scu_slice 28 checks, scu_top 30), every project check passed, flat timing across both levels included, and
+`signoff run --release` read SIGNOFF PASS at both levels in the same checkout. `make handoff` built every view from
+that checkout. Release 1.0 (commit f2d9ad5, `runs/release-1.0.rst`) was not signed off: both levels read SIGNOFF
+OPEN there.
 
 Since the release, main's flow keeps setup in hand at both levels' ports in the flow (10 ps at the slice, 15 ps at
-the top), routes globally a second time when repair stops with GRT-0183, has twice as many M7 straps at the top,
-feeds IR drop over each bump pad's whole width, repairs the top's hold with 12 ps in hand before routing and with
-25 ps on its core scan inputs, gives the slice 15% of growth in its outline and buffers its wires over 100 um, and
-writes the slice's fast view with each output's earliest clock-to-output. On that flow, built in the project's build
-folder (not from a clean checkout), the slice reads **SIGNOFF PASS** (28 checks; setup +2.2 ps, hold +2.1 ps, 51.2%
-utilization beside the SRAMs) and the top of the sixth build (15 ps of setup in hand at its functional ports in the flow) reads **SIGNOFF PASS** (30 passed; setup +3.3 ps, hold +9.1 ps, IR drop 1.74% on VDD and 1.64% on VSS, DRC and LVS). Flat timing across both levels now meets hold at FF in both
-modes; it misses setup at SS in func by 11.0 ps on a scan-input path into a slice (see Open items). The RTL is
-frozen (see the specification, section RTL freeze).
+the top, its core scan inputs included), routes globally a second time when repair stops with GRT-0183, has twice as
+many M7 straps at the top, feeds IR drop over each bump pad's whole width, repairs the top's hold with 12 ps in hand
+before routing and with 25 ps on its core scan inputs, gives the slice 15% of growth in its outline and buffers its
+wires over 100 um, and writes the slice's views from its derated timing: each output's earliest clock-to-output at
+FF, and each input's setup and hold constraints as tables against the pin's slew. The top was
+built again on those views (the seventh build in `runs/closure.rst`), and the clean checkout of release 1.1 repeated
+the build folder's final layouts of both levels byte for byte.
+The RTL is frozen (see the specification, section RTL freeze).
 
 ## Targets and results
 
-The figures come from the fifth and sixth builds in `runs/closure.rst`, made in the project's build folder: the slice
-of the fifth build (the flow of commit dc89414) with `signoff run signoff/scu_slice.toml -j 4 --record`, the top of
-the sixth build (the flow of commit d1b454d) with `signoff run signoff/scu_top.toml -j 4
---record`, and `make project-checks` on the two. Release 1.0's own figures are in `runs/release-1.0.rst`.
+The figures come from the fifth and seventh builds in `runs/closure.rst`, made in the project's build folder: the
+slice of the fifth build (the flow of commit dc89414) with `signoff run signoff/scu_slice.toml -j 4 --record`, the top
+of the seventh build (the flow of commit 9886e1f) with `signoff run signoff/scu_top.toml -j 4 --record`, and the
+project's checks on the two. The clean checkout of release 1.1 gave the same layouts and the same figures
+(`runs/release-1.1.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.125 GHz (888.9 ps) at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | slice +2.2 ps; top +3.3 ps in func | signoff slack |
-| Hold | at FF, 8 ps uncertainty | slice +2.1 ps; top +9.1 ps in func and in shift | signoff slack |
+| Core clock | 1.125 GHz (888.9 ps) at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | slice +2.2 ps; top +9.7 ps in func | signoff slack |
+| Hold | at FF, 8 ps uncertainty | slice +2.1 ps; top +7.9 ps in func and in shift | signoff slack |
 | Network and register clocks | 1.0 GHz and 250 MHz, asynchronous to the core | every crossing listed and passing; each bounded by set_max_delay with set_false_path -hold | signoff crossings, constrained |
 | Port budgets | streams 400 ps, transcript 500 ps, register port 2 ns; slice ports 480 ps | in the SDC of each level and mode and held by sign-off; port-register skew within limits at both levels | signoff sdc, clocks |
 | Modes | functional; scan shift at 100 MHz with the PLL bypassed; full scan and clock gating | both modes timed at SS, TT and FF; all 12 chains (22,570 flops) shift through the final netlists | signoff, `make scan-shift-slice`, `scan-shift-top` |
-| Flat timing | both levels together | func SS setup -11.0 ps at 1 endpoint, from scan_in[1] into a slice's first scan flop (open), hold +23.3 ps; hold at FF +2.2 ps in func and in shift; shift SS passes | `make flat-timing` |
+| Flat timing | both levels together | func SS setup +2.2 ps, hold +21.3 ps; hold at FF +2.2 ps in func and in shift; shift SS setup +5,441.4 ps, hold +21.3 ps (in shift the clock gates' test enables are not timed: see Open items) | `make flat-timing` |
 | DRC, LVS, routing | kit deck; every net routed, no open or short | pass at both levels | signoff drc, lvs, routing |
 | Slice utilization | 52% | 51.2% of the area beside the SRAMs with taps | `make check-outline-slice` |
 | Slice aspect | 1:1 to 1:1.5 | 122.3 x 171.2 um, 1:1.40 | `make check-outline-slice` |
@@ -50,7 +53,7 @@ the sixth build (the flow of commit d1b454d) with `signoff run signoff/scu_top.t
 | Throughput | FIGURE sumcheck_cycles at most 5,750 core cycles | 5,537 | signoff bench |
 | Function | bench, coverage, mutants | pass at both levels | signoff bench, coverage, mutants |
 | Cells | slice 27,000, top 18,000 (estimates) | slice 29,726, top 44,556 at synthesis (open against the estimates) | `make slice-synth`, `top-synth` |
-| Power | SRAMs 3 mW each, PLL 6 mW | slice 50.40 mW, top 225.2 mW with the four slices, at TT on the workload | signoff power |
+| Power | SRAMs 3 mW each, PLL 6 mW | slice 50.40 mW, top 225.1 mW with the four slices, at TT on the workload | signoff power |
 
 ## Tools
 
@@ -73,8 +76,8 @@ with a kept `build/` repeats nothing.
 | Command | What it does | Wall time |
 |---|---|---|
 | `make slice`, `make slice-views` | the slice from synthesis to GDS, then its abstract and its timing models at SS, TT and FF, each corner in a session of its own | about 40 min |
-| `make top` | the top from synthesis to GDS, on the slice's views | 50 to 55 min |
-| `make signoff` | both levels to GDS, `signoff run` on each, then `make project-checks`; all three run even when one fails, and the target fails if any did | 3 h 0 min (release 1.0, with another build on the same cores) |
+| `make top` | the top from synthesis to GDS, on the slice's views | 50 to 75 min |
+| `make signoff` | both levels to GDS, `signoff run` on each, then `make project-checks`; all three run even when one fails, and the target fails if any did | 3 h 59 min (release 1.1, with another build and two sign-off runs on the same cores; 3 h 0 min for release 1.0) |
 | `make project-checks` | the project's own checks on the final layouts: layout rules, bump sources, flat timing, scan shift and four-state. Its bump-source check depends on the top's power grid, so a stale stage of either level is built first: run it on a finished build | about 15 min |
 | `make handoff` | the hand-off views of both levels into `build/handoff/` (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode) | 149 s |
 | `make handoff-compare` | the top's timing model against flat timing on ports of each interface | 82 s |
@@ -109,33 +112,22 @@ with GRT-0183 (`scripts/global_route.sh`); the stage's log then holds both tries
 
 ## Open items
 
-Each item below stands in `signoff/pending` with its figure, and `runs/closure.rst` records the runs behind it.
+The project's own rows in `signoff/pending` give each item's figure, and `runs/closure.rst` records the runs behind it.
 
-- Sign-off has no open item on main's build: the slice (fifth build) and the top (sixth build) pass. Release 1.0 itself stays OPEN, as
-  `runs/release-1.0.rst` records.
-- Flat timing across both levels misses setup at SS in func by 11.0 ps at 1 endpoint, from the top's scan_in[1] into
-  u_slice0's first scan flop, through a 139 ps delay cell that the slice's hold repair put on its scan input. Hold
-  now passes at FF in func and in shift (+2.2 ps), and shift SS passes. On the fifth build the top, timed against
-  the slice's SS view, read the path 39 ps better than flat timing: the view's input constraints leave the derates out (17 ps on this
-  pin) and are timed with a sharp edge at the pin, where flat timing has 71 ps of slew. The next steps are derated
-  input constraints in the views at a realistic slew, and a hold budget on the slice's scan inputs that the top's
-  long path into them meets. In shift the clock gates' test enables are not timed in the flat check.
+- Sign-off has no open item: both levels pass on release 1.1 (`runs/release-1.1.rst`).
 - Cell counts are over the requirements' estimates: 29,726 a slice (27,000 planned) and 44,556 at the top (18,000
   planned). The locked size limits are twice the estimates, so sign-off's size check does not show this.
-- `make project-checks` therefore fails on `flat-timing`; its six checks were run one by one as `make -o slice-final
-  CHECK` on the sixth build, since the change to `flow/eco.tcl` made after the slice was built is an input of the
-  slice's ECO stage (see the build note below). Every other project check passes: the PLL rules and the
-  VDDPLL drop, the SLVT share, both outlines (the slice at 51.2% beside its SRAMs) and the channels, the bump
-  sources, scan shift through every chain at both levels, and the four-state reset run.
-- Main's flow after release 1.0 has not yet been run by `make signoff` from a clean checkout; its figures above come
-  from the project's build folder, where the slice was built twice and the top three times in this round, each from
-  the stage that had changed. The slice was built before the ECO retry's fix in `flow/eco.tcl` (its ECO did not need
-  the retry), so `make` runs the slice's ECO stage again in that folder.
+- In shift, the flat timing check sets the kit's clock gates' test enables (SE) to don't-care: OpenSTA passes no
+  rising edge through a gate whose SE is held at 1, which would leave the gated registers untimed. Paths into those
+  enables are therefore not timed flat in shift; sign-off times them at each level.
+- The slices' views give each input's constraints from the slice's derated timing against the pin's slew, but still
+  read a few ps better than flat timing (on the sixth build's top, -6.2 ps against -11.0 ps at u_slice0/scan_in[1]),
+  so the top's flow keeps 15 ps of setup in hand on its core scan inputs; flat timing is the check of record for the
+  boundary (`doc/integration.rst`, Placement).
 - The top's hand-off timing model keeps write_timing_model's latest clock-to-output and its input constraints without
   derates, since its outputs have arcs from resets and from several clocks; time the top's ports for hold from
   its netlist and SPEF (`doc/integration.rst`, Hand-off views).
-- The clean checkout of release 1.0 did not give exactly the layouts of the build recorded before it on the same
-  flow (the slice's ECO read +2.7 ps against +2.1 ps, the top's +10.2 ps against +7.6 ps); that build had been made in
-  steps while the flow changed. Whether each stage repeats bit for bit on the same inputs was not tested.
+- `make project-checks` builds any stale stage of either level first, through its bump-source check, which depends on
+  the top's power grid: run it on a finished build.
 - Passing `THREADS` or `TOP_THREADS` to any make target changes the stages' command lines and so runs the flow again
   from the first stage that uses them. Pass them only to build a level on purpose.
