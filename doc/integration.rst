@@ -449,8 +449,8 @@ Hand-off views
 ``build/handoff/scu_slice/``, and fails when a view is missing, empty or does not name its design. You run it once both
 levels are routed and ``make slice-views`` has written the slice's timing models, which the top's model reads. You need
 the slice's views only to time or check the cluster hierarchically, because the top's netlist instantiates ``scu_slice``
-four times. The corners are the kit's: SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and 0 C. On this
-build ``make handoff`` wrote every view of both levels in 172 s.
+four times. The corners are the kit's: SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and 0 C. In the
+clean checkout of release 1.1, ``make handoff`` wrote every view of both levels in 240 s (run record *Release 1.1*).
 
 .. list-table::
    :header-rows: 1

@@ -105,6 +105,17 @@ Project checks
    * - ``four-state``
      - passed; the RTL without the acknowledge reset failed as it should
 
+Hand-off views
+--------------
+
+``make handoff`` in the same checkout after the run wrote every view of both levels into ``build/handoff/`` in 240 s
+(GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode). ``make handoff-compare``
+(112 s) timed ports of each interface in the top's model and flat, without outside delays and with 10 fF on
+outputs. The model's input arcs equal flat timing without derate to the 0.1 ps printed, at both corners. At the
+outputs the model reads setup 22.2 to 27.2 ps worse at SS and 11.6 to 12.2 ps worse at FF, and hold 32.2 to 51.8 ps
+better at SS and 17.0 to 25.7 ps better at FF: the top's model keeps the latest clock-to-output, so integration must
+not take hold at the cluster's outputs from it (``doc/integration.rst``, Hand-off views).
+
 Open at release 1.1
 -------------------
 

@@ -16,15 +16,14 @@ a clean checkout of that commit (3 h 59 min, with other runs on the same cores):
 that checkout. Release 1.0 (commit f2d9ad5, `runs/release-1.0.rst`) was not signed off: both levels read SIGNOFF
 OPEN there.
 
-Since the release, main's flow keeps setup in hand at both levels' ports in the flow (10 ps at the slice, 15 ps at
+Since release 1.0, the flow keeps setup in hand at both levels' ports in the flow (10 ps at the slice, 15 ps at
 the top, its core scan inputs included), routes globally a second time when repair stops with GRT-0183, has twice as
 many M7 straps at the top, feeds IR drop over each bump pad's whole width, repairs the top's hold with 12 ps in hand
 before routing and with 25 ps on its core scan inputs, gives the slice 15% of growth in its outline and buffers its
 wires over 100 um, and writes the slice's views from its derated timing: each output's earliest clock-to-output at
-FF, and each input's setup and hold constraints as tables against the pin's slew. The top was
-built again on those views (the seventh build in `runs/closure.rst`), and the clean checkout of release 1.1 repeated
-the build folder's final layouts of both levels byte for byte.
-The RTL is frozen (see the specification, section RTL freeze).
+FF, and each input's setup and hold constraints as tables against the pin's slew. Release 1.1 has all of these.
+The top was built on those views in the project's build folder first (the seventh build in `runs/closure.rst`), and
+the clean checkout of release 1.1 repeated that folder's final layouts of both levels byte for byte. The RTL is frozen (see the specification, section RTL freeze).
 
 ## Targets and results
 
@@ -79,8 +78,8 @@ with a kept `build/` repeats nothing.
 | `make top` | the top from synthesis to GDS, on the slice's views | 50 to 75 min |
 | `make signoff` | both levels to GDS, `signoff run` on each, then `make project-checks`; all three run even when one fails, and the target fails if any did | 3 h 59 min (release 1.1, with another build and two sign-off runs on the same cores; 3 h 0 min for release 1.0) |
 | `make project-checks` | the project's own checks on the final layouts: layout rules, bump sources, flat timing, scan shift and four-state. Its bump-source check depends on the top's power grid, so a stale stage of either level is built first: run it on a finished build | about 15 min |
-| `make handoff` | the hand-off views of both levels into `build/handoff/` (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode) | 149 s |
-| `make handoff-compare` | the top's timing model against flat timing on ports of each interface | 82 s |
+| `make handoff` | the hand-off views of both levels into `build/handoff/` (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode) | 240 s (release 1.1) |
+| `make handoff-compare` | the top's timing model against flat timing on ports of each interface | 112 s (release 1.1) |
 | `make bump-sources` | the bump source points of the top's IR drop (each 16 um pad as 1.6 um squares over the M9 straps under it), which `signoff/scu_top.toml` holds | |
 | `make slice-check`, `make top-check` | floorplan, scan and constraint checks of a placed level | |
 | `make test-layout-checks`, `test-flat-timing`, `test-scan-shift`, `test-four-state`, `test-handoff` | each of the project's checks against its bad inputs | |
