@@ -56,15 +56,24 @@ $(addprefix flat-timing-,$(FLAT_SESSIONS)): flat-timing-%:
 	echo "flat-timing: $$session took $$(( $$(date +%s) - start )) s, exit $$status"
 	grep -q "^flat [a-z]* [A-Z]*: .*, passed$$" $(FLAT)/$$session/flat.log && [ $$status = 0 ]
 
-# Show the check failing on its two bad cases, side by side
+# Show the check failing on its three bad cases, side by side
 # A heavy load on one boundary net must fail the setup and boundary rules, turn its own path negative and be listed
 # among the boundary paths. Leaving out the SPEF of one slice copy must fail the annotation rule with partially
-# annotated drivers at that slice's pins. A crash or a rule that is not reached fails the test.
+# annotated drivers at that slice's pins. Shift with the kit's clock gate arcs must fail the gates and constrained
+# rules, and one kit clock gate alone must show why. A crash or a rule that is not reached fails the test.
 test-flat-timing:
-	mkdir -p $(FLAT)/bad_boundary_load $(FLAT)/bad_spef_left_out
-	echo "test-flat-timing: running func SS with tests/cases/flat_boundary_load.tcl, and func FF without the SPEF of u_slice3"
+	mkdir -p $(FLAT)/bad_boundary_load $(FLAT)/bad_spef_left_out $(FLAT)/bad_kit_gates $(FLAT)/gate_case
+	echo "test-flat-timing: running func SS with tests/cases/flat_boundary_load.tcl, func FF without the SPEF of u_slice3,"
+	echo "test-flat-timing: shift FF with the kit's clock gate arcs, and the clock gate case"
 	load=$(FLAT)/bad_boundary_load/flat.log
 	spef=$(FLAT)/bad_spef_left_out/flat.log
+	gates=$(FLAT)/bad_kit_gates/flat.log
+	for liberty in kit copy; do
+	    GATE_LIBERTY=$$liberty GATE_OUT=$(FLAT)/gate_case sta -no_init -no_splash -exit tests/cases/flat_gate.tcl
+	done > $(FLAT)/gate_case/gate.log 2>&1 &
+	case_pid=$$!
+	$(FLAT_ENV) FLAT_MODE=shift FLAT_CORNER=FF FLAT_OUT=$(FLAT)/bad_kit_gates FLAT_KIT_GATES=1 $(FLAT_STA) > $$gates 2>&1 &
+	gates_pid=$$!
 	$(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=SS FLAT_OUT=$(FLAT)/bad_boundary_load FLAT_CASE=tests/cases/flat_boundary_load.tcl \
 	    $(FLAT_STA) > $$load 2>&1 &
 	load_pid=$$!
@@ -73,8 +82,12 @@ test-flat-timing:
 	spef_pid=$$!
 	load_status=0
 	spef_status=0
+	gates_status=0
+	case_status=0
 	wait $$load_pid || load_status=$$?
 	wait $$spef_pid || spef_status=$$?
+	wait $$gates_pid || gates_status=$$?
+	wait $$case_pid || case_status=$$?
 	status=0
 	miss() {
 	    echo "test-flat-timing: $$1" >&2
@@ -96,7 +109,18 @@ test-flat-timing:
 	grep -q "^flat check annotation: FAILED ([0-9]* unannotated and [1-9][0-9]* partially annotated" $$spef || \
 	    miss "the run without the SPEF of u_slice3 did not fail the annotation rule with partially annotated drivers"
 	grep -q "^flat check sections: ok" $$spef || miss "a report section of the run without the SPEF of u_slice3 is missing"
-	[ $$status = 0 ] && echo "test-flat-timing: both bad cases failed as expected"
+	grep "^flat check\|^flat shift FF:" $$gates | sed "s/^/kit's clock gates: /"
+	[ $$gates_status != 0 ] || miss "the run with the kit's clock gate arcs passed"
+	grep -q "^flat check gates: FAILED (6 clock gates, 0 with an untimed ENA, [1-9][0-9]* registers behind them, [1-9][0-9]* untimed)" $$gates || \
+	    miss "the run with the kit's clock gate arcs did not fail the gates rule with unclocked registers"
+	grep -q "^flat check constrained: FAILED ([0-9]* unconstrained endpoints, [1-9][0-9]* of them not listed" $$gates || \
+	    miss "the run with the kit's clock gate arcs did not fail the constrained rule with unlisted endpoints"
+	grep -q "^flat check sections: ok" $$gates || miss "a report section of the run with the kit's clock gate arcs is missing"
+	grep "^flat gate case" $(FLAT)/gate_case/gate.log | sed "s/^/clock gate case: /"
+	[ $$case_status = 0 ] && grep -q "^flat gate case: kit Liberty, u_gated/D has 0 setup paths" $(FLAT)/gate_case/gate.log && \
+	    grep -q "^flat gate case: copy Liberty, u_gated/D has [1-9][0-9]* setup paths" $(FLAT)/gate_case/gate.log || \
+	    miss "the clock gate case did not show the kit's arcs leaving the register untimed and the copy timing it"
+	[ $$status = 0 ] && echo "test-flat-timing: the three bad cases failed and the clock gate case passed, as expected"
 	exit $$status
 
 # Compare the registers that the port budgets count from with those of the top alone

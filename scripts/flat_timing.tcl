@@ -70,8 +70,9 @@ set slice_netlist [setting FLAT_SLICE_NETLIST build/scu_slice/final.v]
 set top_netlist [setting FLAT_TOP_NETLIST build/scu_top/final.v]
 set slice_spef [setting FLAT_SLICE_SPEF build/scu_slice/final.spef]
 set top_spef [setting FLAT_TOP_SPEF build/scu_top/final.spef]
-set sdc constraints/scu_top.$mode.sdc
+set sdc [setting FLAT_SDC constraints/scu_top.$mode.sdc]
 set case [setting FLAT_CASE]
+set unconstrained_list [setting FLAT_UNCONSTRAINED doc/flat_unconstrained.txt]
 set with_spef [expr {[setting FLAT_SPEF 1] ne "0"}]
 set ideal_clocks [expr {[setting FLAT_IDEAL_CLOCKS 0] ne "0"}]
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
@@ -80,7 +81,7 @@ set slices {u_slice0 u_slice1 u_slice2 u_slice3}
 if {![llength $kit_libs]} {
     give_up "no kit Liberty for $corner, since SLOW_LIBS or FAST_LIBS is not set (make exports both)"
 }
-set inputs [concat $kit_libs $macro_libs [list $slice_netlist $top_netlist $sdc constraints/scu_top.sdc /opt/signoff/sdc.tcl]]
+set inputs [concat $kit_libs $macro_libs [list $slice_netlist $top_netlist $sdc constraints/scu_top.sdc /opt/signoff/sdc.tcl $unconstrained_list]]
 if {$with_spef} {
     lappend inputs $top_spef $slice_spef
 }
@@ -91,12 +92,45 @@ set missing [lmap path $inputs {expr {[file readable $path] ? [continue] : $path
 if {[llength $missing]} {
     give_up "missing [join $missing {, }]"
 }
+# Read the list of endpoints that may stay unconstrained: modes, endpoint pattern and reason, tab-separated
+set allowed {}
+set stream [open $unconstrained_list]
+set number 0
+while {[gets $stream line] >= 0} {
+    incr number
+    if {[regexp {^\s*(#|$)} $line]} continue
+    set fields [split $line \t]
+    if {[llength $fields] != 3 || [string trim [lindex $fields 2]] eq ""} {
+        close $stream
+        give_up "$unconstrained_list line $number is not modes, endpoint and reason separated by tabs"
+    }
+    lappend allowed [lmap field $fields {string trim $field}]
+}
+close $stream
 puts "flat check inputs: ok ([llength $inputs] files, $slice_netlist, $top_netlist[expr {$with_spef ? ", $top_spef, $slice_spef" : ""}])"
+
+# Time the clock gates as sign-off does
+# The kit's ICG has three CLK to GCLK arcs: a falling one for ENA or SE high, a falling one for both low, and a
+# default arc for both edges. OpenSTA takes the default arc only while no conditional arc holds, so with SE held at 1
+# by test_mode in shift the gate passes the falling edge alone and every register behind it is unclocked
+# (tests/cases/flat_gate.v shows it on one gate). Sign-off's timing sessions read the kit's sequential Liberty with
+# that first condition left out, so that the default arc carries the rising edge in every mode, and time SE at its
+# constant. This check does the same on a copy in its output folder. FLAT_KIT_GATES=1 reads the kit's file
+# unchanged, a test run.
+set kit_gates [expr {[setting FLAT_KIT_GATES 0] ne "0"}]
+source scripts/gate_liberty.tcl
+set read_libs {}
+foreach lib $kit_libs {
+    lappend read_libs [expr {$kit_gates ? $lib : [gate_liberty $lib $out/liberty]}]
+}
+if {$kit_gates} {
+    lappend notes "kit's clock gate arcs read unchanged (FLAT_KIT_GATES=1), a test run"
+}
 
 # Read the corner's libraries
 # The kit's cells come first, so that the SDC's units (ps, fF) are theirs.
 suppress_msg 1212
-foreach lib [concat $kit_libs $macro_libs] {
+foreach lib [concat $read_libs $macro_libs] {
     read_liberty $lib
 }
 progress "libraries of $corner read"
@@ -170,6 +204,11 @@ proc ::sta::all_registers {args} {
     return $kept
 }
 read_sdc $sdc
+# Time with sign-off's analysis settings: on-chip variation, recovery and removal at asynchronous resets, and
+# clock gating checks where logic other than a clock gate cell gates a clock
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
 rename ::sta::all_registers {}
 rename ::sta::all_registers_unfiltered ::sta::all_registers
 foreach name [lsort [array names ::clock_arrival::chosen]] {
@@ -178,16 +217,31 @@ foreach name [lsort [array names ::clock_arrival::chosen]] {
 }
 progress "$sdc read"
 
-# Keep the clock gates' default arc while shifting
-# The kit's ICG has a conditional CLK to GCLK arc for SE high that carries the falling edge only, and a constant SE
-# of 1 disables the default arc, so no rising edge reaches a gated register. Marking SE as don't-care keeps the
-# default arc. The gate is open either way, and test_mode keeps its value everywhere else.
-set gate_enables {}
-if {$mode eq "shift"} {
-    set gate_enables [lmap gate [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*" *] {$gate find_pin SE}]
-    suppress_msg 1521
-    set_logic_dc $gate_enables
-    puts "flat: [llength $gate_enables] clock gate test enables set to don't-care"
+# The clock gates and the registers behind them
+# Each gate's GCLK is followed through buffers and inverters to the clock pins that it drives.
+set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*" *]
+proc gated_clock_pins {gate} {
+    set found {}
+    set others {}
+    set frontier [list [$gate find_pin GCLK]]
+    while {[llength $frontier]} {
+        set next {}
+        foreach load [get_fanout -from $frontier -pin_levels 1 -flat] {
+            if {[get_property $load direction] ne "input"} continue
+            set cell [[$load instance] liberty_cell]
+            if {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])} {
+                foreach pin [get_pins -of_objects [$load instance] -filter "direction == output"] {
+                    lappend next $pin
+                }
+            } elseif {[get_property $load is_register_clock]} {
+                lappend found $load
+            } else {
+                lappend others $load
+            }
+        }
+        set frontier $next
+    }
+    return [list $found $others]
 }
 
 # Derate the slices' table SRAMs as the slice constraints do
@@ -465,8 +519,7 @@ sta::redirect_file_begin $out/check_setup.rpt
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 sta::redirect_file_end
 set findings {}
-set bounded {}
-set held {}
+set unconstrained {}
 set listing 0
 foreach line [split [read [set stream [open $out/check_setup.rpt]]][close $stream] \n] {
     if {[string trim $line] eq ""} continue
@@ -474,33 +527,82 @@ foreach line [split [read [set stream [open $out/check_setup.rpt]]][close $strea
         set listing 1
         continue
     }
-    # Accept an endpoint whose only path starts unclocked but is bounded by a set_max_delay, and a clock gate test
-    # enable made don't-care above, which test_mode holds at 1
     if {$listing && [string match "  *" $line]} {
-        set name [string trim $line]
-        set pin [get_pins -quiet $name]
-        if {$pin eq ""} {
-            set pin [get_ports -quiet $name]
-        }
-        if {$pin ne "" && $pin in $gate_enables} {
-            lappend held $name
-            continue
-        }
-        if {$pin ne "" && [llength [find_timing_paths -to $pin -path_delay max]]} {
-            lappend bounded $name
-            continue
-        }
-    } else {
-        set listing 0
+        lappend unconstrained [string trim $line]
+        continue
     }
+    set listing 0
     lappend findings $line
 }
+
+# Accept an unconstrained endpoint only where the list names it for this mode with a reason
+# An accepted endpoint is also reported with whether a set_max_delay bounds a path into it.
+set accepted {}
+set unlisted {}
 set stream [open $out/check_setup.rpt a]
-puts $stream "\nEndpoints bounded by set_max_delay alone: [llength $bounded]"
-puts $stream [join [lmap name $bounded {string cat "  " $name}] \n]
-puts $stream "Clock gate test enables held by test_mode: [llength $held]"
-puts $stream [join [lmap name $held {string cat "  " $name}] \n]
+puts $stream "\nUnconstrained endpoints: [llength $unconstrained], against $unconstrained_list"
+foreach name $unconstrained {
+    set reason ""
+    foreach entry $allowed {
+        lassign $entry modes pattern why
+        if {$mode in [split $modes ,] && [string match $pattern $name]} {
+            set reason $why
+            break
+        }
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        set pin [get_ports -quiet $name]
+    }
+    set bound [expr {$pin ne "" && [llength [find_timing_paths -to $pin -path_delay max]] ? "bounded by set_max_delay" : "no path"}]
+    if {$reason eq ""} {
+        lappend unlisted $name
+        puts $stream "  $name ($bound): NOT LISTED"
+    } else {
+        lappend accepted $name
+        puts $stream "  $name ($bound): listed, $reason"
+    }
+}
 close $stream
+puts "flat: [llength $unconstrained] unconstrained endpoints, [llength $accepted] listed, [llength $unlisted] not listed"
+
+# Check that every clock gate's enable is timed and every register behind a gate is
+# A register counts as timed when its clock pin has a clock and none of its pins is an unconstrained endpoint. With a
+# falling edge alone through the gate the clock pin still has its clock, but the register's inputs have no check.
+set unconstrained_instances [dict create]
+foreach name $unconstrained {
+    dict set unconstrained_instances [file dirname $name] 1
+}
+set gate_lines {}
+set untimed_enables {}
+set unclocked {}
+set gated_count 0
+foreach gate $gates {
+    lassign [gated_clock_pins $gate] clock_pins other_loads
+    set enable [$gate find_pin ENA]
+    set test_enable [$gate find_pin SE]
+    set timed [expr {[llength [find_timing_paths -to $enable -path_delay max]] && [llength [find_timing_paths -to $enable -path_delay min]]}]
+    if {!$timed} {
+        lappend untimed_enables [get_full_name $enable]
+    }
+    set missing [lmap pin $clock_pins {
+        expr {[llength [get_property $pin clocks]] && ![dict exists $unconstrained_instances [get_full_name [$pin instance]]] ? \
+            [continue] : [get_full_name $pin]}
+    }]
+    lappend unclocked {*}$missing
+    incr gated_count [llength $clock_pins]
+    set se_value [sta::pin_sim_logic_value $test_enable]
+    lappend gate_lines [format "  %-32s ENA %-9s SE %-2s %6d registers, %d untimed, %d other loads" [get_full_name $gate] \
+        [expr {$timed ? "timed" : "UNTIMED"}] $se_value [llength $clock_pins] [llength $missing] [llength $other_loads]]
+}
+set stream [open $out/check_setup.rpt a]
+puts $stream "\nClock gates: [llength $gates], [llength $untimed_enables] with an untimed ENA, $gated_count registers behind them, [llength $unclocked] untimed"
+puts $stream [join $gate_lines \n]
+foreach name [lrange $unclocked 0 49] {
+    puts $stream "  untimed: $name"
+}
+close $stream
+puts [join $gate_lines \n]
 progress "annotation and endpoints checked"
 
 # Judge the session
@@ -529,8 +631,10 @@ if {!$with_spef} {
     append annotation_detail ", no SPEF read"
 }
 verdict annotation [expr {$with_spef && $unannotated_count eq "0"}] $annotation_detail
-verdict constrained [expr {![llength $findings]}] \
-    "[llength $findings] check_setup findings, [llength $bounded] endpoints bounded by set_max_delay alone, [llength $held] clock gate test enables held by test_mode"
+verdict constrained [expr {![llength $findings] && ![llength $unlisted]}] \
+    "[llength $unconstrained] unconstrained endpoints, [llength $unlisted] of them not listed in $unconstrained_list, [llength $findings] other check_setup findings"
+verdict gates [expr {[llength $gates] > 0 && ![llength $untimed_enables] && ![llength $unclocked] && $gated_count > 0}] \
+    "[llength $gates] clock gates, [llength $untimed_enables] with an untimed ENA, $gated_count registers behind them, [llength $unclocked] untimed"
 foreach line [lrange $findings 0 19] {
     puts "  $line"
 }
