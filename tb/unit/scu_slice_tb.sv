@@ -332,6 +332,44 @@ module scu_slice_tb #(
     end
   end
 
+  // Check the outputs in every cycle
+  // Each result register loads once a command, so every lane of pt_data, and pt_final, may change at most once
+  // between two results, to the value of the later one. The result check then judges that value.
+  logic watching;
+  logic [31:0] shown [5];
+  int changes [5];
+
+  function automatic string output_name(input int lane);
+    return (lane == 4) ? "pt_final" : $sformatf("pt_data lane %0d", lane);
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      watching = 1'b0;
+    end else begin
+      for (int lane = 0; lane < 5; lane++) begin
+        logic [31:0] value;
+        value = (lane == 4) ? {31'd0, pt_final} : pt_data[32*lane +: 32];
+        if (!watching) begin
+          shown[lane] = value;
+          changes[lane] = 0;
+        end else if (value !== shown[lane]) begin
+          shown[lane] = value;
+          changes[lane] = changes[lane] + 1;
+        end
+        if (pt_valid) begin
+          if (changes[lane] > 1) begin
+            $display("BENCH FAIL: %s changed %0d times before the result at cycle %0d", output_name(lane),
+                     changes[lane], cycle);
+            errors = errors + 1;
+          end
+          changes[lane] = 0;
+        end
+      end
+      watching = 1'b1;
+    end
+  end
+
   // Run one job through every slice round
   task automatic job(input int log_size);
     longint unsigned sums [3];
@@ -439,6 +477,14 @@ module scu_slice_tb #(
 
     repeat (30) begin
       @(negedge core_clk);
+    end
+
+    // Fail on an output change that no result followed
+    for (int lane = 0; lane < 5; lane++) begin
+      if (changes[lane] != 0) begin
+        $display("BENCH FAIL: %s changed after the last result", output_name(lane));
+        errors = errors + 1;
+      end
     end
     if (errors != 0 || results != expected_results) begin
       $display("BENCH FAIL: %0d mismatches, %0d of %0d results", errors, results, expected_results);
