@@ -26,6 +26,7 @@ for level in scu_slice scu_top; do
     view "$out/$level.lef" "^MACRO $level\$"
     for corner in SS TT FF; do
         view "$out/${level}_$corner.lib" "cell *( *\"*$level\"* *)"
+        view "$out/${level}_${corner}_early.lib" "cell *( *\"*$level\"* *)"
     done
     view "$out/$level.v" "^module $level "
     view "$out/$level.spef" "^\*DESIGN \"$level\""
