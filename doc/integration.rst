@@ -445,12 +445,12 @@ so the views that the top is built with are corrected from the slice's own derat
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels from their final databases into ``build/handoff/scu_top/`` and
-``build/handoff/scu_slice/``, and fails when a view is missing, empty or does not name its design. You run it once both
-levels are routed and ``make slice-views`` has written the slice's timing models, which the top's model reads. You need
-the slice's views only to time or check the cluster hierarchically, because the top's netlist instantiates ``scu_slice``
-four times. The corners are the kit's: SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and 0 C. In the
-clean checkout of release 1.1, ``make handoff`` wrote every view of both levels in 240 s (run record *Release 1.1*).
+``make handoff`` writes the views of both levels from their final databases, netlists and SPEF into
+``build/handoff/scu_top/`` and ``build/handoff/scu_slice/``, and fails when a view is missing, empty or does not name
+its design. You run it once both levels are routed. You need the slice's views only to time or check the cluster
+hierarchically, because the top's netlist instantiates ``scu_slice`` four times. The corners are the kit's: SS at
+0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and 0 C. In the clean checkout of release 1.2, ``make handoff``
+wrote every view of both levels in 641 s, two sessions at a time (run record *Release 1.2*).
 
 .. list-table::
    :header-rows: 1
@@ -468,11 +468,11 @@ clean checkout of release 1.1, ``make handoff`` wrote every view of both levels 
      - ``LEVEL.lef``
      - ``flow/handoff_abstract.tcl``
      - the final database, every used layer blocked over the block apart from the pins, and the top's M7 bands open
-   * - timing models at SS, TT and FF
-     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
-     - ``flow/handoff_model.tcl``, one corner a session
-     - the routed level and its SPEF, the level's constraints in the flow's own mode, and the SRAMs' typical-only
-       Liberty at every corner. The top's reads the slice's models and the PLL's views.
+   * - timing models at SS, TT and FF, each a late and an early library
+     - ``LEVEL_SS.lib`` and ``LEVEL_SS_early.lib``, the same for TT and FF
+     - ``flow/handoff_model.tcl``, one corner a session, in plain OpenSTA
+     - the level's final netlist and SPEF in the functional mode, the top's with the slice's under each slice copy,
+       and the SRAMs' typical-only Liberty at every corner
    * - netlist
      - ``LEVEL.v``
      - ``flow/extract.tcl`` (copied from ``final.v``)
@@ -494,36 +494,121 @@ clean checkout of release 1.1, ``make handoff`` wrote every view of both levels 
 The kit's SRAM macros have a typical timing view only, which the constraints derate by 10% at both corners. Every SS
 and FF figure that passes through an SRAM, in the models as in sign-off, is therefore an estimate.
 
-The models are written in the flow's own mode, which times the functional clocks with test_mode held low and leaves
-scan_en's setup out. Their delays carry no derate, the SRAMs' 10% included, so you apply the 5% OCV derate to them as to any
-cell. A derate on a model reaches its delays but not its setup and hold constraints, so the slice's models give each
-input's constraints from the slice's derated timing, as tables against the pin's slew (see Placement), as the ones
-that the top was built and signed off with. The top's models keep write_timing_model's scalar constraints without
-derates, which read better than the top's own derated timing. The models do not serve shift timing, for which you use
-the netlist, the SPEF and ``LEVEL.shift.sdc``. The slice's FF model gives each output's earliest clock-to-output over
-0.95 (see Placement). The top's models, and the slice's SS and TT models, keep only the latest clock-to-output of each
-output, which makes setup pessimistic and hold optimistic there: the top's outputs also have arcs from its resets and
-from more than one clock, which ``flow/timing_model.tcl`` does not move, so time the top's outputs for hold from the
-netlist and SPEF. On an earlier
-build of the top (``make handoff-compare HANDOFF_TOP=build/old_top``), the model's setup and hold arcs at the inputs
-agreed with flat timing without derate to the 0.1 ps printed, at SS and FF, and its clock-to-output delays were longer
-than flat timing.
+In the delivered SDC the port budgets count from the register nearest the mean clock arrival at both SS and FF
+together, while sign-off picks one at each corner, so the two can differ by that register's skew.
+
+Timing models
+~~~~~~~~~~~~~
+
+Read each corner's pair as your timer's late and early library of that corner (in OpenSTA, ``read_liberty -max
+LEVEL_SS.lib`` and ``read_liberty -min LEVEL_SS_early.lib``). The late library gives each output's latest
+clock-to-output, for setup, and the early library its earliest, for hold. Both give the same input constraints. One
+library cannot carry both delays, because a timer keeps only one arc of a kind between two pins. If you read the late
+library alone, hold at the cluster's outputs is optimistic by the difference between the two, which in release
+1.2's models is up to 81 ps at SS and 46 ps at FF at the top, and 60 ps and 35 ps at the slice (at 20 ps of clock
+slew and 11.52 fF).
+
+Every delay and constraint of the models already includes the cluster's own derates, 5% OCV and 10% on the SRAMs, so
+you apply no derate to the model's cell. In OpenSTA, follow your global derate with ``set_timing_derate -cell_delay
+-early 1.0`` and ``-late 1.0`` on the model's lib cells. A derate left on the cell makes the models more pessimistic,
+never optimistic. The models are timed in the functional mode, with test_mode and scan_en held low, so the scan ports
+carry no arc. The top's model is timed flat, with the slice's netlist and SPEF under each slice copy, as the flat
+timing check reads them (*Caserta-SCU verification plan*, Flat timing). It therefore rests on no slice model.
 
 .. list-table::
    :header-rows: 1
 
-   * - Outputs of the top's model against flat timing
-     - SS
-     - FF
-   * - clock-to-output, slowest path (setup)
-     - 27 to 28 ps longer
-     - 12 to 13 ps longer
-   * - clock-to-output, fastest path (hold)
-     - 32 to 48 ps longer
-     - 17 to 25 ps longer
+   * - Arcs
+     - Table
+     - Figure
+   * - clock to each output
+     - the clock's slew at its port (5 to 160 ps) against the output's load (1.44 to 92.16 fF)
+     - the latest (late library) and earliest (early library) arrival of each edge at the port
+   * - reset to each output that it clears (net_rst_n to ld_ready, rs_valid, tr_chal_ready and tr_poly_valid,
+       reg_rst_n to reg_ack)
+     - the reset's slew (5 to 320 ps) against the output's load
+     - the latest and the earliest delay
+   * - setup and hold of each synchronous input
+     - the pin's slew (5 to 320 ps) against the clock's slew at its port (5 to 160 ps)
+     - the input's setup and hold slack with no delay outside and no uncertainty, less the period or negated
+   * - output transitions
+     - the output's load
+     - the slew at the port, at a clock slew of 20 ps
 
-In the delivered SDC the port budgets count from the register nearest the mean clock arrival at both SS and FF
-together, while sign-off picks one at each corner, so the two can differ by that register's skew.
+Every point of every table is measured, and each figure is moved by 1 ps the safe way: latest delays and constraints
+up, earliest delays down. The margin covers the interpolation between the points. The outputs' own pin capacitance is
+0, since each table is measured against the load outside the cluster. The resets carry no setup or hold constraint,
+because they are asynchronous at the boundary (see Port timing). The clock pins' insertion delay arcs
+(``min_clock_tree_path`` and ``max_clock_tree_path``) are those of write_timing_model, without derate. They tell your
+clock tree the cluster's latency and time no path.
+
+The slice's hand-off models are not the views that the top was built with. Those are written by
+``flow/timing_model.tcl`` in ``make slice-views`` (see Placement), carry nominal delays with the earliest
+clock-to-output at FF only, and stay as they are, because the top's layout rests on them.
+
+Comparison with flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-compare`` times every port of each interface of both levels against flat timing, setup and hold, at
+SS and FF, in the functional mode (``scripts/handoff_compare.tcl``). The interfaces are the streams (``ld_*``,
+``rs_*``), the transcript link (``tr_*``) and the register port (``reg_*``) at the top, with the resets' arcs, and the
+load (``rst_n``, ``ld_*``), round control (``rc_*``) and partial results (``pt_*``) of the slice. The flat side times
+the level's final netlist and SPEF, the top with the four slices', with the sign-off derates. The model side times the
+pair as described above, with a 5% derate on everything but the model's cell. Both time each port against its clock
+at the port with no delay outside and no uncertainty, at two points: 30 ps of clock slew, 50 ps of data slew and
+10 fF, and 60 ps, 130 ps and 25 fF, which lies between the tables' points in all three. A port fails where the model's
+slack is better than flat timing's by more than 0.05 ps, which is rounding, where it is worse by more than 2 ps, or
+where only one side finds a path.
+
+The 2 ps bound is the 1 ps margin and 1 ps for the interpolation. At points between the tables' points (clock slews
+of 10 to 120 ps, data slews of 10 to 250 ps and loads of 3 to 60 fF) the slice's SS model differed from flat timing by
+0.64 to 1.33 ps on the release 1.1 layouts, the 1 ps margin and up to 0.36 ps of interpolation (run record *Release
+1.2*, Hand-off views). A port beyond the bound means that
+the model no longer follows the level's timing. ``make test-handoff`` shows the comparison failing on a copy of the
+slice's SS pair with three faults (``scripts/handoff_bad_model.tcl``): pt_data[5]'s earliest clock-to-output 5 ps
+late (optimistic for hold), ld_data[3]'s constraints 5 ps small in the late library (optimistic for setup) and
+pt_data[6]'s latest clock-to-output 20 ps late (too pessimistic).
+
+On release 1.2 (run record *Release 1.2*) every comparison passed, in 430 s for both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and corner
+     - Ports and reset arcs
+     - Comparisons with a path
+     - Model less flat timing (ps)
+   * - scu_top, SS
+     - 466 ports, 5 reset arcs
+     - 1,724
+     - -0.60 to -1.37
+   * - scu_top, FF
+     - 466 ports, 5 reset arcs
+     - 1,724
+     - -0.74 to -1.25
+   * - scu_slice, SS
+     - 308 ports
+     - 1,216
+     - -0.64 to -1.33
+   * - scu_slice, FF
+     - 308 ports
+     - 1,216
+     - -0.78 to -1.19
+
+The comparisons without a path on either side are those of the ports that the register map or the data path leaves
+unused (reg_wdata[6], [7] and [11] to [31], the constant bits of reg_rdata, and the top bit of each 32-bit lane of
+rs_data, tr_poly_data and pt_data, which is always 0 in the field of 2^31 - 1).
+
+Scan shift
+~~~~~~~~~~
+
+The models do not serve scan shift. Time shift from the netlists, the SPEF and ``scu_top.shift.sdc``, as ``make
+handoff-shift`` does with the delivered files: it runs the flat timing check's shift sessions at SS and FF on them,
+with the kit's sequential Liberty read with the clock gates' conditional arc left out, as the flat timing check and
+sign-off do (*Caserta-SCU verification plan*, Flat timing). Without that change your timer passes no rising edge
+through a clock gate whose test enable is held at 1, and about 16,000 registers behind the six gates are left
+untimed. On release 1.2's files it read setup +5,442.6 ps and hold +23.8 ps at SS, and hold +2.2 ps at FF, with
+every clock gate's enable and the 16,260 registers behind the gates timed, in 213 s for both corners.
 
 PLL views
 ---------
@@ -624,8 +709,10 @@ PLL alone) and checks that each PLL pin carries a clock, ends at a check or is n
 Status
 ------
 
-Release 1.1 is signed off: in its run from a clean checkout (the run record *Release 1.1*) both levels read SIGNOFF
+Release 1.2 is signed off: in its run from a clean checkout (the run record *Release 1.2*) both levels read SIGNOFF
 PASS, with and without the release bars, and every project check passed, flat timing across both levels included
-(func SS setup +2.2 ps, hold +2.2 ps at FF in func and shift). The views that ``make handoff`` builds from that
-release are the ones described here. Release 1.0 was not signed off (the run record *Release 1.0*). ``signoff/pending``
-lists the project's own open items with their figures.
+(func SS setup +2.2 ps, hold +2.2 ps at FF in func and shift, and every clock gate's enable timed in shift). The views
+that ``make handoff`` builds from that release are the ones described here, and every port of their timing models
+passed the comparison with flat timing. The top's layout differs from release 1.1's from its clock tree stage on (the
+run record *Release 1.2*, Layouts), so use release 1.2's views with release 1.2's GDS, netlist and SPEF only.
+``signoff/pending`` lists the project's own open items with their figures.

@@ -289,7 +289,9 @@ into bank 0, a quarter of the entries being 0, 1, p - 2 or p - 1, and runs the s
 with the testbench's own reference (the round sums at 0, 2 and 3, or the four folded entries with pt_final set), and a
 result without a command fails. Idle gaps of random length separate the beats and the commands, a command with rc_op
 3 (no operation) goes ahead of a quarter of the rounds, and while ld_valid or rc_valid is low, the fields that it
-qualifies (ld_table, ld_addr, ld_data, rc_op, rc_log_size and rc_challenge) take random values.
+qualifies (ld_table, ld_addr, ld_data, rc_op, rc_log_size and rc_challenge) take random values. pt_data and pt_final
+are checked in every cycle as well: each 32-bit lane of pt_data, and pt_final, may change at most once between two
+results and not after the last one, so a lane can only change to the next result's value.
 
 From the round lengths at n = 12 and n = 5 the testbench derives the cycles a pair, and it fails unless they are the
 specification's (3 in round 1 and 7 later with two multipliers, 2 and 5 with three) and every round is a whole number
@@ -542,6 +544,210 @@ entries at position issue + 2.
        PLL of the opposite phase, and no rule of the specification depends on that phase. Port events move in time
        only. In shift mode clk1 is selected and the mutant has no effect.
 
+Second draw
+~~~~~~~~~~~
+
+Sign-off draws its mutants from a default seed. A second draw with ``--seed 2027`` judged other mutants of the same
+RTL at both levels (*Second draw of the sampled checks*), and the numbers in the rows below are those of its own
+mutants.csv, not of the default draw. The second draws were run on the release 1.1 RTL and testbenches, and again
+with the release 1.2 testbenches, whose RTL is the same.
+
+A second draw at the slice, with ``--seed 2027``, judges other mutants of the same RTL (release 1.1), and the
+numbers in the rows below are those of its own mutants.csv, not of the default draw. Before the change below, ``signoff
+run signoff/scu_slice.toml --only drc,mutants --seed 2027 -j 3`` caught 29 of 30 mutants over all modules and 16 of 20
+in control logic with both testbenches (96.7% and 80%), and 29 of 30 and 15 of 20 (96.7% and 75.0%) with the top
+testbench alone, which is what counts at a release. Sign-off replaced 7 and 97 by proof and set 109 aside by rule. The
+slice testbench now checks pt_data and pt_final in every cycle: each 32-bit lane, and pt_final, may change at most once
+between two results, and not after the last one. With that check, ``signoff run signoff/scu_slice.toml --only
+bench,mutants --seed 2027 -j 3`` caught 30 of 30 and 16 of 20 (100% and 80%), and still 29 of 30 and 15 of 20 with the
+top testbench alone, because only the slice testbench catches 3. The fifth control survivor of the top testbench, 91
+(``mode_first`` stuck at 0 as the condition of the phase count, so round 1 runs at 7 cycles a pair), is caught by the
+slice testbench's pair-rate check in both runs. The default draw gave the same counts as before the change (28 of 30
+and 15 of 20) in ``signoff run signoff/scu_slice.toml --only bench,coverage,mutants -j 3``, with 100% of lines and 98.9%
+of branches. Positions count as in the rows of the default draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, number
+     - Mutant
+     - Verdict and reason
+   * - slice, 3
+     - ``token_last[22]`` inverted in the load of lane 1 (s(2)) in rounds 2 and later
+     - Killed by the slice testbench (+seed=1 and +seed=2), which checks pt_data in every cycle. In a ROUND_NEXT
+       command the mutant loads the running sum into lane 1 in every cycle but position 22 of the last pair, so the
+       lane drops to 0 just after the command is accepted and then takes each partial sum, where the original loads
+       it once, at 22. The mutant loads the complete sum at 23, so lane 1 is right when pt_valid rises at 25. The
+       sum and final units of the top read pt_data only with pt_valid, so the top testbench cannot show it.
+   * - slice, 101
+     - ``load_table == 3`` stuck at 1 in the write pin of C's first bank (``load_valid`` alone)
+     - Equivalent for every input that the specification allows. While a beat of another table loads, the bank's
+       write pin is high, but its enable stays low unless a command has a request on the bank, so the macro neither
+       reads nor writes, and read_pending loads 0 as in the original. The requests of C's first bank (reads at
+       position 1 or 2, writes at 15 or 16) all fall between the acceptance of a command and its result. The engine
+       sends load beats only while no command runs in the slices, and START is accepted only after a whole load has
+       drained. A load during a round has no specified result, because the address of every first bank then follows
+       ld_addr in the original too. A side-by-side run of the original and the mutant under the slice testbench's
+       stimulus (seeds 1 to 6) showed no port difference in any cycle.
+   * - slice, 107
+     - ``token_odd[12]`` stuck at 0 in the write of a lone last pair of B (``!token_odd`` then 1)
+     - Equivalent for every input that the specification allows. As in slice 105 of the default draw, but for B: in
+       a round of P pairs (P >= 2) the last pair is odd, and the mutant writes one more word at position 13 of that
+       pair, at address P/2 of the bank that the round writes, just beyond its output. The next round reads only
+       words 0 to P/2 - 1 of that bank, each later round that reads the bank reads fewer words than the earlier ones
+       wrote, and round 1 and round 2 read the first bank only after a load, because the specification requires a
+       load before every START (Memories). A probe run of seed 1 showed the extra writes at words 1, 128, 64, 32, 16,
+       8, 4, 2 and 1 and no port difference in any cycle.
+   * - slice, 108
+     - read_data of C's second bank loaded at every edge (``read_pending`` stuck at 1)
+     - Weakness, not shown by any testbench. The project's model of fakeram_256x128 changes its output only at the edge
+       that ends a read and holds it while the macro is idle or writing. The mutant's read_data then takes each word at
+       the edge after its read, as the original does, and keeps it until the next read. It differs only before the
+       bank's first read, and every command reads a word of the bank before it uses it, so a side-by-side run under the
+       slice testbench's stimulus (seeds 1 to 6) showed no port difference. The wrapper is written for a macro whose
+       output is not held between reads (the kit's model drives X while the macro is not enabled), and the mutant relies
+       on the hold. With a model that changes its output at every edge without a read, the unmutated slice testbench
+       (seeds 1 to 3) and the twelve runs of the top testbench passed, and the mutant failed every run of both (12 of 18
+       slice results wrong, from the first round that reads the bank). Every simulation uses the holding model, so no
+       test can show this mutant.
+   * - slice, 111
+     - the datapath clock gate's enable stuck at 1 (``datapath_enable``)
+     - Equivalent, for the reason given for slice 9 of the default draw, which holds the same enable. The sequencer
+       and every port register run on the ungated clock, and the port registers take gated values (the sums and the
+       folded entries) only under a token of a command, in cycles in which the gate is open in both designs. In the
+       other cycles no token is at a tap of a gated register, because round 1 has no such tap beyond its end at 16
+       and the last fold none beyond 14. The mutant's extra edges only reload registers that hold their value, or
+       pass zeros from the selects through the operand registers and multiplier pipelines, and the original's
+       registers hold the same zeros again before the first select of a command rises at position 5. A side-by-side
+       run of the original and the mutant under the slice testbench's stimulus (seeds 1 to 6) showed no port
+       difference in any cycle.
+
+Sign-off's mutants check was also run on the release RTL with another draw, ``signoff run signoff/scu_top.toml --only
+drc,mutants --seed 2027 -j 4``. It caught 23 of 30 in the draw over all modules, under the bar of 26, and 17 of 20 in
+control logic. The rows below give the ten survivors of that draw. Their numbers are those of its own mutants.csv, so
+top 25, 26 and 108 here are other mutants than the rows of the same numbers above. Eight are equivalent. Two (top 14
+and 105) change only how soon CLEAR is accepted after an abort or a core reset, which the specification leaves open,
+so they stay as weaknesses. No test was added, and ``signoff run signoff/scu_top.toml --only bench,mutants --seed 2027
+-j 3`` on the same RTL and testbench gave the same counts, 23 of 30 and 17 of 20, so the draw over all modules stays
+under its bar (SIGNOFF FAIL for mutants). Its bench check passed, with the twelve runs taking 13.1 s of simulation
+together. The default draw, run with ``--only bench,coverage,mutants -j 3`` on the same checkout, still caught 27 of
+30 and 19 of 20 with the survivors top 7, 25, 26 and 108 above, and coverage stayed at 98.8% of lines and 98.6% of
+branches. A local build that runs the unmutated top beside the mutated one and compares every output port at every
+edge of net_clk and reg_clk found no difference for the eight equivalent mutants in the twelve runs of the bench and
+in twelve more (other seeds of the reset, abort, back-pressure, PLL and conflict runs, and the two CLEAR sweeps named
+in rows 14 and 105). This supports the reasons below but does not replace them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, number
+     - Mutant
+     - Verdict and reason
+   * - top, 5
+     - scu_core_reset_sync, the preset of ``u_stage1`` tied off (``request_n`` stuck at 1 at its SETN pin)
+     - Equivalent. While the reset request is high, stage 0 is held clear and drives 1 into stage 1, so the first
+       core_clk edge of the request loads stage 1 with the value that the preset gives it. Stages 2 and 3 still follow
+       the request asynchronously, so core_reset rises at once in both designs, and stage 1 reaches stage 2 only at
+       the first edge after the release. The reset controller releases the request only after four reg_clk cycles in
+       a row without a cause, and no cause means that EN_ACTIVE is high and LOCK has been seen high through the
+       capture chain and its synchronizer, so LOCK was high, and core_clk running, for at least three reg_clk cycles
+       (12 ns, one edge or more at any FBDIV from 1) while the request was still high. Stage 1 therefore holds the
+       preset value at every release, and the four release edges are the same. In test mode the chain is bypassed.
+   * - top, 11
+     - scu_link_transcript, ``chal_available`` stuck at 0 in ``!chal_available`` of core_empty
+     - Equivalent. core_empty is read only by core_link_clean, which also needs core_active, ABORTED and a
+       quiet_count of 3. While the core side is active, a challenge that the synchronized write pointer shows is
+       popped at the next edge, so chal_available is high with chal_valid_q low only in the cycle after the core_clk
+       edge at which the pointer arrives. A challenge is written only at a net_clk edge after a cycle with
+       tr_chal_ready high, which needs the link open (aborted_seen low) and a round polynomial taken since it opened.
+       net_quiet needs aborted_seen high and tr_chal_ready low, so it was loaded with 0 at every net_clk edge from
+       well before the write until after it. The pointer arrives through two stages, so quiet_count, loaded at that
+       edge from the flag sampled two core_clk edges earlier, is 0 in the differing cycle, and core_link_clean is 0 in
+       both designs.
+   * - top, 12
+     - scu_slice of u_slice1, ``token_last[16]`` stuck at 1 in the load of result lane 2 (s(3)) in round 1
+     - Equivalent at the top. Lane 2 then loads total[2] at every edge while mode_first is set, from the acceptance
+       of ROUND_FIRST to the acceptance of the next command. The last accumulate of s(3) is at position 16 of the last
+       pair, the same position that ends the command, so at that edge both designs load the final sum and raise
+       pt_valid. After it the accumulator adds nothing, and the next command clears it at its acceptance edge, where
+       mode_first falls and the mutant loads the final sum once more. Every command loads lane 2 at the edge that ends
+       it, and the top reads pt_data only with pt_valid (scu_sum, and scu_final with pt_final). The slice testbench
+       sees pt_data at the slice's ports, which the top testbench cannot.
+   * - top, 14
+     - scu_link, bit 0 of quiet_count stuck at 1
+     - Weakness, not equivalent. quiet_count then reads 3 after one quiet core_clk cycle instead of three, so
+       core_link_clean, and with it an accepted CLEAR, can come two core cycles earlier. In a local sweep (ABORT with a
+       round polynomial offered, the polynomial taken 0 to 30 net_clk cycles after the CLEAR write began, seed 1), the
+       unmutated design accepted CLEAR when the polynomial was taken up to 4 cycles after the write began, and the
+       mutant up to 6. In both, nothing was offered and every FIFO was empty when CLEAR reached the core, and the
+       specification gives no time from the take to an accepted CLEAR, so both outcomes are correct. The count is
+       there because the quiet flag and the FIFO pointers cross in separate synchronizers. In zero-delay simulation a
+       pointer that moves at a net_clk edge reaches the core no later than a flag loaded at that edge or later, so the
+       hazard that the count covers cannot show.
+   * - top, 16
+     - scu_sum, ``poly_ready`` stuck at 1 in poly_push
+     - Equivalent. The FIFO still writes only with core_poly_push and core_poly_ready together, so the mutant differs
+       only where total_valid and term_loaded are high and core_poly_ready is low, where it would clear total_valid and
+       report a push to the engine. The FIFO is never full, because a round polynomial is pushed only after the
+       challenge that answers the one before, which needs that one taken from the FIFO, so at most two words are
+       counted. ABORTED keeps unit_clear high, and total_valid is cleared at the edge that sets it. The core side is
+       busy in its own flush after a core reset, which ends before CLEAR can be accepted, and in its acknowledge of a
+       network flush, which starts at the edge at which the engine's abort for the rising net_reset sets ABORTED, and
+       CLEAR is refused while net_reset is high. So ABORTED is set, and total_valid low, whenever the core side is
+       busy, except in the part of a cycle after core_reset is asserted asynchronously. At the next edge the engine and
+       the sum unit are reset, which takes priority over the reported push.
+   * - top, 25
+     - scu_sram_128x64 (mask store), bit 25 of read_data set on the hold path (read_data[25] stuck at 1 at pin A of
+       the read register's multiplexer)
+     - Equivalent. read_data loads the macro's word at the edge after a read (read_pending) and holds otherwise. The
+       mutant sets bit 25 at every edge without a pending read, so each word is right in the cycle after its load.
+       The mask unit reads read_data only under tag_valid[2], which follows a read issue by three edges, as the load
+       does. A read issued in cycle c sets sram_enable at the end of c, the macro reads and read_pending rises at the
+       end of c + 1, and read_data and tag_valid[2] load at the end of c + 2, so the word registers take read_data in
+       the cycle after its load. The mask unit writes only for LOAD_MASK and reads only during a job, so no read
+       request carries a write and every read sets read_pending.
+   * - top, 26
+     - scu_clock_gate of u_final, test enable stuck at 1 (the final unit's clock runs in every cycle)
+     - Equivalent. The gate is open in every cycle of the phases FIRST, LAST and CLAIM, in every cycle that moves the
+       phase or takes an input (clear, job_start, a slice's final values, challenge_valid while waiting) and while the
+       mask unit uses the multiplier (horner_issue, horner_busy). In the other cycles the phase is IDLE, CAPTURE or
+       a wait, control is zero and every stage_valid bit is zero, because each phase drains its pipeline before it
+       ends (last issue at step 12 of 19 in round n - 1, 19 of 26 in round n, 15 of at least 22 for the claim). The
+       registers that load under control.issue, stage_valid, arriving, delta_write or the phase then keep their
+       values. The extra edges change only operand_a, operand_b, operand_c, the multiplier's pipeline and the stage
+       registers, which are read only for an issue or a Horner step whose operands load after the gate opens again,
+       and arrived and claim_loaded, which the mutant clears earlier in IDLE, where neither is read before job_start's
+       edge reloads both.
+   * - top, 94
+     - scu_slice_ctrl of u_slice1, ``!rst_n`` stuck at 0 in the clear of read_address
+     - Equivalent. read_address then survives a slice reset and is cleared only by the next command's acceptance,
+       as it is in both designs. It reaches a bank only through request_address, which the bank uses only while
+       request_enable is set by a read or write tap. The reset clears every token and request_enable, so after it
+       the first tap is reached by a token of a command accepted later, and every bank access uses the same address
+       in both designs. Loads in between use ld_addr.
+   * - top, 105
+     - scu_link_flush of the core side, the case match of OWN_SETTLE stuck at 1 in the logic of own_count
+       (own_count counts in every state)
+     - Weakness, not equivalent. own_count is read only in OWN_HOLD and OWN_SETTLE. With the mutant it counts on in
+       OWN_REQUEST and OWN_DROP instead of being cleared, so HOLD lasts 1 to 4 cycles instead of 3 and SETTLE 1 to 4
+       instead of 2, depending on how long the core side waited for each acknowledge edge. This flush runs only after
+       a core reset, while ABORTED keeps the ports closed, so its only effect at the ports is when CLEAR can first be
+       accepted. In a local sweep (core_rst_n for 2 ns, then one CLEAR 17 to 22 reg_clk cycles later) the first
+       accepted CLEAR came one reg_clk cycle earlier with the mutant at FBDIV 7 (seeds 1 and 2 of 3) and at FBDIV 11
+       (seed 1 of 3), and at the same cycle in the other runs (FBDIV 8, 9 and 10). The specification gives no time
+       from the end of CORE_DOWN to an accepted CLEAR. The HOLD and SETTLE lengths keep the cleared pointers ahead of
+       the request and acknowledge edges where the synchronizers differ by up to a cycle in silicon. In zero-delay
+       simulation both cross in two stages from the same edge, so the hazard cannot show.
+   * - top, 108
+     - scu_final, ``control.issue`` stuck at 1 as the load enable of base_a (the condition of ``case (control.kind)``)
+     - Equivalent. base_a then loads at every edge, with the default arm's value in cycles without an issue. Its
+       only reader is operand_a, through the point adder, at the next edge. A base_a loaded at the end of an issue
+       cycle goes into operand_a at the next edge in both designs, before the mutant's next load changes it, so
+       every issued operation gets the same operand. A base_a loaded in a cycle without an issue reaches operand_a in
+       a slot with stage_valid low, whose product nothing takes, or is replaced by the challenge when the mask unit
+       issues a Horner step in that slot. ab_less_c, the accumulators, even and odd load only under stage_valid, and
+       the mask unit reads product only at its Horner steps.
+
 What is not covered
 -------------------
 
@@ -568,6 +774,8 @@ What is not covered
   swept, and an ABORT reaches only two of every nine core cycles for a given reg_clk phase.
 * These runs have been run on the RTL, and sign-off's coverage and mutants checks have been run with them at both
   levels. Gate-level runs belong to sign-off's gatesim check and are not reported here.
+* The models of the SRAM macros hold their output between reads, where the kit's model drives X while the macro is
+  not enabled. A design that relied on the hold could not be shown wrong (slice 108 of the second draw).
 * The slice testbench loads the tables only while the slice is idle and loads them again before every ROUND_FIRST,
   as the engine does. A load during a round, or a round on tables that an earlier job has folded, has no specified
   result and is not run.
@@ -688,13 +896,13 @@ and prints every listed rule as FAILED. A crash therefore fails the test.
 The whole run takes about 10 minutes on one thread, most of it in the two floorplan checks, whose scan tracing takes
 about 3 minutes at the slice and 5.5 at the top.
 
-Results on the placed databases
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Results on the final layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No final database exists yet. The figures below come from ``make check-pll check-ir-pll check-vt-top
-check-outline-top ODB=build/scu_top/place.odb`` and ``make check-vt-slice check-outline-slice
-ODB=build/scu_slice/place.odb`` on the current placements (49,985 cells in the top, 36,824 in the slice), so every
-one of them must be measured again on the final databases.
+These figures come from ``make check-layout`` in the ``make signoff`` of the clean checkout of release 1.2 (run
+record *Release 1.2*), on both levels' final databases. Every rule passed, the slice's floorplan and the top's
+placement rules included (macros, SRAM rows and pairs, keep-outs, pin side, layers, scan, supplies, slices, spine and
+mask SRAM).
 
 .. list-table::
    :header-rows: 1
@@ -704,11 +912,11 @@ one of them must be measured again on the final databases.
      - Limit
      - Result
    * - pll_halo
-     - 0 instances in the PLL and its halo
+     - 0 instances in the PLL and its 10 um halo
      - 0
      - ok
    * - pll_routing
-     - 0 of 117,653 shapes on M1 to M5 over the keep-out (no routing yet)
+     - 0 wire and via shapes on M1 to M5 over the PLL or its halo
      - 0
      - ok
    * - vddpll_pins
@@ -716,31 +924,35 @@ one of them must be measured again on the final databases.
      - u_pll/VDDPLL
      - ok
    * - vddpll_shorts
-     - 0 shapes touching the 1,921 VDDPLL shapes on M5 to M9
+     - 0 shapes touching the 109 VDDPLL shapes on M6 to M9
      - 0
      - ok
    * - vddpll_extent
-     - 1,706 VDDPLL shapes outside the keep-out, on M5, M6 and M7
+     - 0 VDDPLL shapes outside the PLL and its halo
      - 0
-     - FAILED
+     - ok
+   * - pll_views
+     - LEF and Liberty give the same ten signal pins
+     - the same pins
+     - ok
    * - pll_timing_func, pll_timing_shift
-     - REFCLK and CLKOUT clock pins, FBDIV[5:0], EN and LOCK under commented set_max_delay and set_false_path
+     - 10 PLL pins, each timed or under a commented exception
      - every pin
      - ok
    * - vddpll_drop
-     - 1.35 mV, 0.19%
+     - 2.73 mV, 0.389%
      - 2%
      - ok
    * - slvt, slice
-     - 12.4% of the cells (4,563 of 36,824), 11.6% of the cell area
+     - 11.1% of the cells (3,715 of 33,502), 10.5% of the cell area
      - 32% of the cells
      - ok
    * - slvt, top
-     - 6.3% of the cells (3,138 of 49,985), 5.4% of the cell area
+     - 10.7% of the cells (5,185 of 48,348), 9.7% of the cell area
      - 32% of the cells
      - ok
    * - utilization and aspect, slice
-     - 50.3%, 1.317
+     - 51.2% beside the SRAMs, 1.400
      - 52%, 1 to 1.5
      - ok
    * - channels, top
@@ -748,17 +960,9 @@ one of them must be measured again on the final databases.
      - 12 um
      - ok
 
-vddpll_extent fails because the top's power grid gives its core M5 and M6 stripes no net list, so pdngen puts
-VDDPLL, the domain's secondary supply, into them. VDDPLL then runs in straps across the whole spine and along the
-channel between the slices, joined to the PLL's grid by M6 and M7 straps beside the halo. Nothing else is tied to it,
-but the straps take M5 and M6 tracks in the spine and carry VDDPLL far from the PLL. Naming ``-nets {VDD VSS}`` on
-those stripes should remove them, and the rule stays failed until it does.
-
 Limits of these checks
 ~~~~~~~~~~~~~~~~~~~~~~
 
-* No database is routed yet, so pll_routing and vddpll_shorts have read routed wires only in the bad case's M3 wire
-  and via. Their run time on the routed top is not known.
 * vddpll_shorts compares metal shapes on the same layer. Spacing, cut-only overlaps and shorts inside the slices'
   abstracts are left to sign-off's DRC and LVS.
 * The bumps' places are not fixed by any document. The check assumes the two pads described above, and one point
@@ -768,8 +972,7 @@ Limits of these checks
 * The timing rule is structural. It shows that each pin is under a check or a commented exception, not that the
   slack is met, which sign-off's timing judges. It takes any comment above an exception as its reason and does not
   read it.
-* The negative tests run on the placed databases. They show that each rule can fail, not that the final databases
-  pass.
+* The negative tests run on the placed databases. They show that each rule can fail.
 
 Scan shift and four-state simulations
 -------------------------------------
@@ -944,7 +1147,8 @@ front of its own. It runs in plain OpenSTA (``sta``), one session for each mode 
    * - Input
      - Files
    * - Cells
-     - the kit's Liberty of the corner (the Makefile's SLOW_LIBS for SS, FAST_LIBS for FF)
+     - the kit's Liberty of the corner (the Makefile's SLOW_LIBS for SS, FAST_LIBS for FF), the sequential files
+       copied into the session's folder with the clock gates' conditional arc left out (see Clock gates)
    * - Macros
      - fakeram_256x128.lib and fakeram7_128x64.lib of the platform, ``views/scu_pll_SS.lib`` or ``scu_pll_FF.lib``.
        The slice's timing model is not read.
@@ -954,7 +1158,9 @@ front of its own. It runs in plain OpenSTA (``sta``), one session for each mode 
      - ``build/scu_top/final.spef``, then ``build/scu_slice/final.spef`` with ``read_spef -path`` for each slice copy
    * - Constraints
      - ``constraints/scu_top.func.sdc`` or ``scu_top.shift.sdc`` with ``clock_tree_built`` set, so every clock is
-       propagated, and the slice constraints' 10% derate on fakeram_256x128, which the top constraints leave out
+       propagated, and the slice constraints' 10% derate on fakeram_256x128, which the top constraints leave out.
+       As in sign-off's timing sessions, the analysis is on-chip variation with recovery, removal and clock gating
+       checks enabled.
 
 Running the check
 ~~~~~~~~~~~~~~~~~
@@ -983,15 +1189,21 @@ flow's targets. Each session writes into ``build/flat/MODE_CORNER/``:
      - the session's log and its line ``flat MODE CORNER: setup X ps, hold Y ps, unannotated N``
 
 Each session prints ``flat check RULE: ok`` or ``FAILED`` for the rules inputs, link, parasitics, setup, hold,
-boundary, annotation, constrained, clocks and sections, and exits with an error if any fails. A missing input file,
-an sta error, a warning while linking (other than the black boxes of tap, fill and decap cells) or reading SPEF, a
-negative slack, an unannotated driver with a load, a partially annotated driver, a check_setup finding, an ideal clock
-or a missing report fails. An endpoint whose only path starts unclocked (at a reset port or the PLL's LOCK) and is
-bounded by a set_max_delay is listed apart, as in the flow's constraint check.
+boundary, annotation, constrained, gates, clocks and sections, and exits with an error if any fails. A missing input
+file, an sta error, a warning while linking (other than the black boxes of tap, fill and decap cells) or reading
+SPEF, a negative slack, an unannotated driver with a load, a partially annotated driver, a check_setup finding, an
+unconstrained endpoint that ``doc/flat_unconstrained.txt`` does not list for the mode with a reason, an untimed clock
+gate enable or gated register, an ideal clock or a missing report fails. check_setup.rpt ends with the unconstrained
+endpoints, each with its listed reason and whether a set_max_delay bounds it, and with each clock gate and the
+registers behind it. The list holds the first stages of the four reset and lock synchronizers:
 
-You name other inputs with ``FLAT_SLICE_NETLIST``, ``FLAT_TOP_NETLIST``, ``FLAT_SLICE_SPEF`` and ``FLAT_TOP_SPEF``.
-``FLAT_SPEF=0`` reads no SPEF and ``FLAT_IDEAL_CLOCKS=1`` keeps the clocks ideal. Both are for development, and
-each fails its rule. ``make flat-netlists FLAT_SLICE_STAGE=... FLAT_TOP_STAGE=...`` writes netlists and SPEF of an
+.. literalinclude:: flat_unconstrained.txt
+   :language: none
+
+You name other inputs with ``FLAT_SLICE_NETLIST``, ``FLAT_TOP_NETLIST``, ``FLAT_SLICE_SPEF``, ``FLAT_TOP_SPEF`` and
+``FLAT_SDC``, as ``make handoff-shift`` does with the delivered files. ``FLAT_SPEF=0`` reads no SPEF,
+``FLAT_IDEAL_CLOCKS=1`` keeps the clocks ideal and ``FLAT_KIT_GATES=1`` reads the kit's sequential Liberty unchanged.
+These are for development and tests, and each fails its rule. ``make flat-netlists FLAT_SLICE_STAGE=... FLAT_TOP_STAGE=...`` writes netlists and SPEF of an
 earlier database into ``build/flat/`` (the SPEF is OpenROAD's placement estimate). ``make flat-timing-reference``
 reads the top's final database with the slice as its timing model and compares the registers that the port budgets
 count from with those of the flat sessions.
@@ -1007,14 +1219,21 @@ SDC is read, the check therefore limits sta's register query to the top's own st
 candidates that the top has on its own. ``make flat-timing-reference`` found the same register for every clock, mode
 and corner (12 of 12) on the final layouts.
 
-Shift mode
-~~~~~~~~~~
+Clock gates
+~~~~~~~~~~~
 
-The kit's ICG has a conditional clock arc for SE high that carries only the falling edge, and test_mode at 1 disables
-its default arc, so no rising edge reaches a gated register and about 28,000 endpoints read as unconstrained. In shift
-the check marks the SE pins of the six clock gates as don't-care (``set_logic_dc``), which keeps the default arc. The
-gates are open either way, and test_mode keeps its value everywhere else. The six SE pins are then listed as held by
-test_mode, not as unconstrained.
+The kit's ICG has three CLK to GCLK arcs: a falling one for ENA or SE high, a falling one for both low, and a default
+arc for both edges. OpenSTA takes the default arc only while no conditional arc holds. In shift, test_mode holds every
+gate's SE at 1, so the first arc always holds, the gate passes the falling edge alone, and no register behind it has
+a check (``tests/cases/flat_gate.v`` shows it on one gate). Sign-off's timing sessions read the kit's sequential
+Liberty with that first condition left out, so the default arc carries the rising edge in every mode and SE is timed
+at its constant. The check does the same, on a copy that ``scripts/gate_liberty.tcl`` writes into the session's
+folder, in both modes.
+
+It then follows each gate's GCLK through buffers and inverters to the registers it clocks, and checks that each
+gate's ENA has a setup and a hold path and that every register behind a gate has a clock at its clock pin and no
+unconstrained input. The six gates are u_final_clock_gate and u_mask_clock_gate at the top and u_clock_gate in each
+slice, with 16,260 registers behind them. SE is held at 0 in func and at 1 in shift, so it has no path to time.
 
 Boundary paths
 ~~~~~~~~~~~~~~
@@ -1033,7 +1252,7 @@ In shift at SS that register is ``slice_ld_data[35]``, which feeds u_slice0.
 Bad cases
 ~~~~~~~~~
 
-``make test-flat-timing`` runs both cases side by side. It passes only when each fails in the way listed, so a crash or
+``make test-flat-timing`` runs the cases side by side. It passes only when each does what is listed, so a crash or
 a rule that is not reached fails the test.
 
 .. list-table::
@@ -1048,13 +1267,20 @@ a rule that is not reached fails the test.
    * - func FF with the SPEF of u_slice3 left out (``FLAT_SPEF_LEAVE_OUT=u_slice3``)
      - annotation FAILED with partially annotated drivers
      - 39,052 unannotated and 308 partially annotated drivers
+   * - shift FF with the kit's sequential Liberty unchanged (``FLAT_KIT_GATES=1``)
+     - gates FAILED with untimed registers, constrained FAILED with unlisted endpoints
+     - on the release 1.1 layouts: 24,467 unconstrained endpoints, 24,463 of them not listed, and 15,813 of the
+       16,260 registers behind the gates untimed
+   * - ``tests/cases/flat_gate.v``, one kit ICG in front of one register with SE at 1, with the kit's Liberty and
+       with the copy
+     - no setup path to the register with the first, one with the second
+     - 0 and 1 paths
 
 Results
 ~~~~~~~
 
-These figures come from ``make flat-timing`` with the scripts of commit d677167 on the final layouts (slice
-``final.v`` and ``final.spef`` of 02:54, top of 04:21). Each session took 138 s to 152 s, and the whole target
-7 min 21 s with both bad cases.
+These figures come from ``make flat-timing`` in the ``make signoff`` of the clean checkout of release 1.2 (run record
+*Release 1.2*). The four sessions took 111 s to 122 s, two at a time, and the whole target 377 s with its cases.
 
 .. list-table::
    :header-rows: 1
@@ -1063,77 +1289,41 @@ These figures come from ``make flat-timing`` with the scripts of commit d677167 
      - Setup WNS (ps)
      - Hold WNS (ps)
      - Boundary setup (ps)
-     - Boundary hold (ps), violating endpoints
-     - Unannotated
-     - Time
+     - Boundary hold (ps)
+     - Unconstrained endpoints (listed)
+     - Registers behind the gates, untimed
    * - func SS
-     - -88.4
-     - -21.4
-     - -88.4
-     - -21.4, 27
-     - 0
-     - 138 s
+     - +2.2
+     - +23.8
+     - +33.2
+     - +53.4
+     - 4 (4)
+     - 16,260, 0
    * - func FF
-     - 122.8
-     - -13.5
-     - 122.8
-     - -13.5, 129
-     - 0
-     - 152 s
+     - +206.0
+     - +2.2
+     - +240.8
+     - +12.3
+     - 4 (4)
+     - 16,260, 0
    * - shift SS
-     - 5,394.6
-     - -21.4
-     - 5,394.6
-     - -21.4, 27
-     - 0
-     - 142 s
+     - +5,442.5
+     - +23.8
+     - +5,476.2
+     - +53.4
+     - 4 (4)
+     - 16,260, 0
    * - shift FF
-     - 5,595.5
-     - -13.5
-     - 5,595.5
-     - -13.5, 129
-     - 0
-     - 150 s
+     - +5,694.6
+     - +2.2
+     - +5,696.1
+     - +12.3
+     - 4 (4)
+     - 16,260, 0
 
-groups.rpt also counts the violating endpoints by the levels of their start and end points:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Session
-     - Check
-     - Top into a slice
-     - Slice to the top
-     - Inside each slice
-     - Inside the top
-   * - func SS
-     - setup
-     - 2 (scan_in[1] and scan_in[3] into the first scan flop of u_slice0 and u_slice1, -88.4 and -53.6 ps)
-     - 0
-     - 10 (worst -10.5 ps, u_eval.select to the multipliers)
-     - 0
-   * - func and shift SS
-     - hold
-     - 0
-     - 27 (worst -21.4 ps)
-     - 0
-     - 0
-   * - func and shift FF
-     - hold
-     - 0
-     - 129 (worst -13.5 ps)
-     - 16 (TNS -31.2 ps in each)
-     - 1 (-0.8 ps)
-
-Every hold miss between the levels runs from a slice's registered partial sums (pt_data) into the top's final-round
-unit (u_final). The misses inside each slice and inside the top have the same endpoint counts as each level's own
-timing (Caserta-SCU README, Targets and results). No path into a slice misses hold, and no endpoint is hidden. 305
-drivers without a load are unannotated, such as unused SRAM read bits.
-
-Before the final layouts existed, the check was developed on netlists and placement-estimated SPEF written from the
-placed databases with ``make flat-netlists``, with the scripts of commit cc77694. With ideal clocks the top's func SS
-setup was -39.1 ps, as in the placed top's own run, and each session took 56 s to 59 s. With propagated clocks, which have no tree there, slacks of down
-to -64 ns are meaningless, and the sessions took 141 s to 181 s.
+No endpoint violates in any session, no boundary endpoint is hidden, and every driver with a load is annotated (313
+drivers without a load are not, such as unused SRAM read bits). In both shift sessions every gate's ENA is timed
+against its clock with SE held at 1.
 
 Limits of the flat check
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1148,7 +1338,7 @@ Limits of the flat check
   registers every functional port, so only the test ports could form one.
 * The SDC's set_max_delay to u_pll/FBDIV and u_pll/EN and from u_pll/LOCK time nothing in sta (warnings 1551 and 1554),
   as at the top alone, so those bounds are not checked here.
-* In shift the clock gates' SE checks are not timed, since test_mode holds them.
+* SE of each clock gate has no path to time in either mode, since test_mode holds it at a constant.
 * The multiple-clock check of check_setup is left out, because it ignores case analysis and lists every register
   behind the clock mux under both of its clocks.
 * Only SS and FF are run. Pulse width, slew, capacitance and fanout limits, crosstalk and the TT corner are left to

@@ -296,12 +296,40 @@ the tree on, hold is at FF and clocks are propagated.
      - 0
      - 0
      - 6,679
+   * - second draw of the sampled checks, ``--seed 2027``, on release 1.1's layouts (runs/second-draw.rst)
+     - both
+     - DRC and mutants only
+     -
+     -
+     -
+     -
+     - 0 in 47 and 224 new windows
+     -
+   * - release 1.2, clean checkout of b5184b2 (runs/release-1.2.rst)
+     - scu_slice
+     - sign-off (PASS), --release (PASS); the same files as release 1.1
+     - -1.1 (global route), +2.2 (ECO and sign-off)
+     - -1.1 (global route)
+     - +2.1
+     - 0
+     - 0
+     - 4,697
+   * - release 1.2, clean checkout of b5184b2 (runs/release-1.2.rst); the clock tree mirrored two cells otherwise
+     - scu_top
+     - sign-off (PASS), --release (PASS); project checks pass
+     - +1.5 (global route), +8.7 (ECO and sign-off)
+     - 0.0 (global route)
+     - +7.3 (ECO), +7.6 (sign-off)
+     - 0
+     - 0
+     - 6,679
 
 The records are trial_synthesis.rst, placement.rst, clock_tree.rst, routing.rst and closure.rst. The pictures scu_slice_place.png and scu_top_place.png are
 generated from the placed databases by ``openroad -python -exit scripts/layout_picture.py DATABASE PNG WIDTH`` (standard
 cells shaded by density, macros green, routing blockages hatched, signal pins red), and the report excerpts are the
 .txt files beside them.
 
-scu_slice_routed.png and scu_top_routed.png are generated from the final GDS of this build by ``klayout -zz -rd
-gds=GDS -rd png=PNG -rd width=1000 -r scripts/gds_picture.py`` (routing layers M2 to M9), and scu_cluster.png by
-``scripts/cluster_picture.py`` from the top's GDS, DEF and the macros' LEFs (its usage line gives the command).
+scu_slice_routed.png and scu_top_routed.png are generated from the final GDS (scu_top_routed.png and scu_cluster.png
+from release 1.2's top, in its clean checkout) by ``klayout -zz -rd gds=GDS -rd png=PNG -rd width=1000 -r
+scripts/gds_picture.py`` (routing layers M2 to M9), and scu_cluster.png by ``scripts/cluster_picture.py`` from the
+top's GDS, DEF and the macros' LEFs (its usage line gives the command).

@@ -9,38 +9,42 @@ and the PLL.
 
 ![The routed cluster: the four slices, the spine with the mask SRAM and the PLL with its 10 um halo, the top's own M7 wiring (supply straps and signals) in red, and the four M7 bands that the chip network keeps, hatched in blue](runs/scu_cluster.png)
 
-**Release 1.1** is commit 9886e1f, and it is **signed off**. `runs/release-1.1.rst` records its `make signoff` from
-a clean checkout of that commit (3 h 59 min, with other runs on the same cores): both levels read **SIGNOFF PASS**
-(scu_slice 28 checks, scu_top 30), every project check passed, flat timing across both levels included, and
-`signoff run --release` read SIGNOFF PASS at both levels in the same checkout. `make handoff` built every view from
-that checkout. Release 1.0 (commit f2d9ad5, `runs/release-1.0.rst`) was not signed off: both levels read SIGNOFF
-OPEN there.
+**Release 1.2** is commit b5184b2, and it is **signed off**. `runs/release-1.2.rst` records its `make signoff` from
+a clean checkout: both levels read **SIGNOFF PASS** (scu_slice 28 checks, scu_top 30), every project check passed,
+flat timing across both levels included, and `signoff run --release` read SIGNOFF PASS at both levels in the same
+checkout. `make handoff`, `make handoff-compare` and `make handoff-shift` built and judged every view there. Release
+1.1 (commit 9886e1f, `runs/release-1.1.rst`) was signed off as well; release 1.0 was not.
 
-Since release 1.0, the flow keeps setup in hand at both levels' ports in the flow (10 ps at the slice, 15 ps at
-the top, its core scan inputs included), routes globally a second time when repair stops with GRT-0183, has twice as
-many M7 straps at the top, feeds IR drop over each bump pad's whole width, repairs the top's hold with 12 ps in hand
-before routing and with 25 ps on its core scan inputs, gives the slice 15% of growth in its outline and buffers its
-wires over 100 um, and writes the slice's views from its derated timing: each output's earliest clock-to-output at
-FF, and each input's setup and hold constraints as tables against the pin's slew. Release 1.1 has all of these.
-The top was built on those views in the project's build folder first (the seventh build in `runs/closure.rst`), and
-the clean checkout of release 1.1 repeated that folder's final layouts of both levels byte for byte. The RTL is frozen (see the specification, section RTL freeze).
+Release 1.2 has release 1.1's RTL and flow. It adds three things. The flat timing check times scan shift through the
+clock gates as sign-off does, and fails on any unconstrained endpoint that it does not list with a reason. The
+hand-off timing models of both levels are a late and an early library for each corner, measured from each level's
+own derated timing in every point of their tables, and `make handoff-compare` checks every port of each interface
+against flat timing at SS and FF, setup and hold. The slice testbench checks the slice's outputs in every cycle. A
+second draw of sign-off's sampled DRC windows and mutants (`runs/second-draw.rst`) found no DRC marker and is listed
+under Open items for its mutants.
+
+What repeats has been shown by four builds of release 1.1's flow: the build folder's, the clean checkouts of releases
+1.1 and 1.2 on this machine, and one on another machine of the same kind, known by its figures. The slice gave the
+same result in all four, and its final files in release 1.2 are release 1.1's byte for byte. The top's stages gave
+the same results up to placement. Its clock tree stage gave one of two results: its last step, optimize_mirroring,
+mirrored two cells the other way in the clean checkout of release 1.2 and on the other machine. Global routing,
+run again on release 1.1's clock tree, repeated it exactly. The top's figures below are therefore release 1.2's
+(`runs/release-1.2.rst`, Layouts). The RTL is frozen (see the specification, section RTL freeze).
 
 ## Targets and results
 
-The figures come from the fifth and seventh builds in `runs/closure.rst`, made in the project's build folder: the
-slice of the fifth build (the flow of commit dc89414) with `signoff run signoff/scu_slice.toml -j 4 --record`, the top
-of the seventh build (the flow of commit 9886e1f) with `signoff run signoff/scu_top.toml -j 4 --record`, and the
-project's checks on the two. The clean checkout of release 1.1 gave the same layouts and the same figures
-(`runs/release-1.1.rst`).
+The figures come from the clean checkout of release 1.2 (`runs/release-1.2.rst`): `signoff run` at both levels in
+its `make signoff`, and the project's checks that followed. The slice is that of release 1.1, byte for byte, and
+gives release 1.1's figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.125 GHz (888.9 ps) at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | slice +2.2 ps; top +9.7 ps in func | signoff slack |
-| Hold | at FF, 8 ps uncertainty | slice +2.1 ps; top +7.9 ps in func and in shift | signoff slack |
+| Core clock | 1.125 GHz (888.9 ps) at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | slice +2.2 ps; top +8.7 ps in func | signoff slack |
+| Hold | at FF, 8 ps uncertainty | slice +2.1 ps; top +7.6 ps in func and in shift | signoff slack |
 | Network and register clocks | 1.0 GHz and 250 MHz, asynchronous to the core | every crossing listed and passing; each bounded by set_max_delay with set_false_path -hold | signoff crossings, constrained |
 | Port budgets | streams 400 ps, transcript 500 ps, register port 2 ns; slice ports 480 ps | in the SDC of each level and mode and held by sign-off; port-register skew within limits at both levels | signoff sdc, clocks |
 | Modes | functional; scan shift at 100 MHz with the PLL bypassed; full scan and clock gating | both modes timed at SS, TT and FF; all 12 chains (22,570 flops) shift through the final netlists | signoff, `make scan-shift-slice`, `scan-shift-top` |
-| Flat timing | both levels together | func SS setup +2.2 ps, hold +21.3 ps; hold at FF +2.2 ps in func and in shift; shift SS setup +5,441.4 ps, hold +21.3 ps (in shift the clock gates' test enables are not timed: see Open items) | `make flat-timing` |
+| Flat timing | both levels together | func SS setup +2.2 ps, hold +23.8 ps; hold at FF +2.2 ps in func and in shift; shift SS setup +5,442.5 ps, hold +23.8 ps; in shift every clock gate's enable and all 16,260 registers behind the gates are timed, and only the four listed synchronizer inputs are unconstrained | `make flat-timing` |
 | DRC, LVS, routing | kit deck; every net routed, no open or short | pass at both levels | signoff drc, lvs, routing |
 | Slice utilization | 52% | 51.2% of the area beside the SRAMs with taps | `make check-outline-slice` |
 | Slice aspect | 1:1 to 1:1.5 | 122.3 x 171.2 um, 1:1.40 | `make check-outline-slice` |
@@ -50,7 +54,7 @@ project's checks on the two. The clean checkout of release 1.1 gave the same lay
 | Static IR drop | VDD and VSS 3% in all (slice 1%, top 2% from the bumps), VDDPLL 2% | slice 0.57%; top VDD 1.74% and VSS 1.64% from the bump pads; VDDPLL 0.40% (sign-off), 0.389% (`make check-ir-pll`) | signoff ir |
 | PLL | no cell in the halo, no M1 to M5 over it, VDDPLL alone, every pin timed | no cell in the halo, no M1 to M5 shape over it, VDDPLL on the PLL alone, every pin timed or under a commented exception in both modes | `make check-pll` |
 | Throughput | FIGURE sumcheck_cycles at most 5,750 core cycles | 5,537 | signoff bench |
-| Function | bench, coverage, mutants | pass at both levels | signoff bench, coverage, mutants |
+| Function | bench, coverage, mutants | pass at both levels; a second draw of mutants misses the top's bar (see Open items) | signoff bench, coverage, mutants |
 | Cells | slice 27,000, top 18,000 (estimates) | slice 29,726, top 44,556 at synthesis (open against the estimates) | `make slice-synth`, `top-synth` |
 | Power | SRAMs 3 mW each, PLL 6 mW | slice 50.40 mW, top 225.1 mW with the four slices, at TT on the workload | signoff power |
 
@@ -76,10 +80,11 @@ with a kept `build/` repeats nothing.
 |---|---|---|
 | `make slice`, `make slice-views` | the slice from synthesis to GDS, then its abstract and its timing models at SS, TT and FF, each corner in a session of its own | about 40 min |
 | `make top` | the top from synthesis to GDS, on the slice's views | 50 to 75 min |
-| `make signoff` | both levels to GDS, `signoff run` on each, then `make project-checks`; all three run even when one fails, and the target fails if any did | 3 h 59 min (release 1.1, with another build and two sign-off runs on the same cores; 3 h 0 min for release 1.0) |
+| `make signoff` | both levels to GDS, `signoff run` on each, then `make project-checks`; all three run even when one fails, and the target fails if any did | about 3 h 55 min (release 1.2: 2 h 8 min of layout and 1 h 47 min of checks, with other runs on the same cores) |
 | `make project-checks` | the project's own checks on the final layouts: layout rules, bump sources, flat timing, scan shift and four-state. Its bump-source check depends on the top's power grid, so a stale stage of either level is built first: run it on a finished build | about 15 min |
-| `make handoff` | the hand-off views of both levels into `build/handoff/` (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode) | 240 s (release 1.1) |
-| `make handoff-compare` | the top's timing model against flat timing on ports of each interface | 112 s (release 1.1) |
+| `make handoff` | the hand-off views of both levels into `build/handoff/` (GDS, abstract LEF, a late and an early Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode) | 641 s (release 1.2) |
+| `make handoff-compare` | each level's timing models against flat timing at every port of each interface, setup and hold, at SS and FF; fails on optimism or on pessimism beyond 2 ps | 430 s (release 1.2) |
+| `make handoff-shift` | scan shift timed flat at SS and FF from the delivered netlists, SPEF and shift SDC | 213 s (release 1.2) |
 | `make bump-sources` | the bump source points of the top's IR drop (each 16 um pad as 1.6 um squares over the M9 straps under it), which `signoff/scu_top.toml` holds | |
 | `make slice-check`, `make top-check` | floorplan, scan and constraint checks of a placed level | |
 | `make test-layout-checks`, `test-flat-timing`, `test-scan-shift`, `test-four-state`, `test-handoff` | each of the project's checks against its bad inputs | |
@@ -93,7 +98,8 @@ routes only the nets whose pins changed. It writes `final.odb`, `final.def`, `fi
 `build/<level>/`, and `make <level>-gds` writes `final.gds`.
 
 The slice's stages run on six threads and the top's on nine (`THREADS`, `TOP_THREADS`); sign-off runs with `-j 4`.
-Keep them as they are to repeat a run, since the router's and the repair's results depend on the thread count. The
+Keep them as they are to repeat a run, since the router's and the repair's results depend on the thread count. Even
+so, the top's clock tree stage does not always repeat (see Open items). The
 wall times above are from this machine's 15 cores with another build of the project running alongside. Global
 routing runs a second time, with design repair on placement parasitics, when OpenROAD's incremental routing stops
 with GRT-0183 (`scripts/global_route.sh`); the stage's log then holds both tries.
@@ -113,19 +119,28 @@ with GRT-0183 (`scripts/global_route.sh`); the stage's log then holds both tries
 
 The project's own rows in `signoff/pending` give each item's figure, and `runs/closure.rst` records the runs behind it.
 
-- Sign-off has no open item: both levels pass on release 1.1 (`runs/release-1.1.rst`).
+- Sign-off has no open item: both levels pass on release 1.2 (`runs/release-1.2.rst`).
 - Cell counts are over the requirements' estimates: 29,726 a slice (27,000 planned) and 44,556 at the top (18,000
   planned). The locked size limits are twice the estimates, so sign-off's size check does not show this.
-- In shift, the flat timing check sets the kit's clock gates' test enables (SE) to don't-care: OpenSTA passes no
-  rising edge through a gate whose SE is held at 1, which would leave the gated registers untimed. Paths into those
-  enables are therefore not timed flat in shift; sign-off times them at each level.
-- The slices' views give each input's constraints from the slice's derated timing against the pin's slew, but still
-  read a few ps better than flat timing (on the sixth build's top, -6.2 ps against -11.0 ps at u_slice0/scan_in[1]),
-  so the top's flow keeps 15 ps of setup in hand on its core scan inputs; flat timing is the check of record for the
-  boundary (`doc/integration.rst`, Placement).
-- The top's hand-off timing model keeps write_timing_model's latest clock-to-output and its input constraints without
-  derates, since its outputs have arcs from resets and from several clocks; time the top's ports for hold from
-  its netlist and SPEF (`doc/integration.rst`, Hand-off views).
+- A second draw of sign-off's mutants (`--seed 2027`, `runs/second-draw.rst`) catches 23 of 30 mutants over all
+  modules at the top, under the bar of 26. Of its ten survivors, eight are equivalent by the reasons in the
+  verification plan (Mutants, Second draw), which rest on reading the RTL and on lock-step simulation, since
+  sign-off's own proofs decided none of them. Two (top 14 and 105) only change how soon CLEAR is accepted after an
+  abort or a core reset, which the specification leaves open, and no test can show the synchronizer skew that they
+  guard against. The default draw, which sign-off uses, passes at both levels.
+- The SRAM models hold their output between reads, where the kit's model drives X while the macro is not enabled,
+  so a mutant that relies on the hold (slice 108 of the second draw) survives every test.
+- The top's clock tree stage does not repeat from run to run: its last step, optimize_mirroring, mirrored two cells
+  the other way in the clean checkout of release 1.2, so the top's layout and figures differ from release 1.1 from
+  that stage on (`runs/release-1.2.rst`, Layouts). The slice repeated in every build. A fix changes the top's layout
+  and waits for a release that rebuilds it.
+- The slices' views, which the top is built with, give each input's constraints from the slice's derated timing
+  against the pin's slew, but still read a few ps better than flat timing (on the sixth build's top, -6.2 ps against
+  -11.0 ps at u_slice0/scan_in[1]), so the top's flow keeps 15 ps of setup in hand on its core scan inputs; flat
+  timing is the check of record for the boundary (`doc/integration.rst`, Placement). The hand-off models are written
+  apart from these views and compared with flat timing port by port.
+- The hand-off models are a late and an early library for each corner. A timer that reads the late library alone
+  is optimistic for hold at the cluster's outputs (`doc/integration.rst`, Hand-off views).
 - `make project-checks` builds any stale stage of either level first, through its bump-source check, which depends on
   the top's power grid: run it on a finished build.
 - Passing `THREADS` or `TOP_THREADS` to any make target changes the stages' command lines and so runs the flow again
