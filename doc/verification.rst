@@ -1197,8 +1197,8 @@ gate enable or gated register, an ideal clock or a missing report fails. check_s
 endpoints, each with its listed reason and whether a set_max_delay bounds it, and with each clock gate and the
 registers behind it. The list holds the first stages of the four reset and lock synchronizers:
 
-.. literalinclude:: flat_unconstrained.txt
-   :language: none
+.. include:: flat_unconstrained.txt
+   :literal:
 
 You name other inputs with ``FLAT_SLICE_NETLIST``, ``FLAT_TOP_NETLIST``, ``FLAT_SLICE_SPEF``, ``FLAT_TOP_SPEF`` and
 ``FLAT_SDC``, as ``make handoff-shift`` does with the delivered files. ``FLAT_SPEF=0`` reads no SPEF,

@@ -92,7 +92,10 @@ testbench alone, as before.
 
 Setup +8.7 ps at SS, hold +7.6 ps at FF (func and shift), IR drop 1.74% on VDD, 1.64% on VSS and 0.40% on VDDPLL,
 225.1 mW with the four slices, cell area 6,679 um2. The record check compares with runs/signoff.csv, which held
-release 1.1's figures, within its 2%. Lock reads not applicable in a checkout outside the project's home.
+release 1.1's figures, within its 2%. Lock reads not applicable in a checkout outside the project's home. After the
+release, ``signoff run signoff/scu_top.toml -j 4 --record`` in the same checkout (``SIGNOFF PASS scu_top: 29 passed``,
+record not applicable in a recording run) wrote release 1.2's figures of the top into ``runs/signoff.csv``, and
+``runs/signoff_scu_top.txt`` is its excerpt. The slice's figures there are unchanged.
 
 ``signoff run signoff/scu_slice.toml --release -j 4 --out build/release/scu_slice`` and the same for ``scu_top.toml``
 (``--out build/release/scu_top``) were started together with ``make signoff``. The slice's read ``SIGNOFF PASS
