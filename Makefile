@@ -59,7 +59,7 @@ TOP_ENV := OUT=$(TOP) SDC=constraints/scu_top.sdc MAX_ROUTING_LAYER=M7 SLICE_OUT
 
 .PHONY: all slice top views ci-flow check-floorplan check-floorplan-top test-check-floorplan clean-slice clean-top
 .PHONY: slice-synth slice-floorplan slice-pdn slice-global-place slice-place slice-cts slice-global-route slice-route slice-final slice-gds slice-check slice-views slice-script top-script
-.PHONY: top-synth top-floorplan top-pdn top-global-place top-place top-cts top-global-route top-route top-final top-gds top-check signoff project-checks
+.PHONY: top-synth top-units top-floorplan top-pdn top-global-place top-place top-cts top-global-route top-route top-final top-gds top-check signoff project-checks
 
 all: slice top
 
@@ -158,10 +158,20 @@ top: top-gds
 # The slice is a black box whose ports come from its RTL, so the top's netlist doesn't wait for the slice's layout.
 top-synth:
 	mkdir -p $(TOP)
-	DESIGN=scu_top OUT=$(TOP) RTL="$(TOP_SYNTH_RTL)" BLACKBOXES="$(TOP_SRAM) scu_pll scu_slice $(SLICE_SRAM)" \
+	DESIGN=scu_top OUT=$(TOP) RTL="$(TOP_SYNTH_RTL)" CLOCK_GATE_MIN=8 BLACKBOXES="$(TOP_SRAM) scu_pll scu_slice $(SLICE_SRAM)" \
 	BLACKBOX_LIBS="$(LIBERTY)/$(TOP_SRAM).lib views/scu_pll_SS.lib $(LIBERTY)/$(SLICE_SRAM).lib" \
 	$(RUN) $(TOP)/synth.stamp $(TOP_SYNTH_RTL) views/scu_pll_SS.lib flow/synth.tcl -- yosys -c flow/synth.tcl
 	grep -E "cells$$" $(TOP)/synth_stat.txt | tail -1 | awk '{print "synth: scu_top has " $$1 " cells"}'
+
+# Break the top's cells down by unit, from a synthesis that keeps every unit and arithmetic block as a module
+TOP_UNITS := scu_final scu_link scu_async_fifo scu_mask scu_engine scu_sum scu_reg_if scu_reset_ctrl scu_modadd scu_modsub
+top-units:
+	mkdir -p $(TOP)_units
+	DESIGN=scu_top OUT=$(TOP)_units RTL="$(TOP_SYNTH_RTL)" CLOCK_GATE_MIN=8 KEEP_MODULES="$(KEEP_MODULES) $(TOP_UNITS)" \
+	BLACKBOXES="$(TOP_SRAM) scu_pll scu_slice $(SLICE_SRAM)" \
+	BLACKBOX_LIBS="$(LIBERTY)/$(TOP_SRAM).lib views/scu_pll_SS.lib $(LIBERTY)/$(SLICE_SRAM).lib" \
+	$(RUN) $(TOP)_units/synth.stamp $(TOP_SYNTH_RTL) views/scu_pll_SS.lib flow/synth.tcl -- yosys -c flow/synth.tcl
+	scripts/unit_cells.py $(TOP)_units/synth_stat.txt $(TOP)_units/synth_registers.txt | tee $(TOP)_units/units.txt
 
 # The slice's views are inputs of every top stage, since placement is timed against them
 SLICE_VIEWS := $(SLICE)/scu_slice.lef $(SLICE)/scu_slice_SS.lib $(SLICE)/scu_slice_TT.lib $(SLICE)/scu_slice_FF.lib

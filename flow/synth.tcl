@@ -44,6 +44,24 @@ opt -purge
 # Name registers after their signals
 yosys rename -wire {t:$_*DFF*}
 
+# Count the registers by kind before gating, for the breakdown by unit
+tee -q -o $out/synth_registers.txt stat
+
+# Gate the clock of every register group that shares an enable
+# This takes the hold multiplexer off each register. A gate's test enable is test_mode, as on the RTL's own gates,
+# so that scan shifts every register.
+if {[info exists ::env(CLOCK_GATE_MIN)]} {
+    set rtl_gates [tee -q -s result.string select -list t:ICGx1_ASAP7_75t_R]
+    clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN)
+    yosys cd $design
+    foreach gate [tee -q -s result.string select -list t:ICGx1_ASAP7_75t_R] {
+        if {[lsearch -exact $rtl_gates $gate] < 0} {
+            yosys connect -port [lindex [split $gate /] end] SE test_mode
+        }
+    }
+    yosys cd ..
+}
+
 # Map flip-flops
 # DFFHQx4 has no scan twin, so every flop becomes a DFFHQN that the floorplan stage swaps for an SDFH.
 dfflibmap -liberty $::env(DFF_LIB) -dont_use *DFFHQx4* -dont_use *DFFLQ* -dont_use SDF* -dont_use ICG*
