@@ -325,13 +325,13 @@ module scu_final
   end
 
   // Add each operand's point
-  scu_modadd u_point_a (
+  scu_modadd_compound u_point_a (
     .a  (base_a),
     .b  (offset_a),
     .sum(operand_a_next)
   );
 
-  scu_modadd u_point_b (
+  scu_modadd_compound u_point_b (
     .a  (base_b),
     .b  (offset_b),
     .sum(operand_b_next)
@@ -393,7 +393,7 @@ module scu_final
     end
   end
 
-  scu_modadd u_point_c (
+  scu_modadd_compound u_point_c (
     .a  (base_c),
     .b  (offset_c),
     .sum(operand_c_next)
@@ -404,7 +404,7 @@ module scu_final
   end
 
   // Finish each product
-  scu_modadd u_post (
+  scu_modadd_compound u_post (
     .a  (product),
     .b  (operand_c),
     .sum(post_sum)
@@ -449,11 +449,12 @@ module scu_final
   end
 
   // Take the differences of each pair
+  // Adding the complement gives the corrected difference, since ~x = 2^31 - 1 - x = p - x.
   for (genvar table_index = 0; table_index < 4; table_index++) begin : g_delta
-    scu_modsub u_delta (
-      .a         (odd[control.delta_pair][table_index]),
-      .b         (even[control.delta_pair][table_index]),
-      .difference(delta_next[table_index])
+    scu_modadd_compound u_delta (
+      .a  (odd[control.delta_pair][table_index]),
+      .b  (~even[control.delta_pair][table_index]),
+      .sum(delta_next[table_index])
     );
   end
 
@@ -471,7 +472,7 @@ module scu_final
   // Send the final evaluations, then G(r) with the masked claim
   // The claim is added into a register one step after eq(r) * (A(r) * B(r) - C(r)), to keep the adder
   // off the path into the result FIFO.
-  scu_modadd u_claim (
+  scu_modadd_compound u_claim (
     .a  (accumulator[0]),
     .b  (g_value),
     .sum(claim_sum)

@@ -24,7 +24,7 @@ module scu_link_result (
   output logic         core_empty
 );
 
-  localparam int ADDR_WIDTH = 2;
+  localparam int ADDR_WIDTH = 1;
   localparam int DEPTH = 1 << ADDR_WIDTH;
 
   logic [ADDR_WIDTH:0] used;

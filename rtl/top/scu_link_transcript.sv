@@ -28,7 +28,7 @@ module scu_link_transcript (
   output logic         core_empty
 );
 
-  localparam int ADDR_WIDTH = 2;
+  localparam int ADDR_WIDTH = 1;
   localparam int DEPTH = 1 << ADDR_WIDTH;
 
   logic [ADDR_WIDTH:0] poly_used;

@@ -264,7 +264,7 @@ module scu_mask
   end
 
   // Form 2*c0 + c1 from a low word and c2 + c3 from a high word
-  scu_modadd u_weight (
+  scu_modadd_compound u_weight (
     .a  (word_first),
     .b  (word_top),
     .sum(weight_next)
@@ -288,7 +288,7 @@ module scu_mask
     end
   end
 
-  scu_modadd u_tail (
+  scu_modadd_compound u_tail (
     .a  (tail),
     .b  (weight),
     .sum(tail_sum)
@@ -322,7 +322,7 @@ module scu_mask
   // step are loaded by the step before, so the adder starts from registers.
   assign m_start = word_valid && !word_scan && word_high;
 
-  scu_modadd u_horner_constant (
+  scu_modadd_compound u_horner_constant (
     .a  (m_a),
     .b  (m_b),
     .sum(m_sum)
@@ -421,7 +421,7 @@ module scu_mask
   // Form the term: m(t), plus T/2, plus P once m(r) of the previous round is known
   // The term registers are one operand of every add and term_b the other, so the adders start from registers.
   for (genvar point = 0; point < 3; point++) begin : g_term
-    scu_modadd u_term (
+    scu_modadd_compound u_term (
       .a  (term[point]),
       .b  (term_b),
       .sum(term_sum[point])
@@ -445,7 +445,7 @@ module scu_mask
   end
 
   // Add m(r) into P, halving it for the next round, or not at all for G(r) after round n
-  scu_modadd u_prefix (
+  scu_modadd_compound u_prefix (
     .a  (prefix),
     .b  (evaluation),
     .sum(prefix_sum)
@@ -502,7 +502,7 @@ module scu_mask
     end
   end
 
-  scu_modadd u_horner (
+  scu_modadd_compound u_horner (
     .a  (product),
     .b  (h_coefficient),
     .sum(h_sum)

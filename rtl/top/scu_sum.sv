@@ -33,13 +33,13 @@ module scu_sum (
   assign pair_start = &arrived && !pair_valid && !total_valid;
 
   for (genvar point = 0; point < 3; point++) begin : g_point
-    scu_modadd u_first (
+    scu_modadd_compound u_first (
       .a  (part[0][point]),
       .b  (part[1][point]),
       .sum(first_sum[point])
     );
 
-    scu_modadd u_second (
+    scu_modadd_compound u_second (
       .a  (part[2][point]),
       .b  (part[3][point]),
       .sum(second_sum[point])
