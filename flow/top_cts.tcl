@@ -68,4 +68,107 @@ proc clock_tree_synthesis {args} {
     detailed_placement
 }
 
+# Mirror cells in an order fixed by name
+# The tool's optimize_mirroring gave two results from the same database at the same thread count, with two
+# connected cells mirrored the other way. This pass keeps its rule, the largest net boxes first, and breaks every
+# tie by net and cell name, so that it repeats.
+proc optimize_mirroring {} {
+    set block [ord::get_db_block]
+
+    # Read the pins of every signal net
+    set hpwl_before 0
+    set boxes {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set pins {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} continue
+            set pin_x($iterm) $x
+            set pin_y($iterm) $y
+            lappend pins $iterm
+            lappend ys $y
+            lappend cell_nets([[$iterm getInst] getName]) $net
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            set pin_x($bterm) [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend pins $bterm
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        if {$pins eq ""} continue
+        set net_pins($net) $pins
+        set xs [lmap pin $pins {set pin_x($pin)}]
+        set box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::min {*}$ys] \
+            [tcl::mathfunc::max {*}$ys]]
+        set length [expr {[lindex $box 1] - [lindex $box 0] + [lindex $box 3] - [lindex $box 2]}]
+        incr hpwl_before $length
+        lappend boxes [list $length [$net getName] $net $box]
+    }
+
+    # List the cells with a pin on the edge of a net's box, largest boxes first
+    set candidates {}
+    foreach entry [lsort -integer -decreasing -index 0 [lsort -index 1 $boxes]] {
+        lassign $entry length name net box
+        lassign $box x_min x_max y_min y_max
+        set cells {}
+        foreach pin $net_pins($net) {
+            if {![info exists pin_y($pin)]} continue
+            if {$pin_x($pin) == $x_min || $pin_x($pin) == $x_max || $pin_y($pin) == $y_min || $pin_y($pin) == $y_max} {
+                lappend cells [[$pin getInst] getName]
+            }
+        }
+        foreach cell [lsort -unique $cells] {
+            if {![info exists listed($cell)]} {
+                set listed($cell) 1
+                lappend candidates $cell
+            }
+        }
+    }
+
+    # Flip each candidate and keep the flip where its nets get shorter
+    # A flip about the cell's vertical axis moves no pin in y, so only the nets' x spans are compared.
+    set mirrored 0
+    set gain 0
+    foreach cell $candidates {
+        set inst [$block findInst $cell]
+        set master [$inst getMaster]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![$master isCore] || ![$master getSymmetryY]} continue
+        set nets [lsort -unique $cell_nets($cell)]
+        set before 0
+        foreach net $nets {
+            set xs [lmap pin $net_pins($net) {set pin_x($pin)}]
+            incr before [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        }
+        set orient [$inst getOrient]
+        set saved {}
+        foreach iterm [$inst getITerms] {
+            if {[info exists pin_x($iterm)]} {
+                lappend saved $iterm $pin_x($iterm)
+            }
+        }
+        $inst setLocationOrient [dict get {R0 MY MY R0 MX R180 R180 MX} $orient]
+        foreach {iterm x} $saved {
+            set pin_x($iterm) [lindex [$iterm getAvgXY] 1]
+        }
+        set after 0
+        foreach net $nets {
+            set xs [lmap pin $net_pins($net) {set pin_x($pin)}]
+            incr after [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        }
+        if {$after < $before} {
+            incr mirrored
+            incr gain [expr {$before - $after}]
+        } else {
+            $inst setLocationOrient $orient
+            foreach {iterm x} $saved {
+                set pin_x($iterm) $x
+            }
+        }
+    }
+    puts [format "cts: %d cells mirrored, HPWL %.1f um before, %.1f um after" $mirrored \
+        [ord::dbu_to_microns $hpwl_before] [ord::dbu_to_microns [expr {$hpwl_before - $gain}]]]
+}
+
 source flow/cts.tcl
