@@ -119,6 +119,9 @@ module scu_engine
   logic [1:0]   word_table;
   logic [1:0]   word_slice;
   logic [7:0]   word_addr;
+  logic [1:0]   load_table_q;
+  logic [7:0]   load_addr_q;
+  logic [127:0] load_data_q;
 
   // Decode the command
   assign net_reset_rise = net_reset && !net_reset_seen;
@@ -401,15 +404,20 @@ module scu_engine
     end
   end
 
+  // Share one load word, address and table among the slices
+  // Each slice registers these ports in every cycle and uses them only behind its own ld_valid, so one register
+  // serves all four.
   always_ff @(posedge clk) begin
-    for (int slice = 0; slice < 4; slice++) begin
-      if (tables_word_valid && word_slice == 2'(slice)) begin
-        slice_ld_table[slice] <= word_table;
-        slice_ld_addr[slice] <= word_addr;
-        slice_ld_data[slice] <= load_word;
-      end
+    if (tables_word_valid) begin
+      load_table_q <= word_table;
+      load_addr_q <= word_addr;
+      load_data_q <= load_word;
     end
   end
+
+  assign slice_ld_table = {4{load_table_q}};
+  assign slice_ld_addr = {4{load_addr_q}};
+  assign slice_ld_data = {4{load_data_q}};
 
   // Step through the rounds
   always_ff @(posedge clk) begin
