@@ -30,6 +30,7 @@
     "rtl/top/scu_link_transcript.sv",
     "rtl/top/scu_mask.sv",
     "rtl/top/scu_modadd_compound.sv",
+    "rtl/top/scu_modmul_booth.sv",
     "rtl/top/scu_pll.sv",
     "rtl/top/scu_reg_if.sv",
     "rtl/top/scu_reset_ctrl.sv",

@@ -347,7 +347,7 @@ module scu_final
     end
   end
 
-  scu_modmul u_multiplier (
+  scu_modmul_booth u_multiplier (
     .clk    (clk),
     .a      (operand_a),
     .b      (operand_b),
