@@ -82,8 +82,13 @@ puts $constraints "set_driving_cell $::env(ABC_DRIVER)"
 puts $constraints "set_load 3.9"
 close $constraints
 # Map for delay with SOP balancing, which keeps the prefix adders shallow. ABC's default script turned the
-# multipliers' 62-bit adders into 33-gate chains.
-set script "+strash;&get,-n;&st;&dch;&nf;&st;&syn2;&if,-g,-K,6;&synch2;&nf;&put;buffer,-c;topo;stime,-c;upsize,-c;dnsize,-c"
+# multipliers' 62-bit adders into 33-gate chains. The top's multiplier has no 62-bit adder, and the top maps to a
+# tenth fewer cells without the balancing (ABC_SOP_BALANCING = 0).
+set balancing "&st;&syn2;&if,-g,-K,6;&synch2;&nf;"
+if {[info exists ::env(ABC_SOP_BALANCING)] && !$::env(ABC_SOP_BALANCING)} {
+    set balancing ""
+}
+set script "+strash;&get,-n;&st;&dch;&nf;${balancing}&put;buffer,-c;topo;stime,-c;upsize,-c;dnsize,-c"
 abc -D $period -constr $out/abc.constr -script $script {*}$libs {*}$dont_use
 opt_clean -purge
 
