@@ -9,8 +9,8 @@ job engine, the mask store, the network and register interfaces and the PLL.
 
 The ports, registers and protocols are specified in *Caserta-SCU interface*, and resets and crossings are described in
 detail in *Clocks, resets and crossings*. Every size below is derived from the kit's LEF and Liberty files and from
-the cell counts of synthesis at RTL freeze, 29,726 cells a slice and 44,556 in the top, where the requirements
-estimated 27,000 and 18,000. With four slices the cluster holds 163,460 standard cells at synthesis and 33 SRAMs,
+the cell counts of synthesis at RTL freeze, 29,726 cells a slice and 25,209 in the top, where the requirements
+estimated 27,000 and 18,000. With four slices the cluster holds 144,113 standard cells at synthesis and 33 SRAMs,
 against the requirements' estimate of about 126,000 cells. Latencies marked as estimates stay so until a run measures
 them, and figures that rest on the SRAMs' typical-only timing model are estimates in any case.
 
@@ -362,9 +362,9 @@ aspect of 1.16. These figures are derived from the floorplan script and the slic
 printed the same die on the two-multiplier slice of the fourth build (run record *Fourth build*).
 
 The spine's width is set by the PLL. The PLL is 30 um wide along its pin edge and 36 um tall, so with its 10 um halo it
-takes 50 x 56 um, and a 60 um spine leaves 5 um on either side. The top's 44,556 cells, 5,675 um2 at synthesis, fill
-31% of the 18,300 um2 of spine left by the PLL and the mask store, so the spine is sized by the PLL and its buses and
-not by its cells.
+takes 50 x 56 um, and a 60 um spine leaves 5 um on either side. The top's 25,209 cells, 3,663 um2 at synthesis, fill
+20% of the 18,300 um2 of spine left by the PLL and the mask store (31% at the second freeze), so the spine is sized by
+the PLL and its buses and not by its cells.
 
 .. list-table::
    :header-rows: 1
@@ -747,10 +747,11 @@ enable tied to test_mode. SLVT cells may make up at most 32% of the cells of eac
 RTL freeze
 ----------
 
-The RTL was first frozen at the revision that first routed both levels, and it is frozen again at commit a6c5288 with
-the changes below. Later RTL changes need a reason from a report, a review or a failing test. The counts are those of
-``make slice-synth`` and ``make top-synth`` on the frozen RTL, in Yosys's count, which includes the macros. The
-outlines are those derived above.
+The RTL was first frozen at the revision that first routed both levels, and it was frozen again at commit a6c5288.
+The top was frozen a third time for release 1.3, to recover its area (Area of the top, below), and the slice is
+unchanged since the second freeze. Later RTL changes need a reason from a report, a review or a failing test. The
+counts are those of ``make slice-synth`` and ``make top-synth`` on the frozen RTL, in Yosys's count, which includes
+the macros. The outlines are those derived above.
 
 .. list-table::
    :header-rows: 1
@@ -764,8 +765,8 @@ outlines are those derived above.
      - 3,953 um2, or 4,242 um2 after the scan swap
      - 122.256 x 171.192 um die (20,930 um2), 121.392 x 170.100 um core, aspect 1.40
    * - scu_top
-     - 44,556 (49,889 at the first freeze)
-     - 5,675 um2, the slices aside
+     - 25,209 (44,556 at the second freeze, 49,889 at the first)
+     - 3,663 um2, the slices aside (5,675 um2 at the second freeze)
      - 308.880 x 357.696 um die (110,485 um2), slices 10.968 um apart, spine 60.048 um
 
 .. list-table::
@@ -790,62 +791,145 @@ outlines are those derived above.
    * - The slice outline allows 13% of cell growth instead of 8% (a flow change)
      - The routed two-multiplier slice grew 8.6% and, with its taps, filled 53.6% of the area beside the SRAMs
        against the specification's 52% (Slice floorplan, Outline).
+   * - Top synthesis gates the clock of every group of eight or more registers on one enable (a flow change)
+     - 6,017 of the top's 6,837 registers had an enable, each behind a hold multiplexer. Saves 10,707 cells.
+   * - The result, round polynomial and challenge FIFOs hold 2 entries instead of 4
+     - Each stream has at most one word in flight (Area of the top). Saves 1,839 cells.
+   * - The final, mask and sum units add on a compound adder (scu_modadd_compound)
+     - Each scu_modadd formed a + b and a + b - p on two carry chains. One prefix network gives a + b and
+       a + b + 1, and the carry out of the second selects. Saves 2,904 cells.
+   * - The crossing FIFOs read their words as an AND-OR of decoded entries
+     - The multiplexer trees of the FIFO reads were 651 cells more. Saves 651 cells.
+   * - The four slices share one load word, address and table register
+     - Each slice registers its load ports in every cycle and uses them only behind its own ld_valid. Saves 879
+       cells.
+   * - The final unit's multiplier forms sixteen radix-4 Booth rows, each reduced with 2^31 = 1 (scu_modmul_booth)
+     - The 62-bit tree and adder of scu_modmul were the largest block of the top. Saves 218 cells, and 1,756 more
+       with the next row.
+   * - Top synthesis maps without ABC's SOP balancing (a flow change)
+     - The balancing keeps 62-bit adders shallow, and the top has none left. Saves 2,782 cells.
 
-The top's 44,556 cells are about 2.5 times the requirements' estimate of 18,000. Nothing is padded to reach a size
-and nothing is cut to meet the estimate, because every unit below serves the function. The flat synthesis keeps
-only the final-round multiplier as a module of its own (5,383 cells, 747 um2) and reports the other 39,335 cells
-(4,932 um2) together. The split by unit comes from a second synthesis of the same RTL in which every unit keeps its
-hierarchy (``make top-synth`` with the units added to KEEP_MODULES, in an output folder of its own). That netlist has
-46,588 cells, 4% more than the flat one, because no logic is merged or removed across the units' boundaries.
+The savings are those of ``make top-units``, a synthesis of the same RTL in which every unit, FIFO and arithmetic
+block keeps its hierarchy, run before and after each change. ``make top-units`` keeps more modules than the split of
+the second freeze, so its count of release 1.2's RTL is 47,924 against 46,588 there. Its cell count is 11% over the
+flat count, because nothing is merged or removed across the units' boundaries.
+
+Area of the top
+~~~~~~~~~~~~~~~
+
+The requirements estimate the top at 18,000 cells, and the specification's cell limit allows 1.5 times that, 27,000.
+At the second freeze the top synthesized to 44,556 cells. The breakdown below, from ``make top-units`` on that RTL,
+showed where they went. Registers counts flip-flops and enabled those that hold their value behind an enable. The
+FIFO column is the four crossing FIFOs' storage, pointers and reads, and arithmetic counts the multiplier and every
+modular adder, subtractor and reducer. Other is the rest: register hold multiplexers, operand selection, the output
+inverters of the QN-only flip-flops, control and the buffers of synthesis.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Instance
-     - Cells
-     - Cell area
-   * - Final rounds, with its own multiplier (5,383 cells)
-     - u_final
-     - 16,670
-     - 2,083 um2
-   * - Network link, with the load FIFO (5,432 cells), the result FIFO (2,748) and the round polynomial and
-       challenge FIFOs (2,815)
-     - u_link
-     - 13,617
-     - 1,755 um2
-   * - Mask unit
-     - u_mask
-     - 7,604
-     - 936 um2
-   * - Job engine, with the registers that drive the slices
-     - u_engine
-     - 4,104
-     - 522 um2
-   * - Round sum
-     - u_sum
-     - 3,703
-     - 455 um2
-   * - Register port and PLL control
-     - u_reg_if
-     - 523
-     - 73 um2
-   * - Reset controller
-     - u_reset_ctrl
-     - 79
-     - 13 um2
-   * - scu_top itself (mask store wrapper, clock mux and gates, the six macros)
+     - Cells, second freeze
+     - Registers (enabled)
+     - FIFO
+     - Arithmetic
+     - Other
+     - Cells, release 1.3
+   * - u_final
+     - 16,498
+     - 1,725 (1,086)
      -
-     - 288
-     - 36 um2
+     - 8,361
+     - 8,137
+     - 11,238
+   * - u_link
+     - 13,630
+     - 2,741 (2,665)
+     - 11,012
+     -
+     - 2,618
+     - 4,896
+   * - u_mask
+     - 7,722
+     - 951 (923)
+     -
+     - 2,408
+     - 5,314
+     - 5,513
+   * - u_engine
+     - 5,332
+     - 822 (805)
+     -
+     - 1,505
+     - 3,827
+     - 2,816
+   * - u_sum
+     - 3,838
+     - 379 (377)
+     -
+     - 1,806
+     - 2,032
+     - 2,851
+   * - u_reg_if, u_reset_ctrl and scu_top itself
+     - 904
+     - 219 (161)
+     -
+     -
+     - 904
+     - 630
    * - Total
-     -
-     - 46,588
-     - 5,873 um2
+     - 47,924
+     - 6,837 (6,017)
+     - 11,012
+     - 14,080
+     - 22,832
+     - 27,944
 
-The final-round unit, the link and the mask unit make up 81% of the top. The final-round unit has a full multiplier
-of its own, and the link's FIFOs are built from flip-flops (8 words of 128 bits for loads, 4 of 129 for results, 4 of
-96 for round polynomials and 4 of 32 for challenges).
+In the flat netlist of release 1.3 (``make top-synth``, 25,209 cells) 5,696 cells are flip-flops, 73 are clock gates,
+2,497 inverters and 1,627 buffers. The scan swap at the floorplan turns every flip-flop into an SDFHx1 of 0.3645 um2
+in place of 0.2916 um2, which adds 415 um2 (11% of the cell area), and the clock gates take 19 um2.
+
+The smallest each unit could be follows from its function:
+
+* The load FIFO's 8 words of 128 bits are set by the pointer round trip at one beat a net_clk cycle (*Clocks, resets
+  and crossings*, Load FIFO depth). Its 1,054 flip-flops are most of the 3,450 cells of the four FIFOs, out of the
+  link's 4,896.
+* The result stream carries two beats a job, and the round polynomial and challenge streams one word a round. A
+  challenge is taken only while one is owed, and the next round polynomial only follows that challenge, so each of the
+  three carries at most one word in flight, and the result FIFO's two entries hold a whole job. One entry would
+  carry the same traffic, but scu_async_fifo needs at least one address bit, and two entries cost 257 flip-flops more.
+* The final rounds need at once both pairs of every table (even and odd, 16 words of 31 bits), the differences of
+  each pair (delta, 8 words), the three operand bases and offsets, the operand registers of the multiplier and the
+  accumulators. The differences could be formed again at each use, for 248 flip-flops and four adders' selection.
+* The mask unit holds this round's and the next round's coefficients (8 words), the evaluation and Horner registers
+  and the P and T sums, all needed across a round.
+* The round sum needs one round's four partial sums of three points and the mask term (12 words). Its six adders
+  could be three, for two more steps a round.
+* The engine holds one load word for all four slices, the job's counters and the challenge.
+* No logic is duplicated across units. The mask unit's Horner steps run on the final unit's multiplier, and the four
+  modular reducers of the engine serve both load kinds.
+
+The top therefore stands at 25,209 cells, 1.4 times the estimate and within the specification's limit. What sets it
+is storage: flip-flops and their inverters are about a third of the cells, the load FIFO alone 1,054 flip-flops. The
+attempts that were measured and not kept are listed below, each on the RTL of its time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Cells (make top-synth)
+     - Why it was not kept
+   * - An AND-OR select of the final unit's operands
+     - 29,291 against 28,957
+     - More cells than the multiplexers
+   * - Flip-flops mapped with the inversion on D instead of on QN
+     - 28,956 against 28,957
+     - The inverters move to the D side, where synthesis absorbs no more of them
+   * - The slices' load ports driven straight from the engine's load word, without their own register
+     - 28,133 against 28,000
+     - The word then drives the slices and the mask unit, and its buffers cost more than the register saved
+
+The workload stays at 5,537 core cycles (FIGURE sumcheck_cycles), since no change touches the schedule. The top's
+timing on the new netlist is given in the run record of release 1.3.
 
 The first full pass called for one RTL change. The four-state simulation found the PLL enable unknown for the first
 10.7 ns of power-up, because the enable register is reset only after the register reset's synchronizer, so the enable
