@@ -202,6 +202,16 @@ cycles for 1,500 beats with seeds 1 to 3, against 2,006, 2,034 and 1,967), becau
 stalls. The engine pops table beats in every cycle and mask beats in every other cycle, never at random, so this
 cost does not arise in the design.
 
+Other FIFO depths
+~~~~~~~~~~~~~~~~~
+
+The result, round polynomial and challenge FIFOs hold 2 entries each (ADDR_WIDTH = 1 in ``scu_link_result`` and
+``scu_link_transcript``). Their streams are paced by the job, not by the pointer round trip. A job sends two result
+beats, and each round sends one round polynomial and takes one challenge. A challenge is taken only while one is
+owed, and the next round polynomial follows only from that challenge, so neither transcript FIFO ever holds more
+than one word. The result FIFO holds both beats of a job. The top testbench's workload took 5,537 core cycles with
+these depths, as it did with 4 entries each.
+
 Crossings
 ---------
 
