@@ -817,8 +817,9 @@ flat count, because nothing is merged or removed across the units' boundaries.
 Area of the top
 ~~~~~~~~~~~~~~~
 
-The requirements estimate the top at 18,000 cells, and the specification's cell limit allows 1.5 times that, 27,000.
-At the second freeze the top synthesized to 44,556 cells. The breakdown below, from ``make top-units`` on that RTL,
+The requirements estimate the top at 18,000 cells. The locked size limit is twice that (36,000 cells, of which
+sign-off's size check allows 1.5 times), and the project holds the top to 1.5 times the estimate, 27,000 cells, on
+its pending list. At the second freeze the top synthesized to 44,556 cells. The breakdown below, from ``make top-units`` on that RTL,
 showed where they went. Registers counts flip-flops and enabled those that hold their value behind an enable. The
 FIFO column is the four crossing FIFOs' storage, pointers and reads, and arithmetic counts the multiplier and every
 modular adder, subtractor and reducer. Other is the rest: register hold multiplexers, operand selection, the output
@@ -893,10 +894,10 @@ The smallest each unit could be follows from its function:
 * The load FIFO's 8 words of 128 bits are set by the pointer round trip at one beat a net_clk cycle (*Clocks, resets
   and crossings*, Load FIFO depth). Its 1,054 flip-flops are most of the 3,450 cells of the four FIFOs, out of the
   link's 4,896.
-* The result stream carries two beats a job, and the round polynomial and challenge streams one word a round. A
-  challenge is taken only while one is owed, and the next round polynomial only follows that challenge, so each of the
-  three carries at most one word in flight, and the result FIFO's two entries hold a whole job. One entry would
-  carry the same traffic, but scu_async_fifo needs at least one address bit, and two entries cost 257 flip-flops more.
+* The round polynomial and challenge streams carry one word a round. A challenge is taken only while one is owed,
+  and the next round polynomial only follows that challenge, so neither transcript FIFO holds more than one word. The
+  result stream carries two beats a job, which the result FIFO's two entries hold. One entry would carry the
+  transcript's traffic, but scu_async_fifo needs at least one address bit, and two entries cost 128 flip-flops more.
 * The final rounds need at once both pairs of every table (even and odd, 16 words of 31 bits), the differences of
   each pair (delta, 8 words), the three operand bases and offsets, the operand registers of the multiplier and the
   accumulators. The differences could be formed again at each use, for 248 flip-flops and four adders' selection.
@@ -908,7 +909,7 @@ The smallest each unit could be follows from its function:
 * No logic is duplicated across units. The mask unit's Horner steps run on the final unit's multiplier, and the four
   modular reducers of the engine serve both load kinds.
 
-The top therefore stands at 25,209 cells, 1.4 times the estimate and within the specification's limit. What sets it
+The top therefore stands at 25,209 cells, 1.4 times the estimate and within the project's 27,000. What sets it
 is storage: flip-flops and their inverters are about a third of the cells, the load FIFO alone 1,054 flip-flops. The
 attempts that were measured and not kept are listed below, each on the RTL of its time.
 

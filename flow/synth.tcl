@@ -60,6 +60,17 @@ if {[info exists ::env(CLOCK_GATE_MIN)]} {
         }
     }
     yosys cd ..
+
+    # Stop on a gate whose test enable is not test_mode
+    # A gate inside a kept module has no test_mode to take, and scan could not open it. Only the breakdown by unit,
+    # which is never laid out, may leave such gates (CLOCK_GATE_COUNT_ONLY = 1).
+    set gates [tee -q -s result.string select -list t:ICGx1_ASAP7_75t_R]
+    set opened [tee -q -s result.string select -list $design/w:test_mode %co:+\[SE\] $design/t:ICGx1_ASAP7_75t_R %i]
+    set closed [expr {[llength $gates] - [llength $opened]}]
+    puts "clock gates: [llength $gates], [llength $opened] with SE on test_mode"
+    if {$closed > 0 && !([info exists ::env(CLOCK_GATE_COUNT_ONLY)] && $::env(CLOCK_GATE_COUNT_ONLY))} {
+        error "clock gates: $closed gates have a test enable other than test_mode"
+    }
 }
 
 # Map flip-flops
