@@ -158,7 +158,7 @@ top: top-gds
 # The slice is a black box whose ports come from its RTL, so the top's netlist doesn't wait for the slice's layout.
 top-synth:
 	mkdir -p $(TOP)
-	DESIGN=scu_top OUT=$(TOP) RTL="$(TOP_SYNTH_RTL)" CLOCK_GATE_MIN=8 ABC_SOP_BALANCING=0 BLACKBOXES="$(TOP_SRAM) scu_pll scu_slice $(SLICE_SRAM)" \
+	DESIGN=scu_top OUT=$(TOP) RTL="$(TOP_SYNTH_RTL)" ABC_SOP_BALANCING=0 BLACKBOXES="$(TOP_SRAM) scu_pll scu_slice $(SLICE_SRAM)" \
 	BLACKBOX_LIBS="$(LIBERTY)/$(TOP_SRAM).lib views/scu_pll_SS.lib $(LIBERTY)/$(SLICE_SRAM).lib" \
 	$(RUN) $(TOP)/synth.stamp $(TOP_SYNTH_RTL) views/scu_pll_SS.lib flow/synth.tcl -- yosys -c flow/synth.tcl
 	grep -E "cells$$" $(TOP)/synth_stat.txt | tail -1 | awk '{print "synth: scu_top has " $$1 " cells"}'
@@ -167,7 +167,7 @@ top-synth:
 TOP_UNITS := scu_final scu_link scu_async_fifo scu_mask scu_engine scu_sum scu_reg_if scu_reset_ctrl scu_modadd scu_modsub
 top-units:
 	mkdir -p $(TOP)_units
-	DESIGN=scu_top OUT=$(TOP)_units RTL="$(TOP_SYNTH_RTL)" CLOCK_GATE_MIN=8 CLOCK_GATE_COUNT_ONLY=1 ABC_SOP_BALANCING=0 KEEP_MODULES="$(KEEP_MODULES) $(TOP_UNITS)" \
+	DESIGN=scu_top OUT=$(TOP)_units RTL="$(TOP_SYNTH_RTL)" ABC_SOP_BALANCING=0 KEEP_MODULES="$(KEEP_MODULES) $(TOP_UNITS)" \
 	BLACKBOXES="$(TOP_SRAM) scu_pll scu_slice $(SLICE_SRAM)" \
 	BLACKBOX_LIBS="$(LIBERTY)/$(TOP_SRAM).lib views/scu_pll_SS.lib $(LIBERTY)/$(SLICE_SRAM).lib" \
 	$(RUN) $(TOP)_units/synth.stamp $(TOP_SYNTH_RTL) views/scu_pll_SS.lib flow/synth.tcl -- yosys -c flow/synth.tcl

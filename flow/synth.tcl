@@ -44,34 +44,8 @@ opt -purge
 # Name registers after their signals
 yosys rename -wire {t:$_*DFF*}
 
-# Count the registers by kind before gating, for the breakdown by unit
+# Count the registers by kind, for the breakdown by unit
 tee -q -o $out/synth_registers.txt stat
-
-# Gate the clock of every register group that shares an enable
-# This takes the hold multiplexer off each register. A gate's test enable is test_mode, as on the RTL's own gates,
-# so that scan shifts every register.
-if {[info exists ::env(CLOCK_GATE_MIN)]} {
-    set rtl_gates [tee -q -s result.string select -list t:ICGx1_ASAP7_75t_R]
-    clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN)
-    yosys cd $design
-    foreach gate [tee -q -s result.string select -list t:ICGx1_ASAP7_75t_R] {
-        if {[lsearch -exact $rtl_gates $gate] < 0} {
-            yosys connect -port [lindex [split $gate /] end] SE test_mode
-        }
-    }
-    yosys cd ..
-
-    # Stop on a gate whose test enable is not test_mode
-    # A gate inside a kept module has no test_mode to take, and scan could not open it. Only the breakdown by unit,
-    # which is never laid out, may leave such gates (CLOCK_GATE_COUNT_ONLY = 1).
-    set gates [tee -q -s result.string select -list t:ICGx1_ASAP7_75t_R]
-    set opened [tee -q -s result.string select -list $design/w:test_mode %co:+\[SE\] $design/t:ICGx1_ASAP7_75t_R %i]
-    set closed [expr {[llength $gates] - [llength $opened]}]
-    puts "clock gates: [llength $gates], [llength $opened] with SE on test_mode"
-    if {$closed > 0 && !([info exists ::env(CLOCK_GATE_COUNT_ONLY)] && $::env(CLOCK_GATE_COUNT_ONLY))} {
-        error "clock gates: $closed gates have a test enable other than test_mode"
-    }
-}
 
 # Map flip-flops
 # DFFHQx4 has no scan twin, so every flop becomes a DFFHQN that the floorplan stage swaps for an SDFH.
