@@ -30,8 +30,10 @@ way.
        bank 0 over the loaded table, and the next repetition's load ORs onto folded data, so simulation goes wrong from
        round 4 and in the second repetition.
      - high
-     - Plain-overwrite models of both SRAM macros, used in every simulation of the RTL and of the netlists.
-     - +test=repetitions and +test=workload on the RTL and on both netlists
+     - Plain-overwrite models of both SRAM macros, used in every simulation of the RTL and of the netlists. Since
+       release 1.3 they also give an unknown word after every cycle without a read (X in Icarus, a seeded random word
+       in Verilator), so that no design can rely on a held output.
+     - +test=repetitions and +test=workload on the RTL and on both netlists, and tests/sram_model_test.sh
    * - R3
      - At n = 8, a mask layout that depends on n puts repetition 1 at words 16 to 31, while the reader takes
        24*q + 2*(j-1). Repetitions 1 to 4 use the wrong mask, and a repetition of 5 to 7 wraps onto repetition 0.
@@ -113,3 +115,47 @@ way.
      - reg_rst_n is an abort cause and ABORTED resets to 1, so after every reset, power-up included, the host
        withdraws a held beat and writes CLEAR before its first load.
      - +test=reset_alone (reg_rst_n alone during a load with a held beat, then CLEAR and a full job)
+
+The area recovery of release 1.3 (specification, RTL freeze) was reviewed the same way, against its RTL and against
+ordinary operation, aborts, resets, scan, the PLL's loss of lock and the budgets. No high or medium fault was
+found. The rows below keep the cases that called for a change or a test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 7 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R13
+     - Job k ends with rs_ready held low, so beat 0 is offered and beat 1 is stored. Job k+1 then fills the
+       two-entry result FIFO, and its last beat must wait for room. With four entries this state was never reached,
+       and the top testbench stalls rs within one job only.
+     - low
+     - None in the RTL: the final unit pushes a beat only while core_rs_ready is set, and DONE follows the last push.
+       The engine's BUSY and DONE in this state, and an abort while it lasts, are not simulated.
+     - tests/result_fifo_full_test.sh (the result link with its FIFO, and a copy that overwrites a full FIFO, which
+       it rejects)
+   * - R14
+     - The specification gave the top's cell limit as 27,000, where the locked limit is 36,000 with sign-off's ratio
+       of 1.5 on top. 27,000 is the project's own bar, 1.5 times the requirements' estimate.
+     - low
+     - The specification states both figures apart (RTL freeze, Area of the top).
+     - the pending list, cells_limit
+   * - R15
+     - Every change was first checked on the RTL alone, while the synthesis changes rewire registers and the adder
+       and multiplier are new structures.
+     - low
+     - The netlists are judged by sign-off's gate-level simulation, equivalence and crossings checks and by the scan
+       shift simulation of every chain in the release run. The compound adder is proved equal to the common adder and
+       subtractor, and the Booth multiplier is compared with the common multiplier on corner and random pairs.
+     - signoff gatesim, equiv, rtl, crossings; make scan-shift-top; tests/modadd_proof.sh; tests/modmul_booth_test.sh
+   * - R16
+     - One load register now serves the load ports of all four slices, on both sides of the spine, where each slice
+       had its own.
+     - low
+     - Each slice registers its load ports in every cycle, so only the wire and the port-register skew change. They
+       are held by sign-off's port and skew checks at the top.
+     - signoff slack, clocks; make flat-timing
