@@ -366,8 +366,8 @@ domain's scan flops in a serpentine through 10 um bands and splits them evenly i
 flops nearest each chain's ports at its ends. The chains are set in the Makefile (``SCAN_CHAINS="core {0 1}"`` for the
 slice and ``"core {8 9} net 10 reg 11"`` for the top). The slice's 3,959 scan flops (``make slice-floorplan``) give
 its two chains of 1,980 and 1,979 flops. The top's chain lengths follow from its own swap and are printed by ``make
-top-global-place`` as ``scan: chain N in the D domain has K flops``: 2,532 flops on each of chains 8 and 9, 1,573 on
-chain 10 and 97 on chain 11, so the cluster's twelve chains hold 22,570 flops.
+top-global-place`` as ``scan: chain N in the D domain has K flops``: 2,028 and 2,027 flops on chains 8 and 9, 1,500
+on chain 10 and 97 on chain 11 in release 1.3, so the cluster's twelve chains hold 21,488 flops.
 
 SDFH has only an inverted output, so every flop inverts the chain, and a chain with an odd number of flops returns its
 input inverted. The synchronizers' first stages and the reset controller's eight DFFASRHQNx1 cells are not on any

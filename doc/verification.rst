@@ -368,6 +368,16 @@ that a timed abort in +test=abort_timing falls after the job's first round polyn
 60 ns earlier. tests/test_model.py includes a transcript with one wrong value, which the model's verifier check
 rejects.
 
+The project's unit checks of release 1.3 each run on a bad copy as well, and fail on it as they must.
+tests/sram_model_test.sh checks that both SRAM models give an unknown word after every cycle without a read (X in
+Icarus, a seeded random word in Verilator that repeats from the seed and follows the instance name) and replace the
+word on a write. tests/modadd_proof.sh proves the compound adder equal to scu_modadd and, on the complement, to
+scu_modsub for every input, and the proof fails on a copy whose wrap select misses a + b = p. tests/modmul_booth_test.sh
+compares the Booth multiplier with scu_modmul on all pairs of eight corner values and 10 million random pairs, and
+fails on a copy whose negative digits take no complement. tests/result_fifo_full_test.sh holds rs_ready low while three
+jobs' result beats arrive, checks that the push stalls with one beat offered and two stored and that every beat
+arrives once and in order, and fails on a copy that writes into a full FIFO. CI runs all four.
+
 The round check of +test=workload failed in rounds 2 to 5 (for example round 2 in 1,312.9 core cycles against 1,792
 cycles of pairs) when the testbench, with its rates fixed at two multipliers, ran a slice built with three. The slice
 testbench's pair-rate check failed (3 and 7 cycles a pair measured, 2 and 5 expected) when a copy with the
