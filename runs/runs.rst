@@ -323,13 +323,31 @@ the tree on, hold is at FF and clocks are propagated.
      - 0
      - 0
      - 6,679
+   * - release 1.3 area recovery with 73 inferred clock gates, commit a652585 (runs/release-1.3.rst); stopped
+     - scu_top
+     - global routing (stopped before its repair)
+     - +7.3 (placement), -104.6 (clock tree), -114.4 (global route before repair)
+     - -1,383.7 (clock tree)
+     - +9.7 (clock tree, after 3,940 hold buffers)
+     -
+     -
+     - 3,663 at synthesis (25,209 cells)
+   * - release 1.3, clean checkout, top built at d7d538e (runs/release-1.3.rst)
+     - scu_top
+     - GDS; built twice with the same final DEF, netlist and SPEF
+     - +10.7 (placement), +3.8 (clock tree), -14.2 (global route), -5.1 (detailed route), +6.6 (ECO)
+     - -17.0 (global route)
+     - +7.6 (ECO)
+     - 0
+     - 0
+     - 4,477 at synthesis (33,599 cells)
 
 The records are trial_synthesis.rst, placement.rst, clock_tree.rst, routing.rst and closure.rst. The pictures scu_slice_place.png and scu_top_place.png are
 generated from the placed databases by ``openroad -python -exit scripts/layout_picture.py DATABASE PNG WIDTH`` (standard
 cells shaded by density, macros green, routing blockages hatched, signal pins red), and the report excerpts are the
 .txt files beside them.
 
-scu_slice_routed.png and scu_top_routed.png are generated from the final GDS (scu_top_routed.png and scu_cluster.png
-from release 1.2's top, in its clean checkout) by ``klayout -zz -rd gds=GDS -rd png=PNG -rd width=1000 -r
+scu_slice_routed.png and scu_top_routed.png are generated from the final GDS (scu_top_place.png, scu_top_routed.png
+and scu_cluster.png from release 1.3's top, in its clean checkout) by ``klayout -zz -rd gds=GDS -rd png=PNG -rd width=1000 -r
 scripts/gds_picture.py`` (routing layers M2 to M9), and scu_cluster.png by ``scripts/cluster_picture.py`` from the
 top's GDS, DEF and the macros' LEFs (its usage line gives the command).
