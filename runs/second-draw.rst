@@ -90,3 +90,26 @@ simulation of the original and the mutant (every output port compared at every e
 twelve bench runs and twelve more), which supports them but is not a proof. The default draw, which sign-off and a
 release use, passes at both levels with the same benches: 27 of 30 and 19 of 20 at the top, 28 of 30 and 15 of 20 at
 the slice, with coverage unchanged.
+
+Release 1.3
+-----------
+
+The top's draw was run again on release 1.3's RTL and layout, in its clean checkout:
+
+::
+
+    signoff run signoff/scu_top.toml --only drc,mutants --seed 2027 -j 4 --out build/second-draw/scu_top
+
+    FAIL  mutants      1 of 2 items passed, 1445 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+
+The draw over all modules caught 25 of 30, against 23 of 30 on release 1.2, still under its bar of 26, and the draw
+in control logic 17 of 20, as before. The RTL changes move the mutants' numbers, but the eight survivors are the
+mutants of the release 1.2 draw, at the same lines: all 6, 12, 16, 18 and 28 are 5, 11, 14, 16 and 26 of that draw,
+and control 94, 105 and 108 keep their numbers. Sign-off now proves two of the earlier survivors equivalent (all 13,
+the slice's token_last[16] in result lane 2, and all 27, bit 25 of the mask store's read data). No survivor is new,
+so no test was added, and the verdicts of the verification plan (Mutants, Second draw) stand: six are equivalent and
+two (all 16 and control 105) change only how soon CLEAR is accepted after an abort or a core reset. The lines of the
+six equivalent ones and their reasons are unchanged by this release. For all 18 (``poly_ready`` stuck at 1 in
+u_sum's push) the reason still holds with the two-entry round polynomial FIFO, since a round's polynomial is pushed
+only after the previous round's challenge has been taken, so the FIFO is never full when the sum unit pushes.
