@@ -89,12 +89,6 @@ module scu_async_fifo #(
   assign read_available = write_gray_seen != read_gray;
 
   // Words are read only after read_available, which follows from the synchronized write pointer
-  // Select the word as an AND-OR of decoded entries, which maps to fewer cells than a multiplexer tree.
-  always_comb begin
-    read_data = '0;
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      read_data = read_data | (memory[entry] & {WIDTH{read_binary[ADDR_WIDTH-1:0] == entry[ADDR_WIDTH-1:0]}});
-    end
-  end
+  assign read_data = memory[read_binary[ADDR_WIDTH-1:0]];
 
 endmodule
