@@ -9,8 +9,8 @@ job engine, the mask store, the network and register interfaces and the PLL.
 
 The ports, registers and protocols are specified in *Caserta-SCU interface*, and resets and crossings are described in
 detail in *Clocks, resets and crossings*. Every size below is derived from the kit's LEF and Liberty files and from
-the cell counts of synthesis at RTL freeze, 29,726 cells a slice and 33,599 in the top, where the requirements
-estimated 27,000 and 18,000. With four slices the cluster holds 152,503 standard cells at synthesis and 33 SRAMs,
+the cell counts of synthesis at RTL freeze, 29,726 cells a slice and 34,259 in the top, where the requirements
+estimated 27,000 and 18,000. With four slices the cluster holds 153,163 standard cells at synthesis and 33 SRAMs,
 against the requirements' estimate of about 126,000 cells. Latencies marked as estimates stay so until a run measures
 them, and figures that rest on the SRAMs' typical-only timing model are estimates in any case.
 
@@ -90,8 +90,11 @@ Lanes 0 and 1 of round j's mask beat (c_j0 and c_j1) go to word 24*q + 2*(j-1), 
 it. The layout does not depend on n, because LOAD_MASK always takes 12 beats.
 
 Both macros sit behind wrappers (scu_sram_256x128 and scu_sram_128x64) that register the read data, two edges after
-the request. Every simulation, RTL and netlist alike, uses the project's plain-overwrite models of both macros, because
-the kit's model of fakeram_256x128 ORs a write into the old word and drives X while it is not enabled.
+the request. Every simulation, RTL and netlist alike, uses the project's models of both macros (sim/), because the
+kit's model of fakeram_256x128 ORs a write into the old word. A write replaces the word, and the read data is unknown
+after every cycle without a read, a write included: X in a four-state simulator, and a random word drawn from the
+run's seed and the instance name in Verilator, so that the RTL and the netlist of one run see the same words. The
+wrappers therefore never rely on a held output.
 
 Multiplier schedule and throughput
 ----------------------------------
@@ -362,8 +365,8 @@ aspect of 1.16. These figures are derived from the floorplan script and the slic
 printed the same die on the two-multiplier slice of the fourth build (run record *Fourth build*).
 
 The spine's width is set by the PLL. The PLL is 30 um wide along its pin edge and 36 um tall, so with its 10 um halo it
-takes 50 x 56 um, and a 60 um spine leaves 5 um on either side. The top's 33,599 cells, 4,477 um2 at synthesis, fill
-24% of the 18,300 um2 of spine left by the PLL and the mask store (31% at the second freeze), so the spine is sized by
+takes 50 x 56 um, and a 60 um spine leaves 5 um on either side. The top's 34,259 cells, 4,504 um2 at synthesis, fill
+25% of the 18,300 um2 of spine left by the PLL and the mask store (31% at the second freeze), so the spine is sized by
 the PLL and its buses and not by its cells.
 
 .. list-table::
@@ -765,8 +768,8 @@ the macros. The outlines are those derived above.
      - 3,953 um2, or 4,242 um2 after the scan swap
      - 122.256 x 171.192 um die (20,930 um2), 121.392 x 170.100 um core, aspect 1.40
    * - scu_top
-     - 33,599 (44,556 at the second freeze, 49,889 at the first)
-     - 4,477 um2, the slices aside (5,675 um2 at the second freeze)
+     - 34,259 (44,556 at the second freeze, 49,889 at the first)
+     - 4,504 um2, the slices aside (5,675 um2 at the second freeze)
      - 308.880 x 357.696 um die (110,485 um2), slices 10.968 um apart, spine 60.048 um
 
 .. list-table::
@@ -797,16 +800,14 @@ the macros. The outlines are those derived above.
    * - The final, mask and sum units add on a compound adder (scu_modadd_compound)
      - Each scu_modadd formed a + b and a + b - p on two carry chains. One prefix network gives a + b and
        a + b + 1, and the carry out of the second selects. Saves 2,838 cells.
-   * - The crossing FIFOs read their words as an AND-OR of decoded entries
-     - The multiplexer trees of the FIFO reads were the larger. Saves 674 cells.
    * - The four slices share one load word, address and table register
-     - Each slice registers its load ports in every cycle and uses them only behind its own ld_valid. Saves 1,691
+     - Each slice registers its load ports in every cycle and uses them only behind its own ld_valid. Saves 1,639
        cells.
    * - The final unit's multiplier forms sixteen radix-4 Booth rows, each reduced with 2^31 = 1 (scu_modmul_booth)
-     - The 62-bit tree and adder of scu_modmul were the largest block of the top. Saves 219 cells, and 1,756 more in
+     - The 62-bit tree and adder of scu_modmul were the largest block of the top. Saves 235 cells, and 1,756 more in
        the multiplier with the next row.
    * - Top synthesis maps without ABC's SOP balancing (a flow change)
-     - The balancing keeps 62-bit adders shallow, and the top has none left. Saves 2,714 cells.
+     - The balancing keeps 62-bit adders shallow, and the top has none left. Saves 2,888 cells.
 
 The savings are those of ``make top-units``, a synthesis of the same RTL in which every unit, FIFO and arithmetic
 block keeps its hierarchy, run before and after each change in the order of the table. ``make top-units`` keeps more modules than the split of
@@ -847,21 +848,21 @@ inverters of the QN-only flip-flops, control and the buffers of synthesis.
      - 11,012
      -
      - 2,618
-     - 9,476
+     - 10,027
    * - u_mask
      - 7,722
      - 951 (923)
      -
      - 2,408
      - 5,314
-     - 6,807
+     - 6,776
    * - u_engine
      - 5,332
      - 822 (805)
      -
      - 1,505
      - 3,827
-     - 3,495
+     - 3,509
    * - u_sum
      - 3,838
      - 379 (377)
@@ -875,25 +876,25 @@ inverters of the QN-only flip-flops, control and the buffers of synthesis.
      -
      -
      - 904
-     - 871
+     - 873
    * - Total
      - 47,924
      - 6,837 (6,017)
      - 11,012
      - 14,080
      - 22,832
-     - 36,860
+     - 37,396
 
-At release 1.3 the registers are 5,735, of which 5,089 have an enable, and the FIFOs take 6,862 cells and the
-arithmetic 9,009. In the flat netlist (``make top-synth``, 33,599 cells) 5,696 cells are flip-flops, 2 are the
-units' clock gates, 2,507 inverters and 2,853 buffers. The scan swap at the floorplan turns every flip-flop into an
+At release 1.3 the registers are 5,735, of which 5,089 have an enable, and the FIFOs take 7,413 cells and the
+arithmetic 9,009. In the flat netlist (``make top-synth``, 34,259 cells) 5,696 cells are flip-flops, 2 are the
+units' clock gates, 2,621 inverters and 2,879 buffers. The scan swap at the floorplan turns every flip-flop into an
 SDFHx1 of 0.3645 um2 in place of 0.2916 um2, which adds 415 um2 (9% of the cell area).
 
 The smallest each unit could be follows from its function:
 
 * The load FIFO's 8 words of 128 bits are set by the pointer round trip at one beat a net_clk cycle (*Clocks, resets
-  and crossings*, Load FIFO depth). Its 1,054 flip-flops are most of the 6,862 cells of the four FIFOs, out of the
-  link's 9,476.
+  and crossings*, Load FIFO depth). Its 1,054 flip-flops are most of the 7,413 cells of the four FIFOs, out of the
+  link's 10,027.
 * The round polynomial and challenge streams carry one word a round. A challenge is taken only while one is owed,
   and the next round polynomial only follows that challenge, so neither transcript FIFO holds more than one word. The
   result stream carries two beats a job, which the result FIFO's two entries hold. One entry would carry the
@@ -909,10 +910,10 @@ The smallest each unit could be follows from its function:
 * No logic is duplicated across units. The mask unit's Horner steps run on the final unit's multiplier, and the four
   modular reducers of the engine serve both load kinds.
 
-The top stands at 33,599 cells, 1.9 times the estimate and over the project's 27,000. What sets it is storage:
-5,696 flip-flops, 2,507 inverters, most of them on the flip-flops' outputs (the kit's scan flip-flops have QN only),
+The top stands at 34,259 cells, 1.9 times the estimate and over the project's 27,000. What sets it is storage:
+5,696 flip-flops, 2,621 inverters, most of them on the flip-flops' outputs (the kit's scan flip-flops have QN only),
 and the hold multiplexers of the 5,089 registers with an enable. Only clock gates would remove the multiplexers, and
-gating them took 8,390 cells off in the second attempt below. Three attempts were made, each on the RTL of its time:
+gating them took 8,390 cells off in the second attempt below, on the RTL of its time. Three attempts were made, each on the RTL of its time:
 
 .. list-table::
    :header-rows: 1
@@ -921,11 +922,11 @@ gating them took 8,390 cells off in the second attempt below. Three attempts wer
      - Cells (make top-synth)
      - Result
    * - The changes in the table above
-     - 33,599
-     - Kept. The final unit (12,825 cells in the kept-hierarchy synthesis), the link (9,476) and the mask unit
-       (6,807) set the size, mostly by their registers with an enable.
-   * - The above, with synthesis gating the clock of every group of eight or more registers on one enable (73
-       gates, test enable on test_mode)
+     - 34,259
+     - Kept. The final unit (12,825 cells in the kept-hierarchy synthesis), the link (10,027) and the mask unit
+       (6,776) set the size, mostly by their registers with an enable.
+   * - The above with an AND-OR read of the FIFO words, and with synthesis gating the clock of every group of eight
+       or more registers on one enable (73 gates, test enable on test_mode)
      - 25,209
      - Not kept. The clock tree stage spread core_clk's latency from 280 to 855 ps, with two levels of gating in
        the final and mask units, inserted 3,940 hold buffers and ended at -104.6 ps of setup; global routing read
@@ -934,9 +935,12 @@ gating them took 8,390 cells off in the second attempt below. Three attempts wer
      - 28,956 against 28,957
      - Not kept. The inverters move to the D side, where synthesis absorbs no more of them.
 
-Two smaller variants were measured and dropped: an AND-OR select of the final unit's operands (29,291 cells against
-28,957) and the slices' load ports driven straight from the engine's load word (28,133 against 28,000, since the
-word then drives the slices and the mask unit and its buffers cost more than the register).
+Three smaller variants were measured and dropped. An AND-OR select of the final unit's operands gave 29,291 cells
+against 28,957. The slices' load ports driven straight from the engine's load word gave 28,133 against 28,000, since
+the word then drives the slices and the mask unit and its buffers cost more than the register. An AND-OR read of the
+crossing FIFOs' words saved 660 cells (33,599 against 34,259), but Yosys then widened the load FIFO's memory to words
+of two entries, so its flip-flops took the names of other bits (memory[0][128] and up held entry 1), and sign-off's
+comparison of the final netlist with the RTL failed on 256 registers. The FIFOs read by index, as before.
 
 The workload stays at 5,537 core cycles (FIGURE sumcheck_cycles), since no change touches the schedule. The top's
 timing on the new netlist is given in the run record of release 1.3.

@@ -102,6 +102,11 @@ The top's draw was run again on release 1.3's RTL and layout, in its clean check
 
     FAIL  mutants      1 of 2 items passed, 1445 s
           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+    PASS  drc          3 of 3 items passed, 2375 s
+          note: the deck ran on 224 of the die's 1116 windows; --seed draws others
+          note: 321473 markers lie in 18 rules that stock blocks break too, and are not judged
+
+The deck found no marker that sign-off judges in the new layout's windows of this draw.
 
 The draw over all modules caught 25 of 30, against 23 of 30 on release 1.2, still under its bar of 26, and the draw
 in control logic 17 of 20, as before. The RTL changes move the mutants' numbers, but the eight survivors are the
