@@ -759,10 +759,11 @@ in rows 14 and 105). This supports the reasons below but does not replace them.
        the mask unit reads product only at its Horner steps.
 
 On release 1.3's RTL the same draw (``signoff run signoff/scu_top.toml --only drc,mutants --seed 2027 -j 4``, run
-record *Second draw of the sampled checks*, Release 1.3) caught 25 of 30 over all modules, still under the bar of 26,
-and 17 of 20 in control logic. Its eight survivors are the mutants of the rows above at the same lines, renumbered by
-the changed RTL (all 6, 12, 16, 18 and 28 are top 5, 11, 14, 16 and 26 above, and control 94, 105 and 108 keep their
-numbers), so their verdicts stand. Sign-off proved two of the earlier survivors equivalent (top 12 and 25 above).
+record *Second draw of the sampled checks*, Release 1.3) caught 23 of 30 over all modules, under the bar of 26, and
+17 of 20 in control logic. Its ten survivors are the mutants of the rows above at the same lines, renumbered by the
+changed RTL (all 6, 12, 13, 16, 18, 27 and 28 are top 5, 11, 12, 14, 16, 25 and 26 above, and control 94, 105 and 108
+keep their numbers), so their verdicts stand. On an earlier layout of the release, whose FIFO read differed, sign-off
+proved two of them (top 12 and 25 above) equivalent.
 
 What is not covered
 -------------------

@@ -94,27 +94,30 @@ the slice, with coverage unchanged.
 Release 1.3
 -----------
 
-The top's draw was run again on release 1.3's RTL and layout, in its clean checkout:
+The top's draw was run again on release 1.3's RTL and layout (commit 803083d), in its clean checkout:
 
 ::
 
     signoff run signoff/scu_top.toml --only drc,mutants --seed 2027 -j 4 --out build/second-draw/scu_top
 
-    FAIL  mutants      1 of 2 items passed, 1445 s
-          fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
-    PASS  drc          3 of 3 items passed, 2375 s
+    FAIL  mutants      1 of 2 items passed, 1414 s
+          fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+    PASS  drc          3 of 3 items passed, 2487 s
           note: the deck ran on 224 of the die's 1116 windows; --seed draws others
-          note: 321473 markers lie in 18 rules that stock blocks break too, and are not judged
+          note: 321625 markers lie in 18 rules that stock blocks break too, and are not judged
 
-The deck found no marker that sign-off judges in the new layout's windows of this draw.
+The deck found no marker that sign-off judges in the new layout's windows.
 
-The draw over all modules caught 25 of 30, against 23 of 30 on release 1.2, still under its bar of 26, and the draw
-in control logic 17 of 20, as before. The RTL changes move the mutants' numbers, but the eight survivors are the
-mutants of the release 1.2 draw, at the same lines: all 6, 12, 16, 18 and 28 are 5, 11, 14, 16 and 26 of that draw,
-and control 94, 105 and 108 keep their numbers. Sign-off now proves two of the earlier survivors equivalent (all 13,
-the slice's token_last[16] in result lane 2, and all 27, bit 25 of the mask store's read data). No survivor is new,
-so no test was added, and the verdicts of the verification plan (Mutants, Second draw) stand: six are equivalent and
-two (all 16 and control 105) change only how soon CLEAR is accepted after an abort or a core reset. The lines of the
-six equivalent ones and their reasons are unchanged by this release. For all 18 (``poly_ready`` stuck at 1 in
-u_sum's push) the reason still holds with the two-entry round polynomial FIFO, since a round's polynomial is pushed
-only after the previous round's challenge has been taken, so the FIFO is never full when the sum unit pushes.
+The draw over all modules caught 23 of 30, as on release 1.2, under its bar of 26, and the draw in control logic 17
+of 20, as before. The RTL changes move the mutants' numbers, but the ten survivors are the mutants of the release 1.2
+draw, at the same lines: all 6, 12, 13, 16, 18, 27 and 28 are 5, 11, 12, 14, 16, 25 and 26 of that draw, and control
+94, 105 and 108 keep their numbers. No survivor is new, so no test was added, and the verdicts of the verification
+plan (Mutants, Second draw) stand: eight are equivalent and two (all 16 and control 105) change only how soon CLEAR
+is accepted after an abort or a core reset. The lines of the eight equivalent ones and their reasons are unchanged by
+this release. For all 18 (``poly_ready`` stuck at 1 in u_sum's push) the reason still holds with the two-entry round
+polynomial FIFO, since a round's polynomial is pushed only after the previous round's challenge has been taken, so the
+FIFO is never full when the sum unit pushes.
+
+The same draw on the first layout of this release (commit d7d538e, whose FIFOs read their words as an AND-OR of
+decoded entries) read ``25 of 30 caught (2 others proved equivalent)``: sign-off proved all 13 and 27 equivalent
+there, and left them undecided on the release RTL. Its DRC passed on 224 of 1,116 windows with no judged marker.
