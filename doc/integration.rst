@@ -709,10 +709,12 @@ PLL alone) and checks that each PLL pin carries a clock, ends at a check or is n
 Status
 ------
 
-Release 1.2 is signed off: in its run from a clean checkout (the run record *Release 1.2*) both levels read SIGNOFF
-PASS, with and without the release bars, and every project check passed, flat timing across both levels included
-(func SS setup +2.2 ps, hold +2.2 ps at FF in func and shift, and every clock gate's enable timed in shift). The views
-that ``make handoff`` builds from that release are the ones described here, and every port of their timing models
-passed the comparison with flat timing. The top's layout differs from release 1.1's from its clock tree stage on (the
-run record *Release 1.2*, Layouts), so use release 1.2's views with release 1.2's GDS, netlist and SPEF only.
+Release 1.3 is described here: its slice is release 1.2's, and its top is rebuilt from a smaller netlist in the same
+outline, floorplan, pins and supply grid (the run record *Release 1.3*). It is signed off: in its run from a clean checkout both levels read SIGNOFF PASS, with and
+without the release bars, every project check passed, flat timing across both levels included (func SS setup
++2.2 ps, hold +2.2 ps at FF in func and shift), and every port of the timing models passed the comparison with flat
+timing. The views that ``make
+handoff`` builds from release 1.3 belong with release 1.3's GDS, netlist and SPEF only, since the top's cells and
+wiring differ from release 1.2's. The slice was rebuilt from the same inputs and gives release 1.2's sign-off
+figures.
 ``signoff/pending`` lists the project's own open items with their figures.

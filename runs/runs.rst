@@ -334,13 +334,31 @@ the tree on, hold is at FF and clocks are propagated.
      - 3,663 at synthesis (25,209 cells)
    * - release 1.3, clean checkout, top built at d7d538e (runs/release-1.3.rst)
      - scu_top
-     - GDS; built twice with the same final DEF, netlist and SPEF
+     - sign-off FAIL (rtl: the widened load FIFO's names); built twice with the same final DEF, netlist and SPEF
      - +10.7 (placement), +3.8 (clock tree), -14.2 (global route), -5.1 (detailed route), +6.6 (ECO)
      - -17.0 (global route)
      - +7.6 (ECO)
      - 0
      - 0
      - 4,477 at synthesis (33,599 cells)
+   * - release 1.3, clean checkout, top built at 803083d (runs/release-1.3.rst)
+     - scu_top
+     - sign-off (PASS), --release (PASS); project checks pass; built twice with the same final DEF, netlist and SPEF
+     - +17.8 (placement), -6.6 (clock tree), -10.6 (global route), -5.3 (detailed route), +3.8 (ECO and sign-off)
+     - -20.4 (global route)
+     - +9.7 (ECO and sign-off)
+     - 0
+     - 0
+     - 5,338.9 (34,259 cells at synthesis)
+   * - release 1.3, clean checkout (runs/release-1.3.rst)
+     - scu_slice
+     - sign-off (PASS), --release (PASS); the layout of release 1.2's inputs
+     - -1.1 (global route), +2.2 (ECO and sign-off)
+     - -1.1 (global route)
+     - +2.1
+     - 0
+     - 0
+     - 4,697
 
 The records are trial_synthesis.rst, placement.rst, clock_tree.rst, routing.rst and closure.rst. The pictures scu_slice_place.png and scu_top_place.png are
 generated from the placed databases by ``openroad -python -exit scripts/layout_picture.py DATABASE PNG WIDTH`` (standard

@@ -9,54 +9,48 @@ and the PLL.
 
 ![The routed cluster: the four slices, the spine with the mask SRAM and the PLL with its 10 um halo, the top's own M7 wiring (supply straps and signals) in red, and the four M7 bands that the chip network keeps, hatched in blue](runs/scu_cluster.png)
 
-**Release 1.2** is commit b5184b2, and it is **signed off**. `runs/release-1.2.rst` records its `make signoff` from
+**Release 1.3** is commit 4a5be42, and it is **signed off**. `runs/release-1.3.rst` records its `make signoff` from
 a clean checkout: both levels read **SIGNOFF PASS** (scu_slice 28 checks, scu_top 30), every project check passed,
 flat timing across both levels included, and `signoff run --release` read SIGNOFF PASS at both levels in the same
-checkout. `make handoff`, `make handoff-compare` and `make handoff-shift` built and judged every view there. Release
-1.1 (commit 9886e1f, `runs/release-1.1.rst`) was signed off as well; release 1.0 was not.
+checkout. `make handoff` and `make handoff-compare` built and judged every view there. Releases 1.2
+(commit b5184b2, `runs/release-1.2.rst`) and 1.1 (commit 9886e1f) were signed off; release 1.0 was not.
 
-Release 1.2 has release 1.1's RTL and flow. It adds three things. The flat timing check times scan shift through the
-clock gates as sign-off does, and fails on any unconstrained endpoint that it does not list with a reason. The
-hand-off timing models of both levels are a late and an early library for each corner, measured from each level's
-own derated timing in every point of their tables, and `make handoff-compare` checks every port of each interface
-against flat timing at SS and FF, setup and hold. The slice testbench checks the slice's outputs in every cycle. A
-second draw of sign-off's sampled DRC windows and mutants (`runs/second-draw.rst`) found no DRC marker and is listed
-under Open items for its mutants.
-
-What repeats has been shown by four builds of release 1.1's flow: the build folder's, the clean checkouts of releases
-1.1 and 1.2 on this machine, and one on another machine of the same kind, known by its figures. The slice gave the
-same result in all four, and its final files in release 1.2 are release 1.1's byte for byte. The top's stages gave
-the same results up to placement. Its clock tree stage gave one of two results: its last step, optimize_mirroring,
-mirrored two cells the other way in the clean checkout of release 1.2 and on the other machine. Global routing,
-run again on release 1.1's clock tree, repeated it exactly. The top's figures below are therefore release 1.2's
-(`runs/release-1.2.rst`, Layouts). The RTL is frozen (see the specification, section RTL freeze).
+Release 1.3 keeps release 1.2's slice and recovers area at the top. Its result, round polynomial and challenge FIFOs
+hold two entries, its final, mask and sum units add on a compound modular adder, one load register serves the four
+slices, the final unit's multiplier forms radix-4 Booth rows reduced as they are formed, and the top maps without
+ABC's SOP balancing. `make top-synth` falls from 44,556 to
+34,259 cells, still over the 27,000 (1.5 times the requirements' 18,000) that the project holds the top to. Clock
+gates inferred by synthesis took it to 25,209 cells, but the flow's clock tree could not balance their 73 branches,
+so they are not used (the specification, RTL freeze). The SRAM models give an unknown word after every cycle without
+a read. The top's clock tree stage mirrors cells in an order fixed by name in place of the tool's optimize_mirroring,
+and two builds of the top from the same inputs gave the same final DEF, netlist and SPEF.
 
 ## Targets and results
 
-The figures come from the clean checkout of release 1.2 (`runs/release-1.2.rst`): `signoff run` at both levels in
-its `make signoff`, and the project's checks that followed. The slice is that of release 1.1, byte for byte, and
-gives release 1.1's figures.
+The figures come from the clean checkout of release 1.3 (`runs/release-1.3.rst`): `signoff run` at both levels in
+its `make signoff`, and the project's checks that followed. The slice is built from release 1.2's inputs and gives
+release 1.2's figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.125 GHz (888.9 ps) at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | slice +2.2 ps; top +8.7 ps in func | signoff slack |
-| Hold | at FF, 8 ps uncertainty | slice +2.1 ps; top +7.6 ps in func and in shift | signoff slack |
+| Core clock | 1.125 GHz (888.9 ps) at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | slice +2.2 ps; top +3.8 ps in func | signoff slack |
+| Hold | at FF, 8 ps uncertainty | slice +2.1 ps; top +9.7 ps in func and in shift | signoff slack |
 | Network and register clocks | 1.0 GHz and 250 MHz, asynchronous to the core | every crossing listed and passing; each bounded by set_max_delay with set_false_path -hold | signoff crossings, constrained |
 | Port budgets | streams 400 ps, transcript 500 ps, register port 2 ns; slice ports 480 ps | in the SDC of each level and mode and held by sign-off; port-register skew within limits at both levels | signoff sdc, clocks |
-| Modes | functional; scan shift at 100 MHz with the PLL bypassed; full scan and clock gating | both modes timed at SS, TT and FF; all 12 chains (22,570 flops) shift through the final netlists | signoff, `make scan-shift-slice`, `scan-shift-top` |
-| Flat timing | both levels together | func SS setup +2.2 ps, hold +23.8 ps; hold at FF +2.2 ps in func and in shift; shift SS setup +5,442.5 ps, hold +23.8 ps; in shift every clock gate's enable and all 16,260 registers behind the gates are timed, and only the four listed synchronizer inputs are unconstrained | `make flat-timing` |
+| Modes | functional; scan shift at 100 MHz with the PLL bypassed; full scan and clock gating | both modes timed at SS, TT and FF; all 12 chains (21,488 flops) shift through the final netlists | signoff, `make scan-shift-slice`, `scan-shift-top` |
+| Flat timing | both levels together | func SS setup +2.2 ps, hold +25.5 ps; hold at FF +2.2 ps in func and in shift; shift SS setup +5,422.5 ps, hold +25.5 ps; in shift every clock gate's enable and all 16,098 registers behind the gates are timed, and only the four listed synchronizer inputs are unconstrained | `make flat-timing` |
 | DRC, LVS, routing | kit deck; every net routed, no open or short | pass at both levels | signoff drc, lvs, routing |
 | Slice utilization | 52% | 51.2% of the area beside the SRAMs with taps | `make check-outline-slice` |
 | Slice aspect | 1:1 to 1:1.5 | 122.3 x 171.2 um, 1:1.40 | `make check-outline-slice` |
 | Die area (locked) | slice at most 21,000 um2, cluster at most 112,000 um2 | slice 20,929 um2, cluster 110,485 um2 (308.9 x 357.7 um) | signoff goals, floorplan logs |
 | Channels between slices | at most 12 um | 10.968 um | `make check-outline-top` |
-| SLVT | at most 32% of cells | slice 11.1%; top 10.7% | `make check-vt-slice`, `check-vt-top` |
-| Static IR drop | VDD and VSS 3% in all (slice 1%, top 2% from the bumps), VDDPLL 2% | slice 0.57%; top VDD 1.74% and VSS 1.64% from the bump pads; VDDPLL 0.40% (sign-off), 0.389% (`make check-ir-pll`) | signoff ir |
+| SLVT | at most 32% of cells | slice 11.1%; top 14.1% | `make check-vt-slice`, `check-vt-top` |
+| Static IR drop | VDD and VSS 3% in all (slice 1%, top 2% from the bumps), VDDPLL 2% | slice 0.57%; top VDD 1.76% and VSS 1.65% from the bump pads; VDDPLL 0.40% (sign-off), 0.389% (`make check-ir-pll`) | signoff ir |
 | PLL | no cell in the halo, no M1 to M5 over it, VDDPLL alone, every pin timed | no cell in the halo, no M1 to M5 shape over it, VDDPLL on the PLL alone, every pin timed or under a commented exception in both modes | `make check-pll` |
 | Throughput | FIGURE sumcheck_cycles at most 5,750 core cycles | 5,537 | signoff bench |
 | Function | bench, coverage, mutants | pass at both levels; a second draw of mutants misses the top's bar (see Open items) | signoff bench, coverage, mutants |
-| Cells | slice 27,000, top 18,000 (estimates) | slice 29,726, top 44,556 at synthesis (open against the estimates) | `make slice-synth`, `top-synth` |
-| Power | SRAMs 3 mW each, PLL 6 mW | slice 50.40 mW, top 225.1 mW with the four slices, at TT on the workload | signoff power |
+| Cells | slice 27,000, top 18,000 (estimates); the project holds each to 1.5 times | slice 29,726, top 34,259 at synthesis (open against the estimates, and the top over its 27,000); cluster 171,672 placed against about 126,000 | `make slice-synth`, `top-synth`, signoff placement |
+| Power | SRAMs 3 mW each, PLL 6 mW | slice 50.76 mW, top 224.4 mW with the four slices (21.4 mW without them), at TT on the workload | signoff power |
 
 ## Tools
 
@@ -67,10 +61,12 @@ the kit is copied into the repository.
 
 ## Using the repository
 
-The test command is `bash .ci/run`. It runs the reference model's tests, the function checks of both levels
+The test command is `bash .ci/run`. It runs the reference model's tests, the unit checks of the SRAM models, the
+compound adder, the Booth multiplier and the result FIFO (each also on a bad copy, which it must reject), the function
+checks of both levels
 (`signoff run --only lock,design,bench,coverage,mutants`), the slice flow through global placement with its floorplan,
 scan, constraint and supply checks, the floorplan check against a bad floorplan and `signoff run --early` at both
-levels, and ends with a `ci: N passed, N failed` line. It takes about 10 minutes.
+levels, and ends with a `ci: N passed, N failed` line. It takes about 10 to 15 minutes.
 
 Everything else is built by make from a clean checkout. `build/` holds every result, and you can make it a link to a
 folder outside the checkout. A stage runs again when the content of one of its inputs changes, so a fresh checkout
@@ -78,14 +74,15 @@ with a kept `build/` repeats nothing.
 
 | Command | What it does | Wall time |
 |---|---|---|
-| `make slice`, `make slice-views` | the slice from synthesis to GDS, then its abstract and its timing models at SS, TT and FF, each corner in a session of its own | about 40 min |
-| `make top` | the top from synthesis to GDS, on the slice's views | 50 to 75 min |
-| `make signoff` | both levels to GDS, `signoff run` on each, then `make project-checks`; all three run even when one fails, and the target fails if any did | about 3 h 55 min (release 1.2: 2 h 8 min of layout and 1 h 47 min of checks, with other runs on the same cores) |
+| `make slice`, `make slice-views` | the slice from synthesis to GDS, then its abstract and its timing models at SS, TT and FF, each corner in a session of its own | about 31 min (release 1.3) |
+| `make top` | the top from synthesis to GDS, on the slice's views | about 43 min (release 1.3) |
+| `make signoff` | both levels to GDS, `signoff run` on each, then `make project-checks`; all three run even when one fails, and the target fails if any did | about 2 h 40 min (release 1.3: 1 h 14 min of layout and 1 h 23 min of checks, with other runs on the same cores) |
 | `make project-checks` | the project's own checks on the final layouts: layout rules, bump sources, flat timing, scan shift and four-state. Its bump-source check depends on the top's power grid, so a stale stage of either level is built first: run it on a finished build | about 15 min |
-| `make handoff` | the hand-off views of both levels into `build/handoff/` (GDS, abstract LEF, a late and an early Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode) | 641 s (release 1.2) |
-| `make handoff-compare` | each level's timing models against flat timing at every port of each interface, setup and hold, at SS and FF; fails on optimism or on pessimism beyond 2 ps | 430 s (release 1.2) |
+| `make handoff` | the hand-off views of both levels into `build/handoff/` (GDS, abstract LEF, a late and an early Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode) | 576 s (release 1.3) |
+| `make handoff-compare` | each level's timing models against flat timing at every port of each interface, setup and hold, at SS and FF; fails on optimism or on pessimism beyond 2 ps | 416 s (release 1.3) |
 | `make handoff-shift` | scan shift timed flat at SS and FF from the delivered netlists, SPEF and shift SDC | 213 s (release 1.2) |
 | `make bump-sources` | the bump source points of the top's IR drop (each 16 um pad as 1.6 um squares over the M9 straps under it), which `signoff/scu_top.toml` holds | |
+| `make top-units` | the top's cells by unit and kind, from a synthesis that keeps every unit, FIFO and arithmetic block as a module (`build/scu_top_units/units.txt`) | about 1 min |
 | `make slice-check`, `make top-check` | floorplan, scan and constraint checks of a placed level | |
 | `make test-layout-checks`, `test-flat-timing`, `test-scan-shift`, `test-four-state`, `test-handoff` | each of the project's checks against its bad inputs | |
 | `python3 tests/gen_cases.py` | the testbench's cases from the reference model | |
@@ -98,8 +95,8 @@ routes only the nets whose pins changed. It writes `final.odb`, `final.def`, `fi
 `build/<level>/`, and `make <level>-gds` writes `final.gds`.
 
 The slice's stages run on six threads and the top's on nine (`THREADS`, `TOP_THREADS`); sign-off runs with `-j 4`.
-Keep them as they are to repeat a run, since the router's and the repair's results depend on the thread count. Even
-so, the top's clock tree stage does not always repeat (see Open items). The
+Keep them as they are to repeat a run, since the router's and the repair's results depend on the thread count. With
+them, two builds of the top gave the same final files (`runs/release-1.3.rst`, Layouts). The
 wall times above are from this machine's 15 cores with another build of the project running alongside. Global
 routing runs a second time, with design repair on placement parasitics, when OpenROAD's incremental routing stops
 with GRT-0183 (`scripts/global_route.sh`); the stage's log then holds both tries.
@@ -119,21 +116,30 @@ with GRT-0183 (`scripts/global_route.sh`); the stage's log then holds both tries
 
 The project's own rows in `signoff/pending` give each item's figure, and `runs/closure.rst` records the runs behind it.
 
-- Sign-off has no open item: both levels pass on release 1.2 (`runs/release-1.2.rst`).
-- Cell counts are over the requirements' estimates: 29,726 a slice (27,000 planned) and 44,556 at the top (18,000
-  planned). The locked size limits are twice the estimates, so sign-off's size check does not show this.
+- Sign-off has no open item: both levels pass on release 1.3 (`runs/release-1.3.rst`).
+- Cell counts are over the requirements' estimates: 29,726 a slice (27,000 planned) and 34,259 at the top (18,000
+  planned), which is over the 27,000 (1.5 times) that the project holds the top to. Three attempts are recorded in the
+  specification (RTL freeze, Area of the top). Clock gates inferred by synthesis gave 25,209 cells, but the flow's
+  clock tree builder could not balance their 73 branches (575 ps of skew, -104.6 ps of setup after the tree), so they
+  are not used. The locked size limits are twice the estimates, so sign-off's size check does not show this. The
+  cluster places 171,672 cells against the requirements' about 126,000.
 - A second draw of sign-off's mutants (`--seed 2027`, `runs/second-draw.rst`) catches 23 of 30 mutants over all
-  modules at the top, under the bar of 26. Of its ten survivors, eight are equivalent by the reasons in the
-  verification plan (Mutants, Second draw), which rest on reading the RTL and on lock-step simulation, since
-  sign-off's own proofs decided none of them. Two (top 14 and 105) only change how soon CLEAR is accepted after an
-  abort or a core reset, which the specification leaves open, and no test can show the synchronizer skew that they
-  guard against. The default draw, which sign-off uses, passes at both levels.
-- The SRAM models hold their output between reads, where the kit's model drives X while the macro is not enabled,
-  so a mutant that relies on the hold (slice 108 of the second draw) survives every test.
-- The top's clock tree stage does not repeat from run to run: its last step, optimize_mirroring, mirrored two cells
-  the other way in the clean checkout of release 1.2, so the top's layout and figures differ from release 1.1 from
-  that stage on (`runs/release-1.2.rst`, Layouts). The slice repeated in every build. A fix changes the top's layout
-  and waits for a release that rebuilds it.
+  modules at the top on release 1.3, as on release 1.2, under the bar of 26. Its ten survivors are those of release
+  1.2's draw at the same lines. Eight are equivalent by the reasons in the verification plan (Mutants, Second draw),
+  which rest on reading the RTL and on lock-step simulation, since sign-off's own proofs decided none of them on the
+  release RTL. Two only change how soon CLEAR is accepted after an abort or a core reset, which the specification
+  leaves open, and no test can show the synchronizer skew that they guard against. The default draw, which sign-off
+  uses, passes at both levels.
+- The SRAM models give an unknown word after every cycle without a read (X in Icarus, a seeded random word in
+  Verilator). They depart from the kit's model in two ways, which their headers give: a write replaces the word,
+  where the kit's model ORs it in, and the word read after a write is unknown, where the kit's model gives the old
+  word.
+- The cause of release 1.2's two clock tree results was not found. The tool's optimize_mirroring gave one result in
+  six runs on release 1.2's database and in six on release 1.3's, with and without address randomization. The top's
+  flow no longer calls it: `flow/top_cts.tcl` mirrors cells in an order fixed by net and cell name, and two builds of
+  the top gave the same final files (`runs/release-1.3.rst`, Layouts).
+- The top's result FIFO holds two beats. A job whose results wait while the next job finishes is tested at the result
+  link (`tests/result_fifo_full_test.sh`), not in the top testbench, and an abort in that state is not simulated.
 - The slices' views, which the top is built with, give each input's constraints from the slice's derated timing
   against the pin's slew, but still read a few ps better than flat timing (on the sixth build's top, -6.2 ps against
   -11.0 ps at u_slice0/scan_in[1]), so the top's flow keeps 15 ps of setup in hand on its core scan inputs; flat
