@@ -36,10 +36,12 @@ Each change was synthesized before and after, flat (``make top-synth``) and with
      - 34,259
      - 37,396
 
-The top bench passed 17 of 17 on the RTL after each change, and the workload took 5,537 core cycles each time.
+The top bench passed 17 of 17, with the workload at 5,537 core cycles, on the RTL with the FIFO, adder and FIFO-read
+changes together, again after the shared load register and after the Booth multiplier, and on the release RTL in
+sign-off. It was not run after each of the first three changes alone.
 
-The changes were first made with an AND-OR read of the crossing FIFOs' words as well, and with synthesis inferring a clock gate for every group of eight or more registers
-on one enable (73 gates, each with its test enable on test_mode), for 25,209 cells. That netlist was placed at
+The changes were first made with an AND-OR read of the crossing FIFOs' words as well, and with synthesis inferring a
+clock gate for every group of eight or more registers on one enable (73 gates, each with its test enable on test_mode), for 25,209 cells. That netlist was placed at
 +7.3 ps, but the clock tree stage (``runs/scu_top_gated_cts.txt``) could not balance it::
 
     280.1   855.4 latency
@@ -100,7 +102,8 @@ margin, as in earlier builds, and the ECO closed them.
 
 Both pairs repeated. In each, the two builds wrote the same final.def and final.v, byte for byte (53,520,559 and
 4,685,976 bytes for the release), and final.spef files that differ only in their ``*DATE`` line. Their cts.odb files
-were equal as well, and their GDS files differ only in the header's time stamp.
+were equal as well. Their GDS files have the same size, and the release pair's differ in 916 bytes, which were not
+traced to the writer's time stamps.
 
 The clock tree stage no longer calls the tool's optimize_mirroring. ``flow/top_cts.tcl`` defines a pass of that name
 that takes the nets by box size, largest first, with ties broken by net name, lists the cells with a pin on a box edge
