@@ -81,10 +81,11 @@ slice-pdn: slice-floorplan
 	$(SLICE_ENV) $(RUN) $(SLICE)/pdn.stamp $(SLICE)/floorplan.odb $(LIBRARIES) flow/slice_pdn.tcl -- $(OPENROAD) flow/slice_pdn.tcl
 
 slice-global-place: slice-pdn
-	$(SLICE_ENV) PLACE_DENSITY=0.62 SCAN_CHAINS="core {0 1}" \
-	$(RUN) $(SLICE)/global_place.stamp $(SLICE)/pdn.odb $(LIBRARIES) flow/scan.tcl flow/global_place.tcl constraints/scu_slice.sdc -- \
+	$(SLICE_ENV) PLACE_DENSITY=0.62 SCAN_CHAINS="core {0 1}" SPARE_PITCH=13 SPARE_HALO=4 \
+	$(RUN) $(SLICE)/global_place.stamp $(SLICE)/pdn.odb $(LIBRARIES) flow/scan.tcl flow/global_place.tcl flow/spares.tcl \
+	    constraints/scu_slice.sdc -- \
 	    $(OPENROAD) flow/global_place.tcl
-	grep "^scan:" $(SLICE)/global_place.log
+	grep "^scan:\|^spares:" $(SLICE)/global_place.log
 
 slice-place: slice-global-place
 	$(SLICE_ENV) $(RUN) $(SLICE)/place.stamp $(SLICE)/global_place.odb $(LIBRARIES) flow/place.tcl constraints/scu_slice.sdc -- \
@@ -185,10 +186,11 @@ top-pdn: top-floorplan
 	$(TOP_ENV) $(RUN) $(TOP)/pdn.stamp $(TOP)/floorplan.odb $(LIBRARIES) flow/top_pdn.tcl -- $(OPENROAD_TOP) flow/top_pdn.tcl
 
 top-global-place: top-pdn
-	$(TOP_ENV) PLACE_DENSITY=0.60 SCAN_CHAINS="core {8 9} net 10 reg 11" \
-	$(RUN) $(TOP)/global_place.stamp $(TOP)/pdn.odb $(SLICE_VIEWS) $(LIBRARIES) flow/scan.tcl flow/global_place.tcl constraints/scu_top.sdc -- \
+	$(TOP_ENV) PLACE_DENSITY=0.60 SCAN_CHAINS="core {8 9} net 10 reg 11" SPARE_PITCH=20 SPARE_HALO=4 \
+	$(RUN) $(TOP)/global_place.stamp $(TOP)/pdn.odb $(SLICE_VIEWS) $(LIBRARIES) flow/scan.tcl flow/global_place.tcl flow/spares.tcl \
+	    constraints/scu_top.sdc -- \
 	    $(OPENROAD_TOP) flow/global_place.tcl
-	grep "^scan:" $(TOP)/global_place.log
+	grep "^scan:\|^spares:" $(TOP)/global_place.log
 
 top-place: top-global-place
 	$(TOP_ENV) $(RUN) $(TOP)/place.stamp $(TOP)/global_place.odb $(SLICE_VIEWS) $(LIBRARIES) flow/place.tcl constraints/scu_top.sdc -- \

@@ -48,6 +48,7 @@
       "rtl/top/scu_link_transcript.sv",
       "rtl/top/scu_mask.sv",
       "rtl/top/scu_reg_if.sv",
+      "rtl/top/scu_revision_bit.sv",
       "rtl/top/scu_reset_ctrl.sv",
       "rtl/top/scu_sum.sv",
       "rtl/top/scu_top.sv",

@@ -33,6 +33,7 @@
     "rtl/top/scu_modmul_booth.sv",
     "rtl/top/scu_pll.sv",
     "rtl/top/scu_reg_if.sv",
+    "rtl/top/scu_revision_bit.sv",
     "rtl/top/scu_reset_ctrl.sv",
     "rtl/top/scu_sum.sv",
     "rtl/top/scu_top.sv"

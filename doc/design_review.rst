@@ -159,3 +159,65 @@ found. The rows below keep the cases that called for a change or a test.
      - Each slice registers its load ports in every cycle, so only the wire and the port-register skew change. They
        are held by sign-off's port and skew checks at the top.
      - signoff slack, clocks; make flat-timing
+
+The spare cells, the version field and revision B were reviewed the same way before revision B was built. The cases
+tried without a fault were spares through every flow step (all 416 spares of the slice kept, unresized and dont_touch
+through placement, the clock tree with 1,166 hold buffers and global routing), the gate list of revision B (every input
+combination against the RTL's next state), a PLL_CTRL write that clears EN or changes FBDIV, reg_rst_n with either
+synchronizer resolving first, a loss of lock in the cycle of a write that drops EN_ACTIVE, CLEAR while ABORTED is set,
+hold on wire-only links between reg_clk flip-flops (12.4 to 18.3 ps at FF), and the 1% amount at both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 7 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - Every new connection to a pin needs a VIA12, whose landing pad is an M1 shape, so an ECO that connects the
+       open output of a spare gate cannot leave M1 exactly as it was.
+     - high
+     - M1 changes only by the VIA12 landing pads at the pins that the ECO connects, and no M1 wire is drawn. The
+       ECO's check holds every other M1 shape, and the run record gives the pads.
+     - scripts/eco_compare.py in make revb-route, and signoff frozen at scu_top_revb
+   * - S2
+     - Every reg_clk leaf net uses M5 to M7, and the ``reg_rdata[20]`` port pin lies on M5 with a VIA45, so those
+       nets cannot be routed again on V1 to M4.
+     - high
+     - Those nets keep their base wiring. The tie cell's branch of the port net is cut back on M4 and below, and new
+       pins join the old wiring through new branches on M2 to M4.
+     - make revb-route (scripts/eco_compare.py), signoff frozen at scu_top_revb
+   * - S3
+     - The locked top testbench expects ID 0x5343_5501 and rejects STATUS bit 20, and it forces a loss of lock while
+       EN_ACTIVE is high, which sets LOCK_LOST in revision B.
+     - high
+     - Revision B's testbench is a patched copy that expects 0x5343_5502, defines bit 20 and models LOCK_LOST. The
+       locked testbench runs unchanged on the base.
+     - signoff bench at scu_top_revb, and at scu_top on the base
+   * - S4
+     - ``reg_rdata[6]`` now comes from a revision cell through its read data register, so it is no longer a constant
+       output, and an allowance that matches no finding fails the structure check.
+     - high
+     - ``reg_rdata[6]`` is dropped from the constant outputs of both configurations.
+     - signoff structure at scu_top and scu_top_revb
+   * - S5
+     - At a 20 um pitch the grid's first three rows fall in the PLL's halo, so the nearest groups lay 65 to 70 um
+       from the register port's registers in the rows south of the halo, and every ECO net took the side channels.
+     - medium
+     - The grid starts at the core's second row, which puts groups in the rows beside the register port.
+     - make top-check (check spares) and the ECO's report of the spares it takes
+   * - S6
+     - After a write that clears EN without changing FBDIV, EN_ACTIVE stays low only until the next PLL_CTRL write
+       is taken, 6 cycles at the earliest, not 8.
+     - low
+     - The specification gives both cases. The fall is still seen while EN_ACTIVE is low.
+     - revision B testbench (PLL_CTRL writes that drop EN)
+   * - S7
+     - The plan's group count, naming example, box width and net count did not match the design (44 groups at the
+       top, 28 new and 17 source nets).
+     - low
+     - The figures are taken from the runs.
+     - the global placement log (spares:) and the ECO log (nets change connections)

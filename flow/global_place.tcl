@@ -15,6 +15,11 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_
 
 # Stitch the scan chains by location
 stitch_scan_chains $::env(SCAN_CHAINS)
+
+# Place the spare groups and set the revision cells side by side
+source flow/spares.tcl
+place_spares $::env(SPARE_PITCH) $::env(SPARE_HALO)
+place_revision_cells
 global_connect
 
 write_db $out/global_place.odb

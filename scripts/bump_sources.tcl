@@ -1,6 +1,6 @@
 # Bump source points for sign-off's IR drop
 # Usage: openroad -exit scripts/bump_sources.tcl with ODB (a top database after the power grid) and TOML (the file to write)
-# Writes the [power] sources of signoff/scu_top.toml: VDD and VSS bumps on a 50 um grid for each rail, the VSS grid
+# Writes the [power] sources of signoff/scu_top.common.toml: VDD and VSS bumps on a 50 um grid for each rail, the VSS grid
 # offset by half a pitch in both directions, and VDDPLL's two bumps at the ends of its strap group. Each 16 um pad
 # feeds the net's M9 straps under it along its whole width: ten points 1.6 um apart on each strap, whose 1.6 um
 # source squares tile the 16 um that the pad covers.

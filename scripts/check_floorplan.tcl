@@ -195,9 +195,63 @@ foreach index $scan_indices {
     }
     puts "  chain $index: $length flops in the [join $domains {, }] domain"
 }
-set scan_flops [llength [lmap inst [$block getInsts] {expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]}}]]
-set missing [expr {$scan_flops - [llength [lsort -unique $chained]]}]
-verdict scan [expr {$chains_ok && $missing == 0}] "[llength $scan_indices] chains, $scan_flops scan flops, $missing left out"
+# Count the scan flops, with the spare flip-flops apart unless an ECO has put them on a chain
+set scan_flops 0
+set spare_flops 0
+set chained [lsort -unique $chained]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]] && [lsearch -exact -sorted $chained [$inst getName]] < 0} {
+        incr spare_flops
+        continue
+    }
+    incr scan_flops
+}
+set missing [expr {$scan_flops - [llength $chained]}]
+verdict scan [expr {$chains_ok && $missing == 0}] "[llength $scan_indices] chains, $scan_flops scan flops, $missing left out, $spare_flops unused spare flip-flops aside"
+
+# Spare cells
+# The spare logic cells must make at least 1% of the placed standard cells, taps and fill aside. A spare is unused
+# while every input is on its group's tie net.
+set spare_masters {flop SDFHx1 nand NAND2x1 nor NOR2x1 inv INVx2 buf BUFx2 aoi AOI22x1}
+set placed 0
+set spares 0
+set unused 0
+set groups {}
+set resized {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+    set name [$inst getName]
+    if {![string match spare_* $name]} {
+        incr placed
+        continue
+    }
+    if {[regexp {^TIE} $master]} continue
+    incr spares
+    regexp {^(spare_\d+_\d+)_([a-z]+)} $name -> group kind
+    dict incr groups $group
+    if {![string match [dict get $spare_masters $kind]_ASAP7_75t_L $master]} {
+        lappend resized "$name ($master)"
+    }
+    set free 1
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getName] ne "${group}_low_net"} {
+            set free 0
+        }
+    }
+    incr unused $free
+}
+set spare_share [expr {$placed ? 100.0 * $spares / ($placed + $spares) : 0.0}]
+set short [llength [lmap group [dict keys $groups] {expr {[dict get $groups $group] == 14 ? [continue] : $group}}]]
+foreach cell $resized {
+    puts "  spare $cell is not of its group's mix"
+}
+verdict spares [expr {$spare_share >= 1.0 && ![llength $resized] && !$short}] [format \
+    "%d spare cells in %d groups, %.2f%% of %d placed cells, limit 1%%, %d unused, %d resized, %d groups short of 14" \
+    $spares [dict size $groups] $spare_share [expr {$placed + $spares}] $unused [llength $resized] $short]
 
 # Supplies
 set unconnected 0

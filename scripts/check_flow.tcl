@@ -48,9 +48,22 @@ sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 set findings {}
 set bounded {}
+set spare_clocks 0
 set listing 0
 foreach line [split [sta::redirect_string_end] \n] {
     if {[string trim $line] eq ""} continue
+    # Accept a spare flip-flop whose clock pin is on its group's tie net, since it has no path to time
+    if {[regexp {^\s+(spare_\d+_\d+)_flop\d+/CLK$} $line -> group]} {
+        set net [[sta::sta_to_db_pin [get_pins [string trim $line]]] getNet]
+        if {$net ne "NULL" && [$net getName] eq "${group}_low_net"} {
+            incr spare_clocks
+            continue
+        }
+    }
+    if {[regexp {^Warning: There are (\d+) unclocked register/latch pins} $line]} {
+        lappend unclocked_header $line
+        continue
+    }
     # Accept an endpoint whose only path starts unclocked but is bounded by a set_max_delay
     if {[regexp {unconstrained endpoint} $line]} {
         set listing 1
@@ -67,13 +80,20 @@ foreach line [split [sta::redirect_string_end] \n] {
     }
     lappend findings $line
 }
+# Keep the unclocked-pin warning if anything but the tied spare clocks is listed under it
+foreach header [expr {[info exists unclocked_header] ? $unclocked_header : {}}] {
+    regexp {There are (\d+) } $header -> count
+    if {$count != $spare_clocks} {
+        lappend findings $header
+    }
+}
 foreach pin $bounded {
     puts "  bounded by set_max_delay alone: $pin"
 }
 if {[llength $findings]} {
     puts [join [lrange $findings 0 40] \n]
 }
-verdict constrained [expr {![llength $findings]}] "mode $::env(SIGNOFF_MODE), [llength $findings] check_setup findings, [llength $bounded] endpoints bounded by set_max_delay alone"
+verdict constrained [expr {![llength $findings]}] "mode $::env(SIGNOFF_MODE), [llength $findings] check_setup findings, [llength $bounded] endpoints bounded by set_max_delay alone, $spare_clocks spare flip-flop clocks tied low"
 
 # Report the worst setup path of this mode, with wires estimated from the placement
 estimate_parasitics -placement

@@ -3,7 +3,7 @@ yosys -import
 
 # Read the cells and macros that the RTL instantiates
 set views $::env(PLATFORM)/lib/NLDM
-foreach lib [list [glob $views/asap7sc7p5t_SEQ_RVT_TT_nldm_*.lib] $views/fakeram_256x128.lib $views/fakeram7_128x64.lib] {
+foreach lib [list [glob $views/asap7sc7p5t_SEQ_RVT_TT_nldm_*.lib] [glob $views/asap7sc7p5t_SIMPLE_RVT_TT_nldm_*.lib*] $views/fakeram_256x128.lib $views/fakeram7_128x64.lib] {
     read_liberty -lib $lib
 }
 

@@ -46,9 +46,11 @@ echo "four-state $run: elaborating ${#rtl[@]} RTL files"
 RTL="${rtl[*]}" OUT_VERILOG=$out/scu_top.v yosys -q -l "$out/elaborate.log" -c scripts/four_state_elaborate.tcl > /dev/null 2>&1 ||
     { tail -20 "$out/elaborate.log"; fail "elaboration failed"; }
 cells=$PLATFORM/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+ties=$PLATFORM/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 [ -f "$cells" ] || fail "$cells is missing"
+[ -f "$ties" ] || fail "$ties is missing"
 iverilog -g2012 -s four_state_tb -o "$out/four_state.vvp" "$out/scu_top.v" sim/fakeram_256x128.sv sim/fakeram7_128x64.sv \
-    sim/scu_pll_sim_pkg.sv sim/scu_pll_model.sv "$cells" tb/four_state/four_state_tb.sv > "$out/build.log" 2>&1 ||
+    sim/scu_pll_sim_pkg.sv sim/scu_pll_model.sv "$cells" "$ties" tb/four_state/four_state_tb.sv > "$out/build.log" 2>&1 ||
     { tail -20 "$out/build.log"; fail "build failed"; }
 
 # Run

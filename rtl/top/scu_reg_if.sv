@@ -32,7 +32,8 @@ module scu_reg_if (
   localparam logic [5:0]  ADDR_CFG      = 6'd2;
   localparam logic [5:0]  ADDR_STATUS   = 6'd3;
   localparam logic [5:0]  ADDR_PLL_CTRL = 6'd4;
-  localparam logic [31:0] ID_VALUE      = 32'h5343_5501;
+  localparam logic [23:0] ID_VALUE      = 24'h5343_55;
+  localparam logic [7:0]  VERSION       = 8'h01;
 
   localparam logic [2:0] OP_STATUS  = 3'd0;
   localparam logic [2:0] OP_CLEAR   = 3'd5;
@@ -98,6 +99,16 @@ module scu_reg_if (
   logic        cmd_request_seen;
   logic        cmd_acknowledge;
   logic [15:0] status_held;
+  logic [7:0]  version;
+
+  // Version field, set by the metal layers
+  for (genvar i = 0; i < 8; i++) begin : g_version
+    scu_revision_bit #(
+      .VALUE(VERSION[i])
+    ) u_bit (
+      .value(version[i])
+    );
+  end
 
   // Register the port
   always_ff @(posedge reg_clk) begin
@@ -270,7 +281,7 @@ module scu_reg_if (
     read_value = status_value;
     if (!we_q) begin
       case (addr_q)
-        ADDR_ID: read_value = ID_VALUE;
+        ADDR_ID: read_value = {ID_VALUE, version};
         ADDR_CTRL: read_value = '0;
         ADDR_CFG: read_value = {21'd0, cfg_repetition, 4'd0, cfg_log_size};
         ADDR_STATUS: read_value = status_value;

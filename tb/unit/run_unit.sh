@@ -8,7 +8,7 @@ shift
 rtl="rtl/common/scu_sync.sv rtl/common/scu_clock_gate.sv rtl/common/scu_clock_mux.sv
   rtl/top/scu_async_fifo.sv rtl/top/scu_link_flush.sv rtl/top/scu_link_load.sv rtl/top/scu_link_transcript.sv
   rtl/top/scu_link_result.sv rtl/top/scu_link.sv rtl/top/scu_core_reset_sync.sv rtl/top/scu_reset_ctrl.sv
-  rtl/top/scu_reg_if.sv sim/scu_pll_sim_pkg.sv sim/scu_pll_model.sv"
+  rtl/top/scu_reg_if.sv rtl/top/scu_revision_bit.sv sim/scu_pll_sim_pkg.sv sim/scu_pll_model.sv"
 
 # The clock gate bench uses the kit's own cell models. The others use tb/unit/scu_unit_cells.sv, whose reason
 # is given in that file.
