@@ -128,8 +128,8 @@ Registers
    * - 0
      - ID
      - RO
-     - 0x5343_5501
-     - Cluster identifier and version
+     - 0x5343_5501, revision B 0x5343_5502
+     - Cluster identifier; bits 7 to 0 are the version
    * - 1
      - CTRL
      - WO
@@ -280,9 +280,21 @@ STATUS
      - ERR_PLL
      - 0
      - A PLL_CTRL write was refused because a load or job was in progress
+   * - 20
+     - LOCK_LOST
+     - 0
+     - Revision B only: LOCK fell while EN_ACTIVE was high
 
 Other bits read as 0. While CORE_DOWN is set, bits 15 to 0 read as ABORTED alone, because the core will leave reset
 with ABORTED set. Error bits are sticky until an accepted CLEAR.
+
+In revision B, LOCK_LOST is set at a reg_clk edge at which LOCK (bit 16) was 1 in the cycle before and is 0 now, while
+EN_ACTIVE is 1. It is an error bit, so it stays set until an accepted CLEAR, and reg_rst_n clears it. A loss seen in
+the cycle of an accepted CLEAR sets it. A refused CLEAR, such as one refused with ERR_STATE while ABORTED is set and a
+beat is still offered, leaves it set. The PLL drops LOCK at once when its enable falls, and LOCK is seen two reg_clk
+edges later, by which time EN_ACTIVE is already low. So LOCK_LOST is never set by a PLL_CTRL write that clears EN or
+changes FBDIV, nor by reg_rst_n. A loss of lock within two reg_clk cycles before such a write is not reported either.
+Revision B is otherwise the base design, so every other register, bit and timing above holds for both.
 
 PLL_CTRL
 ~~~~~~~~

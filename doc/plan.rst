@@ -951,6 +951,218 @@ was gated by reg_rst_n. Since the second freeze only the PLL's EN pin takes that
 port paths that missed by 39.1 ps at placement met timing once the clock tree was built, so they keep no edge register
 stage.
 
+Spare cells and ECOs
+--------------------
+
+Both levels carry spare cells, and the top's version field is set in the metal layers, so that a functional fix can be
+made later without new base layers. Such a fix is an ECO. The frozen design's RTL and scripts stay as they are, so that
+make still rebuilds the base database. The ECO is a script on that database, and its RTL and test change is a patch in
+``eco/`` that make applies to a copy. Revision B of the top, below, is the first.
+
+Spare groups
+~~~~~~~~~~~~
+
+A spare group holds the same cells everywhere, so that an ECO finds every kind within one grid pitch of any logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Master
+     - In a group
+     - Connection in the base
+   * - scan flip-flop
+     - SDFHx1_ASAP7_75t_L
+     - 2
+     - D, SI, SE and CLK tied low, QN open
+   * - NAND2
+     - NAND2x1_ASAP7_75t_L
+     - 3
+     - inputs tied low, output open
+   * - NOR2
+     - NOR2x1_ASAP7_75t_L
+     - 3
+     - inputs tied low, output open
+   * - inverter
+     - INVx2_ASAP7_75t_L
+     - 3
+     - input tied low, output open
+   * - buffer
+     - BUFx2_ASAP7_75t_L
+     - 2
+     - input tied low, output open
+   * - AOI22
+     - AOI22x1_ASAP7_75t_L
+     - 1
+     - inputs tied low, output open
+   * - tie-low
+     - TIELOx1_ASAP7_75t_L
+     - 1
+     - drives every input of the group (29 pins)
+   * - tie-high
+     - TIEHIx1_ASAP7_75t_L
+     - 1
+     - open, a constant one for an ECO
+
+A group is 14 logic cells and two ties. Its cells are named ``spare_RR_CC_KINDn`` (``spare_03_01_nand2`` is the third
+NAND2 of the group in grid row 3 and column 1), its ties ``spare_RR_CC_low`` and ``spare_RR_CC_high``, and the tie net ``spare_RR_CC_low_net``,
+so that an ECO script finds them by query.
+
+The groups stand on a square grid over the standard-cell area, 13 um apart in the slice and 20 um at the top. The
+grid's first column lies half a pitch inside the core, and its first row is the core's second row, so that the top's
+register port, which lies in the rows south of the PLL's halo, has groups beside it. A point takes a group when the
+group's 4.5 x 0.54 um box lies at least 4 um from every macro and outside every placement blockage, which keeps it out
+of the SRAM and partition halos and out of the PLL's 10 um halo. The slice has 28 groups (392 logic cells) and the top
+has 44 or more, each well over the 1% of the level's placed cells that the spares must make (the run records give the
+counts).
+
+The groups are placed in the global placement stage, after the chains are stitched, and detailed placement legalizes
+them with the rest. The logic cells, the ties and the tie nets are set dont_touch, which the database keeps, so that
+placement repair, the clock tree stage and the ECO rounds neither remove nor resize them. The spare flip-flops are not
+dont_touch, because the tree builder stops on a dont_touch flip-flop (ODB-0370). Their clock pins are on the tie net,
+so the tree builder never takes them as sinks, and with constant inputs and an open output they lie on no path that
+repair could change. No spare flip-flop has a clock in the base, because a clock would add about 50 sinks a level to
+the trees for no function. The floorplan check counts the spares on every placed database (check spares), and the
+flow check accepts a spare flip-flop's clock pin as unclocked only while it is on its own group's tie net.
+
+Version field
+~~~~~~~~~~~~~
+
+Bits 7 to 0 of ID come from eight revision cells (``u_reg_if.g_version[i].u_bit``, module scu_revision_bit). Each holds
+a tie-high cell (``u_high``) and a tie-low cell (``u_low``), both kept through synthesis and the flow, and only the one
+that the bit's value selects drives the read data. The global placement stage puts the open cell beside the connected
+one, so that a metal revision of a bit moves its loads from one tie output to the other over a few micrometers. The base
+reads 0x5343_5501, as the locked testbenches expect.
+
+Revision B
+~~~~~~~~~~
+
+Revision B is a metal-only ECO of the top. It sets ID to 0x5343_5502 and adds STATUS bit 20, LOCK_LOST
+(doc/interface.rst gives both registers for each revision).
+
+LOCK_LOST is set at a reg_clk edge at which the synchronized lock (STATUS.LOCK) was high in the cycle before and is low
+now, while EN_ACTIVE is high. It is an error bit. It is cleared by reg_rst_n and by an accepted CLEAR, and a lock loss
+seen in the cycle of an accepted CLEAR sets it. A lock that falls because EN_ACTIVE fell never sets it. The PLL drops
+LOCK at once when its EN pin falls, and EN follows EN_ACTIVE (gated by reg_rst_n). A PLL_CTRL write that clears EN or
+changes FBDIV clears EN_ACTIVE at the edge that takes it, LOCK falls after that edge, and the synchronizer shows the
+fall two edges later, or three if it resolves late. EN_ACTIVE is low by then, and it stays low until the next
+PLL_CTRL write is taken (6 cycles at the earliest) or, after a divider change, for 8 cycles. When reg_rst_n falls, EN falls at
+once and the register reset follows through its own two-stage synchronizer, at the same edge as the lock's fall or one
+edge apart. If the lock's synchronizer resolves one edge first, LOCK_LOST is set for one cycle and cleared by the reset
+at the next edge, while ``reg_ack`` is held low, so no access sees it. A real loss of lock within two reg_clk cycles
+before a write that drops EN_ACTIVE is seen only after the drop and is not reported.
+
+Revision B adds three registers, each a spare flip-flop of a group near the register port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Next state
+   * - ``u_reg_if.lock_seen_q``
+     - LOCK as synchronized (``lock_seen``)
+   * - ``u_reg_if.lock_lost``
+     - 0 in reset, otherwise set OR (LOCK_LOST AND NOT clear)
+   * - ``reg_rdata[20]``
+     - LOCK_LOST AND (write OR address 3) in REG_FINISH, otherwise held
+
+Here set is ``lock_seen_q AND NOT lock_seen AND pll_en_q`` and clear is the accepted CLEAR of ERR_DOWN and ERR_PLL
+(REG_APPLY with command 5 and no ERR_STATE in the returned status). Every register of the base has only QN, so the
+ECO reads each source register in inverted form. The logic takes 25 spare gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Gate
+     - Inputs
+   * - lock_seen
+     - inverter
+     - QN of lock_seen
+   * - fall
+     - NOR2
+     - QN of lock_seen_q, lock_seen
+   * - EN_ACTIVE
+     - inverter
+     - QN of pll_en_q
+   * - not set
+     - NAND2
+     - fall, EN_ACTIVE
+   * - a, b
+     - NAND2, NAND2
+     - QN of reg_state[2] and [0]; QN of cmd_op[1] and core_status_q[4]
+   * - p, q
+     - NOR2, NOR2
+     - a, b; QN of reg_state[1] and cmd_op[2]
+   * - not pq, clear
+     - NAND2, NOR2
+     - p, q; not pq, QN of cmd_op[0]
+   * - held, not held
+     - NOR2, inverter
+     - QN of lock_lost, clear; held
+   * - D of lock_lost
+     - AOI22
+     - (not set, not held), (reg_reset, tie-high)
+   * - s
+     - NOR2
+     - QN of reg_state[1] and [0]
+   * - not finish, finish
+     - NAND2, inverter
+     - s, QN of reg_state[2]; not finish
+   * - u, v, w, x
+     - NOR2, NAND2, NAND2, NOR2
+     - QN of addr_q[0] and [1]; of addr_q[2] and [3]; of addr_q[4] and [5]; v, w
+   * - not address 3
+     - NAND2
+     - u, x
+   * - read value
+     - AOI22
+     - (QN of we_q, not address 3), (QN of lock_lost, tie-high)
+   * - not read value
+     - inverter
+     - read value
+   * - D of reg_rdata[20]
+     - AOI22
+     - (finish, not read value), (not finish, QN of reg_rdata[20])
+   * - port reg_rdata[20]
+     - inverter
+     - QN of reg_rdata[20]
+
+reg_reset is the QN of the register reset's synchronizer output. That is 8 NAND2, 8 NOR2, 6 inverters, 3 AOI22 and 3
+flip-flops, so the ECO takes the three groups nearest the register port. The tie cell that drives ``reg_rdata[20]`` in
+the base is disconnected and left in place.
+
+Each new flip-flop's CLK joins the nearest leaf net of reg_clk's tree, and its SE the nearest scan_en net. The three
+are stitched into chain 11 (reg_clk) in one place: the SI connection between two neighbouring chain flip-flops is
+broken, and the chain runs through the three new ones, so that the scan shift test passes on revision B's netlist with
+three more bits in chain 11. Every new path runs from reg_clk to reg_clk within a few leaf nets, whose arrivals differ
+by a few picoseconds against 4 ns of period. A hold miss at FF is repaired with spare buffers in series, the only
+delay a metal-only change has.
+
+The ECO changes wiring on V1, M2, V2, M3, V3 and M4 only. V4 and M5 to M9 with their vias stay as they were, and
+nothing new is drawn over the PLL or its halo, where M1 to M5 are blocked. No M1 wire is drawn, but a pin that the ECO
+connects for the first time (the output of a spare gate) gets a VIA12, whose landing pad is an M1 shape. M1 therefore
+changes by those landing pads alone, and the ECO's own check holds every other M1 shape. A net whose base wiring lies
+on M4 and below is routed again whole. The reg_clk leaf nets and the ``reg_rdata[20]`` port net also use V4 to M7 (every
+register port pin is on M5), so they keep their base wiring, the tie cell's branch of the port net is cut back on M4
+and below, and the new pins join the old wiring through new branches on M2 to M4. The ECO routes in a scratch session
+from the DEF in which every net that it does not touch is held as special wiring, so that the router cannot move it,
+and splices the routed nets back. It reroutes at most 80 nets: 28 new nets, 17 nets of the source registers, the tie
+nets of three groups, the four nets of the two version bits, the output port, up to three clock leaves, the broken
+scan link and the scan_en nets that it joins, about 61 in all.
+
+Revision B's testbench is the top testbench patched in the same copy. It expects ID 0x5343_5502, takes bit 20 into
+the defined STATUS bits, models LOCK_LOST (set on a forced loss of lock with EN_ACTIVE high, cleared by an accepted
+CLEAR and by reg_rst_n, kept by a refused CLEAR), and adds the revision's own tests. The locked testbench and the base
+are unchanged, and the base's constant outputs no longer include ``reg_rdata[6]``, which now comes from a revision cell
+through its read data register.
+
+Revision B has its own sign-off configuration, ``signoff/scu_top_revb.toml``. It includes the top's locked limits, takes
+the patched copy's synthesis as its netlist, and names the base's final database as the start of a [frozen] table that
+keeps base_layers, placement, ports, pins, pin_order and outline, with the held layers in its layers list. Its goals are
+no cell added, removed, resized or moved, and at most 80 nets rerouted. It runs the base's modes, constraints and
+checks, and the project's flat timing, scan shift, four-state and PLL checks run on it as on the base.
+
 Sign-off
 --------
 
