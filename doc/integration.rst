@@ -706,6 +706,45 @@ written reason:
 ``make check-pll`` holds the final top to the PLL rules (no cell in the halo, no M1 to M5 shape over it, VDDPLL on the
 PLL alone) and checks that each PLL pin carries a clock, ends at a check or is named in a commented exception.
 
+Revisions and ECOs
+------------------
+
+Both levels carry spare cells, and the top's version field (ID bits 7 to 0) is set by its metal layers, so that a
+fix can be made without new base layers. The specification gives the spare groups, the version field and revision B
+(Spare cells and ECOs). Revision B is a metal-only ECO of the top's base layout. It reads ID 0x5343_5502, adds
+STATUS.LOCK_LOST (doc/interface.rst), and keeps every cell, placement, pin and layer from V4 up of the base, so the
+slices, the SDC of each mode and the PLL views are the same for both revisions.
+
+``make revb`` builds revision B from the base's final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make revb-synth``
+     - copies the RTL and the testbench, applies ``eco/revb.patch`` and synthesizes the copy, which is the netlist
+       that sign-off's equivalence check compares revision B with
+   * - ``make revb-route``
+     - connects the spares (``eco/revb_connect.tcl``) on ``build/scu_top/final.odb`` and routes only the nets whose
+       connections change, on V1 to M4, in a scratch session that holds every other net
+       (``scripts/eco_route.py``); ``scripts/eco_compare.py`` then fails on any change outside those layers
+   * - ``make revb-final``, ``make revb-gds``
+     - extraction, timing at SS and FF, the final DEF, netlist, SPEF and GDS in ``build/scu_top_revb``
+   * - ``make revb-checks``
+     - the PLL rules, flat timing with the slices, scan shift and four-state on revision B
+   * - ``signoff run signoff/scu_top_revb.toml``
+     - sign-off of revision B, with a [frozen] table against the base and goals of no cell added, removed, moved or
+       resized
+
+To make the next ECO, write its RTL and test change as a patch in ``eco/`` against the frozen files, a connection
+script like ``eco/revb_connect.tcl`` that takes free spares by query (a spare is free while every input is on its
+group's tie net, ``spare_RR_CC_low_net``), and a sign-off configuration like ``signoff/scu_top_revb.toml``. Start from
+the last revision's final database if the change builds on it. A net whose wiring reaches V4 or above keeps its old
+wiring, and new pins join it on M2 to M4. Every register port pin is on M5, so a port net can be given a new driver
+only by cutting its old driver's branch below V4. ``make top-check`` (check spares) counts the free spares of a
+database.
+
 Status
 ------
 

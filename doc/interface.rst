@@ -294,6 +294,8 @@ the cycle of an accepted CLEAR sets it. A refused CLEAR, such as one refused wit
 beat is still offered, leaves it set. The PLL drops LOCK at once when its enable falls, and LOCK is seen two reg_clk
 edges later, by which time EN_ACTIVE is already low. So LOCK_LOST is never set by a PLL_CTRL write that clears EN or
 changes FBDIV, nor by reg_rst_n. A loss of lock within two reg_clk cycles before such a write is not reported either.
+A drop of LOCK shorter than a reg_clk cycle can pass the synchronizer unseen and then sets no LOCK_LOST, although the
+reset controller still takes the core down. A loss can show in the first read after it or only in the second.
 Revision B is otherwise the base design, so every other register, bit and timing above holds for both.
 
 PLL_CTRL

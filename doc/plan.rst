@@ -768,7 +768,7 @@ the macros. The outlines are those derived above.
      - 3,953 um2, or 4,242 um2 after the scan swap
      - 122.256 x 171.192 um die (20,930 um2), 121.392 x 170.100 um core, aspect 1.40
    * - scu_top
-     - 34,259 (44,556 at the second freeze, 49,889 at the first)
+     - 34,340 with the version field of release 1.4 (34,259 at the third freeze, 44,556 at the second, 49,889 at the first)
      - 4,504 um2, the slices aside (5,675 um2 at the second freeze)
      - 308.880 x 357.696 um die (110,485 um2), slices 10.968 um apart, spine 60.048 um
 
@@ -808,6 +808,11 @@ the macros. The outlines are those derived above.
        the multiplier with the next row.
    * - Top synthesis maps without ABC's SOP balancing (a flow change)
      - The balancing keeps 62-bit adders shallow, and the top has none left. Saves 2,888 cells.
+   * - ID's version field (bits 7 to 0) comes from eight revision cells (scu_revision_bit), and both levels carry
+       spare cells (a flow change), for release 1.4
+     - Release 1.3 could take no fix without new base layers, because it had no spare cell and its version was
+       folded into logic. The version's read path costs 81 cells (34,340 against 34,259), and the spares are placed
+       after synthesis (Spare cells and ECOs).
 
 The savings are those of ``make top-units``, a synthesis of the same RTL in which every unit, FIFO and arithmetic
 block keeps its hierarchy, run before and after each change in the order of the table. ``make top-units`` keeps more modules than the split of

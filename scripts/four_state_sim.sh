@@ -20,8 +20,9 @@ fail() {
 # Take the RTL in the order of the design description, without the PLL's port-only stub
 rm -rf "$out"
 mkdir -p "$out"
-mapfile -t rtl < <(sed -n 's/^\s*"\(rtl\/[^"]*\.sv\)",\?$/\1/p' designs/scu_top.json)
-[ ${#rtl[@]} -gt 0 ] || fail "no RTL files in designs/scu_top.json"
+design=${FOUR_STATE_DESIGN:-designs/scu_top.json}
+mapfile -t rtl < <(sed -n 's/^\s*"\(\([^"]*\/\)\?rtl\/[^"]*\.sv\)",\?$/\1/p' "$design")
+[ ${#rtl[@]} -gt 0 ] || fail "no RTL files in $design"
 
 # Apply a mutation to copies of the files that it names
 if [ -n "$patch_file" ]; then

@@ -1,6 +1,7 @@
 # Layout picture
-# Usage: openroad -python -exit scripts/layout_picture.py DATABASE PNG [WIDTH]
-# Standard cells are shaded by density, macros filled, pins red and routing blockages hatched.
+# Usage: openroad -python -exit scripts/layout_picture.py DATABASE PNG [WIDTH] [MARKS]
+# Standard cells are shaded by density, macros filled, pins red and routing blockages hatched. MARKS, if given, is
+# "spares" to outline each spare group in magenta, or a file of net names whose wires are drawn in magenta.
 import struct
 import sys
 import zlib
@@ -9,6 +10,7 @@ import odb
 
 database_file, png_file = sys.argv[1], sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 800
+marks = sys.argv[4] if len(sys.argv) > 4 else ""
 
 database = odb.dbDatabase.create()
 odb.read_db(database, database_file)
@@ -67,6 +69,40 @@ for term in block.getBTerms():
     for pin in term.getBPins():
         for box in pin.getBoxes():
             fill(box, (220, 0, 0))
+
+# Mark the spare groups or the named nets
+mark_color = (230, 0, 200)
+if marks == "spares":
+    groups = {}
+    for inst in block.getInsts():
+        name = inst.getName()
+        if not name.startswith("spare_"):
+            continue
+        group = "_".join(name.split("_")[:3])
+        box = inst.getBBox()
+        low = groups.setdefault(group, [box.xMin(), box.yMin(), box.xMax(), box.yMax()])
+        groups[group] = [min(low[0], box.xMin()), min(low[1], box.yMin()), max(low[2], box.xMax()), max(low[3], box.yMax())]
+    margin = int(2.0 / scale)
+    for x0, y0, x1, y1 in groups.values():
+        fill(odb.Rect(x0 - margin, y0 - margin, x1 + margin, y1 + margin), mark_color)
+    print(f"layout_picture: {len(groups)} spare groups marked")
+elif marks:
+    with open(marks) as names:
+        wanted = [line.split()[-1] for line in names if line.strip()]
+    drawn = 0
+    for name in wanted:
+        net = block.findNet(name)
+        if net is None or net.getWire() is None:
+            continue
+        shapes = odb.dbWireShapeItr()
+        shapes.begin(net.getWire())
+        while True:
+            shape = odb.dbShape()
+            if not shapes.next(shape):
+                break
+            fill(shape.getBox(), mark_color)
+        drawn += 1
+    print(f"layout_picture: {drawn} of {len(wanted)} nets drawn")
 
 # Write the PNG, north up
 rows = b"".join(b"\x00" + bytes(channel for pixel in image[py] for channel in pixel) for py in reversed(range(height)))

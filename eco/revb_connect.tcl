@@ -1,0 +1,338 @@
+# Revision B: spare connections
+# Sourced by scripts/eco_route.py on the base's final database. It connects spare cells for LOCK_LOST and the
+# version change and lists the nets whose connections changed. No cell is created, removed, moved or resized.
+set block [ord::get_db_block]
+set touched {}
+
+proc touch {net} {
+    global touched
+    if {$net ne "NULL" && [$net getName] ni $touched} {
+        lappend touched [$net getName]
+    }
+}
+
+proc find_register {prefix} {
+    set block [ord::get_db_block]
+    set prefix [string map {[ \\[ ] \\]} $prefix]
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[string first "$prefix\$" [$inst getName]] == 0 || [$inst getName] eq $prefix} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "eco: [llength $found] registers match $prefix"
+    }
+    return [lindex $found 0]
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Source registers
+# Every register of the base has QN only, so each source is read as its inverse.
+set sources {
+    reg_state2  u_reg_if.reg_state[2]
+    reg_state1  u_reg_if.reg_state[1]
+    reg_state0  u_reg_if.reg_state[0]
+    cmd_op2     u_reg_if.cmd_op[2]
+    cmd_op1     u_reg_if.cmd_op[1]
+    cmd_op0     u_reg_if.cmd_op[0]
+    err_state   u_reg_if.core_status_q[4]
+    addr5       u_reg_if.addr_q[5]
+    addr4       u_reg_if.addr_q[4]
+    addr3       u_reg_if.addr_q[3]
+    addr2       u_reg_if.addr_q[2]
+    addr1       u_reg_if.addr_q[1]
+    addr0       u_reg_if.addr_q[0]
+    write       u_reg_if.we_q
+    lock_seen   u_reg_if.lock_seen
+    en_active   pll_en_q
+    reg_run     u_reset_ctrl.reg_rst_n_seen
+}
+set inverse [dict create]
+set place [dict create]
+set sum_x 0
+set sum_y 0
+foreach {key name} $sources {
+    set inst [find_register $name]
+    dict set inverse $key [[$inst findITerm QN] getNet]
+    dict set place $key [center $inst]
+    lassign [center $inst] x y
+    puts [format "eco: source %s is %s at (%.1f, %.1f) um" $key [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr sum_x $x
+    incr sum_y $y
+}
+set origin [list [expr {$sum_x / ([llength $sources] / 2)}] [expr {$sum_y / ([llength $sources] / 2)}]]
+puts [format "eco: source registers centred at (%.1f, %.1f) um" [ord::dbu_to_microns [lindex $origin 0]] [ord::dbu_to_microns [lindex $origin 1]]]
+
+# Free spares
+set free [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^(spare_\d+_\d+)_(flop|nand|nor|inv|buf|aoi)\d+$} [$inst getName] -> group kind]} continue
+    set low_net [$block findNet ${group}_low_net]
+    set unused 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne $low_net} {
+            set unused 0
+        }
+    }
+    if {$unused} {
+        dict lappend free $kind $inst
+    }
+}
+
+# Take the free spare of a kind nearest a point
+proc take {kind anchor} {
+    global free
+    set best ""
+    foreach inst [dict get $free $kind] {
+        set gap [distance [center $inst] $anchor]
+        if {$best eq "" || $gap < $best_gap} {
+            set best $inst
+            set best_gap $gap
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no free spare $kind left"
+    }
+    dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
+    $best setDoNotTouch 0
+    return $best
+}
+
+proc centroid {points} {
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+        incr sum_x [lindex $point 0]
+        incr sum_y [lindex $point 1]
+    }
+    return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+# Move an input pin from its tie net to another net
+proc attach {inst pin net} {
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    touch $old
+    if {$old ne "NULL" && [string match spare_*_low_net [$old getName]]} {
+        $old setDoNotTouch 0
+    }
+    $iterm disconnect
+    $iterm connect $net
+    touch $net
+}
+
+# Take the spares
+set gates {
+    lock_seen     inv  {lock_seen}
+    lock_fall     nor  {~lock_seen_q =lock_seen}
+    en_active     inv  {en_active}
+    set_n         nand {=lock_fall =en_active}
+    clear_a       nand {reg_state2 reg_state0}
+    clear_b       nand {cmd_op1 err_state}
+    clear_p       nor  {=clear_a =clear_b}
+    clear_q       nor  {reg_state1 cmd_op2}
+    clear_pq_n    nand {=clear_p =clear_q}
+    clear         nor  {=clear_pq_n cmd_op0}
+    held          nor  {~lock_lost =clear}
+    held_n        inv  {=held}
+    lock_lost_d   aoi  {=set_n =held_n reg_run high}
+    finish_s      nor  {reg_state1 reg_state0}
+    finish_n      nand {=finish_s reg_state2}
+    finish        inv  {=finish_n}
+    address_u     nor  {addr0 addr1}
+    address_v     nand {addr2 addr3}
+    address_w     nand {addr4 addr5}
+    address_x     nor  {=address_v =address_w}
+    address_n     nand {=address_u =address_x}
+    read_value    aoi  {write =address_n ~lock_lost high}
+    read_value_n  inv  {=read_value}
+    rdata_d       aoi  {=finish =read_value_n =finish_n ~rdata}
+    rdata_out     inv  {~rdata}
+}
+set flops {
+    lock_seen_q  =lock_seen
+    lock_lost    =lock_lost_d
+    rdata        =rdata_d
+}
+set pins {inv {A} nand {A B} nor {A B} aoi {A1 A2 B1 B2}}
+# Each flip-flop is taken next to what it serves, and each gate next to its inputs
+set port [[[$block findBTerm reg_rdata\[20\]] getBPins] getBBox]
+set anchors [dict create \
+    lock_seen_q [dict get $place lock_seen] \
+    lock_lost [centroid [list [dict get $place reg_state0] [dict get $place en_active] [dict get $place reg_run]]] \
+    rdata [list [expr {([$port xMin] + [$port xMax]) / 2}] [expr {([$port yMin] + [$port yMax]) / 2}]]]
+set cells [dict create]
+set outputs [dict create]
+foreach {name data} $flops {
+    set inst [take flop [dict get $anchors $name]]
+    dict set cells $name $inst
+    set net [odb::dbNet_create $block revb_${name}_n]
+    [$inst findITerm QN] connect $net
+    dict set outputs ~$name $net
+    dict set place ~$name [center $inst]
+    touch $net
+}
+foreach {name kind inputs} $gates {
+    set points {}
+    foreach input $inputs {
+        if {[dict exists $place $input]} {
+            lappend points [dict get $place $input]
+        }
+    }
+    set inst [take $kind [centroid $points]]
+    dict set cells $name $inst
+    dict set place =$name [center $inst]
+    set net [odb::dbNet_create $block revb_$name]
+    [$inst findITerm Y] connect $net
+    dict set outputs =$name $net
+    touch $net
+}
+
+# Wire the gates
+foreach {name kind inputs} $gates {
+    set inst [dict get $cells $name]
+    foreach pin [dict get $pins $kind] input $inputs {
+        if {$input eq "high"} {
+            regexp {^(spare_\d+_\d+)_} [$inst getName] -> group
+            set high [$block findInst ${group}_high]
+            $high setDoNotTouch 0
+            set net [[$high findITerm H] getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block revb_${group}_high]
+                [$high findITerm H] connect $net
+            }
+        } elseif {[dict exists $outputs $input]} {
+            set net [dict get $outputs $input]
+        } else {
+            set net [dict get $inverse $input]
+        }
+        attach $inst $pin $net
+    }
+}
+
+# Clock, scan enable and data of the new flip-flops
+# Each takes the clock leaf and scan enable net of the nearest flip-flop on reg_clk's tree.
+set port_flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock ne "NULL" && [string match clknet_*_reg_clk [$clock getName]]} {
+        lappend port_flops $inst
+    }
+}
+puts "eco: [llength $port_flops] flip-flops on reg_clk's tree"
+foreach {name data} $flops {
+    set inst [dict get $cells $name]
+    set best ""
+    foreach other $port_flops {
+        set gap [distance [center $other] [center $inst]]
+        if {$best eq "" || $gap < $best_gap} {
+            set best $other
+            set best_gap $gap
+        }
+    }
+    attach $inst CLK [[$best findITerm CLK] getNet]
+    attach $inst SE [[$best findITerm SE] getNet]
+    attach $inst D [dict get $outputs $data]
+    puts "eco: $name is [$inst getName], clocked with [$best getName] on [[[$best findITerm CLK] getNet] getName]"
+}
+
+# Stitch each new flip-flop into the register clock's chain at the link nearest it
+# The link's SI connection is cut, and the chain runs through the new flip-flop there.
+set used_links {}
+foreach {name data} $flops {
+    set inst [dict get $cells $name]
+    set best ""
+    foreach other $port_flops {
+        if {$other in $used_links} continue
+        set net [[$other findITerm SI] getNet]
+        if {$net eq "NULL"} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [lsearch -exact $port_flops $driver] < 0} continue
+        set gap [distance [center $other] [center $inst]]
+        if {$best eq "" || $gap < $best_gap} {
+            set best $other
+            set best_gap $gap
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no chain link between reg_clk flip-flops for $name"
+    }
+    lappend used_links $best
+    set link [[$best findITerm SI] getNet]
+    attach $inst SI $link
+    attach $best SI [[$inst findITerm QN] getNet]
+    puts "eco: $name enters chain 11 between [$link getName] and [$best getName]"
+}
+
+# Drive reg_rdata[20] from the new register in place of its tie cell
+set port_net [[$block findBTerm reg_rdata\[20\]] getNet]
+foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set tie [$iterm getInst]
+        if {![string match TIELO* [[$tie getMaster] getName]]} {
+            error "eco: reg_rdata\[20\] is driven by [$tie getName], not a tie cell"
+        }
+        # Keep the tie's output on a net of its own, which keeps the M1 pad of its old via
+        $iterm disconnect
+        set free [odb::dbNet_create $block revb_free_[$tie getName]]
+        $iterm connect $free
+        touch $free
+        puts "eco: [$tie getName] no longer drives reg_rdata\[20\]"
+    }
+}
+set driver [dict get $cells rdata_out]
+set old [[$driver findITerm Y] getNet]
+[$driver findITerm Y] disconnect
+odb::dbNet_destroy $old
+set touched [lsearch -all -inline -not -exact $touched revb_rdata_out]
+[$driver findITerm Y] connect $port_net
+touch $port_net
+
+# Move version bits 1 and 0 to their other tie cell
+foreach {bit from to} {0 high low 1 low high} {
+    set prefix "u_reg_if.g_version\\\[$bit\\\].u_bit"
+    set source [$block findNet $prefix.$from]
+    set target [$block findNet $prefix.$to]
+    set cell [$block findInst $prefix.u_$to]
+    $cell setDoNotTouch 0
+    [$block findInst $prefix.u_$from] setDoNotTouch 0
+    if {$target eq "NULL"} {
+        set target [odb::dbNet_create $block $prefix.$to]
+        [$cell findITerm [expr {$to eq "high" ? "H" : "L"}]] connect $target
+    }
+    $source setDoNotTouch 0
+    $target setDoNotTouch 0
+    set moved 0
+    foreach iterm [$source getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        $iterm disconnect
+        $iterm connect $target
+        incr moved
+    }
+    touch $source
+    touch $target
+    puts "eco: version bit $bit moves $moved loads from $prefix.u_$from to $prefix.u_$to"
+}
+
+# List the touched nets for the router
+set used [lmap name [dict keys $cells] {[dict get $cells $name] getName}]
+puts "eco: [llength $used] spares used: [join $used {, }]"
+puts "eco: [llength $touched] nets change connections"
+set file [open $::env(ECO_TOUCHED_NETS) w]
+puts $file [join $touched \n]
+close $file

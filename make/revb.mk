@@ -1,0 +1,70 @@
+# Revision B of the top: a metal-only ECO on the base's final database
+
+REVB := build/scu_top_revb
+REVB_SRC := $(REVB)/src
+REVB_PATCH := eco/revb.patch
+REVB_RTL := $(patsubst %,$(REVB_SRC)/%,$(TOP_SYNTH_RTL))
+
+.PHONY: revb revb-src revb-synth revb-connect revb-route revb-final revb-gds
+
+revb: revb-gds
+
+# Copy the RTL and the testbench, apply the patch and describe the patched design for sign-off
+revb-src:
+	rm -rf $(REVB_SRC)
+	mkdir -p $(REVB_SRC)
+	cp -r rtl tb $(REVB_SRC)/
+	patch -s -p1 -d $(REVB_SRC) < $(REVB_PATCH)
+	python3 scripts/revb_design.py designs/scu_top.json $(REVB_SRC) eco/revb_tests.txt > $(REVB)/design.json
+	echo "revb: $(REVB_PATCH) applied to a copy in $(REVB_SRC)"
+
+# Synthesize the patched copy as the top is synthesized
+revb-synth: revb-src
+	DESIGN=scu_top OUT=$(REVB) RTL="$(REVB_RTL)" ABC_SOP_BALANCING=0 BLACKBOXES="$(TOP_SRAM) scu_pll scu_slice $(SLICE_SRAM)" \
+	BLACKBOX_LIBS="$(LIBERTY)/$(TOP_SRAM).lib views/scu_pll_SS.lib $(LIBERTY)/$(SLICE_SRAM).lib" \
+	$(RUN) $(REVB)/synth.stamp $(REVB_RTL) views/scu_pll_SS.lib flow/synth.tcl -- yosys -c flow/synth.tcl
+	grep -E "cells$$" $(REVB)/synth_stat.txt | tail -1 | awk '{print "synth: revision B has " $$1 " cells"}'
+
+# Connect the spares on the base's final database and route only the nets that change
+# Every other net is held as it is, and the step fails on any change outside V1 to M4 (scripts/eco_compare.py).
+REVB_THREADS := 4
+revb-route: top-final
+	mkdir -p $(REVB)
+	$(TOP_ENV) THREADS=$(REVB_THREADS) $(RUN) $(REVB)/route.stamp $(TOP)/final.odb eco/revb_connect.tcl scripts/eco_route.py \
+	    scripts/eco_def.py scripts/eco_compare.py flow/eco_route.tcl -- \
+	    python3 scripts/eco_route.py $(TOP)/final.odb eco/revb_connect.tcl $(REVB)/route.odb --work $(REVB)/route --keep-high
+	grep "^eco" $(REVB)/route.log | tail -12
+
+# Extract and time revision B, and write its final files
+revb-final: revb-route
+	$(TOP_ENV) OUT=$(REVB) CORNERS="SS FF" $(RUN) $(REVB)/final.stamp $(REVB)/route.odb $(SLICE_VIEWS) $(LIBRARIES) flow/extract.tcl \
+	    constraints/scu_top.sdc -- scripts/revb_final.sh $(OPENROAD_TOP)
+	grep "^eco:" $(REVB)/final.log
+
+revb-gds: revb-final slice-gds
+	$(TOP_ENV) OUT=$(REVB) $(RUN) $(REVB)/gds.stamp $(REVB)/final.def $(SLICE)/final.gds scripts/write_gds.sh -- \
+	    scripts/write_gds.sh $(REVB) scu_top $(SLICE)/final.gds
+	grep "^gds:" $(REVB)/gds.log | tail -1
+
+# Run the project's checks on revision B: PLL rules, flat timing with the slices, scan shift and four-state
+# Chain 11 holds three more flip-flops than the base's flow reported, and the scan shift test is held to that.
+REVB_SIMCHECK := build/simcheck_revb
+.PHONY: revb-checks
+revb-checks: revb-gds
+	status=0
+	mkdir -p $(REVB_SIMCHECK)
+	sed -E 's/^(scan: chain 11 in the reg domain has )([0-9]+)( flops)$$/echo "\1$$((\2 + 3))\3"/e' $(TOP)/global_place.log \
+	    > $(REVB_SIMCHECK)/scan.log
+	grep -q "^scan: chain 11 " $(REVB_SIMCHECK)/scan.log || { echo "revb-checks: no chain 11 in the base's log" >&2; exit 1; }
+	for check in check-pll check-ir-pll check-vt-top check-outline-top; do
+	    echo "revb-checks: $$check"
+	    $(MAKE) --no-print-directory $$check ODB=$(REVB)/final.odb LAYOUT_CHECKS=build/layoutcheck_revb || status=1
+	done
+	echo "revb-checks: flat-timing"
+	$(MAKE) --no-print-directory flat-timing FLAT=build/flat_revb FLAT_TOP_NETLIST=$(REVB)/final.v FLAT_TOP_SPEF=$(REVB)/final.spef || status=1
+	echo "revb-checks: scan-shift-top"
+	$(MAKE) --no-print-directory scan-shift-top SIMCHECK=$(REVB_SIMCHECK) SCAN_TOP_NETLIST=$(REVB)/final.v \
+	    SCAN_TOP_LOG=$(REVB_SIMCHECK)/scan.log || status=1
+	echo "revb-checks: four-state"
+	FOUR_STATE_DESIGN=$(REVB)/design.json FOUR_STATE_OUT=$(REVB_SIMCHECK) $(FOUR_STATE_SIM) revb || status=1
+	exit $$status

@@ -1,0 +1,13 @@
+#!/bin/bash
+# Final files of revision B
+# Usage: scripts/revb_final.sh OPENROAD_COMMAND...  (OUT, SDC, CORNERS and the top's views in the environment)
+# The routed ECO is extracted and timed at both corners, and its database, parasitics, DEF and netlist become the
+# final files. No repair runs, because a metal-only change can add no cell.
+set -eo pipefail
+echo "eco: extracting route"
+ECO_INPUT=route "$@" flow/extract.tcl
+cp "$OUT/route.odb" "$OUT/final.odb"
+cp "$OUT/route.spef" "$OUT/final.spef"
+cp "$OUT/route_timing.rpt" "$OUT/final_timing.rpt"
+ECO_INPUT=final FINAL=1 NO_EXTRACT=1 "$@" flow/extract.tcl
+echo "eco: final files written, $(cat "$OUT/route.misses") timing misses"
