@@ -131,6 +131,10 @@ proc attach {inst pin net} {
 }
 
 # Take the spares
+# The register port's state lies north of the PLL's halo and its read data south of it. finish_n crosses on a
+# buffer, because the NAND2 alone left 326 ps of slew at the read data register's AOI22 (320 ps allowed), and the
+# gates at both ends of each crossing are taken next to the west channel, which a detour through the spine's
+# middle lengthened by 40 um.
 set gates {
     lock_seen     inv  {lock_seen}
     lock_fall     nor  {~lock_seen_q =lock_seen}
@@ -148,6 +152,7 @@ set gates {
     finish_s      nor  {reg_state1 reg_state0}
     finish_n      nand {=finish_s reg_state2}
     finish        inv  {=finish_n}
+    finish_n_far  buf  {=finish_n}
     address_u     nor  {addr0 addr1}
     address_v     nand {addr2 addr3}
     address_w     nand {addr4 addr5}
@@ -155,7 +160,7 @@ set gates {
     address_n     nand {=address_u =address_x}
     read_value    aoi  {write =address_n ~lock_lost high}
     read_value_n  inv  {=read_value}
-    rdata_d       aoi  {=finish =read_value_n =finish_n ~rdata}
+    rdata_d       aoi  {=finish =read_value_n =finish_n_far ~rdata}
     rdata_out     inv  {~rdata}
 }
 set flops {
@@ -163,7 +168,7 @@ set flops {
     lock_lost    =lock_lost_d
     rdata        =rdata_d
 }
-set pins {inv {A} nand {A B} nor {A B} aoi {A1 A2 B1 B2}}
+set pins {inv {A} buf {A} nand {A B} nor {A B} aoi {A1 A2 B1 B2}}
 # Each flip-flop is taken next to what it serves, and each gate next to its inputs
 set port [[[$block findBTerm reg_rdata\[20\]] getBPins] getBBox]
 set anchors [dict create \
@@ -181,6 +186,11 @@ foreach {name data} $flops {
     dict set place ~$name [center $inst]
     touch $net
 }
+set pll [[$block findInst u_pll] getBBox]
+set halo [ord::microns_to_dbu 10.0]
+set channel_north [list [expr {[$pll xMin] - $halo}] [expr {[$pll yMax] + $halo}]]
+set channel_south [list [expr {[$pll xMin] - $halo}] [[$block getCoreArea] yMin]]
+set crossings [dict create finish $channel_north finish_n_far $channel_north read_value $channel_south rdata_d $channel_south]
 foreach {name kind inputs} $gates {
     set points {}
     foreach input $inputs {
@@ -188,7 +198,8 @@ foreach {name kind inputs} $gates {
             lappend points [dict get $place $input]
         }
     }
-    set inst [take $kind [centroid $points]]
+    set anchor [expr {[dict exists $crossings $name] ? [dict get $crossings $name] : [centroid $points]}]
+    set inst [take $kind $anchor]
     dict set cells $name $inst
     dict set place =$name [center $inst]
     set net [odb::dbNet_create $block revb_$name]

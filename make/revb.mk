@@ -37,7 +37,7 @@ revb-route: top-final
 
 # Extract and time revision B, and write its final files
 revb-final: revb-route
-	$(TOP_ENV) OUT=$(REVB) CORNERS="SS FF" $(RUN) $(REVB)/final.stamp $(REVB)/route.odb $(SLICE_VIEWS) $(LIBRARIES) flow/extract.tcl \
+	$(TOP_ENV) OUT=$(REVB) CORNERS="SS FF" $(RUN) $(REVB)/final.stamp $(REVB)/route.odb $(SLICE_VIEWS) $(LIBRARIES) flow/extract.tcl eco/revb_extraction_copy.tcl \
 	    constraints/scu_top.sdc -- scripts/revb_final.sh $(OPENROAD_TOP)
 	grep "^eco:" $(REVB)/final.log
 
@@ -68,3 +68,17 @@ revb-checks: revb-gds
 	echo "revb-checks: four-state"
 	FOUR_STATE_DESIGN=$(REVB)/design.json FOUR_STATE_OUT=$(REVB_SIMCHECK) $(FOUR_STATE_SIM) revb || status=1
 	exit $$status
+
+# Show the ECO compare failing on revision B's DEF with one M5 wire of a held net moved by 80 nm
+.PHONY: test-revb-compare
+test-revb-compare:
+	test -f $(REVB)/route.def || { echo "test-revb-compare: $(REVB)/route.def does not exist" >&2; exit 1; }
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); start = text.index("\nNETS "); match = re.compile(r"NEW M5 \( (\d+) ").search(text, start); open(sys.argv[2], "w").write(text[:match.start(1)] + str(int(match.group(1)) + 80) + text[match.end(1):])' \
+	    $(REVB)/route.def $(REVB)/bad_m5.def
+	if $(TOP_ENV) python3 scripts/eco_compare.py $(REVB)/route/input.def $(REVB)/bad_m5.def --touched $(REVB)/route/touched_nets.txt \
+	    > $(REVB)/bad_m5.log 2>&1; then
+	    echo "test-revb-compare: the DEF with a moved M5 wire passed" >&2
+	    exit 1
+	fi
+	grep -E "FAIL|M5" $(REVB)/bad_m5.log | head -5 | sed "s/^/test-revb-compare: /"
+	echo "test-revb-compare: the moved M5 wire failed the compare as expected"

@@ -495,7 +495,7 @@ foreach line $lines {
             set driver [get_ports -quiet $name]
         }
         set loads [lmap pin [get_fanout -from $driver -pin_levels 1 -flat] {
-            expr {[get_full_name $pin] eq $name ? [continue] : $pin}
+            expr {$pin eq $driver || [get_full_name $pin] eq [get_full_name $driver] ? [continue] : $pin}
         }]
         if {$driver ne "" && ![llength $loads]} {
             lappend dangling $name
@@ -520,9 +520,23 @@ check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 sta::redirect_file_end
 set findings {}
 set unconstrained {}
+set spare_clocks 0
+set unclocked_header {}
 set listing 0
 foreach line [split [read [set stream [open $out/check_setup.rpt]]][close $stream] \n] {
     if {[string trim $line] eq ""} continue
+    # Accept a spare flip-flop whose clock pin is on its group's tie net, since it has no path to time
+    if {[regexp {^\s+((?:\S+/)?spare_\d+_\d+)_flop\d+/CLK$} $line -> group]} {
+        set net [get_nets -quiet -of_objects [get_pins [string trim $line]]]
+        if {$net ne "" && [get_full_name $net] eq "${group}_low_net"} {
+            incr spare_clocks
+            continue
+        }
+    }
+    if {[regexp {^Warning: There are (\d+) unclocked register/latch pins} $line -> count]} {
+        set unclocked_header [list $count $line]
+        continue
+    }
     if {[regexp {unconstrained endpoint} $line]} {
         set listing 1
         continue
@@ -533,6 +547,9 @@ foreach line [split [read [set stream [open $out/check_setup.rpt]]][close $strea
     }
     set listing 0
     lappend findings $line
+}
+if {[llength $unclocked_header] && [lindex $unclocked_header 0] != $spare_clocks} {
+    lappend findings [lindex $unclocked_header 1]
 }
 
 # Accept an unconstrained endpoint only where the list names it for this mode with a reason
@@ -632,7 +649,7 @@ if {!$with_spef} {
 }
 verdict annotation [expr {$with_spef && $unannotated_count eq "0"}] $annotation_detail
 verdict constrained [expr {![llength $findings] && ![llength $unlisted]}] \
-    "[llength $unconstrained] unconstrained endpoints, [llength $unlisted] of them not listed in $unconstrained_list, [llength $findings] other check_setup findings"
+    "[llength $unconstrained] unconstrained endpoints, [llength $unlisted] of them not listed in $unconstrained_list, [llength $findings] other check_setup findings, $spare_clocks spare flip-flop clocks tied low"
 verdict gates [expr {[llength $gates] > 0 && ![llength $untimed_enables] && ![llength $unclocked] && $gated_count > 0}] \
     "[llength $gates] clock gates, [llength $untimed_enables] with an untimed ENA, $gated_count registers behind them, [llength $unclocked] untimed"
 foreach line [lrange $findings 0 19] {

@@ -4,10 +4,11 @@
 # The routed ECO is extracted and timed at both corners, and its database, parasitics, DEF and netlist become the
 # final files. No repair runs, because a metal-only change can add no cell.
 set -eo pipefail
+"$@" eco/revb_extraction_copy.tcl | grep "^eco:"
 echo "eco: extracting route"
-ECO_INPUT=route "$@" flow/extract.tcl
+ECO_INPUT=route_rc "$@" flow/extract.tcl
 cp "$OUT/route.odb" "$OUT/final.odb"
-cp "$OUT/route.spef" "$OUT/final.spef"
-cp "$OUT/route_timing.rpt" "$OUT/final_timing.rpt"
+cp "$OUT/route_rc.spef" "$OUT/final.spef"
+cp "$OUT/route_rc_timing.rpt" "$OUT/final_timing.rpt"
 ECO_INPUT=final FINAL=1 NO_EXTRACT=1 "$@" flow/extract.tcl
-echo "eco: final files written, $(cat "$OUT/route.misses") timing misses"
+echo "eco: final files written, $(cat "$OUT/route_rc.misses") timing misses"

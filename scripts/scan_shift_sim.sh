@@ -61,8 +61,12 @@ for ((chain = 0; chain < chains; chain++)); do
 done
 
 # Count the scan flops in the netlists
+# A spare flip-flop whose clock is still on its group's tie net is no scan flop yet.
 count_flops() {
-    grep -cE '^\s*SDF[HL]x[0-9]+_ASAP7_75t_[A-Z]+\s' "$1" || true
+    local all spares
+    all=$(grep -cE '^\s*SDF[HL]x[0-9]+_ASAP7_75t_[A-Z]+\s' "$1" || true)
+    spares=$(grep -cE '^\s*SDF[HL]x[0-9]+_ASAP7_75t_[A-Z]+ (spare_[0-9]+_[0-9]+)_flop[0-9]+ \(\.CLK\(\1_low_net\)' "$1" || true)
+    echo $((all - spares))
 }
 flops=$(count_flops "$netlist")
 [ "$level" = top ] && flops=$((flops + 4 * $(count_flops "$slice_netlist")))

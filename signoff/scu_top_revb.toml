@@ -16,8 +16,10 @@ reason = "no register defines these bits and ID (0x5343_5502 in revision B) has 
 [frozen]
 start = "build/scu_top/final.odb"
 keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
-layers = ["M1", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "revision B connects spare cells on V1 to M4 alone (specification, Spare cells and ECOs, Revision B)"
+# M1 is not held here: every pin that the ECO connects gets a VIA12, whose landing pad is an M1 shape of that net.
+# scripts/eco_compare.py in make revb-route holds the M1 mask itself, and it fails on any M1 change beyond those pads.
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "revision B connects spare cells on V1 to M4 alone, with VIA12 landing pads inside the pins it connects (specification, Spare cells and ECOs, Revision B)"
 
 [[goal]]
 figure = "cells_added"
