@@ -148,7 +148,7 @@ test-check-floorplan: slice-global-place
 	    exit 1
 	fi
 	grep "^check .*FAILED" $(SLICE)/bad_floorplan.log
-	for rule in sram_pairs pin_side scan; do
+	for rule in sram_pairs pin_side scan spares; do
 	    grep -q "^check $$rule: FAILED" $(SLICE)/bad_floorplan.log || { echo "test-check-floorplan: $$rule was not caught" >&2; exit 1; }
 	done
 	echo "test-check-floorplan: the bad floorplan failed as expected"

@@ -1114,6 +1114,9 @@ ECO reads each source register in inverted form. The logic takes 25 spare gates:
    * - not finish, finish
      - NAND2, inverter
      - s, QN of reg_state[2]; not finish
+   * - not finish, south
+     - buffer
+     - not finish
    * - u, v, w, x
      - NOR2, NAND2, NAND2, NOR2
      - QN of addr_q[0] and [1]; of addr_q[2] and [3]; of addr_q[4] and [5]; v, w
@@ -1128,14 +1131,19 @@ ECO reads each source register in inverted form. The logic takes 25 spare gates:
      - read value
    * - D of reg_rdata[20]
      - AOI22
-     - (finish, not read value), (not finish, QN of reg_rdata[20])
+     - (finish, not read value), (not finish south, QN of reg_rdata[20])
    * - port reg_rdata[20]
      - inverter
      - QN of reg_rdata[20]
 
-reg_reset is the QN of the register reset's synchronizer output. That is 8 NAND2, 8 NOR2, 6 inverters, 3 AOI22 and 3
-flip-flops, so the ECO takes the three groups nearest the register port. The tie cell that drives ``reg_rdata[20]`` in
-the base is disconnected and left in place.
+reg_reset is the QN of the register reset's synchronizer output. That is 8 NAND2, 8 NOR2, 6 inverters, a buffer, 3
+AOI22 and 3 flip-flops. Each is the free spare nearest its inputs, and each flip-flop the one nearest what it serves.
+The register port's state and control registers lie north of the PLL's halo and its address and read data registers
+south of it, so the ECO uses groups on both sides. The gates at both ends of a net that crosses the halo are taken
+beside the west channel, and not finish crosses on the buffer, because the NAND2 alone left 326 ps of slew (320 ps
+allowed) at the AOI22 over 125 um of wire. The tie cell that drives ``reg_rdata[20]`` in the base is disconnected and
+left in place. Its output keeps the M1 pad of its old via and drives the input of a spare buffer instead, which moves
+that input from one constant 0 to another, because extraction stops on a wire that joins no second pin.
 
 Each new flip-flop's CLK joins the nearest leaf net of reg_clk's tree, and its SE the nearest scan_en net. The three
 are stitched into chain 11 (reg_clk) in one place: the SI connection between two neighbouring chain flip-flops is
@@ -1154,7 +1162,7 @@ and below, and the new pins join the old wiring through new branches on M2 to M4
 from the DEF in which every net that it does not touch is held as special wiring, so that the router cannot move it,
 and splices the routed nets back. It reroutes at most 80 nets: 28 new nets, 17 nets of the source registers, the tie
 nets of three groups, the four nets of the two version bits, the output port, up to three clock leaves, the broken
-scan link and the scan_en nets that it joins, about 61 in all.
+scan links and the scan_en nets that it joins, and the freed tie's net, 66 in the run of revision B.
 
 Revision B's testbench is the top testbench patched in the same copy. It expects ID 0x5343_5502, takes bit 20 into
 the defined STATUS bits, models LOCK_LOST (set on a forced loss of lock with EN_ACTIVE high, cleared by an accepted
@@ -1164,7 +1172,8 @@ through its read data register.
 
 Revision B has its own sign-off configuration, ``signoff/scu_top_revb.toml``. It includes the top's locked limits, takes
 the patched copy's synthesis as its netlist, and names the base's final database as the start of a [frozen] table that
-keeps base_layers, placement, ports, pins, pin_order and outline, with the held layers in its layers list. Its goals are
+keeps base_layers, placement, ports, pins, pin_order and outline, with V4 and M5 to M9 in its layers list. M1 is held by the ECO's own compare instead, because each new VIA12's landing
+pad is an M1 shape of its net, which sign-off counts as a change (62 nets). Its goals are
 no cell added, removed, resized or moved, and at most 80 nets rerouted. It runs the base's modes, constraints and
 checks, and the project's flat timing, scan shift, four-state and PLL checks run on it as on the base.
 

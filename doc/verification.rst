@@ -384,6 +384,53 @@ testbench's pair-rate check failed (3 and 7 cycles a pair measured, 2 and 5 expe
 three-multiplier rates ran the two-multiplier slice. Both bad cases were local builds under build/, from copies of the
 package and the testbenches.
 
+Revision B and release 1.4
+--------------------------
+
+Revision B's testbench is the top testbench patched by ``eco/revb.patch`` in the copy that ``make revb-src`` makes. It
+expects ID 0x5343_5502, counts STATUS bit 20 among the defined bits and the error bits, and models LOCK_LOST. Its
+list of runs (``eco/revb_tests.txt``) is the base list with +test=backpressure +seed=2 and +test=reset_alone +seed=2
+replaced by two new runs, because sign-off takes at most 12:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does
+   * - +test=lock_lost
+     - A forced loss of lock in round 3 of a job at n = 6, with a STATUS read started in the first cycle that the port
+       allows. LOCK_LOST stays set across reads of other registers, a CLEAR refused with ERR_DOWN while the core is
+       down, a CLEAR refused with ERR_STATE while ABORTED is set and a round polynomial is still offered, and a refused
+       START, and an accepted CLEAR clears it. A loss while idle sets it, an ABORT keeps it and reg_rst_n at 16 ns
+       clears it. Losses of 4.5 to 8 ns set it, and one of 1.5 ns may or may not, but must read the same twice.
+   * - +test=revision
+     - The new ID after a write to ID, while the core is down and in the first access after reg_rst_n. PLL_CTRL
+       writes that clear EN (0x009) or change FBDIV (0x108), each written back, and reg_rst_n pulses of 16 ns to
+       200 ns at random phases, never set LOCK_LOST. A loss swept from 4 cycles before to 12 after a PLL_CTRL write
+       must be reported when it comes more than two cycles before the request and must not when it comes after
+       reg_ack; between those either outcome is taken if it holds across the next read and a CLEAR clears it.
+
+The two runs pass on revision B's RTL at seeds 1 to 8 and 1 to 7, and fail on the base RTL and on bad copies of
+revision B's RTL that set LOCK_LOST regardless of EN_ACTIVE (+test=revision), that CLEAR does not clear (both), that a
+refused CLEAR clears (+test=lock_lost), that reg_rst_n does not clear (both) or that keep version 0x01 (both). A copy in
+which an accepted CLEAR wins over a loss seen in the same cycle passes both, because the specification does not fix
+the cycle in which a CLEAR is accepted, so the bench cannot place a loss there. That case is a listed miss.
+
+``tb/scu_top_fifo_tb.sv`` is an extra testbench of the top (an [[extra_bench]] of both top configurations, so that
+sign-off's coverage and mutants use it). With rs_ready held low across a job's end, it loads the next job and starts
+it while the first job's two result beats wait, aborts in that state, checks that both offered beats stay and no new
+beat is offered, that CLEAR is refused while anything is offered and accepted once the beats are taken, reads STATUS
+in the first cycle after the CLEAR, and runs a third job exactly. A second run holds rs_ready low through a whole job
+and checks all four beats of two jobs in order. It fails on a copy of the result link that drops a waiting last beat
+(+test=overlap) and on one that does not empty its FIFO while aborted (+test=abort).
+
+The project's own checks of release 1.4 fail on bad inputs too. ``make test-revb-compare`` moves one M5 wire of a
+held net by 80 nm in revision B's DEF and sees the ECO compare fail. The compare also failed, while it was built, on a
+moved filler, a held net rerouted, a wire pushed into the PLL's halo, a short, an open, a removed trunk of a cut net and
+an unreadable DEF. The floorplan check's spare rule (check spares) counts each group's cells and masters, and it fails
+on the bad slice of ``make test-check-floorplan``, which CI runs, where one spare NAND2 is resized. The flow and flat
+timing checks accept an unclocked spare flip-flop only while its clock pin is on its own group's tie net.
+
 Coverage
 --------
 

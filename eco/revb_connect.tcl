@@ -298,12 +298,16 @@ foreach iterm [$port_net getITerms] {
         if {![string match TIELO* [[$tie getMaster] getName]]} {
             error "eco: reg_rdata\[20\] is driven by [$tie getName], not a tie cell"
         }
-        # Keep the tie's output on a net of its own, which keeps the M1 pad of its old via
+        # Keep the M1 pad of the tie's old via on a net of the tie and a spare buffer's input
+        # A net of the tie alone would hold a wire that joins nothing, on which extraction stops (tmg_conn). The
+        # buffer's input only moves from one constant 0 to another.
         $iterm disconnect
-        set free [odb::dbNet_create $block revb_free_[$tie getName]]
-        $iterm connect $free
-        touch $free
-        puts "eco: [$tie getName] no longer drives reg_rdata\[20\]"
+        set free_net [odb::dbNet_create $block revb_free_[$tie getName]]
+        $iterm connect $free_net
+        touch $free_net
+        set buffer [take buf [center $tie]]
+        attach $buffer A $free_net
+        puts "eco: [$tie getName] no longer drives reg_rdata\[20\], and its output goes to [$buffer getName]"
     }
 }
 set driver [dict get $cells rdata_out]

@@ -30,9 +30,9 @@ revb-synth: revb-src
 REVB_THREADS := 4
 revb-route: top-final
 	mkdir -p $(REVB)
-	$(TOP_ENV) THREADS=$(REVB_THREADS) $(RUN) $(REVB)/route.stamp $(TOP)/final.odb eco/revb_connect.tcl scripts/eco_route.py \
+	$(TOP_ENV) THREADS=$(REVB_THREADS) $(RUN) $(REVB)/route.stamp $(TOP)/final.odb eco/revb_connect.tcl eco/revb_avoid.txt scripts/eco_route.py \
 	    scripts/eco_def.py scripts/eco_compare.py flow/eco_route.tcl -- \
-	    python3 scripts/eco_route.py $(TOP)/final.odb eco/revb_connect.tcl $(REVB)/route.odb --work $(REVB)/route --keep-high
+	    python3 scripts/eco_route.py $(TOP)/final.odb eco/revb_connect.tcl $(REVB)/route.odb --work $(REVB)/route --keep-high --avoid eco/revb_avoid.txt
 	grep "^eco" $(REVB)/route.log | tail -12
 
 # Extract and time revision B, and write its final files

@@ -376,6 +376,32 @@ def plan_kept(plan, before, edited, tech, movable):
     return kept, removed, gained
 
 
+def avoid_blockages(path, tech, bottom, top):
+    """Read the places that new wiring must keep off: one line a place, LAYER X Y [HALF] in micrometres.
+
+    Each becomes a blockage of 2 HALF (0.1 um by default) a side on that layer. The detailed router checks no
+    corner spacing against held wiring, so a corner that sign-off's routing check finds is named here and routed
+    around in the next run.
+    """
+    if not path:
+        return []
+    low, high = tech.order(bottom), tech.order(top)
+    places = []
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            words = line.split("#")[0].split()
+            if not words:
+                continue
+            if len(words) not in (3, 4) or words[0] not in tech.layers or not low <= tech.order(words[0]) <= high:
+                raise DefError(f"{path}:{number}: expected LAYER X Y [HALF] with a layer from {bottom} to {top}")
+            x, y = float(words[1]), float(words[2])
+            half = float(words[3]) if len(words) == 4 else 0.1
+            box = tuple(int(round(value * tech.units)) for value in (x - half, y - half, x + half, y + half))
+            places.append((words[0], box))
+    report(f"keeping new wiring off {len(places)} places named in {path}")
+    return places
+
+
 def choose_target(elements, design, tech, gained, remaining, bottom, top):
     """Pick the kept wiring nearest the new pins that the router can reach, as a port on one layer.
 
@@ -447,6 +473,7 @@ def main():
     parser.add_argument("--free-access", action="store_true",
                         help="let the router choose every pin access; by default each touched pin is reached "
                              "through the via that it had before")
+    parser.add_argument("--avoid", help="file of places that new wiring keeps off (LAYER X Y [HALF], in um)")
     parser.add_argument("--keep-high", action="store_true",
                         help="keep the old wiring of a net listed alone whose wiring or port lies above the "
                              "routing layers, and extend and cut it as its connections changed")
@@ -586,6 +613,7 @@ def main():
                    f"stays on it, with {len(blockages)} {tech.layers[tech.order(bottom) - 1]} blockages around; "
                    f"{open_pins} of {len(access_pins)} pins left open")
         blockages += target_blockages
+        blockages += avoid_blockages(arguments.avoid, tech, bottom, top)
         margins = keepout_margins(tech, bottom, top)
         widened = widen_blockages(edited.sections.get("BLOCKAGES", []), margins)[1]
         report(f"holding new wiring off {widened} layer blockages by one spacing "

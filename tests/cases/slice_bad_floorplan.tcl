@@ -1,5 +1,6 @@
-# Slice floorplan with three faults
-# The floorplan check must fail on each: a turned SRAM, a pin on the wrong edge and a broken scan chain.
+# Slice floorplan with four faults
+# The floorplan check must fail on each: a turned SRAM, a pin on the wrong edge, a broken scan chain and a resized
+# spare cell.
 set block [ord::get_db_block]
 
 # Turn one SRAM so that its pins face away from its partner
@@ -25,3 +26,8 @@ $pin setPlacementStatus PLACED
 # Cut the first flop of chain 0 off its scan input
 set first [lindex [lmap term [[[$block findBTerm scan_in\[0\]] getNet] getITerms] {expr {[[$term getMTerm] getName] eq "SI" ? [$term getInst] : [continue]}}] 0]
 [$first findITerm SI] disconnect
+
+# Resize one spare NAND2
+set spare [lindex [lmap inst [$block getInsts] {expr {[string match spare_*_nand0 [$inst getName]] ? $inst : [continue]}}] 0]
+$spare setDoNotTouch 0
+$spare swapMaster [[ord::get_db] findMaster NAND2x2_ASAP7_75t_L]

@@ -1,0 +1,5 @@
+# Places that revision B's new wiring keeps off, in um (LAYER X Y HALF)
+# Sign-off's routing check found a corner spacing miss between new and held wiring at each, which the detailed
+# router does not check against held wiring.
+M2 155.358 1.449 0.06
+M3 146.943 70.878 0.06
