@@ -748,6 +748,12 @@ database.
 Status
 ------
 
+Release 1.4's base and revision B have been built and judged in a development build (the run record *Release 1.4*),
+not yet from a clean checkout, so the views of that build are for trial integration only. Revision B's views are
+written by ``make handoff HANDOFF=build/handoff_revb HANDOFF_TOP=build/scu_top_revb`` and compared with flat timing by
+``make handoff-compare`` with the same settings. Its slices, SDC and PLL views are the base's. After revision B the
+top keeps 572 of its 602 spare cells free, and the slice all of its 392.
+
 Release 1.3 is described here: its slice is release 1.2's, and its top is rebuilt from a smaller netlist in the same
 outline, floorplan, pins and supply grid (the run record *Release 1.3*). It is signed off: in its run from a clean checkout both levels read SIGNOFF PASS, with and
 without the release bars, every project check passed, flat timing across both levels included (func SS setup

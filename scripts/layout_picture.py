@@ -1,7 +1,8 @@
 # Layout picture
-# Usage: openroad -python -exit scripts/layout_picture.py DATABASE PNG [WIDTH] [MARKS]
+# Usage: openroad -python -exit scripts/layout_picture.py DATABASE PNG [WIDTH] [MARKS] [X0,Y0,X1,Y1]
 # Standard cells are shaded by density, macros filled, pins red and routing blockages hatched. MARKS, if given, is
-# "spares" to outline each spare group in magenta, or a file of net names whose wires are drawn in magenta.
+# "spares" to outline each spare group in magenta, or a file of net names whose wires are drawn in magenta. The last
+# argument, in micrometres, shows only that window.
 import struct
 import sys
 import zlib
@@ -16,6 +17,9 @@ database = odb.dbDatabase.create()
 odb.read_db(database, database_file)
 block = database.getChip().getBlock()
 die = block.getDieArea()
+if len(sys.argv) > 5:
+    window = [int(float(value) * block.getDbUnitsPerMicron()) for value in sys.argv[5].split(",")]
+    die = odb.Rect(*window)
 scale = width / die.dx()
 height = max(1, int(die.dy() * scale))
 print(f"layout_picture: {block.getName()} {die.dx() / 1000:.1f} x {die.dy() / 1000:.1f} um, {width} x {height} pixels")
@@ -94,13 +98,22 @@ elif marks:
         net = block.findNet(name)
         if net is None or net.getWire() is None:
             continue
-        shapes = odb.dbWireShapeItr()
-        shapes.begin(net.getWire())
+        decoder = odb.dbWireDecoder()
+        decoder.begin(net.getWire())
+        previous = None
         while True:
-            shape = odb.dbShape()
-            if not shapes.next(shape):
+            step = decoder.next()
+            if step == odb.dbWireDecoder.END_DECODE:
                 break
-            fill(shape.getBox(), mark_color)
+            if step in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+                point = decoder.getPoint()[:2]
+                if previous is not None:
+                    fill(odb.Rect(min(previous[0], point[0]), min(previous[1], point[1]),
+                                  max(previous[0], point[0]), max(previous[1], point[1])), mark_color)
+                previous = point
+            elif step in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                          odb.dbWireDecoder.VWIRE):
+                previous = None
         drawn += 1
     print(f"layout_picture: {drawn} of {len(wanted)} nets drawn")
 
