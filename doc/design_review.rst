@@ -180,9 +180,10 @@ hold on wire-only links between reg_clk flip-flops (12.4 to 18.3 ps at FF), and 
      - Every new connection to a pin needs a VIA12, whose landing pad is an M1 shape, so an ECO that connects the
        open output of a spare gate cannot leave M1 exactly as it was.
      - high
-     - M1 changes only by the VIA12 landing pads at the pins that the ECO connects, and no M1 wire is drawn. The
-       ECO's check holds every other M1 shape, and the run record gives the pads.
-     - scripts/eco_compare.py in make revb-route, and signoff frozen at scu_top_revb
+     - No M1 wire is drawn, and M1 changes only by the VIA12 landing pads at the pins that the ECO connects, each
+       inside its pin's metal, so the M1 mask is unchanged. The [frozen] layers hold V4 to M9, and the ECO's compare
+       holds the M1 mask.
+     - scripts/eco_compare.py in make revb-route (340 pads, mask unchanged), and signoff frozen at scu_top_revb
    * - S2
      - Every reg_clk leaf net uses M5 to M7, and the ``reg_rdata[20]`` port pin lies on M5 with a VIA45, so those
        nets cannot be routed again on V1 to M4.

@@ -17,16 +17,16 @@ scu_slice,wire_length_um,320636
 scu_top,bench_sumcheck_cycles,5537
 scu_top,bench_workload_end_ns,9900.6
 scu_top,bench_workload_start_ns,4978.8
-scu_top,cell_area_um2,5338.92
+scu_top,cell_area_um2,5438.27
 scu_top,core_area_um2,108984
 scu_top,die_area_um2,110485
 scu_top,excepted_endpoints,3244
 scu_top,exceptions,24
-scu_top,hold_slack_ns,0.009732
+scu_top,hold_slack_ns,0.008865
 scu_top,max_delays_ns,15.8889
 scu_top,period_ns,1
-scu_top,power_mw,224.43
-scu_top,setup_slack_ns,0.003789
-scu_top,synth_cells,34253
-scu_top,timed_endpoints,24788
-scu_top,wire_length_um,339117
+scu_top,power_mw,224.278
+scu_top,setup_slack_ns,0.010071
+scu_top,synth_cells,34334
+scu_top,timed_endpoints,24794
+scu_top,wire_length_um,347390
