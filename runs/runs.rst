@@ -359,6 +359,33 @@ the tree on, hold is at FF and clocks are propagated.
      - 0
      - 0
      - 4,697
+   * - release 1.4 base, development build (runs/release-1.4.rst)
+     - scu_slice
+     - sign-off (PASS); spare groups placed after global placement
+     - +17.0 (placement), +8.3 (clock tree), -5.2 (global route), +3.3 (ECO), +4.3 (sign-off)
+     - -9.0 (global route)
+     - +2.1
+     - 0
+     - 0
+     - 4,734.5 (392 spare cells)
+   * - release 1.4 base, development build (runs/release-1.4.rst)
+     - scu_top
+     - sign-off --record (PASS); project checks pass; make handoff and handoff-compare pass
+     - +28.4 (placement), -5.2 (clock tree), -4.8 (global route), +2.4 (ECO), +10.1 (sign-off)
+     - -6.8 (global route)
+     - +8.9
+     - 0
+     - 0
+     - 5,438.3 (34,340 cells at synthesis, 602 spare cells)
+   * - revision B, development build (runs/release-1.4.rst)
+     - scu_top
+     - metal-only ECO of the base: router 0 violations, compare pass; sign-off FAIL (rtl, goals cells_added 2, record), 29 checks pass, frozen and DRC among them
+     - +2.4 (extraction)
+     - 0
+     - +8.9
+     - 0
+     - 0 (router), 4 corner spacing misses in two sign-off runs, kept clear after
+     - 5,438.3 (no cell added, removed, moved or resized)
 
 The records are trial_synthesis.rst, placement.rst, clock_tree.rst, routing.rst and closure.rst. The pictures scu_slice_place.png and scu_top_place.png are
 generated from the placed databases by ``openroad -python -exit scripts/layout_picture.py DATABASE PNG WIDTH`` (standard

@@ -25,6 +25,20 @@ so they are not used (the specification, RTL freeze). The SRAM models give an un
 a read. The top's clock tree stage mirrors cells in an order fixed by name in place of the tool's optimize_mirroring,
 and two builds of the top from the same inputs gave the same final DEF, netlist and SPEF.
 
+**Release 1.4** is being built. It puts spare cells into both levels (28 groups in the slice, 43 at the top, each of
+two scan flip-flops, NAND2, NOR2, inverters, buffers and an AOI22 with their ties) and sets the top's version field
+(ID bits 7 to 0) in the metal layers, and on that base it makes revision B of the top as a metal-only ECO: ID
+0x5343_5502 and STATUS.LOCK_LOST, from 30 spares connected on V1 to M4 (`make revb`, `signoff/scu_top_revb.toml`).
+In its development build (`runs/release-1.4.rst`) the base reads **SIGNOFF PASS** at both levels (scu_slice 29
+checks, scu_top 30, the top's run recording its figures) and passes every project check, flat timing with the slices
+included, and `make handoff`, `handoff-compare`, `test-handoff` and `handoff-shift`. Revision B passes the [frozen]
+table and goals, changes no cell and nothing on V4 or above, keeps the M1 mask, meets timing (setup +2.4 ps, hold
++8.9 ps from its own extraction) and passes flat timing, scan shift, four-state, the PLL checks and the hand-off
+comparison, but it is **not signed off**: sign-off reads SIGNOFF FAIL with 29 checks passed, and rtl, goals (cells_added
+counted as 2 where no cell changed) and record (no row yet) stand in `signoff/pending`. Release 1.4 has not yet been built from a clean checkout.
+`runs/release-1.4.rst` compares each level with release 1.3. Until release 1.4 is cut from a clean checkout, the
+table below is release 1.3's.
+
 ## Targets and results
 
 The figures come from the clean checkout of release 1.3 (`runs/release-1.3.rst`): `signoff run` at both levels in
@@ -54,8 +68,8 @@ release 1.2's figures.
 
 ## Tools
 
-The project needs the installed `signoff` command, which is its sign-off (`signoff run signoff/scu_slice.toml` and
-`signoff/scu_top.toml`). It also needs Yosys with `read_slang`, OpenROAD with its `sta`, Verilator, Icarus Verilog,
+The project needs the installed `signoff` command, which is its sign-off (`signoff run signoff/scu_slice.toml`,
+`signoff/scu_top.toml` and, for revision B, `signoff/scu_top_revb.toml`). It also needs Yosys with `read_slang`, OpenROAD with its `sta`, Verilator, Icarus Verilog,
 KLayout with its Python module, Python 3.11 and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`. Nothing from
 the kit is copied into the repository.
 
@@ -64,9 +78,10 @@ the kit is copied into the repository.
 The test command is `bash .ci/run`. It runs the reference model's tests, the unit checks of the SRAM models, the
 compound adder, the Booth multiplier and the result FIFO (each also on a bad copy, which it must reject), the function
 checks of both levels
-(`signoff run --only lock,design,bench,coverage,mutants`), the slice flow through global placement with its floorplan,
-scan, constraint and supply checks, the floorplan check against a bad floorplan and `signoff run --early` at both
-levels, and ends with a `ci: N passed, N failed` line. It takes about 10 to 15 minutes.
+(`signoff run --only lock,design,bench,coverage,mutants`), revision B's patch on a copy with its testbench (`signoff run
+signoff/scu_top_revb.toml --only lock,design,bench`), the slice flow through global placement with its floorplan,
+scan, spare, constraint and supply checks, the floorplan check against a bad floorplan and `signoff run --early` at
+both levels, and ends with a `ci: N passed, N failed` line. It takes about 10 to 15 minutes.
 
 Everything else is built by make from a clean checkout. `build/` holds every result, and you can make it a link to a
 folder outside the checkout. A stage runs again when the content of one of its inputs changes, so a fresh checkout
@@ -76,11 +91,12 @@ with a kept `build/` repeats nothing.
 |---|---|---|
 | `make slice`, `make slice-views` | the slice from synthesis to GDS, then its abstract and its timing models at SS, TT and FF, each corner in a session of its own | about 31 min (release 1.3) |
 | `make top` | the top from synthesis to GDS, on the slice's views | about 43 min (release 1.3) |
-| `make signoff` | both levels to GDS, `signoff run` on each, then `make project-checks`; all three run even when one fails, and the target fails if any did | about 2 h 40 min (release 1.3: 1 h 14 min of layout and 1 h 23 min of checks, with other runs on the same cores) |
+| `make signoff` | both levels and revision B to GDS, `signoff run` on each, then `make project-checks` and `make revb-checks`; every part runs even when one fails, and the target fails if any did | about 2 h 40 min (release 1.3: 1 h 14 min of layout and 1 h 23 min of checks, with other runs on the same cores) |
 | `make project-checks` | the project's own checks on the final layouts: layout rules, bump sources, flat timing, scan shift and four-state. Its bump-source check depends on the top's power grid, so a stale stage of either level is built first: run it on a finished build | about 15 min |
 | `make handoff` | the hand-off views of both levels into `build/handoff/` (GDS, abstract LEF, a late and an early Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode) | 576 s (release 1.3) |
 | `make handoff-compare` | each level's timing models against flat timing at every port of each interface, setup and hold, at SS and FF; fails on optimism or on pessimism beyond 2 ps | 416 s (release 1.3) |
 | `make handoff-shift` | scan shift timed flat at SS and FF from the delivered netlists, SPEF and shift SDC | 213 s (release 1.2) |
+| `make revb`, `make revb-checks` | revision B from the base's final database: the patched copy's synthesis, the spare connections, the ECO routing on V1 to M4 with its compare, extraction and GDS in `build/scu_top_revb`; then its PLL, flat timing, scan shift and four-state checks | about 7 min and 15 min |
 | `make bump-sources` | the bump source points of the top's IR drop (each 16 um pad as 1.6 um squares over the M9 straps under it), which `signoff/scu_top.toml` holds | |
 | `make top-units` | the top's cells by unit and kind, from a synthesis that keeps every unit, FIFO and arithmetic block as a module (`build/scu_top_units/units.txt`) | about 1 min |
 | `make slice-check`, `make top-check` | floorplan, scan and constraint checks of a placed level | |
@@ -116,9 +132,21 @@ with GRT-0183 (`scripts/global_route.sh`); the stage's log then holds both tries
 
 The project's own rows in `signoff/pending` give each item's figure, and `runs/closure.rst` records the runs behind it.
 
-- Sign-off has no open item: both levels pass on release 1.3 (`runs/release-1.3.rst`).
-- Cell counts are over the requirements' estimates: 29,726 a slice (27,000 planned) and 34,259 at the top (18,000
-  planned), which is over the 27,000 (1.5 times) that the project holds the top to. Three attempts are recorded in the
+- Release 1.3 is signed off at both levels (`runs/release-1.3.rst`). Release 1.4's base passes sign-off in its
+  development build; a clean-checkout `make signoff`, `signoff run --release` at scu_slice, scu_top and scu_top_revb,
+  and a whole `--record` run at each level after them are still to come.
+- Revision B: sign-off's comparison of the final netlist with revision B's RTL fails (pending row scu_top_revb:rtl).
+  It leaves 131 RTL registers without a partner, most in logic that the ECO does not touch and that the same check
+  pairs at the base, while the equivalence with revision B's synthesized netlist, gate-level simulation and the bench
+  pass. The cause is not found.
+- Revision B's M1: each pin that the ECO connects gets a VIA12 whose landing pad is an M1 shape of its net, so the
+  [frozen] table holds V4 to M9 only, and `scripts/eco_compare.py` holds the M1 mask (340 pads, all inside their pins).
+  The ECO's router does not check corner spacing against the wiring it holds, so the four corners that sign-off's
+  routing check found in two runs are kept clear by `eco/revb_avoid.txt`.
+- Revision B's testbench cannot place a loss of lock in the cycle of an accepted CLEAR, so a copy in which CLEAR wins
+  there is not caught.
+- Cell counts are over the requirements' estimates: 29,726 a slice (27,000 planned) and 34,340 at the top (18,000
+  planned; 34,259 before the version field of release 1.4), which is over the 27,000 (1.5 times) that the project holds the top to. Three attempts are recorded in the
   specification (RTL freeze, Area of the top). Clock gates inferred by synthesis gave 25,209 cells, but the flow's
   clock tree builder could not balance their 73 branches (575 ps of skew, -104.6 ps of setup after the tree), so they
   are not used. The locked size limits are twice the estimates, so sign-off's size check does not show this. The
@@ -138,8 +166,9 @@ The project's own rows in `signoff/pending` give each item's figure, and `runs/c
   six runs on release 1.2's database and in six on release 1.3's, with and without address randomization. The top's
   flow no longer calls it: `flow/top_cts.tcl` mirrors cells in an order fixed by net and cell name, and two builds of
   the top gave the same final files (`runs/release-1.3.rst`, Layouts).
-- The top's result FIFO holds two beats. A job whose results wait while the next job finishes is tested at the result
-  link (`tests/result_fifo_full_test.sh`), not in the top testbench, and an abort in that state is not simulated.
+- The top's result FIFO holds two beats. `tb/scu_top_fifo_tb.sv`, an extra testbench of the top, holds rs_ready low
+  while the next job is loaded and started, aborts in that state and clears; sign-off runs it in coverage and mutants,
+  not in its bench check, which runs the design's own testbench.
 - The slices' views, which the top is built with, give each input's constraints from the slice's derated timing
   against the pin's slew, but still read a few ps better than flat timing (on the sixth build's top, -6.2 ps against
   -11.0 ps at u_slice0/scan_in[1]), so the top's flow keeps 15 ps of setup in hand on its core scan inputs; flat
