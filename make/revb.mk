@@ -82,3 +82,15 @@ test-revb-compare:
 	fi
 	grep -E "FAIL|M5" $(REVB)/bad_m5.log | head -5 | sed "s/^/test-revb-compare: /"
 	echo "test-revb-compare: the moved M5 wire failed the compare as expected"
+	# A second copy holds one cell more: a spare tie-high cell copied beside itself, as sign-off's frozen count would
+	# see a spare that the ECO connects for the first time (signoff/pending, scu_top_revb:goals:cells_added)
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); match = re.search(r"^ *- spare_00_06_high .*$$", text, re.M); count = re.search(r"^COMPONENTS (\d+) ;", text, re.M); text = text[:match.end()] + "\n" + match.group(0).replace("spare_00_06_high", "spare_00_06_high_copy") + text[match.end():]; open(sys.argv[2], "w").write(text.replace(count.group(0), "COMPONENTS %d ;" % (int(count.group(1)) + 1), 1))' \
+	    $(REVB)/route.def $(REVB)/bad_cell.def
+	if $(TOP_ENV) python3 scripts/eco_compare.py $(REVB)/route/input.def $(REVB)/bad_cell.def --touched $(REVB)/route/touched_nets.txt \
+	    > $(REVB)/bad_cell.log 2>&1; then
+	    echo "test-revb-compare: the DEF with an added cell passed" >&2
+	    exit 1
+	fi
+	grep -q "cells added" $(REVB)/bad_cell.log || { echo "test-revb-compare: the added cell failed for another reason" >&2; tail -5 $(REVB)/bad_cell.log >&2; exit 1; }
+	grep -E "FAIL|cells added|spare_00_06_high_copy" $(REVB)/bad_cell.log | head -5 | sed "s/^/test-revb-compare: /"
+	echo "test-revb-compare: the added cell failed the compare as expected"

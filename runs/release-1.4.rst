@@ -172,13 +172,33 @@ drop among them. Three failed and stand in ``signoff/pending``::
     ERROR record       0 of 1 items passed, 0 s
             error run: runs/signoff.csv has no row for scu_top_revb: run once with --record, and commit it
 
-The rtl failure repeated in two runs. The registers that it reports are mostly in logic that the ECO does not touch
-and that the same check pairs at the base, and the equivalence with revision B's synthesized netlist, gate-level
-simulation of the bench on both netlists and the bench on the RTL pass, so the final netlist is the synthesized
-revision B; why the comparison with the RTL loses its register partners was not found. The frozen check's
-cells_added counts 2 cells, while its base_layers and placement items find no change and the two netlists hold the
-same 124,051 cells by name and master; an except naming the two revision cells that revision B connects matched
-nothing. The record row waits for a whole ``--record`` run of revision B. Its figures: setup +10.1 ps at SS, hold
+The rtl failure repeated in two runs. Diagnostic runs of single checks (``signoff run ... --only rtl`` and
+``--only frozen,goals``, each with its own ``--out``, on scratch configurations that differ from
+``signoff/scu_top_revb.toml`` only in ``files.odb`` or in one added setting, and on scratch copies of the databases
+that no make target writes) then found both causes:
+
+* **rtl.** Revision B implements three RTL registers in spare flip-flops that keep the spares' names:
+  u_reg_if.lock_seen_q in spare_04_07_flop1, u_reg_if.lock_lost in spare_04_07_flop0 and reg_rdata[20] in
+  spare_00_07_flop1. The check's first reading of the RTL failed within a minute, and the failure that it reports
+  comes from its second, optimised reading (its folder holds a ``read_slang-optimised`` reading that the base's run
+  does not). With the three flip-flops renamed after their RTL registers in a copy of revision B's final database,
+  the check passed (7 of 7 items, 112 s) with the base's proof: 5 of 18,625 points on random cycles. It also passed
+  with only reg_rdata[20]'s flip-flop renamed (124 s), and with only the other two renamed (125 s). With none renamed
+  it failed as before in 107 s (so not a time-out: ``patience = 3`` changed nothing), and a ``[[retimed]]`` entry
+  naming the three RTL registers did not help. Sign-off's help says that renamed registers need no setting; here it
+  pairs two renamed registers but not the third, which is a fault of the tool. Renaming is no fix, since the frozen
+  check then counts the three cells as removed and added. The row scu_top_revb:rtl now starts with 'tool:', and
+  ``make revb-proof`` stands in for it (below).
+* **cells_added.** Revision B gives a net to the tie-high cells of spare groups 00_06 and 04_07, which had no
+  connection in the base. A copy of the base's final database with only the version bits moved read cells_added 0;
+  with only the three flip-flops given their clocks, 0; with only spare_00_06_high given a net and no load, 1. The
+  check thus counts a cell as added when it had no connection at the start, though it stands unchanged at its place
+  (placement and base_layers: 0 changes). ``frozen.except`` cannot name these cells, since no item of the check fails
+  (an except naming them was rejected as matching no change). The row scu_top_revb:goals:cells_added now starts with
+  'tool:', and ``scripts/eco_compare.py`` in ``make revb-route`` stands in: it holds every component's name, master,
+  place and orientation, and ``make test-revb-compare`` shows it failing on a DEF with one cell added.
+
+The record row waits for a whole ``--record`` run of revision B. Its figures: setup +10.1 ps at SS, hold
 +8.9 ps at FF, 224.3 mW, cell area 5,438.3 um2, wire 348,220 um, nets rerouted 65 (80 allowed).
 
 Not run or not met

@@ -135,10 +135,14 @@ The project's own rows in `signoff/pending` give each item's figure, and `runs/c
 - Release 1.3 is signed off at both levels (`runs/release-1.3.rst`). Release 1.4's base passes sign-off in its
   development build; a clean-checkout `make signoff`, `signoff run --release` at scu_slice, scu_top and scu_top_revb,
   and a whole `--record` run at each level after them are still to come.
-- Revision B: sign-off's comparison of the final netlist with revision B's RTL fails (pending row scu_top_revb:rtl).
-  It leaves 131 RTL registers without a partner, most in logic that the ECO does not touch and that the same check
-  pairs at the base, while the equivalence with revision B's synthesized netlist, gate-level simulation and the bench
-  pass. The cause is not found.
+- Revision B: two of sign-off's items fail through faults of the tool, and stand in `signoff/pending` with reasons
+  that start with 'tool:' (`runs/release-1.4.rst`, Revision B). Its rtl check does not pair the three RTL registers
+  that revision B implements in spare flip-flops under the spares' names, and then reports differences in logic that
+  the ECO does not touch; in copies of the database with those flip-flops renamed it passes with a full proof.
+  `make revb-proof` stands in for it. Its frozen check counts the two spare tie-high cells that revision B connects
+  for the first time as added cells, though no cell was added or moved; `scripts/eco_compare.py` in
+  `make revb-route`, which holds every cell's name, master and place, stands in. Revision B can therefore read at best
+  SIGNOFF OPEN, not SIGNOFF PASS, with the machine's `signoff` as it is.
 - Revision B's M1: each pin that the ECO connects gets a VIA12 whose landing pad is an M1 shape of its net, so the
   [frozen] table holds V4 to M9 only, and `scripts/eco_compare.py` holds the M1 mask (340 pads, all inside their pins).
   The ECO's router does not check corner spacing against the wiring it holds, so the four corners that sign-off's
