@@ -226,14 +226,18 @@ top-gds: top-final slice-gds
 	    scripts/write_gds.sh $(TOP) scu_top $(SLICE)/final.gds
 	grep "^gds:" $(TOP)/gds.log | tail -1
 
+# Sign-off runs one level at a time, since the top's levels check reads the slice's report. Its -j sets how many of
+# its jobs (DRC windows, bench runs, mutants) run at once.
+SIGNOFF_JOBS ?= 12
+
 # Rebuild both levels and revision B to GDS, run sign-off on each and the project's own checks
 # Every level and the project's checks run even when one fails, so that a run reports all of them; it fails if any did.
 signoff: slice-gds top-gds revb-synth revb-gds
 	mkdir -p build/signoff
 	status=0
-	signoff run signoff/scu_slice.toml -j 4 2>&1 | tee build/signoff/scu_slice.log | tail -3 || status=1
-	signoff run signoff/scu_top.toml -j 4 2>&1 | tee build/signoff/scu_top.log | tail -3 || status=1
-	signoff run signoff/scu_top_revb.toml -j 4 2>&1 | tee build/signoff/scu_top_revb.log | tail -3 || status=1
+	signoff run signoff/scu_slice.toml -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff/scu_slice.log | tail -3 || status=1
+	signoff run signoff/scu_top.toml -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff/scu_top.log | tail -3 || status=1
+	signoff run signoff/scu_top_revb.toml -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff/scu_top_revb.log | tail -3 || status=1
 	$(MAKE) --no-print-directory -k project-checks || status=1
 	$(MAKE) --no-print-directory -k revb-checks || status=1
 	exit $$status
