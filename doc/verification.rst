@@ -424,8 +424,27 @@ in the first cycle after the CLEAR, and runs a third job exactly. A second run h
 and checks all four beats of two jobs in order. It fails on a copy of the result link that drops a waiting last beat
 (+test=overlap) and on one that does not empty its FIFO while aborted (+test=abort).
 
+``make revb-proof`` stands in for the part of sign-off's rtl check that sign-off does not serve on revision B (it
+does not pair the three RTL registers that the ECO builds from spare flip-flops; ``signoff/pending``,
+scu_top_revb:rtl). ``scripts/revb_proof.py`` finds the cells whose connections differ between the base's and revision
+B's final netlists, follows them through logic to the registers and output ports they reach, and adds the three spare
+flip-flops, named by the ECO's own log. On revision B that gives nine points: the three new registers, reg_rdata[0]
+and reg_rdata[1] (the version bits), the three flip-flops whose scan input the ECO moved, and the output
+reg_rdata[20]. It reads the patched RTL with read_slang and the final netlist on the kit's typical Liberty as
+functional models, cuts every flip-flop into a state input and its next state, clock, set and reset, pairs the state
+inputs by name (the spares by the ECO's log) and proves each point with Yosys's miter and SAT in functional mode
+(scan_en and test_mode at 0), for every value of the paired states and the inputs. Two RTL registers,
+u_reg_if.core_status_q[6] and u_reg_if.status_held[6], have no flip-flop in the netlist, since synthesis found them
+constant; the proof holds them at 0 only after SAT shows that their next state is 0 whenever they are, and it prints
+each one that it holds. An input of a compared cone without a partner, a difference, an undecided proof or a missing
+file fails it. Scan paths are not proved there: ``make scan-shift-top`` in ``make revb-checks`` shifts the chains
+through revision B's netlist. ``make test-revb-proof`` fails it with DIFFERS at lock_lost's flip-flop on three bad
+copies of the final netlist: its D pin on another spare's net, two inputs of the AOI22 that drives it swapped, and its
+clock pin on a leaf of net_clk's tree.
+
 The project's own checks of release 1.4 fail on bad inputs too. ``make test-revb-compare`` moves one M5 wire of a
-held net by 80 nm in revision B's DEF and sees the ECO compare fail. The compare also failed, while it was built, on a
+held net by 80 nm in revision B's DEF and sees the ECO compare fail, and adds a copy of a spare tie-high cell and sees
+it fail with a cell added. The compare also failed, while it was built, on a
 moved filler, a held net rerouted, a wire pushed into the PLL's halo, a short, an open, a removed trunk of a cut net and
 an unreadable DEF. The floorplan check's spare rule (check spares) counts each group's cells and masters, and it fails
 on the bad slice of ``make test-check-floorplan``, which CI runs, where one spare NAND2 is resized. The flow and flat

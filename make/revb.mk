@@ -46,7 +46,8 @@ revb-gds: revb-final slice-gds
 	    scripts/write_gds.sh $(REVB) scu_top $(SLICE)/final.gds
 	grep "^gds:" $(REVB)/gds.log | tail -1
 
-# Run the project's checks on revision B: PLL rules, flat timing with the slices, scan shift and four-state
+# Run the project's checks on revision B: PLL rules, flat timing with the slices, scan shift, four-state and the
+# proof of the registers that the ECO reaches (make/revb_proof.mk)
 # Chain 11 holds three more flip-flops than the base's flow reported, and the scan shift test is held to that.
 REVB_SIMCHECK := build/simcheck_revb
 .PHONY: revb-checks
@@ -67,6 +68,8 @@ revb-checks: revb-gds
 	    SCAN_TOP_LOG=$(REVB_SIMCHECK)/scan.log || status=1
 	echo "revb-checks: four-state"
 	FOUR_STATE_DESIGN=$(REVB)/design.json FOUR_STATE_OUT=$(REVB_SIMCHECK) $(FOUR_STATE_SIM) revb || status=1
+	echo "revb-checks: revb-proof"
+	$(MAKE) --no-print-directory revb-proof || status=1
 	exit $$status
 
 # Show the ECO compare failing on revision B's DEF with one M5 wire of a held net moved by 80 nm

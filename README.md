@@ -96,11 +96,11 @@ with a kept `build/` repeats nothing.
 | `make handoff` | the hand-off views of both levels into `build/handoff/` (GDS, abstract LEF, a late and an early Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode) | 576 s (release 1.3) |
 | `make handoff-compare` | each level's timing models against flat timing at every port of each interface, setup and hold, at SS and FF; fails on optimism or on pessimism beyond 2 ps | 416 s (release 1.3) |
 | `make handoff-shift` | scan shift timed flat at SS and FF from the delivered netlists, SPEF and shift SDC | 213 s (release 1.2) |
-| `make revb`, `make revb-checks` | revision B from the base's final database: the patched copy's synthesis, the spare connections, the ECO routing on V1 to M4 with its compare, extraction and GDS in `build/scu_top_revb`; then its PLL, flat timing, scan shift and four-state checks | about 7 min and 15 min |
+| `make revb`, `make revb-checks` | revision B from the base's final database: the patched copy's synthesis, the spare connections, the ECO routing on V1 to M4 with its compare, extraction and GDS in `build/scu_top_revb`; then its PLL, flat timing, scan shift and four-state checks and `make revb-proof`, the proof of every register and output that the ECO reaches against the patched RTL | about 7 min and 16 min |
 | `make bump-sources` | the bump source points of the top's IR drop (each 16 um pad as 1.6 um squares over the M9 straps under it), which `signoff/scu_top.toml` holds | |
 | `make top-units` | the top's cells by unit and kind, from a synthesis that keeps every unit, FIFO and arithmetic block as a module (`build/scu_top_units/units.txt`) | about 1 min |
 | `make slice-check`, `make top-check` | floorplan, scan and constraint checks of a placed level | |
-| `make test-layout-checks`, `test-flat-timing`, `test-scan-shift`, `test-four-state`, `test-handoff` | each of the project's checks against its bad inputs | |
+| `make test-layout-checks`, `test-flat-timing`, `test-scan-shift`, `test-four-state`, `test-handoff`, `test-revb-compare`, `test-revb-proof` | each of the project's checks against its bad inputs | |
 | `python3 tests/gen_cases.py` | the testbench's cases from the reference model | |
 
 The stages are synthesis, floorplan (with the scan flop swap), power grid, global placement (with chain stitching),
