@@ -748,10 +748,13 @@ database.
 Status
 ------
 
-Release 1.4's base and revision B have been built and judged in a development build (the run record *Release 1.4*),
-not yet from a clean checkout, so the views of that build are for trial integration only. Revision B's views are
+Release 1.4's base and revision B were built and judged from a clean checkout of commit 2e5550f (the run record
+*Release 1.4*, Clean checkout). The base is signed off at both levels, and its views from ``make handoff`` passed
+``make handoff-compare``, ``make test-handoff`` and ``make handoff-shift`` there; they belong with that release's GDS,
+netlists and SPEF. Revision B is not signed off (two items fail on faults of the sign-off command, listed in
+``signoff/pending``), so its views are for trial integration. Revision B's views are
 written by ``make handoff HANDOFF=build/handoff_revb HANDOFF_TOP=build/scu_top_revb`` and compared with flat timing by
-``make handoff-compare`` with the same settings. Its slices, SDC and PLL views are the base's. After revision B the
+``make handoff-compare`` with the same settings; in the clean checkout both passed at every port. Its slices, SDC and PLL views are the base's. After revision B the
 top keeps 572 of its 602 spare cells free, and the slice all of its 392.
 
 Release 1.3 is described here: its slice is release 1.2's, and its top is rebuilt from a smaller netlist in the same

@@ -2,10 +2,14 @@ Release 1.4
 ===========
 
 Release 1.4 puts spare cells into both levels and sets the top's version field (ID bits 7 to 0) in the metal layers,
-and on that base it makes revision B of the top as a metal-only ECO. The figures below come from the development
-build of commits 2cbe28d to 7862244, made in steps in one build folder as the flow changed: the slice from global placement
-on, the top from synthesis. Release 1.4 has not been built from a clean checkout yet, and ``signoff run --release``
-has not been run on it, so it is not cut. Both are the next steps.
+and on that base it makes revision B of the top as a metal-only ECO. The sections Base and Revision B give the
+development build of commits 2cbe28d to 7862244, made in steps in one build folder as the flow changed: the slice from
+global placement on, the top from synthesis. The section Clean checkout gives the release run of commit 2e5550f, whose
+sign-off figures equal the development build's (its final DEFs were not compared with that build's, which this
+machine no longer holds). The base reads
+SIGNOFF PASS at scu_slice and scu_top there, with and without the release bars; revision B reads SIGNOFF OPEN in
+``make signoff`` and SIGNOFF FAIL with the release bars, on two checks that stand in ``signoff/pending`` as faults of
+the tool.
 
 Base
 ----
@@ -198,18 +202,81 @@ that no make target writes) then found both causes:
   'tool:', and ``scripts/eco_compare.py`` in ``make revb-route`` stands in: it holds every component's name, master,
   place and orientation, and ``make test-revb-compare`` shows it failing on a DEF with one cell added.
 
-The record row waits for a whole ``--record`` run of revision B. Its figures: setup +10.1 ps at SS, hold
-+8.9 ps at FF, 224.3 mW, cell area 5,438.3 um2, wire 348,220 um, nets rerouted 65 (80 allowed).
+Revision B's record row was written by the whole ``--record`` run of the clean checkout (below). Its figures: setup
++10.1 ps at SS, hold +8.9 ps at FF, 224.3 mW, cell area 5,438.3 um2, wire 348,220 um, nets rerouted 65 (80 allowed).
+
+Clean checkout
+--------------
+
+This record is of one clean checkout: ``git clone`` of commit 2e5550f into a new folder with no ``build/`` (its
+``build`` a link to an empty folder), on a machine with no earlier build. An earlier clean-checkout run of the same
+release inputs had been ended by a restart of the machine during its project checks; nothing of it was kept, and
+every step below was run anew.
+
+1. ``make -j 4 signoff`` ran from 08:01:39 to 12:06:46 UTC (4 h 05 min) and exited 0. The layouts took 2 h 24 min
+   (slice 6 threads, top 9, revision B's ECO 4), then the three sign-off runs (``-j 12``) and ``make project-checks``
+   and ``make revb-checks``::
+
+       SIGNOFF PASS scu_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+       SIGNOFF PASS scu_top: 30 passed; not applicable: lock, frozen, antenna, faults
+       SIGNOFF OPEN scu_top_revb (not signed off): 28 passed; open: rtl, goals, record; not applicable: lock, antenna, faults
+
+   The slice: setup +4.3 ps, hold +2.1 ps, 50.724 mW, cell area 4,734.5 um2, 29,718 cells at synthesis, record 17 of
+   17. The top: setup +10.1 ps, hold +8.9 ps, 224.28 mW, cell area 5,438.3 um2, wire 347,390 um, record 18 of 18.
+   Revision B: the same slack and power, 34,362 cells at synthesis, wire 348,220 um; the frozen check passed 16 of 16
+   items, and rtl (3 of 6 items: 5 outputs and 1,030 registers reported different, as in the development build,
+   and 117 macro inputs) and goals (cells_added 2) failed under their 'tool:' rows.
+   The machine's sign-off command was 1.6d; the two rows were thus tried again on it and stay.
+   Project checks (base): layout, bump sources, flat timing (func SS setup +6.0 ps, hold +22.9 ps; func FF hold
+   +2.1 ps; shift SS setup +5,445.8 ps; shift FF hold +2.1 ps; 512 s), scan shift of the slice (2 chains, 3,959 flops) and of the top (12 chains, 21,489 flops), four-state, each with its bad
+   cases failing as they should: all passed. Revision B's checks: the ECO compare (65 nets rerouted, 124,051
+   components before and after, only V1 to M4 changed, 345 M1 shapes that leave the mask as it was), the PLL, IR and
+   Vt and outline checks, flat timing (the same four figures, 577 s), scan shift (12 chains, 21,492 flops), four-state
+   (ID 0x5343_5502) and ``make revb-proof`` (9 points, 9 proved, 57 s): all passed.
+
+2. ``make handoff`` and ``make handoff-compare`` (``HANDOFF_JOBS=6``), for the base and, with
+   ``HANDOFF=build/handoff_revb HANDOFF_TOP=build/scu_top_revb``, for revision B side by side, from 12:06 to 12:24
+   UTC: both wrote every view in 526 s, and both comparisons passed at every port (base 538 s, revision B 535 s)::
+
+       base  scu_top-SS: 466 ports and 5 reset arcs at 2 points: 1884 comparisons, 1728 with a path
+       revB  scu_top-SS: 466 ports and 5 reset arcs at 2 points: 1884 comparisons, 1732 with a path
+       both  scu_slice-SS: 308 ports and 0 reset arcs at 2 points: 1232 comparisons, 1216 with a path
+
+   ``make test-handoff`` (the bad model failed at each of its three faults) and ``make handoff-shift`` (shift SS
+   setup +5,445.7 ps, hold +22.9 ps; shift FF hold +2.1 ps, timed flat from the delivered files) then passed on both,
+   beside the release runs.
+
+3. ``signoff run signoff/LEVEL.toml --release -j 10 --out build/release/LEVEL``, each after the one before had ended::
+
+       12:24-12:35  SIGNOFF PASS scu_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+       12:35-13:02  SIGNOFF PASS scu_top: 30 passed; not applicable: lock, frozen, antenna, faults
+       13:02-13:30  SIGNOFF FAIL scu_top_revb (not signed off): 28 passed; failed: rtl, goals, record
+
+   With the release bars the pending rows no longer hold, so revision B's two 'tool:' items and its missing record
+   row fail.
+
+4. ``signoff run signoff/LEVEL.toml --record -j 12 --out build/record/LEVEL``, one level after another, wrote
+   ``runs/signoff.csv``::
+
+       13:30-13:38  SIGNOFF PASS scu_slice: 27 passed; not applicable: ..., record
+       13:38-13:57  SIGNOFF PASS scu_top: 29 passed; not applicable: ..., record
+       13:57-14:18  SIGNOFF FAIL scu_top_revb (not signed off): 28 passed; failed: record; open: rtl, goals
+
+   Revision B's record item failed only because its pending row then had nothing under it ("nothing fails under the
+   pending row scu_top_revb:record: remove the row"); the run wrote its 16 figures, and the row is removed. The
+   ``runs/signoff.csv`` of this commit is the one these three runs wrote.
+
+CI was not run again on this machine for these records; its last run, on commit cf4d9c2 with an empty HOME, passed
+14 of 14 in 770 s, and the commits since then change records, excerpts and ``signoff/pending`` only.
 
 Not run or not met
 ------------------
 
-* No clean-checkout ``make signoff``, ``signoff run --release`` or whole ``--record`` run after the release runs has
-  been made for release 1.4. ``runs/signoff.csv`` holds the top's figures from the recording run of the development
-  build and the slice's from release 1.3, within 2% of this build's.
+* Revision B is not signed off: the rtl check and the cells_added goal fail on faults of the sign-off command, which
+  ``make revb-proof`` and ``scripts/eco_compare.py`` stand in for (Revision B, above).
 * Revision B's testbench cannot place a loss of lock in the cycle of an accepted CLEAR, so a copy in which CLEAR wins
   there passes it (doc/verification.rst, Revision B and release 1.4).
 * ``make handoff``, ``make handoff-compare``, ``make test-handoff`` and ``make handoff-shift`` passed on the base and,
   with ``HANDOFF=build/handoff_revb HANDOFF_TOP=build/scu_top_revb``, on revision B (models within 2 ps of flat
   timing at every port, the bad views and model rejected, shift timed flat from the delivered files). They ran on the
-  development build, not on a release.
+  development build, and again on the clean checkout (above).

@@ -386,6 +386,33 @@ the tree on, hold is at FF and clocks are propagated.
      - 0
      - 0 (router), 4 corner spacing misses in two sign-off runs, kept clear after
      - 5,438.3 (no cell added, removed, moved or resized)
+   * - release 1.4, clean checkout of 2e5550f (runs/release-1.4.rst)
+     - scu_slice
+     - make signoff (PASS, 28 checks), --release (PASS), whole --record (PASS); final DEF as the development build's
+     - +4.3 (sign-off)
+     -
+     - +2.1
+     - 0
+     - 0
+     - 4,734.5 (392 spare cells)
+   * - release 1.4, clean checkout of 2e5550f (runs/release-1.4.rst)
+     - scu_top
+     - make signoff (PASS, 30 checks), project checks pass, --release (PASS), whole --record (PASS); make handoff and handoff-compare pass
+     - +10.1 (sign-off)
+     -
+     - +8.9
+     - 0
+     - 0
+     - 5,438.3 (602 spare cells)
+   * - revision B, clean checkout of 2e5550f (runs/release-1.4.rst)
+     - scu_top
+     - make signoff (OPEN: rtl and goals on 'tool:' rows, record), revb-checks pass, --release (FAIL: rtl, goals, record), whole --record (FAIL only on the stale record row, row written)
+     - +10.1 (sign-off)
+     -
+     - +8.9
+     - 0
+     - 0
+     - 5,438.3 (no cell added, removed, moved or resized)
 
 The records are trial_synthesis.rst, placement.rst, clock_tree.rst, routing.rst and closure.rst. The pictures scu_slice_place.png and scu_top_place.png are
 generated from the placed databases by ``openroad -python -exit scripts/layout_picture.py DATABASE PNG WIDTH`` (standard

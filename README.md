@@ -25,19 +25,27 @@ so they are not used (the specification, RTL freeze). The SRAM models give an un
 a read. The top's clock tree stage mirrors cells in an order fixed by name in place of the tool's optimize_mirroring,
 and two builds of the top from the same inputs gave the same final DEF, netlist and SPEF.
 
-**Release 1.4** is being built. It puts spare cells into both levels (28 groups in the slice, 43 at the top, each of
-two scan flip-flops, NAND2, NOR2, inverters, buffers and an AOI22 with their ties) and sets the top's version field
-(ID bits 7 to 0) in the metal layers, and on that base it makes revision B of the top as a metal-only ECO: ID
-0x5343_5502 and STATUS.LOCK_LOST, from 30 spares connected on V1 to M4 (`make revb`, `signoff/scu_top_revb.toml`).
-In its development build (`runs/release-1.4.rst`) the base reads **SIGNOFF PASS** at both levels (scu_slice 29
-checks, scu_top 30, the top's run recording its figures) and passes every project check, flat timing with the slices
-included, and `make handoff`, `handoff-compare`, `test-handoff` and `handoff-shift`. Revision B passes the [frozen]
-table and goals, changes no cell and nothing on V4 or above, keeps the M1 mask, meets timing (setup +2.4 ps, hold
-+8.9 ps from its own extraction) and passes flat timing, scan shift, four-state, the PLL checks and the hand-off
-comparison, but it is **not signed off**: sign-off reads SIGNOFF FAIL with 29 checks passed, and rtl, goals (cells_added
-counted as 2 where no cell changed) and record (no row yet) stand in `signoff/pending`. Release 1.4 has not yet been built from a clean checkout.
-`runs/release-1.4.rst` compares each level with release 1.3. Until release 1.4 is cut from a clean checkout, the
-table below is release 1.3's.
+**Release 1.4** is built from a clean checkout of commit 2e5550f (`runs/release-1.4.rst`, Clean checkout). It puts
+spare cells into both levels (28 groups in the slice, 43 at the top, each of two scan flip-flops, NAND2, NOR2,
+inverters, buffers and an AOI22 with their ties) and sets the top's version field (ID bits 7 to 0) in the metal
+layers, and on that base it makes revision B of the top as a metal-only ECO: ID 0x5343_5502 and STATUS.LOCK_LOST,
+from 30 spares connected on V1 to M4 (`make revb`, `signoff/scu_top_revb.toml`).
+
+- The **base is signed off**: in that checkout's `make signoff` scu_slice read **SIGNOFF PASS** (28 checks; setup
+  +4.3 ps, hold +2.1 ps, 50.72 mW) and scu_top **SIGNOFF PASS** (30 checks; setup +10.1 ps, hold +8.9 ps, 224.28 mW),
+  and `signoff run --release` read SIGNOFF PASS at both. Every project check passed, flat timing with the slices
+  included (func SS setup +6.0 ps, hold +2.1 ps at FF in func and shift), and `make handoff`, `handoff-compare`,
+  `test-handoff` and `handoff-shift` passed.
+- **Revision B is not signed off.** It changes no cell and nothing on V4 or above, keeps the M1 mask, passes its
+  [frozen] table (16 of 16 items), meets timing (the same +10.1 ps and +8.9 ps in sign-off) and passes flat timing,
+  scan shift, four-state, the PLL checks, `make revb-proof` and the hand-off comparison. Sign-off reads SIGNOFF OPEN
+  in `make signoff` and SIGNOFF FAIL with `--release`: its rtl check and its cells_added goal fail on two faults of the
+  sign-off command (1.6d), which stand in `signoff/pending` as 'tool:' rows, with `make revb-proof` and
+  `scripts/eco_compare.py` as the project's own stand-ins. Revision B can therefore read at best SIGNOFF OPEN with
+  this sign-off command.
+
+`runs/signoff.csv` holds one whole `--record` run of each level made after the release runs. `runs/release-1.4.rst`
+compares each level with release 1.3. The table below is still release 1.3's.
 
 ## Targets and results
 
@@ -132,9 +140,10 @@ with GRT-0183 (`scripts/global_route.sh`); the stage's log then holds both tries
 
 The project's own rows in `signoff/pending` give each item's figure, and `runs/closure.rst` records the runs behind it.
 
-- Release 1.3 is signed off at both levels (`runs/release-1.3.rst`). Release 1.4's base passes sign-off in its
-  development build; a clean-checkout `make signoff`, `signoff run --release` at scu_slice, scu_top and scu_top_revb,
-  and a whole `--record` run at each level after them are still to come.
+- Release 1.4's base is signed off at both levels from a clean checkout, with and without the release bars, and
+  `runs/signoff.csv` holds a whole `--record` run of each level made after the release runs (`runs/release-1.4.rst`,
+  Clean checkout). Revision B's release run read SIGNOFF FAIL on the two items below and, at that time, on its
+  missing record row, which the recording run then wrote.
 - Revision B: two of sign-off's items fail through faults of the tool, and stand in `signoff/pending` with reasons
   that start with 'tool:' (`runs/release-1.4.rst`, Revision B). Its rtl check does not pair the three RTL registers
   that revision B implements in spare flip-flops under the spares' names, and then reports differences in logic that
