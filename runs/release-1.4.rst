@@ -208,7 +208,8 @@ Revision B's record row was written by the whole ``--record`` run of the clean c
 Clean checkout
 --------------
 
-This record is of one clean checkout: ``git clone`` of commit 2e5550f into a new folder with no ``build/`` (its
+This record is of one clean checkout (log excerpts in ``runs/release-1.4_clean_checkout.txt``): ``git clone`` of
+commit 2e5550f into a new folder with no ``build/`` (its
 ``build`` a link to an empty folder), on a machine with no earlier build. An earlier clean-checkout run of the same
 release inputs had been ended by a restart of the machine during its project checks; nothing of it was kept, and
 every step below was run anew.
