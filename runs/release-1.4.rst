@@ -267,8 +267,8 @@ every step below was run anew.
    pending row scu_top_revb:record: remove the row"); the run wrote its 16 figures, and the row is removed. The
    ``runs/signoff.csv`` of this commit is the one these three runs wrote.
 
-CI was not run again on this machine for these records; its last run, on commit cf4d9c2 with an empty HOME, passed
-14 of 14 in 770 s, and the commits since then change records, excerpts and ``signoff/pending`` only.
+CI (``bash .ci/run`` in a fresh clone of commit 0ca7bc1, with an empty HOME) passed 14 of 14 on this machine
+(``ci: 14 passed, 0 failed``), in about 13 minutes.
 
 Not run or not met
 ------------------
