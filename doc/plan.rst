@@ -1073,7 +1073,14 @@ Revision B adds three registers, each a spare flip-flop of a group near the regi
 
 Here set is ``lock_seen_q AND NOT lock_seen AND pll_en_q`` and clear is the accepted CLEAR of ERR_DOWN and ERR_PLL
 (REG_APPLY with command 5 and no ERR_STATE in the returned status). Every register of the base has only QN, so the
-ECO reads each source register in inverted form. The logic takes 25 spare gates:
+ECO reads each source register in inverted form.
+
+Each new flip-flop stores the inverse of its next state, so that its QN carries the register's value. The ECO names
+that net after the RTL register (``u_reg_if.lock_seen_q`` and ``u_reg_if.lock_lost``), and the third flip-flop's QN
+drives the ``reg_rdata[20]`` port net itself, so that sign-off's rtl check pairs each register by its output net. The
+spare instances keep their names, because the frozen comparison counts a renamed instance as removed and added. A net
+named in the wrong polarity would fail that check, and a flip-flop that stored its next state as it is would need an
+inverter after QN to carry the name. The logic takes 23 spare gates:
 
 .. list-table::
    :header-rows: 1
@@ -1081,18 +1088,15 @@ ECO reads each source register in inverted form. The logic takes 25 spare gates:
    * - Output
      - Gate
      - Inputs
-   * - lock_seen
-     - inverter
+   * - D of lock_seen_q
+     - none
      - QN of lock_seen
-   * - fall
-     - NOR2
-     - QN of lock_seen_q, lock_seen
-   * - EN_ACTIVE
-     - inverter
-     - QN of pll_en_q
-   * - not set
+   * - not fall
      - NAND2
-     - fall, EN_ACTIVE
+     - lock_seen_q, QN of lock_seen
+   * - set
+     - NOR2
+     - not fall, QN of pll_en_q
    * - a, b
      - NAND2, NAND2
      - QN of reg_state[2] and [0]; QN of cmd_op[1] and core_status_q[4]
@@ -1102,12 +1106,18 @@ ECO reads each source register in inverted form. The logic takes 25 spare gates:
    * - not pq, clear
      - NAND2, NOR2
      - p, q; not pq, QN of cmd_op[0]
-   * - held, not held
-     - NOR2, inverter
-     - QN of lock_lost, clear; held
+   * - run
+     - inverter
+     - reg_reset
+   * - keep
+     - NOR2
+     - clear, reg_reset
    * - D of lock_lost
      - AOI22
-     - (not set, not held), (reg_reset, tie-high)
+     - (set, run), (lock_lost, keep)
+   * - not lock_lost
+     - inverter
+     - lock_lost
    * - s
      - NOR2
      - QN of reg_state[1] and [0]
@@ -1125,19 +1135,16 @@ ECO reads each source register in inverted form. The logic takes 25 spare gates:
      - u, x
    * - read value
      - AOI22
-     - (QN of we_q, not address 3), (QN of lock_lost, tie-high)
-   * - not read value
-     - inverter
-     - read value
+     - (QN of we_q, not address 3), (not lock_lost, not lock_lost)
    * - D of reg_rdata[20]
      - AOI22
-     - (finish, not read value), (not finish south, QN of reg_rdata[20])
-   * - port reg_rdata[20]
-     - inverter
-     - QN of reg_rdata[20]
+     - (finish, read value), (not finish south, reg_rdata[20])
 
-reg_reset is the QN of the register reset's synchronizer output. That is 8 NAND2, 8 NOR2, 6 inverters, a buffer, 3
-AOI22 and 3 flip-flops. Each is the free spare nearest its inputs, and each flip-flop the one nearest what it serves.
+reg_reset is the QN of the register reset's synchronizer output, and run its inverse. That is 8 NAND2, 8 NOR2, 3
+inverters, a buffer, 3 AOI22 and 3 flip-flops. The AOI22 of the read value has B1 and B2 on one net. Its B pair needs
+a single input, which a tie-high on B2 would give as well, but joined pins need no tie cell and change one net fewer,
+so every group's tie-high stays open for the next ECO. Each gate is the free spare nearest its inputs, and each
+flip-flop the one nearest what it serves.
 The register port's state and control registers lie north of the PLL's halo and its address and read data registers
 south of it, so the ECO uses groups on both sides. The gates at both ends of a net that crosses the halo are taken
 beside the west channel, and not finish crosses on the buffer, because the NAND2 alone left 326 ps of slew (320 ps
@@ -1145,9 +1152,9 @@ allowed) at the AOI22 over 125 um of wire. The tie cell that drives ``reg_rdata[
 left in place. Its output keeps the M1 pad of its old via and drives the input of a spare buffer instead, which moves
 that input from one constant 0 to another, because extraction stops on a wire that joins no second pin.
 
-Each new flip-flop's CLK joins the nearest leaf net of reg_clk's tree, and its SE the nearest scan_en net. The three
-are stitched into chain 11 (reg_clk) in one place: the SI connection between two neighbouring chain flip-flops is
-broken, and the chain runs through the three new ones, so that the scan shift test passes on revision B's netlist with
+Each new flip-flop's CLK joins the nearest leaf net of reg_clk's tree, and its SE the nearest scan_en net. Each of
+the three is stitched into chain 11 (reg_clk) at the link nearest it: the SI connection between two neighbouring
+chain flip-flops is broken, and the chain runs through the new one there, so that the scan shift test passes on revision B's netlist with
 three more bits in chain 11. Every new path runs from reg_clk to reg_clk within a few leaf nets, whose arrivals differ
 by a few picoseconds against 4 ns of period. A hold miss at FF is repaired with spare buffers in series, the only
 delay a metal-only change has.
@@ -1160,9 +1167,9 @@ on M4 and below is routed again whole. The reg_clk leaf nets and the ``reg_rdata
 register port pin is on M5), so they keep their base wiring, the tie cell's branch of the port net is cut back on M4
 and below, and the new pins join the old wiring through new branches on M2 to M4. The ECO routes in a scratch session
 from the DEF in which every net that it does not touch is held as special wiring, so that the router cannot move it,
-and splices the routed nets back. It reroutes at most 80 nets: 28 new nets, 17 nets of the source registers, the tie
-nets of three groups, the four nets of the two version bits, the output port, up to three clock leaves, the broken
-scan links and the scan_en nets that it joins, and the freed tie's net, 66 in the run of revision B.
+and splices the routed nets back. It reroutes at most 80 nets: the 25 new nets, the output port, 17 nets of the source registers, the tie nets of
+the five groups that it takes spares from, the four nets of the two version bits, up to three clock leaves, the
+broken scan links and the scan_en nets that it joins, and the freed tie's net, 60 in the run of release 1.4.1.
 
 Revision B's testbench is the top testbench patched in the same copy. It expects ID 0x5343_5502, takes bit 20 into
 the defined STATUS bits, models LOCK_LOST (set on a forced loss of lock with EN_ACTIVE high, cleared by an accepted
@@ -1173,7 +1180,7 @@ through its read data register.
 Revision B has its own sign-off configuration, ``signoff/scu_top_revb.toml``. It includes the top's locked limits, takes
 the patched copy's synthesis as its netlist, and names the base's final database as the start of a [frozen] table that
 keeps base_layers, placement, ports, pins, pin_order and outline, with V4 and M5 to M9 in its layers list. M1 is held by the ECO's own compare instead, because each new VIA12's landing
-pad is an M1 shape of its net, which sign-off counts as a change (62 nets). Its goals are
+pad is an M1 shape of its net, which sign-off counts as a change. Its goals are
 no cell added, removed, resized or moved, and at most 80 nets rerouted. It runs the base's modes, constraints and
 checks, and the project's flat timing, scan shift, four-state and PLL checks run on it as on the base.
 

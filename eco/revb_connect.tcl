@@ -135,20 +135,21 @@ proc attach {inst pin net} {
 # buffer, because the NAND2 alone left 326 ps of slew at the read data register's AOI22 (320 ps allowed), and the
 # gates at both ends of each crossing are taken next to the west channel, which a detour through the spine's
 # middle lengthened by 40 um.
+# Each new flip-flop stores the inverse of its next state, so that its QN carries the register's value and bears the
+# RTL register's name. The AOI22 of the read value has B1 and B2 joined, which leaves every tie-high cell open.
 set gates {
-    lock_seen     inv  {lock_seen}
-    lock_fall     nor  {~lock_seen_q =lock_seen}
-    en_active     inv  {en_active}
-    set_n         nand {=lock_fall =en_active}
+    lock_fall_n   nand {=lock_seen_q lock_seen}
+    set           nor  {=lock_fall_n en_active}
     clear_a       nand {reg_state2 reg_state0}
     clear_b       nand {cmd_op1 err_state}
     clear_p       nor  {=clear_a =clear_b}
     clear_q       nor  {reg_state1 cmd_op2}
     clear_pq_n    nand {=clear_p =clear_q}
     clear         nor  {=clear_pq_n cmd_op0}
-    held          nor  {~lock_lost =clear}
-    held_n        inv  {=held}
-    lock_lost_d   aoi  {=set_n =held_n reg_run high}
+    run           inv  {reg_run}
+    keep          nor  {=clear reg_run}
+    lock_lost_d   aoi  {=set =run =lock_lost =keep}
+    lock_lost_n   inv  {=lock_lost}
     finish_s      nor  {reg_state1 reg_state0}
     finish_n      nand {=finish_s reg_state2}
     finish        inv  {=finish_n}
@@ -158,15 +159,13 @@ set gates {
     address_w     nand {addr4 addr5}
     address_x     nor  {=address_v =address_w}
     address_n     nand {=address_u =address_x}
-    read_value    aoi  {write =address_n ~lock_lost high}
-    read_value_n  inv  {=read_value}
-    rdata_d       aoi  {=finish =read_value_n =finish_n_far ~rdata}
-    rdata_out     inv  {~rdata}
+    read_value    aoi  {write =address_n =lock_lost_n =lock_lost_n}
+    rdata_d       aoi  {=finish =read_value =finish_n_far =rdata}
 }
 set flops {
-    lock_seen_q  =lock_seen
-    lock_lost    =lock_lost_d
-    rdata        =rdata_d
+    lock_seen_q  lock_seen     u_reg_if.lock_seen_q
+    lock_lost    =lock_lost_d  u_reg_if.lock_lost
+    rdata        =rdata_d      reg_rdata[20]
 }
 set pins {inv {A} buf {A} nand {A B} nor {A B} aoi {A1 A2 B1 B2}}
 # Each flip-flop is taken next to what it serves, and each gate next to its inputs
@@ -177,14 +176,20 @@ set anchors [dict create \
     rdata [list [expr {([$port xMin] + [$port xMax]) / 2}] [expr {([$port yMin] + [$port yMax]) / 2}]]]
 set cells [dict create]
 set outputs [dict create]
-foreach {name data} $flops {
+set port_net [[$block findBTerm reg_rdata\[20\]] getNet]
+foreach {name data register} $flops {
     set inst [take flop [dict get $anchors $name]]
     dict set cells $name $inst
-    set net [odb::dbNet_create $block revb_${name}_n]
-    [$inst findITerm QN] connect $net
-    dict set outputs ~$name $net
-    dict set place ~$name [center $inst]
+    dict set place =$name [center $inst]
+    if {$register eq [$port_net getName]} {
+        set net $port_net
+    } else {
+        set net [odb::dbNet_create $block $register]
+        [$inst findITerm QN] connect $net
+    }
+    dict set outputs =$name $net
     touch $net
+    puts "eco: $name stores its next state inverted, so QN drives $register"
 }
 set pll [[$block findInst u_pll] getBBox]
 set halo [ord::microns_to_dbu 10.0]
@@ -209,24 +214,18 @@ foreach {name kind inputs} $gates {
 }
 
 # Wire the gates
+proc signal {input} {
+    global outputs inverse
+    if {[dict exists $outputs $input]} {
+        return [dict get $outputs $input]
+    }
+    return [dict get $inverse $input]
+}
+
 foreach {name kind inputs} $gates {
     set inst [dict get $cells $name]
     foreach pin [dict get $pins $kind] input $inputs {
-        if {$input eq "high"} {
-            regexp {^(spare_\d+_\d+)_} [$inst getName] -> group
-            set high [$block findInst ${group}_high]
-            $high setDoNotTouch 0
-            set net [[$high findITerm H] getNet]
-            if {$net eq "NULL"} {
-                set net [odb::dbNet_create $block revb_${group}_high]
-                [$high findITerm H] connect $net
-            }
-        } elseif {[dict exists $outputs $input]} {
-            set net [dict get $outputs $input]
-        } else {
-            set net [dict get $inverse $input]
-        }
-        attach $inst $pin $net
+        attach $inst $pin [signal $input]
     }
 }
 
@@ -241,7 +240,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: [llength $port_flops] flip-flops on reg_clk's tree"
-foreach {name data} $flops {
+foreach {name data register} $flops {
     set inst [dict get $cells $name]
     set best ""
     foreach other $port_flops {
@@ -253,14 +252,14 @@ foreach {name data} $flops {
     }
     attach $inst CLK [[$best findITerm CLK] getNet]
     attach $inst SE [[$best findITerm SE] getNet]
-    attach $inst D [dict get $outputs $data]
+    attach $inst D [signal $data]
     puts "eco: $name is [$inst getName], clocked with [$best getName] on [[[$best findITerm CLK] getNet] getName]"
 }
 
 # Stitch each new flip-flop into the register clock's chain at the link nearest it
 # The link's SI connection is cut, and the chain runs through the new flip-flop there.
 set used_links {}
-foreach {name data} $flops {
+foreach {name data register} $flops {
     set inst [dict get $cells $name]
     set best ""
     foreach other $port_flops {
@@ -286,12 +285,11 @@ foreach {name data} $flops {
     lappend used_links $best
     set link [[$best findITerm SI] getNet]
     attach $inst SI $link
-    attach $best SI [[$inst findITerm QN] getNet]
+    attach $best SI [dict get $outputs =$name]
     puts "eco: $name enters chain 11 between [$link getName] and [$best getName]"
 }
 
 # Drive reg_rdata[20] from the new register in place of its tie cell
-set port_net [[$block findBTerm reg_rdata\[20\]] getNet]
 foreach iterm [$port_net getITerms] {
     if {[$iterm isOutputSignal]} {
         set tie [$iterm getInst]
@@ -310,13 +308,7 @@ foreach iterm [$port_net getITerms] {
         puts "eco: [$tie getName] no longer drives reg_rdata\[20\], and its output goes to [$buffer getName]"
     }
 }
-set driver [dict get $cells rdata_out]
-set old [[$driver findITerm Y] getNet]
-[$driver findITerm Y] disconnect
-odb::dbNet_destroy $old
-set touched [lsearch -all -inline -not -exact $touched revb_rdata_out]
-[$driver findITerm Y] connect $port_net
-touch $port_net
+[[dict get $cells rdata] findITerm QN] connect $port_net
 
 # Move version bits 1 and 0 to their other tie cell
 foreach {bit from to} {0 high low 1 low high} {

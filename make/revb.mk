@@ -46,8 +46,8 @@ revb-gds: revb-final slice-gds
 	    scripts/write_gds.sh $(REVB) scu_top $(SLICE)/final.gds
 	grep "^gds:" $(REVB)/gds.log | tail -1
 
-# Run the project's checks on revision B: PLL rules, flat timing with the slices, scan shift, four-state and the
-# proof of the registers that the ECO reaches (make/revb_proof.mk)
+# Run the project's checks on revision B: PLL rules, flat timing with the slices, scan shift, four-state, the
+# proof of the registers that the ECO reaches (make/revb_proof.mk) and the proof of LOCK_LOST at an accepted CLEAR
 # Chain 11 holds three more flip-flops than the base's flow reported, and the scan shift test is held to that.
 REVB_SIMCHECK := build/simcheck_revb
 .PHONY: revb-checks
@@ -70,6 +70,8 @@ revb-checks: revb-gds
 	FOUR_STATE_DESIGN=$(REVB)/design.json FOUR_STATE_OUT=$(REVB_SIMCHECK) $(FOUR_STATE_SIM) revb || status=1
 	echo "revb-checks: revb-proof"
 	$(MAKE) --no-print-directory revb-proof || status=1
+	echo "revb-checks: revb-lock-proof"
+	$(MAKE) --no-print-directory revb-lock-proof || status=1
 	exit $$status
 
 # Show the ECO compare failing on revision B's DEF with one M5 wire of a held net moved by 80 nm
@@ -85,8 +87,7 @@ test-revb-compare:
 	fi
 	grep -E "FAIL|M5" $(REVB)/bad_m5.log | head -5 | sed "s/^/test-revb-compare: /"
 	echo "test-revb-compare: the moved M5 wire failed the compare as expected"
-	# A second copy holds one cell more: a spare tie-high cell copied beside itself, as sign-off's frozen count would
-	# see a spare that the ECO connects for the first time (signoff/pending, scu_top_revb:goals:cells_added)
+	# A second copy holds one cell more: a spare tie-high cell copied beside itself
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); match = re.search(r"^ *- spare_00_06_high .*$$", text, re.M); count = re.search(r"^COMPONENTS (\d+) ;", text, re.M); text = text[:match.end()] + "\n" + match.group(0).replace("spare_00_06_high", "spare_00_06_high_copy") + text[match.end():]; open(sys.argv[2], "w").write(text.replace(count.group(0), "COMPONENTS %d ;" % (int(count.group(1)) + 1), 1))' \
 	    $(REVB)/route.def $(REVB)/bad_cell.def
 	if $(TOP_ENV) python3 scripts/eco_compare.py $(REVB)/route/input.def $(REVB)/bad_cell.def --touched $(REVB)/route/touched_nets.txt \

@@ -15,7 +15,7 @@ revb-proof:
 	$(REVB_PROOF_RUN) --netlist $(REVB)/final.v --out $(REVB_PROOF) 2>&1 | tee $(REVB_PROOF)/revb_proof.log
 
 # Show the proof failing with DIFFERS on three bad copies of the final netlist
-# In the first, lock_lost's flip-flop takes its D from the held_n inverter. In the second, the AOI22 that drives
+# In the first, lock_lost's flip-flop takes its D from the keep NOR2. In the second, the AOI22 that drives
 # its D has inputs A1 and B1 swapped. In the third, its clock pin is on a leaf of net_clk's tree.
 test-revb-proof:
 	for file in $(REVB)/final.v $(REVB)/route/edit.log; do
@@ -28,7 +28,7 @@ test-revb-proof:
 	mkdir -p $(REVB_PROOF)/bad_d $(REVB_PROOF)/bad_aoi $(REVB_PROOF)/bad_clock
 
 	# Write the bad copies
-	python3 -c 'import sys; text = open(sys.argv[1]).read(); start = text.index(f" {sys.argv[3]} ("); end = text.index(";", start); block = text[start:end]; assert ".D(revb_lock_lost_d)" in block, block; open(sys.argv[2], "w").write(text[:start] + block.replace(".D(revb_lock_lost_d)", ".D(revb_held_n)") + text[end:])' \
+	python3 -c 'import sys; text = open(sys.argv[1]).read(); start = text.index(f" {sys.argv[3]} ("); end = text.index(";", start); block = text[start:end]; assert ".D(revb_lock_lost_d)" in block, block; open(sys.argv[2], "w").write(text[:start] + block.replace(".D(revb_lock_lost_d)", ".D(revb_keep)") + text[end:])' \
 	    $(REVB)/final.v $(REVB_PROOF)/bad_d/final.v $$flop
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); match = re.search(r" AOI22\S* \S+ \([^;]*\.Y\(revb_lock_lost_d\)[^;]*;", text); block = match.group(0); first = re.search(r"\.A1\(([^)]*)\)", block).group(1); second = re.search(r"\.B1\(([^)]*)\)", block).group(1); swapped = block.replace(f".A1({first})", ".A1(@)").replace(f".B1({second})", f".B1({first})").replace(".A1(@)", f".A1({second})"); open(sys.argv[2], "w").write(text[:match.start()] + swapped + text[match.end():])' \
 	    $(REVB)/final.v $(REVB_PROOF)/bad_aoi/final.v
