@@ -416,6 +416,17 @@ refused CLEAR clears (+test=lock_lost), that reg_rst_n does not clear (both) or 
 which an accepted CLEAR wins over a loss seen in the same cycle passes both, because the specification does not fix
 the cycle in which a CLEAR is accepted, so the bench cannot place a loss there. That case is a listed miss.
 
+The bench's miss stays as it is, and a formal proof covers the case instead. ``make revb-lock-proof`` applies
+``eco/revb.patch`` to its own copy of the RTL and proves with SymbiYosys, by k-induction, a property of scu_reg_if in
+the harness ``eco/revb_lock_proof.sv``: after every reg_clk edge at which STATUS.LOCK was 1 in the cycle before and is
+0 now, while EN_ACTIVE is 1, a CLEAR is accepted and the register reset is not asserted, LOCK_LOST (STATUS bit 20) is 1.
+The proof is unbounded, and an induction that does not close fails the target. Every input of scu_reg_if is free and
+core_clk steps with reg_clk. The harness reads STATUS as composed for a read and the accepted CLEAR that clears ERR_DOWN
+and ERR_PLL, because neither reaches a port in that cycle. A cover, which must be reached, shows a loss and an accepted
+CLEAR in the same cycle after three cycles of reset, so the proof is not vacuous. ``make test-revb-lock-proof`` runs
+the same proof on a copy in which an accepted CLEAR wins over a loss in its cycle and passes only when the proof fails
+with a counterexample. CI runs both.
+
 ``tb/scu_top_fifo_tb.sv`` is an extra testbench of the top (an [[extra_bench]] of both top configurations, so that
 sign-off's coverage and mutants use it). With rs_ready held low across a job's end, it loads the next job and starts
 it while the first job's two result beats wait, aborts in that state, checks that both offered beats stay and no new
@@ -424,13 +435,14 @@ in the first cycle after the CLEAR, and runs a third job exactly. A second run h
 and checks all four beats of two jobs in order. It fails on a copy of the result link that drops a waiting last beat
 (+test=overlap) and on one that does not empty its FIFO while aborted (+test=abort).
 
-``make revb-proof`` stands in for the part of sign-off's rtl check that sign-off does not serve on revision B (it
-does not pair the three RTL registers that the ECO builds from spare flip-flops; ``signoff/pending``,
-scu_top_revb:rtl). ``scripts/revb_proof.py`` finds the cells whose connections differ between the base's and revision
+``make revb-proof`` proves the logic that the ECO reaches against the patched RTL, beside sign-off's rtl check of the
+whole of revision B. ``scripts/revb_proof.py`` finds the cells whose connections differ between the base's and revision
 B's final netlists, follows them through logic to the registers and output ports they reach, and adds the three spare
-flip-flops, named by the ECO's own log. On revision B that gives nine points: the three new registers, reg_rdata[0]
-and reg_rdata[1] (the version bits), the three flip-flops whose scan input the ECO moved, and the output
-reg_rdata[20]. It reads the patched RTL with read_slang and the final netlist on the kit's typical Liberty as
+flip-flops, named by the ECO's own log. On revision B that gives eight points: the three new registers, reg_rdata[0]
+and reg_rdata[1] (the version bits), and the three flip-flops whose scan input the ECO moved. The new register of
+reg_rdata[20] drives that port itself, so the port is not a point of its own. Each spare flip-flop stores the inverse
+of its next state, which the ECO's log says, and the proof then takes the flip-flop's QN, not its D, as the register's
+value. It reads the patched RTL with read_slang and the final netlist on the kit's typical Liberty as
 functional models, cuts every flip-flop into a state input and its next state, clock, set and reset, pairs the state
 inputs by name (the spares by the ECO's log) and proves each point with Yosys's miter and SAT in functional mode
 (scan_en and test_mode at 0), for every value of the paired states and the inputs. Two RTL registers,
