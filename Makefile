@@ -271,7 +271,7 @@ include $(sort $(wildcard make/*.mk))
 # Run every project check on the final layouts
 project-checks:
 	status=0
-	for check in check-layout check-bump-sources flat-timing scan-shift-slice scan-shift-top four-state; do
+	for check in check-layout check-bump-sources flat-timing scan-shift-slice scan-shift-top four-state spare-reach; do
 	    echo "project-checks: $$check"
 	    $(MAKE) --no-print-directory $$check || { echo "project-checks: $$check FAILED"; status=1; }
 	done
