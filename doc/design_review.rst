@@ -222,3 +222,39 @@ hold on wire-only links between reg_clk flip-flops (12.4 to 18.3 ps at FF), and 
      - low
      - The figures are taken from the runs.
      - the global placement log (spares:) and the ECO log (nets change connections)
+   * - S8
+     - The spare flip-flops of revision B keep their spare names and their QN nets carried the inverse of the RTL
+       registers under revb_* names, so sign-off's rtl check paired none of the three registers and failed on 1,030
+       others. Naming those QN nets after the registers fails too, because the name is then false in polarity.
+     - medium
+     - Each new flip-flop stores the inverse of its next state, so that QN carries the register's value, and the ECO
+       names that net after the RTL register. The flip-flop of ``reg_rdata[20]`` drives the port net itself.
+     - signoff rtl at scu_top_revb, and make revb-proof
+   * - S9
+     - Two AOI22s took a group's tie-high on an input that the logic does not need. A tie cell that gains its first
+       connection counts as an added cell in sign-off's frozen check (cells_added 2 against a goal of 0).
+     - medium
+     - The read value's AOI22 has B1 and B2 joined, and lock_lost's AOI22 takes four signals, so no tie-high is
+       connected and both stay free for the next ECO.
+     - signoff goals (cells_added) at scu_top_revb
+   * - S10
+     - Revision B's testbench cannot place a loss of lock in the cycle of an accepted CLEAR, so a copy in which the
+       CLEAR wins passes it, although the specification says that such a loss sets LOCK_LOST.
+     - high
+     - A formal property of the patched register interface is proved by k-induction. The bench's miss stays listed.
+     - make revb-lock-proof, and make test-revb-lock-proof on the copy in which CLEAR wins
+   * - S11
+     - The spare check counts groups and cells but not their distance from the logic. At the top the grid covers the
+       spine only, and logic in the west channel lies up to 138 um from the nearest spare; in the slice, logic in the
+       channels between the SRAM columns lies up to 88 um from one.
+     - medium
+     - None in this base, since a metal-only release cannot add spares. The figures stand in the integration guide
+       (Revisions and ECOs, Spare reach) as a limit for the next all-layer revision.
+     - make spare-reach, and make test-spare-reach
+   * - S12
+     - The picture of revision B's ECO drew new wiring and the held M6 and M7 of the touched nets in one colour, so
+       held wiring over the PLL's halo could be taken for new wiring in the halo.
+     - low
+     - New and held wiring are drawn in different colours, with the halo marked, and the drawing script counts the
+       new shapes over the halo.
+     - make revb-picture (runs/scu_top_revb_eco.png)

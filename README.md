@@ -49,30 +49,31 @@ compares each level with release 1.3. The table below is still release 1.3's.
 
 ## Targets and results
 
-The figures come from the clean checkout of release 1.3 (`runs/release-1.3.rst`): `signoff run` at both levels in
-its `make signoff`, and the project's checks that followed. The slice is built from release 1.2's inputs and gives
-release 1.2's figures.
+The figures are the base's, from the clean checkout of release 1.4 (`runs/release-1.4.rst`, Clean checkout): `signoff
+run` at both levels in its `make signoff`, and the project's checks in the same run. Release 1.4.1 keeps that base, and
+its own clean checkout gave the same sign-off figures (`runs/release-1.4.1.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.125 GHz (888.9 ps) at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | slice +2.2 ps; top +3.8 ps in func | signoff slack |
-| Hold | at FF, 8 ps uncertainty | slice +2.1 ps; top +9.7 ps in func and in shift | signoff slack |
-| Network and register clocks | 1.0 GHz and 250 MHz, asynchronous to the core | every crossing listed and passing; each bounded by set_max_delay with set_false_path -hold | signoff crossings, constrained |
+| Core clock | 1.125 GHz (888.9 ps) at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | slice +4.3 ps; top +10.1 ps in func | signoff slack |
+| Hold | at FF, 8 ps uncertainty | slice +2.1 ps; top +8.9 ps in func and in shift | signoff slack |
+| Network and register clocks | 1.0 GHz and 250 MHz, asynchronous to the core | every crossing listed and passing (1,956 at the top); each bounded by set_max_delay with set_false_path -hold | signoff crossings, constrained |
 | Port budgets | streams 400 ps, transcript 500 ps, register port 2 ns; slice ports 480 ps | in the SDC of each level and mode and held by sign-off; port-register skew within limits at both levels | signoff sdc, clocks |
-| Modes | functional; scan shift at 100 MHz with the PLL bypassed; full scan and clock gating | both modes timed at SS, TT and FF; all 12 chains (21,488 flops) shift through the final netlists | signoff, `make scan-shift-slice`, `scan-shift-top` |
-| Flat timing | both levels together | func SS setup +2.2 ps, hold +25.5 ps; hold at FF +2.2 ps in func and in shift; shift SS setup +5,422.5 ps, hold +25.5 ps; in shift every clock gate's enable and all 16,098 registers behind the gates are timed, and only the four listed synchronizer inputs are unconstrained | `make flat-timing` |
+| Modes | functional; scan shift at 100 MHz with the PLL bypassed; full scan and clock gating | both modes timed at SS, TT and FF; all 12 chains (21,489 flops) shift through the final netlists | signoff, `make scan-shift-slice`, `scan-shift-top` |
+| Flat timing | both levels together | func SS setup +6.0 ps, hold +22.9 ps; hold at FF +2.1 ps in func and in shift; shift SS setup +5,445.8 ps, hold +22.9 ps; in shift every clock gate's enable and all 16,098 registers behind the gates are timed, and only the four listed synchronizer inputs are unconstrained | `make flat-timing` |
 | DRC, LVS, routing | kit deck; every net routed, no open or short | pass at both levels | signoff drc, lvs, routing |
-| Slice utilization | 52% | 51.2% of the area beside the SRAMs with taps | `make check-outline-slice` |
+| Slice utilization | 52% | 51.6% of the area beside the SRAMs with taps | `make check-outline-slice` |
 | Slice aspect | 1:1 to 1:1.5 | 122.3 x 171.2 um, 1:1.40 | `make check-outline-slice` |
 | Die area (locked) | slice at most 21,000 um2, cluster at most 112,000 um2 | slice 20,929 um2, cluster 110,485 um2 (308.9 x 357.7 um) | signoff goals, floorplan logs |
-| Channels between slices | at most 12 um | 10.968 um | `make check-outline-top` |
-| SLVT | at most 32% of cells | slice 11.1%; top 14.1% | `make check-vt-slice`, `check-vt-top` |
-| Static IR drop | VDD and VSS 3% in all (slice 1%, top 2% from the bumps), VDDPLL 2% | slice 0.57%; top VDD 1.76% and VSS 1.65% from the bump pads; VDDPLL 0.40% (sign-off), 0.389% (`make check-ir-pll`) | signoff ir |
+| Channels between slices | at most 12 um | 10.97 um | `make check-outline-top` |
+| SLVT | at most 32% of cells | slice 10.5%; top 14.2% | `make check-vt-slice`, `check-vt-top` |
+| Static IR drop | VDD and VSS 3% in all (slice 1%, top 2% from the bumps), VDDPLL 2% | slice 0.54%; top VDD 1.75% and VSS 1.65% from the bump pads; VDDPLL 0.40% (sign-off), 0.389% (`make check-ir-pll`) | signoff ir |
 | PLL | no cell in the halo, no M1 to M5 over it, VDDPLL alone, every pin timed | no cell in the halo, no M1 to M5 shape over it, VDDPLL on the PLL alone, every pin timed or under a commented exception in both modes | `make check-pll` |
 | Throughput | FIGURE sumcheck_cycles at most 5,750 core cycles | 5,537 | signoff bench |
-| Function | bench, coverage, mutants | pass at both levels; a second draw of mutants misses the top's bar (see Open items) | signoff bench, coverage, mutants |
-| Cells | slice 27,000, top 18,000 (estimates); the project holds each to 1.5 times | slice 29,726, top 34,259 at synthesis (open against the estimates, and the top over its 27,000); cluster 171,672 placed against about 126,000 | `make slice-synth`, `top-synth`, signoff placement |
-| Power | SRAMs 3 mW each, PLL 6 mW | slice 50.76 mW, top 224.4 mW with the four slices (21.4 mW without them), at TT on the workload | signoff power |
+| Function | bench, coverage, mutants | pass at both levels (top: lines 98.9%, branches 98.5%, mutants 27 of 30); a second draw of mutants misses the top's bar (see Open items) | signoff bench, coverage, mutants |
+| Spares | at least 1% of each level's placed cells | slice 28 groups (392 logic cells), top 43 groups (602); logic lies up to 88 um (slice) and 138 um (top) from the nearest free spare of a kind (see Open items) | `make top-check`, `make spare-reach` |
+| Cells | slice 27,000, top 18,000 (estimates); the project holds each to 1.5 times | slice 29,726, top 34,340 at synthesis (open against the estimates, and the top over its 27,000); cluster 173,851 placed against about 126,000 | `make slice-synth`, `top-synth`, signoff placement |
+| Power | SRAMs 3 mW each, PLL 6 mW | slice 50.72 mW, top 224.28 mW with the four slices, at TT on the workload | signoff power |
 
 ## Tools
 
