@@ -72,7 +72,7 @@ its own clean checkout gave the same sign-off figures (`runs/release-1.4.1.rst`)
 | Throughput | FIGURE sumcheck_cycles at most 5,750 core cycles | 5,537 | signoff bench |
 | Function | bench, coverage, mutants | pass at both levels (top: lines 98.9%, branches 98.5%, mutants 27 of 30); a second draw of mutants misses the top's bar (see Open items) | signoff bench, coverage, mutants |
 | Spares | at least 1% of each level's placed cells | slice 28 groups (392 logic cells), top 43 groups (602); logic lies up to 88 um (slice) and 138 um (top) from the nearest free spare of a kind (see Open items) | `make top-check`, `make spare-reach` |
-| Cells | slice 27,000, top 18,000 (estimates); the project holds each to 1.5 times | slice 29,726, top 34,340 at synthesis (open against the estimates, and the top over its 27,000); cluster 173,851 placed against about 126,000 | `make slice-synth`, `top-synth`, signoff placement |
+| Cells | slice 27,000, top 18,000 (estimates); the project holds each to 1.5 times | slice 29,726, top 34,340 at synthesis (open against the estimates, and the top over its 27,000); cluster 173,541 placed with the spares, taps and fill aside, against about 126,000 | `make slice-synth`, `top-synth`, signoff placement |
 | Power | SRAMs 3 mW each, PLL 6 mW | slice 50.72 mW, top 224.28 mW with the four slices, at TT on the workload | signoff power |
 
 ## Tools
@@ -141,30 +141,30 @@ with GRT-0183 (`scripts/global_route.sh`); the stage's log then holds both tries
 
 The project's own rows in `signoff/pending` give each item's figure, and `runs/closure.rst` records the runs behind it.
 
-- Release 1.4's base is signed off at both levels from a clean checkout, with and without the release bars, and
-  `runs/signoff.csv` holds a whole `--record` run of each level made after the release runs (`runs/release-1.4.rst`,
-  Clean checkout). Revision B's release run read SIGNOFF FAIL on the two items below and, at that time, on its
-  missing record row, which the recording run then wrote.
-- Revision B: two of sign-off's items fail through faults of the tool, and stand in `signoff/pending` with reasons
-  that start with 'tool:' (`runs/release-1.4.rst`, Revision B). Its rtl check does not pair the three RTL registers
-  that revision B implements in spare flip-flops under the spares' names, and then reports differences in logic that
-  the ECO does not touch; in copies of the database with those flip-flops renamed it passes with a full proof.
-  `make revb-proof` stands in for it. Its frozen check counts the two spare tie-high cells that revision B connects
-  for the first time as added cells, though no cell was added or moved; `scripts/eco_compare.py` in
-  `make revb-route`, which holds every cell's name, master and place, stands in. Revision B can therefore read at best
-  SIGNOFF OPEN, not SIGNOFF PASS, with the machine's `signoff` as it is.
+- Release 1.4.1 keeps release 1.4's base and rebuilds revision B (`runs/release-1.4.1.rst`). Its ECO names the
+  output nets of the three registers that it builds from spare flip-flops after the RTL registers, each flip-flop
+  storing the inverse of its next state so that QN carries the value, and joins an AOI22's unused input to a used one
+  in place of a tie-high. The two 'tool:' rows of release 1.4 (rtl, and the goal cells_added) are closed by that
+  change, not by a new sign-off command: the tool reads both as documented.
 - Revision B's M1: each pin that the ECO connects gets a VIA12 whose landing pad is an M1 shape of its net, so the
   [frozen] table holds V4 to M9 only, and `scripts/eco_compare.py` holds the M1 mask (340 pads, all inside their pins).
   The ECO's router does not check corner spacing against the wiring it holds, so the four corners that sign-off's
   routing check found in two runs are kept clear by `eco/revb_avoid.txt`.
 - Revision B's testbench cannot place a loss of lock in the cycle of an accepted CLEAR, so a copy in which CLEAR wins
-  there is not caught.
+  there passes the bench. `make revb-lock-proof` proves the case on revision B's patched register interface (k-induction,
+  with a cover of the case) and fails on that copy (`make test-revb-lock-proof`). The proof takes the accepted CLEAR
+  from the RTL's own decode and leaves the interface's inputs free, so a fault of the decode is outside it.
+- The spares do not reach all logic within one grid pitch: logic lies up to 88.0 um from the nearest free spare of a
+  kind in the slice (the channels between the SRAM columns, where no group fits) and 138.4 um at the top (the west
+  channel beside the transcript link's pins, and the strips beside the PLL's halo). `make spare-reach` measures it,
+  and the integration guide (Revisions and ECOs, Spare reach) gives it as a limit of this base for the next all-layer
+  revision.
 - Cell counts are over the requirements' estimates: 29,726 a slice (27,000 planned) and 34,340 at the top (18,000
   planned; 34,259 before the version field of release 1.4), which is over the 27,000 (1.5 times) that the project holds the top to. Three attempts are recorded in the
   specification (RTL freeze, Area of the top). Clock gates inferred by synthesis gave 25,209 cells, but the flow's
   clock tree builder could not balance their 73 branches (575 ps of skew, -104.6 ps of setup after the tree), so they
   are not used. The locked size limits are twice the estimates, so sign-off's size check does not show this. The
-  cluster places 171,672 cells against the requirements' about 126,000.
+  cluster places 173,541 cells (spares included) against the requirements' about 126,000.
 - A second draw of sign-off's mutants (`--seed 2027`, `runs/second-draw.rst`) catches 23 of 30 mutants over all
   modules at the top on release 1.3, as on release 1.2, under the bar of 26. Its ten survivors are those of release
   1.2's draw at the same lines. Eight are equivalent by the reasons in the verification plan (Mutants, Second draw),
