@@ -136,7 +136,9 @@ proc attach {inst pin net} {
 # gates at both ends of each crossing are taken next to the west channel, which a detour through the spine's
 # middle lengthened by 40 um.
 # Each new flip-flop stores the inverse of its next state, so that its QN carries the register's value and bears the
-# RTL register's name. The AOI22 of the read value has B1 and B2 joined, which leaves every tie-high cell open.
+# RTL register's name. reg_rdata[20]'s QN is read back by its own AOI22, so a buffer drives the port net, which
+# carries that name, because a port must meet no logic but its buffer. The AOI22 of the read value has B1 and B2
+# joined, which leaves every tie-high cell open.
 set gates {
     lock_fall_n   nand {=lock_seen_q lock_seen}
     set           nor  {=lock_fall_n en_active}
@@ -161,11 +163,12 @@ set gates {
     address_n     nand {=address_u =address_x}
     read_value    aoi  {write =address_n =lock_lost_n =lock_lost_n}
     rdata_d       aoi  {=finish =read_value =finish_n_far =rdata}
+    rdata_out     buf  {=rdata}
 }
 set flops {
     lock_seen_q  lock_seen     u_reg_if.lock_seen_q
     lock_lost    =lock_lost_d  u_reg_if.lock_lost
-    rdata        =rdata_d      reg_rdata[20]
+    rdata        =rdata_d      revb_rdata
 }
 set pins {inv {A} buf {A} nand {A B} nor {A B} aoi {A1 A2 B1 B2}}
 # Each flip-flop is taken next to what it serves, and each gate next to its inputs
@@ -176,17 +179,12 @@ set anchors [dict create \
     rdata [list [expr {([$port xMin] + [$port xMax]) / 2}] [expr {([$port yMin] + [$port yMax]) / 2}]]]
 set cells [dict create]
 set outputs [dict create]
-set port_net [[$block findBTerm reg_rdata\[20\]] getNet]
 foreach {name data register} $flops {
     set inst [take flop [dict get $anchors $name]]
     dict set cells $name $inst
     dict set place =$name [center $inst]
-    if {$register eq [$port_net getName]} {
-        set net $port_net
-    } else {
-        set net [odb::dbNet_create $block $register]
-        [$inst findITerm QN] connect $net
-    }
+    set net [odb::dbNet_create $block $register]
+    [$inst findITerm QN] connect $net
     dict set outputs =$name $net
     touch $net
     puts "eco: $name stores its next state inverted, so QN drives $register"
@@ -289,7 +287,8 @@ foreach {name data register} $flops {
     puts "eco: $name enters chain 11 between [$link getName] and [$best getName]"
 }
 
-# Drive reg_rdata[20] from the new register in place of its tie cell
+# Drive reg_rdata[20] from the new register's buffer in place of its tie cell
+set port_net [[$block findBTerm reg_rdata\[20\]] getNet]
 foreach iterm [$port_net getITerms] {
     if {[$iterm isOutputSignal]} {
         set tie [$iterm getInst]
@@ -308,7 +307,13 @@ foreach iterm [$port_net getITerms] {
         puts "eco: [$tie getName] no longer drives reg_rdata\[20\], and its output goes to [$buffer getName]"
     }
 }
-[[dict get $cells rdata] findITerm QN] connect $port_net
+set driver [dict get $cells rdata_out]
+set old [[$driver findITerm Y] getNet]
+[$driver findITerm Y] disconnect
+odb::dbNet_destroy $old
+set touched [lsearch -all -inline -not -exact $touched revb_rdata_out]
+[$driver findITerm Y] connect $port_net
+touch $port_net
 
 # Move version bits 1 and 0 to their other tie cell
 foreach {bit from to} {0 high low 1 low high} {
