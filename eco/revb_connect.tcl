@@ -135,10 +135,11 @@ proc attach {inst pin net} {
 # buffer, because the NAND2 alone left 326 ps of slew at the read data register's AOI22 (320 ps allowed), and the
 # gates at both ends of each crossing are taken next to the west channel, which a detour through the spine's
 # middle lengthened by 40 um.
-# Each new flip-flop stores the inverse of its next state, so that its QN carries the register's value and bears the
-# RTL register's name. reg_rdata[20]'s QN is read back by its own AOI22, so a buffer drives the port net, which
-# carries that name, because a port must meet no logic but its buffer. The AOI22 of the read value has B1 and B2
-# joined, which leaves every tie-high cell open.
+# lock_seen_q and lock_lost store the inverse of their next state, so that QN carries the register's value and bears
+# the RTL register's name. reg_rdata[20]'s flip-flop stores its next state as it is and drives the port through an
+# inverter, as synthesis builds a register port, because the equivalence check pairs the flip-flop behind a port with
+# the synthesized one and compares their states as stored. The AOI22 of the read value has B1 and B2 joined, which
+# leaves every tie-high cell open.
 set gates {
     lock_fall_n   nand {=lock_seen_q lock_seen}
     set           nor  {=lock_fall_n en_active}
@@ -162,13 +163,14 @@ set gates {
     address_x     nor  {=address_v =address_w}
     address_n     nand {=address_u =address_x}
     read_value    aoi  {write =address_n =lock_lost_n =lock_lost_n}
-    rdata_d       aoi  {=finish =read_value =finish_n_far =rdata}
-    rdata_out     buf  {=rdata}
+    read_value_n  inv  {=read_value}
+    rdata_d       aoi  {=finish =read_value_n =finish_n_far =rdata_n}
+    rdata_out     inv  {=rdata_n}
 }
 set flops {
-    lock_seen_q  lock_seen     u_reg_if.lock_seen_q
-    lock_lost    =lock_lost_d  u_reg_if.lock_lost
-    rdata        =rdata_d      revb_rdata
+    lock_seen_q  lock_seen     u_reg_if.lock_seen_q  inverse
+    lock_lost    =lock_lost_d  u_reg_if.lock_lost    inverse
+    rdata        =rdata_d      revb_rdata_n          value
 }
 set pins {inv {A} buf {A} nand {A B} nor {A B} aoi {A1 A2 B1 B2}}
 # Each flip-flop is taken next to what it serves, and each gate next to its inputs
@@ -179,15 +181,18 @@ set anchors [dict create \
     rdata [list [expr {([$port xMin] + [$port xMax]) / 2}] [expr {([$port yMin] + [$port yMax]) / 2}]]]
 set cells [dict create]
 set outputs [dict create]
-foreach {name data register} $flops {
+foreach {name data output stored} $flops {
     set inst [take flop [dict get $anchors $name]]
     dict set cells $name $inst
-    dict set place =$name [center $inst]
-    set net [odb::dbNet_create $block $register]
+    set key [expr {$stored eq "inverse" ? "=$name" : "=${name}_n"}]
+    dict set place $key [center $inst]
+    set net [odb::dbNet_create $block $output]
     [$inst findITerm QN] connect $net
-    dict set outputs =$name $net
+    dict set outputs $key $net
     touch $net
-    puts "eco: $name stores its next state inverted, so QN drives $register"
+    if {$stored eq "inverse"} {
+        puts "eco: $name stores its next state inverted, so QN drives $output"
+    }
 }
 set pll [[$block findInst u_pll] getBBox]
 set halo [ord::microns_to_dbu 10.0]
@@ -238,7 +243,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: [llength $port_flops] flip-flops on reg_clk's tree"
-foreach {name data register} $flops {
+foreach {name data output stored} $flops {
     set inst [dict get $cells $name]
     set best ""
     foreach other $port_flops {
@@ -257,7 +262,7 @@ foreach {name data register} $flops {
 # Stitch each new flip-flop into the register clock's chain at the link nearest it
 # The link's SI connection is cut, and the chain runs through the new flip-flop there.
 set used_links {}
-foreach {name data register} $flops {
+foreach {name data output stored} $flops {
     set inst [dict get $cells $name]
     set best ""
     foreach other $port_flops {
@@ -283,11 +288,11 @@ foreach {name data register} $flops {
     lappend used_links $best
     set link [[$best findITerm SI] getNet]
     attach $inst SI $link
-    attach $best SI [dict get $outputs =$name]
+    attach $best SI [[$inst findITerm QN] getNet]
     puts "eco: $name enters chain 11 between [$link getName] and [$best getName]"
 }
 
-# Drive reg_rdata[20] from the new register's buffer in place of its tie cell
+# Drive reg_rdata[20] from the new register's inverter in place of its tie cell
 set port_net [[$block findBTerm reg_rdata\[20\]] getNet]
 foreach iterm [$port_net getITerms] {
     if {[$iterm isOutputSignal]} {
