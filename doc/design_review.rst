@@ -227,15 +227,17 @@ hold on wire-only links between reg_clk flip-flops (12.4 to 18.3 ps at FF), and 
        registers under revb_* names, so sign-off's rtl check paired none of the three registers and failed on 1,030
        others. Naming those QN nets after the registers fails too, because the name is then false in polarity.
      - medium
-     - Each new flip-flop stores the inverse of its next state, so that QN carries the register's value, and the ECO
-       names that net after the RTL register. The flip-flop of ``reg_rdata[20]`` drives the port net itself.
-     - signoff rtl at scu_top_revb, and make revb-proof
+     - Each spare flip-flop stores its next state as synthesis builds it, and an inverter after QN gives
+       lock_seen_q and lock_lost their value on a net named after the RTL register; an inverter drives the
+       ``reg_rdata[20]`` port. Storing the inverse, so that QN carries the name, fails the equivalence check, which
+       pairs flip-flops by their stored state.
+     - signoff rtl and equiv at scu_top_revb, and make revb-proof
    * - S9
      - Two AOI22s took a group's tie-high on an input that the logic does not need. A tie cell that gains its first
        connection counts as an added cell in sign-off's frozen check (cells_added 2 against a goal of 0).
      - medium
-     - The read value's AOI22 has B1 and B2 joined, and lock_lost's AOI22 takes four signals, so no tie-high is
-       connected and both stay free for the next ECO.
+     - lock_lost's next state is formed with NOR2s and the read value with NAND2s, so no gate takes a tie-high and
+       both stay free for the next ECO.
      - signoff goals (cells_added) at scu_top_revb
    * - S10
      - Revision B's testbench cannot place a loss of lock in the cycle of an accepted CLEAR, so a copy in which the

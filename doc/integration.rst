@@ -740,12 +740,12 @@ slices, the SDC of each mode and the PLL views are the same for both revisions.
 To make the next ECO, write its RTL and test change as a patch in ``eco/`` against the frozen files, a connection
 script like ``eco/revb_connect.tcl`` that takes free spares by query (a spare is free while every input is on its
 group's tie net, ``spare_RR_CC_low_net``), and a sign-off configuration like ``signoff/scu_top_revb.toml``. Start from
-the last revision's final database if the change builds on it. Name the output net of every register that a spare
-flip-flop builds after the RTL register, in the polarity of its value: a spare flip-flop has QN only, so let it store
-the inverse of its next state, as revision B does. Keep the spare's instance name, because sign-off's frozen check
-counts a renamed cell as removed and added. For the same reason, join an input that the logic does not need to a used
-input of the same gate where the function allows, rather than to the group's tie-high, because a tie cell that gains
-its first connection counts as an added cell. A net whose wiring reaches V4 or above keeps its old
+the last revision's final database if the change builds on it. Let every register that a spare
+flip-flop builds store its next state, as synthesis does, because sign-off's equivalence check pairs flip-flops by
+their stored state, and give its value a net named after the RTL register, through an inverter after QN, so that the
+rtl check pairs it by name. Keep the spare's instance name, because sign-off's frozen check counts a renamed cell as
+removed and added. For the same reason, leave the group's tie-high open and build the logic from gates whose inputs
+all carry signals, because a tie cell that gains its first connection counts as an added cell. A net whose wiring reaches V4 or above keeps its old
 wiring, and new pins join it on M2 to M4. Every register port pin is on M5, so a port net can be given a new driver
 only by cutting its old driver's branch below V4. ``make top-check`` (check spares) counts the free spares of a
 database.
@@ -760,7 +760,7 @@ placed logic cell (any standard cell other than fill, tap, decap, endcap, spare 
 of that kind, and the cell that sets it. It then lists by unit and by region the logic that lies more than 30 um from
 the nearest free spare of at least one kind. Every ECO takes spares, so measure the database that you start from
 (``openroad -no_init -exit -threads 4 -python scripts/spare_reach.py DATABASE REPORT``). On the final databases of
-release 1.4.1 (the base as in release 1.4, and revision B with its 27 spares) ``make spare-reach`` gave:
+release 1.4.1 (the base as in release 1.4, and revision B with its 29 spares) ``make spare-reach`` gave:
 
 .. list-table::
    :header-rows: 1
@@ -808,7 +808,7 @@ At the top the grid covers the spine only, and all 574 cells beyond 30 um are at
 lie in the channel between slice 0 and slice 2 (x 1.3 to 109.2 um, y 175.6 to 182.1 um), beside the transcript link's
 pins on the west edge, and the farthest (``output5279``, at the west edge) is 138.4 um from a spare. The other 68 lie in
 the strips between the PLL's halo and the slices (x 126.7 to 129.2 um and 179.8 to 182.2 um, y 29.8 to 59.3 um), at
-most 49.0 um from a spare, because the halo keeps groups out of the PLL's rows. Revision B took 27 spares from five
+most 49.0 um from a spare, because the halo keeps groups out of the PLL's rows. Revision B took 29 spares from five
 groups beside the register port, south and north of the halo, and 311 more cells now lie beyond 30 um of a free
 flip-flop, NAND2, NOR2 or AOI22, among them 36 of u_reg_if and 13 of u_reset_ctrl north of the halo. With the PLL strips
 they form one region from (126.7, 1.2) to (182.2, 71.7) um.

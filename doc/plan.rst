@@ -1075,12 +1075,12 @@ Here set is ``lock_seen_q AND NOT lock_seen AND pll_en_q`` and clear is the acce
 (REG_APPLY with command 5 and no ERR_STATE in the returned status). Every register of the base has only QN, so the
 ECO reads each source register in inverted form.
 
-Each new flip-flop stores the inverse of its next state, so that its QN carries the register's value. The ECO names
-that net after the RTL register (``u_reg_if.lock_seen_q`` and ``u_reg_if.lock_lost``), and the third flip-flop's QN
-drives the ``reg_rdata[20]`` port net itself, so that sign-off's rtl check pairs each register by its output net. The
-spare instances keep their names, because the frozen comparison counts a renamed instance as removed and added. A net
-named in the wrong polarity would fail that check, and a flip-flop that stored its next state as it is would need an
-inverter after QN to carry the name. The logic takes 23 spare gates:
+Each new flip-flop stores its next state, as synthesis builds a register, so its QN carries the inverse. An
+inverter after QN gives ``u_reg_if.lock_seen_q`` and ``u_reg_if.lock_lost`` their value on a net that bears the RTL
+register's name, which sign-off's rtl check pairs with the RTL register, and an inverter drives the ``reg_rdata[20]``
+port net, as synthesis builds every register port. A flip-flop that stored the inverse of its next state would carry
+the name on QN itself, but sign-off's equivalence check pairs flip-flops with the synthesized netlist by their stored
+state and then finds no partner for it. The logic takes 27 spare gates:
 
 .. list-table::
    :header-rows: 1
@@ -1088,12 +1088,15 @@ inverter after QN to carry the name. The logic takes 23 spare gates:
    * - Output
      - Gate
      - Inputs
-   * - D of lock_seen_q
-     - none
+   * - lock_seen, D of lock_seen_q
+     - inverter
      - QN of lock_seen
+   * - u_reg_if.lock_seen_q
+     - inverter
+     - QN of lock_seen_q
    * - not fall
      - NAND2
-     - lock_seen_q, QN of lock_seen
+     - u_reg_if.lock_seen_q, QN of lock_seen
    * - set
      - NOR2
      - not fall, QN of pll_en_q
@@ -1106,18 +1109,18 @@ inverter after QN to carry the name. The logic takes 23 spare gates:
    * - not pq, clear
      - NAND2, NOR2
      - p, q; not pq, QN of cmd_op[0]
-   * - run
-     - inverter
-     - reg_reset
-   * - keep
+   * - held
      - NOR2
-     - clear, reg_reset
+     - QN of lock_lost, clear
+   * - not (set or held)
+     - NOR2
+     - set, held
    * - D of lock_lost
-     - AOI22
-     - (set, run), (lock_lost, keep)
-   * - not lock_lost
+     - NOR2
+     - reg_reset, not (set or held)
+   * - u_reg_if.lock_lost
      - inverter
-     - lock_lost
+     - QN of lock_lost
    * - s
      - NOR2
      - QN of reg_state[1] and [0]
@@ -1133,17 +1136,23 @@ inverter after QN to carry the name. The logic takes 23 spare gates:
    * - not address 3
      - NAND2
      - u, x
-   * - read value
-     - AOI22
-     - (QN of we_q, not address 3), (not lock_lost, not lock_lost)
+   * - write or address 3
+     - NAND2
+     - QN of we_q, not address 3
+   * - not read value
+     - NAND2
+     - u_reg_if.lock_lost, write or address 3
    * - D of reg_rdata[20]
      - AOI22
-     - (finish, read value), (not finish south, reg_rdata[20])
+     - (finish, not read value), (not finish south, QN of reg_rdata[20])
+   * - port reg_rdata[20]
+     - inverter
+     - QN of reg_rdata[20]
 
-reg_reset is the QN of the register reset's synchronizer output, and run its inverse. That is 8 NAND2, 8 NOR2, 3
-inverters, a buffer, 3 AOI22 and 3 flip-flops. The AOI22 of the read value has B1 and B2 on one net. Its B pair needs
-a single input, which a tie-high on B2 would give as well, but joined pins need no tie cell and change one net fewer,
-so every group's tie-high stays open for the next ECO. Each gate is the free spare nearest its inputs, and each
+reg_reset is the QN of the register reset's synchronizer output. That is 10 NAND2, 10 NOR2, 5 inverters, a buffer, an
+AOI22 and 3 flip-flops. No gate takes a group's tie-high: lock_lost's next state is formed with NOR2s and the read
+value with NAND2s, where an AOI22 would have needed a constant one on an input that the logic does not use, so every
+tie-high stays open for the next ECO and no tie net changes. Each gate is the free spare nearest its inputs, and each
 flip-flop the one nearest what it serves.
 The register port's state and control registers lie north of the PLL's halo and its address and read data registers
 south of it, so the ECO uses groups on both sides. The gates at both ends of a net that crosses the halo are taken
@@ -1167,9 +1176,9 @@ on M4 and below is routed again whole. The reg_clk leaf nets and the ``reg_rdata
 register port pin is on M5), so they keep their base wiring, the tie cell's branch of the port net is cut back on M4
 and below, and the new pins join the old wiring through new branches on M2 to M4. The ECO routes in a scratch session
 from the DEF in which every net that it does not touch is held as special wiring, so that the router cannot move it,
-and splices the routed nets back. It reroutes at most 80 nets: the 25 new nets, the output port, 17 nets of the source registers, the tie nets of
+and splices the routed nets back. It reroutes at most 80 nets: the NEW_NETS new nets, the output port, 17 nets of the source registers, the tie nets of
 the five groups that it takes spares from, the four nets of the two version bits, up to three clock leaves, the
-broken scan links and the scan_en nets that it joins, and the freed tie's net, 60 in the run of release 1.4.1.
+broken scan links and the scan_en nets that it joins, and the freed tie's net, 62 in the run of release 1.4.1.
 
 Revision B's testbench is the top testbench patched in the same copy. It expects ID 0x5343_5502, takes bit 20 into
 the defined STATUS bits, models LOCK_LOST (set on a forced loss of lock with EN_ACTIVE high, cleared by an accepted

@@ -438,11 +438,9 @@ and checks all four beats of two jobs in order. It fails on a copy of the result
 ``make revb-proof`` proves the logic that the ECO reaches against the patched RTL, beside sign-off's rtl check of the
 whole of revision B. ``scripts/revb_proof.py`` finds the cells whose connections differ between the base's and revision
 B's final netlists, follows them through logic to the registers and output ports they reach, and adds the three spare
-flip-flops, named by the ECO's own log. On revision B that gives eight points: the three new registers, reg_rdata[0]
-and reg_rdata[1] (the version bits), and the three flip-flops whose scan input the ECO moved. The new register of
-reg_rdata[20] drives that port itself, so the port is not a point of its own. Each spare flip-flop stores the inverse
-of its next state, which the ECO's log says, and the proof then takes the flip-flop's QN, not its D, as the register's
-value. It reads the patched RTL with read_slang and the final netlist on the kit's typical Liberty as
+flip-flops, named by the ECO's own log. On revision B that gives nine points: the three new registers, reg_rdata[0]
+and reg_rdata[1] (the version bits), the three flip-flops whose scan input the ECO moved, and the output
+reg_rdata[20], which an inverter drives from its register. It reads the patched RTL with read_slang and the final netlist on the kit's typical Liberty as
 functional models, cuts every flip-flop into a state input and its next state, clock, set and reset, pairs the state
 inputs by name (the spares by the ECO's log) and proves each point with Yosys's miter and SAT in functional mode
 (scan_en and test_mode at 0), for every value of the paired states and the inputs. Two RTL registers,

@@ -135,42 +135,44 @@ proc attach {inst pin net} {
 # buffer, because the NAND2 alone left 326 ps of slew at the read data register's AOI22 (320 ps allowed), and the
 # gates at both ends of each crossing are taken next to the west channel, which a detour through the spine's
 # middle lengthened by 40 um.
-# lock_seen_q and lock_lost store the inverse of their next state, so that QN carries the register's value and bears
-# the RTL register's name. reg_rdata[20]'s flip-flop stores its next state as it is and drives the port through an
-# inverter, as synthesis builds a register port, because the equivalence check pairs the flip-flop behind a port with
-# the synthesized one and compares their states as stored. The AOI22 of the read value has B1 and B2 joined, which
-# leaves every tie-high cell open.
+# Each new flip-flop stores its next state, as synthesis builds a register, and an inverter after QN gives
+# lock_seen_q and lock_lost their value on a net that bears the RTL register's name. A flip-flop that stored the
+# inverse would carry the name on QN itself, but the equivalence check pairs flip-flops by their stored state and
+# would find no partner for it. No gate takes a tie-high, which leaves every group's tie-high open.
 set gates {
-    lock_fall_n   nand {=lock_seen_q lock_seen}
-    set           nor  {=lock_fall_n en_active}
-    clear_a       nand {reg_state2 reg_state0}
-    clear_b       nand {cmd_op1 err_state}
-    clear_p       nor  {=clear_a =clear_b}
-    clear_q       nor  {reg_state1 cmd_op2}
-    clear_pq_n    nand {=clear_p =clear_q}
-    clear         nor  {=clear_pq_n cmd_op0}
-    run           inv  {reg_run}
-    keep          nor  {=clear reg_run}
-    lock_lost_d   aoi  {=set =run =lock_lost =keep}
-    lock_lost_n   inv  {=lock_lost}
-    finish_s      nor  {reg_state1 reg_state0}
-    finish_n      nand {=finish_s reg_state2}
-    finish        inv  {=finish_n}
-    finish_n_far  buf  {=finish_n}
-    address_u     nor  {addr0 addr1}
-    address_v     nand {addr2 addr3}
-    address_w     nand {addr4 addr5}
-    address_x     nor  {=address_v =address_w}
-    address_n     nand {=address_u =address_x}
-    read_value    aoi  {write =address_n =lock_lost_n =lock_lost_n}
-    read_value_n  inv  {=read_value}
-    rdata_d       aoi  {=finish =read_value_n =finish_n_far =rdata_n}
-    rdata_out     inv  {=rdata_n}
+    lock_seen        inv  {lock_seen}
+    lock_seen_q_value inv {=lock_seen_q_n}
+    lock_fall_n      nand {=lock_seen_q_value lock_seen}
+    set              nor  {=lock_fall_n en_active}
+    clear_a          nand {reg_state2 reg_state0}
+    clear_b          nand {cmd_op1 err_state}
+    clear_p          nor  {=clear_a =clear_b}
+    clear_q          nor  {reg_state1 cmd_op2}
+    clear_pq_n       nand {=clear_p =clear_q}
+    clear            nor  {=clear_pq_n cmd_op0}
+    held             nor  {=lock_lost_n =clear}
+    set_or_held_n    nor  {=set =held}
+    lock_lost_d      nor  {reg_run =set_or_held_n}
+    lock_lost_value  inv  {=lock_lost_n}
+    finish_s         nor  {reg_state1 reg_state0}
+    finish_n         nand {=finish_s reg_state2}
+    finish           inv  {=finish_n}
+    finish_n_far     buf  {=finish_n}
+    address_u        nor  {addr0 addr1}
+    address_v        nand {addr2 addr3}
+    address_w        nand {addr4 addr5}
+    address_x        nor  {=address_v =address_w}
+    address_n        nand {=address_u =address_x}
+    write_or_status  nand {write =address_n}
+    read_value_n     nand {=lock_lost_value =write_or_status}
+    rdata_d          aoi  {=finish =read_value_n =finish_n_far =rdata_n}
+    rdata_out        inv  {=rdata_n}
 }
+set named {lock_seen_q_value u_reg_if.lock_seen_q lock_lost_value u_reg_if.lock_lost}
 set flops {
-    lock_seen_q  lock_seen     u_reg_if.lock_seen_q  inverse
-    lock_lost    =lock_lost_d  u_reg_if.lock_lost    inverse
-    rdata        =rdata_d      revb_rdata_n          value
+    lock_seen_q  =lock_seen    revb_lock_seen_q_n
+    lock_lost    =lock_lost_d  revb_lock_lost_n
+    rdata        =rdata_d      revb_rdata_n
 }
 set pins {inv {A} buf {A} nand {A B} nor {A B} aoi {A1 A2 B1 B2}}
 # Each flip-flop is taken next to what it serves, and each gate next to its inputs
@@ -181,24 +183,20 @@ set anchors [dict create \
     rdata [list [expr {([$port xMin] + [$port xMax]) / 2}] [expr {([$port yMin] + [$port yMax]) / 2}]]]
 set cells [dict create]
 set outputs [dict create]
-foreach {name data output stored} $flops {
+foreach {name data output} $flops {
     set inst [take flop [dict get $anchors $name]]
     dict set cells $name $inst
-    set key [expr {$stored eq "inverse" ? "=$name" : "=${name}_n"}]
-    dict set place $key [center $inst]
+    dict set place =${name}_n [center $inst]
     set net [odb::dbNet_create $block $output]
     [$inst findITerm QN] connect $net
-    dict set outputs $key $net
+    dict set outputs =${name}_n $net
     touch $net
-    if {$stored eq "inverse"} {
-        puts "eco: $name stores its next state inverted, so QN drives $output"
-    }
 }
 set pll [[$block findInst u_pll] getBBox]
 set halo [ord::microns_to_dbu 10.0]
 set channel_north [list [expr {[$pll xMin] - $halo}] [expr {[$pll yMax] + $halo}]]
 set channel_south [list [expr {[$pll xMin] - $halo}] [[$block getCoreArea] yMin]]
-set crossings [dict create finish $channel_north finish_n_far $channel_north read_value $channel_south rdata_d $channel_south]
+set crossings [dict create finish $channel_north finish_n_far $channel_north read_value_n $channel_south rdata_d $channel_south]
 foreach {name kind inputs} $gates {
     set points {}
     foreach input $inputs {
@@ -210,7 +208,7 @@ foreach {name kind inputs} $gates {
     set inst [take $kind $anchor]
     dict set cells $name $inst
     dict set place =$name [center $inst]
-    set net [odb::dbNet_create $block revb_$name]
+    set net [odb::dbNet_create $block [expr {[dict exists $named $name] ? [dict get $named $name] : "revb_$name"}]]
     [$inst findITerm Y] connect $net
     dict set outputs =$name $net
     touch $net
@@ -243,7 +241,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: [llength $port_flops] flip-flops on reg_clk's tree"
-foreach {name data output stored} $flops {
+foreach {name data output} $flops {
     set inst [dict get $cells $name]
     set best ""
     foreach other $port_flops {
@@ -262,7 +260,7 @@ foreach {name data output stored} $flops {
 # Stitch each new flip-flop into the register clock's chain at the link nearest it
 # The link's SI connection is cut, and the chain runs through the new flip-flop there.
 set used_links {}
-foreach {name data output stored} $flops {
+foreach {name data output} $flops {
     set inst [dict get $cells $name]
     set best ""
     foreach other $port_flops {

@@ -15,8 +15,8 @@ revb-proof:
 	$(REVB_PROOF_RUN) --netlist $(REVB)/final.v --out $(REVB_PROOF) 2>&1 | tee $(REVB_PROOF)/revb_proof.log
 
 # Show the proof failing with DIFFERS on three bad copies of the final netlist
-# In the first, lock_lost's flip-flop takes its D from the keep NOR2. In the second, the AOI22 that drives
-# its D has inputs A1 and B1 swapped. In the third, its clock pin is on a leaf of net_clk's tree.
+# In the first, lock_lost's flip-flop takes its D from the held NOR2. In the second, the NOR2 that drives
+# its D takes held in place of set_or_held_n. In the third, its clock pin is on a leaf of net_clk's tree.
 test-revb-proof:
 	for file in $(REVB)/final.v $(REVB)/route/edit.log; do
 	    test -f $$file || { echo "test-revb-proof: $$file does not exist" >&2; exit 1; }
@@ -25,23 +25,23 @@ test-revb-proof:
 	[ -n "$$flop" ] || { echo "test-revb-proof: $(REVB)/route/edit.log names no flip-flop for lock_lost" >&2; exit 1; }
 	leaf=$$(grep -o -m 1 "clknet_[0-9_]*_net_clk" $(REVB)/final.v || true)
 	[ -n "$$leaf" ] || { echo "test-revb-proof: $(REVB)/final.v has no net_clk leaf" >&2; exit 1; }
-	mkdir -p $(REVB_PROOF)/bad_d $(REVB_PROOF)/bad_aoi $(REVB_PROOF)/bad_clock
+	mkdir -p $(REVB_PROOF)/bad_d $(REVB_PROOF)/bad_gate $(REVB_PROOF)/bad_clock
 
 	# Write the bad copies
-	python3 -c 'import sys; text = open(sys.argv[1]).read(); start = text.index(f" {sys.argv[3]} ("); end = text.index(";", start); block = text[start:end]; assert ".D(revb_lock_lost_d)" in block, block; open(sys.argv[2], "w").write(text[:start] + block.replace(".D(revb_lock_lost_d)", ".D(revb_keep)") + text[end:])' \
+	python3 -c 'import sys; text = open(sys.argv[1]).read(); start = text.index(f" {sys.argv[3]} ("); end = text.index(";", start); block = text[start:end]; assert ".D(revb_lock_lost_d)" in block, block; open(sys.argv[2], "w").write(text[:start] + block.replace(".D(revb_lock_lost_d)", ".D(revb_held)") + text[end:])' \
 	    $(REVB)/final.v $(REVB_PROOF)/bad_d/final.v $$flop
-	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); match = re.search(r" AOI22\S* \S+ \([^;]*\.Y\(revb_lock_lost_d\)[^;]*;", text); block = match.group(0); first = re.search(r"\.A1\(([^)]*)\)", block).group(1); second = re.search(r"\.B1\(([^)]*)\)", block).group(1); swapped = block.replace(f".A1({first})", ".A1(@)").replace(f".B1({second})", f".B1({first})").replace(".A1(@)", f".A1({second})"); open(sys.argv[2], "w").write(text[:match.start()] + swapped + text[match.end():])' \
-	    $(REVB)/final.v $(REVB_PROOF)/bad_aoi/final.v
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); match = re.search(r" NOR2\S* \S+ \([^;]*\.Y\(revb_lock_lost_d\)[^;]*;", text); block = match.group(0); assert "revb_set_or_held_n" in block, block; open(sys.argv[2], "w").write(text[:match.start()] + block.replace("revb_set_or_held_n", "revb_held") + text[match.end():])' \
+	    $(REVB)/final.v $(REVB_PROOF)/bad_gate/final.v
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); start = text.index(f" {sys.argv[3]} ("); end = text.index(";", start); block = re.sub(r"\.CLK\([^)]*\)", f".CLK({sys.argv[4]})", text[start:end]); open(sys.argv[2], "w").write(text[:start] + block + text[end:])' \
 	    $(REVB)/final.v $(REVB_PROOF)/bad_clock/final.v $$flop $$leaf
-	for case in bad_d bad_aoi bad_clock; do
+	for case in bad_d bad_gate bad_clock; do
 	    cmp -s $(REVB)/final.v $(REVB_PROOF)/$$case/final.v && { echo "test-revb-proof: $$case is not changed" >&2; exit 1; }
 	done
-	echo "test-revb-proof: bad copies in $(REVB_PROOF)/bad_d, bad_aoi and bad_clock"
+	echo "test-revb-proof: bad copies in $(REVB_PROOF)/bad_d, bad_gate and bad_clock"
 
 	# Require DIFFERS at lock_lost's flip-flop and no error
 	status=0
-	for case in bad_d bad_aoi bad_clock; do
+	for case in bad_d bad_gate bad_clock; do
 	    log=$(REVB_PROOF)/$$case/revb_proof.log
 	    echo "test-revb-proof: $$case"
 	    if $(REVB_PROOF_RUN) --netlist $(REVB_PROOF)/$$case/final.v --out $(REVB_PROOF)/$$case > $$log 2>&1; then

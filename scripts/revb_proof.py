@@ -320,19 +320,14 @@ def read_spares(path):
     if not os.path.isfile(path):
         raise ProofError(f"edit log {path} is missing")
     found = {}
-    stored_inverted = set()
     for line in open(path):
         match = re.match(r"^eco: (\w+) is (\S+), clocked with ", line)
         if match:
             found[match.group(1)] = match.group(2).replace("\\", "")
-        match = re.match(r"^eco: (\w+) stores its next state inverted, so QN drives \S+$", line)
-        if match:
-            stored_inverted.add(match.group(1))
     missing = [name for name in SPARE_REGISTERS if name not in found]
     if missing:
         raise ProofError(f"{path} names no spare flip-flop for {', '.join(missing)}")
-    spares = {found[name]: rtl for name, rtl in SPARE_REGISTERS.items()}
-    return spares, {found[name] for name in stored_inverted}
+    return {found[name]: rtl for name, rtl in SPARE_REGISTERS.items()}
 
 
 # Yosys scripts
@@ -408,10 +403,9 @@ def kit_reads(libs):
     return lines
 
 
-def cut_kit(cells, used, stored_inverted=()):
+def cut_kit(cells, used):
     """Cut the flip-flops of the kit's cells that a design uses, inside their own modules."""
     inverted = []
-    plain = []
     for master in sorted(used):
         if classify(cells, master) != "register":
             continue
@@ -426,19 +420,9 @@ def cut_kit(cells, used, stored_inverted=()):
     if not inverted:
         return []
     # Drop the unused IQNN flip-flop that read_liberty builds beside IQN
-    lines = [f"opt_clean {' '.join(inverted)}"]
-
-    # Give each spare that stores its next state inverted a copy of its cell, cut at IQN, which is then its value
-    for instance in sorted(stored_inverted):
-        copy = f"{instance}_stored_inverted"
-        lines += [f"copy {stored_inverted[instance]} {copy}", f"chtype -set {copy} scu_top/{instance}"]
-        plain.append(copy)
-    lines.append(f"techmap -map cut_inverted.v {' '.join(inverted)}")
-    if plain:
-        lines.append(f"techmap -map cut_plain.v {' '.join(plain)}")
-    lines += [f"select -assert-count 1 {master}/t:revb_cut" for master in inverted + plain]
-    lines.append("rename -enumerate -pattern revb_state_% " + " ".join(f"{master}/t:revb_cut"
-                                                                       for master in inverted + plain))
+    lines = [f"opt_clean {' '.join(inverted)}", f"techmap -map cut_inverted.v {' '.join(inverted)}"]
+    lines += [f"select -assert-count 1 {master}/t:revb_cut" for master in inverted]
+    lines.append("rename -enumerate -pattern revb_state_% " + " ".join(f"{master}/t:revb_cut" for master in inverted))
     return lines
 
 
@@ -484,7 +468,7 @@ def gold_script(design, libs, macro_libs, cells, used):
     return "\n".join(lines) + "\n"
 
 
-def gate_script(netlist, libs, macro_libs, cells, used, outputs, stored_inverted):
+def gate_script(netlist, libs, macro_libs, cells, used, outputs):
     lines = [f"# Written by {SCRIPT}: the final netlist on the kit's functional models, each register cut"]
     lines += kit_reads(libs)
     lines += [f"read_liberty -lib {lib}" for lib in macro_libs]
@@ -493,7 +477,7 @@ def gate_script(netlist, libs, macro_libs, cells, used, outputs, stored_inverted
         f"read_verilog {os.path.abspath(netlist)}",
         "hierarchy -check -top scu_top",
     ]
-    lines += cut_kit(cells, used, stored_inverted)
+    lines += cut_kit(cells, used)
     lines += ["flatten", "delete t:$scopeinfo"]
     lines += cut_common()
     lines += ["cd scu_top"]
@@ -650,10 +634,9 @@ def prove(arguments):
     for path in design["files"]:
         if not os.path.isfile(path):
             raise ProofError(f"RTL file {path} is missing")
-    spares, stored_inverted = read_spares(arguments.edit_log)
+    spares = read_spares(arguments.edit_log)
     for spare, register in spares.items():
-        form = ", stored inverted, so QN carries its value" if spare in stored_inverted else ""
-        report(f"{spare} holds {register}{form} (from {arguments.edit_log})")
+        report(f"{spare} holds {register} (from {arguments.edit_log})")
 
     # Clear the last run's files and read the cells from copies of the libraries
     work = os.path.abspath(arguments.out)
@@ -727,9 +710,7 @@ def prove(arguments):
         rtl_cells.update(name for name in re.findall(r"\b(\w+_ASAP7_75t_\w+)\b", open(path).read()) if name in cells)
     gate_cells = {master for master, _ in revision.instances.values()}
     write(work, "gold.ys", gold_script(design, kit_copies, macro_copies, cells, rtl_cells))
-    inverted_masters = {spare: revision.instances[spare][0] for spare in stored_inverted}
-    write(work, "gate.ys", gate_script(arguments.netlist, kit_copies, macro_copies, cells, gate_cells, gate_outputs,
-                                       inverted_masters))
+    write(work, "gate.ys", gate_script(arguments.netlist, kit_copies, macro_copies, cells, gate_cells, gate_outputs))
     report(f"cutting the RTL ({work}/gold.ys) and the netlist ({work}/gate.ys)")
     failures = wait_yosys({
         "gold.ys": start_yosys(work, "gold.ys", "gold.log", arguments.limit),

@@ -141,10 +141,9 @@ with GRT-0183 (`scripts/global_route.sh`); the stage's log then holds both tries
 
 The project's own rows in `signoff/pending` give each item's figure, and `runs/closure.rst` records the runs behind it.
 
-- Release 1.4.1 keeps release 1.4's base and rebuilds revision B (`runs/release-1.4.1.rst`). Its ECO names the
-  output nets of the three registers that it builds from spare flip-flops after the RTL registers, each flip-flop
-  storing the inverse of its next state so that QN carries the value, and joins an AOI22's unused input to a used one
-  in place of a tie-high. The two 'tool:' rows of release 1.4 (rtl, and the goal cells_added) are closed by that
+- Release 1.4.1 keeps release 1.4's base and rebuilds revision B (`runs/release-1.4.1.rst`). Its ECO gives the
+  registers lock_seen_q and lock_lost, which it builds from spare flip-flops, a net named after the RTL register
+  (an inverter after QN), and it connects no tie-high cell. The two 'tool:' rows of release 1.4 (rtl, and the goal cells_added) are closed by that
   change, not by a new sign-off command: the tool reads both as documented.
 - Revision B's M1: each pin that the ECO connects gets a VIA12 whose landing pad is an M1 shape of its net, so the
   [frozen] table holds V4 to M9 only, and `scripts/eco_compare.py` holds the M1 mask (340 pads, all inside their pins).
