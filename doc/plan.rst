@@ -1176,9 +1176,9 @@ on M4 and below is routed again whole. The reg_clk leaf nets and the ``reg_rdata
 register port pin is on M5), so they keep their base wiring, the tie cell's branch of the port net is cut back on M4
 and below, and the new pins join the old wiring through new branches on M2 to M4. The ECO routes in a scratch session
 from the DEF in which every net that it does not touch is held as special wiring, so that the router cannot move it,
-and splices the routed nets back. It reroutes at most 80 nets: the NEW_NETS new nets, the output port, 17 nets of the source registers, the tie nets of
-the five groups that it takes spares from, the four nets of the two version bits, up to three clock leaves, the
-broken scan links and the scan_en nets that it joins, and the freed tie's net, 62 in the run of release 1.4.1.
+and splices the routed nets back. It reroutes at most 80 nets: the 29 new nets, the output port, 17 nets of the source registers, the tie nets of
+the six groups that it takes spares from, the four nets of the two version bits, up to three clock leaves, the
+broken scan links and the scan_en nets that it joins, and the freed tie's net, 65 in the run of release 1.4.1.
 
 Revision B's testbench is the top testbench patched in the same copy. It expects ID 0x5343_5502, takes bit 20 into
 the defined STATUS bits, models LOCK_LOST (set on a forced loss of lock with EN_ACTIVE high, cleared by an accepted

@@ -8,3 +8,4 @@ M3 151.659 1.709 0.06
 M3 152.919 2.099 0.06
 M3 155.223 2.058 0.06
 M3 150.651 1.518 0.06
+M3 148.095 81.673 0.06
