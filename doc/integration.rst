@@ -728,7 +728,9 @@ slices, the SDC of each mode and the PLL views are the same for both revisions.
    * - ``make revb-route``
      - connects the spares (``eco/revb_connect.tcl``) on ``build/scu_top/final.odb`` and routes only the nets whose
        connections change, on V1 to M4, in a scratch session that holds every other net
-       (``scripts/eco_route.py``); ``scripts/eco_compare.py`` then fails on any change outside those layers
+       (``scripts/eco_route.py``); the detailed router's rule check (``check_drc``) then reads the new wiring's window
+       of the spliced database and of the base, and the step fails on any marker that the base does not have there,
+       and ``scripts/eco_compare.py`` fails on any change outside those layers
    * - ``make revb-final``, ``make revb-gds``
      - extraction, timing at SS and FF, the final DEF, netlist, SPEF and GDS in ``build/scu_top_revb``
    * - ``make revb-checks``

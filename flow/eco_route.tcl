@@ -1,5 +1,5 @@
 # Metal-only ECO routing
-# scripts/eco_route.py runs this once a stage (ECO_STAGE edit, route or splice) with its files in ECO_WORK.
+# scripts/eco_route.py runs this once a stage (ECO_STAGE edit, route, splice or check) with its files in ECO_WORK.
 set stage $::env(ECO_STAGE)
 set work $::env(ECO_WORK)
 
@@ -177,6 +177,21 @@ if {$stage eq "edit"} {
 
     write_db $::env(ECO_OUTPUT)
     write_def [file rootname $::env(ECO_OUTPUT)].def
+} elseif {$stage eq "check"} {
+    # Run the detailed router's rule check over the window of the new wiring, in DEF units
+    # The router of the route stage saw every held net as special wiring and checked no corner spacing against it;
+    # this check reads the spliced database, in which every net is regular wiring again.
+    read_db $::env(ECO_CHECK_DB)
+    set window $::env(ECO_CHECK_WINDOW)
+    if {[llength $window] != 4} {
+        error "eco_route: the check window '$window' is not four coordinates"
+    }
+    file delete -force $::env(ECO_CHECK_REPORT)
+    drt::check_drc -box $window -output_file $::env(ECO_CHECK_REPORT)
+    if {![file exists $::env(ECO_CHECK_REPORT)]} {
+        error "eco_route: check_drc wrote no report"
+    }
+    puts "eco_route: checked [file tail $::env(ECO_CHECK_DB)] in ($window)"
 } else {
     error "eco_route: unknown stage $stage"
 }

@@ -98,3 +98,25 @@ test-revb-compare:
 	grep -q "cells added" $(REVB)/bad_cell.log || { echo "test-revb-compare: the added cell failed for another reason" >&2; tail -5 $(REVB)/bad_cell.log >&2; exit 1; }
 	grep -E "FAIL|cells added|spare_00_06_high_copy" $(REVB)/bad_cell.log | head -5 | sed "s/^/test-revb-compare: /"
 	echo "test-revb-compare: the added cell failed the compare as expected"
+
+# Show the rule check of revb-route failing on a corner that it must find: the ECO routed again without the last
+# place of eco/revb_avoid.txt, where an earlier build of this ECO left an M3 corner spacing miss between new and held
+# wiring that the route stage's router passed and sign-off's routing check found
+REVB_ROUTE_CHECK := build/test_revb_route_check
+.PHONY: test-revb-route-check
+test-revb-route-check: top-final
+	rm -rf $(REVB_ROUTE_CHECK)
+	mkdir -p $(REVB_ROUTE_CHECK)
+	head -n -1 eco/revb_avoid.txt > $(REVB_ROUTE_CHECK)/avoid.txt
+	tail -1 eco/revb_avoid.txt | sed "s/^/test-revb-route-check: left out: /"
+	if $(TOP_ENV) THREADS=$(REVB_THREADS) python3 scripts/eco_route.py $(TOP)/final.odb eco/revb_connect.tcl $(REVB_ROUTE_CHECK)/route.odb \
+	    --work $(REVB_ROUTE_CHECK)/route --keep-high --avoid $(REVB_ROUTE_CHECK)/avoid.txt > $(REVB_ROUTE_CHECK)/route.log 2>&1; then
+	    echo "test-revb-route-check: the ECO passed without the last avoided place" >&2
+	    exit 1
+	fi
+	grep -q "new rule markers in the ECO's window" $(REVB_ROUTE_CHECK)/route.log || \
+	    { echo "test-revb-route-check: the ECO failed for another reason" >&2; tail -5 $(REVB_ROUTE_CHECK)/route.log >&2; exit 1; }
+	grep -E "new marker|FAILED" $(REVB_ROUTE_CHECK)/route.log | head -5 | sed "s/^/test-revb-route-check: /"
+	python3 -c 'import re, sys; layer, x, y = sys.argv[1].split()[:3]; boxes = re.findall(r"new marker: .* on (\S+) at \(([-0-9.]+) ([-0-9.]+)\) - \(([-0-9.]+) ([-0-9.]+)\)", open(sys.argv[2]).read()); sys.exit(0 if any(found[0] == layer and float(found[1]) - 0.1 <= float(x) <= float(found[3]) + 0.1 and float(found[2]) - 0.1 <= float(y) <= float(found[4]) + 0.1 for found in boxes) else "test-revb-route-check: no new marker at the left-out place")' \
+	    "$$(tail -1 eco/revb_avoid.txt)" $(REVB_ROUTE_CHECK)/route.log
+	echo "test-revb-route-check: the rule check failed on the corner as expected"

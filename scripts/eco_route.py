@@ -460,6 +460,58 @@ def port_statement(name, net, boxes):
             f"        + FIXED ( 0 0 ) N ;\n")
 
 
+DRC_BBOX = re.compile(r"\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)\s*$")
+
+
+def read_drc_report(path):
+    """Read the detailed router's rule report: a list of (type, layer, box in um, sources), one a marker.
+
+    The report repeats three lines a marker ('violation type:', 'srcs:', 'bbox = ( ) - ( ) on Layer'); any other
+    line, or a marker cut short, is an error, so that a report this reader does not understand never reads as clean.
+    """
+    if not os.path.isfile(path):
+        raise DefError(f"no rule report at {path}")
+    lines = [line.rstrip("\n") for line in open(path) if line.strip()]
+    if len(lines) % 3:
+        raise DefError(f"{path}: {len(lines)} lines, not three a marker")
+    markers = []
+    for index in range(0, len(lines), 3):
+        kind, sources, bbox = lines[index:index + 3]
+        found = DRC_BBOX.match(bbox)
+        if not kind.strip().startswith("violation type:") or not sources.strip().startswith("srcs:") or not found:
+            raise DefError(f"{path}: cannot read the marker at line {index + 1}: {kind!r} {sources!r} {bbox!r}")
+        box = tuple(round(float(value), 3) for value in found.groups()[:4])
+        markers.append((kind.split(":", 1)[1].strip(), found.group(5), box, sources.split(":", 1)[1].strip()))
+    return markers
+
+
+def check_window(work, before_db, after_db, window):
+    """Fail on any rule marker in WINDOW (DEF units) of the spliced database that the input does not have."""
+    found = {}
+    for label, path in (("input", before_db), ("output", after_db)):
+        report_path = os.path.join(work, f"check_{label}.rpt")
+        run_openroad("check", work, f"check_{label}.log", {"ECO_CHECK_DB": path, "ECO_CHECK_REPORT": report_path,
+                                                          "ECO_CHECK_WINDOW": " ".join(str(v) for v in window)})
+        try:
+            found[label] = read_drc_report(report_path)
+        except DefError as error:
+            fail(str(error))
+    old = Counter((kind, layer, box) for kind, layer, box, _ in found["input"])
+    new = []
+    for marker in found["output"]:
+        key = marker[:3]
+        if old[key]:
+            old[key] -= 1
+        else:
+            new.append(marker)
+    report(f"check_drc in ({' '.join(str(v) for v in window)}): {len(found['input'])} markers in the input, "
+           f"{len(found['output'])} in the output, {len(new)} new")
+    for kind, layer, box, sources in new:
+        report(f"  new marker: {kind} on {layer} at ({box[0]} {box[1]}) - ({box[2]} {box[3]}): {sources}")
+    if new:
+        fail(f"{len(new)} new rule markers in the ECO's window; see {work}/check_output.rpt")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Route the nets that an edit script touched, holding every other wire.")
     parser.add_argument("input", help="routed database (.odb) or its DEF")
@@ -736,6 +788,19 @@ def main():
         fail(str(error))
     if opens:
         fail(f"{len(opens)} touched nets are open after the splice: {' '.join(opens)}")
+
+    # Check the rules over the new wiring's window, against the same window of the input
+    # The route stage's router held the other nets as special wiring, and a corner between new and held wiring
+    # passed it; the check reads both databases whole.
+    if input_path.endswith(".odb") and final:
+        shapes = [shape for elements in final.values() for element, table in elements
+                  for _, shape in element_shapes(element, table, False, tech)]
+        margin = 2 * spliced.units
+        window = (min(box[0] for box in shapes) - margin, min(box[1] for box in shapes) - margin,
+                  max(box[2] for box in shapes) + margin, max(box[3] for box in shapes) + margin)
+        check_window(work, input_path, output, window)
+    else:
+        fail("the rule check needs the input as a database and some new wiring")
 
     # Compare with the input
     command = [sys.executable, COMPARE_SCRIPT, before, after, "--touched", touched_file]

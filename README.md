@@ -25,27 +25,22 @@ so they are not used (the specification, RTL freeze). The SRAM models give an un
 a read. The top's clock tree stage mirrors cells in an order fixed by name in place of the tool's optimize_mirroring,
 and two builds of the top from the same inputs gave the same final DEF, netlist and SPEF.
 
-**Release 1.4** is built from a clean checkout of commit 2e5550f (`runs/release-1.4.rst`, Clean checkout). It puts
-spare cells into both levels (28 groups in the slice, 43 at the top, each of two scan flip-flops, NAND2, NOR2,
-inverters, buffers and an AOI22 with their ties) and sets the top's version field (ID bits 7 to 0) in the metal
-layers, and on that base it makes revision B of the top as a metal-only ECO: ID 0x5343_5502 and STATUS.LOCK_LOST,
-from 30 spares connected on V1 to M4 (`make revb`, `signoff/scu_top_revb.toml`).
+**Release 1.4.1** keeps release 1.4's base and rebuilds revision B of the top (`runs/release-1.4.1.rst`). Both
+are built and judged in one clean checkout with an empty build folder, whose base layouts equal release 1.4's files.
 
-- The **base is signed off**: in that checkout's `make signoff` scu_slice read **SIGNOFF PASS** (28 checks; setup
-  +4.3 ps, hold +2.1 ps, 50.72 mW) and scu_top **SIGNOFF PASS** (30 checks; setup +10.1 ps, hold +8.9 ps, 224.28 mW),
-  and `signoff run --release` read SIGNOFF PASS at both. Every project check passed, flat timing with the slices
-  included (func SS setup +6.0 ps, hold +2.1 ps at FF in func and shift), and `make handoff`, `handoff-compare`,
-  `test-handoff` and `handoff-shift` passed.
-- **Revision B is not signed off.** It changes no cell and nothing on V4 or above, keeps the M1 mask, passes its
-  [frozen] table (16 of 16 items), meets timing (the same +10.1 ps and +8.9 ps in sign-off) and passes flat timing,
-  scan shift, four-state, the PLL checks, `make revb-proof` and the hand-off comparison. Sign-off reads SIGNOFF OPEN
-  in `make signoff` and SIGNOFF FAIL with `--release`: its rtl check and its cells_added goal fail on two faults of the
-  sign-off command (1.6d), which stand in `signoff/pending` as 'tool:' rows, with `make revb-proof` and
-  `scripts/eco_compare.py` as the project's own stand-ins. Revision B can therefore read at best SIGNOFF OPEN with
-  this sign-off command.
+- The **base is signed off**: scu_slice and scu_top read **SIGNOFF PASS** in `make signoff` and with `--release`,
+  with release 1.4's figures (slice setup +4.3 ps, hold +2.1 ps, 50.72 mW; top setup +10.1 ps, hold +8.9 ps,
+  224.28 mW), and every project check passed, flat timing with the slices included.
+- REVB_STATE
 
-`runs/signoff.csv` holds one whole `--record` run of each level made after the release runs. `runs/release-1.4.rst`
-compares each level with release 1.3. The table below is still release 1.3's.
+**Release 1.4** (commit 2e5550f, `runs/release-1.4.rst`) put spare cells into both levels (28 groups in the slice,
+43 at the top, each of two scan flip-flops, NAND2, NOR2, inverters, buffers and an AOI22 with their ties), set the
+top's version field (ID bits 7 to 0) in the metal layers, and made revision B of the top as a metal-only ECO: ID
+0x5343_5502 and STATUS.LOCK_LOST from spares connected on V1 to M4 (`make revb`, `signoff/scu_top_revb.toml`). Its
+base was signed off at both levels; its revision B read SIGNOFF OPEN on two items that release 1.4.1 closes.
+
+`runs/signoff.csv` holds a whole `--record` run of each level: the base's from release 1.4, revision B's from release
+1.4.1.
 
 ## Targets and results
 
@@ -109,7 +104,7 @@ with a kept `build/` repeats nothing.
 | `make bump-sources` | the bump source points of the top's IR drop (each 16 um pad as 1.6 um squares over the M9 straps under it), which `signoff/scu_top.toml` holds | |
 | `make top-units` | the top's cells by unit and kind, from a synthesis that keeps every unit, FIFO and arithmetic block as a module (`build/scu_top_units/units.txt`) | about 1 min |
 | `make slice-check`, `make top-check` | floorplan, scan and constraint checks of a placed level | |
-| `make test-layout-checks`, `test-flat-timing`, `test-scan-shift`, `test-four-state`, `test-handoff`, `test-revb-compare`, `test-revb-proof` | each of the project's checks against its bad inputs | |
+| `make test-layout-checks`, `test-flat-timing`, `test-scan-shift`, `test-four-state`, `test-handoff`, `test-revb-compare`, `test-revb-proof`, `test-revb-route-check` | each of the project's checks against its bad inputs | |
 | `python3 tests/gen_cases.py` | the testbench's cases from the reference model | |
 
 The stages are synthesis, floorplan (with the scan flop swap), power grid, global placement (with chain stitching),
@@ -147,8 +142,12 @@ The project's own rows in `signoff/pending` give each item's figure, and `runs/c
   change, not by a new sign-off command: the tool reads both as documented.
 - Revision B's M1: each pin that the ECO connects gets a VIA12 whose landing pad is an M1 shape of its net, so the
   [frozen] table holds V4 to M9 only, and `scripts/eco_compare.py` holds the M1 mask (340 pads, all inside their pins).
-  The ECO's router does not check corner spacing against the wiring it holds, so the four corners that sign-off's
-  routing check found in two runs are kept clear by `eco/revb_avoid.txt`.
+  The ECO's router does not check corner spacing against the wiring it holds. Since release 1.4.1 `make revb-route`
+  runs the detailed router's rule check over the new wiring's window of the spliced database and fails on any marker
+  that the base does not have there (`make test-revb-route-check` shows it failing on a corner that sign-off's routing
+  check found); the eight corners that sign-off found in earlier runs stay in `eco/revb_avoid.txt`. That rule check
+  reads 11 markers in the base's window that sign-off's checks do not find, so it compares with the base rather than
+  requiring none, and a marker that it shares with the base is not judged by it.
 - Revision B's testbench cannot place a loss of lock in the cycle of an accepted CLEAR, so a copy in which CLEAR wins
   there passes the bench. `make revb-lock-proof` proves the case on revision B's patched register interface (k-induction,
   with a cover of the case) and fails on that copy (`make test-revb-lock-proof`). The proof takes the accepted CLEAR
