@@ -260,3 +260,13 @@ hold on wire-only links between reg_clk flip-flops (12.4 to 18.3 ps at FF), and 
      - New and held wiring are drawn in different colours, with the halo marked, and the drawing script counts the
        new shapes over the halo.
      - make revb-picture (runs/scu_top_revb_eco.png)
+   * - S13
+     - The ECO's detailed router holds the other nets as special wiring and checks no corner spacing against them,
+       so eight M3 and M2 corners between new and held wiring were found only by sign-off's routing and drc checks,
+       one or two a run, and each cost a further sign-off run.
+     - medium
+     - ``make revb-route`` runs the detailed router's rule check over the new wiring's window of the spliced
+       database and of the base, and fails on a marker that the base does not have there. Found corners stay in
+       ``eco/revb_avoid.txt``. The rule check reads 11 markers in the base's window that sign-off does not find, so
+       it judges only the ECO's changes.
+     - make revb-route, and make test-revb-route-check on the ECO routed without the last avoided corner

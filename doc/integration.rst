@@ -762,7 +762,7 @@ placed logic cell (any standard cell other than fill, tap, decap, endcap, spare 
 of that kind, and the cell that sets it. It then lists by unit and by region the logic that lies more than 30 um from
 the nearest free spare of at least one kind. Every ECO takes spares, so measure the database that you start from
 (``openroad -no_init -exit -threads 4 -python scripts/spare_reach.py DATABASE REPORT``). On the final databases of
-release 1.4.1 (the base as in release 1.4, and revision B with its 29 spares) ``make spare-reach`` gave:
+release 1.4.1 (the base as in release 1.4, and revision B with its 31 spares) ``make spare-reach`` gave:
 
 .. list-table::
    :header-rows: 1
@@ -798,7 +798,7 @@ release 1.4.1 (the base as in release 1.4, and revision B with its 29 spares) ``
    * - logic cells beyond 30 um
      - 6,646 of 33,403
      - 574 of 37,759
-     - 885 of 37,759
+     - 952 of 37,759
 
 In the slice, every cell beyond 30 um lies in one of the two channels between the SRAM columns (x 19.4 to 23.9 um and
 61.8 to 66.4 um, over the full height), where the farthest is 88.0 and 45.8 um from a spare. The channels are 9 um
@@ -810,10 +810,10 @@ At the top the grid covers the spine only, and all 574 cells beyond 30 um are at
 lie in the channel between slice 0 and slice 2 (x 1.3 to 109.2 um, y 175.6 to 182.1 um), beside the transcript link's
 pins on the west edge, and the farthest (``output5279``, at the west edge) is 138.4 um from a spare. The other 68 lie in
 the strips between the PLL's halo and the slices (x 126.7 to 129.2 um and 179.8 to 182.2 um, y 29.8 to 59.3 um), at
-most 49.0 um from a spare, because the halo keeps groups out of the PLL's rows. Revision B took 29 spares from five
-groups beside the register port, south and north of the halo, and 311 more cells now lie beyond 30 um of a free
-flip-flop, NAND2, NOR2 or AOI22, among them 36 of u_reg_if and 13 of u_reset_ctrl north of the halo. With the PLL strips
-they form one region from (126.7, 1.2) to (182.2, 71.7) um.
+most 49.0 um from a spare, because the halo keeps groups out of the PLL's rows. Revision B took 31 spares from six
+groups beside the register port, south and north of the halo, and 378 more cells now lie beyond 30 um of a free spare
+of some kind, among them 53 of u_reg_if and 13 of u_reset_ctrl north of the halo. With the PLL strips they form one
+region from (126.7, 14.2) to (182.2, 79.8) um, whose farthest cell is 55.6 um from a free spare.
 
 This is a limit of release 1.4's base. An ECO in these regions must take spares up to 88 um away in the slice and
 138 um at the top, with the wire delay and slew of such a net. The base is not changed for it now. The next all-layer
@@ -823,14 +823,16 @@ channel and the strips beside the PLL's halo.
 Status
 ------
 
-Release 1.4's base and revision B were built and judged from a clean checkout of commit 2e5550f (the run record
-*Release 1.4*, Clean checkout). The base is signed off at both levels, and its views from ``make handoff`` passed
-``make handoff-compare``, ``make test-handoff`` and ``make handoff-shift`` there; they belong with that release's GDS,
-netlists and SPEF. Revision B is not signed off (two items fail on faults of the sign-off command, listed in
-``signoff/pending``), so its views are for trial integration. Revision B's views are
-written by ``make handoff HANDOFF=build/handoff_revb HANDOFF_TOP=build/scu_top_revb`` and compared with flat timing by
-``make handoff-compare`` with the same settings; in the clean checkout both passed at every port. Its slices, SDC and PLL views are the base's. After revision B the
-top keeps 572 of its 602 spare cells free, and the slice all of its 392.
+Release 1.4.1 keeps release 1.4's base and rebuilds revision B (the run record *Release 1.4.1*). Both levels of the
+base and revision B read SIGNOFF PASS in a clean checkout with an empty build folder, with and without the release
+bars, so revision B is signed off as well as the base. The base's views from ``make handoff`` passed
+``make handoff-compare``, ``make test-handoff`` and ``make handoff-shift`` in release 1.4's clean checkout (the run
+record *Release 1.4*, Clean checkout), and the base's layouts are unchanged since; they belong with that release's GDS,
+netlists and SPEF. Revision B's views are written by ``make handoff HANDOFF=build/handoff_revb
+HANDOFF_TOP=build/scu_top_revb`` and compared with flat timing by ``make handoff-compare`` with the same settings; in
+release 1.4's clean checkout both passed at every port on that release's revision B, and they were not run on release
+1.4.1's. Its slices, SDC and PLL views are the base's. After revision B the top keeps 571 of its 602 spare
+cells free, and the slice all of its 392.
 
 Release 1.3 is described here: its slice is release 1.2's, and its top is rebuilt from a smaller netlist in the same
 outline, floorplan, pins and supply grid (the run record *Release 1.3*). It is signed off: in its run from a clean checkout both levels read SIGNOFF PASS, with and

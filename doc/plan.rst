@@ -1176,7 +1176,9 @@ on M4 and below is routed again whole. The reg_clk leaf nets and the ``reg_rdata
 register port pin is on M5), so they keep their base wiring, the tie cell's branch of the port net is cut back on M4
 and below, and the new pins join the old wiring through new branches on M2 to M4. The ECO routes in a scratch session
 from the DEF in which every net that it does not touch is held as special wiring, so that the router cannot move it,
-and splices the routed nets back. It reroutes at most 80 nets: the 29 new nets, the output port, 17 nets of the source registers, the tie nets of
+and splices the routed nets back. The router checks no corner spacing against held wiring, so the spliced database is
+then read by the detailed router's rule check over the new wiring's window, beside the base's same window, and the
+ECO fails on any marker that the base does not have there. It reroutes at most 80 nets: the 29 new nets, the output port, 17 nets of the source registers, the tie nets of
 the six groups that it takes spares from, the four nets of the two version bits, up to three clock leaves, the
 broken scan links and the scan_en nets that it joins, and the freed tie's net, 65 in the run of release 1.4.1.
 

@@ -449,12 +449,15 @@ constant; the proof holds them at 0 only after SAT shows that their next state i
 each one that it holds. An input of a compared cone without a partner, a difference, an undecided proof or a missing
 file fails it. Scan paths are not proved there: ``make scan-shift-top`` in ``make revb-checks`` shifts the chains
 through revision B's netlist. ``make test-revb-proof`` fails it with DIFFERS at lock_lost's flip-flop on three bad
-copies of the final netlist: its D pin on another spare's net, two inputs of the AOI22 that drives it swapped, and its
-clock pin on a leaf of net_clk's tree.
+copies of the final netlist: its D pin on the held value's net (revb_held), the NOR2 that drives its D given
+revb_held in place of revb_set_or_held_n, and its clock pin on a leaf of net_clk's tree.
 
 The project's own checks of release 1.4 fail on bad inputs too. ``make test-revb-compare`` moves one M5 wire of a
 held net by 80 nm in revision B's DEF and sees the ECO compare fail, and adds a copy of a spare tie-high cell and sees
-it fail with a cell added. The compare also failed, while it was built, on a
+it fail with a cell added. ``make test-revb-route-check`` routes the ECO again without the last place of
+``eco/revb_avoid.txt`` and sees the rule check of ``make revb-route`` fail with one new marker, the M3 corner spacing
+miss at (148.09, 81.67) um that sign-off's routing check had found in an earlier build of the ECO (the run record
+*Release 1.4.1*). The compare also failed, while it was built, on a
 moved filler, a held net rerouted, a wire pushed into the PLL's halo, a short, an open, a removed trunk of a cut net and
 an unreadable DEF. The floorplan check's spare rule (check spares) counts each group's cells and masters, and it fails
 on the bad slice of ``make test-check-floorplan``, which CI runs, where one spare NAND2 is resized. The flow and flat

@@ -413,6 +413,42 @@ the tree on, hold is at FF and clocks are propagated.
      - 0
      - 0
      - 5,438.3 (no cell added, removed, moved or resized)
+   * - revision B, release 1.4.1 attempts on the first machine (runs/release-1.4.1.rst)
+     - scu_top
+     - four ECO forms: sign-off FAIL on equiv, electrical, routing and drc (M3 corners) in turn; the last (abae82e) passed routing alone before the machine was replaced
+     - +10.1 (sign-off)
+     -
+     - +8.9
+     - 0
+     - 0 (router); 4 corner spacing misses found by sign-off, kept clear after
+     - 5,438.3 (no cell added, removed, moved or resized)
+   * - release 1.4.1, clean checkout on the second machine (runs/release-1.4.1.rst)
+     - scu_slice
+     - SIGNOFF PASS (28 checks), --release PASS
+     - +4.3 (sign-off)
+     -
+     - +2.1
+     - 0
+     - 0
+     - 4,734.5 (392 spare cells)
+   * - release 1.4.1, clean checkout on the second machine (runs/release-1.4.1.rst)
+     - scu_top
+     - SIGNOFF PASS (30 checks), --release PASS; project checks pass
+     - +10.1 (sign-off)
+     -
+     - +8.9
+     - 0
+     - 0
+     - 5,438.3 (602 spare cells)
+   * - revision B, release 1.4.1, clean checkout on the second machine (runs/release-1.4.1.rst)
+     - scu_top
+     - ECO rule check 0 new markers, compare pass; SIGNOFF PASS (31 checks), --release PASS; revb-checks and the tests on bad inputs pass
+     - +10.1 (sign-off)
+     -
+     - +8.9
+     - 0
+     - 0
+     - 5,438.3 (no cell added, removed, moved or resized)
 
 The records are trial_synthesis.rst, placement.rst, clock_tree.rst, routing.rst and closure.rst. The pictures scu_slice_place.png and scu_top_place.png are
 generated from the placed databases by ``openroad -python -exit scripts/layout_picture.py DATABASE PNG WIDTH`` (standard

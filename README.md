@@ -25,13 +25,18 @@ so they are not used (the specification, RTL freeze). The SRAM models give an un
 a read. The top's clock tree stage mirrors cells in an order fixed by name in place of the tool's optimize_mirroring,
 and two builds of the top from the same inputs gave the same final DEF, netlist and SPEF.
 
-**Release 1.4.1** keeps release 1.4's base and rebuilds revision B of the top (`runs/release-1.4.1.rst`). Both
-are built and judged in one clean checkout with an empty build folder, whose base layouts equal release 1.4's files.
+**Release 1.4.1** keeps release 1.4's base and rebuilds revision B of the top (`runs/release-1.4.1.rst`). Its final
+build is a fresh clone with an empty build folder, in which both levels and revision B were built and judged.
 
-- The **base is signed off**: scu_slice and scu_top read **SIGNOFF PASS** in `make signoff` and with `--release`,
+- The **base is signed off**: scu_slice and scu_top read **SIGNOFF PASS** in the runs of `make signoff` and with `--release`,
   with release 1.4's figures (slice setup +4.3 ps, hold +2.1 ps, 50.72 mW; top setup +10.1 ps, hold +8.9 ps,
   224.28 mW), and every project check passed, flat timing with the slices included.
-- REVB_STATE
+- **Revision B is signed off**: `signoff run signoff/scu_top_revb.toml` read **SIGNOFF PASS** (31 checks; rtl 7 of 7,
+  equiv 6 of 6, frozen 16 of 16, goals 7 of 7 with no cell added, removed, moved or resized; setup +10.1 ps, hold
+  +8.9 ps, 224.28 mW), and with `--release`, and `make revb-checks` passed (`runs/release-1.4.1.rst`, Final build). Its ECO
+  takes 30 spare cells and one spare buffer, connects no tie-high cell, names the registers lock_seen_q and lock_lost
+  on inverter outputs, and reroutes 65 nets on V1 to M4; `make revb-route` now fails on any rule marker that the ECO
+  adds in its window.
 
 **Release 1.4** (commit 2e5550f, `runs/release-1.4.rst`) put spare cells into both levels (28 groups in the slice,
 43 at the top, each of two scan flip-flops, NAND2, NOR2, inverters, buffers and an AOI22 with their ties), set the
@@ -39,8 +44,8 @@ top's version field (ID bits 7 to 0) in the metal layers, and made revision B of
 0x5343_5502 and STATUS.LOCK_LOST from spares connected on V1 to M4 (`make revb`, `signoff/scu_top_revb.toml`). Its
 base was signed off at both levels; its revision B read SIGNOFF OPEN on two items that release 1.4.1 closes.
 
-`runs/signoff.csv` holds a whole `--record` run of each level: the base's from release 1.4, revision B's from release
-1.4.1.
+`runs/signoff.csv` holds release 1.4's whole `--record` run of each level. Release 1.4.1's runs read within its bars
+at every level (record 18 of 18 on revision B, whose wire grew from 348,216 to 348,300 um), so it was not renewed.
 
 ## Targets and results
 
