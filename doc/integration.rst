@@ -829,9 +829,8 @@ bars, so revision B is signed off as well as the base. The base's views from ``m
 ``make handoff-compare``, ``make test-handoff`` and ``make handoff-shift`` in release 1.4's clean checkout (the run
 record *Release 1.4*, Clean checkout), and the base's layouts are unchanged since; they belong with that release's GDS,
 netlists and SPEF. Revision B's views are written by ``make handoff HANDOFF=build/handoff_revb
-HANDOFF_TOP=build/scu_top_revb`` and compared with flat timing by ``make handoff-compare`` with the same settings; in
-release 1.4's clean checkout both passed at every port on that release's revision B, and they were not run on release
-1.4.1's. Its slices, SDC and PLL views are the base's. After revision B the top keeps 571 of its 602 spare
+HANDOFF_TOP=build/scu_top_revb`` and compared with flat timing by ``make handoff-compare`` with the same settings; on release 1.4.1's revision B both
+passed at every port, in the release's final build (the run record *Release 1.4.1*, Final build). Its slices, SDC and PLL views are the base's. After revision B the top keeps 571 of its 602 spare
 cells free, and the slice all of its 392.
 
 Release 1.3 is described here: its slice is release 1.2's, and its top is rebuilt from a smaller netlist in the same

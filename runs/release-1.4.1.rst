@@ -212,6 +212,15 @@ bad_d, bad_gate and bad_clock), ``make test-revb-compare`` (the moved M5 wire an
 inverter, no spares, a missing database) and ``make test-revb-lock-proof`` (a counterexample on the copy in which
 CLEAR wins).
 
+After the release runs, ``make handoff HANDOFF=build/handoff_revb HANDOFF_TOP=build/scu_top_revb`` wrote revision B's
+hand-off views (575 s), and ``make handoff-compare`` with the same settings passed at every port (394 s)::
+
+    scu_top-SS: 466 ports and 5 reset arcs at 2 points: 1884 comparisons, 1732 with a path; 152 without a path on either side.
+    compare scu_top SS: passed
+    compare scu_top FF: passed
+    compare scu_slice SS: passed
+    compare scu_slice FF: passed
+
 ``runs/scu_top_revb_eco.png`` is ``make revb-picture`` of this build: new wiring in red-magenta, held wiring of the
 touched nets in dark slate, the PLL's halo hatched in orange. ``runs/release-1.4.1_build.txt`` holds excerpts of
 the logs.
@@ -239,9 +248,9 @@ ECO of release 1.4, read 885.
 What was not run
 ----------------
 
-- ``make handoff``, ``make handoff-compare``, ``make test-handoff`` and ``make handoff-shift`` were not run in this
-  release. The base's layouts are release 1.4's, whose clean checkout passed them; revision B's views were compared
-  there on release 1.4's ECO, not on this one.
+- ``make handoff``, ``make handoff-compare``, ``make test-handoff`` and ``make handoff-shift`` were not run on the
+  base in this release. Its layouts are release 1.4's, whose clean checkout passed them. ``make test-handoff`` and
+  ``make handoff-shift`` were not run on revision B either.
 - No ``--record`` run was made. Each level's record check passed against release 1.4's rows of ``runs/signoff.csv``.
 - The lock check is not applicable in the clones, which hold no locked copy beside them (CI reads it the same way).
 - The final files could not be compared with the first machine's or with release 1.4's, whose files had gone with
