@@ -221,6 +221,10 @@ hand-off views (575 s), and ``make handoff-compare`` with the same settings pass
     compare scu_slice SS: passed
     compare scu_slice FF: passed
 
+Last, a whole ``signoff run signoff/scu_top_revb.toml --record`` (own ``--out``, 01:49 to 02:21 UTC) read
+``SIGNOFF PASS scu_top_revb: 30 passed; not applicable: lock, antenna, faults, record`` and renewed revision B's row
+of ``runs/signoff.csv``, where only the wire length changed (348,216 to 348,302 um).
+
 ``runs/scu_top_revb_eco.png`` is ``make revb-picture`` of this build: new wiring in red-magenta, held wiring of the
 touched nets in dark slate, the PLL's halo hatched in orange. ``runs/release-1.4.1_build.txt`` holds excerpts of
 the logs.
@@ -251,7 +255,8 @@ What was not run
 - ``make handoff``, ``make handoff-compare``, ``make test-handoff`` and ``make handoff-shift`` were not run on the
   base in this release. Its layouts are release 1.4's, whose clean checkout passed them. ``make test-handoff`` and
   ``make handoff-shift`` were not run on revision B either.
-- No ``--record`` run was made. Each level's record check passed against release 1.4's rows of ``runs/signoff.csv``.
+- No ``--record`` run was made of the base. Its record check passed against release 1.4's rows of
+  ``runs/signoff.csv``.
 - The lock check is not applicable in the clones, which hold no locked copy beside them (CI reads it the same way).
 - The final files could not be compared with the first machine's or with release 1.4's, whose files had gone with
   the first machine; the sign-off figures, the flat timing, scan shift and spare reach figures are equal.

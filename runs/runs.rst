@@ -442,7 +442,7 @@ the tree on, hold is at FF and clocks are propagated.
      - 5,438.3 (602 spare cells)
    * - revision B, release 1.4.1, clean checkout on the second machine (runs/release-1.4.1.rst)
      - scu_top
-     - ECO rule check 0 new markers, compare pass; SIGNOFF PASS (31 checks), --release PASS; revb-checks and the tests on bad inputs pass
+     - ECO rule check 0 new markers, compare pass; SIGNOFF PASS (31 checks), --release PASS; revb-checks and the tests on bad inputs pass; handoff-compare pass; whole --record PASS (row renewed)
      - +10.1 (sign-off)
      -
      - +8.9

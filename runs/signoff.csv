@@ -45,4 +45,4 @@ scu_top_revb,power_mw,224.279
 scu_top_revb,setup_slack_ns,0.010071
 scu_top_revb,synth_cells,34362
 scu_top_revb,timed_endpoints,24808
-scu_top_revb,wire_length_um,348216
+scu_top_revb,wire_length_um,348302

@@ -44,8 +44,8 @@ top's version field (ID bits 7 to 0) in the metal layers, and made revision B of
 0x5343_5502 and STATUS.LOCK_LOST from spares connected on V1 to M4 (`make revb`, `signoff/scu_top_revb.toml`). Its
 base was signed off at both levels; its revision B read SIGNOFF OPEN on two items that release 1.4.1 closes.
 
-`runs/signoff.csv` holds release 1.4's whole `--record` run of each level. Release 1.4.1's runs read within its bars
-at every level (record 18 of 18 on revision B, whose wire grew from 348,216 to 348,300 um), so it was not renewed.
+`runs/signoff.csv` holds a whole `--record` run of each level: the base's from release 1.4, whose figures release
+1.4.1's runs repeat, and revision B's from release 1.4.1 (its wire grew from 348,216 to 348,302 um).
 
 ## Targets and results
 
