@@ -89,13 +89,13 @@
       "+test=workload",
       "+test=repetitions",
       "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2",
       "+test=reset_alone +seed=1",
-      "+test=reset_alone +seed=2",
       "+test=abort",
       "+test=pll_loss",
       "+test=conflicts",
-      "+test=abort_timing"
+      "+test=abort_timing",
+      "+test=lock_lost",
+      "+test=revision"
     ],
     "timescale": "1ns/1ps"
   },

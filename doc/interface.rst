@@ -128,7 +128,7 @@ Registers
    * - 0
      - ID
      - RO
-     - 0x5343_5501, revision B 0x5343_5502
+     - 0x5343_5503
      - Cluster identifier; bits 7 to 0 are the version
    * - 1
      - CTRL
@@ -283,12 +283,12 @@ STATUS
    * - 20
      - LOCK_LOST
      - 0
-     - Revision B only: LOCK fell while EN_ACTIVE was high
+     - LOCK fell while EN_ACTIVE was high
 
 Other bits read as 0. While CORE_DOWN is set, bits 15 to 0 read as ABORTED alone, because the core will leave reset
 with ABORTED set. Error bits are sticky until an accepted CLEAR.
 
-In revision B, LOCK_LOST is set at a reg_clk edge at which LOCK (bit 16) was 1 in the cycle before and is 0 now, while
+LOCK_LOST is set at a reg_clk edge at which LOCK (bit 16) was 1 in the cycle before and is 0 now, while
 EN_ACTIVE is 1. It is an error bit, so it stays set until an accepted CLEAR, and reg_rst_n clears it. A loss seen in
 the cycle of an accepted CLEAR sets it. A refused CLEAR, such as one refused with ERR_STATE while ABORTED is set and a
 beat is still offered, leaves it set. The PLL drops LOCK at once when its enable falls, and LOCK is seen two reg_clk
@@ -296,7 +296,10 @@ edges later, by which time EN_ACTIVE is already low. So LOCK_LOST is never set b
 changes FBDIV, nor by reg_rst_n. A loss of lock within two reg_clk cycles before such a write is not reported either.
 A drop of LOCK shorter than a reg_clk cycle can pass the synchronizer unseen and then sets no LOCK_LOST, although the
 reset controller still takes the core down. A loss can show in the first read after it or only in the second.
-Revision B is otherwise the base design, so every other register, bit and timing above holds for both.
+
+The version field (ID bits 7 to 0) is 0x01 in releases up to 1.4, 0x02 in revision B (release 1.4.1), which added
+LOCK_LOST by a metal-only change, and 0x03 from release 1.5, which carries LOCK_LOST in its base layers. A later
+metal-only revision sets its own version in the same field.
 
 PLL_CTRL
 ~~~~~~~~

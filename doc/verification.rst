@@ -84,11 +84,11 @@ change to two multipliers the generator was run again, and every file came out i
    * - 10
      - 4
      - 0
-     - reset_alone, reset_minimum, pll_loss, conflicts, abort_timing
+     - reset_alone, reset_minimum, pll_loss, conflicts, abort_timing, lock_lost, revision
    * - 11
      - 6
      - 1
-     - reset_alone, reset_minimum, pll_loss, conflicts, abort_timing
+     - reset_alone, reset_minimum, pll_loss, conflicts, abort_timing, lock_lost
    * - 12
      - 5
      - 4
@@ -182,6 +182,9 @@ Checks
      - Abort
    * - Reset values of ID, CFG, PLL_CTRL and STATUS after power-up and reg_rst_n
      - Registers, Resets
+   * - LOCK_LOST is set after a forced loss of lock with EN_ACTIVE high and kept until an accepted CLEAR or reg_rst_n,
+       and a PLL_CTRL write that drops EN_ACTIVE never sets it (+test=lock_lost, +test=revision)
+     - STATUS
    * - A watchdog (400 us of simulated time, +watchdog_ns=N) and a time limit on every wait
      - Register port (24-cycle bound), and no hang anywhere
 
@@ -191,7 +194,8 @@ Runs
 Each run is selected with +test=NAME, and +seed=N changes the phases of the clocks, the stalls and the points at which
 resets and aborts strike. A run ends with BENCH PASS, or with BENCH FAIL lines and a count. Times are the simulator's
 wall time on the RTL (Verilator 5.046, one thread, with the options of sign-off's bench check), measured with the
-testbench of commit af9d0fb on the RTL of commit a6c5288.
+testbench of commit af9d0fb on the RTL of commit a6c5288. The times of +test=lock_lost and +test=revision come from
+the bench check of ``signoff run signoff/scu_top.toml --only lock,design,bench -j 6 --out build/vh_top_bench``.
 
 .. list-table::
    :header-rows: 1
@@ -215,12 +219,12 @@ testbench of commit af9d0fb on the RTL of commit a6c5288.
        4, 1, 3, then five repetitions at n = 8, two at n = 12 and one at n = 4, tables reloaded for each
      - R2, R3
      - 1.1 s
-   * - +test=backpressure +seed=1, +seed=2
+   * - +test=backpressure +seed=1, and +seed=2 in the extra bench
      - A job at n = 8 with random stalls, then one at n = 5 with tr_poly_ready low for 700 cycles and rs_ready low for
        the whole job and 2,500 cycles more, then one at n = 7 with long gaps and late challenges
      - Back-pressure row of Cases where requests meet
      - 0.7 s each
-   * - +test=reset_alone +seed=1, +seed=2
+   * - +test=reset_alone +seed=1, and +seed=2 in the extra bench
      - core_rst_n, net_rst_n and reg_rst_n, each alone, once in mid-load (a beat held) and once mid-round (a challenge
        offered after it), each followed by a STATUS read in the first reg_clk cycle after the reset, recovery and a
        full job. Then reg_rst_n alone at its minimum length during a table load with a held beat, which must leave
@@ -263,6 +267,44 @@ testbench of commit af9d0fb on the RTL of commit a6c5288.
        its first round, and two full jobs end the run.
      - Abort (no beat of an aborted job reaches a later one)
      - 0.9 s
+   * - +test=lock_lost
+     - A forced loss of lock in round 3 of a job at n = 6, with its round polynomial offered. LOCK_LOST must show from
+       the second STATUS read on and stay set across reads of the other registers, a CFG write, a CLEAR refused with
+       ERR_DOWN while the core is down, a CLEAR refused with ERR_STATE while the round polynomial is still offered, and
+       a refused START. An accepted CLEAR clears it, checked by a STATUS read started in the first cycle that the port
+       allows. A loss while idle sets it, an ABORT keeps it and reg_rst_n at its minimum length clears it. A loss of
+       4.5 to 8 ns sets it, and one of 1.5 ns may or may not, but must read the same twice.
+     - STATUS (LOCK_LOST), R5
+     - 0.3 s
+   * - +test=revision
+     - ID after a write to ID, while the core is down and in the first access after reg_rst_n. PLL_CTRL writes that
+       clear EN (0x009) or change FBDIV (0x108), each written back, and reg_rst_n pulses of 16 ns to 200 ns at random
+       phases, must never set LOCK_LOST. A loss swept from 4 cycles before to 12 after a PLL_CTRL write must be
+       reported when it comes more than two cycles before the request and must not be when it comes after reg_ack.
+       Between those either outcome is taken if it holds across the next read and a CLEAR clears it.
+     - ID, STATUS (LOCK_LOST), PLL_CTRL
+     - 0.8 s
+
+Sign-off's bench check takes at most 12 runs, so the runs are split over two places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Runs
+     - Judged by
+   * - bench.plusargs of designs/scu_top.json
+     - the twelve runs above without a note, +test=reset_minimum first
+     - sign-off's bench, gatesim, coverage and mutants checks, at a release too
+   * - [[extra_bench]] with top scu_top_tb in signoff/scu_top.common.toml
+     - +test=backpressure +seed=2 and +test=reset_alone +seed=2
+     - sign-off's coverage and mutants checks, but not its bench check, and they do not count at a release
+
+The mutants check builds each extra bench as its own testbench and requires every run of every bench to pass with no
+mutant in place, so a failure of either extra run fails it. CI runs the coverage and mutants checks at the top on every
+landing (``signoff_only scu_top lock,design,bench,coverage,mutants`` in .ci/run). In the mutants check of the run named
+under Coverage both extra runs passed without a mutant, in 0.8 and 0.9 s. They add 1.7 s of simulation to the 17.1 s
+that the twelve runs and the four of the result FIFO testbench take.
 
 Building and running
 --------------------
@@ -275,10 +317,11 @@ verilog/stdcell folder), and tb/scu_top_tb.sv. Build products go under build/ben
 relative to the working directory, so you run it from the project's root, for example ``build/bench/rtl/obj/Vscu_top_tb
 +test=abort``. A +period_ns argument is accepted and ignored, since the testbench keeps the specified clock periods.
 
-With two multipliers the twelve runs took 10.9 s of simulation together in the top's sign-off run named under
-Coverage (rtl_simulation_s), under the 40 s allowed, and 12.3 s at the slice with the slice testbench's two runs. In the sign-off runs named under Coverage, with -j 2, the bench check
-took 112 s at the top and 161 s at the slice, most of it in the build. The two +test=reset_minimum runs are listed
-first in bench.plusargs, so that the longest runs start first.
+The twelve runs took 15.4 s of simulation together (rtl_simulation_s) in the top's sign-off run named under
+Coverage, under the 40 s allowed, and its bench check took 89 s with -j 6, most of it in the build. Before the
+LOCK_LOST runs replaced the two seed-2 runs, the twelve took 10.9 s at the top and 12.3 s at the slice with the slice
+testbench's two runs, and the bench check 112 s at the top and 161 s at the slice with -j 2 (the runs on commit
+41d5790). The two +test=reset_minimum runs are listed first in bench.plusargs, so that the longest runs start first.
 
 Slice testbench
 ---------------
@@ -332,7 +375,8 @@ Figures
      - Limit
    * - sumcheck_cycles
      - +test=workload in the bench check of ``signoff run signoff/scu_top.toml --only
-       lock,design,bench,coverage,mutants`` on commit 41d5790
+       lock,design,bench,coverage,mutants`` on commit 41d5790, and again with ``-j 6 --out build/vh_top_function`` on
+       the RTL with LOCK_LOST
      - 5,537 core cycles
      - 5,750 with two multipliers (Throughput)
 
@@ -384,92 +428,105 @@ testbench's pair-rate check failed (3 and 7 cycles a pair measured, 2 and 5 expe
 three-multiplier rates ran the two-multiplier slice. Both bad cases were local builds under build/, from copies of the
 package and the testbenches.
 
-Revision B and release 1.4
---------------------------
+Loss of lock and the identifier
+-------------------------------
 
-Revision B's testbench is the top testbench patched by ``eco/revb.patch`` in the copy that ``make revb-src`` makes. It
-expects ID 0x5343_5502, counts STATUS bit 20 among the defined bits and the error bits, and models LOCK_LOST. Its
-list of runs (``eco/revb_tests.txt``) is the base list with +test=backpressure +seed=2 and +test=reset_alone +seed=2
-replaced by two new runs, because sign-off takes at most 12:
+The testbench expects ID 0x5343_5503 and counts STATUS bit 20 (LOCK_LOST) among the defined bits and among the error
+bits, so every run fails when a command with a checked outcome returns a new LOCK_LOST or a CLEAR leaves it set.
++test=lock_lost and +test=revision (Runs) check when it is set and how long it holds. Both runs, with
++test=pll_loss beside them, were also run at seeds 1 and 2 on copies of scu_reg_if.sv with one fault each. These were
+local builds under build/vh_bad/ with Verilator, the kit's clock gate model and the flop model of
+tb/unit/scu_unit_cells.sv:
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
-     - What it does
-   * - +test=lock_lost
-     - A forced loss of lock in round 3 of a job at n = 6, with a STATUS read started in the first cycle that the port
-       allows. LOCK_LOST stays set across reads of other registers, a CLEAR refused with ERR_DOWN while the core is
-       down, a CLEAR refused with ERR_STATE while ABORTED is set and a round polynomial is still offered, and a refused
-       START, and an accepted CLEAR clears it. A loss while idle sets it, an ABORT keeps it and reg_rst_n at 16 ns
-       clears it. Losses of 4.5 to 8 ns set it, and one of 1.5 ns may or may not, but must read the same twice.
-   * - +test=revision
-     - The new ID after a write to ID, while the core is down and in the first access after reg_rst_n. PLL_CTRL
-       writes that clear EN (0x009) or change FBDIV (0x108), each written back, and reg_rst_n pulses of 16 ns to
-       200 ns at random phases, never set LOCK_LOST. A loss swept from 4 cycles before to 12 after a PLL_CTRL write
-       must be reported when it comes more than two cycles before the request and must not when it comes after
-       reg_ack; between those either outcome is taken if it holds across the next read and a CLEAR clears it.
+   * - Copy of scu_reg_if.sv
+     - Failing runs
+     - First failure
+   * - version field 0x01
+     - lock_lost, revision, pll_loss
+     - ID reads 0x5343_5501
+   * - LOCK_LOST set regardless of EN_ACTIVE
+     - revision, pll_loss
+     - LOCK_LOST in the first access after a PLL_CTRL write that clears EN
+   * - LOCK_LOST not cleared by an accepted CLEAR
+     - lock_lost, revision, pll_loss
+     - CLEAR not accepted after taking the offered beats (STATUS 0x0011_0000)
+   * - LOCK_LOST cleared by a refused CLEAR
+     - lock_lost
+     - CLEAR refused with a round polynomial offered leaves LOCK_LOST clear
+   * - LOCK_LOST not cleared by reg_rst_n
+     - lock_lost
+     - STATUS 0x0012_0008 in the first access after reg_rst_n
+   * - an accepted CLEAR wins over a loss seen in its cycle (``&& !clear_accepted`` in the set)
+     - none
+     - (listed miss, see below)
 
-The two runs pass on revision B's RTL at seeds 1 to 8 and 1 to 7, and fail on the base RTL and on bad copies of
-revision B's RTL that set LOCK_LOST regardless of EN_ACTIVE (+test=revision), that CLEAR does not clear (both), that a
-refused CLEAR clears (+test=lock_lost), that reg_rst_n does not clear (both) or that keep version 0x01 (both). A copy in
-which an accepted CLEAR wins over a loss seen in the same cycle passes both, because the specification does not fix
-the cycle in which a CLEAR is accepted, so the bench cannot place a loss there. That case is a listed miss.
+The unchanged file passed all six runs in the same build. The last copy passes every run, because the specification
+does not fix the cycle in which a CLEAR is accepted, so the testbench cannot place a loss in it. That case stays a
+listed miss of the testbench, and a formal proof covers it instead.
 
-The bench's miss stays as it is, and a formal proof covers the case instead. ``make revb-lock-proof`` applies
-``eco/revb.patch`` to its own copy of the RTL and proves with SymbiYosys, by k-induction, a property of scu_reg_if in
-the harness ``eco/revb_lock_proof.sv``: after every reg_clk edge at which STATUS.LOCK was 1 in the cycle before and is
-0 now, while EN_ACTIVE is 1, a CLEAR is accepted and the register reset is not asserted, LOCK_LOST (STATUS bit 20) is 1.
-The proof is unbounded, and an induction that does not close fails the target. Every input of scu_reg_if is free and
-core_clk steps with reg_clk. The harness reads STATUS as composed for a read and the accepted CLEAR that clears ERR_DOWN
-and ERR_PLL, because neither reaches a port in that cycle. A cover, which must be reached, shows a loss and an accepted
-CLEAR in the same cycle after three cycles of reset, so the proof is not vacuous. ``make test-revb-lock-proof`` runs
-the same proof on a copy in which an accepted CLEAR wins over a loss in its cycle and passes only when the proof fails
-with a counterexample. CI runs both.
+``make lock-proof`` proves with SymbiYosys, by k-induction, a property of scu_reg_if as it stands in rtl/, without a
+copy or patch (``tests/lock_proof.sh`` with the harness ``tests/lock_proof.sv``): after every reg_clk edge at which
+STATUS.LOCK was 1 in the cycle before and is 0 now, while EN_ACTIVE is 1, a CLEAR is accepted and the register reset
+is not asserted, LOCK_LOST is 1. The proof is unbounded. Every input of scu_reg_if is free and core_clk steps with
+reg_clk. The harness reads STATUS as composed for a read and the accepted CLEAR that clears ERR_DOWN and ERR_PLL,
+because neither reaches a port in that cycle. A cover must be reached first, a loss and an accepted CLEAR in the same
+cycle after three cycles of reset, so the proof is not vacuous. ``make test-lock-proof`` copies rtl/ into its own
+folder, adds ``&& !clear_accepted`` to the condition that sets LOCK_LOST, and passes only when the proof fails there
+with a counterexample. The script exits 0 on a proof, 1 on a counterexample and 2 on anything else, so a missing tool
+or file, an elaboration error, an unreached cover, an induction that does not close or the 300 s time-out fails both
+targets. You name the folders with ``LOCK_PROOF`` and ``LOCK_PROOF_BAD`` (build/lock_proof and build/lock_proof_bad
+by default). CI runs both targets.
 
-``tb/scu_top_fifo_tb.sv`` is an extra testbench of the top (an [[extra_bench]] of both top configurations, so that
-sign-off's coverage and mutants use it). With rs_ready held low across a job's end, it loads the next job and starts
-it while the first job's two result beats wait, aborts in that state, checks that both offered beats stay and no new
-beat is offered, that CLEAR is refused while anything is offered and accepted once the beats are taken, reads STATUS
-in the first cycle after the CLEAR, and runs a third job exactly. A second run holds rs_ready low through a whole job
-and checks all four beats of two jobs in order. It fails on a copy of the result link that drops a waiting last beat
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make lock-proof LOCK_PROOF=build/vh_lock_proof``
+     - cover reached at step 13, base case and induction pass, PASS in 1.4 s
+   * - ``make test-lock-proof LOCK_PROOF_BAD=build/vh_lock_proof_bad``
+     - assertion fails in the base case (trace ``lock_proof_prove/engine_0/trace.vcd``), the target passes in 1.4 s
+   * - ``tests/lock_proof.sh`` on a copy with a syntax error, and with a depth of 3
+     - elaboration error and unreached cover, exit 2 both times
+
+Result FIFO testbench
+---------------------
+
+``tb/scu_top_fifo_tb.sv`` is an extra testbench of the top (an [[extra_bench]] in signoff/scu_top.common.toml, so that
+sign-off's coverage and mutants use it). With rs_ready held low across a job's end, it loads the next job and starts it
+while the first job's two result beats wait, aborts in that state, checks that both offered beats stay and no new beat
+is offered, that CLEAR is refused while anything is offered and accepted once the beats are taken, reads STATUS in the
+first cycle after the CLEAR, and runs a third job exactly. A second run holds rs_ready low through a whole job and
+checks all four beats of two jobs in order. It fails on a copy of the result link that drops a waiting last beat
 (+test=overlap) and on one that does not empty its FIFO while aborted (+test=abort).
 
-``make revb-proof`` proves the logic that the ECO reaches against the patched RTL, beside sign-off's rtl check of the
-whole of revision B. ``scripts/revb_proof.py`` finds the cells whose connections differ between the base's and revision
-B's final netlists, follows them through logic to the registers and output ports they reach, and adds the three spare
-flip-flops, named by the ECO's own log. On revision B that gives nine points: the three new registers, reg_rdata[0]
-and reg_rdata[1] (the version bits), the three flip-flops whose scan input the ECO moved, and the output
-reg_rdata[20], which an inverter drives from its register. It reads the patched RTL with read_slang and the final netlist on the kit's typical Liberty as
-functional models, cuts every flip-flop into a state input and its next state, clock, set and reset, pairs the state
-inputs by name (the spares by the ECO's log) and proves each point with Yosys's miter and SAT in functional mode
-(scan_en and test_mode at 0), for every value of the paired states and the inputs. Two RTL registers,
-u_reg_if.core_status_q[6] and u_reg_if.status_held[6], have no flip-flop in the netlist, since synthesis found them
-constant; the proof holds them at 0 only after SAT shows that their next state is 0 whenever they are, and it prints
-each one that it holds. An input of a compared cone without a partner, a difference, an undecided proof or a missing
-file fails it. Scan paths are not proved there: ``make scan-shift-top`` in ``make revb-checks`` shifts the chains
-through revision B's netlist. ``make test-revb-proof`` fails it with DIFFERS at lock_lost's flip-flop on three bad
-copies of the final netlist: its D pin on the held value's net (revb_held), the NOR2 that drives its D given
-revb_held in place of revb_set_or_held_n, and its clock pin on a leaf of net_clk's tree.
+Revision B
+----------
 
-The project's own checks of release 1.4 fail on bad inputs too. ``make test-revb-compare`` moves one M5 wire of a
-held net by 80 nm in revision B's DEF and sees the ECO compare fail, and adds a copy of a spare tie-high cell and sees
-it fail with a cell added. ``make test-revb-route-check`` routes the ECO again without the last place of
-``eco/revb_avoid.txt`` and sees the rule check of ``make revb-route`` fail with one new marker, the M3 corner spacing
-miss at (148.09, 81.67) um that sign-off's routing check had found in an earlier build of the ECO (the run record
-*Release 1.4.1*). The compare also failed, while it was built, on a
-moved filler, a held net rerouted, a wire pushed into the PLL's halo, a short, an open, a removed trunk of a cut net and
-an unreadable DEF. The floorplan check's spare rule (check spares) counts each group's cells and masters, and it fails
-on the bad slice of ``make test-check-floorplan``, which CI runs, where one spare NAND2 is resized. The flow and flat
-timing checks accept an unclocked spare flip-flop only while its clock pin is on its own group's tie net.
+Revision B (release 1.4.1) was a metal-only ECO of release 1.4's top, whose RTL and testbench change a patch applied
+to a copy. Its function is now the base design's, with version 0x03, and its two runs and its LOCK_LOST proof are
+those of the base above (Loss of lock and the identifier). The checks of its own database are in the run record
+*Release 1.4.1* and were not run again.
+
+Spare cells
+-----------
+
+The floorplan check's spare rule (check spares) counts each group's cells and masters, and it fails on the bad slice
+of ``make test-check-floorplan``, which CI runs, where one spare NAND2 is resized. The flow and flat timing checks
+accept an unclocked spare flip-flop only while its clock pin is on its own group's tie net.
 
 Coverage
 --------
 
-Sign-off's coverage check needs 90% of the RTL's lines and branches. The figures below come from ``signoff run
-signoff/NAME.toml --only lock,design,bench,coverage,mutants`` at both levels on commit 41d5790 (RTL of commit
-a6c5288). The slice is covered by the twelve runs of the top testbench, through its four copies, and by the two runs
-of the slice testbench.
+Sign-off's coverage check needs 90% of the RTL's lines and branches. The top's figures come from ``signoff run
+signoff/scu_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/vh_top_function``, on the RTL with
+LOCK_LOST and version 0x03 and the run lists of Runs. The slice's come from ``signoff run signoff/scu_slice.toml
+--only lock,design,bench,coverage,mutants`` on commit 41d5790 (RTL of commit a6c5288) and were not run again. The
+slice is covered by the twelve runs of the top testbench that its own design file lists, through its four copies, and
+by the two runs of the slice testbench.
 
 .. list-table::
    :header-rows: 1
@@ -479,20 +536,22 @@ of the slice testbench.
      - Branches
      - Not reached
    * - scu_top
-     - 98.8% (1,252 of 1,267)
-     - 98.6% (638 of 647)
+     - 99.0% (1,303 of 1,316)
+     - 98.6% (650 of 659)
      - the clock mux's ref_clk side and the test-mode reset of scu_core_reset_sync, which only shift mode takes, the
        default arms of five case statements that no input reaches, a command started while the core's previous
-       acknowledge is still seen (scu_reg_if, line 137), and a PLL_CTRL write whose core request meets CORE_DOWN
-       (line 211)
+       acknowledge is still seen (scu_reg_if, line 152), and a Booth product of all ones given as zero
+       (scu_modmul_booth, line 113)
    * - scu_slice
      - 100% (232 of 232)
      - 98.9% (93 of 94)
      - the clock mux's ref_clk side
 
-The slice's figures are the same with the top testbench alone, which is what counts at a release, and the runs of
-commit 976caeb, before the slice testbench was added, gave the same figures at both levels. CI runs the coverage check
-at both levels on every landing.
+At the top the testbench's own twelve runs alone, which is what counts at a release, also reach 99.0% and 98.6%. Release
+1.4 gave 98.9% of lines and 98.5% of branches at the top. The PLL_CTRL write whose core request meets CORE_DOWN
+(scu_reg_if), which the runs of commit 41d5790 did not reach, is now reached. The slice's figures are the same with the
+top testbench alone, and the runs of commit 976caeb, before the slice testbench was added, gave the same figures at both
+levels. CI runs the coverage check at both levels on every landing.
 
 Mutants
 -------
@@ -844,6 +903,52 @@ changed RTL (all 6, 12, 13, 16, 18, 27 and 28 are top 5, 11, 12, 14, 16, 25 and 
 keep their numbers), so their verdicts stand. On an earlier layout of the release, whose FIFO read differed, sign-off
 proved two of them (top 12 and 25 above) equivalent.
 
+Draws on the RTL with LOCK_LOST
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both draws of the top were run again once LOCK_LOST, version 0x03 and the run lists of Runs were in place:
+
+::
+
+    signoff run signoff/scu_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/vh_top_function
+    PASS  mutants      2 of 2 items passed, 486 s
+
+    signoff run signoff/scu_top.toml --only bench,mutants --seed 2027 -j 6 --out build/vh_top_second_draw
+    FAIL  mutants      1 of 2 items passed, 555 s
+          fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before
+     - Now
+     - Bar
+   * - default, all
+     - 27 of 30 (release 1.4)
+     - 27 of 30
+     - 26 of 30
+   * - default, control
+     - 19 of 20 (release 1.3)
+     - 19 of 20
+     - 14 of 20
+   * - seed 2027, all
+     - 23 of 30 (releases 1.3 and 1.4)
+     - 23 of 30
+     - 26 of 30
+   * - seed 2027, control
+     - 17 of 20 (release 1.3)
+     - 17 of 20
+     - 14 of 20
+
+The testbench's own twelve runs alone give the same counts. In the default draw the survivors are all 9, 27 and 28 and
+control 109, which are top 7, 25, 26 and 108 of the rows above at the same lines, and sign-off proved one mutant over
+all modules and one in control logic equivalent and replaced them. In the second draw the survivors are all 6, 12,
+13, 16, 18, 27 and 28 and control 94, 105 and 108, the same numbers and lines as on release 1.3's RTL, so the verdicts
+of the rows above stand. No mutant of either draw lies in the LOCK_LOST logic (lock_seen_q, lock_fall, clear_accepted,
+lock_lost), and the five drawn in scu_reg_if (at lines 135, 137, 174, 247 and 330) were all caught, two of them by a
+hang. No survivor is new, so no test was added. The second draw stays under its bar over all modules, as before.
+
 What is not covered
 -------------------
 
@@ -868,8 +973,16 @@ What is not covered
   to 4 of one job at n = 6, with every challenge returned at once. The windows were chosen where the abort meets the
   end of a round in the slices on this RTL. Round 1, the rounds of the final unit, other n and late challenges are not
   swept, and an ABORT reaches only two of every nine core cycles for a given reg_clk phase.
-* These runs have been run on the RTL, and sign-off's coverage and mutants checks have been run with them at both
-  levels. Gate-level runs belong to sign-off's gatesim check and are not reported here.
+* These runs have been run on the RTL, and sign-off's coverage and mutants checks have been run with them at the top.
+  At the slice those checks were last run on commit 41d5790, and its bench check, which runs the top testbench,
+  passed with this testbench in ``signoff run signoff/scu_slice.toml --only design,bench -j 6 --out
+  build/vh_slice_bench``. Gate-level runs belong to sign-off's gatesim check and are not reported here.
+* An accepted CLEAR that meets a loss of lock in the same cycle is not placed by any run, because the specification
+  does not fix the cycle in which a CLEAR is accepted. This is a listed miss of the testbench, and ``make
+  lock-proof`` covers the case on the RTL. A LOCK drop shorter than a reg_clk cycle, and a loss within two cycles
+  before a PLL_CTRL write that drops EN_ACTIVE, are taken with either outcome if it holds until CLEAR.
+* The reference model's register rules (class Registers) have no LOCK_LOST and give ID 0x5343_5501. The testbench
+  does not use them, and its expectations for ID and LOCK_LOST are written from the interface specification.
 * The models of the SRAM macros hold their output between reads, where the kit's model drives X while the macro is
   not enabled. A design that relied on the hold could not be shown wrong (slice 108 of the second draw).
 * The slice testbench loads the tables only while the slice is idle and loads them again before every ROUND_FIRST,

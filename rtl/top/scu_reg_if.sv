@@ -33,7 +33,7 @@ module scu_reg_if (
   localparam logic [5:0]  ADDR_STATUS   = 6'd3;
   localparam logic [5:0]  ADDR_PLL_CTRL = 6'd4;
   localparam logic [23:0] ID_VALUE      = 24'h5343_55;
-  localparam logic [7:0]  VERSION       = 8'h01;
+  localparam logic [7:0]  VERSION       = 8'h03;
 
   localparam logic [2:0] OP_STATUS  = 3'd0;
   localparam logic [2:0] OP_CLEAR   = 3'd5;
@@ -81,6 +81,10 @@ module scu_reg_if (
   logic        err_down;
   logic        err_pll;
   logic        lock_seen;
+  logic        lock_seen_q;
+  logic        lock_lost;
+  logic        lock_fall;
+  logic        clear_accepted;
   logic        start;
   logic        dispatch;
   logic        needs_core;
@@ -256,11 +260,13 @@ module scu_reg_if (
   end
 
   // Error bits of the register port
+  assign clear_accepted = reg_state == REG_APPLY && cmd_op == OP_CLEAR && !core_status_q[4];
+
   always_ff @(posedge reg_clk) begin
     if (reg_reset) begin
       err_down <= 1'b0;
       err_pll <= 1'b0;
-    end else if (reg_state == REG_APPLY && cmd_op == OP_CLEAR && !core_status_q[4]) begin
+    end else if (clear_accepted) begin
       err_down <= 1'b0;
       err_pll <= 1'b0;
     end else begin
@@ -273,9 +279,27 @@ module scu_reg_if (
     end
   end
 
+  // Catch a loss of lock while the PLL is enabled
+  // LOCK falls at once when EN_ACTIVE falls, and the synchronizer shows it two edges later, when EN_ACTIVE is low.
+  always_ff @(posedge reg_clk) begin
+    lock_seen_q <= lock_seen;
+  end
+
+  assign lock_fall = lock_seen_q && !lock_seen;
+
+  always_ff @(posedge reg_clk) begin
+    if (reg_reset) begin
+      lock_lost <= 1'b0;
+    end else if (lock_fall && pll_en_q) begin
+      lock_lost <= 1'b1;
+    end else if (clear_accepted) begin
+      lock_lost <= 1'b0;
+    end
+  end
+
   // Compose the read data
   assign status_low = core_down ? DOWN_STATUS : core_status_q;
-  assign status_value = {12'd0, err_pll, err_down, core_down, lock_seen, status_low};
+  assign status_value = {11'd0, lock_lost, err_pll, err_down, core_down, lock_seen, status_low};
 
   always_comb begin
     read_value = status_value;

@@ -290,7 +290,7 @@ module scu_reg_if_tb;
 
     // Access in the first cycle after reg_rst_n rises, while the core is down
     @(posedge reg_clk);
-    expect_read(ID, 32'hffff_ffff, 32'h5343_5501, "ID in the first cycle after reset");
+    expect_read(ID, 32'hffff_ffff, 32'h5343_5503, "ID in the first cycle after reset");
     expect_read(STATUS, 32'hffff_ffff, ST_CORE_DOWN | ST_ABORTED, "STATUS after reset");
     expect_read(CFG, 32'hffff_ffff, 32'h0000_000c, "CFG after reset");
     repeat (12) @(posedge reg_clk);

@@ -1,16 +1,17 @@
 #!/bin/bash
-# LOCK_LOST proof on a patched copy
-# Usage, from the repository root: eco/revb_lock_proof.sh SRC OUT
-# Exits 0 on a proof, 1 on a counterexample and 2 on anything else.
+# LOCK_LOST proof
+# Usage, from the repository root: tests/lock_proof.sh SRC OUT
+# SRC holds rtl/, the repository root for the design itself. Exits 0 on a proof, 1 on a counterexample and 2 on
+# anything else.
 set -uo pipefail
 src=$1
 out=$2
-harness=eco/revb_lock_proof.sv
+harness=tests/lock_proof.sv
 depth=24
 export TMPDIR=${TMPDIR:-/tmp}
 
 fail() {
-    echo "revb-lock-proof: FAIL, $1"
+    echo "lock-proof: FAIL, $1"
     exit "${2:-2}"
 }
 
@@ -19,7 +20,8 @@ command -v sby > /dev/null || fail "sby is not installed"
 for file in "$src/rtl/top/scu_reg_if.sv" "$src/rtl/top/scu_revision_bit.sv" "$src/rtl/common/scu_sync.sv" "$harness"; do
     [ -f "$file" ] || fail "$file does not exist"
 done
-grep -q "lock_lost" "$src/rtl/top/scu_reg_if.sv" || fail "$src/rtl/top/scu_reg_if.sv has no lock_lost, so it is not revision B's"
+grep -q "lock_lost" "$src/rtl/top/scu_reg_if.sv" || fail "$src/rtl/top/scu_reg_if.sv has no lock_lost"
+rm -rf "$out/lock_proof_cover" "$out/lock_proof_prove"
 mkdir -p "$out"
 
 # Write the job
@@ -39,7 +41,7 @@ timeout 300
 smtbmc yices
 
 [script]
-read_slang --top scu_reg_if_lock_proof scu_sync.sv scu_revision_bit.sv scu_reg_if.sv revb_lock_proof.sv
+read_slang --top scu_reg_if_lock_proof scu_sync.sv scu_revision_bit.sv scu_reg_if.sv lock_proof.sv
 prep -top scu_reg_if_lock_proof
 
 [files]
@@ -50,29 +52,29 @@ $(realpath "$harness")
 EOF
 
 # Reach the case first
-echo "revb-lock-proof: cover of a loss of lock in the cycle of an accepted CLEAR, depth $depth"
+echo "lock-proof: cover of a loss of lock in the cycle of an accepted CLEAR, depth $depth, on $src/rtl/top/scu_reg_if.sv"
 sby -f "$out/lock_proof.sby" cover > "$out/cover.log" 2>&1
 status=$?
 reached=$(grep -c "summary: *reached cover statement" "$out/cover.log")
 if [ $status -ne 0 ] || ! grep -q "DONE (PASS, rc=0)" "$out/cover.log" || [ "$reached" -ne 1 ]; then
-    grep -E "DONE|ERROR|[Ee]rror|unreached" "$out/cover.log" | tail -3 | sed "s/^/revb-lock-proof: /"
+    grep -E "DONE|ERROR|[Ee]rror|unreached" "$out/cover.log" | tail -3 | sed "s/^/lock-proof: /"
     fail "the cover was not reached (log $out/cover.log)"
 fi
 step=$(sed -n 's/.*reached cover statement .* step \([0-9]*\)$/\1/p' "$out/cover.log")
-echo "revb-lock-proof: cover reached at step $step (trace $out/lock_proof_cover/engine_0/trace0.vcd)"
+echo "lock-proof: cover reached at step $step (trace $out/lock_proof_cover/engine_0/trace0.vcd)"
 
 # Prove the property
-echo "revb-lock-proof: proof by k-induction, base case from reset to depth $depth"
+echo "lock-proof: proof by k-induction, base case from reset to depth $depth"
 sby -f "$out/lock_proof.sby" prove > "$out/prove.log" 2>&1
 status=$?
 if [ $status -eq 0 ] && grep -q "summary: successful proof by k-induction." "$out/prove.log" \
         && grep -q "returned pass for basecase" "$out/prove.log" && grep -q "returned pass for induction" "$out/prove.log" \
         && grep -q "DONE (PASS, rc=0)" "$out/prove.log"; then
-    grep -E "returned pass for|successful proof" "$out/prove.log" | sed "s/^.*summary: /revb-lock-proof: /"
-    echo "revb-lock-proof: PASS"
+    grep -E "returned pass for|successful proof" "$out/prove.log" | sed "s/^.*summary: /lock-proof: /"
+    echo "lock-proof: PASS"
     exit 0
 fi
-grep -E "Assert failed|summary: engine|counterexample trace|DONE|ERROR" "$out/prove.log" | sed "s/^.*\] /revb-lock-proof: /"
+grep -E "Assert failed|summary: engine|counterexample trace|DONE|ERROR" "$out/prove.log" | sed "s/^.*\] /lock-proof: /"
 if grep -q "DONE (FAIL, rc=2)" "$out/prove.log" && grep -q "returned FAIL for basecase" "$out/prove.log" \
         && grep -q "Assert failed in scu_reg_if_lock_proof" "$out/prove.log"; then
     fail "counterexample found (log $out/prove.log)" 1
