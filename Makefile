@@ -230,16 +230,14 @@ top-gds: top-final slice-gds
 # its jobs (DRC windows, bench runs, mutants) run at once.
 SIGNOFF_JOBS ?= 12
 
-# Rebuild both levels and revision B to GDS, run sign-off on each and the project's own checks
+# Rebuild both levels to GDS, run sign-off on each and the project's own checks
 # Every level and the project's checks run even when one fails, so that a run reports all of them; it fails if any did.
-signoff: slice-gds top-gds revb-synth revb-gds
+signoff: slice-gds top-gds
 	mkdir -p build/signoff
 	status=0
 	signoff run signoff/scu_slice.toml -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff/scu_slice.log | tail -3 || status=1
 	signoff run signoff/scu_top.toml -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff/scu_top.log | tail -3 || status=1
-	signoff run signoff/scu_top_revb.toml -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff/scu_top_revb.log | tail -3 || status=1
 	$(MAKE) --no-print-directory -k project-checks || status=1
-	$(MAKE) --no-print-directory -k revb-checks || status=1
 	exit $$status
 
 top-check: top-place
@@ -271,8 +269,14 @@ include $(sort $(wildcard make/*.mk))
 # Run every project check on the final layouts
 project-checks:
 	status=0
-	for check in check-layout check-bump-sources flat-timing scan-shift-slice scan-shift-top four-state spare-reach; do
+	for check in check-layout check-bump-sources flat-timing scan-shift-slice scan-shift-top four-state spare-reach eco-checks; do
 	    echo "project-checks: $$check"
 	    $(MAKE) --no-print-directory $$check || { echo "project-checks: $$check FAILED"; status=1; }
 	done
 	exit $$status
+
+# Run the test ECO on the final top, then see each ECO check fail on its bad inputs
+.PHONY: eco-checks
+eco-checks:
+	$(MAKE) --no-print-directory eco-fixture
+	$(MAKE) --no-print-directory test-eco

@@ -5,19 +5,13 @@ SPARE_REACH_RUN := openroad -no_init -exit -threads 4 -python scripts/spare_reac
 
 .PHONY: spare-reach test-spare-reach
 
-# Measure the final databases of the slice, the top and revision B if it is built
+# Measure the final databases of the slice and the top
 # The target depends on the files alone, so it never starts a layout stage, and names a file that is missing.
-spare-reach: $(wildcard $(SLICE)/final.odb $(TOP)/final.odb $(REVB)/final.odb) scripts/spare_reach.py
+spare-reach: $(wildcard $(SLICE)/final.odb $(TOP)/final.odb) scripts/spare_reach.py
 	for database in $(SLICE)/final.odb $(TOP)/final.odb; do
 	    test -f $$database || { echo "spare-reach: $$database does not exist, build its layout first" >&2; exit 1; }
 	done
 	levels="scu_slice=$(SLICE)/final.odb scu_top=$(TOP)/final.odb"
-	if [ -f $(REVB)/final.odb ]; then
-	    echo "spare-reach: $(REVB)/final.odb exists, so revision B is measured too"
-	    levels="$$levels scu_top_revb=$(REVB)/final.odb"
-	else
-	    echo "spare-reach: $(REVB)/final.odb does not exist, so revision B is not measured"
-	fi
 	mkdir -p $(SPARE_REACH)
 	status=0
 	for entry in $$levels; do

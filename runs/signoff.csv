@@ -30,19 +30,3 @@ scu_top,setup_slack_ns,0.010071
 scu_top,synth_cells,34334
 scu_top,timed_endpoints,24794
 scu_top,wire_length_um,347390
-scu_top_revb,bench_sumcheck_cycles,5537
-scu_top_revb,bench_workload_end_ns,9900.6
-scu_top_revb,bench_workload_start_ns,4978.8
-scu_top_revb,cell_area_um2,5438.27
-scu_top_revb,core_area_um2,108984
-scu_top_revb,die_area_um2,110485
-scu_top_revb,excepted_endpoints,3244
-scu_top_revb,exceptions,24
-scu_top_revb,hold_slack_ns,0.008865
-scu_top_revb,max_delays_ns,15.8889
-scu_top_revb,period_ns,1
-scu_top_revb,power_mw,224.279
-scu_top_revb,setup_slack_ns,0.010071
-scu_top_revb,synth_cells,34362
-scu_top_revb,timed_endpoints,24808
-scu_top_revb,wire_length_um,348302

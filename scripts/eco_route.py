@@ -512,24 +512,59 @@ def check_window(work, before_db, after_db, window):
         fail(f"{len(new)} new rule markers in the ECO's window; see {work}/check_output.rpt")
 
 
+def check_again(arguments):
+    """Run the rule check of the route alone, on the base and a routed ECO that may have been changed since."""
+    work = os.path.abspath(arguments.work)
+    os.makedirs(work, exist_ok=True)
+    for path in (arguments.input, arguments.output):
+        if not path.endswith(".odb") or not os.path.isfile(path):
+            fail(f"cannot read the database {path}")
+    text = arguments.window
+    if text is None:
+        saved = os.path.join(work, "check_window.txt")
+        if not os.path.isfile(saved):
+            fail(f"no --window given and {saved} does not exist")
+        text = open(saved).read()
+    try:
+        window = tuple(int(value) for value in text.split())
+    except ValueError:
+        window = ()
+    if len(window) != 4 or window[0] >= window[2] or window[1] >= window[3]:
+        fail(f"the check window '{text.strip()}' is not X1 Y1 X2 Y2 in DEF units")
+    check_window(work, os.path.abspath(arguments.input), os.path.abspath(arguments.output), window)
+    report("PASS: no new rule marker")
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Route the nets that an edit script touched, holding every other wire.")
-    parser.add_argument("input", help="routed database (.odb) or its DEF")
-    parser.add_argument("edit", help="OpenROAD Tcl script that edits connections and writes the touched nets to "
+    parser = argparse.ArgumentParser(description="Route the nets that an edit script touched, holding every other wire, "
+                                                 "or run the rule check of a routed ECO again.")
+    commands = parser.add_subparsers(dest="command", required=True)
+    checker = commands.add_parser("check", help="compare the rule markers of two databases in the new wiring's window")
+    checker.add_argument("input", help="the base's routed database (.odb)")
+    checker.add_argument("output", help="the ECO's routed database (.odb)")
+    checker.add_argument("--work", required=True, help="folder for the check's files")
+    checker.add_argument("--window", help="X1 Y1 X2 Y2 in DEF units (default: the window that the route wrote to "
+                                          "WORK/check_window.txt)")
+    router = commands.add_parser("route", help="edit, route, splice, check and compare")
+    router.add_argument("input", help="routed database (.odb) or its DEF")
+    router.add_argument("edit", help="OpenROAD Tcl script that edits connections and writes the touched nets to "
                                      "$::env(ECO_TOUCHED_NETS): a line NET reroutes it whole, 'extend NET' keeps its "
                                      "wiring and joins its new pins to it, 'cut NET INST/PIN' removes the wiring "
                                      "that served that pin alone (a port is PIN/NAME)")
-    parser.add_argument("output", help="routed database to write (.odb); its DEF is written beside it")
-    parser.add_argument("--work", help="folder for the stage files (default: beside the output)")
-    parser.add_argument("--layers", default="M2-M4", help="routing layers, bottom-top (default M2-M4)")
-    parser.add_argument("--free-access", action="store_true",
+    router.add_argument("output", help="routed database to write (.odb); its DEF is written beside it")
+    router.add_argument("--work", help="folder for the stage files (default: beside the output)")
+    router.add_argument("--layers", default="M2-M4", help="routing layers, bottom-top (default M2-M4)")
+    router.add_argument("--free-access", action="store_true",
                         help="let the router choose every pin access; by default each touched pin is reached "
                              "through the via that it had before")
-    parser.add_argument("--avoid", help="file of places that new wiring keeps off (LAYER X Y [HALF], in um)")
-    parser.add_argument("--keep-high", action="store_true",
+    router.add_argument("--avoid", help="file of places that new wiring keeps off (LAYER X Y [HALF], in um)")
+    router.add_argument("--keep-high", action="store_true",
                         help="keep the old wiring of a net listed alone whose wiring or port lies above the "
                              "routing layers, and extend and cut it as its connections changed")
     arguments = parser.parse_args()
+    if arguments.command == "check":
+        check_again(arguments)
+        return
 
     output = os.path.abspath(arguments.output)
     work = os.path.abspath(arguments.work or os.path.join(os.path.dirname(output), "eco_route_work"))
@@ -798,6 +833,8 @@ def main():
         margin = 2 * spliced.units
         window = (min(box[0] for box in shapes) - margin, min(box[1] for box in shapes) - margin,
                   max(box[2] for box in shapes) + margin, max(box[3] for box in shapes) + margin)
+        with open(os.path.join(work, "check_window.txt"), "w") as handle:
+            handle.write(" ".join(str(int(value)) for value in window) + "\n")
         check_window(work, input_path, output, window)
     else:
         fail("the rule check needs the input as a database and some new wiring")

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Revision B register proof"""
+"""Metal-only ECO register proof"""
 import argparse
 import gzip
 import json
@@ -11,15 +11,9 @@ import sys
 import time
 from collections import defaultdict
 
-SCRIPT = "scripts/revb_proof.py"
+SCRIPT = "scripts/eco_proof.py"
 YOSYS = os.environ.get("YOSYS", "yosys")
 
-# Registers of the patched RTL that the ECO builds from spares, by the name that the edit log gives them
-SPARE_REGISTERS = {
-    "lock_seen_q": "u_reg_if.lock_seen_q",
-    "lock_lost": "u_reg_if.lock_lost",
-    "rdata": "reg_rdata[20]",
-}
 BLACKBOXES = ["scu_slice", "scu_pll", "fakeram7_128x64", "fakeram_256x128"]
 FUNCTIONAL_OFF = ["scan_en", "test_mode"]
 SUFFIX = re.compile(r"^(.*)\$_[A-Z0-9]+(?:_[A-Z0-9]+)*_$")
@@ -35,7 +29,7 @@ class ProofError(Exception):
 
 
 def report(message):
-    print(f"revb-proof: {message}", flush=True)
+    print(f"eco-proof: {message}", flush=True)
 
 
 # Liberty
@@ -317,51 +311,55 @@ def compared_points(revision, cells, changed):
 
 
 def read_spares(path):
+    """Return the spare flip-flops that the edit log names, each with the RTL register that it builds.
+
+    The connect script prints one line a spare flip-flop: 'eco: register RTL_NAME is INSTANCE'.
+    """
     if not os.path.isfile(path):
         raise ProofError(f"edit log {path} is missing")
     found = {}
     for line in open(path):
-        match = re.match(r"^eco: (\w+) is (\S+), clocked with ", line)
+        match = re.match(r"^eco: register (\S+) is (\S+?),?(?:\s|$)", line)
         if match:
-            found[match.group(1)] = match.group(2).replace("\\", "")
-    missing = [name for name in SPARE_REGISTERS if name not in found]
-    if missing:
-        raise ProofError(f"{path} names no spare flip-flop for {', '.join(missing)}")
-    return {found[name]: rtl for name, rtl in SPARE_REGISTERS.items()}
+            instance = match.group(2).replace("\\", "")
+            if instance in found:
+                raise ProofError(f"{path} names {instance} for both {found[instance]} and {match.group(1)}")
+            found[instance] = match.group(1)
+    return found
 
 
 # Yosys scripts
 
 CUT_BOX = """\
 (* blackbox *)
-module revb_cut (input C, input D, input S, input R, output Q);
+module proof_cut (input C, input D, input S, input R, output Q);
 endmodule
 """
 
-# Each register becomes a revb_cut, whose Q is the state input and whose D, S, R and C become outputs
+# Each register becomes a proof_cut, whose Q is the state input and whose D, S, R and C become outputs
 # A falling-edge clock is inverted, so that C compares the edge as well as the clock.
 CUT_PLAIN = """\
 (* techmap_celltype = "$_DFF_P_ $_DFF_N_" *)
-module revb_cut_dff (input C, input D, output Q);
+module proof_cut_dff (input C, input D, output Q);
   parameter _TECHMAP_CELLTYPE_ = "";
   wire clock = _TECHMAP_CELLTYPE_[15:8] == "N" ? !C : C;
-  revb_cut _TECHMAP_REPLACE_ (.C(clock), .D(D), .S(1'b0), .R(1'b0), .Q(Q));
+  proof_cut _TECHMAP_REPLACE_ (.C(clock), .D(D), .S(1'b0), .R(1'b0), .Q(Q));
 endmodule
 
 (* techmap_celltype = "$_DFF_PP0_ $_DFF_PN0_ $_DFF_NP0_ $_DFF_NN0_" *)
-module revb_cut_dff_reset (input C, input D, input R, output Q);
+module proof_cut_dff_reset (input C, input D, input R, output Q);
   parameter _TECHMAP_CELLTYPE_ = "";
   wire clock = _TECHMAP_CELLTYPE_[31:24] == "N" ? !C : C;
   wire reset = _TECHMAP_CELLTYPE_[23:16] == "N" ? !R : R;
-  revb_cut _TECHMAP_REPLACE_ (.C(clock), .D(D), .S(1'b0), .R(reset), .Q(Q));
+  proof_cut _TECHMAP_REPLACE_ (.C(clock), .D(D), .S(1'b0), .R(reset), .Q(Q));
 endmodule
 
 (* techmap_celltype = "$_DFF_PP1_ $_DFF_PN1_ $_DFF_NP1_ $_DFF_NN1_" *)
-module revb_cut_dff_set (input C, input D, input R, output Q);
+module proof_cut_dff_set (input C, input D, input R, output Q);
   parameter _TECHMAP_CELLTYPE_ = "";
   wire clock = _TECHMAP_CELLTYPE_[31:24] == "N" ? !C : C;
   wire set = _TECHMAP_CELLTYPE_[23:16] == "N" ? !R : R;
-  revb_cut _TECHMAP_REPLACE_ (.C(clock), .D(D), .S(set), .R(1'b0), .Q(Q));
+  proof_cut _TECHMAP_REPLACE_ (.C(clock), .D(D), .S(set), .R(1'b0), .Q(Q));
 endmodule
 """
 
@@ -369,22 +367,22 @@ endmodule
 # Set and reset swap for the same reason.
 CUT_INVERTED = """\
 (* techmap_celltype = "$_DFF_P_ $_DFF_N_" *)
-module revb_cut_dff (input C, input D, output Q);
+module proof_cut_dff (input C, input D, output Q);
   parameter _TECHMAP_CELLTYPE_ = "";
   wire clock = _TECHMAP_CELLTYPE_[15:8] == "N" ? !C : C;
   wire state;
-  revb_cut _TECHMAP_REPLACE_ (.C(clock), .D(!D), .S(1'b0), .R(1'b0), .Q(state));
+  proof_cut _TECHMAP_REPLACE_ (.C(clock), .D(!D), .S(1'b0), .R(1'b0), .Q(state));
   assign Q = !state;
 endmodule
 
 (* techmap_celltype = "$_DFFSR_PPP_ $_DFFSR_PPN_ $_DFFSR_PNP_ $_DFFSR_PNN_ $_DFFSR_NPP_ $_DFFSR_NPN_ $_DFFSR_NNP_ $_DFFSR_NNN_" *)
-module revb_cut_dffsr (input C, input D, input S, input R, output Q);
+module proof_cut_dffsr (input C, input D, input S, input R, output Q);
   parameter _TECHMAP_CELLTYPE_ = "";
   wire clock = _TECHMAP_CELLTYPE_[31:24] == "N" ? !C : C;
   wire set = _TECHMAP_CELLTYPE_[23:16] == "N" ? !S : S;
   wire reset = _TECHMAP_CELLTYPE_[15:8] == "N" ? !R : R;
   wire state;
-  revb_cut _TECHMAP_REPLACE_ (.C(clock), .D(!D), .S(reset), .R(set), .Q(state));
+  proof_cut _TECHMAP_REPLACE_ (.C(clock), .D(!D), .S(reset), .R(set), .Q(state));
   assign Q = !state;
 endmodule
 """
@@ -398,8 +396,8 @@ SEQUENTIAL_TYPES = ("t:$_DFF_* t:$_DFFE_* t:$_DFFSR_* t:$_DFFSRE_* t:$_SDFF_* t:
 
 def kit_reads(libs):
     # Read every cell as a black box first, so that the clock gate, which has no function, stays one
-    lines = [f"read_liberty -lib -setattr revb_kit {lib}" for lib in libs]
-    lines += [f"read_liberty -ignore_miss_func -setattr revb_kit {lib}" for lib in libs]
+    lines = [f"read_liberty -lib -setattr proof_kit {lib}" for lib in libs]
+    lines += [f"read_liberty -ignore_miss_func -setattr proof_kit {lib}" for lib in libs]
     return lines
 
 
@@ -421,15 +419,15 @@ def cut_kit(cells, used):
         return []
     # Drop the unused IQNN flip-flop that read_liberty builds beside IQN
     lines = [f"opt_clean {' '.join(inverted)}", f"techmap -map cut_inverted.v {' '.join(inverted)}"]
-    lines += [f"select -assert-count 1 {master}/t:revb_cut" for master in inverted]
-    lines.append("rename -enumerate -pattern revb_state_% " + " ".join(f"{master}/t:revb_cut" for master in inverted))
+    lines += [f"select -assert-count 1 {master}/t:proof_cut" for master in inverted]
+    lines.append("rename -enumerate -pattern proof_state_% " + " ".join(f"{master}/t:proof_cut" for master in inverted))
     return lines
 
 
 def cut_common():
     return [
         f"select -assert-none {SEQUENTIAL_TYPES}",
-        "expose -evert t:revb_cut",
+        "expose -evert t:proof_cut",
         "expose -evert t:* t:$* %d",
         "select -assert-none t:* t:$* %d",
         "hierarchy -top scu_top -purge_lib",
@@ -483,7 +481,7 @@ def gate_script(netlist, libs, macro_libs, cells, used, outputs):
     lines += ["cd scu_top"]
     lines += [f"rename {old} {new}" for old, new in outputs]
     lines += [
-        "delete -output o:* o:revb_point_* %d",
+        "delete -output o:* o:proof_point_* %d",
         "cd ..",
         "opt_clean",
         "tee -q -o gate_inputs.txt select -list i:*",
@@ -533,7 +531,7 @@ def read_list(path):
 
 def cut_name(name):
     """Return (register, pin) for a port of a cut register, or None for any other port."""
-    match = re.match(r"^(.*?)(?:\.revb_state_\d+)?\.([QDSRC])$", name)
+    match = re.match(r"^(.*?)(?:\.proof_state_\d+)?\.([QDSRC])$", name)
     if not match:
         return None
     return match.group(1), match.group(2)
@@ -575,12 +573,13 @@ def sat_summary(text, names, cone):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Prove revision B's next state against the patched RTL at every "
+    parser = argparse.ArgumentParser(description="Prove an ECO's next state against the patched RTL at every "
                                                  "register and output that the ECO reaches.")
     parser.add_argument("--design", required=True, help="design description of the patched RTL (JSON)")
-    parser.add_argument("--netlist", required=True, help="revision B's final netlist")
+    parser.add_argument("--netlist", required=True, help="the ECO's final netlist")
     parser.add_argument("--base", required=True, help="the base's final netlist")
-    parser.add_argument("--edit-log", required=True, help="log of the spare connections")
+    parser.add_argument("--edit-log", required=True,
+                        help="log of the connect script, which names the RTL register of each spare flip-flop")
     parser.add_argument("--libs", required=True, help="the kit's Liberty files at one corner")
     parser.add_argument("--macro-libs", required=True, help="Liberty views of the macros")
     parser.add_argument("--out", required=True, help="work folder")
@@ -637,6 +636,8 @@ def prove(arguments):
     spares = read_spares(arguments.edit_log)
     for spare, register in spares.items():
         report(f"{spare} holds {register} (from {arguments.edit_log})")
+    if not spares:
+        report(f"{arguments.edit_log} names no spare flip-flop")
 
     # Clear the last run's files and read the cells from copies of the libraries
     work = os.path.abspath(arguments.out)
@@ -671,7 +672,7 @@ def prove(arguments):
     report(f"{len(base.instances)} cells in {arguments.base}, {len(revision.instances)} in {arguments.netlist}")
     changed, removed = changed_cells(base, revision)
     if removed:
-        raise ProofError(f"{len(removed)} cells of the base are missing from the revision: {', '.join(removed[:5])}")
+        raise ProofError(f"{len(removed)} cells of the base are missing from the ECO's netlist: {', '.join(removed[:5])}")
     report(f"{len(changed)} cells change connections: {', '.join(changed)}")
     for spare in spares:
         if spare not in revision.instances or classify(cells, revision.instances[spare][0]) != "register":
@@ -684,6 +685,8 @@ def prove(arguments):
     registers |= set(spares)
     points = [("register", name) for name in sorted(registers)]
     points += [("port", name) for name in sorted(ports) + sorted(macro_pins)]
+    if not points:
+        raise ProofError("the ECO reaches no register, output or macro input, so nothing is compared")
     labels = [f"{name} ({spares[name]})" if name in spares else name for _, name in points]
     report(f"{len(points)} compared points: {len(registers)} registers, {len(ports)} output ports, "
            f"{len(macro_pins)} macro inputs")
@@ -695,9 +698,9 @@ def prove(arguments):
     point_outputs = []
     for index, (kind, name) in enumerate(points):
         if kind == "register":
-            pins = [(f"{name}.revb_state_0.{pin}", f"revb_point_{index}_{pin}") for pin in COMPARED_PINS]
+            pins = [(f"{name}.proof_state_0.{pin}", f"proof_point_{index}_{pin}") for pin in COMPARED_PINS]
         else:
-            pins = [(name, f"revb_point_{index}_Y")]
+            pins = [(name, f"proof_point_{index}_Y")]
         gate_outputs += pins
         point_outputs.append([new for _, new in pins])
 
@@ -756,7 +759,7 @@ def prove(arguments):
             if len(found) != 1:
                 missing_points[index] = f"the RTL has {len(found)} registers named {key}"
                 continue
-            prefix = [output for output in (f"{found[0]}.D", f"{found[0]}.revb_state_0.D") if output in gold_output_set]
+            prefix = [output for output in (f"{found[0]}.D", f"{found[0]}.proof_state_0.D") if output in gold_output_set]
             if len(prefix) != 1:
                 missing_points[index] = f"the RTL register {found[0]} has no next-state output"
                 continue
@@ -776,7 +779,7 @@ def prove(arguments):
              "read_rtlil gold.il", "cd scu_top"]
     lines += [f"rename {old} {new}" for old, new in point_renames]
     lines += [
-        "delete -output o:* o:revb_point_* %d",
+        "delete -output o:* o:proof_point_* %d",
         "cd ..",
         "opt_clean",
         "# Map to single-bit gates, so that a cone holds only the bits that reach its output",
@@ -812,7 +815,7 @@ def prove(arguments):
             paired_gate[partners[0]] = name
     for gold, gate in sorted(paired_gold.items()):
         key = gate_key[gate]
-        new = key[1] if key[0] == "port" and key[1] in FUNCTIONAL_OFF else f"revb_input_{len(names)}"
+        new = key[1] if key[0] == "port" and key[1] in FUNCTIONAL_OFF else f"proof_input_{len(names)}"
         names[new] = key[1]
         renames["gold"].append((gold, new))
         renames["gate"].append((gate, new))
@@ -824,14 +827,14 @@ def prove(arguments):
         held = hold_constants(work, lacking, gold_output_set, gold_keys, gate_by_key, arguments)
     connections = []
     for name, value in sorted(held.items()):
-        new = f"revb_held_{len(connections)}"
+        new = f"proof_held_{len(connections)}"
         renames["gold"].append((name, new))
         connections.append(f"connect -set {new} 1'b{value}")
         report(f"the netlist has no register {port_key(name, {})[1]}, which the RTL holds at {value}")
     for side in ("gold", "gate"):
         paired = paired_gold if side == "gold" else paired_gate
         for name in sorted(cone[side] - set(paired) - set(held)):
-            new = f"revb_unpaired_{len(unpaired)}"
+            new = f"proof_unpaired_{len(unpaired)}"
             unpaired[new] = f"{name} of the {'RTL' if side == 'gold' else 'netlist'}"
             renames[side].append((name, new))
     for port in FUNCTIONAL_OFF:
@@ -847,7 +850,7 @@ def prove(arguments):
         lines += [f"read_rtlil {path}", f"rename scu_top {side}", f"cd {side}"]
         lines += [f"rename {old} {new}" for old, new in renames[side] if old != new]
         kept = " ".join(f"i:{port} %d" for port in FUNCTIONAL_OFF)
-        lines += [f"delete -input i:* i:revb_input_* %d {kept}"]
+        lines += [f"delete -input i:* i:proof_input_* %d {kept}"]
         if side == "gold":
             lines += connections
         lines += ["cd .."]
@@ -855,11 +858,11 @@ def prove(arguments):
     for index in proved:
         lines += [
             "design -load cones",
-            f"delete -output gold/o:* gold/o:revb_point_{index}_* %d",
-            f"delete -output gate/o:* gate/o:revb_point_{index}_* %d",
+            f"delete -output gold/o:* gold/o:proof_point_{index}_* %d",
+            f"delete -output gate/o:* gate/o:proof_point_{index}_* %d",
             "opt_clean",
             f"tee -q -o point_{index}_check.txt check",
-            f"tee -q -o point_{index}_outputs.txt select -list gold/o:revb_point_{index}_* gate/o:revb_point_{index}_*",
+            f"tee -q -o point_{index}_outputs.txt select -list gold/o:proof_point_{index}_* gate/o:proof_point_{index}_*",
             f"tee -q -o point_{index}_gold.txt select -list gold/o:* %ci* gold/i:* %i",
             f"tee -q -o point_{index}_gate.txt select -list gate/o:* %ci* gate/i:* %i",
             "miter -equiv -flatten -make_assert -make_outputs gold gate miter",
@@ -878,7 +881,7 @@ def prove(arguments):
         else:
             verdict, detail = judge(work, index, names, unpaired, len(point_outputs[index]))
         counts[verdict] += 1
-        print(f"revb-proof: {verdict} {label}" + (f": {detail}" if detail else ""), flush=True)
+        print(f"eco-proof: {verdict} {label}" + (f": {detail}" if detail else ""), flush=True)
     for failure in failures:
         report(f"ERROR: {failure} (see {work}/prove.log)")
     report(f"{len(points)} points, {counts['PROVED']} proved, {counts['DIFFERS']} differ, "
@@ -893,7 +896,7 @@ def lacks_partner(name, gold_keys, gate_by_key):
 def next_outputs(name, gold_outputs):
     """Return the D, S and R outputs of the cut RTL register whose state input is name."""
     register = cut_name(name)[0]
-    for form in (f"{register}.{{}}", f"{register}.revb_state_0.{{}}"):
+    for form in (f"{register}.{{}}", f"{register}.proof_state_0.{{}}"):
         outputs = [form.format(pin) for pin in "DSR"]
         if all(output in gold_outputs for output in outputs):
             return outputs
@@ -903,8 +906,8 @@ def next_outputs(name, gold_outputs):
 def gold_fanin(work, outputs, label, limit):
     """Return the inputs of the cut RTL in the cones of the given outputs."""
     lines = [f"# Written by {SCRIPT}: inputs of the RTL's cones", "read_rtlil gold.il", "cd scu_top"]
-    lines += [f"rename {output} revb_probe_{index}" for index, output in enumerate(outputs)]
-    lines += ["delete -output o:* o:revb_probe_* %d", "cd ..", "opt_clean", "techmap", "opt_clean",
+    lines += [f"rename {output} proof_probe_{index}" for index, output in enumerate(outputs)]
+    lines += ["delete -output o:* o:proof_probe_* %d", "cd ..", "opt_clean", "techmap", "opt_clean",
               f"tee -q -o {label}.txt select -list o:* %ci* i:* %i"]
     write(work, f"{label}.ys", "\n".join(lines) + "\n")
     failures = wait_yosys({f"{label}.ys": start_yosys(work, f"{label}.ys", f"{label}.log", limit)})
@@ -936,16 +939,16 @@ def hold_constants(work, lacking, gold_outputs, gold_keys, gate_by_key, argument
         names = sorted(values)
         lines = [f"# Written by {SCRIPT}: next state of the held RTL registers", "read_rtlil gold.il", "cd scu_top"]
         for index, name in enumerate(names):
-            lines.append(f"rename {name} revb_held_{index}")
+            lines.append(f"rename {name} proof_held_{index}")
             for pin, output in zip("DSR", next_outputs(name, gold_outputs)):
-                lines.append(f"rename {output} revb_next_{index}_{pin}")
-        lines += ["delete -output o:* o:revb_next_* %d", "delete -input i:revb_held_*"]
-        lines += [f"connect -set revb_held_{index} 1'b{values[name]}" for index, name in enumerate(names)]
+                lines.append(f"rename {output} proof_next_{index}_{pin}")
+        lines += ["delete -output o:* o:proof_next_* %d", "delete -input i:proof_held_*"]
+        lines += [f"connect -set proof_held_{index} 1'b{values[name]}" for index, name in enumerate(names)]
         lines += ["cd ..", "opt_clean"]
         for index, name in enumerate(names):
             lines.append(f"tee -q -o {label}_{index}.txt sat -set scan_en 0 -set test_mode 0 "
-                         f"-prove revb_next_{index}_D 1'b{values[name]} -prove revb_next_{index}_S 1'b0 "
-                         f"-prove revb_next_{index}_R 1'b0 -timeout {arguments.timeout} scu_top")
+                         f"-prove proof_next_{index}_D 1'b{values[name]} -prove proof_next_{index}_S 1'b0 "
+                         f"-prove proof_next_{index}_R 1'b0 -timeout {arguments.timeout} scu_top")
         write(work, f"{label}.ys", "\n".join(lines) + "\n")
         failures = wait_yosys({f"{label}.ys": start_yosys(work, f"{label}.ys", f"{label}.log", arguments.limit)})
         if failures:
@@ -1020,7 +1023,7 @@ def judge(work, index, names, unpaired, expected):
         if not os.path.isfile(path):
             return "ERROR", f"{os.path.basename(path)} was not written"
     check = open(paths["check"]).read()
-    loose = sorted(set(re.findall(r"revb_unpaired_\d+", check)))
+    loose = sorted(set(re.findall(r"proof_unpaired_\d+", check)))
     if loose:
         shown = ", ".join(unpaired[name] for name in loose[:SHOWN])
         return "ERROR", f"{len(loose)} inputs of the cone have no partner: {shown}"

@@ -1,6 +1,6 @@
-# Copy of revision B's routed database for extraction
-# The ECO keeps the freed tie's old M1 via pad on a net of its own, and extraction stops on a wire that joins
-# nothing (tmg_conn). The copy drops the wire of every one-pin net, which carries no signal; the final database keeps it.
+# Copy of an ECO's routed database for extraction
+# An ECO can keep a freed tie's old M1 via pad on a net of its own, and extraction stops on a wire that joins nothing
+# (tmg_conn). The copy drops the wire of every one-pin net, which carries no signal; the final database keeps it.
 set out $::env(OUT)
 read_db $out/route.odb
 set dropped {}
