@@ -710,47 +710,39 @@ Revisions and ECOs
 ------------------
 
 Both levels carry spare cells, and the top's version field (ID bits 7 to 0) is set by its metal layers, so that a
-fix can be made without new base layers. The specification gives the spare groups, the version field and revision B
-(Spare cells and ECOs). Revision B is a metal-only ECO of the top's base layout. It reads ID 0x5343_5502, adds
-STATUS.LOCK_LOST (doc/interface.rst), and keeps every cell, placement, pin and layer from V4 up of the base, so the
-slices, the SDC of each mode and the PLL views are the same for both revisions.
+fix can be made without new base layers. The specification gives the spare groups, the version field and the
+metal-only ECO flow (Spare cells and ECOs). Release 1.5 reads ID 0x5343_5503 and carries STATUS.LOCK_LOST in its base
+layers. Revision B, the metal-only ECO of release 1.4.1 that first added LOCK_LOST (ID 0x5343_5502), is built and
+signed off from that release's commit (``make revb``, ``signoff run signoff/scu_top_revb.toml``), not from main.
 
-``make revb`` builds revision B from the base's final database:
+An ECO of the top is described by a connect script, an RTL and testbench patch, a list of testbench runs and an
+optional list of places to avoid, which ``make eco`` takes as ``ECO_CONNECT``, ``ECO_PATCH``, ``ECO_TESTS`` and
+``ECO_AVOID``. It starts from ``build/scu_top/final.odb`` and never builds it, so build the base from the commit that
+you revise first. The targets are:
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - What it does
-   * - ``make revb-synth``
-     - copies the RTL and the testbench, applies ``eco/revb.patch`` and synthesizes the copy, which is the netlist
-       that sign-off's equivalence check compares revision B with
-   * - ``make revb-route``
-     - connects the spares (``eco/revb_connect.tcl``) on ``build/scu_top/final.odb`` and routes only the nets whose
-       connections change, on V1 to M4, in a scratch session that holds every other net
-       (``scripts/eco_route.py``); the detailed router's rule check (``check_drc``) then reads the new wiring's window
-       of the spliced database and of the base, and the step fails on any marker that the base does not have there,
-       and ``scripts/eco_compare.py`` fails on any change outside those layers
-   * - ``make revb-final``, ``make revb-gds``
-     - extraction, timing at SS and FF, the final DEF, netlist, SPEF and GDS in ``build/scu_top_revb``
-   * - ``make revb-checks``
-     - the PLL rules, flat timing with the slices, scan shift and four-state on revision B
-   * - ``signoff run signoff/scu_top_revb.toml``
-     - sign-off of revision B, with a [frozen] table against the base and goals of no cell added, removed, moved or
-       resized
+   * - ``make eco-src``, ``make eco-synth``
+     - applies the patch to a copy of the RTL and the testbench, writes its design description and synthesizes it, the
+       netlist that sign-off's equivalence check compares the ECO with
+   * - ``make eco-route``
+     - runs the connect script and routes only the nets whose connections change, on V1 to M4, with every other net
+       held; the detailed router's rule check (``check_drc``) then reads the new wiring's window of the spliced
+       database and of the base, and the step fails on any marker that the base does not have there, and
+       ``scripts/eco_compare.py`` fails on any change outside those layers
+   * - ``make eco-final``, ``make eco-gds``
+     - extraction, timing at SS and FF, the final DEF, netlist, SPEF and GDS in the ECO's build folder (``ECO``)
+   * - ``make eco-compare``, ``make eco-proof``
+     - the compare of held layers and cells on the final DEF, and the proof of every register and output that the
+       ECO reaches against the patched RTL
 
-To make the next ECO, write its RTL and test change as a patch in ``eco/`` against the frozen files, a connection
-script like ``eco/revb_connect.tcl`` that takes free spares by query (a spare is free while every input is on its
-group's tie net, ``spare_RR_CC_low_net``), and a sign-off configuration like ``signoff/scu_top_revb.toml``. Start from
-the last revision's final database if the change builds on it. Let every register that a spare
-flip-flop builds store its next state, as synthesis does, because sign-off's equivalence check pairs flip-flops by
-their stored state, and give its value a net named after the RTL register, through an inverter after QN, so that the
-rtl check pairs it by name. Keep the spare's instance name, because sign-off's frozen check counts a renamed cell as
-removed and added. For the same reason, leave the group's tie-high open and build the logic from gates whose inputs
-all carry signals, because a tie cell that gains its first connection counts as an added cell. A net whose wiring reaches V4 or above keeps its old
-wiring, and new pins join it on M2 to M4. Every register port pin is on M5, so a port net can be given a new driver
-only by cutting its old driver's branch below V4. ``make top-check`` (check spares) counts the free spares of a
-database.
+Give the ECO a sign-off configuration of its own, with a [frozen] table against the base and goals of no cell added,
+removed, moved or resized (the specification, Sign-off of an ECO). ``make eco-checks`` builds the test ECO of
+``tests/cases/eco_version_*`` on the final top and sees the rule check, the compare and the proof fail on their bad
+inputs; ``make project-checks`` runs it. ``make top-check`` (check spares) counts the free spares of a database.
 
 Spare reach
 ~~~~~~~~~~~

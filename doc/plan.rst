@@ -959,15 +959,15 @@ stage.
 Spare cells and ECOs
 --------------------
 
-Both levels carry spare cells, and the top's version field is set in the metal layers, so that a functional fix can be
-made later without new base layers. Such a fix is an ECO. The frozen design's RTL and scripts stay as they are, so that
-make still rebuilds the base database. The ECO is a script on that database, and its RTL and test change is a patch in
-``eco/`` that make applies to a copy. Revision B of the top, below, is the first.
+Both levels carry spare cells, and the top's version field is set in the metal layers, so that a functional fix can
+be made later without new base layers. Such a fix is an ECO. The frozen design's RTL and scripts stay as they are,
+so that make still rebuilds the base database, and the ECO is a script on that database with its RTL and test
+change as a patch that make applies to a copy. Revision B, release 1.4.1's ECO of the top, was the first (below).
 
 Spare groups
 ~~~~~~~~~~~~
 
-A spare group holds the same cells everywhere, so that an ECO finds every kind within one grid pitch of any logic.
+A spare group holds the same cells everywhere, so that an ECO finds every kind near any logic.
 
 .. list-table::
    :header-rows: 1
@@ -1017,9 +1017,18 @@ The groups stand on a square grid over the standard-cell area, 13 um apart in th
 grid's first column lies half a pitch inside the core, and its first row is the core's second row, so that the top's
 register port, which lies in the rows south of the PLL's halo, has groups beside it. A point takes a group when the
 group's 4.5 x 0.54 um box lies at least 4 um from every macro and outside every placement blockage, which keeps it out
-of the SRAM and partition halos and out of the PLL's 10 um halo. The slice has 28 groups (392 logic cells) and the top
-has 44 or more, each well over the 1% of the level's placed cells that the spares must make (the run records give the
-counts).
+of the SRAM and partition halos and out of the PLL's 10 um halo.
+
+The grid leaves some logic out of reach, because its box does not fit the slice's two 9 um channels between the SRAM
+columns, the top's channels between the slices or the strips between the PLL's halo and the slices. Every logic cell
+that lies more than 24 um (Manhattan) from a grid group's centre after global placement therefore gets a reach group
+near it. A reach group holds the same 16 cells on three rows, 2.54 um wide, and stands on rows that the flow has already
+cut 2 um clear of every macro and outside every blockage. Starting from the southmost cell left out, the flow takes
+the legal place within reach of that cell that reaches the most cells left out, until every cell is reached or has no
+legal place within reach, which the stage's log names. The 6 um between 24 um and the 30 um that an ECO may need
+covers the moves of legalization and the cells that later stages add. A reach group is named after the grid point
+nearest it, or the next free column of that grid row. The run records give the counts of both kinds of group at each
+level, each well over the 1% of the level's placed cells that the spares must make.
 
 The groups are placed in the global placement stage, after the chains are stitched, and detailed placement legalizes
 them with the rest. The logic cells, the ties and the tie nets are set dont_touch, which the database keeps, so that
@@ -1036,164 +1045,201 @@ Version field
 Bits 7 to 0 of ID come from eight revision cells (``u_reg_if.g_version[i].u_bit``, module scu_revision_bit). Each holds
 a tie-high cell (``u_high``) and a tie-low cell (``u_low``), both kept through synthesis and the flow, and only the one
 that the bit's value selects drives the read data. The global placement stage puts the open cell beside the connected
-one, so that a metal revision of a bit moves its loads from one tie output to the other over a few micrometers. The base
-reads 0x5343_5501, as the locked testbenches expect.
+one, so that a metal revision of a bit moves its loads from one tie output to the other over a few micrometers. Release
+1.5 reads 0x5343_5503, after 0x5343_5501 up to release 1.4 and 0x5343_5502 in revision B.
+
+Metal-only ECOs
+~~~~~~~~~~~~~~~
+
+A metal-only ECO of the top connects free spares and revision cells on the base's final database and routes only the
+nets whose connections change, on V1 to M4. Every cell, its placement, the ports, V4 and M5 to M9 stay as they are.
+You describe the ECO with four files, given to make as variables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - File
+   * - ``ECO_CONNECT``
+     - connect script, OpenROAD Tcl sourced on the base's final database
+   * - ``ECO_PATCH``
+     - RTL and testbench change, applied with ``patch -p1`` to a copy of ``rtl/`` and ``tb/``
+   * - ``ECO_TESTS``
+     - testbench runs of the ECO's sign-off, one line of plusargs each, in place of the base's list
+   * - ``ECO_AVOID``
+     - optional, places that new wiring keeps off, one ``LAYER X Y [HALF]`` a line in micrometres
+   * - ``ECO``
+     - build folder (default ``build/eco``)
+
+The ECO starts from the final files of ``build/scu_top`` and ``build/scu_slice`` (``TOP`` and ``SLICE``). The ECO
+targets read those files and never build them, and each target fails with the name of the file that is missing.
+Build the base first from the commit that you revise, because the checkout may hold RTL that already carries the
+change, and a base stage would then rebuild the top from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make eco-src``
+     - copies the RTL and the testbench, applies the patch and writes the design description for sign-off
+       (``design.json``) with the ECO's testbench runs
+   * - ``make eco-synth``
+     - synthesizes the patched copy as the top is synthesized, the netlist that sign-off's equivalence check compares
+       the ECO with
+   * - ``make eco-route``
+     - runs the connect script, routes the touched nets, runs the rule check and the compare (below)
+   * - ``make eco-final``
+     - extracts and times the ECO at SS and FF and writes its final database, DEF, netlist and SPEF
+   * - ``make eco-gds``
+     - writes the GDS with the slice's GDS
+   * - ``make eco-compare``
+     - compares the final DEF with the base's on the held layers and cells
+   * - ``make eco-proof``
+     - proves the next state of every register and output that the ECO reaches against the patched RTL
+   * - ``make eco``
+     - all of the above except the synthesis and the picture
+   * - ``make eco-picture``
+     - draws the touched nets in the rule check's window, new wiring against the base's
+
+For example, ``make eco ECO=build/scu_top_revd ECO_CONNECT=eco/revd_connect.tcl ECO_PATCH=eco/revd.patch
+ECO_TESTS=eco/revd_tests.txt`` builds an ECO named revision D.
+
+Connect script
+^^^^^^^^^^^^^^
+
+The connect script finds every object by query and creates, removes, moves and resizes no cell. A spare is free
+while every input is on its group's tie net (``spare_RR_CC_low_net``), and ``make top-check`` (check spares) counts the
+free spares of a database. The script writes the nets whose connections change to ``$::env(ECO_TOUCHED_NETS)``, one a
+line: ``NET`` routes the net again whole, ``extend NET`` keeps its wiring and joins its new pins to it, and ``cut NET
+INST/PIN`` removes the wiring that served that pin alone. For each spare flip-flop that builds an RTL register it
+prints ``eco: register RTL_NAME is INSTANCE``, which the register proof reads.
+
+Follow these rules, because sign-off pairs the ECO's cells and nets with the RTL and with the base:
+
+* Let every spare flip-flop store its next state, as synthesis builds a register, and give its value a net named
+  after the RTL register through an inverter after QN. The equivalence check pairs flip-flops by their stored state,
+  and the rtl check pairs registers by name.
+* Give each new flip-flop the clock leaf and scan enable net of the nearest flip-flop of its clock domain, and stitch
+  it into that domain's chain at the nearest link. The scan shift test then expects the longer chain.
+* Keep every spare's instance name. The frozen check counts a renamed cell as removed and added.
+* Leave each group's tie-high open, and build the logic from gates whose inputs all carry signals. A tie cell that
+  gains its first connection counts as an added cell.
+* Repair a hold miss with spare buffers in series, which is the only delay that a metal-only change has.
+
+Routing
+^^^^^^^
+
+``scripts/eco_route.py`` runs the connect script on the base's final database and routes the touched nets in a
+scratch session, from a DEF in which every other net is held as special wiring, so that the router cannot move it.
+It then splices the new wiring into the edited database. A touched net whose base wiring lies on M4 and below is
+routed again whole. A net whose wiring or port reaches V4 or above keeps its base wiring, its lost pins are cut back
+on M4 and below, and its new pins join the old wiring through new branches on M2 to M4. Every register port pin is
+on M5, so a port net can be given a new driver only by cutting its old driver's branch below V4. Each touched pin is
+reached through the via that it had before where there is one.
+
+No M1 wire is drawn, but a pin that the ECO connects for the first time (the output of a spare gate) gets a VIA12,
+whose landing pad is an M1 shape. M1 therefore changes by those landing pads alone. New wiring keeps one spacing off
+every layer blockage, and nothing new is drawn over the PLL or its 10 um halo on M1 to M5.
+
+The scratch session's router checks no corner spacing against held wiring. The route step therefore reads the
+spliced database with the detailed router's rule check (``check_drc``) over the new wiring's window, 2 um around it,
+and the base's database over the same window, and it fails on any marker that the base does not have there. The
+window is kept in the route's work folder, and ``scripts/eco_route.py check BASE ECO --work FOLDER`` runs the check
+alone. Where the check or sign-off's routing check finds a corner, name it in the avoid list and route again.
+
+Compare
+^^^^^^^
+
+``scripts/eco_compare.py`` compares the ECO's DEF with the base's and fails on any of these changes:
+
+* a cell added, removed, moved or resized, or a change of the die, rows, tracks, ports or blockages
+* a shape added or removed on V4 or above, or on M1 where it changes the M1 mask (a landing pad inside its pin
+  leaves the mask as it was)
+* a new shape over the PLL or its halo on M1 to M5
+* a changed net that the connect script did not list, a held net rerouted, or wiring removed from an extended net
+  or beyond the stub of a cut pin
+* a touched net left open, or touched wiring on a pin or wire of another net
+
+The route step runs it on the routed DEF, and ``make eco-compare`` runs it again on the final DEF.
+
+Register proof
+^^^^^^^^^^^^^^
+
+``scripts/eco_proof.py`` finds the cells whose connections differ between the base's final netlist and the ECO's,
+follows them through combinational logic to the registers, output ports and macro inputs that they reach, and adds
+the spare flip-flops that the connect script names. It reads the patched RTL with read_slang and the netlist on the
+kit's typical Liberty as functional models, cuts every flip-flop into a state input and its next state, clock, set and
+reset, pairs the state inputs by name (the spares by the connect script's log), and proves each point with Yosys's
+miter and SAT in functional mode (scan_en and test_mode at 0). An RTL register that the netlist lacks, because
+synthesis found it constant, is held at its value only after SAT shows that its next state keeps that value.
+
+Each point reads PROVED, DIFFERS or ERROR. The proof fails on a difference, an input of a cone without a partner, an
+undecided proof, a missing file, and an ECO that reaches nothing. Note that it compares only what the ECO reaches: a
+register that the patch changes and the connect script leaves alone is not compared there, and sign-off's
+equivalence check of the ECO's configuration finds it. Scan paths are not proved either; the scan shift test covers
+them.
+
+Sign-off of an ECO
+^^^^^^^^^^^^^^^^^^
+
+Each ECO has its own sign-off configuration, ``signoff/scu_top_NAME.toml``. It includes the top's locked limits and
+common settings, takes ``design.json`` and the synthesis of ``make eco-synth`` as its design and netlist, and the
+ECO's final database and GDS as its layout. Its [frozen] table starts from the base's final database and keeps
+base_layers, placement, ports, pins, pin_order and outline, with V4 and M5 to M9 in its layers list. M1 is held by
+the compare instead, because each new VIA12's landing pad is an M1 shape of its net, which sign-off counts as a change.
+Its goals are no cell added, removed, resized or moved, and a largest number of rerouted nets that the ECO states.
+The project's checks run on the ECO's files through their variables: ``make check-pll ODB=...``, ``make flat-timing
+FLAT=... FLAT_TOP_NETLIST=... FLAT_TOP_SPEF=...``, ``make scan-shift-top SCAN_TOP_NETLIST=...`` with the chain
+lengths that the ECO gives, and the four-state simulation on its design description.
+
+Test ECO
+^^^^^^^^
+
+The checks above are shown failing on bad inputs made from a test ECO on the base, in ``tests/cases/eco_version_*``.
+It sets ID's version field to 0x04. Bits that differ move their loads to their other tie cell, and bit 2 takes a spare
+inverter of its present tie-low, so that the ECO connects a spare gate for the first time. Its patch sets VERSION
+and the testbench's ID to match. It needs a base whose version field has bit 0 set and bit 2 clear (0x01 or 0x03).
+Each test builds the test ECO in ``build/eco_fixture`` (``ECO_FIXTURE``) when it is missing or its inputs changed,
+shows the check passing on it, and then fails the check on the bad copies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bad input
+     - Expected failure
+   * - ``make test-eco-route-check``
+     - an M3 rectangle of a touched net 9 nm east of a held M3 wire inside the check window (the spacing is 18 nm)
+     - a new marker at the rectangle
+   * - ``make test-eco-compare``
+     - the first M5 segment of a net that the ECO did not touch, moved by 80 nm
+     - shapes changed on held layers
+   * -
+     - a copy of a spare tie-high beside itself
+     - cells added
+   * - ``make test-eco-proof``
+     - bit 2's spare inverter on the tie-high
+     - DIFFERS at ``reg_rdata[2]``
+   * -
+     - bit 0's load on bit 2's tie-high
+     - DIFFERS at ``reg_rdata[0]``
+   * -
+     - the clock pin of ``reg_rdata[2]``'s flip-flop on a leaf of net_clk's tree
+     - DIFFERS at ``reg_rdata[2]``
+
+``make test-eco`` runs all three. A bad copy that passes, fails for another reason or fails with an error fails the
+test.
 
 Revision B
 ~~~~~~~~~~
 
-Revision B is a metal-only ECO of the top. It sets ID to 0x5343_5502 and adds STATUS bit 20, LOCK_LOST
-(doc/interface.rst gives both registers for each revision).
-
-LOCK_LOST is set at a reg_clk edge at which the synchronized lock (STATUS.LOCK) was high in the cycle before and is low
-now, while EN_ACTIVE is high. It is an error bit. It is cleared by reg_rst_n and by an accepted CLEAR, and a lock loss
-seen in the cycle of an accepted CLEAR sets it. A lock that falls because EN_ACTIVE fell never sets it. The PLL drops
-LOCK at once when its EN pin falls, and EN follows EN_ACTIVE (gated by reg_rst_n). A PLL_CTRL write that clears EN or
-changes FBDIV clears EN_ACTIVE at the edge that takes it, LOCK falls after that edge, and the synchronizer shows the
-fall two edges later, or three if it resolves late. EN_ACTIVE is low by then, and it stays low until the next
-PLL_CTRL write is taken (6 cycles at the earliest) or, after a divider change, for 8 cycles. When reg_rst_n falls, EN falls at
-once and the register reset follows through its own two-stage synchronizer, at the same edge as the lock's fall or one
-edge apart. If the lock's synchronizer resolves one edge first, LOCK_LOST is set for one cycle and cleared by the reset
-at the next edge, while ``reg_ack`` is held low, so no access sees it. A real loss of lock within two reg_clk cycles
-before a write that drops EN_ACTIVE is seen only after the drop and is not reported.
-
-Revision B adds three registers, each a spare flip-flop of a group near the register port:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Register
-     - Next state
-   * - ``u_reg_if.lock_seen_q``
-     - LOCK as synchronized (``lock_seen``)
-   * - ``u_reg_if.lock_lost``
-     - 0 in reset, otherwise set OR (LOCK_LOST AND NOT clear)
-   * - ``reg_rdata[20]``
-     - LOCK_LOST AND (write OR address 3) in REG_FINISH, otherwise held
-
-Here set is ``lock_seen_q AND NOT lock_seen AND pll_en_q`` and clear is the accepted CLEAR of ERR_DOWN and ERR_PLL
-(REG_APPLY with command 5 and no ERR_STATE in the returned status). Every register of the base has only QN, so the
-ECO reads each source register in inverted form.
-
-Each new flip-flop stores its next state, as synthesis builds a register, so its QN carries the inverse. An
-inverter after QN gives ``u_reg_if.lock_seen_q`` and ``u_reg_if.lock_lost`` their value on a net that bears the RTL
-register's name, which sign-off's rtl check pairs with the RTL register, and an inverter drives the ``reg_rdata[20]``
-port net, as synthesis builds every register port. A flip-flop that stored the inverse of its next state would carry
-the name on QN itself, but sign-off's equivalence check pairs flip-flops with the synthesized netlist by their stored
-state and then finds no partner for it. The logic takes 27 spare gates:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Output
-     - Gate
-     - Inputs
-   * - lock_seen, D of lock_seen_q
-     - inverter
-     - QN of lock_seen
-   * - u_reg_if.lock_seen_q
-     - inverter
-     - QN of lock_seen_q
-   * - not fall
-     - NAND2
-     - u_reg_if.lock_seen_q, QN of lock_seen
-   * - set
-     - NOR2
-     - not fall, QN of pll_en_q
-   * - a, b
-     - NAND2, NAND2
-     - QN of reg_state[2] and [0]; QN of cmd_op[1] and core_status_q[4]
-   * - p, q
-     - NOR2, NOR2
-     - a, b; QN of reg_state[1] and cmd_op[2]
-   * - not pq, clear
-     - NAND2, NOR2
-     - p, q; not pq, QN of cmd_op[0]
-   * - held
-     - NOR2
-     - QN of lock_lost, clear
-   * - not (set or held)
-     - NOR2
-     - set, held
-   * - D of lock_lost
-     - NOR2
-     - reg_reset, not (set or held)
-   * - u_reg_if.lock_lost
-     - inverter
-     - QN of lock_lost
-   * - s
-     - NOR2
-     - QN of reg_state[1] and [0]
-   * - not finish, finish
-     - NAND2, inverter
-     - s, QN of reg_state[2]; not finish
-   * - not finish, south
-     - buffer
-     - not finish
-   * - u, v, w, x
-     - NOR2, NAND2, NAND2, NOR2
-     - QN of addr_q[0] and [1]; of addr_q[2] and [3]; of addr_q[4] and [5]; v, w
-   * - not address 3
-     - NAND2
-     - u, x
-   * - write or address 3
-     - NAND2
-     - QN of we_q, not address 3
-   * - not read value
-     - NAND2
-     - u_reg_if.lock_lost, write or address 3
-   * - D of reg_rdata[20]
-     - AOI22
-     - (finish, not read value), (not finish south, QN of reg_rdata[20])
-   * - port reg_rdata[20]
-     - inverter
-     - QN of reg_rdata[20]
-
-reg_reset is the QN of the register reset's synchronizer output. That is 10 NAND2, 10 NOR2, 5 inverters, a buffer, an
-AOI22 and 3 flip-flops. No gate takes a group's tie-high: lock_lost's next state is formed with NOR2s and the read
-value with NAND2s, where an AOI22 would have needed a constant one on an input that the logic does not use, so every
-tie-high stays open for the next ECO and no tie net changes. Each gate is the free spare nearest its inputs, and each
-flip-flop the one nearest what it serves.
-The register port's state and control registers lie north of the PLL's halo and its address and read data registers
-south of it, so the ECO uses groups on both sides. The gates at both ends of a net that crosses the halo are taken
-beside the west channel, and not finish crosses on the buffer, because the NAND2 alone left 326 ps of slew (320 ps
-allowed) at the AOI22 over 125 um of wire. The tie cell that drives ``reg_rdata[20]`` in the base is disconnected and
-left in place. Its output keeps the M1 pad of its old via and drives the input of a spare buffer instead, which moves
-that input from one constant 0 to another, because extraction stops on a wire that joins no second pin.
-
-Each new flip-flop's CLK joins the nearest leaf net of reg_clk's tree, and its SE the nearest scan_en net. Each of
-the three is stitched into chain 11 (reg_clk) at the link nearest it: the SI connection between two neighbouring
-chain flip-flops is broken, and the chain runs through the new one there, so that the scan shift test passes on revision B's netlist with
-three more bits in chain 11. Every new path runs from reg_clk to reg_clk within a few leaf nets, whose arrivals differ
-by a few picoseconds against 4 ns of period. A hold miss at FF is repaired with spare buffers in series, the only
-delay a metal-only change has.
-
-The ECO changes wiring on V1, M2, V2, M3, V3 and M4 only. V4 and M5 to M9 with their vias stay as they were, and
-nothing new is drawn over the PLL or its halo, where M1 to M5 are blocked. No M1 wire is drawn, but a pin that the ECO
-connects for the first time (the output of a spare gate) gets a VIA12, whose landing pad is an M1 shape. M1 therefore
-changes by those landing pads alone, and the ECO's own check holds every other M1 shape. A net whose base wiring lies
-on M4 and below is routed again whole. The reg_clk leaf nets and the ``reg_rdata[20]`` port net also use V4 to M7 (every
-register port pin is on M5), so they keep their base wiring, the tie cell's branch of the port net is cut back on M4
-and below, and the new pins join the old wiring through new branches on M2 to M4. The ECO routes in a scratch session
-from the DEF in which every net that it does not touch is held as special wiring, so that the router cannot move it,
-and splices the routed nets back. The router checks no corner spacing against held wiring, so the spliced database is
-then read by the detailed router's rule check over the new wiring's window, beside the base's same window, and the
-ECO fails on any marker that the base does not have there. It reroutes at most 80 nets: the 29 new nets, the output port, 17 nets of the source registers, the tie nets of
-the six groups that it takes spares from, the four nets of the two version bits, up to three clock leaves, the
-broken scan links and the scan_en nets that it joins, and the freed tie's net, 65 in the run of release 1.4.1.
-
-Revision B's testbench is the top testbench patched in the same copy. It expects ID 0x5343_5502, takes bit 20 into
-the defined STATUS bits, models LOCK_LOST (set on a forced loss of lock with EN_ACTIVE high, cleared by an accepted
-CLEAR and by reg_rst_n, kept by a refused CLEAR), and adds the revision's own tests. The locked testbench and the base
-are unchanged, and the base's constant outputs no longer include ``reg_rdata[6]``, which now comes from a revision cell
-through its read data register.
-
-Revision B has its own sign-off configuration, ``signoff/scu_top_revb.toml``. It includes the top's locked limits, takes
-the patched copy's synthesis as its netlist, and names the base's final database as the start of a [frozen] table that
-keeps base_layers, placement, ports, pins, pin_order and outline, with V4 and M5 to M9 in its layers list. M1 is held by the ECO's own compare instead, because each new VIA12's landing
-pad is an M1 shape of its net, which sign-off counts as a change. Its goals are
-no cell added, removed, resized or moved, and at most 80 nets rerouted. It runs the base's modes, constraints and
-checks, and the project's flat timing, scan shift, four-state and PLL checks run on it as on the base.
+Revision B was release 1.4.1's metal-only ECO of the top. It set ID to 0x5343_5502 and added STATUS bit 20
+(LOCK_LOST) from 27 spare gates and 3 spare flip-flops, and it rerouted 65 nets on V1 to M4 (run record *Release
+1.4.1*). Its patch, connect script, avoid list and sign-off configuration are in release 1.4.1's commit, and you build
+and sign it off from that commit (``make revb``, ``signoff run signoff/scu_top_revb.toml``). Since release 1.5 its
+function is part of the base RTL, which reads ID 0x5343_5503, and both levels' layouts are rebuilt with it, so main
+builds no revision B.
 
 Sign-off
 --------

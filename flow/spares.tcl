@@ -73,11 +73,220 @@ proc place_spares {pitch halo} {
         }
         incr row
     }
-    keep_spares
     puts [format "spares: %d groups of %d cells at a %.1f um pitch, %d cells" $groups [expr {$cells / max($groups, 1)}] $pitch $cells]
+    place_reach_groups $pitch
+    keep_spares
 }
 
-proc create_spare_group {prefix x y row_height} {
+# Add groups for the logic that the grid leaves out of reach
+# The grid's boxes don't fit the slice's channels between SRAMs or the top's strips beside the slices and the PLL's
+# halo. A logic cell more than REACH um from every group's centre gets a group on three rows, 2.5 um wide, at the
+# legal place that reaches the most such cells. The rows there are already cut 2 um clear of every macro.
+proc place_reach_groups {pitch} {
+    set block [ord::get_db_block]
+    set site [[lindex [$block getRows] 0] getSite]
+    set row_height [$site getHeight]
+    set site_width [$site getWidth]
+    set reach [ord::microns_to_dbu 24.0]
+    set bin [ord::microns_to_dbu 2.0]
+    set group_rows 3
+    set group_width [ord::microns_to_dbu 2.538]
+    set margin [ord::microns_to_dbu 0.3]
+
+    # Collect the group centres and the row segments
+    set centres {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^(spare_\d+_\d+)_low$} [$inst getName] -> group]} {
+            lassign [$inst getLocation] x y
+            lappend centres [list [expr {$x + [ord::microns_to_dbu 2.25]}] [expr {$y + $row_height}]]
+        }
+    }
+    set keep_outs {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set segments [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend segments [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+
+    # Bin the logic cells beyond reach
+    set bins [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$inst isPlaced] || [string match spare_* [$inst getName]]} continue
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+        set box [$inst getBBox]
+        lassign [reach_legal $segments [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] $row_height] x y
+        if {[reach_covered $centres $x $y $reach]} continue
+        dict incr bins "[expr {$x / $bin}] [expr {$y / $bin}]"
+    }
+    set beyond [tcl::mathop::+ 0 {*}[dict values $bins]]
+
+    # Find the legal place nearest each bin
+    set candidates {}
+    dict for {key count} $bins {
+        lassign $key bx by
+        set place [reach_place $segments $keep_outs [expr {$bx * $bin + $bin / 2}] [expr {$by * $bin + $bin / 2}] \
+            $reach $row_height $site_width $group_rows $group_width $margin]
+        if {$place ne "" && $place ni $candidates} {
+            lappend candidates $place
+        }
+    }
+
+    # Take the southmost bin left, and of the places that reach it, the one that reaches the most cells
+    # Bins count by their centres, so the reach is shortened by half a bin's diagonal.
+    set bin_reach [expr {$reach - $bin}]
+    set added 0
+    set unreached [dict create]
+    while {[dict size $bins]} {
+        lassign [lindex [lsort -integer -index 1 [lsort -integer -index 0 [dict keys $bins]]] 0] first_x first_y
+        set first_x [expr {$first_x * $bin + $bin / 2}]
+        set first_y [expr {$first_y * $bin + $bin / 2}]
+        set best ""
+        set best_count 0
+        foreach place $candidates {
+            lassign $place x y
+            set centre_x [expr {$x + $group_width / 2}]
+            set centre_y [expr {$y + $group_rows * $row_height / 2}]
+            if {abs($first_x - $centre_x) + abs($first_y - $centre_y) > $bin_reach} continue
+            set count 0
+            dict for {key cells} $bins {
+                lassign $key bx by
+                if {abs($bx * $bin + $bin / 2 - $centre_x) + abs($by * $bin + $bin / 2 - $centre_y) <= $bin_reach} {
+                    incr count $cells
+                }
+            }
+            if {$count > $best_count} {
+                set best $place
+                set best_count $count
+            }
+        }
+        if {$best eq ""} {
+            set key "[expr {$first_x / $bin}] [expr {$first_y / $bin}]"
+            dict set unreached $key [dict get $bins $key]
+            dict unset bins $key
+            continue
+        }
+        lassign $best x y
+        set centre_x [expr {$x + $group_width / 2}]
+        set centre_y [expr {$y + $group_rows * $row_height / 2}]
+        foreach key [dict keys $bins] {
+            lassign $key bx by
+            if {abs($bx * $bin + $bin / 2 - $centre_x) + abs($by * $bin + $bin / 2 - $centre_y) <= $bin_reach} {
+                dict unset bins $key
+            }
+        }
+        set candidates [lsearch -all -inline -not -exact $candidates $best]
+        create_spare_group [reach_name $x $y $pitch $row_height] $x $y $row_height $group_rows
+        incr added
+    }
+
+    # Name what is left
+    set bins $unreached
+    set left [tcl::mathop::+ 0 {*}[dict values $bins]]
+    puts [format "spares: %d groups on %d rows for %d logic cells beyond %.0f um of the grid, %d left beyond reach" \
+        $added $group_rows $beyond [ord::dbu_to_microns $reach] $left]
+    dict for {key cells} $bins {
+        lassign $key bx by
+        puts [format "spares: %d cells near (%.1f, %.1f) have no legal place for a group within reach" \
+            $cells [ord::dbu_to_microns [expr {$bx * $bin + $bin / 2}]] [ord::dbu_to_microns [expr {$by * $bin + $bin / 2}]]]
+    }
+}
+
+# Move a cell's centre to the nearest row segment, where legalization will put it
+# Global placement leaves some cells over the SRAMs' edges.
+proc reach_legal {segments x y row_height} {
+    set best ""
+    set best_distance ""
+    foreach row_y [dict keys $segments] {
+        if {abs($row_y - $y) > 10 * $row_height} continue
+        foreach segment [dict get $segments $row_y] {
+            lassign $segment x0 x1
+            set legal_x [expr {max($x0, min($x, $x1))}]
+            set distance [expr {abs($legal_x - $x) + abs($row_y - $y)}]
+            if {$best_distance eq "" || $distance < $best_distance} {
+                set best [list $legal_x [expr {$row_y + $row_height / 2}]]
+                set best_distance $distance
+            }
+        }
+    }
+    return [expr {$best eq "" ? [list $x [expr {$y + $row_height / 2}]] : $best}]
+}
+
+proc reach_covered {centres x y reach} {
+    foreach centre $centres {
+        lassign $centre cx cy
+        if {abs($cx - $x) + abs($cy - $y) <= $reach} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Find the legal place for a group of rows nearest a point, within reach of it
+# A place lies on consecutive rows that all cover the box, with room for the end caps, and clear of every keep-out.
+proc reach_place {segments keep_outs px py reach row_height site_width group_rows group_width margin} {
+    set best ""
+    set best_distance [expr {$reach + 1}]
+    foreach y [lsort -integer [dict keys $segments]] {
+        if {abs($y + $group_rows * $row_height / 2 - $py) > $reach} continue
+        foreach segment [dict get $segments $y] {
+            lassign $segment x0 x1
+            set x [expr {max($x0 + $margin, min($px - $group_width / 2, $x1 - $margin - $group_width))}]
+            set x [expr {$x0 + (($x - $x0 + $site_width - 1) / $site_width) * $site_width}]
+            if {$x + $group_width > $x1 - $margin} continue
+            set fits 1
+            for {set row 1} {$row < $group_rows} {incr row} {
+                set covered 0
+                set row_y [expr {$y + $row * $row_height}]
+                if {[dict exists $segments $row_y]} {
+                    foreach other [dict get $segments $row_y] {
+                        lassign $other ox0 ox1
+                        if {$ox0 + $margin <= $x && $x + $group_width <= $ox1 - $margin} {
+                            set covered 1
+                        }
+                    }
+                }
+                if {!$covered} {
+                    set fits 0
+                    break
+                }
+            }
+            if {!$fits} continue
+            if {![spare_box_clear [list $x $y [expr {$x + $group_width}] [expr {$y + $group_rows * $row_height}]] $keep_outs]} continue
+            set distance [expr {abs($x + $group_width / 2 - $px) + abs($y + $group_rows * $row_height / 2 - $py)}]
+            if {$distance < $best_distance} {
+                set best [list $x $y]
+                set best_distance $distance
+            }
+        }
+    }
+    return $best
+}
+
+# Name a group by the grid point nearest it, or by the next free column of that row
+proc reach_name {x y pitch row_height} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set step [ord::microns_to_dbu $pitch]
+    set row [expr {int(round(double($y - [$core yMin] - $row_height) / $step))}]
+    set column [expr {int(round(double($x - [$core xMin] - $step / 2) / $step))}]
+    while {[$block findInst [format "spare_%02d_%02d_low" $row $column]] ne "NULL"} {
+        incr column
+    }
+    return [format "spare_%02d_%02d" $row $column]
+}
+
+proc create_spare_group {prefix x y row_height {rows 2}} {
     global spare_mix spare_high spare_low
     set db [ord::get_db]
     set block [ord::get_db_block]
@@ -103,18 +312,30 @@ proc create_spare_group {prefix x y row_height} {
     }
 
     # Lay the group out on two rows from its grid point
-    set width [expr {[llength $members] / 2}]
-    set cursor_x $x
-    set index 0
-    foreach inst $members {
-        if {$index == $width} {
-            set cursor_x $x
+    if {$rows == 2} {
+        set width [expr {[llength $members] / 2}]
+        set cursor_x $x
+        set index 0
+        foreach inst $members {
+            if {$index == $width} {
+                set cursor_x $x
+            }
+            set row_y [expr {$index >= $width ? $y + $row_height : $y}]
+            $inst setLocation $cursor_x $row_y
+            $inst setPlacementStatus PLACED
+            incr cursor_x [[$inst getMaster] getWidth]
+            incr index
         }
-        set row_y [expr {$index >= $width ? $y + $row_height : $y}]
-        $inst setLocation $cursor_x $row_y
+        return [llength $members]
+    }
+
+    # Or fill the rows widest cell first, each into the shortest row
+    set ends [lrepeat $rows $x]
+    foreach inst [lsort -command {apply {{a b} {expr {[[$b getMaster] getWidth] - [[$a getMaster] getWidth]}}}} $members] {
+        set row [lsearch -exact $ends [tcl::mathfunc::min {*}$ends]]
+        $inst setLocation [lindex $ends $row] [expr {$y + $row * $row_height}]
         $inst setPlacementStatus PLACED
-        incr cursor_x [[$inst getMaster] getWidth]
-        incr index
+        lset ends $row [expr {[lindex $ends $row] + [[$inst getMaster] getWidth]}]
     }
     return [llength $members]
 }
