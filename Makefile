@@ -186,7 +186,7 @@ top-pdn: top-floorplan
 	$(TOP_ENV) $(RUN) $(TOP)/pdn.stamp $(TOP)/floorplan.odb $(LIBRARIES) flow/top_pdn.tcl -- $(OPENROAD_TOP) flow/top_pdn.tcl
 
 top-global-place: top-pdn
-	$(TOP_ENV) PLACE_DENSITY=0.60 SCAN_CHAINS="core {8 9} net 10 reg 11" SPARE_PITCH=20 SPARE_HALO=4 \
+	$(TOP_ENV) PLACE_DENSITY=0.60 SCAN_CHAINS="core {8 9} net 10 reg 11" SPARE_PITCH=20 SPARE_HALO=4 SPARE_ROWS=1 \
 	$(RUN) $(TOP)/global_place.stamp $(TOP)/pdn.odb $(SLICE_VIEWS) $(LIBRARIES) flow/scan.tcl flow/global_place.tcl flow/spares.tcl \
 	    constraints/scu_top.sdc -- \
 	    $(OPENROAD_TOP) flow/global_place.tcl

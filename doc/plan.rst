@@ -1025,10 +1025,13 @@ that lies more than 24 um (Manhattan) from a grid group's centre after global pl
 near it. A reach group holds the same 16 cells on three rows, 2.54 um wide, and stands on rows that the flow has already
 cut 2 um clear of every macro and outside every blockage. Starting from the southmost cell left out, the flow takes
 the legal place within reach of that cell that reaches the most cells left out, until every cell is reached or has no
-legal place within reach, which the stage's log names. The 6 um between 24 um and the 30 um that an ECO may need
-covers the moves of legalization and the cells that later stages add. A reach group is named after the grid point
-nearest it, or the next free column of that grid row. The run records give the counts of both kinds of group at each
-level, each well over the 1% of the level's placed cells that the spares must make.
+legal place. The cells left then get groups on five rows, 1.57 um wide, in the same way, which fit the 2.5 um strips
+beside the PLL's halo, and the stage's log names any cell that is still out of reach. At the top, a point every 2 um
+along every seventh row counts as a cell too (SPARE_ROWS), because the global route stage later buffers long wires in
+the channels between the slices, where placement puts little logic. The 6 um between 24 um and the 30 um that an ECO
+may need covers the moves of legalization and the cells that later stages add. A reach group is named after the grid
+point nearest it, or the next free column of that grid row. The run records give the counts of both kinds of group at
+each level, each well over the 1% of the level's placed cells that the spares must make.
 
 The groups are placed in the global placement stage, after the chains are stitched, and detailed placement legalizes
 them with the rest. The logic cells, the ties and the tie nets are set dont_touch, which the database keeps, so that

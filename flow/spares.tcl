@@ -74,23 +74,24 @@ proc place_spares {pitch halo} {
         incr row
     }
     puts [format "spares: %d groups of %d cells at a %.1f um pitch, %d cells" $groups [expr {$cells / max($groups, 1)}] $pitch $cells]
-    place_reach_groups $pitch
+    place_reach_groups $pitch [expr {[info exists ::env(SPARE_ROWS)] && $::env(SPARE_ROWS)}]
     keep_spares
 }
 
 # Add groups for the logic that the grid leaves out of reach
 # The grid's boxes don't fit the slice's channels between SRAMs or the top's strips beside the slices and the PLL's
-# halo. A logic cell more than REACH um from every group's centre gets a group on three rows, 2.5 um wide, at the
-# legal place that reaches the most such cells. The rows there are already cut 2 um clear of every macro.
-proc place_reach_groups {pitch} {
+# halo. A logic cell more than 24 um from every group's centre gets a group on three rows, 2.5 um wide, or on five
+# rows, 1.6 um wide, where three don't fit, at the legal place that reaches the most such cells. The rows there are
+# already cut 2 um clear of every macro. With rows set, every 2 um of the rows counts as a cell too, because the
+# global route stage later buffers long wires in channels where placement put no logic.
+proc place_reach_groups {pitch {rows 0}} {
     set block [ord::get_db_block]
     set site [[lindex [$block getRows] 0] getSite]
     set row_height [$site getHeight]
     set site_width [$site getWidth]
     set reach [ord::microns_to_dbu 24.0]
     set bin [ord::microns_to_dbu 2.0]
-    set group_rows 3
-    set group_width [ord::microns_to_dbu 2.538]
+    set shapes [list [list 3 [ord::microns_to_dbu 2.538]] [list 5 [ord::microns_to_dbu 1.566]]]
     set margin [ord::microns_to_dbu 0.3]
 
     # Collect the group centres and the row segments
@@ -120,6 +121,7 @@ proc place_reach_groups {pitch} {
 
     # Bin the logic cells beyond reach
     set bins [dict create]
+    set logic [dict create]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || ![$inst isPlaced] || [string match spare_* [$inst getName]]} continue
@@ -128,74 +130,104 @@ proc place_reach_groups {pitch} {
         lassign [reach_legal $segments [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] $row_height] x y
         if {[reach_covered $centres $x $y $reach]} continue
         dict incr bins "[expr {$x / $bin}] [expr {$y / $bin}]"
+        dict incr logic "[expr {$x / $bin}] [expr {$y / $bin}]"
     }
-    set beyond [tcl::mathop::+ 0 {*}[dict values $bins]]
+    set beyond [tcl::mathop::+ 0 {*}[dict values $logic]]
 
-    # Find the legal place nearest each bin
-    set candidates {}
-    dict for {key count} $bins {
-        lassign $key bx by
-        set place [reach_place $segments $keep_outs [expr {$bx * $bin + $bin / 2}] [expr {$by * $bin + $bin / 2}] \
-            $reach $row_height $site_width $group_rows $group_width $margin]
-        if {$place ne "" && $place ni $candidates} {
-            lappend candidates $place
-        }
-    }
-
-    # Take the southmost bin left, and of the places that reach it, the one that reaches the most cells
-    # Bins count by their centres, so the reach is shortened by half a bin's diagonal.
-    set bin_reach [expr {$reach - $bin}]
-    set added 0
-    set unreached [dict create]
-    while {[dict size $bins]} {
-        lassign [lindex [lsort -integer -index 1 [lsort -integer -index 0 [dict keys $bins]]] 0] first_x first_y
-        set first_x [expr {$first_x * $bin + $bin / 2}]
-        set first_y [expr {$first_y * $bin + $bin / 2}]
-        set best ""
-        set best_count 0
-        foreach place $candidates {
-            lassign $place x y
-            set centre_x [expr {$x + $group_width / 2}]
-            set centre_y [expr {$y + $group_rows * $row_height / 2}]
-            if {abs($first_x - $centre_x) + abs($first_y - $centre_y) > $bin_reach} continue
-            set count 0
-            dict for {key cells} $bins {
-                lassign $key bx by
-                if {abs($bx * $bin + $bin / 2 - $centre_x) + abs($by * $bin + $bin / 2 - $centre_y) <= $bin_reach} {
-                    incr count $cells
+    # Bin the rows beyond reach, every seventh row and every 2 um
+    set area 0
+    if {$rows} {
+        set index 0
+        foreach y [lsort -integer [dict keys $segments]] {
+            if {[incr index] % 7} continue
+            foreach segment [dict get $segments $y] {
+                lassign $segment x0 x1
+                for {set x [expr {$x0 + $bin / 2}]} {$x < $x1} {incr x $bin} {
+                    set centre_y [expr {$y + $row_height / 2}]
+                    if {[reach_covered $centres $x $centre_y $reach]} continue
+                    dict incr bins "[expr {$x / $bin}] [expr {$centre_y / $bin}]"
+                    incr area
                 }
             }
-            if {$count > $best_count} {
-                set best $place
-                set best_count $count
-            }
         }
-        if {$best eq ""} {
-            set key "[expr {$first_x / $bin}] [expr {$first_y / $bin}]"
-            dict set unreached $key [dict get $bins $key]
-            dict unset bins $key
-            continue
-        }
-        lassign $best x y
-        set centre_x [expr {$x + $group_width / 2}]
-        set centre_y [expr {$y + $group_rows * $row_height / 2}]
-        foreach key [dict keys $bins] {
-            lassign $key bx by
-            if {abs($bx * $bin + $bin / 2 - $centre_x) + abs($by * $bin + $bin / 2 - $centre_y) <= $bin_reach} {
-                dict unset bins $key
-            }
-        }
-        set candidates [lsearch -all -inline -not -exact $candidates $best]
-        create_spare_group [reach_name $x $y $pitch $row_height] $x $y $row_height $group_rows
-        incr added
     }
 
-    # Name what is left
-    set bins $unreached
-    set left [tcl::mathop::+ 0 {*}[dict values $bins]]
-    puts [format "spares: %d groups on %d rows for %d logic cells beyond %.0f um of the grid, %d left beyond reach" \
-        $added $group_rows $beyond [ord::dbu_to_microns $reach] $left]
+    # Reach the bins with groups on three rows, then what is left with groups on five
+    set added {}
+    foreach shape $shapes {
+        lassign $shape group_rows group_width
+        set unreached [dict create]
+
+        # Find the legal place nearest each bin
+        set candidates {}
+        dict for {key count} $bins {
+            lassign $key bx by
+            set place [reach_place $segments $keep_outs [expr {$bx * $bin + $bin / 2}] [expr {$by * $bin + $bin / 2}] \
+                $reach $row_height $site_width $group_rows $group_width $margin]
+            if {$place ne "" && $place ni $candidates} {
+                lappend candidates $place
+            }
+        }
+
+        # Take the southmost bin left, and of the places that reach it, the one that reaches the most cells
+        # Bins count by their centres, so the reach is shortened by half a bin's diagonal.
+        set bin_reach [expr {$reach - $bin}]
+        while {[dict size $bins]} {
+            lassign [lindex [lsort -integer -index 1 [lsort -integer -index 0 [dict keys $bins]]] 0] first_x first_y
+            set first_x [expr {$first_x * $bin + $bin / 2}]
+            set first_y [expr {$first_y * $bin + $bin / 2}]
+            set best ""
+            set best_count 0
+            foreach place $candidates {
+                lassign $place x y
+                set centre_x [expr {$x + $group_width / 2}]
+                set centre_y [expr {$y + $group_rows * $row_height / 2}]
+                if {abs($first_x - $centre_x) + abs($first_y - $centre_y) > $bin_reach} continue
+                set count 0
+                dict for {key cells} $bins {
+                    lassign $key bx by
+                    if {abs($bx * $bin + $bin / 2 - $centre_x) + abs($by * $bin + $bin / 2 - $centre_y) <= $bin_reach} {
+                        incr count $cells
+                    }
+                }
+                if {$count > $best_count} {
+                    set best $place
+                    set best_count $count
+                }
+            }
+            if {$best eq ""} {
+                set key "[expr {$first_x / $bin}] [expr {$first_y / $bin}]"
+                dict set unreached $key [dict get $bins $key]
+                dict unset bins $key
+                continue
+            }
+            lassign $best x y
+            set centre_x [expr {$x + $group_width / 2}]
+            set centre_y [expr {$y + $group_rows * $row_height / 2}]
+            foreach key [dict keys $bins] {
+                lassign $key bx by
+                if {abs($bx * $bin + $bin / 2 - $centre_x) + abs($by * $bin + $bin / 2 - $centre_y) <= $bin_reach} {
+                    dict unset bins $key
+                }
+            }
+            set candidates [lsearch -all -inline -not -exact $candidates $best]
+            create_spare_group [reach_name $x $y $pitch $row_height] $x $y $row_height $group_rows
+            lappend added $group_rows
+        }
+        set bins $unreached
+    }
+
+    # Name the logic left beyond reach
+    set unreached [dict create]
     dict for {key cells} $bins {
+        if {[dict exists $logic $key]} {
+            dict set unreached $key [dict get $logic $key]
+        }
+    }
+    set left [tcl::mathop::+ 0 {*}[dict values $unreached]]
+    puts [format "spares: %d groups on 3 rows and %d on 5 for %d logic cells and %d row points beyond %.0f um of the grid, %d cells left beyond reach" \
+        [llength [lsearch -all $added 3]] [llength [lsearch -all $added 5]] $beyond $area [ord::dbu_to_microns $reach] $left]
+    dict for {key cells} $unreached {
         lassign $key bx by
         puts [format "spares: %d cells near (%.1f, %.1f) have no legal place for a group within reach" \
             $cells [ord::dbu_to_microns [expr {$bx * $bin + $bin / 2}]] [ord::dbu_to_microns [expr {$by * $bin + $bin / 2}]]]

@@ -20,7 +20,7 @@ for file in "${inputs[@]}"; do
         exit 1
     fi
 done
-digest=$( { sha256sum "${inputs[@]}" | cut -d' ' -f1; printf '%s\n' "$*"; env | grep -E '^(DESIGN|OUT|RTL|PERIOD_PS|MAP_LIBS|DFF_LIB|DONT_USE|ABC_DRIVER|TIE_HIGH|TIE_LOW|BLACKBOXES|BLACKBOX_LIBS|KEEP_MODULES|ABC_SOP_BALANCING|SDC|PLACE_DENSITY|SCAN_CHAINS|CORNER|CORNERS|MAX_ROUTING_LAYER|MIN_ROUTING_LAYER|HOLD_MARGIN|SPARE_PITCH|SPARE_HALO|TECH_LEF|CELL_LEFS|SLOW_LIBS|TYPICAL_LIBS|FAST_LIBS|MACRO_[A-Z_]+)=' | sort; } | sha256sum | cut -d' ' -f1)
+digest=$( { sha256sum "${inputs[@]}" | cut -d' ' -f1; printf '%s\n' "$*"; env | grep -E '^(DESIGN|OUT|RTL|PERIOD_PS|MAP_LIBS|DFF_LIB|DONT_USE|ABC_DRIVER|TIE_HIGH|TIE_LOW|BLACKBOXES|BLACKBOX_LIBS|KEEP_MODULES|ABC_SOP_BALANCING|SDC|PLACE_DENSITY|SCAN_CHAINS|CORNER|CORNERS|MAX_ROUTING_LAYER|MIN_ROUTING_LAYER|HOLD_MARGIN|SPARE_PITCH|SPARE_HALO|SPARE_ROWS|TECH_LEF|CELL_LEFS|SLOW_LIBS|TYPICAL_LIBS|FAST_LIBS|MACRO_[A-Z_]+)=' | sort; } | sha256sum | cut -d' ' -f1)
 
 if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$digest" ]; then
     echo "stage $stage: inputs unchanged, skipped"
