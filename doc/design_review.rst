@@ -165,7 +165,8 @@ tried without a fault were spares through every flow step (all 416 spares of the
 through placement, the clock tree with 1,166 hold buffers and global routing), the gate list of revision B (every input
 combination against the RTL's next state), a PLL_CTRL write that clears EN or changes FBDIV, reg_rst_n with either
 synchronizer resolving first, a loss of lock in the cycle of a write that drops EN_ACTIVE, CLEAR while ABORTED is set,
-hold on wire-only links between reg_clk flip-flops (12.4 to 18.3 ps at FF), and the 1% amount at both levels.
+hold on wire-only links between reg_clk flip-flops (12.4 to 18.3 ps at FF), and the 1% amount at both levels. The revision B
+targets and files named below are those of release 1.4.1's commit, from which revision B is built.
 
 .. list-table::
    :header-rows: 1
@@ -270,3 +271,72 @@ hold on wire-only links between reg_clk flip-flops (12.4 to 18.3 ps at FF), and 
        ``eco/revb_avoid.txt``. The rule check reads 11 markers in the base's window that sign-off does not find, so
        it judges only the ECO's changes.
      - make revb-route, and make test-revb-route-check on the ECO routed without the last avoided corner
+
+Release 1.5 takes revision B's function into the base and rebuilds both levels' layouts with spares in reach of all
+logic. Its findings are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 7 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - The base testbench expected ID 0x5343_5501 and rejected STATUS bit 20, so it failed on the RTL with LOCK_LOST,
+       and sign-off's bench check takes at most 12 runs, which the lock_lost and revision runs would exceed.
+     - high
+     - The top testbench takes revision B's checks and expects 0x5343_5503. The lock_lost and revision runs replace
+       backpressure and reset_alone at seed 2 in the bench list, and those two run as an extra bench in coverage and
+       mutants.
+     - signoff bench, coverage and mutants at scu_top
+   * - C2
+     - The testbench cannot place a loss of lock in the cycle of an accepted CLEAR, so a copy of the register interface
+       in which the CLEAR wins passes every run.
+     - high
+     - A property of the base RTL's register interface is proved by k-induction, with a cover of the case. The
+       testbench's miss stays listed.
+     - make lock-proof, and make test-lock-proof on the copy in which CLEAR wins
+   * - C3
+     - The spare grid's box does not fit the slice's two SRAM channels or the top's channels and the strips beside the
+       PLL's halo, so logic there lay up to 88 um (slice) and 138 um (top) from a free spare.
+     - medium
+     - Reach groups of the same 16 cells on three rows (five in the PLL's strips) are placed wherever logic lies more
+       than 24 um from a group after global placement.
+     - make spare-reach on both final databases
+   * - C4
+     - The first top build with reach groups still left 143 cells beyond 30 um, most of them wire buffers that the
+       global route stage added in the west channel after the spares were placed, and 9 in the PLL's strips, where no
+       three-row group fits.
+     - medium
+     - The top also counts every 2 um of its rows as logic to reach (SPARE_ROWS), and groups on five rows, 1.57 um
+       wide, take the strips.
+     - make spare-reach on the top's final database
+   * - C5
+     - The bad inputs of the ECO checks (rule check, compare, register proof) were made from revision B's database,
+       which main no longer builds.
+     - medium
+     - A test ECO on the base (version field 0x03 to 0x04, one bit through a spare inverter) gives the good case and
+       the bad copies of each check.
+     - make eco-checks (eco-fixture and test-eco) in make project-checks
+   * - C6
+     - A bare check_drc over a whole routed database reads about 200 markers at each level, although every detailed
+       route ended clean and sign-off's routing and drc checks pass.
+     - low
+     - None needed. Each marker lies within 40 nm of an edge of the checker's tiles and moves with them, and the
+       merged shapes near each break no rule of the technology LEF. Sign-off's routing check leaves these markers out.
+     - make route-markers, and the run record *Release 1.5* (Router markers)
+   * - C7
+     - The reference model, which is locked, still gives ID 0x5343_5501 and has no LOCK_LOST.
+     - low
+     - None. The testbench checks ID and STATUS itself and takes from the model only the round results, which LOCK_LOST
+       does not change.
+     - signoff bench at scu_top
+   * - C8
+     - The result FIFO testbench still counts STATUS bits without bit 20, so a run in which LOCK_LOST were set would
+       fail it for the wrong reason.
+     - low
+     - None. That testbench forces no loss of lock.
+     - signoff coverage and mutants at scu_top (extra bench)
