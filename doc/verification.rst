@@ -518,6 +518,40 @@ The floorplan check's spare rule (check spares) counts each group's cells and ma
 of ``make test-check-floorplan``, which CI runs, where one spare NAND2 is resized. The flow and flat timing checks
 accept an unclocked spare flip-flop only while its clock pin is on its own group's tie net.
 
+``make spare-reach`` measures, on each level's final database, the Manhattan distance from every placed logic cell to
+the nearest free spare of each kind, and lists every cell beyond 30 um by unit and region. ``make test-spare-reach``
+sees it fail on a copy of the top with no free inverter, on one without spares and on a missing database.
+
+Metal-only ECO checks
+---------------------
+
+The checks of a metal-only ECO (the specification, Metal-only ECOs) are the router's rule check over the new wiring's
+window, the compare of held layers and cells, and the proof of every register and output that the ECO reaches. A test
+ECO on the base's final top (``tests/cases/eco_version_*``: the version field from 0x03 to 0x04, with bit 2 through a
+spare inverter) passes all three, and ``make test-eco`` sees each fail on its bad copies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bad input
+     - Expected failure
+   * - ``make test-eco-route-check``
+     - an M3 rectangle of a touched net 9 nm from a held M3 wire in the check window
+     - a new marker at the rectangle
+   * - ``make test-eco-compare``
+     - a held M5 segment moved by 80 nm, and a copy of a spare tie-high beside itself
+     - shapes changed on held layers, and cells added
+   * - ``make test-eco-proof``
+     - bit 2's spare inverter on the tie-high, bit 0's load on bit 2's tie-high, and the clock pin of
+       ``reg_rdata[2]``'s flip-flop on a leaf of net_clk's tree
+     - DIFFERS at ``reg_rdata[2]``, ``reg_rdata[0]`` and ``reg_rdata[2]``
+
+``make eco-checks`` builds the test ECO and runs the three, and ``make project-checks`` runs it. The test ECO has no
+spare flip-flop, so the proof's pairing of spare registers by the ECO's log is not exercised by it, nor are nets kept
+above M4, the avoid list or the extraction copy's handling of one-pin wires; revision B at release 1.4.1 was the last
+ECO to use them.
+
 Coverage
 --------
 
