@@ -748,82 +748,82 @@ Spare reach
 ~~~~~~~~~~~
 
 Check how far the logic you change lies from the free spares before you plan the next ECO. ``make spare-reach``
-measures it on the final databases of the slice, the top and, once it is built, revision B, and writes one report per
-level to ``build/spare_reach/``. For each spare kind it gives the largest Manhattan distance between cell centres from a
-placed logic cell (any standard cell other than fill, tap, decap, endcap, spare and spare tie) to the nearest free spare
-of that kind, and the cell that sets it. It then lists by unit and by region the logic that lies more than 30 um from
-the nearest free spare of at least one kind. Every ECO takes spares, so measure the database that you start from
-(``openroad -no_init -exit -threads 4 -python scripts/spare_reach.py DATABASE REPORT``). On the final databases of
-release 1.4.1 (the base as in release 1.4, and revision B with its 31 spares) ``make spare-reach`` gave:
+measures it on the final databases of the slice and the top, and writes one report per level to
+``build/spare_reach/``. For each spare kind it gives the largest Manhattan distance between cell centres from a placed
+logic cell (any standard cell other than fill, tap, decap, endcap, spare and spare tie) to the nearest free spare of
+that kind, and the cell that sets it. It then lists by unit and by region the logic that lies more than 30 um from the
+nearest free spare of at least one kind. Every ECO takes spares, so measure the database that you start from
+(``openroad -no_init -exit -threads 4 -python scripts/spare_reach.py DATABASE REPORT``).
+
+Release 1.5 adds reach groups wherever the grid leaves logic out of reach (the specification, Spare groups): 11 in the
+slice's two SRAM channels, and 16 at the top (14 on three rows in the channels between the slices and beside the spine,
+2 on five rows in the strips beside the PLL's halo). On the final databases of release 1.5's development build (the run
+record *Release 1.5*) every logic cell of both levels lies within 30 um of a free spare of every kind:
 
 .. list-table::
    :header-rows: 1
 
    * - Largest distance (um)
-     - Slice
-     - Top
-     - Revision B
+     - Slice 1.4.1
+     - Slice 1.5
+     - Top 1.4.1
+     - Top 1.5
    * - flip-flop
      - 85.9
+     - 22.7
      - 136.4
-     - 136.4
+     - 23.8
    * - NAND2
      - 88.0
+     - 22.8
      - 138.4
-     - 138.4
+     - 23.3
    * - NOR2
      - 85.0
+     - 21.4
      - 135.8
-     - 135.8
+     - 23.0
    * - inverter
      - 85.6
+     - 21.6
      - 135.9
-     - 135.9
+     - 24.7
    * - buffer
      - 87.1
+     - 21.4
      - 137.4
-     - 137.4
+     - 24.2
    * - AOI22
      - 87.4
+     - 23.2
      - 137.8
-     - 137.8
+     - 24.4
    * - logic cells beyond 30 um
      - 6,646 of 33,403
+     - 0 of 33,426
      - 574 of 37,759
-     - 952 of 37,759
+     - 0 of 37,568
+   * - spare groups (logic cells)
+     - 28 (392)
+     - 39 (546)
+     - 43 (602)
+     - 59 (826)
 
-In the slice, every cell beyond 30 um lies in one of the two channels between the SRAM columns (x 19.4 to 23.9 um and
-61.8 to 66.4 um, over the full height), where the farthest is 88.0 and 45.8 um from a spare. The channels are 9 um
-wide, which leaves no room for a group's box with 4 um to the SRAMs on both sides, so the slice's 28 groups all stand
-east of the SRAMs. Most of these cells are at the top of the slice's hierarchy, and the rest belong to u_ctrl (102),
-u_fold (42), the bank wrappers (15) and u_clock_gate (1).
-
-At the top the grid covers the spine only, and all 574 cells beyond 30 um are at the top of the hierarchy. 506 of them
-lie in the channel between slice 0 and slice 2 (x 1.3 to 109.2 um, y 175.6 to 182.1 um), beside the transcript link's
-pins on the west edge, and the farthest (``output5279``, at the west edge) is 138.4 um from a spare. The other 68 lie in
-the strips between the PLL's halo and the slices (x 126.7 to 129.2 um and 179.8 to 182.2 um, y 29.8 to 59.3 um), at
-most 49.0 um from a spare, because the halo keeps groups out of the PLL's rows. Revision B took 31 spares from six
-groups beside the register port, south and north of the halo, and 378 more cells now lie beyond 30 um of a free spare
-of some kind, among them 53 of u_reg_if and 13 of u_reset_ctrl north of the halo. With the PLL strips they form one
-region from (126.7, 14.2) to (182.2, 79.8) um, whose farthest cell is 55.6 um from a free spare.
-
-This is a limit of release 1.4's base. An ECO in these regions must take spares up to 88 um away in the slice and
-138 um at the top, with the wire delay and slew of such a net. The base is not changed for it now. The next all-layer
-revision should take it up, for example by extending the spare grid over the slice's SRAM channels, the top's west
-channel and the strips beside the PLL's halo.
+No cell is named beyond 30 um, so no cell needs a reason. In the release 1.4.1 figures the slice's far cells lay in
+the two SRAM channels and the top's in the west channel between slice 0 and slice 2 and in the strips beside the PLL's
+halo. A first top build with reach groups for the placed logic alone left 143 cells beyond 30 um (up to 52.3 um), most
+of them wire buffers that the global route stage adds in the west channel, which is why the top also reaches its
+channels' rows.
 
 Status
 ------
 
-Release 1.4.1 keeps release 1.4's base and rebuilds revision B (the run record *Release 1.4.1*). Both levels of the
-base and revision B read SIGNOFF PASS in a clean checkout with an empty build folder, with and without the release
-bars, so revision B is signed off as well as the base. The base's views from ``make handoff`` passed
-``make handoff-compare``, ``make test-handoff`` and ``make handoff-shift`` in release 1.4's clean checkout (the run
-record *Release 1.4*, Clean checkout), and the base's layouts are unchanged since; they belong with that release's GDS,
-netlists and SPEF. Revision B's views are written by ``make handoff HANDOFF=build/handoff_revb
-HANDOFF_TOP=build/scu_top_revb`` and compared with flat timing by ``make handoff-compare`` with the same settings; on release 1.4.1's revision B both
-passed at every port, in the release's final build (the run record *Release 1.4.1*, Final build). Its slices, SDC and PLL views are the base's. After revision B the top keeps 571 of its 602 spare
-cells free, and the slice all of its 392.
+Release 1.5 carries LOCK_LOST and ID 0x5343_5503 in its base layers and rebuilds both levels with spares in reach of
+all logic (the run record *Release 1.5*). Its layouts were built and judged in a development build, where the slice
+reads SIGNOFF PASS; the top's sign-off, the hand-off views, the runs with the release bars and the run of ``make
+signoff`` from a clean checkout are given in the run record as they stand. Views from ``make handoff`` belong with
+release 1.5's GDS, netlists and SPEF only. Release 1.4.1 (commit b16a39a) holds release 1.4's base and revision B, which
+are signed off, and builds them.
 
 Release 1.3 is described here: its slice is release 1.2's, and its top is rebuilt from a smaller netlist in the same
 outline, floorplan, pins and supply grid (the run record *Release 1.3*). It is signed off: in its run from a clean checkout both levels read SIGNOFF PASS, with and
