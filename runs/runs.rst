@@ -450,6 +450,33 @@ the tree on, hold is at FF and clocks are propagated.
      - 0
      - 5,438.3 (no cell added, removed, moved or resized)
 
+   * - release 1.5, development build, first top (runs/release-1.5.rst)
+     - scu_top
+     - reach groups for placed logic only: 143 cells beyond 30 um of a spare; sign-off failed record (wire length) only
+     - +20.5 (sign-off)
+     -
+     - +3.8
+     - 0
+     - 0
+     - 5,422.1
+   * - release 1.5, development build (runs/release-1.5.rst)
+     - scu_slice
+     - SIGNOFF PASS (29 checks); spare reach 23.2 um, 0 cells beyond 30 um; 39 spare groups
+     - +4.0 (sign-off)
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 4,756.9 (546 spare cells)
+   * - release 1.5, development build (runs/release-1.5.rst)
+     - scu_top
+     - SIGNOFF PASS (30 checks, --record); spare reach 24.7 um, 0 cells beyond 30 um; 59 spare groups; project checks pass but for eco-checks, whose test ECO leaves an M2 short on this base (see the record)
+     - +18.0 (sign-off)
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 5,441.3 (826 spare cells)
 The records are trial_synthesis.rst, placement.rst, clock_tree.rst, routing.rst and closure.rst. The pictures scu_slice_place.png and scu_top_place.png are
 generated from the placed databases by ``openroad -python -exit scripts/layout_picture.py DATABASE PNG WIDTH`` (standard
 cells shaded by density, macros green, routing blockages hatched, signal pins red), and the report excerpts are the
