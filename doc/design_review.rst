@@ -318,7 +318,7 @@ logic. Its findings are these.
      - The bad inputs of the ECO checks (rule check, compare, register proof) were made from revision B's database,
        which main no longer builds.
      - medium
-     - A test ECO on the base (version field 0x03 to 0x04, one bit through a spare inverter) gives the good case and
+     - A test ECO on the base (version field 0x03 to 0x05, one bit through a spare inverter) gives the good case and
        the bad copies of each check.
      - make eco-checks (eco-fixture and test-eco) in make project-checks
    * - C6

@@ -1200,9 +1200,9 @@ Test ECO
 ^^^^^^^^
 
 The checks above are shown failing on bad inputs made from a test ECO on the base, in ``tests/cases/eco_version_*``.
-It sets ID's version field to 0x04. Bits that differ move their loads to their other tie cell, and bit 2 takes a spare
+It sets ID's version field to 0x05. Bits that differ move their loads to their other tie cell, and bit 2 takes a spare
 inverter of its present tie-low, so that the ECO connects a spare gate for the first time. Its patch sets VERSION
-and the testbench's ID to match. It needs a base whose version field has bit 0 set and bit 2 clear (0x01 or 0x03).
+and the testbench's ID to match. It needs a base whose version field has bit 1 set and bit 2 clear (0x03).
 Each test builds the test ECO in ``build/eco_fixture`` (``ECO_FIXTURE``) when it is missing or its inputs changed,
 shows the check passing on it, and then fails the check on the bad copies:
 
@@ -1225,8 +1225,8 @@ shows the check passing on it, and then fails the check on the bad copies:
      - bit 2's spare inverter on the tie-high
      - DIFFERS at ``reg_rdata[2]``
    * -
-     - bit 0's load on bit 2's tie-high
-     - DIFFERS at ``reg_rdata[0]``
+     - bit 1's load on bit 2's tie-high
+     - DIFFERS at ``reg_rdata[1]``
    * -
      - the clock pin of ``reg_rdata[2]``'s flip-flop on a leaf of net_clk's tree
      - DIFFERS at ``reg_rdata[2]``

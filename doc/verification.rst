@@ -527,7 +527,7 @@ Metal-only ECO checks
 
 The checks of a metal-only ECO (the specification, Metal-only ECOs) are the router's rule check over the new wiring's
 window, the compare of held layers and cells, and the proof of every register and output that the ECO reaches. A test
-ECO on the base's final top (``tests/cases/eco_version_*``: the version field from 0x03 to 0x04, with bit 2 through a
+ECO on the base's final top (``tests/cases/eco_version_*``: the version field from 0x03 to 0x05, with bit 2 through a
 spare inverter) passes all three, and ``make test-eco`` sees each fail on its bad copies:
 
 .. list-table::
@@ -543,9 +543,9 @@ spare inverter) passes all three, and ``make test-eco`` sees each fail on its ba
      - a held M5 segment moved by 80 nm, and a copy of a spare tie-high beside itself
      - shapes changed on held layers, and cells added
    * - ``make test-eco-proof``
-     - bit 2's spare inverter on the tie-high, bit 0's load on bit 2's tie-high, and the clock pin of
+     - bit 2's spare inverter on the tie-high, bit 1's load on bit 2's tie-high, and the clock pin of
        ``reg_rdata[2]``'s flip-flop on a leaf of net_clk's tree
-     - DIFFERS at ``reg_rdata[2]``, ``reg_rdata[0]`` and ``reg_rdata[2]``
+     - DIFFERS at ``reg_rdata[2]``, ``reg_rdata[1]`` and ``reg_rdata[2]``
 
 ``make eco-checks`` builds the test ECO and runs the three, and ``make project-checks`` runs it. The test ECO has no
 spare flip-flop, so the proof's pairing of spare registers by the ECO's log is not exercised by it, nor are nets kept

@@ -90,8 +90,8 @@ eco-picture: eco-final
 	openroad -threads 1 -python -exit scripts/layout_picture.py $(ECO)/final.odb $(ECO)/eco.png 700 \
 	    $(ECO)/route/touched_nets.txt $$window $(TOP)/final.odb 2>&1 | $(QUIET)
 
-# Test ECO: ID's version field set to 0x04 by the revision cells, bit 2 through a spare inverter
-# It needs a base whose version field has bit 0 set and bit 2 clear, as 0x01 and 0x03 have. The tests below build it
+# Test ECO: ID's version field set to 0x05 by the revision cells, bit 2 through a spare inverter
+# It needs a base whose version field has bit 1 set and bit 2 clear, as 0x03 has. The tests below build it
 # when it is missing or its inputs changed, and never build the base.
 ECO_FIXTURE ?= build/eco_fixture
 ECO_FIXTURE_SETTINGS = ECO=$(ECO_FIXTURE) ECO_CONNECT=tests/cases/eco_version_connect.tcl \
@@ -193,7 +193,7 @@ test-eco-compare:
 	exit $$status
 
 # Show the register proof passing on the test ECO's final netlist and giving DIFFERS on three bad copies
-# In the first, the spare inverter of bit 2 takes the tie-high. In the second, bit 0's load takes bit 2's tie-high.
+# In the first, the spare inverter of bit 2 takes the tie-high. In the second, bit 1's load takes bit 2's tie-high.
 # In the third, the clock pin of reg_rdata[2]'s flip-flop is on a leaf of net_clk's tree.
 test-eco-proof:
 	$(MAKE) --no-print-directory eco-src eco-final $(ECO_FIXTURE_SETTINGS)
@@ -220,13 +220,13 @@ test-eco-proof:
 	python3 tests/eco_bad_copy.py pin $$netlist $$work/bad_gate/final.v --instance '^spare_' \
 	    --on 'u_reg_if.g_version[2].u_bit.low' --to 'u_reg_if.g_version[2].u_bit.high' | sed "s/^/test-eco-proof: /"
 	python3 tests/eco_bad_copy.py pin $$netlist $$work/bad_tie/final.v \
-	    --on 'u_reg_if.g_version[0].u_bit.low' --to 'u_reg_if.g_version[2].u_bit.high' | sed "s/^/test-eco-proof: /"
+	    --on 'u_reg_if.g_version[1].u_bit.low' --to 'u_reg_if.g_version[2].u_bit.high' | sed "s/^/test-eco-proof: /"
 	python3 tests/eco_bad_copy.py pin $$netlist $$work/bad_clock/final.v --instance '^reg_rdata\[2\]\$$' --pin CLK \
 	    --to $$leaf | sed "s/^/test-eco-proof: /"
 
 	# Require DIFFERS at the expected register and no error
 	status=0
-	for entry in "bad_gate:reg_rdata\[2\]" "bad_tie:reg_rdata\[0\]" "bad_clock:reg_rdata\[2\]"; do
+	for entry in "bad_gate:reg_rdata\[2\]" "bad_tie:reg_rdata\[1\]" "bad_clock:reg_rdata\[2\]"; do
 	    name=$${entry%%:*}
 	    register=$${entry#*:}
 	    log=$$work/$$name/proof.log

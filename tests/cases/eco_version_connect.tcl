@@ -1,8 +1,8 @@
-# Test ECO: version field 0x04
+# Test ECO: version field 0x05
 # Each version bit whose value differs moves its loads to the bit's other tie cell. Bit 2 instead takes a spare
 # inverter of the tie that drives it now, so that the ECO connects a spare gate as a real fix would.
 set block [ord::get_db_block]
-set version 0x04
+set version 0x05
 set inverted_bits {2}
 set touched {}
 
