@@ -185,13 +185,27 @@ which the reach groups in the east channel lengthen by a few micrometres; it sta
     four-state: PASS
 
 The layout checks, bump sources, flat timing, scan shift of both levels, four-state and spare reach passed, each with
-its tests on bad inputs. eco-checks failed: on this base the test ECO's router left one M2 short against the held net
-``_12952_`` beside version bit 0's tie cells (``build/eco_fixture/route/scratch_drc.rpt``). A second try with that place in an avoid
-list left 4 markers (an M2 short against ``_01351_``, an M2 spacing and two V1 cut shorts, all at bit 0's tie-low
-pin near (148.8, 3.2) um), so the list was not kept. The rule check, the compare and the register proof were
-therefore not shown failing on bad inputs made from release 1.5's base. They were shown so on release 1.4.1's base
-(the verification plan, Metal-only ECO checks). The cause, the access to bit 0's tie-low pin among the held wiring of
-this base, is not fixed, and ``make eco-checks`` stays a failing project check of this build.
+its tests on bad inputs. eco-checks failed: with the version field set to 0x04, the test ECO's router left one M2 short
+against the held net ``_12952_`` beside version bit 0's tie cells. A second try with that place in an avoid list left 4
+markers (an M2 short against ``_01351_``, an M2 spacing and two V1 cut shorts, all at bit 0's tie-low pin near
+(148.8, 3.2) um), so the list was not kept. The access to bit 0's tie-low pin among this base's held wiring was not
+fixed. The test ECO now sets the version field to 0x05 instead (commit c7059bc): bit 0 keeps its value, bit 1 moves to
+its tie-low and bit 2 still takes a spare inverter. ``make eco-checks`` on the same build then passed (6 minutes, 4
+threads)::
+
+    eco_route: check_drc in (146819 -619 157237 6685): 0 markers in the input, 0 in the output, 0 new
+    eco: route_rc, setup 4.9 ps, hold 8.3 ps, 0 slew and 0 capacitance misses
+    test-eco-route-check: bad: eco_route: check_drc in (146819 -619 157237 6685): 0 markers in the input, 2 in the output, 2 new
+    test-eco-compare: good: eco_compare: changed shapes by layer: M1 39 V1 33 M2 159 V2 56 M3 125 V3 14 M4 22
+    test-eco-compare: bad_m5 failed the compare as expected
+    test-eco-compare: bad_cell failed the compare as expected
+    test-eco-proof: good: eco-proof: 2 points, 2 proved, 0 differ, 0 not decided
+    test-eco-proof: bad_gate failed with DIFFERS as expected
+    test-eco-proof: bad_tie failed with DIFFERS as expected
+    test-eco-proof: bad_clock failed with DIFFERS as expected
+
+So the rule check, the compare and the register proof are shown failing on bad inputs made from release 1.5's base.
+The 39 M1 shapes are via pads and patches that leave the M1 mask as it was, which the compare allows and counts.
 
 Router markers
 --------------

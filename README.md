@@ -144,9 +144,10 @@ The project's own rows in `signoff/pending` give each item's figure, and `runs/c
   coverage and mutants checks run and its bench check and the release bars do not.
 - The reference model, which is locked, gives ID 0x5343_5501 and has no LOCK_LOST; the testbench checks ID and STATUS
   itself. The result FIFO testbench counts STATUS bits without bit 20, which no run of it sets.
-- `make eco-checks` fails on release 1.5's base: the test ECO's router leaves an M2 short at version bit 0's tie-low
-  pin among the held wiring (one marker, four with that place avoided), so the ECO checks were not shown failing on
-  bad inputs made from this base (`runs/release-1.5.rst`, Sign-off). They were on release 1.4.1's base.
+- With the version field set to 0x04, the test ECO's router left an M2 short at version bit 0's tie-low pin among
+  release 1.5's held wiring, and the cause was not fixed. The test ECO sets 0x05 instead, which leaves bit 0 as it is;
+  with it `make eco-checks` passes and each ECO check fails on its bad inputs (`runs/release-1.5.rst`, Sign-off). A
+  real ECO that moves bit 0 to its tie-low would meet the same short.
 - The test ECO that shows the ECO checks failing has no spare flip-flop, so the proof's pairing of spare registers, nets
   kept above M4 and the avoid list are not exercised on this base; revision B at release 1.4.1 was the last ECO to use
   them.
