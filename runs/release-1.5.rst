@@ -286,6 +286,11 @@ levels, so the copy adds nothing.
      - 0
      - none run
      - 0
+   * - scu_top, release 1.5 (final build)
+     - 179
+     - 0
+     - none run
+     - 0
 
 On the slice of release 1.4.1, 212 markers were read on ``route.odb`` and 215 on ``final.odb``. The first
 round's rerouted nets brought 4 and took one away. The 11 markers in revision B's window were all drawn by the
@@ -352,7 +357,8 @@ Before and after
 ~~~~~~~~~~~~~~~~
 
 The figures come from ``make route-markers`` (scripts/route_check.tcl and scripts/route_check.py) on release 1.4.1's
-databases and on the first top build of release 1.5. The run on the final top of release 1.5 is given under Not run.
+databases, on the first top build of release 1.5 and, on commit 5979a4f, on the final slice and top of release 1.5's
+development build (excerpt in ``runs/release-1.5_route_markers.txt``; the run passed, every marker at a tile edge).
 
 
 .. list-table::
@@ -383,6 +389,11 @@ databases and on the first top build of release 1.5. The run on the final top of
      - 135
      - 151
      - 0
+   * - top, release 1.5 (final build)
+     - 179
+     - 178
+     - 179
+     - 0
 
 A run takes about 1.7 minutes and 10 GB on the slice and 3 minutes and 20 GB on the top, with 2 threads.
 
@@ -406,8 +417,6 @@ Not run
 - ``make signoff`` from a clean checkout of the release commit with an empty build folder, the hand-off targets
   (``make handoff``, ``handoff-compare``, ``test-handoff``, ``handoff-shift``) and ``signoff run --release`` at each
   level. Release 1.5 is not signed off until they pass.
-- ``make route-markers`` on the final top of release 1.5; its figures above are those of the first top build and of
-  the final slice.
 - The second draw of mutants and the slice's coverage and mutants were not run again on the final build's RTL beyond
   the runs named in the verification plan.
 
