@@ -757,8 +757,8 @@ nearest free spare of at least one kind. Every ECO takes spares, so measure the 
 
 Release 1.5 adds reach groups wherever the grid leaves logic out of reach (the specification, Spare groups): 11 in the
 slice's two SRAM channels, and 16 at the top (14 on three rows in the channels between the slices and beside the spine,
-2 on five rows in the strips beside the PLL's halo). On the final databases of release 1.5's development build (the run
-record *Release 1.5*) every logic cell of both levels lies within 30 um of a free spare of every kind:
+2 on five rows in the strips beside the PLL's halo). On the final databases of release 1.5's development build and of its
+clean checkout, which are the same (the run record *Release 1.5*), every logic cell of both levels lies within 30 um of a free spare of every kind:
 
 .. list-table::
    :header-rows: 1
@@ -819,11 +819,12 @@ Status
 ------
 
 Release 1.5 carries LOCK_LOST and ID 0x5343_5503 in its base layers and rebuilds both levels with spares in reach of
-all logic (the run record *Release 1.5*). Its layouts were built and judged in a development build, where the slice
-reads SIGNOFF PASS; the top's sign-off, the hand-off views, the runs with the release bars and the run of ``make
-signoff`` from a clean checkout are given in the run record as they stand. Views from ``make handoff`` belong with
-release 1.5's GDS, netlists and SPEF only. Release 1.4.1 (commit b16a39a) holds release 1.4's base and revision B, which
-are signed off, and builds them.
+all logic (the run record *Release 1.5*). It is signed off: in its run from a clean checkout of commit c7059bc both
+levels read SIGNOFF PASS, with and without the release bars, every project check passed (flat timing across both
+levels, func SS setup +4.0 ps and hold +2.2 ps at FF in func and shift), and ``make handoff``, ``handoff-compare``,
+``test-handoff`` and ``handoff-shift`` passed. Views from ``make handoff`` belong with release 1.5's GDS, netlists and
+SPEF only. Release 1.4.1 (commit b16a39a) holds release 1.4's base and revision B, which are signed off, and builds
+them.
 
 Release 1.3 is described here: its slice is release 1.2's, and its top is rebuilt from a smaller netlist in the same
 outline, floorplan, pins and supply grid (the run record *Release 1.3*). It is signed off: in its run from a clean checkout both levels read SIGNOFF PASS, with and

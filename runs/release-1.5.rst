@@ -8,9 +8,11 @@ within reach of all logic at both levels, the metal-only ECO flow stays on main 
 checker's markers are explained. Nothing else in the function, the interfaces, the outlines, the clocks or the limits
 changes.
 
-The runs below were made in a development build in the project's checkout (``build/`` under ``/var/cache``), moved on
-commit by commit from ee96181 to the commits named. The run of ``make signoff`` from a clean checkout, the hand-off
-targets and the runs with the release bars were not made in this session (Not run).
+The release commit is c7059bc. The runs of the first sections were made in a development build in the project's
+checkout (``build/`` under ``/var/cache``), moved on commit by commit from ee96181 to the commits named. A clean
+checkout of c7059bc with an empty build folder then ran ``make signoff``, the hand-off targets and ``signoff run
+--release`` at each level, and all passed (Clean checkout). Its final DEF and GDS files equal the development build's,
+so the figures and pictures of the development build hold for the release.
 
 Function and verification
 -------------------------
@@ -59,7 +61,8 @@ second top build, from global placement on, gave::
 The slice's global placement gave 28 grid groups and 11 reach groups. The change of commit 4a7cf77 leaves the slice's
 spares as they were: run on the same global placement, the new procedure placed the same 624 spare cells at the same
 places. The slice's global placement stage was therefore not run again in this build, and its stamp was renewed by
-hand; the clean checkout rebuilds it. ``make spare-reach`` on the final databases:
+hand. The clean checkout rebuilt every stage, and its slice's final DEF and GDS equal the development build's
+(Clean checkout). ``make spare-reach`` on the final databases:
 
 .. list-table::
    :header-rows: 1
@@ -411,12 +414,83 @@ What was not checked
   longer sit on the recorded edges and the target fails until the tile record is updated.
 - Revision B's final database was not run through the target.
 
+Clean checkout
+--------------
+
+``git clone`` of the project at commit c7059bc into a new folder, with ``build/`` a link to an empty folder, then one
+command, ``make -j 4 signoff``, from 09:06 to 11:21 UTC on 2026-12-29 (2 h 15 min, exit 0). The slice's layout stages
+took 47 min and the top's 48 min (sums of the stage times); sign-off of both levels and the project checks took the
+rest. Then, one after the other: ``make handoff``, ``make handoff-compare``, ``make test-handoff`` and ``make handoff-shift``, each with
+``HANDOFF_JOBS=6``, then ``signoff run signoff/scu_slice.toml --release -j 10 --out build/release/scu_slice`` and
+``signoff run signoff/scu_top.toml --release -j 10 --out build/release/scu_top``; all exited 0, by 12:01 UTC. The
+excerpts are in ``runs/release-1.5_clean_checkout.txt``::
+
+    SIGNOFF PASS scu_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS scu_top: 30 passed; not applicable: lock, frozen, antenna, faults
+    flat func SS: setup 4.0 ps, hold 22.7 ps, unannotated 0, passed
+    flat func FF: setup 206.9 ps, hold 2.2 ps, unannotated 0, passed
+    flat shift SS: setup 5428.5 ps, hold 22.7 ps, unannotated 0, passed
+    flat shift FF: setup 5661.7 ps, hold 2.2 ps, unannotated 0, passed
+    scan-shift slice: PASS, 2 chains, 3959 flops, 15 s
+    scan-shift top: PASS, 12 chains, 21492 flops, 108 s
+    four-state rtl: PASS in 11 s
+    spare-reach: 0 logic cells beyond 30 um of an unused spare of some kind, units: none   (each level)
+    eco_route: check_drc in (146819 -619 157237 6685): 0 markers in the input, 0 in the output, 0 new
+    test-eco-proof: good: eco-proof: 2 points, 2 proved, 0 differ, 0 not decided
+    handoff-compare: 338 s, passed
+    handoff-shift FF: flat shift FF: setup 5678.2 ps, hold 2.2 ps, unannotated 0, passed
+    release-slice: SIGNOFF PASS scu_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    release-top: SIGNOFF PASS scu_top: 30 passed; not applicable: lock, frozen, antenna, faults
+
+Every project check passed, each with its test on bad inputs: the layout rules (outline, SRAM placement, PLL halo,
+routing and VDDPLL, PLL timing in both modes, SLVT share, scan and spares), bump sources, flat timing, scan shift of
+both levels, four-state, spare reach and the ECO checks. The lock check is not applicable in a clean checkout outside
+the project's workspace, since the locked limits lie outside it; ``signoff run --only lock`` in the project's checkout
+passes at both levels on the same commit's files.
+
+The final DEF of each level is byte for byte the development build's (md5 a6786c48 for the slice, c01b497d for the
+top), and so is the GDS apart from the dates in its library and cell headers (``scripts/gds_digest.py``). The stages
+run on pinned thread counts, so the clean build repeated the development build's layouts exactly, and the
+development build's pictures, spare reach and router markers describe the release.
+
+Worst paths of the clean checkout's sign-off (``build/signoff/<level>/timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, check
+     - Slack (ps)
+     - Start
+     - End
+   * - scu_slice, setup, func SS
+     - +4.0
+     - ``u_eval.source_b[48]``
+     - ``g_multiplier[0].u_modmul/g_level[4].rows_in[149]``
+   * - scu_slice, hold, func FF
+     - +2.2
+     - ``u_pack.g_table[1].held[0][37]``
+     - SRAM ``u_bank_a_0.u_macro``
+   * - scu_top, setup, func SS
+     - +18.0
+     - ``u_link.u_core_flush.remote_request_seen``
+     - ``core_chal_data[25]``
+   * - scu_top, hold, func FF
+     - +8.3
+     - ``slice_ld_data[60]``
+     - ``mask_sram_write_data[3]``
+   * - scu_top, hold, shift FF
+     - +10.9
+     - ``u_link.u_load.u_fifo.memory[0][2]``
+     - ``u_link.u_load.u_fifo.memory[1][2]``
+
+The slice's worst setup path is a multiplier's partial product row; its hold path runs from the pack registers into
+an SRAM's data input. The top's worst setup path leaves the core flush logic of the link for the challenge registers
+that feed the slices, and its worst hold path runs from the load registers to the mask SRAM's write data.
+
+.. image:: scu_cluster.png
+
 Not run
 -------
 
-- ``make signoff`` from a clean checkout of the release commit with an empty build folder, the hand-off targets
-  (``make handoff``, ``handoff-compare``, ``test-handoff``, ``handoff-shift``) and ``signoff run --release`` at each
-  level. Release 1.5 is not signed off until they pass.
 - The second draw of mutants and the slice's coverage and mutants were not run again on the final build's RTL beyond
   the runs named in the verification plan.
-

@@ -449,7 +449,6 @@ the tree on, hold is at FF and clocks are propagated.
      - 0
      - 0
      - 5,438.3 (no cell added, removed, moved or resized)
-
    * - release 1.5, development build, first top (runs/release-1.5.rst)
      - scu_top
      - reach groups for placed logic only: 143 cells beyond 30 um of a spare; sign-off failed record (wire length) only
@@ -477,12 +476,43 @@ the tree on, hold is at FF and clocks are propagated.
      - 0
      - 0
      - 5,441.3 (826 spare cells)
+   * - release 1.5, development build, test ECO at 0x05 (runs/release-1.5.rst)
+     - scu_top
+     - make eco-checks passes: rule check 0 new markers, compare pass, proof 2 of 2; each check fails on its bad inputs
+     - +4.9 (ECO, route_rc)
+     -
+     - +8.3
+     - 0
+     - 0 new in the ECO's window
+     - 5,441.3 (one spare inverter used)
+   * - release 1.5, clean checkout of c7059bc (runs/release-1.5.rst)
+     - scu_slice
+     - make signoff (PASS, 28 checks), --release (PASS); final DEF and GDS as the development build's
+     - +4.0 (sign-off)
+     -
+     - +2.2
+     - 0
+     - 0
+     - 4,756.9 (546 spare cells)
+   * - release 1.5, clean checkout of c7059bc (runs/release-1.5.rst)
+     - scu_top
+     - make signoff (PASS, 30 checks), every project check passes, --release (PASS); make handoff, handoff-compare, test-handoff and handoff-shift pass
+     - +18.0 (sign-off)
+     -
+     - +8.3
+     - 0
+     - 0
+     - 5,441.3 (826 spare cells)
+
 The records are trial_synthesis.rst, placement.rst, clock_tree.rst, routing.rst and closure.rst. The pictures scu_slice_place.png and scu_top_place.png are
 generated from the placed databases by ``openroad -python -exit scripts/layout_picture.py DATABASE PNG WIDTH`` (standard
 cells shaded by density, macros green, routing blockages hatched, signal pins red), and the report excerpts are the
 .txt files beside them.
 
-scu_slice_routed.png and scu_top_routed.png are generated from the final GDS (scu_top_place.png, scu_top_routed.png
-and scu_cluster.png from release 1.3's top, in its clean checkout) by ``klayout -zz -rd gds=GDS -rd png=PNG -rd width=1000 -r
-scripts/gds_picture.py`` (routing layers M2 to M9), and scu_cluster.png by ``scripts/cluster_picture.py`` from the
-top's GDS, DEF and the macros' LEFs (its usage line gives the command).
+scu_slice_routed.png and scu_top_routed.png are generated from release 1.5's final GDS by ``klayout -zz -rd gds=GDS
+-rd png=PNG -rd width=1000 -r scripts/gds_picture.py`` (routing layers M2 to M9), and scu_cluster.png from release
+1.5's clean checkout by ``scripts/cluster_picture.py`` from the top's GDS, DEF and the macros' LEFs (its usage line
+gives the command). scu_slice_place.png and scu_top_place.png are of earlier placed databases (the slice's committed
+with 2a32995, the top's of release 1.3). The excerpts of
+release 1.5 are release-1.5_clean_checkout.txt (the clean checkout's logs) and release-1.5_route_markers.txt (make
+route-markers); the final GDS files were compared with the development build's by ``scripts/gds_digest.py``.

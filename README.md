@@ -9,20 +9,21 @@ and the PLL.
 
 ![The routed cluster: the four slices, the spine with the mask SRAM and the PLL with its 10 um halo, the top's own M7 wiring (supply straps and signals) in red, and the four M7 bands that the chip network keeps, hatched in blue](runs/scu_cluster.png)
 
-**Release 1.5** (revision C) is in progress on main. It carries STATUS.LOCK_LOST and ID 0x5343_5503 in the base
-RTL, which revision B had added by a metal-only ECO, rebuilds both levels' layouts with spare groups in reach of all
-logic, and keeps the metal-only ECO flow for the next ECO (`make/eco.mk`). Its layouts were built and judged in a
-development build (`runs/release-1.5.rst`):
+**Release 1.5** (revision C) is commit c7059bc (records up to the current commit, `runs/release-1.5.rst`), and it
+is **signed off**. It carries STATUS.LOCK_LOST and ID 0x5343_5503 in the base RTL, which revision B had added by a
+metal-only ECO, rebuilds both levels' layouts with spare groups in reach of all logic, and keeps the metal-only ECO
+flow for the next ECO (`make/eco.mk`). From a clean checkout of c7059bc with an empty build folder, one `make
+signoff` ran both layouts, sign-off and the project checks in 2 h 15 min:
 
-- scu_slice reads **SIGNOFF PASS** (29 checks; setup +4.0 ps, hold +2.2 ps, 50.72 mW).
-- scu_top reads **SIGNOFF PASS** (30 checks, in a whole `--record` run; setup +18.0 ps, hold +8.3 ps, 224.29 mW),
-  on the slice's report of the same build.
+- scu_slice reads **SIGNOFF PASS** with and without `--release` (setup +4.0 ps, hold +2.2 ps, 50.72 mW).
+- scu_top reads **SIGNOFF PASS** with and without `--release` (setup +18.0 ps, hold +8.3 ps, 224.29 mW).
+- Every project check passes, among them flat timing across both levels, scan shift through all 12 chains,
+  four-state, the PLL and layout rules, spare reach and the ECO checks; `make handoff`, `handoff-compare`,
+  `test-handoff` and `handoff-shift` pass.
 - Every logic cell of both levels lies within 30 um of a free spare of each kind (`make spare-reach`: largest 23.2 um
   in the slice, 24.7 um at the top, against 88.0 and 138.4 um in release 1.4.1).
 - The top testbench runs the LOCK_LOST and revision tests, with lines 99.0%, branches 98.6% and mutants 27 of 30;
   `make lock-proof` proves a loss of lock in the cycle of an accepted CLEAR sets LOCK_LOST on the RTL.
-- Not yet run for this release: `make signoff` from a clean checkout of the release commit with an empty build folder,
-  the hand-off targets and `signoff run --release` at each level. Release 1.5 is not signed off until they pass.
 
 **Release 1.4.1** is commit b16a39a (records up to 59f74ef, `runs/release-1.4.1.rst`), and it is **signed off**:
 release 1.4's base at scu_slice and scu_top and revision B of the top (ID 0x5343_5502, LOCK_LOST from spares on V1 to
@@ -31,12 +32,14 @@ M4) read SIGNOFF PASS with and without `--release`. Revision B is built and sign
 (b5184b2) and 1.1 (9886e1f) were signed off; release 1.0 was not.
 
 `runs/signoff.csv` holds a whole `--record` run of each level from release 1.5's development build (slice setup
-+4.0 ps, hold +2.2 ps, wire 316,785 um; top setup +18.0 ps, hold +8.3 ps, wire 339,752 um).
++4.0 ps, hold +2.2 ps, wire 316,785 um; top setup +18.0 ps, hold +8.3 ps, wire 339,752 um), whose final files the
+clean checkout repeated byte for byte (GDS dates aside); its `--release` runs passed the record check against it.
 
 ## Targets and results
 
-The figures are release 1.5's, from its development build (`runs/release-1.5.rst`): `signoff run` at both levels
-and the project's checks on the same layouts. The clean-checkout run of this release is still to be made.
+The figures are release 1.5's, from the `make signoff` of its clean checkout (`runs/release-1.5.rst`, Clean
+checkout): `signoff run` at both levels and the project's checks on the same layouts. The development build gave the
+same figures from the same final files.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -83,13 +86,13 @@ with a kept `build/` repeats nothing.
 
 | Command | What it does | Wall time |
 |---|---|---|
-| `make slice`, `make slice-views` | the slice from synthesis to GDS, then its abstract and its timing models at SS, TT and FF, each corner in a session of its own | about 31 min (release 1.3) |
-| `make top` | the top from synthesis to GDS, on the slice's views | about 43 min (release 1.3) |
-| `make signoff` | both levels to GDS, `signoff run` on each, then `make project-checks`; every part runs even when one fails, and the target fails if any did | about 2 h 40 min (release 1.3: 1 h 14 min of layout and 1 h 23 min of checks, with other runs on the same cores) |
+| `make slice`, `make slice-views` | the slice from synthesis to GDS, then its abstract and its timing models at SS, TT and FF, each corner in a session of its own | about 47 min (release 1.5) |
+| `make top` | the top from synthesis to GDS, on the slice's views | about 48 min (release 1.5) |
+| `make signoff` | both levels to GDS, `signoff run` on each, then `make project-checks`; every part runs even when one fails, and the target fails if any did | about 2 h 15 min (release 1.5's clean checkout, `make -j 4 signoff`: 1 h 34 min of layout stages, the rest sign-off and checks) |
 | `make project-checks` | the project's own checks on the final layouts: layout rules, bump sources, flat timing, scan shift, four-state, spare reach and the ECO checks on a test ECO (`make eco-checks`). Its bump-source check depends on the top's power grid, so a stale stage of either level is built first: run it on a finished build | about 25 min |
-| `make handoff` | the hand-off views of both levels into `build/handoff/` (GDS, abstract LEF, a late and an early Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode) | 576 s (release 1.3) |
-| `make handoff-compare` | each level's timing models against flat timing at every port of each interface, setup and hold, at SS and FF; fails on optimism or on pessimism beyond 2 ps | 416 s (release 1.3) |
-| `make handoff-shift` | scan shift timed flat at SS and FF from the delivered netlists, SPEF and shift SDC | 213 s (release 1.2) |
+| `make handoff` | the hand-off views of both levels into `build/handoff/` (GDS, abstract LEF, a late and an early Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode) | 278 s (release 1.5) |
+| `make handoff-compare` | each level's timing models against flat timing at every port of each interface, setup and hold, at SS and FF; fails on optimism or on pessimism beyond 2 ps | 338 s (release 1.5) |
+| `make handoff-shift` | scan shift timed flat at SS and FF from the delivered netlists, SPEF and shift SDC | 181 s (release 1.5) |
 | `make eco` | a metal-only ECO of the final top, described by `ECO_CONNECT`, `ECO_PATCH`, `ECO_TESTS` and `ECO_AVOID` (the specification, Metal-only ECOs): routing on V1 to M4 with its rule check and compare, extraction, GDS and the proof of the registers that it reaches, in `ECO` | about 6 min for the test ECO |
 | `make lock-proof` | the proof of LOCK_LOST at an accepted CLEAR on the register interface's RTL | a few seconds |
 | `make spare-reach` | the distance from every logic cell to the nearest free spare of each kind, on both final databases | about 1 min |
@@ -129,13 +132,6 @@ with GRT-0183 (`scripts/global_route.sh`); the stage's log then holds both tries
 
 The project's own rows in `signoff/pending` give each item's figure, and `runs/closure.rst` records the runs behind it.
 
-- Release 1.5 is not signed off yet: its clean-checkout `make signoff`, its hand-off targets (`make handoff`,
-  `handoff-compare`, `test-handoff`, `handoff-shift`) and `signoff run --release` at each level are still to run on
-  the release commit (`runs/release-1.5.rst`, Not run).
-- The slice's global placement stage was not rerun after the change of `flow/spares.tcl` that added the five-row
-  reach groups, because that change leaves the slice's spares as they were (the same 11 reach groups at the same
-  places, shown on the slice's global placement); its stamp was renewed by hand in the development build. The
-  clean-checkout build rebuilds it.
 - The testbench cannot place a loss of lock in the cycle of an accepted CLEAR, so a copy in which CLEAR wins there
   passes the bench. `make lock-proof` proves the case on the register interface's RTL (k-induction, with a cover of
   the case) and fails on that copy (`make test-lock-proof`). The proof takes the accepted CLEAR from the RTL's own
