@@ -157,21 +157,24 @@ test-check-floorplan: slice-global-place
 top: top-gds
 
 # The slice is a black box whose ports come from its RTL, so the top's netlist doesn't wait for the slice's layout.
+# Synthesis gates the clock of every group of 16 or more registers on one enable.
+CLOCK_GATE_MIN := 16
 top-synth:
 	mkdir -p $(TOP)
-	DESIGN=scu_top OUT=$(TOP) RTL="$(TOP_SYNTH_RTL)" ABC_SOP_BALANCING=0 BLACKBOXES="$(TOP_SRAM) scu_pll scu_slice $(SLICE_SRAM)" \
+	DESIGN=scu_top OUT=$(TOP) RTL="$(TOP_SYNTH_RTL)" CLOCK_GATE_MIN=$(CLOCK_GATE_MIN) ABC_SOP_BALANCING=0 \
+	BLACKBOXES="$(TOP_SRAM) scu_pll scu_slice $(SLICE_SRAM)" \
 	BLACKBOX_LIBS="$(LIBERTY)/$(TOP_SRAM).lib views/scu_pll_SS.lib $(LIBERTY)/$(SLICE_SRAM).lib" \
-	$(RUN) $(TOP)/synth.stamp $(TOP_SYNTH_RTL) views/scu_pll_SS.lib flow/synth.tcl -- yosys -c flow/synth.tcl
+	$(RUN) $(TOP)/synth.stamp $(TOP_SYNTH_RTL) views/scu_pll_SS.lib flow/synth.tcl scripts/clock_gates.py -- yosys -c flow/synth.tcl
 	grep -E "cells$$" $(TOP)/synth_stat.txt | tail -1 | awk '{print "synth: scu_top has " $$1 " cells"}'
 
 # Break the top's cells down by unit, from a synthesis that keeps every unit and arithmetic block as a module
 TOP_UNITS := scu_final scu_link scu_async_fifo scu_mask scu_engine scu_sum scu_reg_if scu_reset_ctrl scu_modadd scu_modsub
 top-units:
 	mkdir -p $(TOP)_units
-	DESIGN=scu_top OUT=$(TOP)_units RTL="$(TOP_SYNTH_RTL)" ABC_SOP_BALANCING=0 KEEP_MODULES="$(KEEP_MODULES) $(TOP_UNITS)" \
-	BLACKBOXES="$(TOP_SRAM) scu_pll scu_slice $(SLICE_SRAM)" \
+	DESIGN=scu_top OUT=$(TOP)_units RTL="$(TOP_SYNTH_RTL)" CLOCK_GATE_MIN=$(CLOCK_GATE_MIN) CLOCK_GATE_COUNT_ONLY=1 ABC_SOP_BALANCING=0 \
+	KEEP_MODULES="$(KEEP_MODULES) $(TOP_UNITS)" BLACKBOXES="$(TOP_SRAM) scu_pll scu_slice $(SLICE_SRAM)" \
 	BLACKBOX_LIBS="$(LIBERTY)/$(TOP_SRAM).lib views/scu_pll_SS.lib $(LIBERTY)/$(SLICE_SRAM).lib" \
-	$(RUN) $(TOP)_units/synth.stamp $(TOP_SYNTH_RTL) views/scu_pll_SS.lib flow/synth.tcl -- yosys -c flow/synth.tcl
+	$(RUN) $(TOP)_units/synth.stamp $(TOP_SYNTH_RTL) views/scu_pll_SS.lib flow/synth.tcl scripts/clock_gates.py -- yosys -c flow/synth.tcl
 	scripts/unit_cells.py $(TOP)_units/synth_stat.txt $(TOP)_units/synth_registers.txt | tee $(TOP)_units/units.txt
 
 # The slice's views are inputs of every top stage, since placement is timed against them
@@ -192,8 +195,11 @@ top-global-place: top-pdn
 	    $(OPENROAD_TOP) flow/global_place.tcl
 	grep "^scan:\|^spares:" $(TOP)/global_place.log
 
+# Clock gates whose registers span more than 40 um are cloned, and enable paths are timed with each gate's own tree
+# estimated at 70 ps.
 top-place: top-global-place
-	$(TOP_ENV) $(RUN) $(TOP)/place.stamp $(TOP)/global_place.odb $(SLICE_VIEWS) $(LIBRARIES) flow/place.tcl constraints/scu_top.sdc -- \
+	$(TOP_ENV) CLOCK_GATE_SPAN=40 CLOCK_GATE_ESTIMATE=70 $(RUN) $(TOP)/place.stamp $(TOP)/global_place.odb $(SLICE_VIEWS) $(LIBRARIES) \
+	    flow/place.tcl flow/clock_gates.tcl constraints/scu_top.sdc -- \
 	    $(OPENROAD_TOP) flow/place.tcl
 	grep "^place:" $(TOP)/place.log
 

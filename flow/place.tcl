@@ -8,6 +8,13 @@ read_sdc $::env(SDC)
 # Limit fanout in the flow
 # Without a limit the repair buffers a net of thousands of loads, such as scan_en, as one long chain.
 set_max_fanout 32 [current_design]
+
+# Clone the clock gates over their registers and put each at its registers' centre
+if {[info exists ::env(CLOCK_GATE_SPAN)]} {
+    source flow/clock_gates.tcl
+    place_clock_gates $::env(CLOCK_GATE_SPAN)
+    estimate_gate_latency $::env(CLOCK_GATE_ESTIMATE)
+}
 estimate_parasitics -placement
 
 # Buffer the ports and repair slew, capacitance and fanout
@@ -39,5 +46,8 @@ report_worst_slack -max -digits 1 >> $report
 report_tns -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_design_area >> $report
+if {[info exists ::env(CLOCK_GATE_SPAN)]} {
+    report_gate_paths $report
+}
 puts [format "place: worst slack %.1f ps, total negative slack %.1f ps" [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
 report_design_area

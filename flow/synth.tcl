@@ -47,6 +47,24 @@ yosys rename -wire {t:$_*DFF*}
 # Count the registers by kind, for the breakdown by unit
 tee -q -o $out/synth_registers.txt stat
 
+# Gate the clock of each register group on one clock and one enable
+# The gate takes the hold multiplexer off each register. Registers whose enable comes from an input port keep
+# their multiplexer, since a gate is clocked ahead of its registers and the port's budget would lose that time.
+if {[info exists ::env(CLOCK_GATE_MIN)]} {
+    write_json $out/pre_gate.json
+    exec python3 scripts/clock_gates.py exclude $out/pre_gate.json $out/gate_exclude.sel --top $design >@ stdout
+    select -read $out/gate_exclude.sel
+    dffunmap -ce-only
+    select -clear
+    clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN)
+
+    # Name each gate after its registers and list the groups
+    write_json $out/gated.json
+    exec python3 scripts/clock_gates.py report $out/gated.json $out/clock_gates.txt $out/gate_names.ys >@ stdout
+    script $out/gate_names.ys
+    file delete $out/pre_gate.json $out/gated.json
+}
+
 # Map flip-flops
 # DFFHQx4 has no scan twin, so every flop becomes a DFFHQN that the floorplan stage swaps for an SDFH.
 dfflibmap -liberty $::env(DFF_LIB) -dont_use *DFFHQx4* -dont_use *DFFLQ* -dont_use SDF* -dont_use ICG*
@@ -78,9 +96,32 @@ abc -D $period -constr $out/abc.constr -script $script {*}$libs {*}$dont_use
 opt_clean -purge
 
 # Flatten and split buses
-# The multipliers were mapped alone, and a flat netlist is what the layout and its checks read.
+# The multipliers were mapped alone, and a flat netlist is what the layout and its checks read. A kept module with
+# clock gates is flattened too, so that its gates can take test_mode.
+if {[info exists ::env(CLOCK_GATE_MIN)]} {
+    foreach module [tee -q -s result.string select -list-mod t:ICGx1_ASAP7_75t_R %m] {
+        rtlil::set_attr -mod -uint $module keep_hierarchy 0
+    }
+}
 flatten
 splitnets
+
+# Open every inferred clock gate in test mode
+# Gates inside a kept module had no test_mode to take before flattening. Only the breakdown by unit, which is never
+# laid out, may leave a gate closed (CLOCK_GATE_COUNT_ONLY = 1).
+if {[info exists ::env(CLOCK_GATE_MIN)] && !([info exists ::env(CLOCK_GATE_COUNT_ONLY)] && $::env(CLOCK_GATE_COUNT_ONLY))} {
+    yosys cd $design
+    foreach gate [tee -q -s result.string select -list t:ICGx1_ASAP7_75t_R] {
+        yosys connect -port [lindex [split $gate /] end] SE test_mode
+    }
+    yosys cd ..
+    set gates [tee -q -s result.string select -list t:ICGx1_ASAP7_75t_R]
+    set opened [tee -q -s result.string select -list $design/w:test_mode %co:+\[SE\] $design/t:ICGx1_ASAP7_75t_R %i]
+    puts "clock gates: [llength $gates], [llength $opened] with SE on test_mode"
+    if {[llength $gates] != [llength $opened]} {
+        error "clock gates: [expr {[llength $gates] - [llength $opened]}] gates have a test enable other than test_mode"
+    }
+}
 
 # Tie each constant bit to a cell of its own
 # Outputs that share one tie cell read as shorted ports in the LVS of the level above.

@@ -16,7 +16,7 @@ module modmul_booth_tb;
   logic [30:0] corner [8] = '{31'd0, 31'd1, 31'd2, P, P - 31'd1, 31'h4000_0000, 31'h2aaa_aaaa, 31'h5555_5555};
 
   scu_modmul u_reference (.clk(clk), .a(a), .b(b), .product(reference));
-  scu_modmul_booth u_booth (.clk(clk), .a(a), .b(b), .product(booth));
+  scu_modmul_booth u_booth (.clk(clk), .enable(1'b1), .a(a), .b(b), .product(booth));
 
   // Drive every pair of corner values, then random pairs
   initial begin

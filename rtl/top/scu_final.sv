@@ -30,10 +30,12 @@ module scu_final
   output logic              rs_push,
   output logic [127:0]      rs_data,
   output logic              rs_last,
-  output logic              results_done,
-
-  output logic              clock_enable
+  output logic              results_done
 );
+
+  // Unit enable
+  // Every register of the unit holds while nothing is in flight. Synthesis turns the enable into clock gates.
+  logic clock_enable;
 
   // Steps from an issue to its result being readable: two operand stages, the multiplier, the add
   // The schedules below are laid out for MODMUL_LATENCY = 4. The mask unit's Horner steps load the
@@ -267,7 +269,7 @@ module scu_final
   end
 
   // Decode each step one cycle ahead, so that the operand paths start from registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (clock_enable) begin
     if (clear) begin
       phase <= PHASE_IDLE;
       step <= '0;
@@ -279,7 +281,7 @@ module scu_final
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (clock_enable) begin
     if (phase == PHASE_IDLE) begin
       arrived <= '0;
     end else begin
@@ -290,7 +292,7 @@ module scu_final
   // Hand the multiplier to the mask unit in its Horner steps
   // Its operands go straight into the operand registers. The schedules leave those cycles free,
   // which the assertion checks.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (clock_enable) begin
     if (!clear) begin
       assert (!(horner_issue && stage_valid[0]));
     end
@@ -299,7 +301,7 @@ module scu_final
   // Select the operands
   assign a_table = control.kind == KIND_EQ ? TABLE_EQ : TABLE_A;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (clock_enable) begin
     if (control.issue) begin
       case (control.kind)
         KIND_FOLD: begin
@@ -337,7 +339,7 @@ module scu_final
     .sum(operand_b_next)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (clock_enable) begin
     if (horner_issue) begin
       operand_a <= challenge;
       operand_b <= horner_operand;
@@ -349,13 +351,14 @@ module scu_final
 
   scu_modmul_booth u_multiplier (
     .clk    (clk),
+    .enable (clock_enable),
     .a      (operand_a),
     .b      (operand_b),
     .product(product)
   );
 
   // Carry each issue down the multiplier
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (clock_enable) begin
     if (clear) begin
       stage_valid <= '0;
     end else begin
@@ -363,7 +366,7 @@ module scu_final
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (clock_enable) begin
     stage_kind <= {stage_kind[LATENCY:0], control.kind};
     stage_pair <= {stage_pair[LATENCY:0], control.pair};
     stage_table <= {stage_table[LATENCY:0], control.table_index};
@@ -374,7 +377,7 @@ module scu_final
   // A*B - C adds -C, formed as the complement of both parts, each p - x. A sum of p stands for zero
   // and leaves the next add unchanged. The sum of eq products reads its accumulator here, because two
   // products of one point are three steps apart.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (clock_enable) begin
     if (stage_valid[LATENCY-1]) begin
       case (stage_kind[LATENCY-1])
         KIND_FOLD: begin
@@ -399,7 +402,7 @@ module scu_final
     .sum(operand_c_next)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (clock_enable) begin
     operand_c <= operand_c_next;
   end
 
@@ -410,13 +413,13 @@ module scu_final
     .sum(post_sum)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (clock_enable) begin
     if (stage_valid[LATENCY+1] && stage_kind[LATENCY+1] == KIND_AB) begin
       ab_less_c <= post_sum;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (clock_enable) begin
     if (step == 5'd0 && (phase == PHASE_FIRST || phase == PHASE_LAST || phase == PHASE_CLAIM)) begin
       accumulator <= '0;
     end else if (stage_valid[LATENCY+1] && stage_kind[LATENCY+1] == KIND_EQ) begin
@@ -427,7 +430,7 @@ module scu_final
   // Keep the entries: the four captured from the slices, then the folded ones
   // Slice s holds entry s of F(n-2), so round n-1 pairs slices 0 and 1, and 2 and 3. A fold of pair 0
   // writes the even entry and a fold of pair 1 the odd entry of the new pair.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (clock_enable) begin
     for (int slice = 0; slice < 4; slice++) begin
       if (arriving[slice]) begin
         for (int table_index = 0; table_index < 4; table_index++) begin
@@ -458,7 +461,7 @@ module scu_final
     );
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (clock_enable) begin
     for (int table_index = 0; table_index < 4; table_index++) begin
       if (control.delta_write[table_index]) begin
         delta[control.delta_pair][table_index] <= delta_next[table_index];
@@ -478,13 +481,13 @@ module scu_final
     .sum(claim_sum)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (clock_enable) begin
     if (phase == PHASE_CLAIM && step == CLAIM_DONE) begin
       claim <= claim_sum;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (clock_enable) begin
     if (clear || phase != PHASE_CLAIM) begin
       claim_loaded <= 1'b0;
     end else begin
@@ -506,7 +509,7 @@ module scu_final
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (clock_enable) begin
     if (clear || results_done) begin
       beat_sent <= 1'b0;
     end else if (rs_push) begin
@@ -514,7 +517,7 @@ module scu_final
     end
   end
 
-  // Run the clock only in the final rounds, on their inputs and for the mask unit's multiplications
+  // Enable the unit in the final rounds, on their inputs and for the mask unit's multiplications
   assign clock_enable = clear || job_start || |arriving || (phase == PHASE_CAPTURE && &arrived)
                         || phase == PHASE_FIRST || phase == PHASE_LAST || phase == PHASE_CLAIM
                         || ((phase == PHASE_WAIT_FIRST || phase == PHASE_WAIT_LAST) && challenge_valid)

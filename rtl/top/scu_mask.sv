@@ -29,10 +29,12 @@ module scu_mask
   output logic              sram_write,
   output logic [6:0]        sram_address,
   output logic [63:0]       sram_write_data,
-  input  logic [63:0]       sram_read_data,
-
-  output logic              clock_enable
+  input  logic [63:0]       sram_read_data
 );
+
+  // Unit enable
+  // Every register of the unit holds while nothing is in flight. Synthesis turns the enable into clock gates.
+  logic clock_enable;
 
   // Counts from an operand handed to the final unit's multiplier to its product
   localparam int PRODUCT = MODMUL_LATENCY + 1;
@@ -134,7 +136,7 @@ module scu_mask
   assign base_address = {repetition, 4'b0000} + {1'b0, repetition, 3'b000};
 
   // Write a mask beat as two words, {c1, c0} then {c3, c2}
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (clock_enable) begin
     if (clear) begin
       high_pending <= 1'b0;
     end else begin
@@ -142,14 +144,14 @@ module scu_mask
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (clock_enable) begin
     if (load_valid) begin
       high_word <= load_word[127:64];
     end
   end
 
   // Read every round's coefficients for the tail sum, then one round at a time
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (clock_enable) begin
     if (clear) begin
       read_state <= READ_IDLE;
     end else if (job_start) begin
@@ -173,7 +175,7 @@ module scu_mask
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (clock_enable) begin
     if (job_start) begin
       scan_address <= base_address;
       scan_count <= 5'({log_size, 1'b0} - 5'd1);
@@ -195,7 +197,7 @@ module scu_mask
   assign read_address = read_state == READ_SCAN ? scan_address : {fetch_address[6:1], read_state == READ_FETCH_HIGH};
 
   // Register every SRAM request
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (clock_enable) begin
     if (clear) begin
       sram_enable <= 1'b0;
       sram_write <= 1'b0;
@@ -205,7 +207,7 @@ module scu_mask
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (clock_enable) begin
     if (load_valid) begin
       sram_address <= base_address + {2'b00, load_index, 1'b0};
       sram_write_data <= load_word[63:0];
@@ -218,7 +220,7 @@ module scu_mask
   end
 
   // Follow each read to its data, two cycles after the request
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (clock_enable) begin
     if (clear) begin
       tag_valid <= '0;
     end else begin
@@ -226,7 +228,7 @@ module scu_mask
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (clock_enable) begin
     tag_scan <= {tag_scan[1:0], read_scan};
     tag_high <= {tag_high[1:0], read_high};
   end
@@ -235,7 +237,7 @@ module scu_mask
   // The coefficients of round j are kept multiplied by 2^(n-j), and so are the tail sum and P, so the
   // mask term needs no variable shift later and moving to the next round is a halving. The tail scan
   // uses the scale of round 1.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (clock_enable) begin
     if (job_start) begin
       scale <= log_size - 4'd1;
     end else if (term_go) begin
@@ -243,7 +245,7 @@ module scu_mask
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (clock_enable) begin
     if (clear) begin
       word_valid <= 1'b0;
     end else begin
@@ -253,7 +255,7 @@ module scu_mask
 
   assign rotated_low = rotate_left(sram_read_data[30:0], scale);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (clock_enable) begin
     if (tag_valid[2]) begin
       word_low <= rotated_low;
       word_top <= rotate_left(sram_read_data[62:32], scale);
@@ -270,7 +272,7 @@ module scu_mask
     .sum(weight_next)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (clock_enable) begin
     if (clear) begin
       weight_valid <= 1'b0;
     end else begin
@@ -280,7 +282,7 @@ module scu_mask
 
   // Add every round's weight, then take off each round's own as it is fetched
   // Subtraction adds the complement, which is p - w and stays within the adder's range.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (clock_enable) begin
     if (word_valid) begin
       weight <= word_scan ? weight_next : ~weight_next;
       weight_scan <= word_scan;
@@ -294,7 +296,7 @@ module scu_mask
     .sum(tail_sum)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (clock_enable) begin
     if (job_start) begin
       tail <= '0;
     end else if (weight_valid) begin
@@ -305,7 +307,7 @@ module scu_mask
   end
 
   // Keep the fetched round's coefficients
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (clock_enable) begin
     if (word_valid && !word_scan) begin
       if (word_high) begin
         next_coefficient[2] <= word_low;
@@ -328,7 +330,7 @@ module scu_mask
     .sum(m_sum)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (clock_enable) begin
     if (clear) begin
       m_step <= '0;
     end else begin
@@ -336,7 +338,7 @@ module scu_mask
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (clock_enable) begin
     case (1'b1)
       m_start: begin
         m_a <= word_low;
@@ -369,7 +371,7 @@ module scu_mask
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (clock_enable) begin
     if (m_step[2]) begin
       value_at_two <= m_sum;
     end
@@ -386,7 +388,7 @@ module scu_mask
                         && round <= log_size && (round == 4'd1 || h_done);
   assign g_ready = job_active && round > log_size && h_done && !g_go;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (clock_enable) begin
     if (clear || job_start || term_go) begin
       tail_ready <= 1'b0;
       m_ready <= 1'b0;
@@ -404,7 +406,7 @@ module scu_mask
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (clock_enable) begin
     if (clear) begin
       sums_go <= 1'b0;
       prefix_go <= 1'b0;
@@ -428,7 +430,7 @@ module scu_mask
     );
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (clock_enable) begin
     if (sums_ready) begin
       term <= {value_at_three, value_at_two, next_coefficient[0]};
     end else if (sums_go || term_go) begin
@@ -436,7 +438,7 @@ module scu_mask
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (clock_enable) begin
     if (sums_ready) begin
       term_b <= halve(tail);
     end else if (prefix_go) begin
@@ -451,7 +453,7 @@ module scu_mask
     .sum(prefix_sum)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (clock_enable) begin
     if (job_start) begin
       prefix <= '0;
     end else if (prefix_go && round != 4'd1) begin
@@ -463,7 +465,7 @@ module scu_mask
 
   assign g_value = prefix;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (clock_enable) begin
     if (clear || job_start) begin
       job_active <= job_start;
       round <= 4'd1;
@@ -483,7 +485,7 @@ module scu_mask
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (clock_enable) begin
     if (term_go) begin
       coefficient <= next_coefficient;
     end
@@ -492,7 +494,7 @@ module scu_mask
   // Evaluate m(r) by Horner's rule on the final unit's multiplier
   // Each operand goes straight to the multiplier's operand registers, so its product is back PRODUCT
   // counts later. The final unit keeps those issue slots free.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (clock_enable) begin
     if (challenge_valid) begin
       h_coefficient <= coefficient[2];
     end else if (h_active && h_count == HORNER_SECOND) begin
@@ -513,7 +515,7 @@ module scu_mask
   assign horner_busy = h_active;
   assign horner_pending = (challenge_valid && job_active) || (h_active && h_count < HORNER_THIRD);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (clock_enable) begin
     if (clear || job_start) begin
       h_active <= 1'b0;
       h_done <= 1'b0;
@@ -536,13 +538,13 @@ module scu_mask
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (clock_enable) begin
     if (h_active && h_count == HORNER_LAST) begin
       evaluation <= h_sum;
     end
   end
 
-  // Run the clock only while something is in flight
+  // Enable the unit while something is in flight
   assign clock_enable = clear || load_valid || high_pending || sram_enable || job_start || challenge_valid
                         || read_issue || |tag_valid || word_valid || weight_valid || |m_step || h_active
                         || sums_ready || sums_go || finish_ready || prefix_go || term_go || g_ready || g_go;

@@ -1,6 +1,7 @@
 // Modular multiplier on radix-4 Booth rows
 module scu_modmul_booth (
   input  logic        clk,
+  input  logic        enable,
   input  logic [30:0] a,
   input  logic [30:0] b,
   output logic [30:0] product
@@ -87,11 +88,11 @@ module scu_modmul_booth (
   end
 
   // Register the middle of the tree and its last two rows
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (enable) begin
     middle_q <= g_level[FIRST_LEVELS-1].rows_out;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (enable) begin
     sum_q <= g_level[LEVELS-1].rows_out[0];
     carry_q <= g_level[LEVELS-1].rows_out[1];
   end
@@ -103,13 +104,13 @@ module scu_modmul_booth (
     .sum(total)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (enable) begin
     total_q <= total;
   end
 
   // Give p as zero
   // Rows that both read p (all ones) leave p after the add.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) if (enable) begin
     product <= &total_q ? '0 : total_q;
   end
 

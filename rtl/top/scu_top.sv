@@ -108,10 +108,6 @@ module scu_top (
   logic               horner_pending;
   logic [30:0]        product;
 
-  logic               mask_clk;
-  logic               mask_clock_enable;
-  logic               final_clk;
-  logic               final_clock_enable;
   logic               mask_sram_enable;
   logic               mask_sram_write;
   logic [6:0]         mask_sram_address;
@@ -357,16 +353,8 @@ module scu_top (
   );
 
   // Mask store and mask terms
-  // The unit idles between rounds, so its registers run from their own gated clock.
-  scu_clock_gate u_mask_clock_gate (
-    .clk        (core_clk),
-    .enable     (mask_clock_enable),
-    .test_enable(test_mode),
-    .gated_clk  (mask_clk)
-  );
-
   scu_mask u_mask (
-    .clk            (mask_clk),
+    .clk            (core_clk),
     .clear          (unit_clear),
     .load_valid     (mask_load_valid),
     .load_index     (mask_load_index),
@@ -388,8 +376,7 @@ module scu_top (
     .sram_write     (mask_sram_write),
     .sram_address   (mask_sram_address),
     .sram_write_data(mask_sram_write_data),
-    .sram_read_data (mask_sram_read_data),
-    .clock_enable   (mask_clock_enable)
+    .sram_read_data (mask_sram_read_data)
   );
 
   scu_sram_128x64 u_mask_sram (
@@ -402,17 +389,8 @@ module scu_top (
   );
 
   // Rounds n-1 and n and the results, on the top's one multiplier
-  // The unit runs for a few dozen cycles of a job and for the mask unit's multiplications, so its
-  // registers run from their own gated clock.
-  scu_clock_gate u_final_clock_gate (
-    .clk        (core_clk),
-    .enable     (final_clock_enable),
-    .test_enable(test_mode),
-    .gated_clk  (final_clk)
-  );
-
   scu_final u_final (
-    .clk            (final_clk),
+    .clk            (core_clk),
     .clear          (unit_clear),
     .job_start      (job_start),
     .log_size       (log_size),
@@ -435,8 +413,7 @@ module scu_top (
     .rs_push        (core_rs_push),
     .rs_data        (core_rs_data),
     .rs_last        (core_rs_last),
-    .results_done   (results_done),
-    .clock_enable   (final_clock_enable)
+    .results_done   (results_done)
   );
 
   // Top scan chains are inserted by the flow
