@@ -207,9 +207,10 @@ top-place: top-global-place
 # The top repairs hold with 12 ps in hand before routing. Flat timing read the slices' partials into the final-round
 # registers 8 ps worse than the top did against the slices' models, and the scan inputs 7 ps worse (runs/closure.rst).
 top-cts: top-place
-	$(TOP_ENV) CORNERS="SS FF" HOLD_MARGIN=12 $(RUN) $(TOP)/cts.stamp $(TOP)/place.odb $(SLICE_VIEWS) $(LIBRARIES) flow/top_cts.tcl \
+	$(TOP_ENV) CORNERS="SS FF" HOLD_MARGIN=12 CLOCK_DELAY_STAGES=10 CLOCK_BALANCE_THRESHOLD=10 $(RUN) $(TOP)/cts.stamp $(TOP)/place.odb $(SLICE_VIEWS) $(LIBRARIES) flow/top_cts.tcl \
 	    flow/cts.tcl constraints/scu_top.sdc -- $(OPENROAD_TOP) flow/top_cts.tcl
-	grep "^cts: setup" $(TOP)/cts.log
+	grep "^cts: setup\|^cts: .* delay buffers" $(TOP)/cts.log
+	$(MAKE) --no-print-directory tree-report TREE_ODB=$(TOP)/cts.odb TREE_OUT=$(TOP)/tree | grep "^tree-judge"
 
 top-global-route: top-cts
 	$(TOP_ENV) CORNERS="SS FF" HOLD_MARGIN=12 MAX_WIRE_LENGTH=60 $(RUN) $(TOP)/global_route.stamp $(TOP)/cts.odb $(SLICE_VIEWS) $(LIBRARIES) \

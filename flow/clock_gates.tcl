@@ -12,8 +12,10 @@ proc clock_gates {} {
 }
 
 # Split register clock pins into groups that each span at most a given size
-# Each split cuts the longer side of the group's box at its median, so the result repeats.
-proc split_registers {pins limit} {
+# Each split cuts the longer side of the group's box at its median, so the result repeats. A group of over 64 is
+# split too, so that every copy drives a like load, and no split leaves fewer than 8, since a gate with one or two
+# registers has no tree below it and would clock them early.
+proc split_registers {pins limit {smallest 8} {largest 64}} {
     set xs {}
     set ys {}
     foreach pin $pins {
@@ -23,7 +25,8 @@ proc split_registers {pins limit} {
     }
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {max($width, $height) <= $limit || [llength $pins] < 2} {
+    set count [llength $pins]
+    if {$count < 2 * $smallest || (max($width, $height) <= $limit && $count <= $largest)} {
         return [list $pins]
     }
     set axis [expr {$width >= $height ? 0 : 1}]
@@ -34,8 +37,8 @@ proc split_registers {pins limit} {
     }
     set sorted [lmap entry [lsort -integer -index 0 [lsort -index 1 $keyed]] {lindex $entry 2}]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [split_registers [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-        [split_registers [lrange $sorted $half end] $limit]]
+    return [concat [split_registers [lrange $sorted 0 [expr {$half - 1}]] $limit $smallest $largest] \
+        [split_registers [lrange $sorted $half end] $limit $smallest $largest]]
 }
 
 # Move a cell to the centre of the pins it drives
@@ -73,9 +76,11 @@ proc place_clock_gates {limit_um} {
         set index 0
         foreach group [lrange $groups 1 end] {
             incr index
-            set name "[$gate getName]_$index"
-            set copy [odb::dbInst_create $block [$gate getMaster] $name]
-            set net [odb::dbNet_create $block "[$output getName]_$index"]
+            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone_$index"]
+            set net [odb::dbNet_create $block "[$output getName]_clone_$index"]
+            if {$copy eq "NULL" || $net eq "NULL"} {
+                error "clock_gates: [$gate getName] has a copy $index already"
+            }
             $net setSigType CLOCK
             foreach pin {CLK ENA SE} {
                 [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
@@ -115,21 +120,22 @@ proc report_gate_paths {report} {
         lappend enables [get_pins "[$gate getName]/ENA"]
         foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
             if {[$iterm isInputSignal]} {
-                lappend registers [get_cells [[$iterm getInst] getName]]
+                lappend registers [get_pins "[[$iterm getInst] getName]/D"]
             }
         }
     }
-    set data_pins [get_pins -of_objects $registers -filter "direction == input"]
-    set stream [open $report a]
-    puts $stream "\nWorst enable path"
-    close $stream
-    report_checks -path_delay max -to $enables -format full_clock_expanded -digits 1 >> $report
-    set stream [open $report a]
-    puts $stream "\nWorst path into a gated register"
-    close $stream
-    report_checks -path_delay max -to $data_pins -format full_clock_expanded -digits 1 >> $report
-    set enable_path [lindex [find_timing_paths -path_delay max -to $enables] 0]
-    set register_path [lindex [find_timing_paths -path_delay max -to $data_pins] 0]
-    puts [format "place: worst enable path %.1f ps, worst path into a gated register %.1f ps" \
-        [expr {1e12 * [$enable_path slack]}] [expr {1e12 * [$register_path slack]}]]
+    foreach {title pins} [list "Worst enable path" $enables "Worst path into a gated register" $registers] {
+        sta::redirect_string_begin
+        report_checks -path_delay max -to $pins -format full_clock_expanded -digits 1
+        set text [sta::redirect_string_end]
+        set stream [open $report a]
+        puts $stream "\n$title\n$text"
+        close $stream
+        set found [lmap {match slack} [regexp -all -inline {(-?[0-9.]+)\s+slack} $text] {set slack}]
+        if {![llength $found]} {
+            error "place: no slack in the report of the [string tolower $title]"
+        }
+        lappend slacks [tcl::mathfunc::min {*}$found]
+    }
+    puts [format "place: worst enable path %.1f ps, worst path into a gated register %.1f ps" {*}$slacks]
 }

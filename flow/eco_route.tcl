@@ -69,6 +69,22 @@ if {$stage eq "edit"} {
         puts "eco_route: touched $name, [llength [$net getITerms]] pins and [llength [$net getBTerms]] ports"
     }
 
+    # Open the reserved M2 of each revision cell that the edit connects
+    foreach obstruction [$block getObstructions] {
+        set owner [$obstruction getInstance]
+        if {$owner eq "NULL"} continue
+        set connected 0
+        foreach iterm [$owner getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] in $touched} {
+                set connected 1
+            }
+        }
+        if {$connected} {
+            odb::dbObstruction_destroy $obstruction
+            puts "eco_route: opened the reserved M2 of [$owner getName]"
+        }
+    }
+
     write_db $work/edited.odb
     write_def $work/edited.def
 } elseif {$stage eq "route"} {

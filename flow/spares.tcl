@@ -396,10 +396,13 @@ proc tie_open {iterm} {
     return [expr {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1}]
 }
 
-# Place each open revision tie cell beside its connected twin
-# A metal revision of a bit then moves one short connection between the two cells.
+# Place each revision bit's tie cells side by side, fixed, and keep the open cell's output reachable
+# A metal revision of a bit then moves one short connection between the two cells. The open cell's output is a net
+# of one pin, so the router gives it no access and may run held M2 over every track across it, as it did at version
+# bit 0 in release 1.5. An M2 obstruction that the open cell owns keeps those tracks free until an ECO connects it.
 proc place_revision_cells {} {
     set block [ord::get_db_block]
+    set obstacles [revision_obstacles]
     set pairs 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -416,14 +419,82 @@ proc place_revision_cells {} {
         }
         set fixed [expr {$high_open ? $low : $inst}]
         set open [expr {$high_open ? $inst : $low}]
+
+        # Put the pair on the free sites nearest the connected cell
+        set width [[$fixed getMaster] getWidth]
         lassign [$fixed getLocation] x y
-        $open setLocation [expr {$x + [[$fixed getMaster] getWidth]}] $y
-        $open setPlacementStatus PLACED
+        lassign [revision_site $x $y [expr {2 * $width}] $obstacles] site_x site_y orient
+        foreach cell [list $fixed $open] offset [list 0 $width] {
+            $cell setOrient $orient
+            $cell setLocation [expr {$site_x + $offset}] $site_y
+            $cell setPlacementStatus FIRM
+        }
+        lappend obstacles [list $site_x $site_y [expr {$site_x + 2 * $width}] [expr {$site_y + [[$fixed getMaster] getHeight]}]]
+        reserve_revision_access $open
+
         $inst setDoNotTouch 1
         $low setDoNotTouch 1
         set net [[$fixed findITerm [expr {$high_open ? "L" : "H"}]] getNet]
         $net setDoNotTouch 1
         incr pairs
     }
-    puts "spares: $pairs revision bits with their tie cells side by side"
+    puts "spares: $pairs revision bits with their tie cells side by side and the open cell's M2 reserved"
+}
+
+# Collect the boxes that a revision pair must not overlap: fixed cells, spares and placement blockages
+proc revision_obstacles {} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![$inst isFixed] && ![string match spare_* [$inst getName]]} continue
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return $boxes
+}
+
+# Find the legal place for a pair nearest a point, searching five rows up and down and 40 sites either way
+proc revision_site {x y width obstacles} {
+    set block [ord::get_db_block]
+    set best ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set row_y [$box yMin]
+        set row_height [expr {[$box yMax] - $row_y}]
+        if {abs($row_y - $y) > 5 * $row_height} continue
+        set site_width [[$row getSite] getWidth]
+        set start [expr {[$box xMin] + (($x - [$box xMin]) / $site_width) * $site_width}]
+        for {set step 0} {$step <= 80} {incr step} {
+            set site_x [expr {$start + ($step % 2 ? -1 : 1) * (($step + 1) / 2) * $site_width}]
+            if {$site_x < [$box xMin] || $site_x + $width > [$box xMax]} continue
+            set distance [expr {abs($site_x - $x) + abs($row_y - $y)}]
+            if {$best ne "" && $distance >= [lindex $best 0]} continue
+            if {![spare_box_clear [list $site_x $row_y [expr {$site_x + $width}] [$box yMax]] $obstacles]} continue
+            set best [list $distance $site_x $row_y [$row getOrient]]
+        }
+    }
+    if {$best eq ""} {
+        error "spares: no free sites for a revision pair near ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
+    }
+    return [lrange $best 1 end]
+}
+
+# Obstruct M2 over a tie cell's output, between the rails and within the cell
+# The obstruction leaves one M2 spacing at the rails and two at the cell's west edge, where the connected twin's pin
+# lies, and ends one spacing short of the east edge, so that the neighbours' pin access stays as it was.
+proc reserve_revision_access {inst} {
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer M2]
+    set spacing [$layer getSpacing]
+    set rail [expr {[$layer getWidth] / 2}]
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] + 2 * $spacing}]
+    set x2 [expr {[$box xMax] - $spacing}]
+    set y1 [expr {[$box yMin] + $rail + $spacing}]
+    set y2 [expr {[$box yMax] - $rail - $spacing}]
+    odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2 $inst
 }

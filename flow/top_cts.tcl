@@ -23,11 +23,12 @@ proc clock_tree_synthesis {args} {
 
     # Delay the top's tree by the slices' own insertion delay
     # The slices' registers are clocked about 300 ps below their pins and the taps reach the pins about 90 ps
-    # after the mux, so the top's tree starts 210 ps later, behind ten BUFx12 of about 21 ps each.
+    # after the mux, so the top's registers must be 210 ps later than its tree alone would put them. The clock
+    # gates' stage gives part of that, and BUFx12 of about 21 ps each give the rest.
     set tree_roots [lmap iterm [$root getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     set location [$mux getLocation]
     set input $root
-    for {set stage 0} {$stage < 10} {incr stage} {
+    for {set stage 0} {$stage < $::env(CLOCK_DELAY_STAGES)} {incr stage} {
         set output [odb::dbNet_create $block clknet_delay_$stage]
         $output setSigType CLOCK
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL] clkbuf_delay_$stage]
@@ -39,7 +40,7 @@ proc clock_tree_synthesis {args} {
     }
     foreach iterm $tree_roots {
         $iterm connect $input
-        puts "cts: [[$iterm getInst] getName] behind ten delay buffers"
+        puts "cts: [[$iterm getInst] getName] behind $::env(CLOCK_DELAY_STAGES) delay buffers"
     }
 
     # Drive the tap from the clock mux's output, then one buffer beside each slice's clock pin
@@ -66,6 +67,125 @@ proc clock_tree_synthesis {args} {
     }
     global_connect
     detailed_placement
+}
+
+# Latency of a clock at each register's clock pin at one corner, in ps, grouped by the net that clocks it
+# Both corners are loaded here, so each arrival is taken from the paths of the named corner only.
+proc leaf_latencies {clock_name corner} {
+    sta::worst_slack_cmd max
+    set leaves [dict create]
+    set clock [sta::find_clock $clock_name]
+    foreach pin [all_registers -clock_pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$inst getMaster] isBlock]} continue
+        set vertex [lindex [$pin vertices] 0]
+        set times {}
+        foreach side {min max} {
+            set paths [$vertex path_iterator rise $side]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {[regexp "^\\S+ $corner \\S+ $clock_name \\^ \\(clock prop\\)" [$path tag]]} {
+                    lappend times [expr {([$path arrival] - [$clock time rise]) * 1e12}]
+                }
+            }
+            $paths finish
+        }
+        if {![llength $times]} continue
+        set net [[$inst findITerm CLK] getNet]
+        dict lappend leaves [$net getName] [list $pin [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]]
+    }
+    return $leaves
+}
+
+# Tell whether a clock net lies below a clock gate, through buffers and inverters
+proc behind_gate {net} {
+    while 1 {
+        set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        if {$driver eq ""} {
+            return 0
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match ICG* $master]} {
+            return 1
+        }
+        if {![string match BUF* $master] && ![string match INV* $master]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
+}
+
+# Delay the early leaves of each clock to its gated registers' mean
+# The tree builder balances the gated branches among themselves but leaves the ungated registers, and the gates'
+# own small groups, one gate delay early. Each round measures every leaf at the slow corner and puts one more buffer
+# between each leaf net that is still early by more than the threshold and its registers, so that a gate or a
+# buffer on the same net keeps its own delay. The aim is fixed in the first round.
+proc balance_clock_leaves {threshold_ps rounds} {
+    set block [ord::get_db_block]
+    set master BUFx4_ASAP7_75t_SL
+    set added 0
+    set targets [dict create]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        estimate_parasitics -placement
+        set inserted 0
+        foreach clock_name {core_clk net_clk reg_clk} {
+            set leaves [leaf_latencies $clock_name SS]
+            if {![dict size $leaves]} {
+                error "cts: no register latency found for $clock_name"
+            }
+
+            # Aim at the registers' mean behind gates, or at all registers' where the clock has no gate
+            if {![dict exists $targets $clock_name]} {
+                set gated {}
+                set all {}
+                dict for {net_name registers} $leaves {
+                    set times [lmap entry $registers {lindex $entry 1}]
+                    lappend all {*}$times
+                    if {[behind_gate [$block findNet $net_name]]} {
+                        lappend gated {*}$times
+                    }
+                }
+                dict set targets $clock_name [mean [expr {[llength $gated] ? $gated : $all}]]
+            }
+            set target [dict get $targets $clock_name]
+
+            # Add one buffer ahead of the registers of each early leaf
+            set early 0
+            set worst 0.0
+            dict for {net_name registers} $leaves {
+                set lack [expr {$target - [mean [lmap entry $registers {lindex $entry 1}]]}]
+                set worst [expr {max($worst, $lack)}]
+                if {$lack <= $threshold_ps} continue
+                set pins [lmap entry $registers {lindex $entry 0}]
+                insert_buffer -buffer_cell $master -load_pins $pins -buffer_name "clkbuf_balance_$added" \
+                    -net_name "clknet_balance_$added"
+                set inst [sta::sta_to_db_inst [[lindex $pins 0] instance]]
+                [[$inst findITerm CLK] getNet] setSigType CLOCK
+                incr added
+                incr inserted
+                incr early
+            }
+            puts [format "cts: balance round %d, %s aimed at %.1f ps at SS, %d leaves early by up to %.1f ps" $round \
+                $clock_name $target $early $worst]
+        }
+        if {$inserted == 0} break
+        detailed_placement
+    }
+    puts "cts: $added delay buffers ahead of early leaves"
+    estimate_parasitics -placement
+}
+
+# Balance the leaves once the tree is timed, ahead of the first repair
+rename repair_design repair_design_unbalanced
+proc repair_design {args} {
+    balance_clock_leaves $::env(CLOCK_BALANCE_THRESHOLD) 6
+    rename repair_design {}
+    rename repair_design_unbalanced repair_design
+    repair_design {*}$args
 }
 
 # Mirror cells in an order fixed by name

@@ -38,9 +38,10 @@ eco-src:
 
 # Synthesize the patched copy as the top is synthesized, for the equivalence check of the ECO's sign-off
 eco-synth: eco-src
-	DESIGN=scu_top OUT=$(ECO) RTL="$(ECO_RTL)" ABC_SOP_BALANCING=0 BLACKBOXES="$(TOP_SRAM) scu_pll scu_slice $(SLICE_SRAM)" \
+	DESIGN=scu_top OUT=$(ECO) RTL="$(ECO_RTL)" CLOCK_GATE_MIN=$(CLOCK_GATE_MIN) ABC_SOP_BALANCING=0 \
+	BLACKBOXES="$(TOP_SRAM) scu_pll scu_slice $(SLICE_SRAM)" \
 	BLACKBOX_LIBS="$(LIBERTY)/$(TOP_SRAM).lib views/scu_pll_SS.lib $(LIBERTY)/$(SLICE_SRAM).lib" \
-	$(RUN) $(ECO)/synth.stamp $(ECO_RTL) views/scu_pll_SS.lib flow/synth.tcl -- yosys -c flow/synth.tcl
+	$(RUN) $(ECO)/synth.stamp $(ECO_RTL) views/scu_pll_SS.lib flow/synth.tcl scripts/clock_gates.py -- yosys -c flow/synth.tcl
 	grep -E "cells$$" $(ECO)/synth_stat.txt | tail -1 | awk '{print "eco-synth: the patched copy has " $$1 " cells"}'
 
 # Connect the spares on the base's final database and route only the nets that change
@@ -90,12 +91,15 @@ eco-picture: eco-final
 	openroad -threads 1 -python -exit scripts/layout_picture.py $(ECO)/final.odb $(ECO)/eco.png 700 \
 	    $(ECO)/route/touched_nets.txt $$window $(TOP)/final.odb 2>&1 | $(QUIET)
 
-# Test ECO: ID's version field set to 0x05 by the revision cells, bit 2 through a spare inverter
-# It needs a base whose version field has bit 1 set and bit 2 clear, as 0x03 has. The tests below build it
+# Test ECO: ID's version field set to 0x04 by the revision cells, bit 2 through a spare inverter, and STATUS.LOCK
+# read from lock_steady, a spare flip-flop behind a spare NOR
+# It needs a base whose version field is 0x03. Bits 0 and 1 move to their tie-lows, so the route reaches the open
+# ties' reserved M2, and the avoid list keeps the scan enable's new branch off one corner. The tests below build it
 # when it is missing or its inputs changed, and never build the base.
 ECO_FIXTURE ?= build/eco_fixture
 ECO_FIXTURE_SETTINGS = ECO=$(ECO_FIXTURE) ECO_CONNECT=tests/cases/eco_version_connect.tcl \
-    ECO_PATCH=tests/cases/eco_version.patch ECO_TESTS=tests/cases/eco_version_tests.txt ECO_AVOID=
+    ECO_PATCH=tests/cases/eco_version.patch ECO_TESTS=tests/cases/eco_version_tests.txt \
+    ECO_AVOID=tests/cases/eco_version_avoid.txt
 ECO_FIXTURE_ENV = $(TOP_ENV) OUT=$(ECO_FIXTURE) THREADS=$(ECO_THREADS)
 
 .PHONY: eco-fixture test-eco test-eco-route-check test-eco-compare test-eco-proof
@@ -145,8 +149,8 @@ test-eco-route-check:
 	python3 tests/eco_marker_at.py "$$shape" $$work/bad.log | sed "s/^/test-eco-route-check: /"
 	echo "test-eco-route-check: the rule check failed on the added shape as expected"
 
-# Show the compare passing on the test ECO's final DEF and failing on a copy with a held M5 wire moved by 80 nm and
-# on one with a cell added
+# Show the compare passing on the test ECO's final DEF and failing on a copy with a held M5 wire moved by 80 nm, on
+# one with a cell added and on one without the reserved M2 of a revision cell that the ECO leaves open
 test-eco-compare:
 	$(MAKE) --no-print-directory eco-final $(ECO_FIXTURE_SETTINGS)
 	work=$(ECO_FIXTURE)/test_compare
@@ -171,10 +175,16 @@ test-eco-compare:
 	    --touched $(ECO_FIXTURE)/route/touched_nets.txt | sed "s/^/test-eco-compare: /"
 	python3 tests/eco_bad_copy.py cell $(ECO_FIXTURE)/final.def $$work/bad_cell.def --pattern 'spare_[0-9]+_[0-9]+_high' \
 	    | sed "s/^/test-eco-compare: /"
+	reserved=$$(grep -m 1 "^ *- LAYER M2 + COMPONENT " $(ECO_FIXTURE)/final.def || true)
+	[ -n "$$reserved" ] || { echo "test-eco-compare: $(ECO_FIXTURE)/final.def has no reserved M2 left" >&2; exit 1; }
+	line="$$reserved" awk '$$0 == ENVIRON["line"] && !done { done = 1; next } /^BLOCKAGES [0-9]+ ;$$/ { $$2 = $$2 - 1 } { print }' \
+	    $(ECO_FIXTURE)/final.def > $$work/bad_blockage.def
+	echo "test-eco-compare: removed from $$work/bad_blockage.def:$$reserved"
 
 	# Require each to fail for its own reason, not with an error
 	status=0
-	for entry in "bad_m5:shapes changed on held layers: .*forbidden" "bad_cell:cells added: 1 .forbidden"; do
+	for entry in "bad_m5:shapes changed on held layers: .*forbidden" "bad_cell:cells added: 1 .forbidden" \
+	    "bad_blockage:blockages added or removed: 1 .forbidden"; do
 	    name=$${entry%%:*}
 	    reason=$${entry#*:}
 	    code=0
@@ -192,14 +202,15 @@ test-eco-compare:
 	done
 	exit $$status
 
-# Show the register proof passing on the test ECO's final netlist and giving DIFFERS on three bad copies
+# Show the register proof passing on the test ECO's final netlist and giving DIFFERS on four bad copies
 # In the first, the spare inverter of bit 2 takes the tie-high. In the second, bit 1's load takes bit 2's tie-high.
-# In the third, the clock pin of reg_rdata[2]'s flip-flop is on a leaf of net_clk's tree.
+# In the third, the clock pin of reg_rdata[2]'s flip-flop is on a leaf of net_clk's tree. In the fourth, the spare
+# flip-flop of lock_steady takes its own QN as its next state.
 test-eco-proof:
 	$(MAKE) --no-print-directory eco-src eco-final $(ECO_FIXTURE_SETTINGS)
 	work=$(ECO_FIXTURE)/test_proof
 	rm -rf $$work
-	mkdir -p $$work/good $$work/bad_gate $$work/bad_tie $$work/bad_clock
+	mkdir -p $$work/good $$work/bad_gate $$work/bad_tie $$work/bad_clock $$work/bad_steady
 	netlist=$(ECO_FIXTURE)/final.v
 	proof() {
 	    echo "test-eco-proof: $$2"
@@ -223,10 +234,15 @@ test-eco-proof:
 	    --on 'u_reg_if.g_version[1].u_bit.low' --to 'u_reg_if.g_version[2].u_bit.high' | sed "s/^/test-eco-proof: /"
 	python3 tests/eco_bad_copy.py pin $$netlist $$work/bad_clock/final.v --instance '^reg_rdata\[2\]\$$' --pin CLK \
 	    --to $$leaf | sed "s/^/test-eco-proof: /"
+	steady=$$(sed -n 's/^eco: register u_reg_if.lock_steady is \([^,]*\),.*/\1/p' $(ECO_FIXTURE)/route/edit.log)
+	[ -n "$$steady" ] || { echo "test-eco-proof: the edit log names no flip-flop for lock_steady" >&2; exit 1; }
+	python3 tests/eco_bad_copy.py pin $$netlist $$work/bad_steady/final.v --instance "^$$steady\$$" --pin D \
+	    --to eco_lock_steady_n | sed "s/^/test-eco-proof: /"
 
 	# Require DIFFERS at the expected register and no error
 	status=0
-	for entry in "bad_gate:reg_rdata\[2\]" "bad_tie:reg_rdata\[1\]" "bad_clock:reg_rdata\[2\]"; do
+	for entry in "bad_gate:reg_rdata\[2\]" "bad_tie:reg_rdata\[1\]" "bad_clock:reg_rdata\[2\]" \
+	    "bad_steady:spare_[0-9_]*_flop[0-9]* (u_reg_if.lock_steady)"; do
 	    name=$${entry%%:*}
 	    register=$${entry#*:}
 	    log=$$work/$$name/proof.log

@@ -2,6 +2,7 @@
 """Metal-only ECO compare"""
 import argparse
 import os
+import re
 import subprocess
 import sys
 import tempfile
@@ -95,7 +96,31 @@ def compare_components(before, after):
     return count
 
 
-def compare_sections(before, after):
+def compare_blockages(before, after, touched):
+    """Count the blockage changes other than an opened reservation of a cell that a touched net now reaches.
+
+    The base obstructs M2 over each open revision tie's output for the cell itself (LAYER M2 + COMPONENT), and the
+    ECO removes that obstruction once it connects the cell.
+    """
+    def statements(design):
+        text = " ".join(line.strip() for line in design.sections.get("BLOCKAGES", []))
+        return Counter(" ".join(statement.split()) for statement in text.split(";") if statement.strip())
+
+    old, new = statements(before), statements(after)
+    connected = {inst for name in (touched or ()) if name in after.nets
+                 for inst, _ in after.nets[name].connections}
+    opened, other = [], list((new - old).elements())
+    for statement in (old - new).elements():
+        match = re.match(r"^- LAYER \S+ \+ COMPONENT (\S+) RECT", statement)
+        if match and match.group(1) in connected:
+            opened.append(statement)
+        else:
+            other.append(statement)
+    show("reserved M2 opened at a connected cell", opened, False)
+    return show("blockages added or removed", other, True)
+
+
+def compare_sections(before, after, touched=None):
     count = 0
     header_before = [line for line in before.header if not line.startswith("@")]
     header_after = [line for line in after.header if not line.startswith("@")]
@@ -104,6 +129,9 @@ def compare_sections(before, after):
         count += show("header lines (die, rows, tracks) differing", changed, True)
     for section in sorted(set(before.sections) | set(after.sections)):
         if section in ("COMPONENTS", "NETS", "SPECIALNETS"):
+            continue
+        if section == "BLOCKAGES":
+            count += compare_blockages(before, after, touched)
             continue
         if before.sections.get(section) != after.sections.get(section):
             if section == "VIAS":
@@ -314,7 +342,7 @@ def main():
         report(f"{len(touched)} nets listed as touched: {len(touched) - len(kept)} rerouted whole, "
                f"{sum(plan.extend for plan in kept)} extended, {sum(len(plan.cuts) for plan in kept)} pins cut")
 
-    forbidden = compare_sections(before, after)
+    forbidden = compare_sections(before, after, touched)
     forbidden += compare_components(before, after)
 
     # Connections

@@ -1,8 +1,9 @@
-# Test ECO: version field 0x05
+# Test ECO: version field 0x04 and a steady LOCK in STATUS
 # Each version bit whose value differs moves its loads to the bit's other tie cell. Bit 2 instead takes a spare
-# inverter of the tie that drives it now, so that the ECO connects a spare gate as a real fix would.
+# inverter of the tie that drives it now. STATUS.LOCK then reads lock_steady, a spare flip-flop that stores
+# lock_seen and lock_seen_q through a spare NOR of their inverses.
 set block [ord::get_db_block]
-set version 0x05
+set version 0x04
 set inverted_bits {2}
 set touched {}
 
@@ -18,6 +19,10 @@ proc center {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
 # List the input pins on a net
 proc loads {net} {
     set found {}
@@ -29,25 +34,46 @@ proc loads {net} {
     return $found
 }
 
-# Take the free spare inverter nearest a point
+# Find the one flip-flop of an RTL register
+proc find_register {name} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[string first "$name\$" [$inst getName]] == 0} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "eco: [llength $found] flip-flops build $name"
+    }
+    return [lindex $found 0]
+}
+
+# Take the free spare of a kind nearest a point
 # A spare is free while every input is on its group's tie net.
-proc take_inverter {anchor} {
+proc take {kind anchor} {
     set block [ord::get_db_block]
     set best ""
     foreach inst [$block getInsts] {
-        if {![regexp {^(spare_\d+_\d+)_inv\d+$} [$inst getName] -> group]} continue
+        if {![regexp "^(spare_\\d+_\\d+)_${kind}\\d+\$" [$inst getName] -> group]} continue
         set low_net [$block findNet ${group}_low_net]
-        if {[[$inst findITerm A] getNet] ne $low_net} continue
-        lassign [center $inst] x y
-        set gap [expr {abs($x - [lindex $anchor 0]) + abs($y - [lindex $anchor 1])}]
+        set free 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne $low_net} {
+                set free 0
+            }
+        }
+        if {!$free} continue
+        set gap [distance [center $inst] $anchor]
         if {$best eq "" || $gap < $best_gap} {
             set best $inst
             set best_gap $gap
         }
     }
     if {$best eq ""} {
-        error "eco: no free spare inverter left"
+        error "eco: no free spare $kind left"
     }
+    $best setDoNotTouch 0
     return $best
 }
 
@@ -63,11 +89,32 @@ proc attach {iterm net} {
     touch $net
 }
 
-# Set each bit
+# List the flip-flops that a net reaches through logic, as INSTANCE/PIN
+proc reached {net {depth 0}} {
+    set found {}
+    if {$depth > 8} {
+        return $found
+    }
+    foreach iterm [loads $net] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} {
+            lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend found {*}[reached [$output getNet] [expr {$depth + 1}]]
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+# Set each version bit
 foreach bit {0 1 2 3 4 5 6 7} {
     set prefix "u_reg_if.g_version\\\[$bit\\\].u_bit"
     set cells [dict create]
-    set loads [dict create]
+    set bit_loads [dict create]
     foreach {side pin} {high H low L} {
         set cell [$block findInst $prefix.u_$side]
         if {$cell eq "NULL"} {
@@ -75,13 +122,13 @@ foreach bit {0 1 2 3 4 5 6 7} {
         }
         dict set cells $side $cell
         set net [[$cell findITerm $pin] getNet]
-        dict set loads $side {}
+        dict set bit_loads $side {}
         if {$net ne "NULL"} {
-            dict set loads $side [loads $net]
+            dict set bit_loads $side [loads $net]
         }
     }
-    set high_count [llength [dict get $loads high]]
-    set low_count [llength [dict get $loads low]]
+    set high_count [llength [dict get $bit_loads high]]
+    set low_count [llength [dict get $bit_loads low]]
     if {($high_count > 0 && $low_count > 0) || $high_count + $low_count == 0} {
         error "eco: version bit $bit has $high_count loads on its tie-high and $low_count on its tie-low"
     }
@@ -95,7 +142,7 @@ foreach bit {0 1 2 3 4 5 6 7} {
     } else {
         lassign {low high} present other
     }
-    set moved [dict get $loads $present]
+    set moved [dict get $bit_loads $present]
     set source [[lindex $moved 0] getNet]
     foreach side {high low} {
         [dict get $cells $side] setDoNotTouch 0
@@ -104,8 +151,7 @@ foreach bit {0 1 2 3 4 5 6 7} {
 
     # Drive the loads from a spare inverter of the present tie, or from the other tie
     if {$bit in $inverted_bits} {
-        set inverter [take_inverter [center [dict get $cells $present]]]
-        $inverter setDoNotTouch 0
+        set inverter [take inv [center [dict get $cells $present]]]
         set target [odb::dbNet_create $block eco_version_bit_$bit]
         [$inverter findITerm Y] connect $target
         attach [$inverter findITerm A] $source
@@ -125,6 +171,112 @@ foreach bit {0 1 2 3 4 5 6 7} {
     }
     puts "eco: version bit $bit moves from [$source getName] to [$target getName], loads: [llength $moved]"
 }
+
+# Find the sources of lock_steady
+# Every register of the base has QN only, so each source is read as its inverse.
+set lock_seen [find_register u_reg_if.lock_seen]
+set lock_seen_q [find_register u_reg_if.lock_seen_q]
+set lock_seen_n [[$lock_seen findITerm QN] getNet]
+set lock_seen_q_n [[$lock_seen_q findITerm QN] getNet]
+set rdata [find_register {reg_rdata\[16\]}]
+
+# Find the read path of STATUS.LOCK: the load of lock_seen's inverse that reaches reg_rdata[16] alone
+set read_pins {}
+foreach iterm [loads $lock_seen_n] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} continue
+    set ends {}
+    foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+            lappend ends {*}[reached [$output getNet]]
+        }
+    }
+    if {[lsort -unique $ends] eq [list "[$rdata getName]/D"]} {
+        lappend read_pins $iterm
+    }
+}
+if {[llength $read_pins] != 1} {
+    error "eco: [llength $read_pins] loads of [$lock_seen_n getName] reach [$rdata getName] alone, one expected"
+}
+set read_pin [lindex $read_pins 0]
+puts "eco: STATUS.LOCK is read by [[$read_pin getInst] getName]/[[$read_pin getMTerm] getName]"
+
+# Take the flip-flop between the sources and the read path, and its gates beside it
+set anchor [list [expr {([lindex [center $lock_seen] 0] + [lindex [center $lock_seen_q] 0] + [lindex [center [$read_pin getInst]] 0]) / 3}] \
+    [expr {([lindex [center $lock_seen] 1] + [lindex [center $lock_seen_q] 1] + [lindex [center [$read_pin getInst]] 1]) / 3}]]
+set flop [take flop $anchor]
+set nor [take nor [center $flop]]
+set value [take inv [center $flop]]
+
+# Build lock_steady
+# The flip-flop stores lock_seen and lock_seen_q, as synthesis builds the register, and an inverter after QN gives
+# the value a net named after it.
+set next [odb::dbNet_create $block eco_lock_steady_d]
+[$nor findITerm Y] connect $next
+touch $next
+attach [$nor findITerm A] $lock_seen_n
+attach [$nor findITerm B] $lock_seen_q_n
+attach [$flop findITerm D] $next
+set inverse [odb::dbNet_create $block eco_lock_steady_n]
+[$flop findITerm QN] connect $inverse
+touch $inverse
+set named [odb::dbNet_create $block u_reg_if.lock_steady]
+[$value findITerm Y] connect $named
+touch $named
+attach [$value findITerm A] $inverse
+puts "eco: register u_reg_if.lock_steady is [$flop getName], next state from [$nor getName], value from [$value getName]"
+
+# Clock the flip-flop and enable its scan as the nearest flip-flop of reg_clk's tree
+set port_flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock ne "NULL" && [string match clknet_*_reg_clk [$clock getName]]} {
+        lappend port_flops $inst
+    }
+}
+set nearest ""
+foreach other $port_flops {
+    set gap [distance [center $other] [center $flop]]
+    if {$nearest eq "" || $gap < $nearest_gap} {
+        set nearest $other
+        set nearest_gap $gap
+    }
+}
+attach [$flop findITerm CLK] [[$nearest findITerm CLK] getNet]
+attach [$flop findITerm SE] [[$nearest findITerm SE] getNet]
+puts "eco: lock_steady is clocked with [$nearest getName] on [[[$nearest findITerm CLK] getNet] getName]"
+
+# Stitch it into the register clock's chain at the link nearest it
+# The link's SI connection is cut, and the chain runs through the new flip-flop there.
+set link ""
+foreach other $port_flops {
+    set net [[$other findITerm SI] getNet]
+    if {$net eq "NULL"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || [lsearch -exact $port_flops $driver] < 0} continue
+    set gap [distance [center $other] [center $flop]]
+    if {$link eq "" || $gap < $link_gap} {
+        set link $other
+        set link_gap $gap
+    }
+}
+if {$link eq ""} {
+    error "eco: no chain link between reg_clk flip-flops for lock_steady"
+}
+set chain [[$link findITerm SI] getNet]
+attach [$flop findITerm SI] $chain
+attach [$link findITerm SI] $inverse
+puts "eco: lock_steady enters chain 11 between [$chain getName] and [$link getName]"
+
+# Read STATUS.LOCK from lock_steady, whose QN has the polarity of lock_seen's
+attach $read_pin $inverse
+puts "eco: [[$read_pin getInst] getName]/[[$read_pin getMTerm] getName] moves from [$lock_seen_n getName] to [$inverse getName]"
 
 # List the touched nets for the router
 puts "eco: version field set to [format 0x%02X $version]"
