@@ -98,7 +98,8 @@ opt_clean -purge
 # Flatten and split buses
 # The multipliers were mapped alone, and a flat netlist is what the layout and its checks read. A kept module with
 # clock gates is flattened too, so that its gates can take test_mode.
-if {[info exists ::env(CLOCK_GATE_MIN)]} {
+set count_only [expr {[info exists ::env(CLOCK_GATE_COUNT_ONLY)] && $::env(CLOCK_GATE_COUNT_ONLY)}]
+if {[info exists ::env(CLOCK_GATE_MIN)] && !$count_only} {
     foreach module [tee -q -s result.string select -list-mod t:ICGx1_ASAP7_75t_R %m] {
         rtlil::set_attr -mod -uint $module keep_hierarchy 0
     }
@@ -109,7 +110,7 @@ splitnets
 # Open every inferred clock gate in test mode
 # Gates inside a kept module had no test_mode to take before flattening. Only the breakdown by unit, which is never
 # laid out, may leave a gate closed (CLOCK_GATE_COUNT_ONLY = 1).
-if {[info exists ::env(CLOCK_GATE_MIN)] && !([info exists ::env(CLOCK_GATE_COUNT_ONLY)] && $::env(CLOCK_GATE_COUNT_ONLY))} {
+if {[info exists ::env(CLOCK_GATE_MIN)] && !$count_only} {
     yosys cd $design
     foreach gate [tee -q -s result.string select -list t:ICGx1_ASAP7_75t_R] {
         yosys connect -port [lindex [split $gate /] end] SE test_mode
