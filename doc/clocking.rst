@@ -41,7 +41,176 @@ Clocks
 
 ``scu_clock_mux`` is a plain two-input mux. Its select is test_mode, which is held in each mode, so the mux never
 switches while a clock runs and needs no glitch-free structure. The kit has no dedicated clock mux cell. The clock
-gate wrapper ``scu_clock_gate`` holds one ICGx1_ASAP7_75t_R with its SE pin on the test enable.
+gate wrapper ``scu_clock_gate`` holds one ICGx1_ASAP7_75t_R with its SE pin on the test enable. Only the slices use
+it, and the top's gates are inferred by synthesis.
+
+Clock gating
+------------
+
+Every register of the top that loads behind an enable, in a group of 16 or more on one clock and one enable, is
+clocked through one inferred ICGx1_ASAP7_75t_R unless its enable comes from an input port. No register has two gates
+in series. *Caserta-SCU specification*
+gives the rules, what stays ungated and the tree targets (Clocks, Clock gating), and the synthesis figures (Area of
+the top).
+
+Gates
+~~~~~
+
+Synthesis (``flow/synth.tcl`` with ``CLOCK_GATE_MIN=16``) first lists the registers whose enable reaches an input port
+through logic and leaves them with their hold multiplexer. Yosys's clockgate pass then gates each remaining group of at
+least 16 registers on one clock and one enable. Each gate is named after its registers' common prefix, with
+``.clock_gate`` added (for example ``core_ld_data.clock_gate``). The final and mask units hold their registers on their
+unit enable, so that enable is part of the enable of each gate below it. The final unit's multiplier is mapped as a kept
+module, so synthesis flattens it before it ties each gate's SE to test_mode, and it stops if any gate is left with
+another test enable. ``make top-units`` infers the same gates for its breakdown by unit and may leave a gate in a kept
+module closed (``CLOCK_GATE_COUNT_ONLY=1``), because its netlist is never laid out.
+
+The synthesis report, ``build/scu_top/clock_gates.txt``, has one line a gate with its clock, its name, its number of
+registers, its enable and its first and last register, and then a total for each clock. The multiplier's gate is
+counted under ``u_final.u_multiplier/clk``, which is core_clk. A group that you expected gated and that is missing
+from the report either has fewer than 16 registers or takes an input port in its enable, and synthesis prints the
+second kind by unit and port (``clock_gates:`` lines of ``synth.log``).
+
+Placement
+~~~~~~~~~
+
+The placement stage (``make top-place`` with ``CLOCK_GATE_SPAN=40`` and ``CLOCK_GATE_ESTIMATE=70``) splits and places
+the gates as the specification gives, in ``flow/clock_gates.tcl``. A copy is named after its gate with
+``_clone_N`` added, and it drives a net named after the gate's output with the same suffix. In release 1.6 the stage
+added 47 copies to the 66 gates, 113 gate branches in all.
+
+The stage then times the enable paths with each gate's clock pin at -70 ps and its output at 0, and it appends two
+paths to ``place_timing.rpt``: the worst enable path and the worst path into a gated register. Its log gives both
+slacks on one ``place:`` line. In release 1.6 they were +34.0 ps and +75.2 ps.
+
+Tree
+~~~~
+
+The tree builder builds each gate's branch and the root tree over the gates and the ungated registers, behind the
+delay chain (``flow/top_cts.tcl``). In release 1.6 it balanced the 113 gate branches among themselves, but its first
+result left the ungated registers and the gates with small groups 45 to 75 ps early, and core_clk's spread was
+129.3 ps at SS.
+
+The tree stage therefore balances the leaves before its first repair. Each round measures each leaf net's mean
+register latency at SS and puts one BUFx4_ASAP7_75t_SL between each leaf net that is still more than 10 ps early
+(``CLOCK_BALANCE_THRESHOLD``) and its registers. The buffer goes below the leaf net, so that a gate or buffer already
+on the net keeps its delay. The aim is the clock's mean over its gated registers, fixed in the first round, or
+over all its registers where the clock has no gate. Both SS and FF are loaded in the stage, so only the arrivals of
+the SS paths are used. The stage stops after a round that adds no buffer, or after six rounds. In release 1.6 it took
+5 rounds and added 93 buffers (``clkbuf_balance_N``).
+
+The chain of ten BUFx12_ASAP7_75t_SL (``CLOCK_DELAY_STAGES=10``, ``clkbuf_delay_0`` to ``clkbuf_delay_9``) stays as in
+release 1.5. The first gated tree already put the top's registers 24.2 ps (SS) and 15.5 ps (FF) after the slices'
+registers, against release 1.5's 28.0 ps and 21.2 ps, because the root tree over the gates is shallower than release
+1.5's tree and takes up the gate's delay. Taking out one 21 ps buffer would have left the offset 20 ps off
+release 1.5's, so the chain was not shortened.
+
+``make tree-report`` on the tree stage's database (release 1.6, commit 15e5bc2) gave these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Release 1.5
+     - Release 1.6
+     - Target
+   * - core_clk spread at SS
+     - 66.2 ps
+     - 39.2 ps
+     - at most 60 ps
+   * - core_clk spread at TT and FF
+     -
+     - 35.7 ps and 34.3 ps
+     -
+   * - port registers against their clock's mean, every clock at SS, TT and FF
+     -
+     - within 14.0 ps
+     - within 40 ps
+   * - offset of the top's mean core_clk latency to the slices' registers at SS
+     - 28.0 ps
+     - 28.7 ps (+0.7 ps)
+     - within 20 ps of release 1.5's
+   * - the same offset at FF
+     - 21.2 ps
+     - 18.0 ps (-3.2 ps)
+     - within 20 ps of release 1.5's
+   * - hold buffers at the tree stage
+     - 1,584
+     - 2,806
+     - at most 1,742, missed
+
+The hold target is missed. Most of the extra buffers sit ahead of gated registers whose hold multiplexer is gone,
+because the multiplexer had padded their short register-to-register paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Hold buffers, release 1.5
+     - Release 1.6
+   * - load FIFO words
+     - 163
+     - 791
+   * - final unit's odd, even and delta
+     - 148
+     - 431
+   * - result FIFO
+     - 50
+     - 177
+   * - round polynomial FIFO
+     - 19
+     - 141
+   * - ``u_sum.g_point``
+     - 8
+     - 116
+
+The miss stays open (*Design review*, G5). ``make top-cell-figures CELLS_ODB=...`` counts a database's placed, spare,
+tap, fill, clock tree and hold cells into ``build/top_cells/``.
+
+Reading the tree report
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make tree-report`` measures one top database at SS, TT and FF, in one OpenROAD session of two threads a corner,
+and judges the figures against the tree targets. The top's tree stage runs it on its database
+(``TREE_ODB=build/scu_top/cts.odb``, ``TREE_OUT=build/scu_top/tree``), and a missed target fails the stage. To measure
+another database, give ``TREE_ODB`` and ``TREE_OUT``, and ``TREE_SPEF`` for a routed one. Without a SPEF the wires
+are estimated from placement. The report needs the slice's own latency at each corner, which ``make slice-latency``
+measures on the slice's final database and SPEF into ``build/slice_latency/``.
+
+A register's latency is taken at its clock pin, midway between its early and late arrival, and macros and gates are left
+out. A port register is one that captures from an input port or launches to an output port in the functional mode. The
+clock and reset ports are left out, and the test ports are held constant in that mode. The slices' registers are taken
+at the arrival at each slice's core_clk pin plus the slice's own mean latency below the pin, and the offset is the top's
+mean core_clk latency less the slices' mean. Each corner writes ``tree_CORNER.txt`` with these lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Gives
+   * - ``source:``
+     - the database, and the SPEF or ``placement estimate``
+   * - ``tree: CLOCK CORNER registers``
+     - count, mean, earliest, latest and spread of the clock's registers
+   * - ``tree: CLOCK CORNER port_registers``
+     - count of port registers, and the one farthest from the clock's mean with its distance
+   * - ``port: CLOCK CORNER PIN``
+     - one port register's latency and its distance from the mean
+   * - ``slice: INSTANCE CORNER``
+     - arrival at the slice's pin, the slice's own latency and their sum
+   * - ``offset: core_clk CORNER``
+     - the top's mean, the slices' mean and the offset
+
+``scripts/clock_tree_judge.py`` reads the three files and writes ``tree_report.txt``: a table of each clock and
+corner, the offsets, then one ``tree-judge: PASS`` or ``tree-judge: FAIL`` line a target, with a ``tree-judge:   over``
+line for each port register beyond 40 ps. Its last line is ``tree-judge: PASSED`` or says how many targets were
+missed. A missing corner, an unparsed line, corners measured on different databases or a missing reference fails the
+judge. The references are release 1.5's offsets (``TREE_REFERENCE_SS=28.0``, ``TREE_REFERENCE_FF=21.2``). The hold
+target is not judged here, so read the hold repair's buffer count in the tree stage's log.
+
+``make test-tree-report`` reads the same folder and judges bad inputs made from it: references 50 ps off at SS and at
+FF, a folder without TT, and a copy of the database with four buffers ahead of the net_clk port register nearest the
+clock's mean. It passes only if each bad input misses its target.
 
 Resets
 ------

@@ -342,8 +342,83 @@ logic. Its findings are these.
      - signoff coverage and mutants at scu_top (extra bench)
    * - C9
      - With the version field set to 0x04, the test ECO moves version bit 0 to its tie-low cell, and the ECO router
-       left an M2 short against a held net at that cell's pin; an avoid list around the place left four markers.
+       left an M2 short against a held net at that cell's pin. The open tie cell's output is a net of one pin, so
+       the base's router gave it no pin access and ran held M2 over every track across it (six held nets over bit
+       0's tie-low L pin in release 1.5).
      - medium
-     - None in the router. The test ECO sets 0x05, which leaves bit 0 as it is, so the ECO checks still run on this
-       base. A real ECO that moves bit 0 to its tie-low would meet the same short; it stays an open item.
-     - make eco-checks (its route rule check found the short at 0x04), and the run record *Release 1.5* (Sign-off)
+     - From release 1.6 each bit's tie pair is placed side by side on free legal sites and fixed (FIRM), and the open
+       cell owns an M2 obstruction over its output. The ECO's edit step removes the obstruction of each cell that a
+       touched net reaches, and the ECO compare allows no other change of blockages. The test ECO sets 0x04 again.
+     - make eco-checks, run on the release 1.6 base, with the bad input bad_blockage (a final DEF missing the reserved
+       M2 of a cell that the ECO leaves open), and the run record *Release 1.5* (Sign-off) for the short at 0x04
+
+The plan of release 1.6's clock gating (specification, Clocks, Clock gating) was reviewed once before design work.
+G1 to G4 are that review's findings, and G5 and G6 were found while the design was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 7 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - About 1,088 of the roughly 1,520 net_clk registers (the load and challenge FIFO words) would be gated while the
+       port registers stay ungated, so a port register sits about 0.72 of the gated branch's extra delay from its
+       clock's mean. An ICGx1 alone is 88 ps at SS into 11.5 fF, so any extra delay over 69 ps fails net_clk's 50 ps
+       allowance (44.4 ps for core_clk). The only tree target was core_clk's spread at SS.
+     - high
+     - Every clock is balanced. The tree stage delays each early leaf to its clock's gated mean, and each port
+       register must lie within 40 ps of its clock's mean latency at SS, TT and FF.
+     - make tree-report at the tree stage (all port registers within 14.0 ps of its clock's mean at SS, TT and
+       FF), and sign-off's clocks check at both levels, run on the release 1.6 base
+   * - G2
+     - Release 1.5's ten-buffer delay chain (210 ps) puts the top's tree level with the slices' registers. A gate
+       stage makes every top register later by the gated branch's delay (33 to 88 ps for the gate alone at SS), and
+       the slices' port budgets assume level clocks, so u_sum's 372 part registers and the slices' 710 input bits
+       lose that time. The 60 ps spread inside the top cannot show it.
+     - medium
+     - The top's mean core_clk latency stays within 20 ps of release 1.5's offset to the slices' registers at SS and
+       FF, and the chain is shortened where the offset calls for it. The first gated tree put the top 24.2 ps (SS)
+       and 15.5 ps (FF) after the slices' registers, against release 1.5's 28.0 ps and 21.2 ps, because the root tree
+       over the gates is shallower, so the chain keeps its ten buffers.
+     - the tree report's offset (+0.7 ps at SS and -3.2 ps at FF against release 1.5), and flat timing across both
+       levels at SS and FF and make handoff-compare, run on the release 1.6 base
+   * - G3
+     - A negative latency on a gate's clock pin propagates to every register behind it in OpenSTA. The estimate then
+       does not tighten an enable launched by a gated register (u_final.control[0] starts release 1.5's worst placed
+       path), makes paths from gated registers to the slices and ports optimistic, and could survive into the tree
+       stage, where flow/cts.tcl reads the SDC a second time.
+     - medium
+     - The estimate (-70 ps) sits on the gate's clock pin with zero on its output pin, in the placement script only,
+       never in the committed SDC.
+     - the placement stage's report of the worst enable path (+34.0 ps) and the worst path into a gated register
+       (+75.2 ps), and the tree stage's timing after the SDC is read again
+   * - G4
+     - The challenge FIFO's words take tr_chal_data straight from the port, so they are the ``tr_`` port's input
+       registers as well as FIFO words. Gating them would put tr_chal_valid (500 ps input delay) and the port enable
+       that the raw reset gates on the enable of a gate that is clocked early, with 64 port registers on their own
+       branch.
+     - low
+     - Registers whose enable comes from an input port stay ungated. Synthesis finds them by the ports in the
+       enable's logic (338 registers, the challenge FIFO's 67 among them).
+     - the synthesis report's list of gated groups (clock_gates.txt), and sign-off's sdc and clocks checks (port
+       budgets and port-register skew), run on the release 1.6 base
+   * - G5
+     - Removing the hold multiplexers shortened the register-to-register paths into the gated words, which the
+       multiplexer had padded. Hold repair at the tree stage inserted 2,806 buffers against release 1.5's 1,584, over
+       the target of 1,742 (the load FIFO words 791 against 163, the final unit's odd, even and delta 431 against 148).
+     - medium
+     - None yet. The miss is written down and stays open.
+     - the tree stage's hold repair count, and sign-off's hold timing, run on the release 1.6 base
+   * - G6
+     - The final unit's multiplier is mapped as a kept module, which has no test_mode port. Its inferred gate (310
+       registers) would keep the SE tied low that synthesis gives every gate at first, so in shift those registers
+       would be clocked only while the unit's enable is high, and their chain would lose its data.
+     - medium
+     - Synthesis flattens each kept module that holds a gate before it ties each gate's SE to test_mode, and it
+       stops if a gate's SE is on any other net.
+     - make top-synth on commit 4dfa087 (66 gates, 66 with SE on test_mode), and the scan shift simulation through
+       all 12 chains, run on the release 1.6 base

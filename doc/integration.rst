@@ -282,6 +282,23 @@ holds every transition inside it to 320 ps. If your drivers are weaker or your l
 with the timing models. test_mode and scan_en are held constant in each mode. The resets are asynchronous and carry
 no budget. Each is bounded from its port to the logic that captures it by one period of the receiving clock.
 
+Clock tree
+~~~~~~~~~~
+
+In release 1.6 most of the top's registers are clocked through inferred clock gates (*Clocks, resets and crossings*,
+Clock gating). Nothing changes at the boundary. Port registers whose enable comes from a port stay ungated, each
+port register is balanced to its clock's mean, so the port budgets still count from the register nearest the mean
+arrival, and the top's registers stay where release 1.5 put them against the slices' registers.
+
+The tree stage delays each leaf that is early against its clock's gated registers, and ``make tree-report`` then
+measures the tree at SS, TT and FF and judges it against the specification's targets (Clocks, Clock gating). On the
+tree stage's database of release 1.6 (wires estimated from placement) all port registers lay within 14.0 ps of its
+clock's mean (target 40 ps), core_clk's spread was 39.2 ps at SS, and the offset of the top's registers to the
+slices' registers moved by +0.7 ps at SS and -3.2 ps at FF against release 1.5 (target 20 ps). Hold repair at that
+stage added 2,806 buffers, over the target of 1,742, which is an open item. To measure another database, run
+``make tree-report TREE_ODB=... TREE_OUT=...`` and add ``TREE_SPEF=...`` for a routed one. *Clocks, resets and
+crossings* (Reading the tree report) explains its lines.
+
 Resets
 ------
 
@@ -606,9 +623,10 @@ The models do not serve scan shift. Time shift from the netlists, the SPEF and `
 handoff-shift`` does with the delivered files: it runs the flat timing check's shift sessions at SS and FF on them,
 with the kit's sequential Liberty read with the clock gates' conditional arc left out, as the flat timing check and
 sign-off do (*Caserta-SCU verification plan*, Flat timing). Without that change your timer passes no rising edge
-through a clock gate whose test enable is held at 1, and about 16,000 registers behind the six gates are left
-untimed. On release 1.2's files it read setup +5,442.6 ps and hold +23.8 ps at SS, and hold +2.2 ps at FF, with
-every clock gate's enable and the 16,260 registers behind the gates timed, in 213 s for both corners.
+through a clock gate whose test enable is held at 1, and the registers behind every gate are left untimed (about
+16,000 behind the six gates of release 1.2). On release 1.2's files it read setup +5,442.6 ps and hold +23.8 ps at
+SS, and hold +2.2 ps at FF, with every clock gate's enable and the 16,260 registers behind the gates timed, in 213 s
+for both corners.
 
 PLL views
 ---------
@@ -740,9 +758,20 @@ you revise first. The targets are:
        ECO reaches against the patched RTL
 
 Give the ECO a sign-off configuration of its own, with a [frozen] table against the base and goals of no cell added,
-removed, moved or resized (the specification, Sign-off of an ECO). ``make eco-checks`` builds the test ECO of
-``tests/cases/eco_version_*`` on the final top and sees the rule check, the compare and the proof fail on their bad
-inputs; ``make project-checks`` runs it. ``make top-check`` (check spares) counts the free spares of a database.
+removed, moved or resized (the specification, Sign-off of an ECO). ``make top-check`` (check spares) counts the free
+spares of a database.
+
+From release 1.6 the open tie cell of each version bit owns an M2 obstruction over its output, so that held wiring
+leaves its pin reachable (the specification, Version field). The edit step of ``make eco-route`` removes the
+obstruction of each cell that a touched net reaches, and the compare accepts that removal and no other change of
+blockages. If you connect a revision cell by other means, remove its obstruction first, or the router cannot reach
+the pin.
+
+``make eco-checks`` builds the test ECO of ``tests/cases/eco_version_*`` on the final top and sees the rule check,
+the compare and the proof fail on their bad inputs, and ``make project-checks`` runs it. The test ECO sets the version
+field to 0x04 (ID 0x5343_5504), with bits 0 and 1 moved to their tie-low cells through the reserved M2 and bit 2
+through a spare inverter. It also adds ``u_reg_if.lock_steady`` on a spare flip-flop with a spare NOR and inverter,
+and STATUS.LOCK reads it. It needs a base whose version field is 0x03 and routes with an avoid list.
 
 Spare reach
 ~~~~~~~~~~~
@@ -834,4 +863,10 @@ timing. The views that ``make
 handoff`` builds from release 1.3 belong with release 1.3's GDS, netlist and SPEF only, since the top's cells and
 wiring differ from release 1.2's. The slice was rebuilt from the same inputs and gives release 1.2's sign-off
 figures.
+
+Release 1.6 gates the top's clocks and keeps ID 0x5343_5503. Its RTL passed sign-off's design, bench, coverage,
+mutants, size, equiv, structure and crossings checks. Sign-off of its layout, the project checks and ``make
+eco-checks`` have not been run on it yet, so release 1.6 is not signed off, and the views of release 1.5 do not
+belong with it.
+
 ``signoff/pending`` lists the project's own open items with their figures.

@@ -574,6 +574,70 @@ The load FIFO holds 8 words of 128 bits. The engine empties it faster than the s
 cover the pointer round trip at one beat per net_clk cycle, which takes 7 entries (*Clocks, resets and crossings*,
 Load FIFO depth).
 
+Clock gating
+~~~~~~~~~~~~
+
+Every register of the top is clocked through at most one clock gate below its clock's root (the clock mux for core_clk,
+the port for net_clk and reg_clk). Synthesis infers the gates. Each group of at least 16 registers on one clock and one
+enable gets an ICGx1_ASAP7_75t_R, whose ENA takes the enable and whose SE is tied to test_mode, so every gate passes the
+clock in shift. The final and mask units have no clock gates in their RTL. Their registers, the final unit's multiplier
+among them, hold on the unit's enable, which synthesis folds into the enable of each gate below it, so no register has
+two gates in series. No gate is placed above the clock mux or the slices' clock pins, and the slices keep their gate
+(scu_clock_gate). These registers of the top stay ungated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Reason
+   * - registers whose enable comes from an input port (Area of the top lists them)
+     - A gate is clocked ahead of its registers by the delay of its tree, so the port's path into the enable would
+       lose that time. The challenge FIFO's words take tr_chal_data straight from the port, so they are also the
+       ``tr_`` port's input registers.
+   * - groups of fewer than 16 registers on one enable
+     - A small group saves few multiplexers, and each gate is one more branch for the tree to balance.
+   * - synchronizer stages, the reset controller's capture chains and the core reset synchronizer
+     - They sample every edge of their clock and have no enable.
+
+After global placement, a gate whose registers span more than 40 um, or that clocks more than 64 registers, is split at
+the median along the longer side of its registers' box, and each half is split again by the same rule. No split leaves
+fewer than 8 registers, because a gate with one or two registers has no tree below it and would clock them early, so
+each copy clocks 8 to 64 registers. Each copy takes the gate's clock, enable and test enable, and each gate and copy is
+placed at the centre of its registers before legalization. Nothing goes into the PLL's halo.
+
+A gate is clocked earlier than its registers by the delay of its tree, so an enable path has that much less time. The
+placement stage therefore gives each gate's clock pin a latency of -70 ps and its output pin a latency of zero, so that
+enable paths are judged before the tree exists and the registers behind the gate stay ideal. The estimate is set in
+the placement script only, never in the committed SDC, because the tree stage reads the SDC again and must time the
+built tree alone.
+
+Release 1.5 puts a chain of ten BUFx12_ASAP7_75t_SL (about 21 ps each) ahead of the top's tree, so that the top's
+registers are clocked level with the slices' registers. The gate stage makes the gated registers later, and the chain
+is shortened by that delay where the measured offset to the slices calls for it. The tree stage then delays each
+leaf that is early against the clock's gated registers (*Clocks, resets and crossings*, Clock gating). It must meet
+these targets before hold repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Target
+   * - each port register's latency against the mean latency of all registers of its clock, at SS, TT and FF
+     - within 40 ps
+   * - spread of the top's core_clk registers at SS
+     - at most 60 ps
+   * - offset of the top's mean core_clk latency to the slices' registers, at SS and FF
+     - within 20 ps of release 1.5's offset (28.0 ps at SS and 21.2 ps at FF)
+   * - hold buffers at the tree stage
+     - at most 1,742, 10% more than release 1.5's 1,584
+
+Sign-off allows a port register 5% of its clock's period or 30 ps from the clock's mean, whichever is larger, which
+is 44.4 ps for core_clk, 50 ps for net_clk and 200 ps for reg_clk. The 40 ps target leaves room for routing. The
+offset keeps the top's registers where release 1.5 put them against the slices' registers, because the slices' port
+budgets assume level clocks, and a shift of the whole top would not show in the spread inside it. Release 1.5's
+offsets come from ``make tree-report`` on release 1.5's tree stage database. Release 1.6 meets the first three
+targets and misses the hold target (*Clocks, resets and crossings*, Clock gating).
+
 Synchronizer MTBF
 ~~~~~~~~~~~~~~~~~
 
@@ -751,8 +815,9 @@ RTL freeze
 ----------
 
 The RTL was first frozen at the revision that first routed both levels, and it was frozen again at commit a6c5288.
-The top was frozen a third time for release 1.3, to recover its area (Area of the top, below), and the slice is
-unchanged since the second freeze. Later RTL changes need a reason from a report, a review or a failing test. The
+The top was frozen a third time for release 1.3, to recover its area (Area of the top, below), and its RTL changes
+again in release 1.6, which gates the clocks of its registers for the same reason. The slice is unchanged since the
+second freeze. Later RTL changes need a reason from a report, a review or a failing test. The
 counts are those of ``make slice-synth`` and ``make top-synth`` on the frozen RTL, in Yosys's count, which includes
 the macros. The outlines are those derived above.
 
@@ -768,8 +833,9 @@ the macros. The outlines are those derived above.
      - 3,953 um2, or 4,242 um2 after the scan swap
      - 122.256 x 171.192 um die (20,930 um2), 121.392 x 170.100 um core, aspect 1.40
    * - scu_top
-     - 34,340 with the version field of release 1.4 (34,259 at the third freeze, 44,556 at the second, 49,889 at the first)
-     - 4,504 um2, the slices aside (5,675 um2 at the second freeze)
+     - 26,424 with the clock gates of release 1.6 (34,368 in release 1.5, 34,340 with the version field of release 1.4,
+       34,259 at the third freeze, 44,556 at the second, 49,889 at the first)
+     - 4,504 um2 at the third freeze, the slices aside (5,675 um2 at the second freeze)
      - 308.880 x 357.696 um die (110,485 um2), slices 10.968 um apart, spine 60.048 um
 
 .. list-table::
@@ -813,6 +879,11 @@ the macros. The outlines are those derived above.
      - Release 1.3 could take no fix without new base layers, because it had no spare cell and its version was
        folded into logic. The version's read path costs 81 cells (34,340 against 34,259), and the spares are placed
        after synthesis (Spare cells and ECOs).
+   * - The final and mask units hold their registers on their unit enable in place of their own clock gates, and
+       synthesis gates the clock of each group of 16 or more registers on one clock and one enable, for release 1.6
+     - The top synthesized to 34,368 cells in release 1.5, over the project's 27,000, mostly because of the hold
+       multiplexers of its registers with an enable. Saves 7,944 cells in the flat count of ``make top-synth``
+       (26,424 against 34,368, Area of the top), not in that of ``make top-units``.
 
 The savings are those of ``make top-units``, a synthesis of the same RTL in which every unit, FIFO and arithmetic
 block keeps its hierarchy, run before and after each change in the order of the table. ``make top-units`` keeps more modules than the split of
@@ -915,10 +986,11 @@ The smallest each unit could be follows from its function:
 * No logic is duplicated across units. The mask unit's Horner steps run on the final unit's multiplier, and the four
   modular reducers of the engine serve both load kinds.
 
-The top stands at 34,259 cells, 1.9 times the estimate and over the project's 27,000. What sets it is storage:
-5,696 flip-flops, 2,621 inverters, most of them on the flip-flops' outputs (the kit's scan flip-flops have QN only),
-and the hold multiplexers of the 5,089 registers with an enable. Only clock gates would remove the multiplexers, and
-gating them took 8,390 cells off in the second attempt below, on the RTL of its time. Three attempts were made, each on the RTL of its time:
+At release 1.3 the top stood at 34,259 cells, 1.9 times the estimate and over the project's 27,000, and release 1.5
+brought it to 34,368 with the version field and LOCK_LOST. What sets it is storage: 5,696 flip-flops, 2,621
+inverters, most of them on the flip-flops' outputs (the kit's scan flip-flops have QN only), and the hold multiplexers
+of the 5,089 registers with an enable. Only clock gates would remove the multiplexers, and gating them took 8,390
+cells off in the second attempt below, on the RTL of its time. Four attempts were made, each on the RTL of its time:
 
 .. list-table::
    :header-rows: 1
@@ -939,6 +1011,11 @@ gating them took 8,390 cells off in the second attempt below, on the RTL of its 
    * - Flip-flops mapped with the inversion on D instead of on QN, on the gated RTL of the time
      - 28,956 against 28,957
      - Not kept. The inverters move to the D side, where synthesis absorbs no more of them.
+   * - Release 1.6: the final and mask units without their own gates, and synthesis gating the clock of each group
+       of 16 or more registers on one clock and one enable, except registers whose enable comes from an input port
+       (66 gates, test enable on test_mode)
+     - 26,424 against 34,368
+     - Kept. One level of gates, and a tree that is balanced leaf by leaf (Clocks, Clock gating).
 
 Three smaller variants were measured and dropped. An AND-OR select of the final unit's operands gave 29,291 cells
 against 28,957. The slices' load ports driven straight from the engine's load word gave 28,133 against 28,000, since
@@ -947,8 +1024,68 @@ crossing FIFOs' words saved 660 cells (33,599 against 34,259), but Yosys then wi
 of two entries, so its flip-flops took the names of other bits (memory[0][128] and up held entry 1), and sign-off's
 comparison of the final netlist with the RTL failed on 256 registers. The FIFOs read by index, as before.
 
-The workload stays at 5,537 core cycles (FIGURE sumcheck_cycles), since no change touches the schedule. The top's
-timing on the new netlist is given in the run record of release 1.3.
+The fourth attempt removes both causes of the second one's failure. The final and mask units' own gates sat above the
+inferred ones, so they are gone, and each unit's registers hold on the unit's enable instead, which then becomes part of
+the enable of each inferred gate below it. The tree builder left the gated branches unbalanced, so the tree stage now
+balances the leaves (Clocks, Clock gating). The estimate was about 26,720 cells, the second attempt's 8,390 taken off
+34,368 and about 740 added for the port registers that stay ungated. ``make top-synth`` on commit 4dfa087 maps the top
+to 26,424 cells. Synthesis gates 4,933 registers behind 66 ICGx1_ASAP7_75t_R and lists each group with its enable in its
+report, ``build/scu_top/clock_gates.txt`` (written by ``scripts/clock_gates.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Gates
+     - Registers
+   * - core_clk
+     - 55
+     - 3,487
+   * - core_clk, in the final unit's multiplier
+     - 1
+     - 310
+   * - net_clk
+     - 9
+     - 1,117
+   * - reg_clk
+     - 1
+     - 19
+   * - Total
+     - 66
+     - 4,933
+
+The multiplier is mapped as a kept module, so synthesis flattens each kept module that holds a gate before it ties
+each gate's SE to test_mode, and it stops if any gate has another test enable. Groups of fewer than 16 registers keep
+their multiplexer. Had synthesis ended over 27,000, groups down to eight registers would have been gated next. 338
+registers with an enable keep their multiplexer because their enable comes from an input port (Clocks, Clock
+gating):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Ports in the enable
+     - Count
+   * - load stage register and load window logic (``u_link.u_load``)
+     - ld_valid, net_rst_n
+     - 141
+   * - result output registers
+     - rs_ready, net_rst_n
+     - 129
+   * - challenge FIFO (``u_link.u_transcript.u_chal_fifo``)
+     - tr_chal_valid, net_rst_n
+     - 67
+   * - ``u_link.u_transcript.poly_valid_q``
+     - tr_poly_ready, net_rst_n
+     - 1
+
+Sign-off's design, bench, coverage, mutants, size, equiv, structure and crossings checks passed on the gated RTL.
+Its rtl check compares the RTL with the final netlist, so it is judged on the new layout. The layout's figures
+against release 1.5 (placed cells, hold buffers, latency spread, setup and hold at sign-off, and the top's own power
+at TT on the workload) are in the run record *Release 1.6*.
+
+The workload stays at 5,537 core cycles (FIGURE sumcheck_cycles), in the bench check on the gated RTL as well, since no
+change touches the schedule. The top's timing on the netlist of release 1.3 is given in the run record of release 1.3.
 
 The first full pass called for one RTL change. The four-state simulation found the PLL enable unknown for the first
 10.7 ns of power-up, because the enable register is reset only after the register reset's synchronizer, so the enable
@@ -1047,16 +1184,26 @@ Version field
 
 Bits 7 to 0 of ID come from eight revision cells (``u_reg_if.g_version[i].u_bit``, module scu_revision_bit). Each holds
 a tie-high cell (``u_high``) and a tie-low cell (``u_low``), both kept through synthesis and the flow, and only the one
-that the bit's value selects drives the read data. The global placement stage puts the open cell beside the connected
-one, so that a metal revision of a bit moves its loads from one tie output to the other over a few micrometers. Release
-1.5 reads 0x5343_5503, after 0x5343_5501 up to release 1.4 and 0x5343_5502 in revision B.
+that the bit's value selects drives the read data. The global placement stage places each bit's two cells side by side
+on the free legal sites nearest the connected cell (within five rows and 40 sites), clear of fixed cells, spares and
+blockages, and fixes them (FIRM). A metal revision of a bit then moves its loads from one tie output to the other over
+a few micrometers. Releases 1.5 and 1.6 read 0x5343_5503, after 0x5343_5501 up to release 1.4 and 0x5343_5502 in
+revision B.
+
+The open cell's output is a net of one pin, so the router gives it no access and may run held M2 over every track
+across it. In release 1.5 six held nets crossed bit 0's open tie-low pin, and an ECO that moved the bit could not reach
+it (*Design review*, C9). The open cell therefore owns an M2 obstruction over its output, inside the cell. It keeps one
+M2 spacing from the rails and from the east edge, and two from the west edge, where the connected twin's pin lies, so
+that the neighbours' pin access stays as it was. The obstruction stays in the final database until an ECO connects
+the cell.
 
 Metal-only ECOs
 ~~~~~~~~~~~~~~~
 
 A metal-only ECO of the top connects free spares and revision cells on the base's final database and routes only the
-nets whose connections change, on V1 to M4. Every cell, its placement, the ports, V4 and M5 to M9 stay as they are.
-You describe the ECO with four files, given to make as variables:
+nets whose connections change, on V1 to M4. Every cell, its placement, the ports, V4 and M5 to M9 stay as they are,
+and so does every blockage except the reserved M2 of a revision cell that the ECO connects. You describe the ECO
+with four files, given to make as variables:
 
 .. list-table::
    :header-rows: 1
@@ -1133,8 +1280,9 @@ Follow these rules, because sign-off pairs the ECO's cells and nets with the RTL
 Routing
 ^^^^^^^
 
-``scripts/eco_route.py`` runs the connect script on the base's final database and routes the touched nets in a
-scratch session, from a DEF in which every other net is held as special wiring, so that the router cannot move it.
+``scripts/eco_route.py`` runs the connect script on the base's final database, removes the reserved M2 of each
+revision cell that a touched net reaches, and routes the touched nets in a scratch session, from a DEF in which every
+other net is held as special wiring, so that the router cannot move it.
 It then splices the new wiring into the edited database. A touched net whose base wiring lies on M4 and below is
 routed again whole. A net whose wiring or port reaches V4 or above keeps its base wiring, its lost pins are cut back
 on M4 and below, and its new pins join the old wiring through new branches on M2 to M4. Every register port pin is
@@ -1156,7 +1304,8 @@ Compare
 
 ``scripts/eco_compare.py`` compares the ECO's DEF with the base's and fails on any of these changes:
 
-* a cell added, removed, moved or resized, or a change of the die, rows, tracks, ports or blockages
+* a cell added, removed, moved or resized, or a change of the die, rows, tracks, ports or blockages, except the
+  removal of a cell's reserved M2 where a touched net now reaches the cell
 * a shape added or removed on V4 or above, or on M1 where it changes the M1 mask (a landing pad inside its pin
   leaves the mask as it was)
 * a new shape over the PLL or its halo on M1 to M5
@@ -1200,9 +1349,13 @@ Test ECO
 ^^^^^^^^
 
 The checks above are shown failing on bad inputs made from a test ECO on the base, in ``tests/cases/eco_version_*``.
-It sets ID's version field to 0x05. Bits that differ move their loads to their other tie cell, and bit 2 takes a spare
-inverter of its present tie-low, so that the ECO connects a spare gate for the first time. Its patch sets VERSION
-and the testbench's ID to match. It needs a base whose version field has bit 1 set and bit 2 clear (0x03).
+It sets ID's version field to 0x04 (ID 0x5343_5504). Bits 0 and 1 move their loads to their tie-low cells, whose
+reserved M2 the ECO opens, and bit 2 takes a spare inverter of its present tie-low, so that the ECO connects a spare
+gate for the first time. It also adds the register ``u_reg_if.lock_steady`` (lock_seen && lock_seen_q) on one spare
+flip-flop, with a spare NOR of the two registers' QN outputs and a spare inverter after its own QN, and STATUS.LOCK
+reads it. Its patch makes the same change in the RTL and sets the testbench's ID, its run list adds +test=lock_lost,
+and its avoid list (``tests/cases/eco_version_avoid.txt``) keeps the scan enable's new branch off one M2 corner. It
+needs a base whose version field is 0x03.
 Each test builds the test ECO in ``build/eco_fixture`` (``ECO_FIXTURE``) when it is missing or its inputs changed,
 shows the check passing on it, and then fails the check on the bad copies:
 
@@ -1221,6 +1374,9 @@ shows the check passing on it, and then fails the check on the bad copies:
    * -
      - a copy of a spare tie-high beside itself
      - cells added
+   * -
+     - the final DEF without the reserved M2 of a revision cell that the ECO leaves open
+     - blockages added or removed
    * - ``make test-eco-proof``
      - bit 2's spare inverter on the tie-high
      - DIFFERS at ``reg_rdata[2]``
@@ -1230,6 +1386,9 @@ shows the check passing on it, and then fails the check on the bad copies:
    * -
      - the clock pin of ``reg_rdata[2]``'s flip-flop on a leaf of net_clk's tree
      - DIFFERS at ``reg_rdata[2]``
+   * -
+     - the spare flip-flop of ``u_reg_if.lock_steady`` fed its own QN
+     - DIFFERS at that flip-flop
 
 ``make test-eco`` runs all three. A bad copy that passes, fails for another reason or fails with an error fails the
 test.

@@ -375,8 +375,8 @@ Figures
      - Limit
    * - sumcheck_cycles
      - +test=workload in the bench check of ``signoff run signoff/scu_top.toml --only
-       lock,design,bench,coverage,mutants`` on commit 41d5790, and again with ``-j 6 --out build/vh_top_function`` on
-       the RTL with LOCK_LOST
+       lock,design,bench,coverage,mutants`` on commit 41d5790, again with ``-j 6 --out build/vh_top_function`` on
+       the RTL with LOCK_LOST, and in the bench check on the release 1.6 RTL
      - 5,537 core cycles
      - 5,750 with two multipliers (Throughput)
 
@@ -526,9 +526,13 @@ Metal-only ECO checks
 ---------------------
 
 The checks of a metal-only ECO (the specification, Metal-only ECOs) are the router's rule check over the new wiring's
-window, the compare of held layers and cells, and the proof of every register and output that the ECO reaches. A test
-ECO on the base's final top (``tests/cases/eco_version_*``: the version field from 0x03 to 0x05, with bit 2 through a
-spare inverter) passes all three, and ``make test-eco`` sees each fail on its bad copies:
+window, the compare of held layers and cells, and the proof of every register and output that the ECO reaches. The
+test ECO on the base's final top (``tests/cases/eco_version_*``) sets the version field from 0x03 to 0x04 (ID
+0x5343_5504). Bits 0 and 1 move to their tie-low cells, whose reserved M2 the edit step opens, and bit 2 goes through a
+spare inverter. It also adds ``u_reg_if.lock_steady`` (lock_seen && lock_seen_q) on one spare flip-flop with a spare
+NOR and inverter, stitched into chain 11, and STATUS.LOCK reads it. Its patch makes the same change to a copy of the
+RTL and sets the testbench's ID, and its run list adds +test=lock_lost. The test ECO must pass all three checks, and
+``make test-eco`` sees each fail on its bad copies:
 
 .. list-table::
    :header-rows: 1
@@ -540,17 +544,22 @@ spare inverter) passes all three, and ``make test-eco`` sees each fail on its ba
      - an M3 rectangle of a touched net 9 nm from a held M3 wire in the check window
      - a new marker at the rectangle
    * - ``make test-eco-compare``
-     - a held M5 segment moved by 80 nm, and a copy of a spare tie-high beside itself
-     - shapes changed on held layers, and cells added
+     - a held M5 segment moved by 80 nm, a copy of a spare tie-high beside itself, and a final DEF missing the
+       reserved M2 of a revision cell that the ECO leaves open (bad_blockage)
+     - shapes changed on held layers, cells added, and blockages added or removed
    * - ``make test-eco-proof``
-     - bit 2's spare inverter on the tie-high, bit 1's load on bit 2's tie-high, and the clock pin of
-       ``reg_rdata[2]``'s flip-flop on a leaf of net_clk's tree
-     - DIFFERS at ``reg_rdata[2]``, ``reg_rdata[1]`` and ``reg_rdata[2]``
+     - bit 2's spare inverter on the tie-high, bit 1's load on bit 2's tie-high, the clock pin of
+       ``reg_rdata[2]``'s flip-flop on a leaf of net_clk's tree, and the spare flip-flop of lock_steady fed its own
+       QN (bad_steady)
+     - DIFFERS at ``reg_rdata[2]``, ``reg_rdata[1]``, ``reg_rdata[2]`` and the spare flip-flop of
+       ``u_reg_if.lock_steady``
 
-``make eco-checks`` builds the test ECO and runs the three, and ``make project-checks`` runs it. The test ECO has no
-spare flip-flop, so the proof's pairing of spare registers by the ECO's log is not exercised by it, nor are nets kept
-above M4, the avoid list or the extraction copy's handling of one-pin wires; revision B at release 1.4.1 was the last
-ECO to use them.
+``make eco-checks`` builds the test ECO and runs the three, and ``make project-checks`` runs it. With its spare
+flip-flop and its avoid list, the test ECO now exercises the proof's pairing of spare registers by the ECO's log and
+the avoid list. Whether it also keeps a net above M4 depends on the base's wiring and shows in its route log. The
+extraction copy's handling of one-pin wires was last exercised by revision B at release 1.4.1. ``make eco-checks`` on
+release 1.5 passed with the earlier test ECO at 0x05, which left bit 0 alone (*Design review*, C9). It has not been
+run with the 0x04 test ECO, which needs the release 1.6 base.
 
 Coverage
 --------
@@ -982,6 +991,19 @@ all modules and one in control logic equivalent and replaced them. In the second
 of the rows above stand. No mutant of either draw lies in the LOCK_LOST logic (lock_seen_q, lock_fall, clear_accepted,
 lock_lost), and the five drawn in scu_reg_if (at lines 135, 137, 174, 247 and 330) were all caught, two of them by a
 hang. No survivor is new, so no test was added. The second draw stays under its bar over all modules, as before.
+
+Draws on the gated RTL
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 changes the final and mask units, the Booth multiplier and scu_top for clock gating, so the default draw
+can hold other mutants than before. Sign-off on the release 1.6 RTL (``--only
+design,bench,coverage,mutants,size,equiv,structure,crossings``) passed, and its default draw caught 27 of
+30 mutants over all modules (90%), as in release 1.5. Its three survivors have not yet been read against the RTL, so
+their verdicts are open, and the second draw (``--seed 2027``) has not been run on this RTL.
+
+Outside the slices, release 1.6 has no clock gate in the top's RTL, since synthesis infers those gates. The second
+draw's top 26 above (the test enable of u_final's clock gate) therefore belongs to the RTL up to release 1.5, and only
+the slices' gates can give a mutant of that kind at the top now.
 
 What is not covered
 -------------------
@@ -1475,8 +1497,10 @@ folder, in both modes.
 
 It then follows each gate's GCLK through buffers and inverters to the registers it clocks, and checks that each
 gate's ENA has a setup and a hold path and that every register behind a gate has a clock at its clock pin and no
-unconstrained input. The six gates are u_final_clock_gate and u_mask_clock_gate at the top and u_clock_gate in each
-slice, with 16,260 registers behind them. SE is held at 0 in func and at 1 in shift, so it has no path to time.
+unconstrained input. Up to release 1.5 the gates were u_final_clock_gate and u_mask_clock_gate at the top and
+u_clock_gate in each slice. Release 1.6 replaces the top's two with the inferred gates and their placement copies
+(*Clocks, resets and crossings*, Clock gating), and the check has not been run on its layout. SE is held at 0 in func
+and at 1 in shift, so it has no path to time.
 
 Boundary paths
 ~~~~~~~~~~~~~~
