@@ -998,8 +998,10 @@ Draws on the gated RTL
 Release 1.6 changes the final and mask units, the Booth multiplier and scu_top for clock gating, so the default draw
 can hold other mutants than before. Sign-off on the release 1.6 RTL (``--only
 design,bench,coverage,mutants,size,equiv,structure,crossings``) passed, and its default draw caught 27 of
-30 mutants over all modules (90%), as in release 1.5. Its three survivors have not yet been read against the RTL, so
-their verdicts are open, and the second draw (``--seed 2027``) has not been run on this RTL.
+30 mutants over all modules (90%), as in release 1.5, and every control mutant (release 1.5: 95%). Its three
+survivors are release 1.5's three (the network reset edge in scu_engine, core_poly_ready's abort term in the
+transcript unit and the clock mux's clk0 inversion), whose verdicts above stand. The second draw (``--seed 2027``) has
+not been run on this RTL.
 
 Outside the slices, release 1.6 has no clock gate in the top's RTL, since synthesis infers those gates. The second
 draw's top 26 above (the test enable of u_final's clock gate) therefore belongs to the RTL up to release 1.5, and only
