@@ -1,7 +1,8 @@
 # Layout picture
 # Usage: openroad -python -exit scripts/layout_picture.py DATABASE PNG [WIDTH] [MARKS] [X0,Y0,X1,Y1] [BASE]
 # Standard cells are shaded by density, macros filled, pins red and routing blockages hatched. MARKS, if given, is
-# "spares" to outline each spare group in magenta, or a file of net names whose wires are drawn in magenta. The
+# "spares" to outline each spare group in magenta, "gates" to draw each clock gate as a black square and the registers
+# below it in a colour of its own, or a file of net names whose wires are drawn in magenta. The
 # window, in micrometres, shows only that part of the die.
 # BASE is the database that an ECO started from. With it, the nets of the MARKS file are drawn against the base:
 # wiring new in DATABASE in red-magenta, wiring held from the base in dark slate, and the PLL (u_pll) with a black
@@ -99,6 +100,33 @@ if marks == "spares":
     for x0, y0, x1, y1 in groups.values():
         fill(odb.Rect(x0 - margin, y0 - margin, x1 + margin, y1 + margin), mark_color)
     print(f"layout_picture: {len(groups)} spare groups marked")
+elif marks == "gates":
+    # Colour each clock gate's registers alike, and draw the gate as a black square
+    palette = [(230, 0, 200), (0, 150, 200), (240, 120, 0), (0, 170, 90), (150, 60, 220), (200, 30, 30)]
+    gates = sorted((inst for inst in block.getInsts() if inst.getMaster().getName().startswith("ICG")),
+                   key=lambda inst: inst.getName())
+    registers = 0
+    for index, gate in enumerate(gates):
+        color = palette[index % len(palette)]
+        # Follow the gate's own tree through its buffers to the registers
+        nets = [gate.findITerm("GCLK").getNet()]
+        while nets:
+            net = nets.pop()
+            for iterm in net.getITerms() if net else []:
+                if not iterm.isInputSignal():
+                    continue
+                load = iterm.getInst()
+                if load.getMaster().getName().startswith(("BUF", "INV")):
+                    nets += [term.getNet() for term in load.getITerms() if term.isOutputSignal()]
+                    continue
+                fill(load.getBBox(), color)
+                registers += 1
+    size = int(1.2 / scale)
+    for gate in gates:
+        box = gate.getBBox()
+        x, y = (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+        fill(odb.Rect(x - size, y - size, x + size, y + size), (0, 0, 0))
+    print(f"layout_picture: {len(gates)} clock gates and the {registers} registers below them marked")
 elif marks and base_file:
     new_color, held_color, pll_edge = (235, 0, 140), (30, 50, 80), (0, 0, 0)
     halo_color, halo_hatch = (255, 130, 0), (245, 175, 100)
