@@ -224,7 +224,7 @@ top-route: top-global-route
 	grep "Number of violations" $(TOP)/route.log | tail -1
 
 top-final: top-route
-	$(TOP_ENV) CORNERS="SS FF" $(RUN) $(TOP)/final.stamp $(TOP)/route.odb $(SLICE_VIEWS) $(LIBRARIES) flow/eco.tcl flow/eco_vt.tcl flow/extract.tcl \
+	$(TOP_ENV) CORNERS="SS FF" FINAL_HOLD_MARGIN=6 $(RUN) $(TOP)/final.stamp $(TOP)/route.odb $(SLICE_VIEWS) $(LIBRARIES) flow/eco.tcl flow/eco_vt.tcl flow/extract.tcl \
 	    scripts/eco.sh constraints/scu_top.sdc -- scripts/eco.sh $(OPENROAD_TOP)
 	grep "^eco:" $(TOP)/final.log
 

@@ -133,8 +133,11 @@ foreach name $launches {
 puts "eco: round $round clocks [llength $early] launch flops one level earlier: [join $early {, }]"
 repair_timing -setup -setup_margin 2 -repair_tns 100
 # Let hold repair use the delay buffers again
+# The top keeps more hold in hand than the slice, since flat timing reads the slices' outputs into the top's
+# gated registers up to 3 ps worse than the slices' views do.
 unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin 2 -max_buffer_percent 5
+set hold_margin [expr {[info exists ::env(FINAL_HOLD_MARGIN)] ? $::env(FINAL_HOLD_MARGIN) : 2}]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 
 # Legalize the new and resized cells around the rest
 set locked {}
