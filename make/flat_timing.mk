@@ -111,7 +111,7 @@ test-flat-timing:
 	grep -q "^flat check sections: ok" $$spef || miss "a report section of the run without the SPEF of u_slice3 is missing"
 	grep "^flat check\|^flat shift FF:" $$gates | sed "s/^/kit's clock gates: /"
 	[ $$gates_status != 0 ] || miss "the run with the kit's clock gate arcs passed"
-	grep -q "^flat check gates: FAILED (6 clock gates, 0 with an untimed ENA, [1-9][0-9]* registers behind them, [1-9][0-9]* untimed)" $$gates || \
+	grep -q "^flat check gates: FAILED ([0-9]* clock gates, [0-9]* with an untimed ENA, [1-9][0-9]* registers behind them, [1-9][0-9]* untimed)" $$gates || \
 	    miss "the run with the kit's clock gate arcs did not fail the gates rule with unclocked registers"
 	grep -q "^flat check constrained: FAILED ([0-9]* unconstrained endpoints, [1-9][0-9]* of them not listed" $$gates || \
 	    miss "the run with the kit's clock gate arcs did not fail the constrained rule with unlisted endpoints"

@@ -503,6 +503,24 @@ the tree on, hold is at FF and clocks are propagated.
      - 0
      - 0
      - 5,441.3 (826 spare cells)
+   * - release 1.6, development build, first gated top (runs/release-1.6.rst)
+     - scu_top
+     - tree stage: every tree target passes; signoff (FAIL on levels and record only); flat timing hold -0.07 ps at FF
+     - +3.2 (sign-off)
+     -
+     - +0.7
+     - 0
+     - 0
+     - 5,057.9
+   * - release 1.6, development build, final stage with 6 ps of hold in hand (runs/release-1.6.rst)
+     - scu_top
+     - signoff --record (PASS, 30 checks) after the slice's (PASS, 28 checks); flat timing passes; test ECO at 0x04 with a spare flip-flop routes with 0 new markers
+     - +3.4 (sign-off)
+     -
+     - +5.9
+     - 0
+     - 0
+     - 5,059.5 (826 spare cells)
 
 The records are trial_synthesis.rst, placement.rst, clock_tree.rst, routing.rst and closure.rst. The pictures scu_slice_place.png and scu_top_place.png are
 generated from the placed databases by ``openroad -python -exit scripts/layout_picture.py DATABASE PNG WIDTH`` (standard

@@ -17,16 +17,16 @@ scu_slice,wire_length_um,316785
 scu_top,bench_sumcheck_cycles,5537
 scu_top,bench_workload_end_ns,9900.6
 scu_top,bench_workload_start_ns,4978.8
-scu_top,cell_area_um2,5441.29
+scu_top,cell_area_um2,5059.51
 scu_top,core_area_um2,108984
 scu_top,die_area_um2,110485
 scu_top,excepted_endpoints,3244
 scu_top,exceptions,24
-scu_top,hold_slack_ns,0.008277
+scu_top,hold_slack_ns,0.005929
 scu_top,max_delays_ns,15.8889
 scu_top,period_ns,1
-scu_top,power_mw,224.287
-scu_top,setup_slack_ns,0.017962
-scu_top,synth_cells,34362
-scu_top,timed_endpoints,24808
-scu_top,wire_length_um,339752
+scu_top,power_mw,220.404
+scu_top,setup_slack_ns,0.003411
+scu_top,synth_cells,26418
+scu_top,timed_endpoints,25028
+scu_top,wire_length_um,306511

@@ -89,6 +89,25 @@ proc attach {iterm net} {
     touch $net
 }
 
+# Walk a clock net up through buffers and inverters to its port, or return nothing behind a clock gate
+proc clock_root {net} {
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return [$net getName]
+        }
+        if {![string match BUF* [[$driver getMaster] getName]] && ![string match INV* [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
 # List the flip-flops that a net reaches through logic, as INSTANCE/PIN
 proc reached {net {depth 0}} {
     set found {}
@@ -180,11 +199,23 @@ set lock_seen_n [[$lock_seen findITerm QN] getNet]
 set lock_seen_q_n [[$lock_seen_q findITerm QN] getNet]
 set rdata [find_register {reg_rdata\[16\]}]
 
-# Find the read path of STATUS.LOCK: the load of lock_seen's inverse that reaches reg_rdata[16] alone
+# Find the read path of STATUS.LOCK: the pin that reaches reg_rdata[16] alone, on lock_seen's inverse or on an
+# inverter of it
+# A read pin on the inverse moves to the new flip-flop's QN, one behind an inverter to lock_steady itself.
 set read_pins {}
+set candidates {}
 foreach iterm [loads $lock_seen_n] {
+    lappend candidates $iterm inverse
     set inst [$iterm getInst]
-    if {[[$inst getMaster] isSequential]} continue
+    if {[string match INV* [[$inst getMaster] getName]]} {
+        foreach load [loads [[$inst findITerm Y] getNet]] {
+            lappend candidates $load true
+        }
+    }
+}
+foreach {iterm polarity} $candidates {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential] || [string match INV* [[$inst getMaster] getName]]} continue
     set ends {}
     foreach output [$inst getITerms] {
         if {[$output isOutputSignal]} {
@@ -192,13 +223,13 @@ foreach iterm [loads $lock_seen_n] {
         }
     }
     if {[lsort -unique $ends] eq [list "[$rdata getName]/D"]} {
-        lappend read_pins $iterm
+        lappend read_pins $iterm $polarity
     }
 }
-if {[llength $read_pins] != 1} {
-    error "eco: [llength $read_pins] loads of [$lock_seen_n getName] reach [$rdata getName] alone, one expected"
+if {[llength $read_pins] != 2} {
+    error "eco: [expr {[llength $read_pins] / 2}] pins on [$lock_seen_n getName] reach [$rdata getName] alone, one expected"
 }
-set read_pin [lindex $read_pins 0]
+lassign $read_pins read_pin read_polarity
 puts "eco: STATUS.LOCK is read by [[$read_pin getInst] getName]/[[$read_pin getMTerm] getName]"
 
 # Take the flip-flop between the sources and the read path, and its gates beside it
@@ -231,7 +262,7 @@ set port_flops {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set clock [[$inst findITerm CLK] getNet]
-    if {$clock ne "NULL" && [string match clknet_*_reg_clk [$clock getName]]} {
+    if {$clock ne "NULL" && [clock_root $clock] eq "reg_clk"} {
         lappend port_flops $inst
     }
 }
@@ -274,9 +305,11 @@ attach [$flop findITerm SI] $chain
 attach [$link findITerm SI] $inverse
 puts "eco: lock_steady enters chain 11 between [$chain getName] and [$link getName]"
 
-# Read STATUS.LOCK from lock_steady, whose QN has the polarity of lock_seen's
-attach $read_pin $inverse
-puts "eco: [[$read_pin getInst] getName]/[[$read_pin getMTerm] getName] moves from [$lock_seen_n getName] to [$inverse getName]"
+# Read STATUS.LOCK from lock_steady in the read pin's polarity
+set source [expr {$read_polarity eq "inverse" ? $inverse : $named}]
+set old_net [$read_pin getNet]
+attach $read_pin $source
+puts "eco: [[$read_pin getInst] getName]/[[$read_pin getMTerm] getName] moves from [$old_net getName] to [$source getName]"
 
 # List the touched nets for the router
 puts "eco: version field set to [format 0x%02X $version]"

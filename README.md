@@ -9,9 +9,18 @@ and the PLL.
 
 ![The routed cluster: the four slices, the spine with the mask SRAM and the PLL with its 10 um halo, the top's own M7 wiring (supply straps and signals) in red, and the four M7 bands that the chip network keeps, hatched in blue](runs/scu_cluster.png)
 
-**Release 1.5** (revision C) is commit c7059bc (records up to the current commit, `runs/release-1.5.rst`), and it
-is **signed off**. It carries STATUS.LOCK_LOST and ID 0x5343_5503 in the base RTL, which revision B had added by a
-metal-only ECO, rebuilds both levels' layouts with spare groups in reach of all logic, and keeps the metal-only ECO
+**Release 1.6** is in progress on main and is **not yet released or signed off from a clean checkout**. It gates
+the clocks of the top's registers: synthesis infers one level of clock gates in place of the final and mask units'
+own gates, and the tree stage balances the gated branches against the ungated registers (`runs/release-1.6.rst`). The
+top maps to 26,424 cells at synthesis (release 1.5: 34,368) and its own power on the workload falls from 9.32 to
+5.45 mW. The slice is release 1.5's. In the development build on main (commit 76ab8dc), scu_slice and scu_top read SIGNOFF
+PASS (top setup +3.4 ps, hold +5.9 ps) and the project's checks passed on the final top, with the test ECO back at
+version 0x04 and a spare flip-flop. The clean checkout's `make signoff`, the hand-off targets and the `--release`
+runs are still to be done, so release 1.6 is not signed off.
+
+**Release 1.5** (revision C) is commit c7059bc (records up to commit 1555181, `runs/release-1.5.rst`), and it
+is **signed off**. It is the signed-off design until release 1.6 is. It carries STATUS.LOCK_LOST and ID 0x5343_5503
+in the base RTL, rebuilds both levels' layouts with spare groups in reach of all logic, and keeps the metal-only ECO
 flow for the next ECO (`make/eco.mk`). From a clean checkout of c7059bc with an empty build folder, one `make
 signoff` ran both layouts, sign-off and the project checks in 2 h 15 min:
 
@@ -20,10 +29,6 @@ signoff` ran both layouts, sign-off and the project checks in 2 h 15 min:
 - Every project check passes, among them flat timing across both levels, scan shift through all 12 chains,
   four-state, the PLL and layout rules, spare reach and the ECO checks; `make handoff`, `handoff-compare`,
   `test-handoff` and `handoff-shift` pass.
-- Every logic cell of both levels lies within 30 um of a free spare of each kind (`make spare-reach`: largest 23.2 um
-  in the slice, 24.7 um at the top, against 88.0 and 138.4 um in release 1.4.1).
-- The top testbench runs the LOCK_LOST and revision tests, with lines 99.0%, branches 98.6% and mutants 27 of 30;
-  `make lock-proof` proves a loss of lock in the cycle of an accepted CLEAR sets LOCK_LOST on the RTL.
 
 **Release 1.4.1** is commit b16a39a (records up to 59f74ef, `runs/release-1.4.1.rst`), and it is **signed off**:
 release 1.4's base at scu_slice and scu_top and revision B of the top (ID 0x5343_5502, LOCK_LOST from spares on V1 to
@@ -140,23 +145,23 @@ The project's own rows in `signoff/pending` give each item's figure, and `runs/c
   coverage and mutants checks run and its bench check and the release bars do not.
 - The reference model, which is locked, gives ID 0x5343_5501 and has no LOCK_LOST; the testbench checks ID and STATUS
   itself. The result FIFO testbench counts STATUS bits without bit 20, which no run of it sets.
-- With the version field set to 0x04, the test ECO's router left an M2 short at version bit 0's tie-low pin among
-  release 1.5's held wiring, and the cause was not fixed. The test ECO sets 0x05 instead, which leaves bit 0 as it is;
-  with it `make eco-checks` passes and each ECO check fails on its bad inputs (`runs/release-1.5.rst`, Sign-off). A
-  real ECO that moves bit 0 to its tie-low would meet the same short.
-- The test ECO that shows the ECO checks failing has no spare flip-flop, so the proof's pairing of spare registers, nets
-  kept above M4 and the avoid list are not exercised on this base; revision B at release 1.4.1 was the last ECO to use
-  them.
+- Release 1.6 (the clock-gated top) is signed off only in the development build on main: both levels read SIGNOFF
+  PASS there and the project's checks passed on the final top (`runs/release-1.6.rst`, Sign-off). Its clean
+  checkout's `make signoff`, the hand-off targets and the `--release` runs have not been run, so release 1.5 stays
+  the signed-off design.
+- Release 1.6's top repairs hold with 2,806 buffers at the tree stage against release 1.5's 1,584, over the target
+  of 10% more (review row G5): the gated words lost the hold multiplexer that padded their short paths. No fix was
+  tried.
+- The test ECO (version 0x04 with lock_steady on a spare flip-flop) needs two avoid places on release 1.6's base,
+  where its first route left corner-spacing markers against held wiring; their coordinates belong to this base.
 - A bare `check_drc` over a whole layout reads about 200 markers at each level, all at the edges of the checker's tiles
   (`make route-markers`, `runs/release-1.5.rst`, Router markers); sign-off's routing check leaves them out. The ECO
   route's rule check compares the ECO's window with the base's, so a marker that it shares with the base is not judged
   by it.
-- Cell counts are over the requirements' estimates: 29,726 a slice (27,000 planned) and 34,368 at the top (18,000
-  planned; 34,340 before LOCK_LOST and 34,259 before the version field of release 1.4), which is over the 27,000 (1.5 times) that the project holds the top to. Three attempts are recorded in the
-  specification (RTL freeze, Area of the top). Clock gates inferred by synthesis gave 25,209 cells, but the flow's
-  clock tree builder could not balance their 73 branches (575 ps of skew, -104.6 ps of setup after the tree), so they
-  are not used. The locked size limits are twice the estimates, so sign-off's size check does not show this. The
-  cluster placed 173,541 cells (spares included) in release 1.4, against the requirements' about 126,000.
+- Cell counts are over the requirements' estimates: 29,726 a slice (27,000 planned) and 34,368 at release 1.5's top
+  (18,000 planned), over the 27,000 (1.5 times) that the project holds the top to. Release 1.6's clock-gated top on
+  main maps to 26,424, under 27,000 (specification, Area of the top, the fourth attempt). The locked size limits are
+  twice the estimates, so sign-off's size check does not show this.
 - A second draw of sign-off's mutants (`--seed 2027`, `runs/second-draw.rst`) catches 23 of 30 mutants over all
   modules at the top on release 1.3, as on release 1.2, under the bar of 26. Its ten survivors are those of release
   1.2's draw at the same lines. Eight are equivalent by the reasons in the verification plan (Mutants, Second draw),
