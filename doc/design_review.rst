@@ -353,7 +353,7 @@ logic. Its findings are these.
        M2 of a cell that the ECO leaves open), and the run record *Release 1.5* (Sign-off) for the short at 0x04
 
 The plan of release 1.6's clock gating (specification, Clocks, Clock gating) was reviewed once before design work.
-G1 to G4 are that review's findings, and G5 and G6 were found while the design was built.
+G1 to G4 are that review's findings, and G5 to G7 were found while the design was built.
 
 .. list-table::
    :header-rows: 1
@@ -422,3 +422,10 @@ G1 to G4 are that review's findings, and G5 and G6 were found while the design w
        stops if a gate's SE is on any other net.
      - make top-synth on commit 4dfa087 (66 gates, 66 with SE on test_mode), and the scan shift simulation through
        all 12 chains, run on the release 1.6 base
+   * - G7
+     - The ECO proof's next-state comparison reads a register's D pin alone. On the gated base, the version and
+       STATUS bits of reg_rdata sit behind the gate reg_rdata.clock_gate, whose enable the proof leaves out, so their
+       clock pins are undriven in its cone and 4 of the test ECO's 6 points are not decided.
+     - medium
+     - None yet: the proof must read each gate's enable as its registers' enable, as sign-off's equiv does. Open.
+     - make eco-checks on the release 1.6 base (eco-proof: 2 proved, 4 not decided)

@@ -558,8 +558,10 @@ RTL and sets the testbench's ID, and its run list adds +test=lock_lost. The test
 flip-flop and its avoid list, the test ECO now exercises the proof's pairing of spare registers by the ECO's log and
 the avoid list. Whether it also keeps a net above M4 depends on the base's wiring and shows in its route log. The
 extraction copy's handling of one-pin wires was last exercised by revision B at release 1.4.1. ``make eco-checks`` on
-release 1.5 passed with the earlier test ECO at 0x05, which left bit 0 alone (*Design review*, C9). It has not been
-run with the 0x04 test ECO, which needs the release 1.6 base.
+release 1.5 passed with the earlier test ECO at 0x05, which left bit 0 alone (*Design review*, C9). On release
+1.6's base the 0x04 test ECO routed with no new marker and passed its compare, but eco-proof decided only 2 of its 6
+points, since it does not yet read a clock gate's enable as its registers' enable (*Design review*, G7), so the
+checks' bad inputs were not run on that base.
 
 Coverage
 --------
@@ -1501,7 +1503,8 @@ It then follows each gate's GCLK through buffers and inverters to the registers 
 gate's ENA has a setup and a hold path and that every register behind a gate has a clock at its clock pin and no
 unconstrained input. Up to release 1.5 the gates were u_final_clock_gate and u_mask_clock_gate at the top and
 u_clock_gate in each slice. Release 1.6 replaces the top's two with the inferred gates and their placement copies
-(*Clocks, resets and crossings*, Clock gating), and the check has not been run on its layout. SE is held at 0 in func
+(*Clocks, resets and crossings*, Clock gating). On release 1.6's development build it timed the enables of all
+117 gates and the 18,521 registers behind them, and its test now takes any number of gates (*Release 1.6*, Sign-off). SE is held at 0 in func
 and at 1 in shift, so it has no path to time.
 
 Boundary paths

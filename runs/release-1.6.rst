@@ -349,7 +349,7 @@ Project checks on the final top (commit 76ab8dc and later):
 - ``make check-layout``: no cell in the PLL's halo, no M1 to M5 shape over it, SLVT 15.9% at the top; all passed.
 - ``make scan-shift-slice``, ``scan-shift-top``, ``four-state``, ``spare-reach`` and ``check-bump-sources`` passed
   in the first run of ``make project-checks``; spares are 2.46% of the top's placed cells.
-- ``make eco-checks``: see Metal-only ECO.
+- ``make eco-checks``: failed, see Metal-only ECO.
 
 Metal-only ECO
 --------------
@@ -366,3 +366,15 @@ blocked the spare's own branch, and one of 0.01 um routed. The route then read::
     eco_route: check_drc in (125822 60131 157399 95209): 0 markers in the input, 0 in the output, 0 new
 
 Version bit 0 moved to its tie-low cell with no marker, so the cause of review row C9 holds as fixed on this base.
+
+The ECO's extraction and final files followed (setup +3.4 ps, hold +3.4 ps, no timing miss), and ``eco-compare``
+passed. ``eco-proof`` then proved lock_steady on its spare flip-flop and u_reset_ctrl.down_cycles[2], whose scan
+input the ECO moved, but could not decide the other four points::
+
+    eco-proof: ERROR reg_rdata[16]$_DFFE_PP_: 1 check warnings, the first: Warning: Wire gate.\proof_point_1_C is used but has no driver.
+    eco-proof: 6 points, 2 proved, 0 differ, 4 not decided
+
+reg_rdata[0], [1], [2] and [16] are now behind the gate reg_rdata.clock_gate, and the proof's netlist cone leaves a
+gated register's clock pin undriven where it should read the gate's enable as the register's enable. The proof
+does not yet model clock gates, so ``make eco-checks`` fails on this base and its tests on bad inputs were not run.
+This stays open (README, Open items).

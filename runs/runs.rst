@@ -514,7 +514,7 @@ the tree on, hold is at FF and clocks are propagated.
      - 5,057.9
    * - release 1.6, development build, final stage with 6 ps of hold in hand (runs/release-1.6.rst)
      - scu_top
-     - signoff --record (PASS, 30 checks) after the slice's (PASS, 28 checks); flat timing passes; test ECO at 0x04 with a spare flip-flop routes with 0 new markers
+     - signoff --record (PASS, 30 checks) after the slice's (PASS, 28 checks); flat timing passes; test ECO at 0x04 with a spare flip-flop routes with 0 new markers, its proof leaves 4 of 6 points undecided (eco-checks FAIL)
      - +3.4 (sign-off)
      -
      - +5.9

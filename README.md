@@ -14,8 +14,8 @@ the clocks of the top's registers: synthesis infers one level of clock gates in 
 own gates, and the tree stage balances the gated branches against the ungated registers (`runs/release-1.6.rst`). The
 top maps to 26,424 cells at synthesis (release 1.5: 34,368) and its own power on the workload falls from 9.32 to
 5.45 mW. The slice is release 1.5's. In the development build on main (commit 76ab8dc), scu_slice and scu_top read SIGNOFF
-PASS (top setup +3.4 ps, hold +5.9 ps) and the project's checks passed on the final top, with the test ECO back at
-version 0x04 and a spare flip-flop. The clean checkout's `make signoff`, the hand-off targets and the `--release`
+PASS (top setup +3.4 ps, hold +5.9 ps) and the project's checks passed on the final top except the ECO checks, whose
+proof does not yet model clock gates (Open items). The clean checkout's `make signoff`, the hand-off targets and the `--release`
 runs are still to be done, so release 1.6 is not signed off.
 
 **Release 1.5** (revision C) is commit c7059bc (records up to commit 1555181, `runs/release-1.5.rst`), and it
@@ -146,12 +146,16 @@ The project's own rows in `signoff/pending` give each item's figure, and `runs/c
 - The reference model, which is locked, gives ID 0x5343_5501 and has no LOCK_LOST; the testbench checks ID and STATUS
   itself. The result FIFO testbench counts STATUS bits without bit 20, which no run of it sets.
 - Release 1.6 (the clock-gated top) is signed off only in the development build on main: both levels read SIGNOFF
-  PASS there and the project's checks passed on the final top (`runs/release-1.6.rst`, Sign-off). Its clean
+  PASS there and the project's checks passed on the final top apart from the ECO checks (`runs/release-1.6.rst`, Sign-off). Its clean
   checkout's `make signoff`, the hand-off targets and the `--release` runs have not been run, so release 1.5 stays
   the signed-off design.
 - Release 1.6's top repairs hold with 2,806 buffers at the tree stage against release 1.5's 1,584, over the target
   of 10% more (review row G5): the gated words lost the hold multiplexer that padded their short paths. No fix was
   tried.
+- `make eco-checks` fails on release 1.6's base: the test ECO routes with no new marker and its compare passes, but
+  `eco-proof` cannot decide the four version and STATUS registers (reg_rdata[0], [1], [2], [16]) that now sit behind
+  a clock gate, since the proof does not yet read a gate's enable as its registers' enable; the ECO checks' tests on
+  bad inputs were therefore not run on this base (`runs/release-1.6.rst`, Metal-only ECO).
 - The test ECO (version 0x04 with lock_steady on a spare flip-flop) needs two avoid places on release 1.6's base,
   where its first route left corner-spacing markers against held wiring; their coordinates belong to this base.
 - A bare `check_drc` over a whole layout reads about 200 markers at each level, all at the edges of the checker's tiles
