@@ -569,11 +569,20 @@ releases after one core_clk edge instead of four.
        with the core clock stopped, loss of lock in 12 phases of an access, reg_rst_n during an access, core_rst_n,
        the access time at FBDIV 1 to 4
      - pass, longest access 8 reg_clk cycles at FBDIV = 9
+   * - ``scu_reg_if_tb +test=down_edge``
+     - STATUS reads, CLEARs and PLL_CTRL writes back to back over the fall of CORE_DOWN, the first request moved by an
+       eighth of a reg_clk period over 8 cycles, after a 30-cycle core_rst_n during a job (held status 0x0201), after
+       reg_rst_n with a random held status, and once at power-up. Every returned STATUS must show CORE_DOWN with
+       ABORTED alone or the core's status after its reset, and the run fails if no access falls in the last cycle of
+       CORE_DOWN.
+     - pass, 97 of 2,516 accesses in the last cycle of CORE_DOWN (49 of 2,468 in Icarus)
 
 The link, reset controller and clock gate benches also pass four-state in Icarus (``SIM=icarus``), where the link
-bench checks that no control output is unknown once the resets have acted. The register bench does not build in
-Icarus, which cannot assign the PLL model's package variable from a testbench. Every Verilator bench passed with
-seeds 1 to 3 (``+seed=N +verilator+seed+N``).
+bench checks that no control output is unknown once the resets have acted. The register bench's +test=down_edge
+passes in Icarus too. Its default run fails there with 7 errors "FBDIV changed while EN is high", because the bench's
+check reads ``pll_en`` in the same time step in which ``pll_en_q`` falls, before ``pll_en`` has followed. That is a
+race of the bench under Icarus's scheduling, not of the RTL, and the run passes in Verilator. Every Verilator bench
+passed with seeds 1 to 3 (``+seed=N +verilator+seed+N``).
 
 The link bench checks in every cycle that the ports are closed while net_rst_n is low, that no port accepts a beat
 while the logic behind it is in reset, that the network side is closed three net_clk cycles after CORE_DOWN, that an

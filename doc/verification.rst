@@ -422,6 +422,13 @@ fails on a copy whose negative digits take no complement. tests/result_fifo_full
 jobs' result beats arrive, checks that the push stalls with one beat offered and two stored and that every beat
 arrives once and in order, and fails on a copy that writes into a full FIFO. CI runs all four.
 
+``tb/unit/run_unit.sh scu_reg_if_tb +test=down_edge`` sweeps STATUS reads, CLEARs and PLL_CTRL writes cycle by cycle
+over the fall of CORE_DOWN after a core reset, a register reset and power-up, and checks every returned STATUS against
+the CORE_DOWN rule of the interface specification (STATUS). It counts the accesses decided in the last cycle of
+CORE_DOWN and fails if there are none. On the register port as it was before the status was composed from the access's
+own decision, it failed with 97 errors, where such an access returned the status held from before the reset with
+CORE_DOWN clear. CI runs it in the step "register port STATUS over the fall of CORE_DOWN".
+
 The round check of +test=workload failed in rounds 2 to 5 (for example round 2 in 1,312.9 core cycles against 1,792
 cycles of pairs) when the testbench, with its rates fixed at two multipliers, ran a slice built with three. The slice
 testbench's pair-rate check failed (3 and 7 cycles a pair measured, 2 and 5 expected) when a copy with the

@@ -98,6 +98,7 @@ module scu_reg_if (
   logic        cmd_acknowledge_seen;
   logic [15:0] core_status_q;
   logic [15:0] status_low;
+  logic        access_down;
   logic [31:0] status_value;
   logic [31:0] read_value;
   logic        cmd_request_seen;
@@ -297,9 +298,19 @@ module scu_reg_if (
     end
   end
 
+  // Keep the core-down decision of the access
+  // The status is composed from the decision that routed the access, since core-down can fall before it finishes.
+  always_ff @(posedge reg_clk) begin
+    if (dispatch) begin
+      access_down <= core_down;
+    end else if (reg_state == REG_WAIT && core_down) begin
+      access_down <= 1'b1;
+    end
+  end
+
   // Compose the read data
-  assign status_low = core_down ? DOWN_STATUS : core_status_q;
-  assign status_value = {11'd0, lock_lost, err_pll, err_down, core_down, lock_seen, status_low};
+  assign status_low = access_down ? DOWN_STATUS : core_status_q;
+  assign status_value = {11'd0, lock_lost, err_pll, err_down, access_down, lock_seen, status_low};
 
   always_comb begin
     read_value = status_value;

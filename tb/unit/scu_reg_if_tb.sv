@@ -5,6 +5,9 @@ module scu_reg_if_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
+  // Icarus assigns the PLL model's package variable only through an import
+  import scu_pll_sim_pkg::force_unlock;
+
   // Clocks and the PLL
   logic ref_clk = 1'b0;
   logic reg_clk = 1'b0;
@@ -117,8 +120,12 @@ module scu_reg_if_tb;
   logic [3:0] last_log_size;
   logic [2:0] last_repetition;
 
+  // Status bits that the stand-in does not model, such as MASK_LOADED. Only the down_edge run sets them, and it clears
+  // them once the core reset has asserted, since the core leaves every reset with them clear.
+  logic [15:0] job_status = '0;
+
   assign busy = busy_count != 0;
-  assign core_status = {10'd0, err_config, err_state, aborted, 2'b00, busy};
+  assign core_status = {10'd0, err_config, err_state, aborted, 2'b00, busy} | job_status;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -269,17 +276,11 @@ module scu_reg_if_tb;
     end
   end
 
-  initial begin
-    #100000;
-    fail("watchdog");
-    $finish;
-  end
-
-  initial begin
+  // Default run: reset values, commands, PLL_CTRL, loss of lock, register and core resets, slow core clocks
+  task automatic test_main();
     logic [31:0] result;
     logic [31:0] status;
     int start_commands;
-    $timeformat(-9, 3, " ns", 0);
 
     // Power-up: registers from a random state, then reset
     #40.05;
@@ -391,9 +392,9 @@ module scu_reg_if_tb;
         end
         begin
           #(1.05 + 0.9 * offset);
-          scu_pll_sim_pkg::force_unlock = 1'b1;
+          force_unlock = 1'b1;
           #3;
-          scu_pll_sim_pkg::force_unlock = 1'b0;
+          force_unlock = 1'b0;
         end
       join
       expect_read(STATUS, ST_CORE_DOWN, ST_CORE_DOWN, "STATUS after a loss of lock");
@@ -454,6 +455,229 @@ module scu_reg_if_tb;
     end
     write_register(PLL_CTRL, 32'h0000_0109, status);
     wait_core_up();
+  endtask
+
+  // Run down_edge: STATUS reads, CLEAR writes and PLL_CTRL writes swept cycle by cycle over the fall of CORE_DOWN
+  // An access is decided in the cycle after the edge that registers its request. It falls in the critical cycle when
+  // core-down is set in that cycle and clear in the next one, the last cycle of CORE_DOWN. Every returned STATUS must
+  // show CORE_DOWN with bits 15:0 = ABORTED alone, or CORE_DOWN clear with the core's status after its reset, never
+  // the status held from before. A refused CLEAR must return CORE_DOWN, ERR_DOWN and ABORTED.
+  localparam logic [15:0] DOWN_LOW = 16'h0008;
+  localparam int KIND_READ = 0;
+  localparam int KIND_CLEAR = 1;
+  localparam int KIND_PLL = 2;           // PLL_CTRL written with its reset value, which changes nothing
+  // Accesses served while the core is down start every 5 reg_clk cycles in Verilator and every 7 in Icarus, which sees
+  // reg_ack at the edge one cycle later in the access task. CORE_DOWN falls about 8 cycles after core_rst_n or LOCK
+  // rises, so a sweep of 8 cycles hits its last cycle from two starts in Verilator and from one in Icarus. At power-up
+  // the run has a single start, one that both hit after reg_rst_n.
+  localparam int SWEEP_EIGHTHS = 64;     // first request moved by an eighth of a reg_clk period, over 8 cycles
+  localparam int CORE_RESET_CYCLES = 30; // core_rst_n low
+  localparam int CORE_START = 1;         // reg_clk cycles from the release of core_rst_n to the first request
+  localparam int LOCK_START = 1;         // reg_clk cycles from the rise of LOCK to the first request
+  localparam int POWER_OFFSET = 44;      // eighths of a cycle after LOCK_START to the first request at power-up
+
+  logic monitor_request = 1'b0;
+  int   monitor_step = 0;
+  logic monitor_down_decided;
+  logic monitor_down_next;
+  int   edge_hits = 0;
+  longint lock_cycle = 0;
+  longint fall_cycle = 0;
+
+  always @(posedge pll_lock) lock_cycle = reg_cycle;
+  always @(negedge core_down) fall_cycle = reg_cycle;
+
+  always @(posedge reg_clk) begin
+    if (monitor_step == 1) begin
+      monitor_down_decided = core_down;
+      monitor_step = 2;
+    end else if (monitor_step == 2) begin
+      monitor_down_next = core_down;
+      monitor_step = 0;
+    end
+    if (reg_req && !monitor_request) begin
+      monitor_step = 1;
+    end
+    monitor_request = reg_req;
+  end
+
+  task automatic check_down_status(input string what, input logic [31:0] value, input logic [15:0] up_status);
+    if (value[17] === 1'b1) begin
+      if (value[15:0] !== DOWN_LOW) begin
+        fail($sformatf("%s: STATUS %h shows CORE_DOWN with bits 15:0 other than ABORTED alone", what, value));
+      end
+    end else if (value[17] === 1'b0) begin
+      if (value[15:0] !== up_status) begin
+        fail($sformatf("%s: STATUS %h shows CORE_DOWN clear without the core's status %h", what, value, up_status));
+      end
+    end else begin
+      fail($sformatf("%s: STATUS %h has CORE_DOWN unknown", what, value));
+    end
+  endtask
+
+  function automatic string kind_name(input int kind);
+    return kind == KIND_CLEAR ? "CLEAR" : kind == KIND_PLL ? "PLL_CTRL write" : "read";
+  endfunction
+
+  // Access back to back from now until CORE_DOWN has fallen, checking every returned value
+  // A CLEAR sweep ends at the first CLEAR that the core takes, the others at the second access with CORE_DOWN clear.
+  // up_status is the core's status after its reset, with ABORTED.
+  task automatic sweep_fall(input string what, input int kind, input logic [15:0] up_status, inout int hits);
+    logic [31:0] value;
+    string tag;
+    int commands_before;
+    int ups = 0;
+    bit done = 1'b0;
+    bit critical;
+    bit clear = kind == KIND_CLEAR;
+    for (int count = 0; count < 40 && !done; count++) begin
+      commands_before = commands_seen;
+      case (kind)
+        KIND_CLEAR: access(1'b1, CTRL, 32'd5, value);
+        KIND_PLL: access(1'b1, PLL_CTRL, 32'h0000_0109, value);
+        default: access(1'b0, STATUS, 32'd0, value);
+      endcase
+      critical = monitor_down_decided === 1'b1 && monitor_down_next === 1'b0;
+      if (critical) begin
+        hits++;
+        edge_hits++;
+      end
+      tag = $sformatf("%s, %s %0d", what, kind_name(kind), count);
+      if (critical) tag = {tag, " (in the last cycle of CORE_DOWN)"};
+      if ($test$plusargs("verbose")) begin
+        $display("%s: %h at %0t", tag, value, $realtime);
+      end
+      if (!clear) begin
+        check_down_status(tag, value, up_status);
+        if (value[17] === 1'b0) ups++;
+        done = ups == 2;
+      end else if (commands_seen == commands_before) begin
+        if ((value & (ST_CORE_DOWN | ST_ERR_DOWN | 32'hffff)) !== (ST_CORE_DOWN | ST_ERR_DOWN | ST_ABORTED)) begin
+          fail($sformatf("%s: refused CLEAR returned STATUS %h, not CORE_DOWN, ERR_DOWN and ABORTED", tag, value));
+        end
+      end else begin
+        if ((value & (ST_CORE_DOWN | ST_ERR_DOWN | 32'hffff)) !== 32'h0) begin
+          fail($sformatf("%s: accepted CLEAR returned STATUS %h", tag, value));
+        end
+        done = 1'b1;
+      end
+    end
+    if (!done) begin
+      fail($sformatf("%s: CORE_DOWN never fell", what));
+    end
+    // The next read shows the core as it is
+    access(1'b0, STATUS, 32'd0, value);
+    check_down_status({what, ", next read"}, value, clear ? 16'h0000 : up_status);
+    if (value[17] !== 1'b0) begin
+      fail($sformatf("%s: next read %h shows CORE_DOWN", what, value));
+    end
+  endtask
+
+  // Start a job that waits, with the given status bits beside BUSY, and read its status so the port holds it
+  task automatic start_waiting_job(input logic [15:0] extra);
+    logic [31:0] status;
+    wait_core_up();
+    write_register(CTRL, 32'd5, status);
+    write_register(CTRL, 32'd3, status);
+    job_status = extra;
+    expect_read(STATUS, 32'hffff_ffff, ST_LOCK | ST_BUSY | {16'd0, extra}, "STATUS of the waiting job");
+  endtask
+
+  task automatic test_down_edge();
+    int hits;
+    int power_offset = POWER_OFFSET;
+    logic [15:0] extra;
+    void'($value$plusargs("power_offset=%d", power_offset));
+
+    // Power-up: the held core status is unknown. Reads from the rise of LOCK, with the first request moved by
+    // power_offset eighths of a cycle.
+    #40.05;
+    checks_on = 1'b1;
+    reg_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    net_rst_n = 1'b1;
+    wait (pll_lock === 1'b1);
+    repeat (LOCK_START) @(posedge reg_clk);
+    #(0.05 + 0.5 * power_offset);
+    hits = 0;
+    sweep_fall("power-up", KIND_READ, DOWN_LOW, hits);
+    $display("power-up: CORE_DOWN fell %0d reg_clk cycles after LOCK rose; first request %0d eighths after cycle %0d, %0d read in the last cycle of CORE_DOWN",
+      fall_cycle - lock_cycle, power_offset, LOCK_START, hits);
+    if (hits == 0) begin
+      fail("power-up: no read fell in the last cycle of CORE_DOWN; POWER_OFFSET must move to a start that the reg_rst_n sweep hits");
+    end
+
+    // core_rst_n for 30 cycles during a job waiting in round 1 (BUSY, MASK_LOADED[1])
+    for (int kind = KIND_READ; kind <= KIND_PLL; kind++) begin
+      hits = 0;
+      for (int offset = 0; offset < SWEEP_EIGHTHS; offset++) begin
+        start_waiting_job(16'h0200);
+        @(posedge reg_clk);
+        #0.3;
+        core_rst_n = 1'b0;
+        repeat (CORE_RESET_CYCLES) @(posedge reg_clk);
+        #0.3;
+        core_rst_n = 1'b1;
+        if (core_reset !== 1'b1 || core_down !== 1'b1) begin
+          fail("core_rst_n left the core up");
+        end
+        job_status = '0;
+        repeat (CORE_START) @(posedge reg_clk);
+        #(0.05 + 0.5 * offset);
+        sweep_fall($sformatf("core reset, offset %0d/8", offset), kind, DOWN_LOW, hits);
+      end
+      $display("core reset: %0d of %0d %s sweeps hit the last cycle of CORE_DOWN", hits, SWEEP_EIGHTHS, kind_name(kind));
+      if (hits == 0) begin
+        fail($sformatf("core reset: no %s fell in the last cycle of CORE_DOWN", kind_name(kind)));
+      end
+    end
+
+    // reg_rst_n during a job whose held status is random, then the PLL restarts as at power-up
+    for (int kind = KIND_READ; kind <= KIND_PLL; kind++) begin
+      hits = 0;
+      for (int offset = 0; offset < SWEEP_EIGHTHS; offset++) begin
+        extra = 16'($urandom) & 16'hfffe;
+        start_waiting_job(extra);
+        @(posedge reg_clk);
+        #0.3;
+        reg_rst_n = 1'b0;
+        #16;
+        reg_rst_n = 1'b1;
+        wait (core_reset === 1'b1);
+        job_status = '0;
+        if (pll_lock !== 1'b0) begin
+          fail("LOCK up before the core reset after reg_rst_n");
+        end
+        wait (pll_lock === 1'b1);
+        repeat (LOCK_START) @(posedge reg_clk);
+        #(0.05 + 0.5 * offset);
+        sweep_fall($sformatf("reg_rst_n, offset %0d/8", offset), kind, DOWN_LOW, hits);
+      end
+      $display("reg_rst_n: %0d of %0d %s sweeps hit the last cycle of CORE_DOWN", hits, SWEEP_EIGHTHS, kind_name(kind));
+      if (hits == 0) begin
+        fail($sformatf("reg_rst_n: no %s fell in the last cycle of CORE_DOWN", kind_name(kind)));
+      end
+    end
+    $display("%0d accesses, %0d in the last cycle of CORE_DOWN", access_count, edge_hits);
+  endtask
+
+  // Watchdog
+  initial begin
+    string name;
+    if (!$value$plusargs("test=%s", name)) name = "main";
+    #(name == "down_edge" ? 500000 : 100000);
+    fail("watchdog");
+    $finish;
+  end
+
+  initial begin
+    string test_name;
+    $timeformat(-9, 3, " ns", 0);
+    if (!$value$plusargs("test=%s", test_name)) test_name = "main";
+    $display("register port test %s", test_name);
+    if (test_name == "main") test_main();
+    else if (test_name == "down_edge") test_down_edge();
+    else fail($sformatf("unknown test %s", test_name));
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
