@@ -304,10 +304,24 @@ offered. The core is reset only after that, so the network side never acts on a 
 touched. The side stays closed until the core has run its flush after the reset. That can be long after CORE_DOWN
 rose, because the core clock may be stopped while CORE_DOWN is set.
 
-While the engine reports ``core_aborted``, the network side is closed in the same way. It drops the entries of the
-tr_poly and rs FIFOs behind an offered beat, and the core side pops and drops load and challenge entries. An offered
-beat stays offered until the host takes it. ``core_link_clean`` rises when the engine is aborted, the network side has
-reported closed and empty for four core cycles in a row, and the core sees every FIFO empty.
+While the engine reports ``core_aborted``, the load and transcript channels are closed in the same way. The network
+side drops the tr_poly entries behind an offered beat, and the core side pops and drops load and challenge entries. A
+finished job leaves nothing in these FIFOs.
+
+The result channel keeps a finished job's two beats through an abort. ``u_link`` passes ``u_result`` the open state
+of the side without the abort (``net_live``) and the synchronized abort flag (``aborted_seen``) as separate inputs.
+While the flag is set, the channel offers a beat with rs_last, or a first beat with its second behind it, which it
+tells from the read-side count of its FIFO (``read_used``). The engine pushes nothing while aborted, so a first beat
+that is still the last entry belongs to the job that the abort ended. It is dropped once the flag has been seen for
+two net_clk cycles. The write pointer of a beat pushed before the abort crosses no later than the flag, because the
+flag passes one more core_clk register (``aborted_q``) ahead of the same two synchronizer stages. The two cycles
+leave room for a synchronizer that resolves a cycle late. On core-down, during a flush and in the network reset, the
+channel drops every entry behind the offered beat.
+
+An offered beat stays offered until the host takes it, and only the network reset withdraws it. If the abort reaches
+the core between a job's two pushes and the first beat has already been loaded onto rs, that beat stays offered
+alone. ``core_link_clean`` rises when the engine is aborted, the network side has reported closed and
+empty for four core cycles in a row, and the core sees every FIFO empty, so CLEAR waits until kept beats are taken.
 
 Flush protocol
 --------------
@@ -540,7 +554,10 @@ releases after one core_clk edge instead of four.
      - 12 rounds of polynomial and challenge, two result beats, with and without back-pressure
      - pass
    * - ``scu_link_tb +test=abort``
-     - ABORT in a load and in a round, with a round polynomial or the first result beat offered and not taken
+     - ABORT in a load, and in a round with its round polynomial offered and not taken. ABORT after a job has
+       finished with its first result beat offered, where both beats must arrive in order and the link must not
+       report clean until the second is taken. ABORT with the next job's first result beat queued behind a finished
+       job's two, which must be dropped.
      - pass
    * - ``scu_link_tb +test=net_reset``
      - a 4 ns net_rst_n in 16 phases of a load and of a job

@@ -412,14 +412,25 @@ your first step after power-up or any reset is to wait for CORE_DOWN to clear an
 While ABORTED is set:
 
 * ``ld_ready`` and ``tr_chal_ready`` stay low, and you may withdraw a load beat or a challenge that you hold.
-* A round polynomial or result beat that is already offered stays offered until you take it. No new beat is offered.
-* Every FIFO is emptied, and any beat taken in the cycles in which the abort reaches the network side is dropped.
+* A round polynomial or result beat that is already offered stays offered until you take it.
+* The result beats of a job that finished before the abort are kept. Both are offered in order, the second with
+  ``rs_last``, and a job that had set DONE is always such a job. No other new beat is offered.
+* Every other FIFO entry is emptied, and any beat taken in the cycles in which the abort reaches the network side is
+  dropped.
 * Only ABORT, CLEAR and register reads and writes outside CTRL are accepted; other commands set ERR_STATE.
 
-CLEAR is accepted only when nothing is offered on tr_poly or rs and every FIFO is empty; otherwise it is refused with
-ERR_STATE and you try again after taking the offered beats. Before CLEAR, withdraw any challenge or load beat that you
-hold, because once ABORTED clears, the next job starts with no challenge owed and the next load window takes the first
-beat it sees. No beat of an aborted job reaches a later one.
+An abort can end a job between its two result beats after the first has already been offered on rs. That beat stays
+offered and is the only beat of the job. STATUS then shows DONE clear with ABORTED set, and you take the beat and
+discard it.
+
+The result beats of a finished job are kept through the ABORT command only. The other causes (core_rst_n, net_rst_n,
+reg_rst_n, and a loss of LOCK or EN_ACTIVE) empty every FIFO behind an offered beat, also when they follow an ABORT,
+and net_rst_n withdraws the offered beat as well.
+
+CLEAR is accepted only when nothing is offered on tr_poly or rs and every FIFO is empty, so kept result beats hold it
+off until you have taken both. A refused CLEAR sets ERR_STATE, and you try again after taking the offered beats. Before
+CLEAR, withdraw any challenge or load beat that you hold, because once ABORTED clears, the next job starts with no
+challenge owed and the next load window takes the first beat it sees. No beat of an aborted job reaches a later one.
 
 Resets
 ------
@@ -492,7 +503,7 @@ Cases where requests meet
    * - Back-pressure on rs or tr_poly
      - The job stalls when the FIFO is full; no beat is lost or repeated
    * - ABORT while idle
-     - Sets ABORTED
+     - Sets ABORTED; result beats of the last job that are still waiting are kept and offered
    * - CLEAR while ABORTED is clear
      - Clears the error bits
    * - CLEAR while ABORTED is set and a beat is offered or a FIFO holds data

@@ -503,12 +503,26 @@ Result FIFO testbench
 ---------------------
 
 ``tb/scu_top_fifo_tb.sv`` is an extra testbench of the top (an [[extra_bench]] in signoff/scu_top.common.toml, so that
-sign-off's coverage and mutants use it). With rs_ready held low across a job's end, it loads the next job and starts it
-while the first job's two result beats wait, aborts in that state, checks that both offered beats stay and no new beat
-is offered, that CLEAR is refused while anything is offered and accepted once the beats are taken, reads STATUS in the
-first cycle after the CLEAR, and runs a third job exactly. A second run holds rs_ready low through a whole job and
-checks all four beats of two jobs in order. It fails on a copy of the result link that drops a waiting last beat
-(+test=overlap) and on one that does not empty its FIFO while aborted (+test=abort).
+sign-off's coverage and mutants use it). Its +test=abort run holds rs_ready low until a job has set DONE, so that the
+first result beat is offered and the second waits in the FIFO, and then aborts in three states:
+
+* at once, while idle (n = 5, q = 4)
+* after LOAD_TABLES and START of the next job, with that job's first round polynomial offered and not taken for 100
+  net_clk cycles (n = 4, q = 0, then n = 6, q = 1)
+* with the same two jobs, after the next job's last challenge has been taken and its first result beat is queued behind
+  the two that wait
+
+Each time the testbench takes the result beats one at a time. Both beats of the finished job must be offered in order
+and match the model, the second with rs_last, while ABORTED is set, and nothing of the aborted job may follow. CLEAR
+must be refused while a result beat or the round polynomial is offered, and accepted once they are taken, and STATUS
+is read in the first cycle after it. A last job must then run exactly. The +test=overlap run holds rs_ready low
+through a whole job and checks all four beats of two jobs in order.
+
++test=abort fails on a copy of the link that closes the result channel on the abort and drops every entry behind the
+offered beat (13 errors with seeds 1 and 2), on a copy that offers a queued first beat of the aborted job, and on one
+that never drops it (CLEAR is never accepted). Both seeds of both runs pass on the current RTL. These were local
+Verilator builds with the kit's clock gate model and the flop model of tb/unit/scu_unit_cells.sv, not sign-off runs.
++test=overlap fails on a copy of the result link that drops a waiting last beat.
 
 Revision B
 ----------

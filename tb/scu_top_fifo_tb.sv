@@ -11,11 +11,12 @@ module scu_top_fifo_tb;
   localparam int ROUNDS = 12;
   localparam int REPETITIONS = 5;
 
-  // cases of the run: n = 4 with q = 0, n = 6 with q = 1, n = 4 with q = 3
+  // cases of the runs: n = 4 with q = 0, n = 6 with q = 1, n = 4 with q = 3, n = 5 with q = 4
   localparam int FIRST_JOB = 10;
   localparam int SECOND_JOB = 11;
   localparam int LAST_JOB = 8;
-  localparam int HELD_ROUND = 3;
+  localparam int IDLE_JOB = 12;
+  localparam int HELD_ROUND = 1;
 
   // register map
   localparam logic [5:0] REG_CTRL = 6'd1;
@@ -148,6 +149,7 @@ module scu_top_fifo_tb;
   int chal_count;
   int poly_take_limit;
   bit rs_ready_on;
+  int rs_take_limit;
   bit link_closed;
   int results_taken;
   int loads_taken;
@@ -531,7 +533,7 @@ module scu_top_fifo_tb;
       end
     end
     tr_poly_ready = poly_count < poly_take_limit;
-    rs_ready = rs_ready_on;
+    rs_ready = rs_ready_on && results_taken < rs_take_limit;
   end
 
   task automatic wait_net(input int cycles);
@@ -661,16 +663,18 @@ module scu_top_fifo_tb;
   // ---------------------------------------------------------------------------
   // shared steps
 
-  // Run the first job to its end with rs_ready low, so that both result beats wait.
-  task automatic first_job_held();
+  // Run a job to its end with rs_ready low, so that both result beats wait.
+  task automatic first_job_held(input int job);
     logic [31:0] status;
     int cycles;
     rs_ready_on = 0;
-    load_mask(job_repetition(FIRST_JOB));
-    load_tables(FIRST_JOB);
-    start_job(FIRST_JOB, ROUNDS);
+    if (!masks_loaded[job_repetition(job)]) begin
+      load_mask(job_repetition(job));
+    end
+    load_tables(job);
+    start_job(job, ROUNDS);
     wait_challenges(job_n, 40000);
-    note($sformatf("job %0d answered, rs_ready held low", FIRST_JOB));
+    note($sformatf("job %0d answered, rs_ready held low", job));
     wait_status(BUSY | DONE, DONE, 100, "DONE with both result beats waiting", status);
     cycles = 0;
     while (!rs_valid && cycles < 200) begin
@@ -686,7 +690,9 @@ module scu_top_fifo_tb;
 
   // Load and START the second job while the first job's results wait
   task automatic second_job_started(input int take_limit);
-    load_mask(job_repetition(SECOND_JOB));
+    if (!masks_loaded[job_repetition(SECOND_JOB)]) begin
+      load_mask(job_repetition(SECOND_JOB));
+    end
     load_tables(SECOND_JOB);
     start_job(SECOND_JOB, take_limit);
     if (!rs_valid || {rs_last, rs_data} !== result_beat(FIRST_JOB, 0)) begin
@@ -714,91 +720,61 @@ module scu_top_fifo_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // run: ABORT with the first job's results waiting and the second job in round 3
+  // run: ABORT with a finished job's results waiting, while idle, in the next job's round 1 and in its results
 
-  task automatic test_abort();
+  // Take the waiting result beats one at a time, with CLEAR refused while either is offered
+  task automatic take_kept_results(input int job);
+    logic [31:0] status;
+
+    // expect beat 0 still offered and CLEAR refused
+    if (!rs_valid || {rs_last, rs_data} !== result_beat(job, 0)) begin
+      fail($sformatf("result beat 0 of job %0d not held after ABORT: rs_valid %b rs_data %h", job, rs_valid,
+                     rs_data));
+    end
+    command(CMD_CLEAR, ERR_STATE, status);
+    if ((status & (ABORTED | ERR_STATE)) != (ABORTED | ERR_STATE)) begin
+      fail($sformatf("CLEAR with result beat 0 offered: STATUS %h", status));
+    end
+
+    // take beat 0 alone and expect beat 1 next, with rs_last
+    rs_take_limit = results_taken + 1;
+    rs_ready_on = 1;
+    wait_results(rs_take_limit, 20);
+    wait_net(50);
+    if (!rs_valid || {rs_last, rs_data} !== result_beat(job, 1)) begin
+      fail($sformatf("result beat 1 of job %0d not offered after beat 0 was taken: rs_valid %b rs_last %b rs_data %h",
+                     job, rs_valid, rs_last, rs_data));
+    end else begin
+      note($sformatf("result beat 0 of job %0d taken, beat 1 offered with rs_last", job));
+    end
+    expect_status(LOCK | ABORTED | ERR_STATE | mask_status(), "STATUS with result beat 1 offered after ABORT");
+    command(CMD_CLEAR, ERR_STATE, status);
+    if ((status & (ABORTED | ERR_STATE)) != (ABORTED | ERR_STATE)) begin
+      fail($sformatf("CLEAR with result beat 1 offered: STATUS %h", status));
+    end
+
+    // take beat 1 and expect nothing more
+    rs_take_limit = results_taken + 1;
+    wait_results(rs_take_limit, 20);
+    wait_net(50);
+    if (rs_valid || rs_expected.size() != 0) begin
+      fail($sformatf("%0d result beats owed or a beat offered after both were taken: rs_valid %b rs_data %h",
+                     rs_expected.size(), rs_valid, rs_data));
+    end
+
+    // forget a beat that never came, so that the next case is judged on its own
+    rs_expected.delete();
+    rs_take_limit = 1 << 30;
+  endtask
+
+  // Clear, and read STATUS in the first reg_clk cycle after the CLEAR
+  task automatic clear_after_abort();
     logic [31:0] status;
     logic [31:0] errors_before;
     logic [31:0] clear_status;
-    logic [128:0] dropped;
-    int cycles;
     int tries;
     realtime clear_edge;
 
-    // hold the first job's results and run the second to round 3
-    first_job_held();
-    second_job_started(HELD_ROUND - 1);
-    wait_challenges(HELD_ROUND - 1, 40000);
-    cycles = 0;
-    while (!tr_poly_valid && cycles < 20000) begin
-      @(posedge net_clk);
-      cycles++;
-    end
-    if (!tr_poly_valid) begin
-      fail($sformatf("round %0d of job %0d never offered", HELD_ROUND, SECOND_JOB));
-    end
-    wait_net(20);
-    expect_status(LOCK | BUSY | WAITING | mask_status(), "round 3 offered and not taken");
-
-    // abort
-    note($sformatf("ABORT with round %0d of job %0d and result beat 0 of job %0d offered", HELD_ROUND, SECOND_JOB,
-                   FIRST_JOB));
-    command(CMD_ABORT, ACCEPT, status);
-    if ((status & (ABORTED | BUSY | DONE)) != ABORTED) begin
-      fail($sformatf("ABORT left STATUS %h, expected ABORTED without BUSY and DONE", status));
-    end
-    job_active = 0;
-    link_closed = 1;
-    while (rs_expected.size() > 1) begin
-      dropped = rs_expected.pop_back();
-    end
-
-    // check that the offered beats stay and nothing new is offered
-    wait_net(100);
-    if (!rs_valid || {rs_last, rs_data} !== result_beat(FIRST_JOB, 0)) begin
-      fail($sformatf("offered result beat not held after ABORT: rs_valid %b rs_data %h", rs_valid, rs_data));
-    end
-    if (!tr_poly_valid || tr_poly_data !== poly_words[SECOND_JOB*ROUNDS + HELD_ROUND - 1]) begin
-      fail($sformatf("offered round polynomial not held after ABORT: tr_poly_valid %b", tr_poly_valid));
-    end
-    expect_status(LOCK | ABORTED | mask_status(), "STATUS after ABORT");
-
-    // expect CLEAR refused while both beats are offered
-    command(CMD_CLEAR, ERR_STATE, status);
-    if (status !== (LOCK | ABORTED | ERR_STATE | mask_status())) begin
-      fail($sformatf("CLEAR with rs and tr_poly offered: STATUS %h", status));
-    end
-    note("CLEAR refused with rs and tr_poly offered");
-
-    // take the result beat and expect CLEAR refused for tr_poly alone
-    rs_ready_on = 1;
-    wait_results(1, 20);
-    wait_net(50);
-    if (rs_valid || rs_expected.size() != 0) begin
-      fail($sformatf("result beat offered after the held one was taken: rs_valid %b rs_data %h", rs_valid, rs_data));
-    end
-    command(CMD_CLEAR, ERR_STATE, status);
-    if (status !== (LOCK | ABORTED | ERR_STATE | mask_status())) begin
-      fail($sformatf("CLEAR with tr_poly offered: STATUS %h", status));
-    end
-    note("result beat 0 taken, beat 1 not offered, CLEAR refused with tr_poly offered");
-
-    // take the round polynomial without answering it
-    poly_take_limit = ROUNDS;
-    cycles = 0;
-    while (poly_count < HELD_ROUND && cycles < 20) begin
-      @(posedge net_clk);
-      cycles++;
-    end
-    if (poly_count < HELD_ROUND) begin
-      fail("offered round polynomial not taken");
-    end
-    wait_net(50);
-    if (tr_poly_valid) begin
-      fail($sformatf("round polynomial offered after the held one was taken: %h", tr_poly_data));
-    end
-
-    // clear, and read STATUS in the first reg_clk cycle after the CLEAR
     // The FIFOs may still be emptying after ABORT, so a refused CLEAR is tried again up to four times, 40 ns apart.
     tries = 1;
     errors_before = last_status & ERRORS;
@@ -829,6 +805,122 @@ module scu_top_fifo_tb;
     note($sformatf("STATUS %h read with reg_req raised %0.1f ns after the reg_clk edge that saw reg_ack low", status,
                    access_start - clear_edge));
     link_closed = 0;
+  endtask
+
+  task automatic test_abort();
+    logic [31:0] status;
+    logic [128:0] dropped;
+    int cycles;
+
+    // load the second job's mask first, so that only its tables and START come after the held job
+    load_mask(job_repetition(SECOND_JOB));
+
+    // ABORT while idle with both result beats of a finished job waiting
+    first_job_held(IDLE_JOB);
+    note($sformatf("ABORT while idle with both result beats of job %0d waiting", IDLE_JOB));
+    command(CMD_ABORT, ACCEPT, status);
+    if ((status & (ABORTED | BUSY | DONE)) != ABORTED) begin
+      fail($sformatf("ABORT while idle left STATUS %h, expected ABORTED without BUSY and DONE", status));
+    end
+    job_active = 0;
+    link_closed = 1;
+    if (rs_expected.size() != 2) begin
+      fail($sformatf("bench: %0d result beats expected after job %0d, not 2", rs_expected.size(), IDLE_JOB));
+    end
+    wait_net(100);
+    expect_status(LOCK | ABORTED | mask_status(), "STATUS after ABORT while idle");
+    take_kept_results(IDLE_JOB);
+    if (tr_poly_valid) begin
+      fail($sformatf("round polynomial offered after ABORT while idle: %h", tr_poly_data));
+    end
+    clear_after_abort();
+
+    // hold the first job's results and the second job's round 1
+    first_job_held(FIRST_JOB);
+    second_job_started(HELD_ROUND - 1);
+    wait_challenges(HELD_ROUND - 1, 40000);
+    cycles = 0;
+    while (!tr_poly_valid && cycles < 20000) begin
+      @(posedge net_clk);
+      cycles++;
+    end
+    if (!tr_poly_valid) begin
+      fail($sformatf("round %0d of job %0d never offered", HELD_ROUND, SECOND_JOB));
+    end
+    wait_net(100);
+    expect_status(LOCK | BUSY | WAITING | mask_status(), "round polynomial offered and not taken");
+
+    // abort the second job
+    note($sformatf("ABORT with round %0d of job %0d and result beat 0 of job %0d offered", HELD_ROUND, SECOND_JOB,
+                   FIRST_JOB));
+    command(CMD_ABORT, ACCEPT, status);
+    if ((status & (ABORTED | BUSY | DONE)) != ABORTED) begin
+      fail($sformatf("ABORT left STATUS %h, expected ABORTED without BUSY and DONE", status));
+    end
+    job_active = 0;
+    link_closed = 1;
+    if (rs_expected.size() != 2) begin
+      fail($sformatf("bench: %0d result beats expected after job %0d, not 2", rs_expected.size(), FIRST_JOB));
+    end
+
+    // expect the offered round polynomial held, and the first job's beats kept
+    wait_net(100);
+    if (!tr_poly_valid || tr_poly_data !== poly_words[SECOND_JOB*ROUNDS + HELD_ROUND - 1]) begin
+      fail($sformatf("offered round polynomial not held after ABORT: tr_poly_valid %b", tr_poly_valid));
+    end
+    expect_status(LOCK | ABORTED | mask_status(), "STATUS after ABORT");
+    take_kept_results(FIRST_JOB);
+    command(CMD_CLEAR, ERR_STATE, status);
+    if (status !== (LOCK | ABORTED | ERR_STATE | mask_status())) begin
+      fail($sformatf("CLEAR with tr_poly offered: STATUS %h", status));
+    end
+    note("both result beats taken, CLEAR refused with tr_poly offered");
+
+    // take the round polynomial without answering it
+    poly_take_limit = ROUNDS;
+    cycles = 0;
+    while (poly_count < HELD_ROUND && cycles < 20) begin
+      @(posedge net_clk);
+      cycles++;
+    end
+    if (poly_count < HELD_ROUND) begin
+      fail("offered round polynomial not taken");
+    end
+    wait_net(50);
+    if (tr_poly_valid) begin
+      fail($sformatf("round polynomial offered after the held one was taken: %h", tr_poly_data));
+    end
+    if (rs_valid) begin
+      fail($sformatf("result beat of the aborted job %0d offered: %h", SECOND_JOB, rs_data));
+    end
+    clear_after_abort();
+
+    // hold the first job's results and run the second until its first result beat is queued behind them
+    first_job_held(FIRST_JOB);
+    second_job_started(ROUNDS);
+    wait_challenges(job_n, 40000);
+    wait_net(200);
+    expect_status(LOCK | BUSY | mask_status(), "second job's first result beat queued");
+
+    // abort the second job, whose queued beat must be dropped
+    note($sformatf("ABORT with result beat 0 of job %0d queued behind both of job %0d", SECOND_JOB, FIRST_JOB));
+    command(CMD_ABORT, ACCEPT, status);
+    if ((status & (ABORTED | BUSY | DONE)) != ABORTED) begin
+      fail($sformatf("ABORT left STATUS %h, expected ABORTED without BUSY and DONE", status));
+    end
+    job_active = 0;
+    link_closed = 1;
+    if (rs_expected.size() != 4) begin
+      fail($sformatf("bench: %0d result beats expected after jobs %0d and %0d, not 4", rs_expected.size(),
+                     FIRST_JOB, SECOND_JOB));
+    end
+    while (rs_expected.size() > 2) begin
+      dropped = rs_expected.pop_back();
+    end
+    wait_net(100);
+    expect_status(LOCK | ABORTED | mask_status(), "STATUS after ABORT with a result beat queued");
+    take_kept_results(FIRST_JOB);
+    clear_after_abort();
 
     // run a job that must see nothing of the aborted one
     run_job(LAST_JOB);
@@ -841,7 +933,7 @@ module scu_top_fifo_tb;
 
   task automatic test_overlap();
     logic [31:0] status;
-    first_job_held();
+    first_job_held(FIRST_JOB);
     second_job_started(ROUNDS);
     wait_challenges(job_n, 40000);
     wait_net(1000);
@@ -904,6 +996,7 @@ module scu_top_fifo_tb;
     chal_count = 0;
     poly_take_limit = 0;
     rs_ready_on = 0;
+    rs_take_limit = 1 << 30;
     link_closed = 1;
     results_taken = 0;
     loads_taken = 0;

@@ -195,6 +195,7 @@ module scu_top_tb;
   challenge_t chal_queue [$];
   int polys_dropped;
   int results_dropped;
+  bit results_kept;
   int loads_taken;
   int chals_taken;
 
@@ -727,7 +728,7 @@ module scu_top_tb;
         if (poly_new) begin
           fail("new round polynomial offered while the job is aborted or the core is down");
         end
-        if (rs_new) begin
+        if (rs_new && !(results_kept && job_active)) begin
           fail("new result beat offered while the job is aborted or the core is down");
         end
       end else if (link_state == LINK_OPEN) begin
@@ -794,7 +795,7 @@ module scu_top_tb;
 
     // result beat taken
     if (rs_take) begin
-      if (link_state == LINK_OPEN && job_active) begin
+      if ((link_state == LINK_OPEN || results_kept) && job_active) begin
         result_expected = result_words[job_index*2 + result_count];
         if (rs_data !== result_expected || rs_last !== (result_count == 1)) begin
           fail($sformatf("job %0d result beat %0d: rs_data %h rs_last %b, model %h rs_last %b", job_index,
@@ -1034,7 +1035,9 @@ module scu_top_tb;
   // aborts and resets
 
   task automatic mark_abort(input real margin_ns);
-    job_active = 0;
+    if (!results_kept) begin
+      job_active = 0;
+    end
     ld_credit = 0;
     if (link_state == LINK_OPEN) begin
       link_state = LINK_ABORTING;
@@ -1990,7 +1993,8 @@ module scu_top_tb;
     command(CMD_START, ERR_STATE, status);
     command(CMD_CLEAR, ACCEPT, status);
 
-    // CLEAR refused while a result beat is offered
+    // CLEAR refused while the result beats of a finished job wait
+    // The job has finished, so the abort keeps both beats, and they must arrive exactly before CLEAR is taken.
     ensure_mask(0);
     load_tables(10);
     rs_block = 1;
@@ -1999,6 +2003,7 @@ module scu_top_tb;
       @(posedge net_clk);
     end
     wait_net(20);
+    results_kept = 1;
     abort_command();
     while (link_state != LINK_CLOSED) begin
       @(posedge net_clk);
@@ -2008,9 +2013,11 @@ module scu_top_tb;
     earlier = results_dropped;
     rs_block = 0;
     recover();
-    if (results_dropped != earlier + 1) begin
-      fail($sformatf("%0d result beats taken after the abort, expected the one offered", results_dropped - earlier));
+    if (results_dropped != earlier || result_count != 2) begin
+      fail($sformatf("%0d of the finished job's 2 result beats arrived after the abort (%0d dropped)", result_count,
+                     results_dropped - earlier));
     end
+    results_kept = 0;
 
     // PLL_CTRL write while idle that keeps the PLL running
     reg_write(REG_PLL_CTRL, PLL_CTRL_RESET, status);
@@ -2374,6 +2381,7 @@ module scu_top_tb;
     ld_credit = 0;
     polys_dropped = 0;
     results_dropped = 0;
+    results_kept = 0;
     loads_taken = 0;
     chals_taken = 0;
     poly_block = 0;

@@ -14,6 +14,7 @@ module scu_async_fifo #(
   input  logic                  read_clear,
   input  logic                  read_pop,
   output logic                  read_available,
+  output logic [ADDR_WIDTH:0]   read_used,
   output logic [WIDTH-1:0]      read_data
 );
 
@@ -29,6 +30,7 @@ module scu_async_fifo #(
   logic [ADDR_WIDTH:0] read_gray;
   logic [ADDR_WIDTH:0] read_gray_seen;
   logic [ADDR_WIDTH:0] read_binary_seen;
+  logic [ADDR_WIDTH:0] write_binary_seen;
 
   // Write side
   assign write_binary_next = write_binary + 1'b1;
@@ -86,7 +88,14 @@ module scu_async_fifo #(
     .q  (write_gray_seen)
   );
 
+  always_comb begin
+    for (int bit_index = 0; bit_index <= ADDR_WIDTH; bit_index++) begin
+      write_binary_seen[bit_index] = ^(write_gray_seen >> bit_index);
+    end
+  end
+
   assign read_available = write_gray_seen != read_gray;
+  assign read_used = write_binary_seen - read_binary;
 
   // Words are read only after read_available, which follows from the synchronized write pointer
   assign read_data = memory[read_binary[ADDR_WIDTH-1:0]];

@@ -48,6 +48,7 @@ module scu_link (
   logic       net_busy;
   logic       net_active;
   logic       net_open;
+  logic       net_live;
   logic       core_flushing;
   logic       core_request;
   logic       core_acknowledge;
@@ -131,7 +132,9 @@ module scu_link (
   end
 
   assign net_active = !net_busy;
-  assign net_open = net_active && !core_flushing && !core_down_seen && !flush_owed && !aborted_seen;
+  // Close on an abort too, except for the results of a finished job
+  assign net_live = net_active && !core_flushing && !core_down_seen && !flush_owed;
+  assign net_open = net_live && !aborted_seen;
 
   // Channels
   scu_link_load u_load (
@@ -188,7 +191,8 @@ module scu_link (
     .net_reset    (net_reset),
     .net_clear    (net_clear),
     .net_active   (net_active),
-    .net_open     (net_open),
+    .net_open     (net_live),
+    .net_aborted  (aborted_seen),
     .port_enable  (net_rst_n),
     .rs_valid     (rs_valid),
     .rs_ready     (rs_ready),

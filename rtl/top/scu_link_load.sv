@@ -141,6 +141,7 @@ module scu_link_load (
     .read_clear    (core_clear),
     .read_pop      (read_pop),
     .read_available(read_available),
+    .read_used     (),
     .read_data     (read_data)
   );
 

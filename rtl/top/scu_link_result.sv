@@ -6,6 +6,7 @@ module scu_link_result (
   input  logic         net_clear,
   input  logic         net_active,
   input  logic         net_open,
+  input  logic         net_aborted,
   input  logic         port_enable,
   output logic         rs_valid,
   input  logic         rs_ready,
@@ -29,7 +30,12 @@ module scu_link_result (
 
   logic [ADDR_WIDTH:0] used;
   logic                available;
+  logic [ADDR_WIDTH:0] read_used;
   logic [128:0]        read_data;
+  logic [1:0]          aborted_age;
+  logic                head_whole;
+  logic                head_held;
+  logic                drop;
   logic                pop;
   logic                load;
   logic                valid_q;
@@ -48,14 +54,33 @@ module scu_link_result (
     .read_clear    (net_clear),
     .read_pop      (pop),
     .read_available(available),
+    .read_used     (read_used),
     .read_data     (read_data)
   );
+
+  // Let the abort flag settle
+  // An abort stops the pushes. The write pointer of the last beat pushed before it crosses ahead of the flag, and
+  // two more cycles leave room for a synchronizer that resolves late.
+  always_ff @(posedge net_clk) begin
+    if (net_reset) begin
+      aborted_age <= '0;
+    end else begin
+      aborted_age <= {aborted_age[0], net_aborted};
+    end
+  end
+
+  // Keep a finished job's beats through an abort
+  // After an abort only a beat 1, or a beat 0 with its beat 1 behind it, is offered. A beat 0 still last in the
+  // FIFO once the flag has settled belongs to the job that the abort ended, and is dropped.
+  assign head_whole = read_data[128] || read_used > 1;
+  assign head_held = net_aborted && !head_whole;
 
   // Offer the next beat, or drop it while closed
   // An offered beat stays until it is taken, so only the network reset withdraws it.
   assign take = rs_valid && rs_ready;
-  assign load = net_open && available && (!valid_q || take);
-  assign pop = load || (net_active && !net_open && available);
+  assign load = net_open && available && !head_held && (!valid_q || take);
+  assign drop = net_active && available && (!net_open || (head_held && aborted_age == 2'b11));
+  assign pop = load || drop;
 
   always_ff @(posedge net_clk) begin
     if (net_reset) begin

@@ -63,6 +63,7 @@ module scu_link_transcript (
     .read_clear    (net_clear),
     .read_pop      (poly_pop),
     .read_available(poly_available),
+    .read_used     (),
     .read_data     (poly_read_data)
   );
 
@@ -132,6 +133,7 @@ module scu_link_transcript (
     .read_clear    (core_clear),
     .read_pop      (chal_pop),
     .read_available(chal_available),
+    .read_used     (),
     .read_data     (chal_read_data)
   );
 

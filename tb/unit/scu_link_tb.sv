@@ -213,9 +213,15 @@ module scu_link_tb;
   bit after_clear = 1'b0;
   bit poly_hold = 1'b0;
   bit rs_hold = 1'b0;
+  bit rs_take_one = 1'b0;
 
   always @(posedge net_clk) begin
     tr_poly_ready <= poly_hold ? 1'b0 : host_stall ? ($urandom_range(1) == 0) : 1'b1;
+    // Hold rs_ready again after a single beat, so that the beat behind it stays offered
+    if (rs_take_one && rs_valid && rs_ready) begin
+      rs_take_one = 1'b0;
+      rs_hold = 1'b1;
+    end
     rs_ready <= rs_hold ? 1'b0 : host_stall ? ($urandom_range(1) == 0) : 1'b1;
     if (tr_poly_valid && tr_poly_ready) begin
       if (after_clear && tr_poly_data[95:64] != epoch) begin
@@ -259,6 +265,7 @@ module scu_link_tb;
   int unsigned job_rounds = 0;
   int unsigned core_round = 0;
   int unsigned core_rs_sent = 0;
+  int unsigned core_rs_limit = 2;
   bit core_waiting = 1'b0;
   bit job_run = 1'b0;
 
@@ -285,7 +292,7 @@ module scu_link_tb;
       end else if (!core_waiting && !core_poly_push && core_round < job_rounds) begin
         core_poly_push <= 1'b1;
         core_poly_data <= {epoch, core_round, 32'h0bad_cafe};
-      end else if (core_round == job_rounds && !core_rs_push && core_rs_sent < 2 && !(core_rs_push && core_rs_ready)) begin
+      end else if (core_round == job_rounds && !core_rs_push && core_rs_sent < core_rs_limit && !(core_rs_push && core_rs_ready)) begin
         core_rs_push <= 1'b1;
         core_rs_data <= {epoch, core_rs_sent, 64'h1234_5678_9abc_def0};
         core_rs_last <= core_rs_sent == 1;
@@ -392,6 +399,18 @@ module scu_link_tb;
       @(posedge net_clk);
       waited++;
       if (waited > limit_ns) begin
+        fail($sformatf("timed out waiting for %s", what));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_results(input string what, input int count);
+    int waited = 0;
+    while (rs_taken < count) begin
+      @(posedge net_clk);
+      waited++;
+      if (waited > 100) begin
         fail($sformatf("timed out waiting for %s", what));
         return;
       end
@@ -604,11 +623,11 @@ module scu_link_tb;
     end
     $display("abort with an offered round polynomial passed");
 
-    // ABORT while the first result beat is offered and not taken
+    // ABORT after a job has finished, with its first result beat offered and not taken
     for (int offset = 0; offset < 4; offset++) begin
       rs_hold = 1'b1;
       start_job(2);
-      while (!(rs_valid && core_rs_sent > 0)) @(posedge net_clk);
+      while (!(rs_valid && core_rs_sent == 2)) @(posedge net_clk);
       net_cycles(offset);
       abort_job();
       net_cycles(12);
@@ -618,11 +637,48 @@ module scu_link_tb;
       if (core_link_clean) begin
         fail("link reports clean while a result beat is offered");
       end
+
+      // take the first beat alone and expect the second behind it
+      rs_take_one = 1'b1;
       rs_hold = 1'b0;
+      wait_results("the first kept result beat", 1);
+      net_cycles(12);
+      if (!rs_valid || !rs_last) begin
+        fail("the finished job's second result beat was not offered after ABORT");
+      end
+      if (core_link_clean) begin
+        fail("link reports clean before the second result beat is taken");
+      end
+      rs_hold = 1'b0;
+      wait_results("the second kept result beat", 2);
       recover();
       run_job(4, 1'b0);
     end
-    $display("abort with an offered result beat passed");
+    $display("abort after a finished job passed");
+
+    // ABORT with the next job's first result beat queued behind a finished job's two
+    // Both jobs run in one epoch, so a kept beat of the second shows as a beat out of order.
+    for (int offset = 0; offset < 4; offset++) begin
+      rs_hold = 1'b1;
+      start_job(2);
+      while (!(rs_valid && core_rs_sent == 2)) @(posedge net_clk);
+      core_rs_limit = 1;
+      start_job(2);
+      while (core_rs_sent != 1) @(posedge net_clk);
+      net_cycles(offset);
+      abort_job();
+      net_cycles(12);
+      rs_hold = 1'b0;
+      wait_results("the finished job's result beats", 2);
+      net_cycles(20);
+      if (rs_valid || rs_taken != 2) begin
+        fail($sformatf("%0d result beats taken, a beat of the aborted job offered: %b", rs_taken, rs_valid));
+      end
+      core_rs_limit = 2;
+      recover();
+      run_job(4, 1'b0);
+    end
+    $display("abort with a result beat of the aborted job queued passed");
   endtask
 
   // reg_rst_n for its minimum length: the PLL stops with it, as its enable drops
