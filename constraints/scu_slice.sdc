@@ -28,8 +28,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 if {$shift} {
     # Open every clock gate through its test enable while shifting
     set_case_analysis 1 [get_ports test_mode]
-    # Select the scan path while shifting
-    set_case_analysis 1 [get_ports scan_en]
+    # scan_en is left free: it switches between the last shift edge and the capture edge, so the shift mode times
+    # it as a data input with its 40% budget below
 } else {
     # Keep the clock gates' test enables low in functional operation
     set_case_analysis 0 [get_ports test_mode]
@@ -77,8 +77,9 @@ set_output_delay {*}$core -max $output_budget $functional_outputs
 set_output_delay {*}$core -min 0 $functional_outputs
 
 # Scan and test ports
-# In the flow the test inputs keep no setup budget. They matter only for hold at the functional period, and
-# their 40% budget belongs to the 10 ns shift period, which sign-off's shift mode times.
+# In the flow the test inputs keep no setup budget, so scan_en's setup is timed at the functional period there.
+# In the shift mode scan_en is timed with its 40% budget of the 10 ns period. test_mode is held by case analysis
+# in both sign-off modes, so its budget times no path.
 set test_budget [expr {$mode eq "flow" ? 0.0 : 0.40 * $period}]
 set_input_delay {*}$core -max $test_budget $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs

@@ -47,8 +47,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 if {$shift} {
     # Select ref_clk as the core clock, open the clock gates and bypass the core reset synchronizer
     set_case_analysis 1 [get_ports test_mode]
-    # Select the scan path while shifting
-    set_case_analysis 1 [get_ports scan_en]
+    # scan_en is left free: it switches between the last shift edge and the capture edge, so the shift mode times
+    # it as a data input with its 40% budget below
 } else {
     # Select the PLL as the core clock and keep the test enables low
     set_case_analysis 0 [get_ports test_mode]
@@ -138,15 +138,15 @@ set_output_delay {*}$at_reg -min 0 [get_ports {scan_out[11]}]
 
 # Test controls
 # They reach every domain but are timed against the core clock, the fastest, so their paths into net_clk and
-# reg_clk registers fall under the crossing bounds below.
-# In the flow they keep no setup budget, since it belongs to the 10 ns shift period that sign-off's shift mode times.
+# reg_clk registers fall under the crossing bounds below. The shift mode times scan_en with its 40% budget of the
+# 10 ns period. test_mode is held by case analysis in both sign-off modes, so its budget times no path.
 set test_controls [get_ports {test_mode scan_en}]
 set test_budget [expr {$mode eq "flow" ? 0.0 : 0.40 * $core_period}]
 set_input_delay {*}$at_core -max $test_budget $test_controls
 if {$mode eq "flow"} {
-    # Leave scan_en's setup to the shift mode in the flow, whose 10 ns period sign-off times
-    # It is held at 0 in the functional mode, and at the core period its fanout into the slices' 500 ps of
-    # internal enable tree can never close, so repair would only load the tree with buffers.
+    # Leave scan_en's setup out of the flow, which times the functional period
+    # At the core period its fanout into the slices' 500 ps of internal enable tree can never close, so repair
+    # would only load the tree with buffers. The shift mode times it at 10 ns.
     set_false_path -setup -from [get_ports scan_en]
 }
 set_input_delay {*}$at_core -min 0 $test_controls
@@ -190,14 +190,18 @@ set_max_delay $reg_period -ignore_clock_latency -from [get_ports reg_rst_n] -to 
 set_false_path -hold -from [get_ports {core_rst_n net_rst_n reg_rst_n}]
 
 # PLL
-# Bound LOCK, which has no timing arc, to the reg_clk capture flops and synchronizer, one reg_clk period.
+# The PLL's view has no arc or check at LOCK, FBDIV and EN, so the timer would drop any exception on them. A zero
+# delay against reg_clk makes LOCK a startpoint and FBDIV and EN endpoints, and the bounds below then hold real paths.
+set_input_delay 0 -clock reg_clk [get_pins u_pll/LOCK]
+set_output_delay 0 -clock reg_clk [get_pins {u_pll/FBDIV[*] u_pll/EN}]
+# Bound LOCK to its synchronizer and to the loss-of-lock capture flops, one reg_clk period.
 set_max_delay $reg_period -ignore_clock_latency -from [get_pins u_pll/LOCK] -to [get_clocks reg_clk]
-# Leave its hold unchecked, since it is asynchronous.
+# Leave its hold unchecked, since LOCK is asynchronous.
 set_false_path -hold -from [get_pins u_pll/LOCK]
-# Bound FBDIV and EN from the PLL control to one reg_clk period. The PLL has no setup arc for them, because
-# it reads FBDIV only when EN rises, 8 reg_clk cycles after the last divider change.
+# Bound FBDIV and EN from the PLL control to one reg_clk period. EN rises 8 reg_clk cycles after the last divider
+# change, so FBDIV is stable at least 7 periods (28 ns) before EN at the pins, against the data sheet's 20 ns.
 set_max_delay $reg_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_pins {u_pll/FBDIV[*] u_pll/EN}]
 # Bound reg_rst_n, which drops EN as soon as it falls, to one reg_clk period.
 set_max_delay $reg_period -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_pins u_pll/EN]
-# Leave their hold unchecked, for the same reason.
+# Leave their hold unchecked, since the PLL samples FBDIV when EN rises and at no clock edge.
 set_false_path -hold -to [get_pins {u_pll/FBDIV[*] u_pll/EN}]

@@ -694,8 +694,11 @@ handoff-pll`` writes the views again into ``build/handoff/pll/``, where sign-off
 
 The arc from REFCLK to CLKOUT has zero delay because the PLL's feedback aligns CLKOUT with REFCLK at its pins. It also
 lets the timer trace core_clk back to ref_clk. FBDIV and EN have no setup or hold arc, because the PLL samples FBDIV
-when EN rises and not at a REFCLK edge. Every pin is timed in ``constraints/scu_top.sdc`` or has an exception with a
-written reason:
+when EN rises and not at a REFCLK edge, and LOCK has no arc at all. A timer drops an exception on such a pin, so
+``constraints/scu_top.sdc`` sets a zero input delay against reg_clk on LOCK and a zero output delay on FBDIV and EN.
+That makes LOCK a startpoint and FBDIV and EN endpoints, and the exceptions below bound real paths in both modes and
+at every corner. The delivered SDC carries the same commands. Every pin is timed or has an exception with a written
+reason:
 
 .. list-table::
    :header-rows: 1
@@ -711,18 +714,21 @@ written reason:
        clock mux, which test_mode holds on ref_clk.
      -
    * - FBDIV[5:0], EN
-     - set_max_delay of one reg_clk period from reg_clk, and for EN from reg_rst_n too. Hold is not checked.
-     - The PLL reads FBDIV only when EN rises, 8 reg_clk cycles after the last change. reg_rst_n drops EN as soon
-       as it falls.
+     - endpoints in reg_clk, each bounded by a set_max_delay of one reg_clk period from reg_clk, and EN from
+       reg_rst_n too. Hold is not checked.
+     - The PLL reads FBDIV only when EN rises, 8 reg_clk cycles after the last change, so with both bounds FBDIV is
+       stable 28 ns before EN at the pins (data sheet: 20 ns). reg_rst_n drops EN as soon as it falls.
    * - LOCK
-     - set_max_delay of one reg_clk period to the reg_clk capture flops and synchronizer. Hold is not checked.
+     - a startpoint in reg_clk, bounded by a set_max_delay of one reg_clk period to its synchronizer and to the
+       loss-of-lock capture flops. Hold is not checked.
      - LOCK is asynchronous and is captured and synchronized where it is read.
    * - VDDPLL, VSS
      - supply
      -
 
 ``make check-pll`` holds the final top to the PLL rules (no cell in the halo, no M1 to M5 shape over it, VDDPLL on the
-PLL alone) and checks that each PLL pin carries a clock, ends at a check or is named in a commented exception.
+PLL alone) and checks in both modes that each PLL pin carries a clock, ends or starts a checked path, or bounds a path
+under a commented exception. A pin that is named in an exception with no path left under it fails.
 
 Revisions and ECOs
 ------------------

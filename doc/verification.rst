@@ -1629,8 +1629,6 @@ Limits of the flat check
   reported.
 * A path that leaves a slice and comes back into the same slice is not counted as a boundary path. The slice
   registers every functional port, so only the test ports could form one.
-* The SDC's set_max_delay to u_pll/FBDIV and u_pll/EN and from u_pll/LOCK time nothing in sta (warnings 1551 and 1554),
-  as at the top alone, so those bounds are not checked here.
 * SE of each clock gate has no path to time in either mode, since test_mode holds it at a constant.
 * The multiple-clock check of check_setup is left out, because it ignores case analysis and lists every register
   behind the clock mux under both of its clocks.

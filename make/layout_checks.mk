@@ -75,6 +75,12 @@ test-layout-checks: slice-place top-place
 	    PLL_RULES=layout CASE=tests/cases/top_bad_pll.tcl $(OPENROAD) scripts/check_pll.tcl
 	bad_case pll_no_exceptions pll_timing_func $(TOP_ENV) ODB=$(LAYOUT_TEST_TOP_ODB) PLL_RULES=timing SIGNOFF_MODE=func \
 	    SDC_CASE=tests/cases/top_pll_no_exceptions.tcl $(OPENROAD) scripts/check_pll.tcl
+	bad_case pll_no_paths pll_timing_func $(TOP_ENV) ODB=$(LAYOUT_TEST_TOP_ODB) PLL_RULES=timing SIGNOFF_MODE=func \
+	    SDC_CASE=tests/cases/top_pll_no_paths.tcl $(OPENROAD) scripts/check_pll.tcl
+	grep -q "no path is left" $(LAYOUT_CHECKS)/bad_pll_no_paths.log || {
+	    echo "test-layout-checks: pll_no_paths failed without naming the pins left without a path" >&2
+	    status=1
+	}
 	# Strip every comment from a copy of the top SDC, so the PLL's exceptions lose their written reasons
 	sed '/^[[:space:]]*#/d' constraints/scu_top.sdc > $(LAYOUT_CHECKS)/scu_top_bare.sdc
 	printf 'set sdc_mode func\nsource $(LAYOUT_CHECKS)/scu_top_bare.sdc\n' > $(LAYOUT_CHECKS)/scu_top_bare.func.sdc

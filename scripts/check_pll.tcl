@@ -353,7 +353,7 @@ if {"timing" in $rules} {
         return 0
     }
 
-    # Each pin is a clock pin, ends or starts a checked path, or is named in a commented exception
+    # Each pin is a clock pin, ends or starts a checked path, or bounds a path under a commented exception
     set unexplained {}
     foreach pin [get_pins u_pll/*] {
         set name [get_full_name $pin]
@@ -387,17 +387,22 @@ if {"timing" in $rules} {
             puts "  $name: clock pin of [join [lsort -unique $clocks] {, }]"
         } elseif {[llength $checked]} {
             puts "  $name: timed, [lindex $checked 0]"
-        } elseif {[llength $named] && ![llength $bare]} {
-            set bound [expr {[llength $bounded] ? ", [lindex $bounded 0]" : ", no path left"}]
-            puts "  $name: under [join [lsort -unique $named] {, }]$bound"
+        } elseif {[llength $named] && ![llength $bare] && [llength $bounded]} {
+            puts "  $name: under [join [lsort -unique $named] {, }], [lindex $bounded 0]"
         } else {
             lappend unexplained $name
-            set reason [expr {[llength $bare] ? "exception without a comment at [join $bare {, }]" : "no check, path or exception"}]
+            if {[llength $bare]} {
+                set reason "exception without a comment at [join $bare {, }]"
+            } elseif {[llength $named]} {
+                set reason "named at [join [lsort -unique $named] {, }], but no path is left under it"
+            } else {
+                set reason "no check, path or exception"
+            }
             puts "  $name: FAILED, $reason"
         }
     }
     verdict pll_timing_$mode [expr {![llength $unexplained]}] \
-        "[llength [get_pins u_pll/*]] PLL pins, [llength $unexplained] neither timed nor under a commented exception"
+        "[llength [get_pins u_pll/*]] PLL pins, [llength $unexplained] neither timed nor bounded by a commented exception"
 }
 
 if {$failures} {

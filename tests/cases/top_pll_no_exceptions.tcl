@@ -1,7 +1,7 @@
-# Top constraints without the PLL's exceptions
-# Every exception that names a PLL pin is dropped as the SDC is read, so FBDIV, EN and LOCK are left with neither
-# a check nor an exception, and the PLL timing check must fail on each.
-foreach command {set_max_delay set_min_delay set_false_path set_multicycle_path} {
+# Top constraints without the PLL's constraints
+# Every delay and exception that names a PLL pin is dropped as the SDC is read, so FBDIV, EN and LOCK are left with
+# neither a check nor an exception, and the PLL timing check must fail on each.
+foreach command {set_input_delay set_output_delay set_max_delay set_min_delay set_false_path set_multicycle_path} {
     rename $command ::kept_$command
     proc $command {args} [string map [list COMMAND $command] {
         foreach arg $args {
