@@ -230,10 +230,11 @@ which the 25 ps setup uncertainty includes. It gives no limit on the reference's
 or edge rate, and no lock time. The project's Liberty of the PLL asks for at most 100 ps of transition at REFCLK and
 high and low phases of at least 2 ns (a duty cycle of 25% to 75%). These are assumptions, which you should confirm with
 the PLL's designers. The cluster waits for LOCK by itself, so your software waits for STATUS.CORE_DOWN to clear rather
-than for a fixed time.
+than for a fixed time. ref_clk must run without a break while EN_ACTIVE is set.
 
 net_clk and reg_clk are asynchronous to the core clock and to each other. Every crossing is synchronized inside the
-cluster, so you need no frequency or phase relation between them. The cluster's constraints give every clock 25 ps
+cluster, so you need no frequency or phase relation between them. net_clk and reg_clk may run at any frequency up to
+1.0 GHz and 250 MHz. The cluster's constraints give every clock 25 ps
 of setup and 8 ps of hold uncertainty, and net_clk and reg_clk have no other allowance for jitter.
 
 Port timing

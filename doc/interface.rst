@@ -156,6 +156,8 @@ Registers
      - 0
      - Not used: reads return 0 and writes are ignored
 
+A write to ID or STATUS is ignored and sets no error bit; reg_rdata returns STATUS.
+
 CTRL
 ~~~~
 
@@ -196,8 +198,9 @@ write.
 
 Idle means that no load or job is in progress (STATUS.BUSY is clear). A command that is not accepted changes nothing
 but its error bit: a repetition above 4 or a LOG_SIZE outside 4 to 12 sets ERR_CONFIG, a command that conflicts with the
-state sets ERR_STATE, and any core command while the core is down sets ERR_DOWN. A configuration fault is reported
-ahead of a state conflict.
+state sets ERR_STATE, and any core command while the core is down sets ERR_DOWN. While the core is down, every CTRL
+write, codes 0, 6 and 7 included, is refused with ERR_DOWN alone. A configuration fault is reported ahead of a state
+conflict.
 
 CFG
 ~~~
@@ -237,7 +240,8 @@ STATUS
    * - 1
      - WAITING
      - 0
-     - A round polynomial has been handed to the transcript link and its challenge has not arrived
+     - A round polynomial has been handed to the transcript link and its challenge has not arrived. Clears at most
+       5 core_clk cycles after the challenge is taken on tr_chal.
    * - 2
      - DONE
      - 0
@@ -246,7 +250,8 @@ STATUS
    * - 3
      - ABORTED
      - 1
-     - A job or load was ended by an abort cause, or the core has been reset; cleared only by CLEAR
+     - An abort cause (ABORT, any reset, a drop of LOCK or EN_ACTIVE) has come, with or without a load or job
+       running; cleared only by CLEAR. Set at most 4 net_clk and 4 core_clk cycles after net_rst_n falls.
    * - 4
      - ERR_STATE
      - 0
@@ -286,7 +291,9 @@ STATUS
      - LOCK fell while EN_ACTIVE was high
 
 Other bits read as 0. While CORE_DOWN is set, bits 15 to 0 read as ABORTED alone, because the core will leave reset
-with ABORTED set. Error bits are sticky until an accepted CLEAR.
+with ABORTED set. Error bits are sticky until an accepted CLEAR. The times given for bits 15 to 0 are counted to the
+core's own status, which a STATUS read samples 1 to 2 reg_clk and 4 to 5 core_clk cycles after reg_req rises. Each
+bound includes one cycle of the receiving clock for every synchronizer on the way.
 
 LOCK_LOST is set at a reg_clk edge at which LOCK (bit 16) was 1 in the cycle before and is 0 now, while
 EN_ACTIVE is 1. It is an error bit, so it stays set until an accepted CLEAR, and reg_rst_n clears it. A loss seen in
@@ -314,7 +321,8 @@ PLL_CTRL
    * - 5:0
      - FBDIV
      - 9
-     - PLL feedback divider; the core clock is ref_clk times FBDIV
+     - PLL feedback divider; the core clock is ref_clk times FBDIV. Write 1 to 9. With 0 the PLL never locks and
+       the core stays down; above 9 the core runs faster than it is timed.
    * - 8
      - EN
      - 1
@@ -328,7 +336,8 @@ A PLL_CTRL write while a load or job is in progress is refused with ERR_PLL and 
 The PLL needs its divider stable for 20 ns before its enable rises, so a write that changes FBDIV drops EN_ACTIVE at
 once, and EN_ACTIVE rises 8 reg_clk cycles (32 ns) after the last divider change if EN is set. A write with EN clear
 drops EN_ACTIVE at once. While reg_rst_n is low EN_ACTIVE is low, and it rises 8 reg_clk cycles after reg_rst_n rises,
-so the PLL starts by itself. Whenever EN_ACTIVE or LOCK is low, the core is down and any job is aborted.
+so the PLL starts by itself. The data sheet gives no time from EN_ACTIVE rising to LOCK, so you poll STATUS. The
+simulation model takes 32 reference cycles. Whenever EN_ACTIVE or LOCK is low, the core is down and any job is aborted.
 
 Jobs
 ----
@@ -341,7 +350,9 @@ mask of repetition q. The host reaches full soundness by repeating jobs. You dri
    repetition stays stored until the core is reset, so you load each repetition once.
 2. Write CFG with LOG_SIZE = n and CTRL with LOAD_TABLES, then send eq, A, B and C in that order, N/4 beats each. Lane
    i of a table's beat b holds entry 4b + i, for b = 0 to N/4 - 1. STATUS.TABLES_LOADED is set after the last beat is
-   stored. The job folds the tables in place, so you load them again before every START.
+   stored. The job folds the tables in place, so you load them again before every START. BUSY clears with
+   TABLES_LOADED or MASK_LOADED set at most 2 net_clk and 9 core_clk cycles after the last beat is taken on ld, plus
+   one core_clk cycle for each earlier beat still queued (at most 8), two for a mask beat.
 3. Write CFG with REPETITION = q and CTRL with START.
 4. For each round j = 1 to n the cluster offers the round polynomial on tr_poly, and you answer with the challenge
    r_j on tr_chal. A challenge is taken only after its round polynomial has been taken.
@@ -428,7 +439,11 @@ reg_rst_n, and a loss of LOCK or EN_ACTIVE) empty every FIFO behind an offered b
 and net_rst_n withdraws the offered beat as well.
 
 CLEAR is accepted only when nothing is offered on tr_poly or rs and every FIFO is empty, so kept result beats hold it
-off until you have taken both. A refused CLEAR sets ERR_STATE, and you try again after taking the offered beats. Before
+off until you have taken both. A refused CLEAR sets ERR_STATE, and you try again after taking the offered beats.
+CLEAR is refused with ERR_STATE while net_rst_n is low. After an ABORT with nothing offered or held, a CLEAR is
+accepted at most 5 net_clk and 7 core_clk cycles after the core takes the ABORT, provided that net_clk runs. An earlier
+CLEAR is refused and you retry. After the other causes the time depends on the flush, so you retry until CLEAR is
+accepted. Before
 CLEAR, withdraw any challenge or load beat that you hold, because once ABORTED clears, the next job starts with no
 challenge owed and the next load window takes the first beat it sees. No beat of an aborted job reaches a later one.
 

@@ -302,6 +302,11 @@ Pins and tracks
      -
      - 315
 
+rc_op 0 runs round 1, 1 a later round folded with rc_challenge = r_(j-1), 2 FOLD_LAST with r_(n-2), and 3 nothing. A
+command is taken only while the slice is idle, and one pt_valid beat answers it. pt_data lanes 0 to 2 hold the slice's
+S(0), S(2) and S(3), and lane 3 is 0; with pt_final set, lanes 0 to 3 hold the folded eq, A, B and C. ld_table and
+ld_addr give the table and the word of bank 0 that ld_data fills.
+
 In the slice's own frame the pins are at the north end of the east edge. That edge is vertical, so the pins are on M4,
 which is horizontal in ASAP7 with a 48 nm pitch. Neighbouring pins stand at least four tracks (0.192 um) apart, which
 leaves the top room to reach them, and the group gets 0.216 um a pin, 69 um of edge ending 2 um below the north end.
