@@ -292,7 +292,7 @@ STATUS
 
 Other bits read as 0. While CORE_DOWN is set, bits 15 to 0 read as ABORTED alone, because the core will leave reset
 with ABORTED set. Error bits are sticky until an accepted CLEAR. The times given for bits 15 to 0 are counted to the
-core's own status, which a STATUS read samples 1 to 2 reg_clk and 4 to 5 core_clk cycles after reg_req rises. Each
+core's own status, which a STATUS read samples 1 to 2 reg_clk and 4 to 6 core_clk cycles after reg_req rises. Each
 bound includes one cycle of the receiving clock for every synchronizer on the way.
 
 LOCK_LOST is set at a reg_clk edge at which LOCK (bit 16) was 1 in the cycle before and is 0 now, while
