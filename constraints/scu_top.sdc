@@ -190,11 +190,12 @@ set_max_delay $reg_period -ignore_clock_latency -from [get_ports reg_rst_n] -to 
 set_false_path -hold -from [get_ports {core_rst_n net_rst_n reg_rst_n}]
 
 # PLL
-# The PLL's view has no arc or check at LOCK, FBDIV and EN, so the timer would drop any exception on them. A zero
-# delay against reg_clk makes LOCK a startpoint and FBDIV and EN endpoints, and the bounds below then hold real paths.
-set_input_delay 0 -clock reg_clk [get_pins u_pll/LOCK]
+# The PLL's view has no arc or check at LOCK, FBDIV and EN. A zero output delay against reg_clk makes FBDIV and EN
+# endpoints of the bounds below.
 set_output_delay 0 -clock reg_clk [get_pins {u_pll/FBDIV[*] u_pll/EN}]
 # Bound LOCK to its synchronizer and to the loss-of-lock capture flops, one reg_clk period.
+# The timer warns that LOCK is no valid startpoint (STA-1554) but keeps the bound and starts a path-delay path at the
+# pin, which check_pll reports in both modes.
 set_max_delay $reg_period -ignore_clock_latency -from [get_pins u_pll/LOCK] -to [get_clocks reg_clk]
 # Leave its hold unchecked, since LOCK is asynchronous.
 set_false_path -hold -from [get_pins u_pll/LOCK]

@@ -695,11 +695,11 @@ handoff-pll`` writes the views again into ``build/handoff/pll/``, where sign-off
 
 The arc from REFCLK to CLKOUT has zero delay because the PLL's feedback aligns CLKOUT with REFCLK at its pins. It also
 lets the timer trace core_clk back to ref_clk. FBDIV and EN have no setup or hold arc, because the PLL samples FBDIV
-when EN rises and not at a REFCLK edge, and LOCK has no arc at all. A timer drops an exception on such a pin, so
-``constraints/scu_top.sdc`` sets a zero input delay against reg_clk on LOCK and a zero output delay on FBDIV and EN.
-That makes LOCK a startpoint and FBDIV and EN endpoints, and the exceptions below bound real paths in both modes and
-at every corner. The delivered SDC carries the same commands. Every pin is timed or has an exception with a written
-reason:
+when EN rises and not at a REFCLK edge, and LOCK has no arc at all. ``constraints/scu_top.sdc`` sets a zero output
+delay against reg_clk on FBDIV and EN, which makes them endpoints. OpenSTA warns that LOCK is not a valid startpoint
+(STA-1554), but it keeps the set_max_delay from LOCK and starts a path-delay path at the pin, so the exceptions below
+bound real paths in both modes. The delivered SDC carries the same commands. Every pin is timed or has an exception
+with a written reason:
 
 .. list-table::
    :header-rows: 1
@@ -720,8 +720,8 @@ reason:
      - The PLL reads FBDIV only when EN rises, 8 reg_clk cycles after the last change, so with both bounds FBDIV is
        stable 28 ns before EN at the pins (data sheet: 20 ns). reg_rst_n drops EN as soon as it falls.
    * - LOCK
-     - a startpoint in reg_clk, bounded by a set_max_delay of one reg_clk period to its synchronizer and to the
-       loss-of-lock capture flops. Hold is not checked.
+     - set_max_delay of one reg_clk period from the pin to its synchronizer and to the loss-of-lock capture flops.
+       Hold is not checked.
      - LOCK is asynchronous and is captured and synchronized where it is read.
    * - VDDPLL, VSS
      - supply

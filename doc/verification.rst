@@ -429,6 +429,12 @@ CORE_DOWN and fails if there are none. On the register port as it was before the
 own decision, it failed with 97 errors, where such an access returned the status held from before the reset with
 CORE_DOWN clear. CI runs it in the step "register port STATUS over the fall of CORE_DOWN".
 
+The register testbench's default run fails when FBDIV changes while EN is high, or when EN rises less than 20 ns
+after a change of FBDIV (the data sheet's setup). This is the assertion behind the top SDC's false hold paths to
+u_pll/FBDIV and u_pll/EN, which sign-off reads as false paths inside reg_clk. tests/pll_divider_setup_test.sh runs it
+on the RTL and on a copy whose settle count is 3 reg_clk cycles, where EN rose 12.0 ns after a divider change on 7
+changes and the testbench failed. CI runs it.
+
 The round check of +test=workload failed in rounds 2 to 5 (for example round 2 in 1,312.9 core cycles against 1,792
 cycles of pairs) when the testbench, with its rates fixed at two multipliers, ran a slice built with three. The slice
 testbench's pair-rate check failed (3 and 7 cycles a pair measured, 2 and 5 expected) when a copy with the
@@ -1167,6 +1173,9 @@ and prints every listed rule as FAILED. A crash therefore fails the test.
    * - ``tests/cases/top_pll_no_exceptions.tcl``
      - every exception that names a PLL pin dropped as the SDC is read
      - pll_timing_func (8 of 10 pins)
+   * - ``tests/cases/top_pll_no_paths.tcl``
+     - LOCK and EN cut from their nets, so the bounds that name them time nothing
+     - pll_timing_func (2 pins, named with no path left)
    * - a copy of the top SDC without comments, written by the target into ``build/layoutcheck/``
      - the PLL's exceptions without their reasons
      - pll_timing_func (8 pins, exception without a comment)
@@ -1226,7 +1235,7 @@ mask SRAM).
      - the same pins
      - ok
    * - pll_timing_func, pll_timing_shift
-     - 10 PLL pins, each timed or under a commented exception
+     - 10 PLL pins, each timed or bounding a path under a commented exception
      - every pin
      - ok
    * - vddpll_drop

@@ -76,7 +76,7 @@ test-layout-checks: slice-place top-place
 	bad_case pll_no_exceptions pll_timing_func $(TOP_ENV) ODB=$(LAYOUT_TEST_TOP_ODB) PLL_RULES=timing SIGNOFF_MODE=func \
 	    SDC_CASE=tests/cases/top_pll_no_exceptions.tcl $(OPENROAD) scripts/check_pll.tcl
 	bad_case pll_no_paths pll_timing_func $(TOP_ENV) ODB=$(LAYOUT_TEST_TOP_ODB) PLL_RULES=timing SIGNOFF_MODE=func \
-	    SDC_CASE=tests/cases/top_pll_no_paths.tcl $(OPENROAD) scripts/check_pll.tcl
+	    CASE=tests/cases/top_pll_no_paths.tcl $(OPENROAD) scripts/check_pll.tcl
 	grep -q "no path is left" $(LAYOUT_CHECKS)/bad_pll_no_paths.log || {
 	    echo "test-layout-checks: pll_no_paths failed without naming the pins left without a path" >&2
 	    status=1

@@ -1,17 +1,8 @@
-# Top constraints with the PLL's exceptions but no paths under them
-# The delays that make LOCK a startpoint and FBDIV and EN endpoints are dropped as the SDC is read. The timer then
-# drops the exceptions on these pins too, and the PLL timing check must fail on each although it is named.
-foreach command {set_input_delay set_output_delay} {
-    rename $command ::kept_$command
-    proc $command {args} [string map [list COMMAND $command] {
-        foreach arg $args {
-            foreach item $arg {
-                if {[sta::is_object $item] && [sta::object_type $item] eq "Pin" && [string match u_pll/* [get_full_name $item]]} {
-                    puts "case: dropped COMMAND on [get_full_name $item]"
-                    return
-                }
-            }
-        }
-        eval [linsert $args 0 ::kept_COMMAND]
-    }]
+# PLL pins named in the top's exceptions with no path left under them
+# LOCK and EN are cut from their nets, so the bounds that name them time nothing, and the PLL timing check must fail
+# on each although it is named.
+set case_pll [[ord::get_db_block] findInst u_pll]
+foreach case_pin {LOCK EN} {
+    [$case_pll findITerm $case_pin] disconnect
+    puts "case: u_pll/$case_pin disconnected"
 }
