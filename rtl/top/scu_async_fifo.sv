@@ -88,9 +88,11 @@ module scu_async_fifo #(
     .q  (write_gray_seen)
   );
 
+  // Decode the synchronized write pointer
   always_comb begin
-    for (int bit_index = 0; bit_index <= ADDR_WIDTH; bit_index++) begin
-      write_binary_seen[bit_index] = ^(write_gray_seen >> bit_index);
+    write_binary_seen[ADDR_WIDTH] = write_gray_seen[ADDR_WIDTH];
+    for (int bit_index = ADDR_WIDTH - 1; bit_index >= 0; bit_index--) begin
+      write_binary_seen[bit_index] = write_binary_seen[bit_index + 1] ^ write_gray_seen[bit_index];
     end
   end
 
