@@ -521,6 +521,24 @@ the tree on, hold is at FF and clocks are propagated.
      - 0
      - 0
      - 5,059.5 (826 spare cells)
+   * - repair build, first top layout, constraints of commit 4c83190 (runs/repair-build.rst)
+     - scu_top
+     - signoff --record (FAIL on sdc, LOCK's input delay, and on rtl)
+     - +7.7 (final stage)
+     -
+     - +4.0
+     - 0
+     - 0
+     -
+   * - repair build, third top layout, RTL of commit 4f55915 (runs/repair-build.rst)
+     - scu_top
+     - signoff --record (FAIL on levels only, 29 checks passed); test ECO routes with 0 new markers
+     - +8.8 (sign-off)
+     -
+     - +6.9
+     - 0
+     - 0
+     - 5,061.5
 
 The records are trial_synthesis.rst, placement.rst, clock_tree.rst, routing.rst and closure.rst. The pictures scu_slice_place.png and scu_top_place.png are
 generated from the placed databases by ``openroad -python -exit scripts/layout_picture.py DATABASE PNG WIDTH`` (standard

@@ -12,11 +12,15 @@ and the PLL.
 **Release 1.6** is in progress on main and is **not yet released or signed off from a clean checkout**. It gates
 the clocks of the top's registers: synthesis infers one level of clock gates in place of the final and mask units'
 own gates, and the tree stage balances the gated branches against the ungated registers (`runs/release-1.6.rst`). The
-top maps to 26,424 cells at synthesis (release 1.5: 34,368) and its own power on the workload falls from 9.32 to
-5.45 mW. The slice is release 1.5's. In the development build on main (commit 76ab8dc), scu_slice and scu_top read SIGNOFF
-PASS (top setup +3.4 ps, hold +5.9 ps) and the project's checks passed on the final top except the ECO checks, whose
-proof does not yet model clock gates (Open items). The clean checkout's `make signoff`, the hand-off targets and the `--release`
-runs are still to be done, so release 1.6 is not signed off.
+top maps to 26,471 cells at synthesis (release 1.5: 34,368). Main also carries four repairs, laid out in a new build
+of both levels (`runs/repair-build.rst`): STATUS is composed from the core-down decision of each access, an ABORT
+keeps a finished job's two result beats, the PLL's LOCK, FBDIV and EN are bounded by constraints that time real
+paths, and the shift mode times scan_en as a data input. In that development build scu_slice read SIGNOFF PASS with
+and without `--release` before the last RTL change (the result FIFO's pointer decode, which its testbench reads).
+scu_top read SIGNOFF FAIL with 29 checks passed (setup +8.8 ps, hold +6.9 ps, 220.45 mW): only its levels check
+failed, because the slice's report predates that change. The slice's sign-off again, the top's `--release` run, most
+project checks and the hand-off targets were not run on this layout, and the clean checkout's `make signoff` has not
+been run, so release 1.6 is not signed off.
 
 **Release 1.5** (revision C) is commit c7059bc (records up to commit 1555181, `runs/release-1.5.rst`), and it
 is **signed off**. It is the signed-off design until release 1.6 is. It carries STATUS.LOCK_LOST and ID 0x5343_5503
@@ -145,26 +149,42 @@ The project's own rows in `signoff/pending` give each item's figure, and `runs/c
   coverage and mutants checks run and its bench check and the release bars do not.
 - The reference model, which is locked, gives ID 0x5343_5501 and has no LOCK_LOST; the testbench checks ID and STATUS
   itself. The result FIFO testbench counts STATUS bits without bit 20, which no run of it sets.
-- Release 1.6 (the clock-gated top) is signed off only in the development build on main: both levels read SIGNOFF
-  PASS there and the project's checks passed on the final top apart from the ECO checks (`runs/release-1.6.rst`, Sign-off). Its clean
-  checkout's `make signoff`, the hand-off targets and the `--release` runs have not been run, so release 1.5 stays
-  the signed-off design.
-- Release 1.6's top repairs hold with 2,806 buffers at the tree stage against release 1.5's 1,584, over the target
-  of 10% more (review row G5): the gated words lost the hold multiplexer that padded their short paths. No fix was
-  tried.
+- Release 1.6 (the clock-gated top with the four repairs) is not signed off: in the development build the top's
+  levels check fails until the slice is signed off again on the present RTL, `--release` at the top, flat timing,
+  scan shift, four-state, spare reach, the hand-off targets and `test-layout-checks` were not run on the last
+  layout, and the clean checkout's `make signoff` has not been run (`runs/repair-build.rst`). Release 1.5 stays the
+  signed-off design.
+- Sign-off's rtl check failed on the repair's first top layout (1,030 registers reported as differing, as in release
+  1.4's revision B) and passed once the FIFO's new pointer decode was written as a chain of XORs; its cause inside the
+  check was not found (`runs/repair-build_rtl_diagnostics.txt`).
+- Release 1.6's top repairs hold with 3,165 buffers at the tree stage (repair build) against release 1.5's 1,584,
+  over the target of 10% more (review row G5): the gated words lost the hold multiplexer that padded their short
+  paths. No fix was tried.
+- If an abort reaches the core between a job's two result pushes after the first beat is already offered on rs,
+  that beat stays offered alone (interface specification, Abort). No committed test covers this case, because it
+  behaves as before the result-link repair. The two net_clk cycles that the result channel waits before it drops a
+  lone first beat rest on reasoning about the synchronizers, which an RTL simulation cannot show.
+- A CLEAR can be accepted early when an ABORT follows an accepted CLEAR within a few cycles at a slow net_clk: an RTL
+  probe at a 10 ns net_clk saw ``core_link_clean`` rise on the same edge as ABORTED, since the quiet count still held
+  the earlier abort's value. Whether a beat of the aborted load can then reach the next one has not been analysed.
+- ``scu_reg_if_tb +test=down_edge`` does not cover core-down rising while an access waits on the core, which the
+  register unit's repair also handles. The bench's default run fails in Icarus on a race of its own FBDIV check and
+  passes in Verilator (clocking guide, Unit testbenches).
 - `make eco-checks` fails on release 1.6's base: the test ECO routes with no new marker and its compare passes, but
   `eco-proof` cannot decide the four version and STATUS registers (reg_rdata[0], [1], [2], [16]) that now sit behind
   a clock gate, since the proof does not yet read a gate's enable as its registers' enable; the ECO checks' tests on
   bad inputs were therefore not run on this base (`runs/release-1.6.rst`, Metal-only ECO).
-- The test ECO (version 0x04 with lock_steady on a spare flip-flop) needs two avoid places on release 1.6's base,
-  where its first route left corner-spacing markers against held wiring; their coordinates belong to this base.
+- The test ECO (version 0x04 with lock_steady on a spare flip-flop) keeps off places named in
+  `tests/cases/eco_version_avoid.txt`, whose coordinates belong to one base each: the first two to release 1.6's base
+  of commit d742e96, where they run, and the third to the repair build's top, where the ECO routed with 0 new markers
+  and its compare passed. Its proof and tests were not run on the repair build.
 - A bare `check_drc` over a whole layout reads about 200 markers at each level, all at the edges of the checker's tiles
   (`make route-markers`, `runs/release-1.5.rst`, Router markers); sign-off's routing check leaves them out. The ECO
   route's rule check compares the ECO's window with the base's, so a marker that it shares with the base is not judged
   by it.
 - Cell counts are over the requirements' estimates: 29,726 a slice (27,000 planned) and 34,368 at release 1.5's top
   (18,000 planned), over the 27,000 (1.5 times) that the project holds the top to. Release 1.6's clock-gated top on
-  main maps to 26,424, under 27,000 (specification, Area of the top, the fourth attempt). The locked size limits are
+  main maps to 26,471 in the repair build, under 27,000 (specification, Area of the top, the fourth attempt). The locked size limits are
   twice the estimates, so sign-off's size check does not show this.
 - A second draw of sign-off's mutants (`--seed 2027`, `runs/second-draw.rst`) catches 23 of 30 mutants over all
   modules at the top on release 1.3, as on release 1.2, under the bar of 26. Its ten survivors are those of release
