@@ -123,6 +123,9 @@ Not run or not met
 
 * The slice's sign-off again after the FIFO decode change, and so the top's levels check, were not finished.
 * ``signoff run --release`` at the top was not run on this layout.
-* flat-timing, scan-shift-slice, scan-shift-top, four-state and spare-reach, ``make handoff``, ``handoff-compare``,
+* ``make flat-timing`` passed on the third layout (func SS setup +4.0 ps, hold +22.7 ps; FF hold +2.2 ps in func
+  and in shift; shift SS setup +84.1 ps, now with scan_en timed). The slice's second sign-off had passed 26 checks,
+  rtl, gatesim and coverage among them, when it was stopped before mutants for the end of the session.
+* scan-shift-slice, scan-shift-top, four-state and spare-reach, ``make handoff``, ``handoff-compare``,
   ``test-handoff``, ``handoff-shift``, ``test-layout-checks`` and the ECO's proof and tests were not run on the
   third layout. The ECO proof is known to fail on release 1.6's base, since it reads no clock gate's enable.

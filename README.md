@@ -150,7 +150,7 @@ The project's own rows in `signoff/pending` give each item's figure, and `runs/c
 - The reference model, which is locked, gives ID 0x5343_5501 and has no LOCK_LOST; the testbench checks ID and STATUS
   itself. The result FIFO testbench counts STATUS bits without bit 20, which no run of it sets.
 - Release 1.6 (the clock-gated top with the four repairs) is not signed off: in the development build the top's
-  levels check fails until the slice is signed off again on the present RTL, `--release` at the top, flat timing,
+  levels check fails until the slice is signed off again on the present RTL, `--release` at the top,
   scan shift, four-state, spare reach, the hand-off targets and `test-layout-checks` were not run on the last
   layout, and the clean checkout's `make signoff` has not been run (`runs/repair-build.rst`). Release 1.5 stays the
   signed-off design.
