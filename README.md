@@ -81,13 +81,16 @@ the kit is copied into the repository.
 
 ## Using the repository
 
-The test command is `bash .ci/run`. It runs the reference model's tests, the unit checks of the SRAM models, the
-compound adder, the Booth multiplier and the result FIFO (each also on a bad copy, which it must reject), the function
-checks of both levels
-(`signoff run --only lock,design,bench,coverage,mutants`), the test ECO's patch on a copy, the proof of LOCK_LOST at an
-accepted CLEAR and its failure where CLEAR wins, the slice flow through global placement with its floorplan,
-scan, spare, constraint and supply checks, the floorplan check against a bad floorplan and `signoff run --early` at
-both levels, and ends with a `ci: N passed, N failed` line. It takes about 10 to 15 minutes.
+The test command is `bash .ci/run`. It starts the function checks of both levels (`signoff run --only
+lock,design,bench,coverage,mutants`) and the slice flow through global placement, with its floorplan, scan, spare,
+constraint and supply checks, in the background, and meanwhile runs the reference model's tests, the unit checks of
+the SRAM models, the compound adder, the Booth multiplier and the result FIFO (each also on a bad copy, which it must
+reject), the register bench's STATUS sweep over the fall of CORE_DOWN, the test ECO's patch on a copy, the divider
+setup check behind the PLL's hold false paths (and its failure on a short settle count), the proof of LOCK_LOST at an
+accepted CLEAR and its failure where CLEAR wins, and the top's synthesis and `signoff run --early`. Then it runs the
+floorplan check against a bad floorplan and `signoff run --early` on the placed slice, collects the function checks
+and ends with a `ci: N passed, N failed` line. It took 892 s on a fresh clone with an empty HOME while a top sign-off
+ran beside it (`runs/repair-build.rst`).
 
 Everything else is built by make from a clean checkout. `build/` holds every result, and you can make it a link to a
 folder outside the checkout. A stage runs again when the content of one of its inputs changes, so a fresh checkout
