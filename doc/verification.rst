@@ -587,8 +587,9 @@ the avoid list. Whether it also keeps a net above M4 depends on the base's wirin
 extraction copy's handling of one-pin wires was last exercised by revision B at release 1.4.1. ``make eco-checks`` on
 release 1.5 passed with the earlier test ECO at 0x05, which left bit 0 alone (*Design review*, C9). On release
 1.6's base the 0x04 test ECO routed with no new marker and passed its compare, but eco-proof decided only 2 of its 6
-points, since it does not yet read a clock gate's enable as its registers' enable (*Design review*, G7), so the
-checks' bad inputs were not run on that base.
+points, since it does not yet read a clock gate's enable as its registers' enable (*Design review*, G7). On the
+repair build's top the same holds; there ``make test-eco`` saw the route check and the compare fail on each of their
+bad inputs, and the proof's test stopped at the good ECO's failed proof, so the proof's bad inputs were not run.
 
 Coverage
 --------

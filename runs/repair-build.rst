@@ -24,6 +24,8 @@ out three times with ``make top-gds``:
      - RTL of commit 4f55915 (the FIFO's write-pointer decode as a chain of XORs)
      - the layout of this record
 
+``repair-build_cluster.png`` draws the third top layout (``scripts/cluster_picture.py``, as in ``runs.rst``).
+
 Causes and fixes
 ----------------
 
@@ -92,40 +94,72 @@ Sign-off
 --------
 
 The slice read SIGNOFF PASS with ``--record`` (28 checks) and with ``--release`` (29 checks) on its layout of this
-build, before the FIFO decode changed. The slice's design lists the top's FIFO file for its testbench, so that
-change made its report stale.
+build before the FIFO decode changed; the slice's design lists the top's FIFO file for its testbench, so that change
+made its report stale, and the slice was signed off again on the same layout:
 
-``signoff run signoff/scu_top.toml --record -j 6`` on the third top layout, after ``make handoff-pll``, passed 29
-checks and failed one::
+* ``signoff run signoff/scu_slice.toml --record -j 8``: SIGNOFF PASS, 28 checks (setup +4.0 ps, hold +2.2 ps,
+  50.72 mW, wire 316,785 um, bench 5,537 cycles, lines 100.0% and branches 98.9% by the slice's own bench). Its
+  figures equal the slice's rows of ``runs/signoff.csv``, which it left unchanged.
+* ``signoff run signoff/scu_slice.toml --release -j 6 --out build/release/scu_slice``: SIGNOFF PASS, 29 checks, the
+  record check among them (17 of 17 figures).
 
-    PASS  slack        42 of 42 items passed, 486 s
-    PASS  rtl          7 of 7 items passed, 1708 s
-    PASS  sdc          22 of 22 items passed, 1076 s
-    PASS  constrained  19 of 19 items passed, 1076 s
+The first ``signoff run signoff/scu_top.toml --record -j 6`` on the third top layout, after ``make handoff-pll``,
+passed 29 checks and failed one, on the stale slice report::
+
     FAIL  levels       0 of 1 items passed, 0 s
             fail scu_slice: build/signoff/scu_slice/report.json says PASS, but changed since: rtl/top/scu_async_fifo.sv
-    SIGNOFF FAIL scu_top (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, faults, record
 
-Its figures: setup +8.8 ps, hold +6.9 ps, 220.45 mW, wire 302,020 um, bench 5,537 cycles, lines 99.0%, branches
-98.8%, mutants 27 of 30 with the same three survivors. The run wrote the top's rows of ``runs/signoff.csv``.
+After the slice's new sign-off:
+
+* ``signoff run signoff/scu_top.toml --record -j 6``: SIGNOFF PASS, 30 checks, levels among them. Setup +8.8 ps
+  (u_final's multiplier to u_final.odd[60], func SS), hold +6.9 ps (u_slice1/pt_data[39] to u_final.odd[38], FF),
+  shift SS setup +84.1 ps (scan_en to a scan enable), 220.45 mW, wire 302,022 um, IR drop VDD 1.75%, VSS 1.65%,
+  VDDPLL 0.40%, 2,212 crossings, bench 5,537 cycles, lines 99.0%, branches 98.8%, mutants 27 of 30 with the first
+  run's three survivors (scu_engine.sv:127, scu_link_transcript.sv:54, scu_clock_mux.sv:12). Its figures equal the top's
+  rows of ``runs/signoff.csv`` written by the first run on this layout, which it left unchanged.
+* ``signoff run signoff/scu_top.toml --release -j 6 --out build/release/scu_top``: SIGNOFF PASS, 31 checks, levels
+  and the record check (18 of 18 figures) among them.
+
+The verdict lines are in ``runs/repair-build_signoff.txt``.
 
 Project checks
 --------------
 
-On the third top layout, ``make check-layout`` had passed its PLL and layout checks when this record was written.
-The test ECO (``make eco-fixture``) routed with 0 new markers and its compare passed once the avoid list named one
-more place, beside version bit 2's tie-low pin: the first attempt on this base put a via pad there that widened the M1
-mask, which the compare forbids. tests/pll_divider_setup_test.sh and the CI script passed (``bash .ci/run`` on a
-clone: 17 steps passed, 20 min 11 s while the top's final stage ran beside it).
+All on the third top layout and the slice's layout of this build:
+
+* ``make check-layout`` (floorplan, scan, spares, supplies, PLL halo, VDDPLL, PLL timing in both modes, bumps) and
+  ``make check-bump-sources`` passed.
+* ``make flat-timing`` passed: func SS setup +4.0 ps, hold +22.7 ps; func FF hold +2.2 ps; shift SS setup +84.1 ps,
+  now with scan_en timed, hold +22.7 ps; shift FF hold +2.2 ps. Its test cases failed as they must.
+* ``make scan-shift-slice`` (2 chains, 3,959 flops) and ``make scan-shift-top`` (12 chains, 21,495 flops) passed, and
+  their broken copies failed. ``make four-state`` passed and its copy without the acknowledge reset failed.
+* ``make spare-reach``: every logic cell within 30 um of a free spare of each kind (largest 23.2 um in the slice,
+  24.4 um at the top).
+* ``make test-layout-checks`` passed: every bad case failed its check, among them the new ``pll_no_paths``, whose
+  log reads ``u_pll/LOCK: FAILED, named at set_false_path at scu_top.sdc:201, set_max_delay at scu_top.sdc:199, but
+  no path is left under it`` and the same for ``u_pll/EN``.
+* ``make eco-checks`` failed, as on release 1.6's base: the test ECO routed with 0 new markers in its window, its
+  compare passed (M1 108, V1 87, M2 548, V2 246, M3 452, V3 21, M4 32 changed shapes), and its proof decided 2 of 6
+  points and left reg_rdata[0], [1], [2] and [16], which sit behind a clock gate, undecided. ``make test-eco``, run
+  on its own: the route check and the compare failed on each bad input as they must; the proof's test stopped
+  because the good ECO's proof failed.
+* ``make handoff HANDOFF_JOBS=2`` wrote every view (1,067 s); ``make handoff-compare`` passed at SS and FF for both
+  levels (778 s); ``make test-handoff`` saw the missing view, the empty view and the bad model fail;
+  ``make handoff-shift`` passed (SS setup +88.3 ps, hold +22.7 ps; FF hold +2.2 ps).
+
+CI
+--
+
+``bash .ci/run`` on a fresh clone of commit 290ba13 with the reordered CI script of commit ea41821, with an empty HOME,
+passed 17 of 17 in 892 s while the top's sign-off ran beside it. Before the reordering the CI host took 1,234 s, over
+the 20-minute limit.
 
 Not run or not met
 ------------------
 
-* The slice's sign-off again after the FIFO decode change, and so the top's levels check, were not finished.
-* ``signoff run --release`` at the top was not run on this layout.
-* ``make flat-timing`` passed on the third layout (func SS setup +4.0 ps, hold +22.7 ps; FF hold +2.2 ps in func
-  and in shift; shift SS setup +84.1 ps, now with scan_en timed). The slice's second sign-off had passed 26 checks,
-  rtl, gatesim and coverage among them, when it was stopped before mutants for the end of the session.
-* scan-shift-slice, scan-shift-top, four-state and spare-reach, ``make handoff``, ``handoff-compare``,
-  ``test-handoff``, ``handoff-shift``, ``test-layout-checks`` and the ECO's proof and tests were not run on the
-  third layout. The ECO proof is known to fail on release 1.6's base, since it reads no clock gate's enable.
+* The clean checkout's ``make signoff`` (both layouts from an empty build folder, sign-off and the project checks)
+  was not run, so release 1.6 is not released.
+* ``make eco-checks`` fails: the test ECO's proof leaves 4 of 6 points undecided behind a clock gate, and the proof's
+  test on bad inputs stops at that failure (Project checks).
+* The top's tree stage inserted 3,165 hold buffers, over the target of 10% more than release 1.5's 1,584.
+* ``make route-markers`` was not run on this build.

@@ -532,7 +532,9 @@ the tree on, hold is at FF and clocks are propagated.
      -
    * - repair build, third top layout, RTL of commit 4f55915 (runs/repair-build.rst)
      - scu_top
-     - signoff --record (FAIL on levels only, 29 checks passed); test ECO routes with 0 new markers
+     - signoff --record first FAIL on levels only (stale slice report), then PASS (30 checks) after the slice's new
+       sign-off, and --release PASS; flat timing, scan shift, four-state, spare reach, layout checks and hand-off
+       targets pass; test ECO routes with 0 new markers, its proof leaves 4 of 6 points undecided (eco-checks FAIL)
      - +8.8 (sign-off)
      -
      - +6.9
@@ -548,7 +550,8 @@ cells shaded by density, macros green, routing blockages hatched, signal pins re
 scu_slice_routed.png and scu_top_routed.png are generated from release 1.5's final GDS by ``klayout -zz -rd gds=GDS
 -rd png=PNG -rd width=1000 -r scripts/gds_picture.py`` (routing layers M2 to M9), and scu_cluster.png from release
 1.5's clean checkout by ``scripts/cluster_picture.py`` from the top's GDS, DEF and the macros' LEFs (its usage line
-gives the command). scu_slice_place.png and scu_top_place.png are of earlier placed databases (the slice's committed
+gives the command); repair-build_cluster.png is drawn the same way from the repair build's third top layout.
+scu_slice_place.png and scu_top_place.png are of earlier placed databases (the slice's committed
 with 2a32995, the top's of release 1.3). The excerpts of
 release 1.5 are release-1.5_clean_checkout.txt (the clean checkout's logs) and release-1.5_route_markers.txt (make
 route-markers); the final GDS files were compared with the development build's by ``scripts/gds_digest.py``.

@@ -9,21 +9,20 @@ and the PLL.
 
 ![The routed cluster: the four slices, the spine with the mask SRAM and the PLL with its 10 um halo, the top's own M7 wiring (supply straps and signals) in red, and the four M7 bands that the chip network keeps, hatched in blue](runs/scu_cluster.png)
 
-**Release 1.6** is in progress on main and is **not yet released or signed off from a clean checkout**. It gates
-the clocks of the top's registers: synthesis infers one level of clock gates in place of the final and mask units'
-own gates, and the tree stage balances the gated branches against the ungated registers (`runs/release-1.6.rst`). The
-top maps to 26,471 cells at synthesis (release 1.5: 34,368). Main also carries four repairs, laid out in a new build
-of both levels (`runs/repair-build.rst`): STATUS is composed from the core-down decision of each access, an ABORT
-keeps a finished job's two result beats, the PLL's LOCK, FBDIV and EN are bounded by constraints that time real
-paths, and the shift mode times scan_en as a data input. In that development build scu_slice read SIGNOFF PASS with
-and without `--release` before the last RTL change (the result FIFO's pointer decode, which its testbench reads).
-scu_top read SIGNOFF FAIL with 29 checks passed (setup +8.8 ps, hold +6.9 ps, 220.45 mW): only its levels check
-failed, because the slice's report predates that change. The slice's sign-off again, the top's `--release` run, most
-project checks and the hand-off targets were not run on this layout, and the clean checkout's `make signoff` has not
-been run, so release 1.6 is not signed off.
+**Release 1.6** is in progress on main and is **not yet released from a clean checkout**. It gates the clocks of
+the top's registers: synthesis infers one level of clock gates in place of the final and mask units' own gates, and
+the tree stage balances the gated branches against the ungated registers (`runs/release-1.6.rst`). The top maps to
+26,471 cells at synthesis (release 1.5: 34,368). Main also carries four repairs, laid out in a new build of both
+levels (`runs/repair-build.rst`): STATUS is composed from the core-down decision of each access, an ABORT keeps a
+finished job's two result beats, the PLL's LOCK, FBDIV and EN are bounded by constraints that time real paths, and
+the shift mode times scan_en as a data input. In that development build both levels read **SIGNOFF PASS** with and
+without `--release`: scu_slice at setup +4.0 ps, hold +2.2 ps, 50.72 mW; scu_top at setup +8.8 ps, hold +6.9 ps,
+220.45 mW. Flat timing, scan shift, four-state, spare reach, the layout checks and every hand-off target pass on
+those layouts; `make eco-checks` fails, because the test ECO's proof cannot decide the registers behind a clock gate
+(see Open items). The clean checkout's `make signoff` has not been run, so release 1.6 is not released.
 
 **Release 1.5** (revision C) is commit c7059bc (records up to commit 1555181, `runs/release-1.5.rst`), and it
-is **signed off**. It is the signed-off design until release 1.6 is. It carries STATUS.LOCK_LOST and ID 0x5343_5503
+is **signed off**. It is the released design until release 1.6 is released. It carries STATUS.LOCK_LOST and ID 0x5343_5503
 in the base RTL, rebuilds both levels' layouts with spare groups in reach of all logic, and keeps the metal-only ECO
 flow for the next ECO (`make/eco.mk`). From a clean checkout of c7059bc with an empty build folder, one `make
 signoff` ran both layouts, sign-off and the project checks in 2 h 15 min:
@@ -40,37 +39,37 @@ M4) read SIGNOFF PASS with and without `--release`. Revision B is built and sign
 `signoff run signoff/scu_top_revb.toml`); main no longer builds it. Releases 1.4 (commit 2e5550f), 1.3 (4a5be42), 1.2
 (b5184b2) and 1.1 (9886e1f) were signed off; release 1.0 was not.
 
-`runs/signoff.csv` holds a whole `--record` run of each level from release 1.5's development build (slice setup
-+4.0 ps, hold +2.2 ps, wire 316,785 um; top setup +18.0 ps, hold +8.3 ps, wire 339,752 um), whose final files the
-clean checkout repeated byte for byte (GDS dates aside); its `--release` runs passed the record check against it.
+`runs/signoff.csv` holds a whole `--record` run of each level from the repair build (slice setup +4.0 ps, hold
++2.2 ps, wire 316,785 um; top setup +8.8 ps, hold +6.9 ps, wire 302,022 um), and both levels' `--release` runs
+passed the record check against it (`runs/repair-build.rst`).
 
 ## Targets and results
 
-The figures are release 1.5's, from the `make signoff` of its clean checkout (`runs/release-1.5.rst`, Clean
-checkout): `signoff run` at both levels and the project's checks on the same layouts. The development build gave the
-same figures from the same final files.
+The figures are the repair build's (`runs/repair-build.rst`): `signoff run` at both levels, with and without
+`--release`, and the project's checks on the same layouts, in the development build. No clean checkout has repeated
+them yet; release 1.5's figures are in `runs/release-1.5.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.125 GHz (888.9 ps) at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | slice +4.0 ps; top +18.0 ps in func | signoff slack |
-| Hold | at FF, 8 ps uncertainty | slice +2.2 ps; top +8.3 ps in func and in shift | signoff slack |
-| Network and register clocks | 1.0 GHz and 250 MHz, asynchronous to the core | every crossing listed and passing (1,956 at the top); each bounded by set_max_delay with set_false_path -hold | signoff crossings, constrained |
+| Core clock | 1.125 GHz (888.9 ps) at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | slice +4.0 ps; top +8.8 ps in func | signoff slack |
+| Hold | at FF, 8 ps uncertainty | slice +2.2 ps; top +6.9 ps in func and in shift | signoff slack |
+| Network and register clocks | 1.0 GHz and 250 MHz, asynchronous to the core | every crossing listed and passing (2,212 at the top); each bounded by set_max_delay with set_false_path -hold | signoff crossings, constrained |
 | Port budgets | streams 400 ps, transcript 500 ps, register port 2 ns; slice ports 480 ps | in the SDC of each level and mode and held by sign-off; port-register skew within limits at both levels | signoff sdc, clocks |
-| Modes | functional; scan shift at 100 MHz with the PLL bypassed; full scan and clock gating | both modes timed at SS, TT and FF; all 12 chains (21,492 flops) shift through the final netlists | signoff, `make scan-shift-slice`, `scan-shift-top` |
-| Flat timing | both levels together | func SS setup +4.0 ps, hold +22.7 ps; hold at FF +2.2 ps in func and in shift; shift SS setup +5,428.5 ps, hold +22.7 ps; in shift every clock gate's enable and all 16,098 registers behind the gates are timed, and only the four listed synchronizer inputs are unconstrained | `make flat-timing` |
+| Modes | functional; scan shift at 100 MHz with the PLL bypassed; full scan and clock gating | both modes timed at SS, TT and FF; all 12 chains (21,495 flops) shift through the final netlists | signoff, `make scan-shift-slice`, `scan-shift-top` |
+| Flat timing | both levels together | func SS setup +4.0 ps, hold +22.7 ps; hold at FF +2.2 ps in func and in shift; shift SS setup +84.1 ps (scan_en to a scan enable, in its 4 ns budget), hold +22.7 ps; in both modes all 120 clock gates' enables and all 18,521 registers behind the gates are timed, and only the four listed synchronizer inputs are unconstrained | `make flat-timing` |
 | DRC, LVS, routing | kit deck; every net routed, no open or short | pass at both levels | signoff drc, lvs, routing |
 | Slice utilization | 52% | 51.8% of the area beside the SRAMs with taps | `make check-outline-slice` |
 | Slice aspect | 1:1 to 1:1.5 | 122.3 x 171.2 um, 1:1.40 | `make check-outline-slice` |
 | Die area (locked) | slice at most 21,000 um2, cluster at most 112,000 um2 | slice 20,929 um2, cluster 110,485 um2 (308.9 x 357.7 um) | signoff goals, floorplan logs |
 | Channels between slices | at most 12 um | 10.97 um | `make check-outline-top` |
-| SLVT | at most 32% of cells | slice 10.6%; top 14.5% | `make check-vt-slice`, `check-vt-top` |
+| SLVT | at most 32% of cells | slice 10.6%; top 15.4% | `make check-vt-slice`, `check-vt-top` |
 | Static IR drop | VDD and VSS 3% in all (slice 1%, top 2% from the bumps), VDDPLL 2% | slice 0.48%; top VDD 1.75% and VSS 1.65% from the bump pads; VDDPLL 0.40% (sign-off), 0.389% (`make check-ir-pll`) | signoff ir |
 | PLL | no cell in the halo, no M1 to M5 over it, VDDPLL alone, every pin timed | no cell in the halo, no M1 to M5 shape over it, VDDPLL on the PLL alone, every pin timed or under a commented exception in both modes | `make check-pll` |
 | Throughput | FIGURE sumcheck_cycles at most 5,750 core cycles | 5,537 | signoff bench |
-| Function | bench, coverage, mutants | pass at both levels (top: lines 99.0%, branches 98.6%, mutants 27 of 30); a second draw of mutants misses the top's bar (see Open items) | signoff bench, coverage, mutants |
-| Spares | at least 1% of each level's placed cells | slice 39 groups (546 logic cells), top 59 groups (826); every logic cell within 30 um of a free spare of each kind (largest 23.2 um in the slice, 24.7 um at the top) | `make top-check`, `make spare-reach` |
-| Cells | slice 27,000, top 18,000 (estimates); the project holds each to 1.5 times | slice 29,726, top 34,368 at synthesis (open against the estimates, and the top over its 27,000); cluster 173,541 placed with the spares, taps and fill aside in release 1.4, against about 126,000 | `make slice-synth`, `top-synth`, signoff placement |
-| Power | SRAMs 3 mW each, PLL 6 mW | slice 50.72 mW, top 224.29 mW with the four slices, at TT on the workload | signoff power |
+| Function | bench, coverage, mutants | pass at both levels (top: lines 99.0%, branches 98.8%, mutants 27 of 30); a second draw of mutants misses the top's bar (see Open items) | signoff bench, coverage, mutants |
+| Spares | at least 1% of each level's placed cells | slice 39 groups (546 logic cells), top 59 groups (826); every logic cell within 30 um of a free spare of each kind (largest 23.2 um in the slice, 24.4 um at the top) | `make top-check`, `make spare-reach` |
+| Cells | slice 27,000, top 18,000 (estimates); the project holds each to 1.5 times | slice 29,726, top 26,471 at synthesis (over the estimates; release 1.5's top had 34,368, over its 27,000); cluster 173,541 placed with the spares, taps and fill aside in release 1.4, against about 126,000 | `make slice-synth`, `top-synth`, signoff placement |
+| Power | SRAMs 3 mW each, PLL 6 mW | slice 50.72 mW, top 220.45 mW with the four slices, at TT on the workload | signoff power |
 
 ## Tools
 
@@ -152,11 +151,10 @@ The project's own rows in `signoff/pending` give each item's figure, and `runs/c
   coverage and mutants checks run and its bench check and the release bars do not.
 - The reference model, which is locked, gives ID 0x5343_5501 and has no LOCK_LOST; the testbench checks ID and STATUS
   itself. The result FIFO testbench counts STATUS bits without bit 20, which no run of it sets.
-- Release 1.6 (the clock-gated top with the four repairs) is not signed off: in the development build the top's
-  levels check fails until the slice is signed off again on the present RTL, `--release` at the top,
-  scan shift, four-state, spare reach, the hand-off targets and `test-layout-checks` were not run on the last
-  layout, and the clean checkout's `make signoff` has not been run (`runs/repair-build.rst`). Release 1.5 stays the
-  signed-off design.
+- Release 1.6 (the clock-gated top with the four repairs) is signed off only in the development build: both levels
+  read SIGNOFF PASS with and without `--release` there, but the clean checkout's `make signoff` has not been run, and
+  its project checks would fail on `eco-checks` (below) (`runs/repair-build.rst`). Release 1.5 stays the released
+  design.
 - Sign-off's rtl check failed on the repair's first top layout (1,030 registers reported as differing, as in release
   1.4's revision B) and passed once the FIFO's new pointer decode was written as a chain of XORs; its cause inside the
   check was not found (`runs/repair-build_rtl_diagnostics.txt`).
@@ -173,14 +171,15 @@ The project's own rows in `signoff/pending` give each item's figure, and `runs/c
 - ``scu_reg_if_tb +test=down_edge`` does not cover core-down rising while an access waits on the core, which the
   register unit's repair also handles. The bench's default run fails in Icarus on a race of its own FBDIV check and
   passes in Verilator (clocking guide, Unit testbenches).
-- `make eco-checks` fails on release 1.6's base: the test ECO routes with no new marker and its compare passes, but
-  `eco-proof` cannot decide the four version and STATUS registers (reg_rdata[0], [1], [2], [16]) that now sit behind
-  a clock gate, since the proof does not yet read a gate's enable as its registers' enable; the ECO checks' tests on
-  bad inputs were therefore not run on this base (`runs/release-1.6.rst`, Metal-only ECO).
+- `make eco-checks` fails on release 1.6's base and on the repair build: the test ECO routes with no new marker and
+  its compare passes, but `eco-proof` cannot decide the four version and STATUS registers (reg_rdata[0], [1], [2],
+  [16]) that now sit behind a clock gate, since the proof does not yet read a gate's enable as its registers' enable.
+  On the repair build `make test-eco` saw the route check and the compare fail on their bad inputs; its proof test
+  stops at the good ECO's failed proof (`runs/repair-build.rst`, Project checks).
 - The test ECO (version 0x04 with lock_steady on a spare flip-flop) keeps off places named in
   `tests/cases/eco_version_avoid.txt`, whose coordinates belong to one base each: the first two to release 1.6's base
   of commit d742e96, where they run, and the third to the repair build's top, where the ECO routed with 0 new markers
-  and its compare passed. Its proof and tests were not run on the repair build.
+  and its compare passed.
 - A bare `check_drc` over a whole layout reads about 200 markers at each level, all at the edges of the checker's tiles
   (`make route-markers`, `runs/release-1.5.rst`, Router markers); sign-off's routing check leaves them out. The ECO
   route's rule check compares the ECO's window with the base's, so a marker that it shares with the base is not judged
