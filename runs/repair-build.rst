@@ -147,6 +147,9 @@ All on the third top layout and the slice's layout of this build:
   levels (778 s); ``make test-handoff`` saw the missing view, the empty view and the bad model fail;
   ``make handoff-shift`` passed (SS setup +88.3 ps, hold +22.7 ps; FF hold +2.2 ps).
 
+* ``make route-markers``: at both levels every marker of the router's checker lies at a tile edge and vanishes when
+  the tiles move (PASS for scu_slice and scu_top).
+
 CI
 --
 
@@ -162,4 +165,3 @@ Not run or not met
 * ``make eco-checks`` fails: the test ECO's proof leaves 4 of 6 points undecided behind a clock gate, and the proof's
   test on bad inputs stops at that failure (Project checks).
 * The top's tree stage inserted 3,165 hold buffers, over the target of 10% more than release 1.5's 1,584.
-* ``make route-markers`` was not run on this build.
