@@ -323,6 +323,32 @@ the core between a job's two pushes and the first beat has already been loaded o
 alone. ``core_link_clean`` rises when the engine is aborted, the network side has reported closed and
 empty for four core cycles in a row, and the core sees every FIFO empty, so CLEAR waits until kept beats are taken.
 
+The four-cycle count restarts only when the synchronized quiet flag falls, so after an accepted CLEAR the count keeps
+its value until the fall of ``aborted_q`` has crossed to the network side, cleared ``net_quiet`` and crossed back. An
+ABORT accepted before then would find ``core_link_clean`` already set, and the load window of a LOAD_TABLES taken
+between the two could reach the network side while it is open. An ABORT that directly follows the CLEAR may find
+``core_link_clean`` set, which moves no data: the network side takes a load beat only in a window of LOAD_MASK or
+LOAD_TABLES and a challenge only after a job's tr_poly beat, and the CLEAR was accepted with every FIFO empty. So the
+count must restart before two CTRL writes after the CLEAR can reach the engine. Counting from the core edge that
+accepts the CLEAR, with Tc, Tn and Tr the core_clk, net_clk and reg_clk periods, the RTL of ``u_link``, ``u_reg_if``
+and ``u_engine`` gives:
+
+- The count restarts within 4 Tc + 3 Tn: one core edge into ``aborted_q``, up to one net_clk cycle to the first
+  synchronizer stage, one more to ``aborted_seen``, one to ``net_quiet``, then up to one core cycle to the first stage
+  of ``u_quiet_sync``, one more to ``net_quiet_seen`` and one to ``quiet_count``. Allowing each of the two
+  synchronizers to resolve a cycle late gives 5 Tc + 4 Tn.
+- Each command after the CLEAR reaches the engine more than 4 Tc + 8 Tr later: one core edge to raise the
+  acknowledge, two reg_clk stages to see it and one edge to drop the request, six reg_clk edges through the states
+  APPLY, FINISH and RESPOND and the host's four-phase handshake, even when the host answers reg_ack in the same
+  cycle, then two core_clk stages of ``u_request_sync`` and one edge to raise ``core_cmd_valid`` before the engine
+  takes the command. Two commands take more than 8 Tc + 16 Tr.
+
+The count therefore restarts in time when 5 Tc + 4 Tn <= 8 Tc + 16 Tr, that is Tn <= 4 Tr + 0.75 Tc, which at a
+250 MHz reg_clk holds for every net_clk period up to 16 ns at any core clock. At the integration guide's lowest
+net_clk of 100 MHz (Tn = 10 ns) and reg_clk of 250 MHz, the count restarts within 80 ns at FBDIV = 1 (Tc = 8 ns) against
+more than 128 ns for the two commands, and within 44.4 ns at FBDIV = 9 against more than 71.1 ns. This is a count of
+register stages read from the RTL; no simulation at a slow net_clk is part of the verification plan.
+
 Flush protocol
 --------------
 

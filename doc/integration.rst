@@ -233,8 +233,10 @@ the PLL's designers. The cluster waits for LOCK by itself, so your software wait
 than for a fixed time. ref_clk must run without a break while EN_ACTIVE is set.
 
 net_clk and reg_clk are asynchronous to the core clock and to each other. Every crossing is synchronized inside the
-cluster, so you need no frequency or phase relation between them. net_clk and reg_clk may run at any frequency up to
-1.0 GHz and 250 MHz. The cluster's constraints give every clock 25 ps
+cluster, so you need no frequency or phase relation between them. net_clk may run at any frequency from 100 MHz up to
+1.0 GHz, and reg_clk at any frequency up to 250 MHz. The lower limit on net_clk lets an abort's closing of the network
+side reach the core before a following CLEAR can be accepted (clocking guide, The network side). The cluster's
+constraints give every clock 25 ps
 of setup and 8 ps of hold uncertainty, and net_clk and reg_clk have no other allowance for jitter.
 
 Port timing

@@ -165,9 +165,6 @@ The project's own rows in `signoff/pending` give each item's figure, and `runs/c
   that beat stays offered alone (interface specification, Abort). No committed test covers this case, because it
   behaves as before the result-link repair. The two net_clk cycles that the result channel waits before it drops a
   lone first beat rest on reasoning about the synchronizers, which an RTL simulation cannot show.
-- A CLEAR can be accepted early when an ABORT follows an accepted CLEAR within a few cycles at a slow net_clk: an RTL
-  probe at a 10 ns net_clk saw ``core_link_clean`` rise on the same edge as ABORTED, since the quiet count still held
-  the earlier abort's value. Whether a beat of the aborted load can then reach the next one has not been analysed.
 - ``scu_reg_if_tb +test=down_edge`` does not cover core-down rising while an access waits on the core, which the
   register unit's repair also handles. The bench's default run fails in Icarus on a race of its own FBDIV check and
   passes in Verilator (clocking guide, Unit testbenches).
