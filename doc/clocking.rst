@@ -343,11 +343,12 @@ and ``u_engine`` gives:
   cycle, then two core_clk stages of ``u_request_sync`` and one edge to raise ``core_cmd_valid`` before the engine
   takes the command. Two commands take more than 8 Tc + 16 Tr.
 
-The count therefore restarts in time when 5 Tc + 4 Tn <= 8 Tc + 16 Tr, that is Tn <= 4 Tr + 0.75 Tc, which at a
-250 MHz reg_clk holds for every net_clk period up to 16 ns at any core clock. At the integration guide's lowest
-net_clk of 100 MHz (Tn = 10 ns) and reg_clk of 250 MHz, the count restarts within 80 ns at FBDIV = 1 (Tc = 8 ns) against
-more than 128 ns for the two commands, and within 44.4 ns at FBDIV = 9 against more than 71.1 ns. This is a count of
-register stages read from the RTL; no simulation at a slow net_clk is part of the verification plan.
+The count therefore restarts in time when 5 Tc + 4 Tn <= 8 Tc + 16 Tr, that is Tn <= 4 Tr + 0.75 Tc, which at any
+reg_clk up to 250 MHz holds for every net_clk period up to 16 ns at any core clock. At the integration guide's lowest
+net_clk of 100 MHz (Tn = 10 ns) and reg_clk of 250 MHz, the count restarts within 80 ns at FBDIV = 1 (Tc = 8 ns)
+against more than 128 ns for the two commands, and within 44.4 ns at FBDIV = 9 against more than 71.1 ns. This is a
+count of register stages read from the RTL. Every committed bench runs net_clk at 1 GHz in func mode, so no test covers
+it.
 
 Flush protocol
 --------------
